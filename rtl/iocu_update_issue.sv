@@ -1,0 +1,430 @@
+// The update issue sends the messages of the tracker to the four update ports in one order: updates of write hits,
+// invalidates of victims and report done. A message leaves only when every port it goes to has a credit for each
+// of its beats, and an update reads its merge buffer line once for all of its ports. Invalidates are remembered per
+// port, so that each inv_done pulse is matched to the oldest invalidate on its port.
+module iocu_update_issue
+  import iocu_pkg::*;
+#(
+  parameter int ENTRIES        = 16,
+  parameter int UPDATE_CREDITS = 16,
+  localparam int INDEX_WIDTH   = $clog2(ENTRIES),
+  localparam int JOB_DEPTH     = 2 * ENTRIES,
+  localparam int JOB_WIDTH     = INDEX_WIDTH + 1,
+  localparam int CREDIT_WIDTH  = $clog2(UPDATE_CREDITS + 1)
+) (
+  input  logic                                  clk,
+  input  logic                                  reset_n,
+  input  logic                                  scan_en,
+
+  // jobs in the order they became due
+  input  logic                                  victim_job,
+  input  logic [INDEX_WIDTH-1:0]                victim_job_entry,
+  input  logic [CLUSTERS-1:0]                   victim_job_targets,
+  input  logic [LINE_WIDTH-1:0]                 victim_job_line,
+  input  logic                                  decode_job,
+  input  logic [INDEX_WIDTH-1:0]                decode_job_entry,
+  input  logic                                  decode_job_invalidate,
+  input  logic [CLUSTERS-1:0]                   decode_job_targets,
+  input  logic [LINE_WIDTH-1:0]                 decode_job_line,
+  input  logic                                  report_job,
+  input  logic [INDEX_WIDTH-1:0]                report_job_entry,
+  input  logic [1:0]                            report_job_cluster,
+  input  logic [LINE_WIDTH-1:0]                 report_job_line,
+
+  // entry contents
+  input  logic [ENTRIES-1:0][1:0]               entry_halves,
+  input  logic [ENTRIES-1:0][5:0]               entry_merge_line,
+  input  logic [ENTRIES-1:0]                    entry_data_done,
+  input  logic [ENTRIES-1:0]                    entry_memory_sent,
+
+  // merge buffer read
+  output logic                                  read_valid,
+  output logic [5:0]                            read_line,
+  input  logic [511:0]                          read_data,
+  input  logic [63:0]                           read_mask,
+
+  // completion for the tracker
+  output logic                                  job_room,
+  output logic                                  job_done,
+  output logic [INDEX_WIDTH-1:0]                job_done_entry,
+  output logic [CLUSTERS-1:0]                   inv_done_valid,
+  output logic [CLUSTERS-1:0][INDEX_WIDTH-1:0]  inv_done_entry,
+
+  // cluster inputs
+  input  logic [CLUSTERS-1:0]                   credit,
+  input  logic [CLUSTERS-1:0]                   inv_done,
+
+  // update ports
+  output logic [CLUSTERS-1:0]                   port_valid,
+  output logic [CLUSTERS-1:0][1:0]              port_op,
+  output logic [CLUSTERS-1:0][LINE_WIDTH:0]     port_addr,
+  output logic [CLUSTERS-1:0][255:0]            port_data,
+  output logic [CLUSTERS-1:0][31:0]             port_mask,
+  output logic [CLUSTERS-1:0]                   port_last,
+
+  // events for the status registers
+  output logic [2:0]                            event_updates,
+  output logic [2:0]                            event_invalidates
+);
+
+  // job queue, up to three pushes a cycle
+  // Every entry has at most one job queued and report done jobs stop at ENTRIES - 2 queued, so 2 * ENTRIES never
+  // overflows.
+  logic [JOB_DEPTH-1:0][INDEX_WIDTH-1:0] jobs;
+  logic [JOB_DEPTH-1:0][1:0]             job_op;
+  logic [JOB_DEPTH-1:0][CLUSTERS-1:0]    job_targets;
+  logic [JOB_DEPTH-1:0][LINE_WIDTH-1:0]  job_line;
+  logic [JOB_WIDTH-1:0]                  job_head;
+  logic [JOB_WIDTH-1:0]                  job_tail;
+  logic [JOB_WIDTH:0]                    job_count;
+  logic [2:0]                          push_valid;
+  logic [2:0][INDEX_WIDTH-1:0]         push_entry;
+  logic [2:0][1:0]                     push_op;
+  logic [2:0][CLUSTERS-1:0]            push_targets;
+  logic [2:0][LINE_WIDTH-1:0]          push_line;
+  logic [1:0]                          push_total;
+  logic                                pick;
+
+  assign push_valid   = {report_job, decode_job, victim_job};
+  assign push_entry   = {report_job_entry, decode_job_entry, victim_job_entry};
+  assign push_op      = {MESSAGE_REPORT_DONE, decode_job_invalidate ? MESSAGE_INVALIDATE : MESSAGE_UPDATE,
+                         MESSAGE_INVALIDATE};
+  assign push_targets = {CLUSTERS'(1) << report_job_cluster, decode_job_targets, victim_job_targets};
+  assign push_line    = {report_job_line, decode_job_line, victim_job_line};
+  assign push_total   = 2'(victim_job) + 2'(decode_job) + 2'(report_job);
+
+  function automatic logic [JOB_WIDTH-1:0] job_add(input logic [JOB_WIDTH-1:0] base, input logic [1:0] step);
+    logic [JOB_WIDTH:0] sum;
+    sum = (JOB_WIDTH+1)'(base) + (JOB_WIDTH+1)'(step);
+    if (sum >= (JOB_WIDTH+1)'(JOB_DEPTH)) begin
+      sum = sum - (JOB_WIDTH+1)'(JOB_DEPTH);
+    end
+    return sum[JOB_WIDTH-1:0];
+  endfunction
+
+  function automatic logic [INDEX_WIDTH-1:0] wrap_add(input logic [INDEX_WIDTH-1:0] base, input logic [1:0] step);
+    logic [INDEX_WIDTH:0] sum;
+    sum = (INDEX_WIDTH+1)'(base) + (INDEX_WIDTH+1)'(step);
+    if (sum >= (INDEX_WIDTH+1)'(ENTRIES)) begin
+      sum = sum - (INDEX_WIDTH+1)'(ENTRIES);
+    end
+    return sum[INDEX_WIDTH-1:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_head  <= '0;
+      job_tail  <= '0;
+      job_count <= '0;
+    end else begin
+      if (pick) begin
+        job_head <= job_add(job_head, 2'd1);
+      end
+      job_tail  <= job_add(job_tail, push_total);
+      job_count <= job_count + (JOB_WIDTH+1)'(push_total) - (JOB_WIDTH+1)'(pick);
+    end
+  end
+
+  logic [2:0][1:0] push_position;
+
+  assign push_position[0] = 2'd0;
+  assign push_position[1] = 2'(victim_job);
+  assign push_position[2] = 2'(victim_job) + 2'(decode_job);
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 3; source++) begin
+      if (push_valid[source]) begin
+        jobs[job_add(job_tail, push_position[source])]        <= push_entry[source];
+        job_op[job_add(job_tail, push_position[source])]      <= push_op[source];
+        job_targets[job_add(job_tail, push_position[source])] <= push_targets[source];
+        job_line[job_add(job_tail, push_position[source])]    <= push_line[source];
+      end
+    end
+  end
+
+  // head job
+  logic [INDEX_WIDTH-1:0] head;
+  logic [1:0]             head_op;
+  logic [CLUSTERS-1:0]    head_targets;
+  logic [1:0]             head_halves;
+  logic [1:0]             head_beats;
+  logic                   head_ready;
+  logic                   spacing;
+
+  logic [CLUSTERS-1:0][CREDIT_WIDTH-1:0] credits;
+
+  assign head         = jobs[job_head];
+  assign head_op      = job_op[job_head];
+  assign head_targets = job_targets[job_head];
+  assign head_halves  = (head_op == MESSAGE_UPDATE) ? entry_halves[head] : 2'b01;
+
+  assign head_beats = 2'(head_halves[0]) + 2'(head_halves[1]);
+
+  // A two-beat message holds the line register one cycle more, so the next pick waits a cycle.
+  always_comb begin
+    head_ready = job_count != '0 && !spacing;
+    if (head_op == MESSAGE_UPDATE && !(entry_data_done[head] && entry_memory_sent[head])) begin
+      head_ready = 1'b0;
+    end
+    for (int port = 0; port < CLUSTERS; port++) begin
+      if (head_targets[port] && credits[port] < CREDIT_WIDTH'(head_beats)) begin
+        head_ready = 1'b0;
+      end
+    end
+  end
+
+  assign pick       = head_ready;
+  assign job_room   = job_count < (JOB_WIDTH+1)'(ENTRIES - 2);
+  assign read_valid = pick && head_op == MESSAGE_UPDATE && head_beats != '0;
+  assign read_line  = entry_merge_line[head];
+
+  // credits
+  logic [CLUSTERS-1:0] credit_seen;
+  logic [CLUSTERS-1:0] inv_done_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_seen   <= '0;
+      inv_done_seen <= '0;
+      spacing       <= 1'b0;
+    end else begin
+      credit_seen   <= credit;
+      inv_done_seen <= inv_done;
+      spacing       <= pick && head_beats == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits <= {CLUSTERS{CREDIT_WIDTH'(UPDATE_CREDITS)}};
+    end else begin
+      for (int port = 0; port < CLUSTERS; port++) begin
+        credits[port] <= credits[port] + CREDIT_WIDTH'(credit_seen[port])
+                         - ((pick && head_targets[port]) ? CREDIT_WIDTH'(head_beats) : '0);
+      end
+    end
+  end
+
+  // stage 1: merge buffer read
+  logic                   stage_one_valid;
+  logic [INDEX_WIDTH-1:0] stage_one_entry;
+  logic [1:0]             stage_one_op;
+  logic [CLUSTERS-1:0]    stage_one_targets;
+  logic [1:0]             stage_one_halves;
+  logic [LINE_WIDTH-1:0]  stage_one_line;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_one_valid <= 1'b0;
+    end else begin
+      stage_one_valid <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      stage_one_entry   <= head;
+      stage_one_op      <= head_op;
+      stage_one_targets <= head_targets;
+      stage_one_halves  <= head_halves;
+      stage_one_line    <= job_line[job_head];
+    end
+  end
+
+  // stage 2: line register beside the macros
+  logic                   stage_two_valid;
+  logic [INDEX_WIDTH-1:0] stage_two_entry;
+  logic [1:0]             stage_two_op;
+  logic [CLUSTERS-1:0]    stage_two_targets;
+  logic [1:0]             stage_two_halves;
+  logic [LINE_WIDTH-1:0]  stage_two_line;
+  logic [511:0]           line_data;
+  logic [63:0]            line_mask;
+  logic                   line_clock;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_two_valid <= 1'b0;
+    end else begin
+      stage_two_valid <= stage_one_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_one_valid) begin
+      stage_two_entry   <= stage_one_entry;
+      stage_two_op      <= stage_one_op;
+      stage_two_targets <= stage_one_targets;
+      stage_two_halves  <= stage_one_halves;
+      stage_two_line    <= stage_one_line;
+    end
+  end
+
+  iocu_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (stage_one_valid && stage_one_op == MESSAGE_UPDATE),
+    .test_enable (scan_en),
+    .gated_clk   (line_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
+    line_data <= read_data;
+    line_mask <= read_mask;
+  end
+
+  // stage 3: second beat of a two-beat update
+  logic                   second_valid;
+  logic [INDEX_WIDTH-1:0] second_entry;
+  logic [CLUSTERS-1:0]    second_targets;
+  logic [LINE_WIDTH-1:0]  second_line;
+  logic                   first_beat;
+  logic                   first_upper;
+  logic                   first_last;
+
+  assign first_beat  = stage_two_valid && stage_two_halves != '0;
+  assign first_upper = stage_two_halves == 2'b10;
+  assign first_last  = stage_two_halves != 2'b11;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= stage_two_valid && stage_two_halves == 2'b11;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_two_valid) begin
+      second_entry   <= stage_two_entry;
+      second_targets <= stage_two_targets;
+      second_line    <= stage_two_line;
+    end
+  end
+
+  // port registers
+  logic [CLUSTERS-1:0] port_load;
+  logic [1:0]          load_op;
+  logic [LINE_WIDTH:0] load_addr;
+  logic [255:0]        load_data;
+  logic [31:0]         load_mask;
+  logic                load_last;
+
+  always_comb begin
+    if (second_valid) begin
+      port_load = second_targets;
+      load_op   = MESSAGE_UPDATE;
+      load_addr = {second_line, 1'b1};
+      load_data = line_data[511:256];
+      load_mask = line_mask[63:32];
+      load_last = 1'b1;
+    end else begin
+      port_load = first_beat ? stage_two_targets : '0;
+      load_op   = stage_two_op;
+      load_addr = {stage_two_line, first_upper && stage_two_op == MESSAGE_UPDATE};
+      load_last = first_last || stage_two_op != MESSAGE_UPDATE;
+      if (stage_two_op != MESSAGE_UPDATE) begin
+        load_data = '0;
+        load_mask = '0;
+      end else if (first_upper) begin
+        load_data = line_data[511:256];
+        load_mask = line_mask[63:32];
+      end else begin
+        load_data = line_data[255:0];
+        load_mask = line_mask[31:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= port_load;
+    end
+  end
+
+  for (genvar port = 0; port < CLUSTERS; port++) begin : g_port
+    logic port_clock;
+
+    iocu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_load[port]),
+      .test_enable (scan_en),
+      .gated_clk   (port_clock)
+    );
+
+    logic [1:0]          op_held;
+    logic [LINE_WIDTH:0] addr_held;
+    logic [255:0]        data_held;
+    logic [31:0]         mask_held;
+    logic                last_held;
+
+    always_ff @(posedge port_clock) begin
+      op_held   <= load_op;
+      addr_held <= load_addr;
+      data_held <= load_data;
+      mask_held <= load_mask;
+      last_held <= load_last;
+    end
+
+    assign port_op[port]   = op_held;
+    assign port_addr[port] = addr_held;
+    assign port_data[port] = data_held;
+    assign port_mask[port] = mask_held;
+    assign port_last[port] = last_held;
+  end
+
+  // completion of updates and invalidates: the last beat is in the port registers
+  logic first_only;
+
+  assign first_only     = stage_two_valid && stage_two_halves != 2'b11 && stage_two_op != MESSAGE_REPORT_DONE;
+  assign job_done       = second_valid || first_only;
+  assign job_done_entry = second_valid ? second_entry : stage_two_entry;
+
+  // events
+  logic [CLUSTERS-1:0] message_start;
+
+  assign message_start     = first_beat ? stage_two_targets : '0;
+  assign event_updates     = (stage_two_op == MESSAGE_UPDATE) ? count_ones(message_start) : '0;
+  assign event_invalidates = (stage_two_op == MESSAGE_INVALIDATE) ? count_ones(message_start) : '0;
+
+  // invalidates waiting for inv_done, per port
+  for (genvar port = 0; port < CLUSTERS; port++) begin : g_invalidate
+    logic [ENTRIES-1:0][INDEX_WIDTH-1:0] waiting;
+    logic [INDEX_WIDTH-1:0]              waiting_head;
+    logic [INDEX_WIDTH-1:0]              waiting_tail;
+    logic                                waiting_push;
+
+    assign waiting_push = first_beat && stage_two_op == MESSAGE_INVALIDATE && stage_two_targets[port];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        waiting_head <= '0;
+        waiting_tail <= '0;
+      end else begin
+        if (inv_done_seen[port]) begin
+          waiting_head <= wrap_add(waiting_head, 2'd1);
+        end
+        if (waiting_push) begin
+          waiting_tail <= wrap_add(waiting_tail, 2'd1);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (waiting_push) begin
+        waiting[waiting_tail] <= stage_two_entry;
+      end
+    end
+
+    assign inv_done_valid[port] = inv_done_seen[port];
+    assign inv_done_entry[port] = waiting[waiting_head];
+  end
+
+  // credits never exceed their reset value and the queue never overflows
+  for (genvar port = 0; port < CLUSTERS; port++) begin : g_check
+    assert property (@(posedge clk) disable iff (!reset_n) credits[port] <= CREDIT_WIDTH'(UPDATE_CREDITS));
+  end
+  assert property (@(posedge clk) disable iff (!reset_n) job_count <= (JOB_WIDTH+1)'(JOB_DEPTH));
+
+endmodule
