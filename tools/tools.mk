@@ -8,6 +8,7 @@ SYNTH     := gatesyn
 PNR       := laypnr
 SIM       := poppy
 EQCHECK   := eqcheck
+OPENROAD  := openroad
 
 ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 export ASAP7_DIR
