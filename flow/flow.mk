@@ -1,0 +1,59 @@
+# Layout stages: floorplan, scan swap and global placement
+
+FLOW_HOME         ?= /opt/orfs/flow
+PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT            ?= $(BUILD)/layout
+FLOORPLAN_NETLIST ?= $(BUILD)/synth/iocu.v
+LAYOUT_SDC        ?= constraints/iocu_func.sdc
+LAYOUT_THREADS    ?= 8
+
+
+LAYOUT_ENV         = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT) NETLIST=$(FLOORPLAN_NETLIST) \
+                     SDC_FILES="$(LAYOUT_SDC)"
+LAYOUT_COMMON      = flow/settings.tcl flow/load.tcl
+LAYOUT_CONSTRAINTS = $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
+
+# Each stage runs again only when the checksum of its inputs changes, not their dates. The previous stage is
+# an input through its DEF, which holds the same design as its database.
+define input_sum
+	@mkdir -p $(LAYOUT)
+	@{ echo "$(FLOORPLAN_NETLIST) $(LAYOUT_SDC) $(PLATFORM_DIR)"; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define run_stage
+	$(LAYOUT_ENV) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(LAYOUT)/$(2).log 2>&1 \
+	  || { tail -30 $(LAYOUT)/$(2).log; exit 1; }
+endef
+
+FLOORPLAN_INPUTS = $(LAYOUT_COMMON) $(FLOORPLAN_NETLIST) $(LAYOUT_CONSTRAINTS) \
+                   flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl
+SCAN_INPUTS      = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/1_floorplan.def flow/scan.tcl flow/scan_swap.tcl
+PLACE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/2_scan.def flow/scan.tcl flow/place.tcl \
+                   flow/density.tcl
+
+.PHONY: floorplan place check-floorplan FORCE
+floorplan: $(LAYOUT)/1_floorplan.def
+place: $(LAYOUT)/3_place.def $(LAYOUT)/3_place.png
+
+$(LAYOUT)/1_floorplan.sum: FORCE
+	$(call input_sum,$@,$(FLOORPLAN_INPUTS))
+$(LAYOUT)/2_scan.sum: $(LAYOUT)/1_floorplan.def FORCE
+	$(call input_sum,$@,$(SCAN_INPUTS))
+$(LAYOUT)/3_place.sum: $(LAYOUT)/2_scan.def FORCE
+	$(call input_sum,$@,$(PLACE_INPUTS))
+
+$(LAYOUT)/1_floorplan.def: $(LAYOUT)/1_floorplan.sum
+	$(call run_stage,floorplan,1_floorplan)
+$(LAYOUT)/2_scan.def: $(LAYOUT)/2_scan.sum
+	$(call run_stage,scan_swap,2_scan)
+$(LAYOUT)/3_place.def: $(LAYOUT)/3_place.sum
+	$(call run_stage,place,3_place)
+
+$(LAYOUT)/3_place.png: $(LAYOUT)/3_place.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT)/3_place_picture.log 2>&1 \
+	  || { tail -30 $(LAYOUT)/3_place_picture.log; exit 1; }
+
+check-floorplan: $(LAYOUT)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl

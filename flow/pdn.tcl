@@ -1,0 +1,44 @@
+# Power grid: M1 and M2 rails, straps on M9, via stacks down to the rails and the macros' M4 pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform's RC deck gives M8 and M9 no resistance, which stops any drop analysis of this grid. These are
+# the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# standard cells
+# VDD and VSS straps alternate at half the pitch, so every row segment between macros, the narrowest being the
+# merge channels, lies under at least one strap of each net. The pattern is centred on the core, so the end
+# strips get both nets too.
+# The stacks down to the rails keep M3 to M7 at their least width, so that they take few signal tracks.
+# Horizontal straps on M8 were left out: every M8 strap crosses the M9 stacks of the rails beneath it, and the
+# grid generator then made neither the M8 to M9 vias there nor the stacks, leaving rail segments unconnected.
+proc strap_offset {length} {
+  global strap_pitch strap_width
+  set pairs [expr {int(($length - $strap_pitch / 2 - $strap_width) / $strap_pitch) + 1}]
+  set span [expr {($pairs - 1) * $strap_pitch + $strap_pitch / 2 + $strap_width}]
+  return [format %.3f [expr {($length - $span) / 2}]]
+}
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
+  -offset [strap_offset $core_width]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $strap_layer] -max_columns 2 -min_width_layers {M3 M4 M5 M6 M7 M8}
+
+# macros
+define_pdn_grid -name macros -macro -cells [list $filter_master $merge_master] -voltage_domains CORE \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid macros -layers [list M4 $strap_layer] -max_columns 2 -min_width_layers {M5 M6 M7 M8}
+
+pdngen
+global_connect
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}

@@ -1,0 +1,25 @@
+# Pictures of a placed DEF: the layout and its placement density
+set platform $::env(PLATFORM_DIR)
+set def $::env(PICTURE_DEF)
+set image $::env(PICTURE_IMAGE)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x256 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $def
+
+# The supply wiring is taken out of this session, which writes nothing back, or its rails cover the cells.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+save_image -resolution 0.2 $image
+save_image -resolution 0.2 -display_option {{Heat Maps/Placement Density} true} [file rootname $image]_density.png
+save_image -resolution 0.2 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+  [file rootname $image]_rudy.png
