@@ -1,3 +1,0 @@
-# Layout tool commands, where tools.mk leaves them undefined
-PNR      ?= laypnr
-OPENROAD ?= openroad
