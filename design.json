@@ -18,12 +18,27 @@
     "rtl/iocu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "iocu_tb",
-    "files": ["tb/iocu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/iocu_tb_pkg.sv",
+      "tb/iocu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -39,13 +54,28 @@
       "+test=parity",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/iocu_ref.py",
-  "macros": ["fakeram7_256x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/iocu_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_line", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/iocu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_line",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1140 @@
+// Self-checking top-level testbench of the I/O coherency unit
+
+`timescale 1ns/1ps
+
+`define EXPECT(condition, message) \
+  begin \
+    env.checks++; \
+    if (!(condition)) env.fail(message); \
+  end
+
+module iocu_tb;
+  import iocu_tb_pkg::*;
+
+  iocu_tb_env env;
+  bit start = 1'b0;
+
+  //--------------------------------------------------------------------------
+  // Ports
+  //--------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  logic                    io_awvalid = 1'b0;
+  logic                    io_awready;
+  logic [IO_ID_WIDTH-1:0]  io_awid = '0;
+  logic [39:0]             io_awaddr = '0;
+  logic [7:0]              io_awlen = '0;
+  logic [2:0]              io_awsize = '0;
+  logic [1:0]              io_awburst = '0;
+  logic [3:0]              io_awsnoop = '0;
+  logic [1:0]              io_awdomain = '0;
+  logic                    io_wvalid = 1'b0;
+  logic                    io_wready;
+  logic [255:0]            io_wdata = '0;
+  logic [31:0]             io_wstrb = '0;
+  logic                    io_wlast = 1'b0;
+  logic                    io_bvalid;
+  logic                    io_bready = 1'b0;
+  logic [IO_ID_WIDTH-1:0]  io_bid;
+  logic [1:0]              io_bresp;
+  logic                    io_arvalid = 1'b0;
+  logic                    io_arready;
+  logic [IO_ID_WIDTH-1:0]  io_arid = '0;
+  logic [39:0]             io_araddr = '0;
+  logic [7:0]              io_arlen = '0;
+  logic [2:0]              io_arsize = '0;
+  logic                    io_rvalid;
+  logic                    io_rready = 1'b0;
+  logic [IO_ID_WIDTH-1:0]  io_rid;
+  logic [255:0]            io_rdata;
+  logic [1:0]              io_rresp;
+  logic                    io_rlast;
+
+  logic                    mem_awvalid;
+  logic                    mem_awready = 1'b0;
+  logic [MEM_ID_WIDTH-1:0] mem_awid;
+  logic [39:6]             mem_awaddr;
+  logic                    mem_wvalid;
+  logic                    mem_wready = 1'b0;
+  logic [255:0]            mem_wdata;
+  logic [31:0]             mem_wstrb;
+  logic                    mem_wlast;
+  logic                    mem_bvalid = 1'b0;
+  logic                    mem_bready;
+  logic [MEM_ID_WIDTH-1:0] mem_bid = '0;
+  logic [1:0]              mem_bresp = '0;
+
+  logic                    upd0_valid, upd1_valid, upd2_valid, upd3_valid;
+  logic [1:0]              upd0_op, upd1_op, upd2_op, upd3_op;
+  logic [39:5]             upd0_addr, upd1_addr, upd2_addr, upd3_addr;
+  logic [255:0]            upd0_data, upd1_data, upd2_data, upd3_data;
+  logic [31:0]             upd0_mask, upd1_mask, upd2_mask, upd3_mask;
+  logic                    upd0_last, upd1_last, upd2_last, upd3_last;
+  logic                    upd0_credit, upd1_credit, upd2_credit, upd3_credit;
+  logic                    upd0_inv_done, upd1_inv_done, upd2_inv_done, upd3_inv_done;
+
+  logic                    rpt0_valid, rpt1_valid, rpt2_valid, rpt3_valid;
+  logic                    rpt0_ready, rpt1_ready, rpt2_ready, rpt3_ready;
+  logic [1:0]              rpt0_op, rpt1_op, rpt2_op, rpt3_op;
+  logic [39:6]             rpt0_addr, rpt1_addr, rpt2_addr, rpt3_addr;
+
+  logic                    scan_en = 1'b0;
+  logic [15:0]             scan_in = '0;
+  logic [15:0]             scan_out;
+
+  iocu dut (.*);
+
+  // cluster side as arrays
+  logic [3:0]   upd_credit = '0;
+  logic [3:0]   upd_inv_done = '0;
+  logic [3:0]   rpt_valid = '0;
+  logic [1:0]   rpt_op [4] = '{default: '0};
+  logic [39:6]  rpt_addr [4] = '{default: '0};
+  logic [3:0]   upd_valid;
+  logic [3:0]   upd_last;
+  logic [3:0]   rpt_ready;
+  logic [1:0]   upd_op [4];
+  logic [39:5]  upd_addr [4];
+  logic [255:0] upd_data [4];
+  logic [31:0]  upd_mask [4];
+
+  assign {upd3_credit, upd2_credit, upd1_credit, upd0_credit} = upd_credit;
+  assign {upd3_inv_done, upd2_inv_done, upd1_inv_done, upd0_inv_done} = upd_inv_done;
+  assign {rpt3_valid, rpt2_valid, rpt1_valid, rpt0_valid} = rpt_valid;
+  assign rpt0_op = rpt_op[0];
+  assign rpt1_op = rpt_op[1];
+  assign rpt2_op = rpt_op[2];
+  assign rpt3_op = rpt_op[3];
+  assign rpt0_addr = rpt_addr[0];
+  assign rpt1_addr = rpt_addr[1];
+  assign rpt2_addr = rpt_addr[2];
+  assign rpt3_addr = rpt_addr[3];
+  assign upd_valid = {upd3_valid, upd2_valid, upd1_valid, upd0_valid};
+  assign upd_last = {upd3_last, upd2_last, upd1_last, upd0_last};
+  assign rpt_ready = {rpt3_ready, rpt2_ready, rpt1_ready, rpt0_ready};
+  assign upd_op[0] = upd0_op;
+  assign upd_op[1] = upd1_op;
+  assign upd_op[2] = upd2_op;
+  assign upd_op[3] = upd3_op;
+  assign upd_addr[0] = upd0_addr;
+  assign upd_addr[1] = upd1_addr;
+  assign upd_addr[2] = upd2_addr;
+  assign upd_addr[3] = upd3_addr;
+  assign upd_data[0] = upd0_data;
+  assign upd_data[1] = upd1_data;
+  assign upd_data[2] = upd2_data;
+  assign upd_data[3] = upd3_data;
+  assign upd_mask[0] = upd0_mask;
+  assign upd_mask[1] = upd1_mask;
+  assign upd_mask[2] = upd2_mask;
+  assign upd_mask[3] = upd3_mask;
+
+  //--------------------------------------------------------------------------
+  // Sampling and driving
+  //--------------------------------------------------------------------------
+
+  function automatic bit ports_ready();
+    return io_awready || io_wready || io_arready || (rpt_ready != 0) || mem_bready;
+  endfunction
+
+  always @(posedge clk) begin
+    sample_t sample;
+    drive_t drive;
+    sample.rst_n = rst_n;
+    sample.io_awvalid = io_awvalid;
+    sample.io_awready = io_awready;
+    sample.io_awid = io_awid;
+    sample.io_awaddr = io_awaddr;
+    sample.io_awlen = io_awlen;
+    sample.io_awsize = io_awsize;
+    sample.io_awburst = io_awburst;
+    sample.io_awsnoop = io_awsnoop;
+    sample.io_awdomain = io_awdomain;
+    sample.io_wvalid = io_wvalid;
+    sample.io_wready = io_wready;
+    sample.io_wdata = io_wdata;
+    sample.io_wstrb = io_wstrb;
+    sample.io_wlast = io_wlast;
+    sample.io_bvalid = io_bvalid;
+    sample.io_bready = io_bready;
+    sample.io_bid = io_bid;
+    sample.io_bresp = io_bresp;
+    sample.io_arvalid = io_arvalid;
+    sample.io_arready = io_arready;
+    sample.io_arid = io_arid;
+    sample.io_araddr = io_araddr;
+    sample.io_arlen = io_arlen;
+    sample.io_arsize = io_arsize;
+    sample.io_rvalid = io_rvalid;
+    sample.io_rready = io_rready;
+    sample.io_rid = io_rid;
+    sample.io_rdata = io_rdata;
+    sample.io_rresp = io_rresp;
+    sample.io_rlast = io_rlast;
+    sample.mem_awvalid = mem_awvalid;
+    sample.mem_awready = mem_awready;
+    sample.mem_awid = mem_awid;
+    sample.mem_awaddr = mem_awaddr;
+    sample.mem_wvalid = mem_wvalid;
+    sample.mem_wready = mem_wready;
+    sample.mem_wdata = mem_wdata;
+    sample.mem_wstrb = mem_wstrb;
+    sample.mem_wlast = mem_wlast;
+    sample.mem_bvalid = mem_bvalid;
+    sample.mem_bready = mem_bready;
+    sample.upd_valid = upd_valid;
+    sample.upd_last = upd_last;
+    sample.upd_credit = upd_credit;
+    sample.upd_inv_done = upd_inv_done;
+    sample.rpt_valid = rpt_valid;
+    sample.rpt_ready = rpt_ready;
+    for (int c = 0; c < 4; c++) begin
+      sample.upd_op[c] = upd_op[c];
+      sample.upd_addr[c] = upd_addr[c];
+      sample.upd_data[c] = upd_data[c];
+      sample.upd_mask[c] = upd_mask[c];
+      sample.rpt_op[c] = rpt_op[c];
+      sample.rpt_addr[c] = rpt_addr[c];
+    end
+    env.clock_edge(sample);
+    drive = env.d;
+    io_awvalid <= drive.awvalid;
+    if (drive.awvalid) begin
+      io_awid <= drive.aw.id;
+      io_awaddr <= drive.aw.addr;
+      io_awlen <= drive.aw.len;
+      io_awsize <= drive.aw.size;
+      io_awburst <= drive.aw.burst;
+      io_awsnoop <= drive.aw.snoop;
+      io_awdomain <= drive.aw.domain;
+    end
+    io_wvalid <= drive.wvalid;
+    if (drive.wvalid) begin
+      io_wdata <= drive.w.data;
+      io_wstrb <= drive.w.strobe;
+      io_wlast <= drive.w.last;
+    end
+    io_arvalid <= drive.arvalid;
+    if (drive.arvalid) begin
+      io_arid <= drive.ar.id;
+      io_araddr <= drive.ar.addr;
+      io_arlen <= drive.ar.len;
+      io_arsize <= drive.ar.size;
+    end
+    io_bready <= drive.bready;
+    io_rready <= drive.rready;
+    rpt_valid <= drive.rpt_valid;
+    for (int c = 0; c < 4; c++) begin
+      if (drive.rpt_valid[c]) begin
+        rpt_op[c] <= drive.rpt_op[c];
+        rpt_addr[c] <= drive.rpt_line[c];
+      end
+    end
+    mem_awready <= drive.mem_awready;
+    mem_wready <= drive.mem_wready;
+    mem_bvalid <= drive.mem_bvalid;
+    mem_bid <= MEM_ID_WIDTH'(drive.mem_bid);
+    mem_bresp <= drive.mem_bresp;
+    upd_credit <= drive.credit;
+    upd_inv_done <= drive.inv_done;
+    if (env.cycle > env.watchdog_cycles && !env.finished) begin
+      $display("MISMATCH cycle %0d: watchdog expired in test %s", env.cycle, env.test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Test steps
+  //--------------------------------------------------------------------------
+
+  task automatic tick(int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int start_cycle;
+    start_cycle = env.cycle;
+    while (!env.bench_idle() && env.cycle - start_cycle < limit) @(negedge clk);
+    env.expect_idle(what, limit);
+  endtask
+
+  // Assert rst_n between edges, hold it, and release it between edges.
+  task automatic reset_unit(int low_cycles, real assert_fraction, real release_fraction);
+    @(posedge clk);
+    #(env.period_ns * assert_fraction);
+    rst_n = 1'b0;
+    env.bench_reset();
+    #(env.period_ns * 0.05);
+    `EXPECT(!ports_ready(), "a ready output is still high just after rst_n fell")
+    repeat (low_cycles) @(posedge clk);
+    #(env.period_ns * release_fraction);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_unit_ready();
+    while (!env.unit_ready) @(negedge clk);
+  endtask
+
+  task automatic read_all_registers();
+    foreach (env.register_offsets[i]) env.config_read(env.register_offsets[i]);
+    wait_idle(400, "register reads");
+  endtask
+
+  // allocate lines and wait until each cluster holds them
+  task automatic allocate_and_wait(int c, line_t line);
+    `EXPECT(env.cluster_allocate(c, line, 0), $sformatf("bench: cluster %0d cannot allocate %h", c, line))
+    wait_idle(400, "allocate");
+  endtask
+
+  task automatic final_checks();
+    wait_idle(3000, "end of test");
+    env.final_compare();
+  endtask
+
+  task automatic finish_run();
+    $display("BENCH test %s seed %0d: %0d checks, %0d failures, %0d cycles", env.test_name, env.seed, env.checks, env.failures, env.cycle);
+    env.finished = 1'b1;
+    if (env.failures == 0 && env.checks > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Random traffic
+  //--------------------------------------------------------------------------
+
+  task automatic random_traffic(int cycles);
+    for (int t = 0; t < cycles; t++) begin
+      if (env.aw_queue.size() < 3 && env.random_percent(45)) env.queue_random_write();
+      for (int c = 0; c < 4; c++) begin
+        if (env.report_queue[c].size() < 2 && env.random_percent(12)) env.random_report(c);
+        if (env.random_percent(1)) env.credit_hold_until[c] = env.cycle + env.random_range(10, 60);
+      end
+      if (env.ar_queue.size() < 2 && env.random_percent(2)) env.config_read(12'h000);
+      tick();
+    end
+  endtask
+
+  task automatic test_random();
+    env.build_random_pool();
+    env.random_settings();
+    env.memory_error[env.random_pool[25]] = RESP_SLVERR;
+    env.memory_error[env.random_pool[30]] = RESP_DECERR;
+    if (env.trace_on) begin
+      $display("TRACE %0d MEMERR %h %h", env.cycle, env.random_pool[25], RESP_SLVERR);
+      $display("TRACE %0d MEMERR %h %h", env.cycle, env.random_pool[30], RESP_DECERR);
+    end
+    random_traffic(1500);
+    wait_idle(3000, "random traffic");
+    read_all_registers();
+    final_checks();
+    `EXPECT(env.count_back_invalidate > 0 && env.count_hit > 0 && env.count_update > 0, $sformatf("random traffic reached no back-invalidation (%0d) or hit (%0d)",
+           env.count_back_invalidate, env.count_hit))
+    $display("BENCH random: %0d writes, %0d reports, %0d hits, %0d updates, %0d back-invalidations, %0d memory writes",
+             env.writes.size(), env.count_report, env.count_hit, env.count_update, env.count_back_invalidate, env.count_write);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Workload and latency
+  //--------------------------------------------------------------------------
+
+  task automatic test_workload();
+    line_t held [$];
+    line_t churn [$];
+    line_t repeated;
+    int total;
+    int first;
+    int last;
+    int turn;
+    real cycles_per_line;
+
+    // lines held by one or two clusters give the hits
+    for (int i = 0; i < 32; i++) begin
+      line_t line;
+      line = env.make_line(100 + i, 16 + 3 * i, i % 4);
+      held.push_back(line);
+      void'(env.cluster_allocate(i % 4, line, 0));
+      if (i % 3 == 0) void'(env.cluster_allocate((i + 1) % 4, line, 0));
+    end
+    repeated = env.make_line(7, 200, 3);
+    env.aw_with_data = 1'b1;
+    void'(env.cluster_allocate(2, repeated, 0));
+    wait_idle(1000, "workload set-up");
+    for (int c = 0; c < 4; c++) env.credit_delay[c] = 2;
+
+    // full-line writes: hits and misses, a repeated line every 8 lines, a report about every 8 cycles
+    total = 1000;
+    turn = 0;
+    for (int n = 0; n < total; n++) begin
+      line_t target;
+      int kind;
+      if (n % 8 == 7) target = repeated;
+      else if (n % 2 == 0) target = held[env.random_range(0, held.size() - 1)];
+      else target = env.make_line(2000 + n, env.random_range(0, 255), env.random_range(0, 3));
+      kind = (n % 3 == 0) ? KIND_UNIQUE : KIND_LINE_UNIQUE;
+      if (n % 8 == 3 || n % 8 == 5) kind = KIND_NOSNOOP;
+      void'(env.write_line(kind, target, '1, 0));
+      while (env.aw_queue.size() >= 3) begin
+        if (env.cycle % 8 == 0) begin
+          int c;
+          c = turn % 4;
+          if (turn % 2 == 0 || churn.size() == 0) begin
+            line_t line;
+            line = env.make_line(3000 + turn, env.random_range(0, 255), env.random_range(0, 3));
+            if (env.cluster_allocate(c, line, 0)) churn.push_back(line);
+          end else begin
+            for (int i = 0; i < churn.size(); i++) begin
+              if (env.cluster_evict(c, churn[i], 0)) begin
+                churn.delete(i);
+                break;
+              end
+            end
+          end
+          turn++;
+        end
+        tick();
+      end
+    end
+    wait_idle(2000, "workload");
+
+    // steady state: skip the first 100 and the last 50 lines
+    first = 100;
+    last = total - 50;
+    cycles_per_line = real'(env.writes[last].last_w_cycle - env.writes[first].last_w_cycle) / real'(last - first);
+    $display("FIGURE cycles_per_line %0.2f", cycles_per_line);
+    `EXPECT(cycles_per_line <= 2.0, $sformatf("sustained %0.3f cycles a line, more than 2", cycles_per_line))
+    `EXPECT(env.count_hit > 300 && env.count_report > 100, $sformatf("workload mix: %0d hits, %0d reports", env.count_hit, env.count_report))
+    read_all_registers();
+    final_checks();
+  endtask
+
+  task automatic test_latency();
+    line_t line;
+    int latency;
+    int index;
+    int seq;
+
+    line = env.make_line(8'h55, 8'h10, 1);
+    allocate_and_wait(0, line);
+    allocate_and_wait(3, line);
+
+    // WriteLineUnique: AW and W beat 0 in one cycle, W beat 1 in the next
+    for (int kind = KIND_UNIQUE; kind <= KIND_LINE_UNIQUE; kind++) begin
+      tick(10);
+      void'(env.write_line(kind, line, '1, env.cycle + 2));
+      wait_idle(200, "latency write");
+      index = env.writes.size() - 1;
+      seq = env.writes[index].first_seq;
+      latency = env.orders[seq].first_update_cycle - env.writes[index].last_w_cycle;
+      `EXPECT(env.writes[index].last_w_cycle == env.writes[index].cycle + 1, "latency write: W beats not back to back with AW")
+      `EXPECT(env.orders[seq].mem_issue_cycle == env.writes[index].cycle + 4,
+             $sformatf("memory write issued %0d cycles after AW, 4 stated", env.orders[seq].mem_issue_cycle - env.writes[index].cycle))
+      `EXPECT(latency == 8, $sformatf("first update beat %0d cycles after the last W beat, 8 stated", latency))
+      `EXPECT(latency <= 10, $sformatf("first update beat %0d cycles after the last W beat, more than 10", latency))
+      if (kind == KIND_LINE_UNIQUE) $display("FIGURE update_latency_cycles %0d", latency);
+    end
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Races at one line
+  //--------------------------------------------------------------------------
+
+  task automatic check_same_cycle(int id, int c, string what);
+    `EXPECT(env.last_aw_cycle.exists(id) && env.last_aw_cycle[id] == env.last_report_cycle[c],
+           $sformatf("%s: write and report handshakes not in one cycle (%0d, %0d)", what, env.last_aw_cycle.exists(id) ? env.last_aw_cycle[id] : -1,
+                     env.last_report_cycle[c]))
+  endtask
+
+  task automatic test_race_upgrade();
+    line_t line_a;
+    line_t line_b;
+    line_t line_c;
+    line_t line_d;
+    int id;
+    int t;
+
+    line_a = env.make_line(8'h21, 8'h01, 0);
+    line_b = env.make_line(8'h22, 8'h02, 1);
+    line_c = env.make_line(8'h23, 8'h03, 2);
+    line_d = env.make_line(8'h24, 8'h04, 3);
+    allocate_and_wait(0, line_a);
+    allocate_and_wait(2, line_b);
+    allocate_and_wait(0, line_c);
+    allocate_and_wait(1, line_c);
+    allocate_and_wait(0, line_d);
+
+    // write and upgrade in one cycle: the write is first, its update is merged under the store
+    t = env.cycle + 3;
+    id = env.write_line(KIND_LINE_UNIQUE, line_a, '1, t);
+    `EXPECT(env.cluster_upgrade(0, line_a, env.random_line(), env.random_store_mask(), t), "bench: upgrade refused")
+    wait_idle(300, "write and upgrade in one cycle");
+    check_same_cycle(id, 0, "write and upgrade");
+
+    // upgrade one cycle ahead: the update comes after the report done and overwrites the store
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_upgrade(0, line_a, env.random_line(), env.random_store_mask(), t), "bench: upgrade refused")
+    id = env.write_line(KIND_UNIQUE, line_a, env.random_mask64(), t + 1);
+    wait_idle(300, "upgrade then write");
+
+    // partial write and upgrade in one cycle, both halves
+    t = env.cycle + 3;
+    id = env.queue_write({line_a, 6'h08}, 8'd5, 3'd3, BURST_INCR, 4'b0000, 2'b01, '1, t, 0);
+    `EXPECT(env.cluster_upgrade(0, line_a, env.random_line(), 64'h00FF_FF00_0FF0_FF00, t), "bench: upgrade refused")
+    wait_idle(300, "partial write and upgrade");
+    check_same_cycle(id, 0, "partial write and upgrade");
+
+    // write and allocate in one cycle: the write misses the new holder, whose fill sees the write
+    t = env.cycle + 3;
+    id = env.write_line(KIND_LINE_UNIQUE, line_b, '1, t);
+    `EXPECT(env.cluster_allocate(3, line_b, t), "bench: allocate refused")
+    wait_idle(300, "write and allocate in one cycle");
+    check_same_cycle(id, 3, "write and allocate");
+
+    // allocate one cycle ahead: the new holder gets the update after its report done
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_allocate(1, line_b, t), "bench: allocate refused")
+    id = env.write_line(KIND_UNIQUE, line_b, env.random_mask64(), t + 1);
+    wait_idle(300, "allocate then write");
+
+    // a write and all four report channels in one cycle: inbound first, then clusters 0 to 3
+    t = env.cycle + 3;
+    id = env.write_line(KIND_LINE_UNIQUE, line_c, env.random_mask64() | 64'h1, t);
+    `EXPECT(env.cluster_reserved(0, line_c, t), "bench: reserved report refused")
+    `EXPECT(env.cluster_evict(1, line_c, t), "bench: evict refused")
+    `EXPECT(env.cluster_allocate(2, line_c, t), "bench: allocate refused")
+    `EXPECT(env.cluster_allocate(3, line_c, t), "bench: allocate refused")
+    wait_idle(400, "write and four reports in one cycle");
+    check_same_cycle(id, 0, "write and four reports");
+    check_same_cycle(id, 3, "write and four reports");
+
+    // AW ahead of the upgrade but W beats after it: the write is still first
+    t = env.cycle + 3;
+    id = env.queue_write({line_d, 6'd0}, 8'd1, 3'd5, BURST_INCR, 4'b0000, 2'b10, '1, t, 6);
+    `EXPECT(env.cluster_upgrade(0, line_d, env.random_line(), env.random_store_mask(), t + 2), "bench: upgrade refused")
+    wait_idle(300, "late write data");
+
+    // W beats ahead of the AW, upgrade between them: the upgrade is first
+    t = env.cycle + 6;
+    `EXPECT(env.cluster_upgrade(0, line_d, env.random_line(), env.random_store_mask(), t), "bench: upgrade refused")
+    id = env.queue_write({line_d, 6'd0}, 8'd1, 3'd5, BURST_INCR, 4'b0000, 2'b10, '1, t + 1, -4);
+    wait_idle(300, "early write data");
+
+    // the same race with update credits held back
+    env.credit_hold_until[0] = env.cycle + 40;
+    t = env.cycle + 3;
+    id = env.write_line(KIND_LINE_UNIQUE, line_a, '1, t);
+    `EXPECT(env.cluster_upgrade(0, line_a, env.random_line(), env.random_store_mask(), t), "bench: upgrade refused")
+    wait_idle(400, "write and upgrade without credits");
+    check_same_cycle(id, 0, "write and upgrade without credits");
+    final_checks();
+  endtask
+
+  // wait until every request has its response, with credits possibly held back
+  task automatic wait_responses(int limit, string what);
+    int start;
+    start = env.cycle;
+    while ((env.b_index != env.writes.size() || env.aw_queue.size() != 0) && env.cycle - start < limit) tick();
+    `EXPECT(env.b_index == env.writes.size() && env.aw_queue.size() == 0, $sformatf("%s: not done after %0d cycles: %s", what, limit, env.outstanding()))
+  endtask
+
+  line_t full_set [16];
+  line_t victim_line;
+  int    victim_owner;
+
+  // Allocate sixteen lines of one set, each by one cluster, and find the line that the next allocate will evict.
+  task automatic fill_set(int bank, int set, int tag_base);
+    for (int w = 0; w < 16; w++) begin
+      full_set[w] = env.make_line(tag_base + w, set, bank);
+      void'(env.cluster_allocate(w % 4, full_set[w], 0));
+    end
+    wait_idle(800, "full set");
+    victim_line = env.line_in_way(bank, set, env.victim_pointer[bank]);
+    victim_owner = env.first_holder(victim_line);
+    `EXPECT(victim_owner >= 0, "bench: full set without a victim holder")
+  endtask
+
+  // C1: an evict of the victim line waits behind the victim's invalidate, here held back by credits
+  task automatic victim_then_evict_without_credits();
+    line_t incoming;
+    line_t extra [8];
+    int t;
+    fill_set(3, 8'h44, 16'h300);
+    incoming = env.make_line(16'h3F0, 8'h44, 3);
+    for (int i = 0; i < 8; i++) begin
+      extra[i] = env.make_line(16'h380 + i, 8'h45 + i, 3);
+      void'(env.cluster_allocate(victim_owner, extra[i], 0));
+    end
+    wait_idle(400, "lines for the credits");
+    env.credit_hold_until[victim_owner] = env.cycle + 100000;
+    for (int i = 0; i < 8; i++) void'(env.write_line(KIND_LINE_UNIQUE, extra[i], '1, 0));
+    wait_responses(400, "credits used up");
+    void'(env.write_line(KIND_LINE_UNIQUE, extra[0], '1, 0));
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_allocate((victim_owner + 1) % 4, incoming, t), "bench: allocate refused")
+    `EXPECT(env.cluster_evict(victim_owner, victim_line, t + 1), "bench: evict refused")
+    tick(40);
+    `EXPECT(env.rd_pending[victim_owner].size() > 0, "evict of the victim completed while its invalidate waits for credits")
+    env.credit_hold_until[victim_owner] = 0;
+    wait_idle(800, "victim then evict without credits");
+  endtask
+
+  // C3: an allocate that chooses the victim, then an evict of the victim one cycle later
+  task automatic victim_then_evict();
+    int t;
+    fill_set(0, 8'h21, 16'h400);
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_allocate((victim_owner + 1) % 4, env.make_line(16'h4F0, 8'h21, 0), t), "bench: allocate refused")
+    `EXPECT(env.cluster_evict(victim_owner, victim_line, t + 1), "bench: evict refused")
+    wait_idle(400, "victim then evict");
+  endtask
+
+  // C8: an upgrade of the line that an allocate then picks as victim, and a write to it during the allocate
+  task automatic upgrade_victim_and_write();
+    int t;
+    fill_set(1, 8'h66, 16'h500);
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_upgrade(victim_owner, victim_line, env.random_line(), env.random_store_mask(), t), "bench: upgrade refused")
+    `EXPECT(env.cluster_allocate((victim_owner + 1) % 4, env.make_line(16'h5F0, 8'h66, 1), t + 1), "bench: allocate refused")
+    void'(env.write_line(KIND_LINE_UNIQUE, victim_line, env.random_mask64() | 64'h1, t + 3));
+    wait_idle(400, "upgrade of the victim and a write");
+  endtask
+
+  // C7: more requests than tracker entries to one full set at once
+  task automatic flood_full_set();
+    int t;
+    fill_set(1, 8'h77, 16'h600);
+    t = env.cycle + 3;
+    for (int i = 0; i < 12; i++) void'(env.write_line(i % 2 ? KIND_UNIQUE : KIND_LINE_UNIQUE, full_set[(i * 5) % 16], env.random_mask64() | 64'h1, t));
+    for (int i = 0; i < 8; i++) `EXPECT(env.cluster_allocate(i % 4, env.make_line(16'h6F0 + i, 8'h77, 1), t), "bench: allocate refused")
+    wait_idle(3000, "flood of one full set");
+  endtask
+
+  task automatic test_race_victim();
+    line_t set_lines [16];
+    line_t held [8];
+    line_t other;
+    line_t incoming;
+    line_t second;
+    int bank;
+    int set;
+    int t;
+    int k_index;
+    int victim_index;
+
+    bank = 2;
+    set = 8'h33;
+    for (int w = 0; w < 16; w++) set_lines[w] = env.make_line(16'h100 + w, set, bank);
+    for (int i = 0; i < 8; i++) held[i] = env.make_line(8'h40 + i, 8'h80 + i, i % 4);
+    other = env.make_line(8'h77, 8'h90, 0);
+    incoming = env.make_line(16'h200, set, bank);
+    second = env.make_line(16'h201, set, bank);
+
+    // a dirty victim in way 0 held by cluster 0, ways 1 to 15 by the others
+    allocate_and_wait(0, set_lines[0]);
+    `EXPECT(env.cluster_upgrade(0, set_lines[0], env.random_line(), env.random_store_mask(), 0), "bench: upgrade refused")
+    wait_idle(300, "dirty victim");
+    for (int w = 1; w < 16; w++) void'(env.cluster_allocate(1 + (w % 3), set_lines[w], 0));
+    for (int i = 0; i < 8; i++) void'(env.cluster_allocate(0, held[i], 0));
+    void'(env.cluster_allocate(1, other, 0));
+    wait_idle(600, "full set");
+
+    // port 0 runs out of credits, and one more update waits for them
+    env.credit_hold_until[0] = env.cycle + 100000;
+    for (int i = 0; i < 8; i++) void'(env.write_line(KIND_LINE_UNIQUE, held[i], '1, 0));
+    wait_responses(300, "credits used up");
+    void'(env.write_line(KIND_LINE_UNIQUE, held[0], '1, 0));
+    tick(20);
+    `EXPECT(env.beats_received[0] - env.credits_returned[0] == UPDATE_CREDITS,
+            $sformatf("port 0 has %0d beats out against %0d credits", env.beats_received[0] - env.credits_returned[0], UPDATE_CREDITS))
+
+    // back-invalidation, then a write and an allocation of the victim, and an update to another port
+    env.write_back_delay_low = 12;
+    env.write_back_delay_high = 12;
+    t = env.cycle + 2;
+    `EXPECT(env.cluster_allocate(1, incoming, t), "bench: allocate refused")
+    victim_index = env.writes.size() + env.aw_queue.size();
+    void'(env.write_line(KIND_LINE_UNIQUE, set_lines[0], '1, t + 1));
+    k_index = victim_index + 1;
+    void'(env.write_line(KIND_UNIQUE, other, '1, t + 2));
+    env.relaxed_sharing = 1'b1;
+    `EXPECT(env.cluster_allocate(2, set_lines[0], t + 3), "bench: allocate refused")
+    env.relaxed_sharing = 1'b0;
+    tick(60);
+    `EXPECT(env.holds.size() >= 1 && env.holds[0].line == set_lines[0] && env.holds[0].pending == 4'b0001,
+            "back-invalidation of way 0 towards cluster 0 expected")
+    `EXPECT(env.writes.size() > k_index, "writes after the back-invalidation not taken")
+    if (env.writes.size() > k_index) begin
+      `EXPECT(!env.orders[env.writes[victim_index].first_seq].mem_aw_done, "write to the victim line reached memory while the invalidate waits for credits")
+      `EXPECT(env.orders[env.writes[k_index].first_seq].sent[1] == 1'b0, "update to port 1 overtook a message held back on port 0")
+    end
+
+    // credits return, the victim is written back, then the waiting requests go on
+    env.credit_hold_until[0] = 0;
+    wait_idle(800, "back-invalidation");
+    if (env.writes.size() > k_index && env.holds.size() >= 1) begin
+      `EXPECT(env.holds[0].release_cycle > 0 && env.orders[env.writes[victim_index].first_seq].mem_issue_cycle > env.holds[0].release_cycle,
+              "victim write issued before inv_done")
+    end
+
+    // the pointer moved on: the next full-set allocation takes way 1, then way 2
+    `EXPECT(env.cluster_allocate(3, second, 0), "bench: allocate refused")
+    wait_idle(400, "second back-invalidation");
+    `EXPECT(env.victim_pointer[bank] == 3, $sformatf("victim pointer of bank %0d at %0d", bank, env.victim_pointer[bank]))
+    victim_then_evict_without_credits();
+    victim_then_evict();
+    upgrade_victim_and_write();
+    flood_full_set();
+    final_checks();
+  endtask
+
+  task automatic test_same_line();
+    line_t line_a;
+    line_t line_p;
+    line_t line_q;
+    line_t line_r;
+    line_t line_s;
+    line_t line_x;
+    int first;
+    int t;
+
+    line_a = env.make_line(8'h31, 8'h11, 1);
+    line_p = env.make_line(8'h32, 8'h12, 2);
+    line_q = env.make_line(8'h33, 8'h13, 3);
+    line_r = env.make_line(8'h34, 8'h14, 0);
+    line_s = env.make_line(8'h35, 8'h15, 1);
+    line_x = env.make_line(8'h36, 8'h16, 2);
+    allocate_and_wait(1, line_a);
+    allocate_and_wait(2, line_a);
+    allocate_and_wait(0, line_p);
+    allocate_and_wait(1, line_r);
+    allocate_and_wait(2, line_s);
+    allocate_and_wait(1, line_x);
+
+    // four writes to one line between writes to other lines, all back to back
+    first = env.writes.size();
+    t = env.cycle + 2;
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) void'(env.write_line(i % 4 == 0 ? KIND_LINE_UNIQUE : KIND_UNIQUE, line_a, i == 0 ? '1 : env.random_mask64(), t));
+      else void'(env.write_line(KIND_NOSNOOP, env.make_line(8'h60 + i, 8'h20 + i, i % 4), '1, t));
+    end
+    wait_idle(400, "writes to one line");
+    `EXPECT(env.writes[first + 7].last_w_cycle - env.writes[first].last_w_cycle == 14,
+            $sformatf("eight writes took %0d cycles of W, 14 expected", env.writes[first + 7].last_w_cycle - env.writes[first].last_w_cycle))
+
+    // write and upgrade in consecutive cycles, both orders
+    t = env.cycle + 3;
+    void'(env.write_line(KIND_UNIQUE, line_p, env.random_mask64(), t));
+    `EXPECT(env.cluster_upgrade(0, line_p, env.random_line(), env.random_store_mask(), t + 1), "bench: upgrade refused")
+    wait_idle(300, "write then upgrade");
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_upgrade(0, line_p, env.random_line(), env.random_store_mask(), t), "bench: upgrade refused")
+    void'(env.write_line(KIND_UNIQUE, line_p, env.random_mask64(), t + 1));
+    wait_idle(300, "upgrade then write");
+
+    // write and allocate in consecutive cycles, both orders
+    t = env.cycle + 3;
+    void'(env.write_line(KIND_LINE_UNIQUE, line_q, '1, t));
+    `EXPECT(env.cluster_allocate(3, line_q, t + 1), "bench: allocate refused")
+    wait_idle(300, "write then allocate");
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_allocate(0, line_q, t), "bench: allocate refused")
+    void'(env.write_line(KIND_LINE_UNIQUE, line_q, env.random_mask64(), t + 1));
+    wait_idle(300, "allocate then write");
+
+    // write and evict in consecutive cycles, both orders
+    t = env.cycle + 3;
+    void'(env.write_line(KIND_UNIQUE, line_r, env.random_mask64(), t));
+    `EXPECT(env.cluster_evict(1, line_r, t + 1), "bench: evict refused")
+    wait_idle(300, "write then evict");
+    allocate_and_wait(1, line_r);
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_evict(1, line_r, t), "bench: evict refused")
+    void'(env.write_line(KIND_UNIQUE, line_r, env.random_mask64(), t + 1));
+    wait_idle(300, "evict then write");
+
+    // a dirty line evicted right after a write: the update goes into the write-back
+    `EXPECT(env.cluster_upgrade(2, line_s, env.random_line(), env.random_store_mask(), 0), "bench: upgrade refused")
+    wait_idle(300, "dirty line");
+    t = env.cycle + 3;
+    void'(env.write_line(KIND_UNIQUE, line_s, env.random_mask64(), t));
+    `EXPECT(env.cluster_evict(2, line_s, t + 1), "bench: evict refused")
+    wait_idle(300, "write then dirty evict");
+    allocate_and_wait(2, line_s);
+    `EXPECT(env.cluster_upgrade(2, line_s, env.random_line(), env.random_store_mask(), 0), "bench: upgrade refused")
+    wait_idle(300, "dirty line again");
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_evict(2, line_s, t), "bench: evict refused")
+    void'(env.write_line(KIND_UNIQUE, line_s, env.random_mask64(), t + 1));
+    wait_idle(300, "dirty evict then write");
+
+    // writes and reports of several clusters on one line in consecutive cycles
+    t = env.cycle + 3;
+    void'(env.write_line(KIND_LINE_UNIQUE, line_a, env.random_mask64(), t));
+    `EXPECT(env.cluster_allocate(3, line_a, t + 1), "bench: allocate refused")
+    void'(env.write_line(KIND_UNIQUE, line_a, env.random_mask64(), t + 2));
+    `EXPECT(env.cluster_evict(2, line_a, t + 3), "bench: evict refused")
+    void'(env.write_line(KIND_UNIQUE, line_a, env.random_mask64(), t + 4));
+    `EXPECT(env.cluster_reserved(1, line_a, t + 5), "bench: reserved report refused")
+    void'(env.write_line(KIND_LINE_UNIQUE, line_a, env.random_mask64(), t + 6));
+    `EXPECT(env.cluster_allocate(0, line_a, t + 7), "bench: allocate refused")
+    void'(env.write_line(KIND_UNIQUE, line_a, env.random_mask64(), t + 8));
+    wait_idle(500, "chain on one line");
+
+    // writes around the upgrade of a line that one cluster holds
+    t = env.cycle + 3;
+    void'(env.write_line(KIND_UNIQUE, line_x, env.random_mask64(), t));
+    `EXPECT(env.cluster_upgrade(1, line_x, env.random_line(), env.random_store_mask(), t + 1), "bench: upgrade refused")
+    void'(env.write_line(KIND_UNIQUE, line_x, env.random_mask64(), t + 2));
+    void'(env.write_line(KIND_LINE_UNIQUE, line_x, env.random_mask64(), t + 3));
+    wait_idle(500, "chain around an upgrade");
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Bursts
+  //--------------------------------------------------------------------------
+
+  task automatic test_bursts();
+    line_t line_u;
+    line_t line_n;
+    bit [39:0] base;
+
+    line_u = env.make_line(8'h41, 8'h21, 1);
+    allocate_and_wait(0, line_u);
+    allocate_and_wait(3, line_u);
+    base = {line_u, 6'd0};
+
+    // narrow WriteUniques inside one line
+    void'(env.queue_write(base | 40'h10, 8'd3, 3'd3, BURST_INCR, 4'b0000, 2'b01, '1, 0, 0));
+    void'(env.queue_write(base | 40'h21, 8'd15, 3'd0, BURST_INCR, 4'b0000, 2'b10, '1, 0, 0));
+    void'(env.queue_write(base | 40'h28, 8'd7, 3'd2, BURST_WRAP, 4'b0000, 2'b01, '1, 0, 0));
+    void'(env.queue_write(base | 40'h20, 8'd1, 3'd4, BURST_INCR, 4'b0000, 2'b10, '1, 0, 0));
+    void'(env.queue_write(base | 40'h03, 8'd3, 3'd2, BURST_INCR, 4'b0000, 2'b01, '1, 0, 0));
+    void'(env.queue_write(base, 8'd0, 3'd5, BURST_FIXED, 4'b0000, 2'b10, '1, 0, 0));
+    void'(env.queue_write(base | 40'h3E, 8'd1, 3'd1, BURST_WRAP, 4'b0000, 2'b01, '1, 0, 0));
+    void'(env.queue_write(base | 40'h30, 8'd15, 3'd0, BURST_WRAP, 4'b0000, 2'b10, env.random_mask64() | 64'h1 << 48, 0, 0));
+    void'(env.queue_write(base | 40'h08, 8'd6, 3'd3, BURST_INCR, 4'b0000, 2'b01, env.random_mask64() | 64'h100, 0, 1));
+    void'(env.queue_write(base | 40'h00, 8'd1, 3'd5, BURST_WRAP, 4'b0001, 2'b10, '1, 0, 0));
+    void'(env.queue_write(base | 40'h00, 8'd1, 3'd5, BURST_INCR, 4'b0001, 2'b01, 64'h0F0F_0000_FFFF_0001, 0, 0));
+    wait_idle(800, "narrow WriteUniques");
+
+    // WriteNoSnoop across lines, split and answered once with the worst response
+    line_n = env.make_line(8'h51, 8'h30, 0);
+    env.memory_error[line_n + 1] = RESP_SLVERR;
+    env.memory_error[line_n + 2] = RESP_DECERR;
+    env.memory_error[line_n + 9] = RESP_SLVERR;
+    if (env.trace_on) begin
+      $display("TRACE %0d MEMERR %h %h", env.cycle, line_n + 1, RESP_SLVERR);
+      $display("TRACE %0d MEMERR %h %h", env.cycle, line_n + 2, RESP_DECERR);
+      $display("TRACE %0d MEMERR %h %h", env.cycle, line_n + 9, RESP_SLVERR);
+    end
+    void'(env.queue_write({line_n, 6'h20}, 8'd3, 3'd5, BURST_INCR, 4'b0000, 2'b00, '1, 0, 0));
+    void'(env.queue_write({line_n + 8, 6'h20}, 8'd3, 3'd5, BURST_INCR, 4'b0000, 2'b11, '1, 0, 0));
+    void'(env.queue_write({line_n + 4, 6'h20}, 8'd3, 3'd5, BURST_WRAP, 4'b0000, 2'b00, '1, 0, 0));
+    void'(env.queue_write({line_n + 16, 6'h00}, 8'd15, 3'd5, BURST_INCR, 4'b0000, 2'b11, env.random_mask64(), 0, 0));
+    void'(env.queue_write({line_n + 32, 6'h1C}, 8'd15, 3'd3, BURST_INCR, 4'b0000, 2'b00, '1, 0, 0));
+    void'(env.queue_write({line_n + 40, 6'h30}, 8'd7, 3'd4, BURST_WRAP, 4'b0000, 2'b11, '1, 0, 0));
+    void'(env.queue_write({line_n + 48, 6'h3C}, 8'd1, 3'd2, BURST_INCR, 4'b0000, 2'b00, '1, 0, 0));
+    wait_idle(800, "split WriteNoSnoop");
+
+    // a hit whose memory write fails still updates the holders
+    env.memory_error[line_u] = RESP_DECERR;
+    if (env.trace_on) $display("TRACE %0d MEMERR %h %h", env.cycle, line_u, RESP_DECERR);
+    void'(env.write_line(KIND_LINE_UNIQUE, line_u, '1, 0));
+    wait_idle(300, "hit with memory error");
+    env.memory_error.delete(line_u);
+    if (env.trace_on) $display("TRACE %0d MEMERR %h %h", env.cycle, line_u, RESP_OKAY);
+
+    // malformed and unsupported writes, between good ones
+    base = {env.make_line(8'h61, 8'h40, 2), 6'd0};
+    void'(env.queue_write(base, 8'd0, 3'd6, BURST_INCR, 4'b0000, 2'b00, '1, 0, 0));
+    void'(env.queue_write(base, 8'd0, 3'd7, BURST_INCR, 4'b0000, 2'b10, '1, 0, 0));
+    void'(env.write_line(KIND_LINE_UNIQUE, line_u, env.random_mask64(), 0));
+    void'(env.queue_write(base, 8'd1, 3'd5, 2'b11, 4'b0000, 2'b00, '1, 0, 0));
+    void'(env.queue_write(base, 8'd1, 3'd4, BURST_FIXED, 4'b0000, 2'b10, '1, 0, 0));
+    void'(env.queue_write(base, 8'd2, 3'd3, BURST_WRAP, 4'b0000, 2'b00, '1, 0, 0));
+    void'(env.queue_write(base | 40'h2, 8'd3, 3'd2, BURST_WRAP, 4'b0000, 2'b10, '1, 0, 0));
+    void'(env.write_line(KIND_NOSNOOP, env.make_line(8'h62, 8'h40, 2), env.random_mask64(), 0));
+    void'(env.queue_write(base | 40'h20, 8'd1, 3'd5, BURST_INCR, 4'b0000, 2'b01, '1, 0, 0));
+    void'(env.queue_write(base | 40'h38, 8'd1, 3'd3, BURST_INCR, 4'b0000, 2'b10, '1, 0, 0));
+    void'(env.queue_write(base, 8'd0, 3'd5, BURST_INCR, 4'b0001, 2'b01, '1, 0, 0));
+    void'(env.queue_write(base, 8'd3, 3'd4, BURST_INCR, 4'b0001, 2'b10, '1, 0, 0));
+    void'(env.queue_write(base | 40'h20, 8'd1, 3'd5, BURST_INCR, 4'b0001, 2'b01, '1, 0, 0));
+    void'(env.queue_write(base, 8'd1, 3'd5, BURST_FIXED, 4'b0001, 2'b10, '1, 0, 0));
+    void'(env.queue_write(base, 8'd1, 3'd5, BURST_INCR, 4'b0010, 2'b01, '1, 0, 0));
+    void'(env.queue_write(base, 8'd1, 3'd5, BURST_INCR, 4'b0001, 2'b00, '1, 0, 0));
+    void'(env.queue_write(base, 8'd1, 3'd5, BURST_INCR, 4'b1000, 2'b11, '1, 0, 0));
+    void'(env.queue_write(CONFIG_BASE | 40'h4, 8'd1, 3'd2, BURST_INCR, 4'b0000, 2'b00, '1, 0, 0));
+    void'(env.queue_write(CONFIG_BASE | 40'h4, 8'd0, 3'd3, BURST_INCR, 4'b0000, 2'b00, '1, 0, 0));
+    void'(env.write_line(KIND_UNIQUE, line_u, env.random_mask64(), 0));
+    wait_idle(800, "malformed writes");
+
+    // WLAST on the wrong beat: answered SLVERR, beats counted by AWLEN
+    void'(env.write_line(KIND_UNIQUE, line_u, env.random_mask64() | 64'h1, 0));
+    env.w_queue[env.w_queue.size() - 1].last = 1'b0;
+    void'(env.queue_write({line_u, 6'd0}, 8'd3, 3'd3, BURST_INCR, 4'b0000, 2'b10, '1, 0, 0));
+    env.w_queue[env.w_queue.size() - 3].last = 1'b1;
+    void'(env.write_line(KIND_NOSNOOP, env.make_line(8'h63, 8'h40, 2), '1, 0));
+    env.w_queue[env.w_queue.size() - 2].last = 1'b1;
+    void'(env.write_line(KIND_LINE_UNIQUE, line_u, '1, 0));
+    wait_idle(400, "wrong WLAST");
+
+    // reads outside the window, and a reserved report
+    env.read_request({line_u, 6'd0}, 8'd2, 3'd5, 0);
+    env.read_request(40'h12_3456_7890, 8'd0, 3'd2, 0);
+    void'(env.cluster_reserved(1, line_u, 0));
+    void'(env.write_line(KIND_UNIQUE, line_u, env.random_mask64(), 0));
+    wait_idle(300, "reads and reserved report");
+    read_all_registers();
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  task automatic check_first_access(string what);
+    `EXPECT(env.first_access_edge == env.release_edge + READY_EDGE,
+           $sformatf("%s: first access taken %0d edges after reset, %0d stated", what, env.first_access_edge - env.release_edge, READY_EDGE))
+    `EXPECT(env.last_report_cycle[1] == env.release_edge + READY_EDGE, $sformatf("%s: first report taken %0d edges after reset", what,
+           env.last_report_cycle[1] - env.release_edge))
+    env.expect_first_access = 1'b0;
+  endtask
+
+  task automatic test_reset_async();
+    line_t lines [8];
+    for (int i = 0; i < 8; i++) begin
+      lines[i] = env.make_line(8'h70 + i, 8'h50 + i, i % 4);
+      void'(env.cluster_allocate(i % 4, lines[i], 0));
+    end
+    wait_idle(400, "set-up");
+
+    // traffic in flight when the reset comes
+    for (int i = 0; i < 8; i++) void'(env.write_line(KIND_LINE_UNIQUE, lines[i], '1, 0));
+    while (env.aw_queue.size() > 0 || env.w_queue.size() > 0) tick();
+    tick(3);
+
+    // every valid high, rst_n falling between edges
+    env.first_access_line = env.make_line(8'h7F, 8'h5F, 0);
+    env.hold_valids = 1'b1;
+    env.queue_first_access();
+    env.expect_first_access = 1'b1;
+    env.first_access_edge = -1;
+    @(posedge clk);
+    #(env.period_ns * 0.35);
+    rst_n = 1'b0;
+    env.bench_reset();
+    env.queue_first_access();
+    #(env.period_ns * 0.05);
+    `EXPECT(!ports_ready(), "a ready output is still high just after rst_n fell")
+    repeat (4) @(posedge clk);
+    #(env.period_ns * 0.6);
+    env.hold_valids = 1'b0;
+    rst_n = 1'b1;
+    wait_unit_ready();
+    tick();
+    check_first_access("reset between edges");
+    wait_idle(500, "first access after reset");
+
+    // traffic after the reset
+    for (int i = 0; i < 8; i++) void'(env.write_line(KIND_UNIQUE, env.first_access_line + i % 4, env.random_mask64() | 64'h1, 0));
+    wait_idle(500, "traffic after reset");
+    read_all_registers();
+    final_checks();
+  endtask
+
+  task automatic test_reset_traffic();
+    env.build_random_pool();
+    env.random_settings();
+    random_traffic(500);
+
+    // reset with requests queued and in flight on every port
+    `EXPECT(!env.bench_idle(), "reset in mid-traffic found the unit idle")
+    reset_unit(3, 0.45, 0.7);
+    env.first_access_line = env.make_line(8'h3F, 8'h6F, 2);
+    env.queue_first_access();
+    env.expect_first_access = 1'b1;
+    env.first_access_edge = -1;
+    wait_unit_ready();
+    tick();
+    check_first_access("reset in mid-traffic");
+    random_traffic(500);
+    wait_idle(3000, "traffic after reset");
+    read_all_registers();
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Configuration and parity
+  //--------------------------------------------------------------------------
+
+  task automatic write_and_read(bit [11:0] offset, bit [31:0] value, bit [3:0] strobe);
+    env.config_write(offset, value, strobe, 0);
+    wait_idle(200, "register write");
+    env.config_read(offset);
+    wait_idle(200, "register read");
+  endtask
+
+  task automatic test_config();
+    line_t line;
+    bit [11:0] undefined [6] = '{12'h030, 12'h03C, 12'h044, 12'h048, 12'h100, 12'hFFC};
+
+    read_all_registers();
+
+    // every register written with ones, then with zeros
+    foreach (env.register_offsets[i]) write_and_read(env.register_offsets[i], 32'hFFFF_FFFF, 4'hF);
+    foreach (env.register_offsets[i]) write_and_read(env.register_offsets[i], 32'h0000_0000, 4'hF);
+    foreach (undefined[i]) write_and_read(undefined[i], 32'hFFFF_FFFF, 4'hF);
+    write_and_read(12'h004, 32'h0000_0001, 4'h2);
+    write_and_read(12'h004, 32'h0000_0001, 4'h1);
+    write_and_read(12'h040, 32'h0000_0003, 4'h1);
+    write_and_read(12'h040, 32'h0000_0000, 4'hE);
+    write_and_read(12'h040, 32'h0000_0000, 4'h1);
+
+    // narrow accesses
+    env.config_write_sized(12'h004, 3'd0, 32'h0000_0000, 4'h1);
+    wait_idle(200, "byte write");
+    env.read_request(CONFIG_BASE | 40'h004, 8'd0, 3'd0, 0);
+    env.read_request(CONFIG_BASE | 40'h006, 8'd0, 3'd1, 0);
+    env.read_request(CONFIG_BASE | 40'h01A, 8'd0, 3'd0, 0);
+    wait_idle(200, "narrow reads");
+    env.config_write_sized(12'h005, 3'd0, 32'h0000_0100, 4'h2);
+    env.config_write_sized(12'h004, 3'd1, 32'h0000_0001, 4'h3);
+    wait_idle(200, "narrow writes");
+    read_all_registers();
+
+    // malformed configuration accesses
+    void'(env.queue_write(CONFIG_BASE | 40'h004, 8'd1, 3'd2, BURST_INCR, 4'b0000, 2'b00, '1, 0, 0));
+    void'(env.queue_write(CONFIG_BASE | 40'h004, 8'd0, 3'd3, BURST_INCR, 4'b0000, 2'b00, '1, 0, 0));
+    env.read_request(CONFIG_BASE | 40'h004, 8'd1, 3'd2, 0);
+    env.read_request(CONFIG_BASE | 40'h000, 8'd0, 3'd3, 0);
+    env.read_request(CONFIG_BASE | 40'h008, 8'd3, 3'd5, 0);
+    env.read_request(CONFIG_BASE - 40'h40, 8'd2, 3'd2, 0);
+    env.read_request(CONFIG_BASE + 40'h1000, 8'd0, 3'd2, 0);
+    wait_idle(300, "malformed accesses");
+    read_all_registers();
+
+    // lookups disabled: a WriteUnique to a held line behaves as WriteNoSnoop
+    line = env.make_line(8'h91, 8'h31, 3);
+    allocate_and_wait(2, line);
+    write_and_read(12'h004, 32'h0, 4'hF);
+    void'(env.write_line(KIND_UNIQUE, line, '1, 0));
+    void'(env.write_line(KIND_LINE_UNIQUE, line, env.random_mask64(), 0));
+    wait_idle(300, "writes without lookup");
+    write_and_read(12'h004, 32'h1, 4'hF);
+    void'(env.write_line(KIND_UNIQUE, line, env.random_mask64(), 0));
+    wait_idle(300, "writes with lookup");
+    `EXPECT(env.count_hit == 1 && env.count_update == 1, $sformatf("lookup enable: %0d hits, %0d updates", env.count_hit, env.count_update))
+    read_all_registers();
+    final_checks();
+  endtask
+
+  task automatic test_parity();
+    line_t line_a;
+    line_t line_b;
+    line_t line_c;
+    int bank;
+    int set;
+
+    bank = 1;
+    set = 8'h44;
+    line_a = env.make_line(1, set, bank);
+    line_b = env.make_line(2, set, bank);
+    line_c = env.make_line(3, set, bank);
+    read_all_registers();
+    allocate_and_wait(0, line_a);
+
+    // inject on the allocation of line B, which then reads as invalid
+    write_and_read(12'h040, 32'h1, 4'hF);
+    allocate_and_wait(1, line_b);
+    env.config_read(12'h040);
+    wait_idle(200, "injection bit");
+    `EXPECT(env.reg_filter_control == 0 && env.filter_bad[bank][set][1], "bench: injection expected on way 1")
+
+    // lookups of the set see the error; the valid way still gets its update
+    void'(env.write_line(KIND_UNIQUE, line_a, '1, 0));
+    wait_idle(300, "write beside a parity error");
+    read_all_registers();
+    void'(env.write_line(KIND_LINE_UNIQUE, line_b, '1, 0));
+    void'(env.write_line(KIND_NOSNOOP, line_a, env.random_mask64(), 0));
+    wait_idle(300, "write to the corrupted way");
+    write_and_read(12'h004, 32'h0, 4'hF);
+    void'(env.write_line(KIND_UNIQUE, line_a, env.random_mask64(), 0));
+    wait_idle(300, "write without lookup");
+    write_and_read(12'h004, 32'h1, 4'hF);
+    read_all_registers();
+
+    // clear the status; the next report finds the error, logs it and clears the way
+    write_and_read(12'h008, 32'h1, 4'hF);
+    read_all_registers();
+    allocate_and_wait(2, line_c);
+    read_all_registers();
+    void'(env.write_line(KIND_UNIQUE, line_a, '1, 0));
+    void'(env.write_line(KIND_UNIQUE, line_c, env.random_mask64() | 64'h1, 0));
+    void'(env.cluster_evict(1, line_b, 0));
+    wait_idle(300, "set after the clear");
+    read_all_registers();
+
+    // inject on an evict: the cleared way is stored with bad parity
+    write_and_read(12'h008, 32'h1, 4'hF);
+    write_and_read(12'h040, 32'h1, 4'hF);
+    void'(env.cluster_evict(0, line_a, 0));
+    wait_idle(300, "evict with injection");
+    void'(env.write_line(KIND_LINE_UNIQUE, line_c, '1, 0));
+    wait_idle(300, "write after injection on evict");
+    read_all_registers();
+    `EXPECT(env.count_parity >= 4 && env.reg_status[0], $sformatf("parity errors counted %0d", env.count_parity))
+    final_checks();
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  // Main
+  //--------------------------------------------------------------------------
+
+  initial begin
+    env = new();
+    void'($value$plusargs("period_ns=%f", env.period_ns));
+    void'($value$plusargs("test=%s", env.test_name));
+    void'($value$plusargs("seed=%d", env.seed));
+    env.trace_on = $test$plusargs("trace");
+    env.random_state ^= 64'(env.seed) * 64'h2545_F491_4F6C_DD1D;
+    for (int i = 0; i < env.test_name.len(); i++) env.random_state = (env.random_state << 5) ^ (env.random_state >> 3) ^ 64'(env.test_name[i]);
+    if (env.random_state == 0) env.random_state = 64'h1;
+    for (int c = 0; c < 4; c++) begin
+      env.credit_delay[c] = 1;
+      env.last_report_cycle[c] = -1;
+    end
+    env.filter_clear();
+    fork
+      forever #(env.period_ns / 2.0) clk = ~clk;
+    join_none
+    reset_unit(4, 0.0, 0.3);
+    wait_unit_ready();
+    tick();
+    if (!(env.test_name inside {"workload", "latency", "race_upgrade", "race_victim", "same_line", "bursts", "reset_async",
+                                "reset_traffic", "config", "parity", "random"})) begin
+      `EXPECT(1'b0, $sformatf("unknown test %s", env.test_name))
+      finish_run();
+    end
+    start = 1'b1;
+  end
+
+  // one process a test keeps each of them a routine of its own in the simulator
+  initial begin wait (start); if (env.test_name == "workload") begin test_workload(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "latency") begin test_latency(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "race_upgrade") begin test_race_upgrade(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "race_victim") begin test_race_victim(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "same_line") begin test_same_line(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "bursts") begin test_bursts(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "reset_async") begin test_reset_async(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "reset_traffic") begin test_reset_traffic(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "config") begin test_config(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "parity") begin test_parity(); finish_run(); end end
+  initial begin wait (start); if (env.test_name == "random") begin test_random(); finish_run(); end end
+
+endmodule
