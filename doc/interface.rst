@@ -15,7 +15,7 @@ Parameters
 =================  =====================  ==========================================
 parameter          default                meaning
 =================  =====================  ==========================================
-TRACKER_ENTRIES    16                     tracker entries, 12 to 24 (written N below)
+TRACKER_ENTRIES    12                     tracker entries, 12 to 24 (written N below)
 IO_ID_WIDTH        8                      width of the inbound AXI IDs
 UPDATE_CREDITS     16                     reset value of each update port's credits
 CONFIG_BASE        40'hF0_0000_0000       base of the 4 KB configuration window
@@ -282,15 +282,17 @@ upgrade     written with presence {c} into the lowest-numbered way that is not
             (below) and L is written with presence {c} in its place
 evict       if a valid way holds L, presence bit c is cleared, and the way
             becomes invalid (all 32 bits 0) when no presence bit is left;
-            otherwise nothing changes
+            when bit c was set, cluster c also gets an invalidate of L
+            (below); otherwise nothing changes
 reserved    nothing changes
 ==========  ===================================================================
 
 After a change the state is unique with one presence bit and shared with two
 or more. Allocate and upgrade have the same effect on the filter. Every report
-gets one report done message on its cluster's update port, whatever its op.
-When a report writes its set back, every way of the set that had a parity
-error is written as 0 (invalid).
+gets one report done message on its cluster's update port, whatever its op,
+and a reserved report keeps its place in tracker order like the others. When
+a report writes its set back, every way of the set that had a parity error is
+written as 0 (invalid).
 
 Back-invalidation
 ~~~~~~~~~~~~~~~~~
@@ -301,9 +303,26 @@ its bank's pointer, and the pointer then advances by one (15 wraps to 0). The
 unit sends one invalidate of the victim line to each cluster in the victim's
 presence bits. The victim line then holds a tracker entry of its own until
 every one of those clusters has pulsed ``updN_inv_done`` for that invalidate.
-Until then no request to the victim line that is ordered after the report
-(tracker order) completes: such a write sends no memory write, and such a
-report sends no report done.
+Until then no report, WriteUnique or WriteLineUnique piece to the victim
+line that is ordered after the report (tracker order) completes: such a write
+sends no memory write, and such a report sends no report done. The victim
+thus takes the place of the report that chose it in tracker order, and its
+invalidates leave ahead of the report done of every request on the victim
+line handshaken after that report. The unit always keeps a tracker entry
+within reach of a victim, so the back-invalidation goes ahead even when every
+entry is taken by requests to the full set.
+
+Invalidate after an evict
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An evict from cluster c of a line L that the filter holds for c (a valid way
+holds L with presence bit c set) also sends one invalidate of L to cluster c,
+in tracker order like the updates of a write. The evict then holds its
+tracker entry until cluster c has pulsed ``updN_inv_done`` for that
+invalidate, and only then is its report done sent. Until then no report,
+WriteUnique or WriteLineUnique piece to L that is ordered after the evict
+completes, as for a victim line. An evict of a line that the filter does not
+hold for c sends no invalidate and gets its report done as usual.
 
 Parity errors
 ~~~~~~~~~~~~~
@@ -314,7 +333,9 @@ the piece still writes memory and sends updates to the holders of any valid
 way of its line, its response is SLVERR, and the error is logged: STATUS
 bit 0 is set, PARITY_ERROR_INFO records the first error, and
 PARITY_ERROR_COUNT counts the lookup. A report that finds a parity error is
-logged in the same way.
+logged in the same way. A way that a report leaves invalid is written as 0,
+or as 0x80000000 (bit 31 alone) under the parity error injection of
+FILTER_CONTROL, so that it reads back with a parity error.
 
 Ordering
 --------
@@ -346,6 +367,9 @@ lines                           filter read of a set waits while an earlier
 full set                        the report back-invalidates the victim way of
                                 its bank's pointer, as above
 later request to a victim line  waits as described in Back-invalidation
+later request to an evicted     waits for the inv_done of the evict's
+line                            invalidate, as described in Invalidate after
+                                an evict
 credits at zero                 messages wait; all update messages leave in
                                 one order for the four ports, and a message
                                 is sent only when every port it goes to has
@@ -356,7 +380,9 @@ report done                     sent after the report's filter write and after
                                 every earlier request on its line has
                                 completed, including their memory responses;
                                 it follows every update and invalidate ordered
-                                before the report on that port
+                                before the report on that port, and comes
+                                ahead of every update and invalidate of the
+                                later requests on its line
 inv_done                        matched to the oldest invalidate on its port
                                 that has had no inv_done
 configuration write             takes effect before its B response; requests
@@ -368,7 +394,14 @@ read and write on one register  order free
 Messages on one update port leave in tracker order of the requests that
 caused them, with two exceptions: a report done is placed when its report
 completes, and an invalidate when its victim holds a tracker entry, so either
-can also follow messages of requests ordered after the report.
+can also follow messages of requests on other lines ordered after the report.
+On the report's own line the order holds: the updates and invalidates of a
+request ordered after a report wait for that report's report done, and may in
+turn follow messages of requests on other lines ordered after them.
+
+WriteNoSnoop pieces, and writes while lookups are disabled, do not look up
+the filter and take no part in this order beyond their memory writes: they
+are not held by a victim or by an evict of their line.
 
 Obligations of the clusters
 ---------------------------
@@ -377,11 +410,19 @@ The ordering above is sound only if each cluster does the following.
 
 * It takes every update beat and returns one credit for each beat it has
   consumed, without waiting for anything the unit sends later.
-* Between sending a report and receiving its report done, it merges every
-  update for that line into its pending fill (allocate, upgrade) or into its
-  write-back buffer (evict). It issues the fill of an allocated line only
-  after the report done, and the write-back of an evicted dirty line only
-  after the report done, with those updates merged.
+* After an allocate it sends the fill read of the line only after the
+  allocate's report done, and merges into the line every update of it that
+  arrives from that report done until the fill data returns.
+* After an evict it merges every update of the line that arrives before the
+  unit's invalidate of the line into the line or its write-back buffer. A
+  dirty line is written back on that invalidate, and ``updN_inv_done`` is
+  pulsed after memory has answered the write-back.
+* An upgrade holds its store until the upgrade's report done. If an
+  invalidate of the line arrives first, the upgrade has failed: the cluster
+  drops the line and must allocate it again. The presence bit that the
+  upgrade leaves in the filter does no harm, because the cluster drops
+  updates of lines that it does not hold and answers a later invalidate with
+  ``updN_inv_done``.
 * On an invalidate it drops the line and finishes any write-back of it, and
   then pulses ``updN_inv_done`` once. Pulses come in the order of the
   invalidates on that port. It sends no evict report for a line dropped on an
@@ -440,11 +481,14 @@ offset   name                   access  reset       contents
 0x01C    UPDATE_COUNT           RO      0           update messages sent, one
                                                     per port
 0x020    INVALIDATE_COUNT       RO      0           invalidate messages sent,
-                                                    one per port
-0x024    BACK_INVALIDATE_COUNT  RO      0           back-invalidations
+                                                    one per port, victims and
+                                                    evicts alike
+0x024    BACK_INVALIDATE_COUNT  RO      0           back-invalidations, one per
+                                                    victim
 0x028    REPORT_COUNT           RO      0           reports taken
-0x02C    PARITY_ERROR_COUNT     RO      0           lookups that found a parity
-                                                    error
+0x02C    PARITY_ERROR_COUNT     RO      0           lookups of writes and
+                                                    reports that found a
+                                                    parity error
 0x040    FILTER_CONTROL         RW      0x00000000  bit 0 parity error
                                                     injection; bit 1 reserved,
                                                     reads 0; other bits read 0

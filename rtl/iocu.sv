@@ -1,7 +1,7 @@
 module iocu
   import iocu_pkg::*;
 #(
-  parameter int          TRACKER_ENTRIES = 16,
+  parameter int          TRACKER_ENTRIES = 12,
   parameter int          IO_ID_WIDTH     = 8,
   parameter int          UPDATE_CREDITS  = 16,
   parameter logic [39:0] CONFIG_BASE     = 40'hF0_0000_0000,
@@ -119,7 +119,7 @@ module iocu
 );
 
   localparam int INDEX_WIDTH  = MEM_ID_WIDTH;
-  localparam int REPORT_WIDTH = TICKET_WIDTH + 2 + LINE_WIDTH;
+  localparam int REPORT_WIDTH = 2 + LINE_WIDTH;
 
   // reset and clear
   logic reset_sync_n;
@@ -191,36 +191,41 @@ module iocu
   assign upd3_last  = update_last[3];
 
   // report channels
-  logic [TICKET_WIDTH-1:0]              ticket;
   logic [CLUSTERS-1:0]                  report_valid;
-  logic [CLUSTERS-1:0][TICKET_WIDTH-1:0] report_ticket;
   logic [CLUSTERS-1:0][1:0]             report_op;
+  // The tracker compares the next head, registered, so the line of the present head is not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [CLUSTERS-1:0][LINE_WIDTH-1:0]  report_line;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [CLUSTERS-1:0][LINE_WIDTH-1:0]  report_line_next;
   logic [CLUSTERS-1:0]                  report_take;
 
   for (genvar channel = 0; channel < CLUSTERS; channel++) begin : g_report
     iocu_report_intake #(
-      .WIDTH (REPORT_WIDTH)
+      .WIDTH      (REPORT_WIDTH),
+      .NEXT_WIDTH (LINE_WIDTH)
     ) u_intake (
       .clk           (clk),
       .reset_n       (reset_n),
+      .scan_en       (scan_en),
       .accept_enable (ready_enable),
       .in_valid      (report_pin_valid[channel]),
       .in_ready      (report_pin_ready[channel]),
-      .in_data       ({ticket, report_pin_op[channel], report_pin_addr[channel]}),
+      .in_data       ({report_pin_addr[channel], report_pin_op[channel]}),
       .out_valid     (report_valid[channel]),
       .out_ready     (report_take[channel]),
-      .out_data      ({report_ticket[channel], report_op[channel], report_line[channel]})
+      .out_data      ({report_line[channel], report_op[channel]}),
+      .next_data     (report_line_next[channel])
     );
   end
 
   // inbound port
   logic                    aw_arrival;
-  logic                    arrival;
+  logic [CLUSTERS:0]       arrivals;
   logic                    lookup_enable;
   logic                    head_valid;
-  logic [TICKET_WIDTH-1:0] head_ticket;
-  logic [LINE_WIDTH-1:0]   head_line;
+  logic                    head_last;
+  logic [LINE_WIDTH-1:0]   head_line_next;
   logic                    head_write;
   logic                    head_lookup;
   logic                    head_direct;
@@ -258,7 +263,7 @@ module iocu
   logic                    merge_available;
   logic [5:0]              merge_offered;
 
-  assign arrival = aw_arrival || (|(report_pin_valid & report_pin_ready));
+  assign arrivals = {report_pin_valid & report_pin_ready, aw_arrival};
 
   iocu_inbound #(
     .IO_ID_WIDTH (IO_ID_WIDTH),
@@ -299,12 +304,11 @@ module iocu
     .io_rdata              (io_rdata),
     .io_rresp              (io_rresp),
     .io_rlast              (io_rlast),
-    .ticket                (ticket),
     .aw_arrival            (aw_arrival),
     .lookup_enable         (lookup_enable),
     .head_valid            (head_valid),
-    .head_ticket           (head_ticket),
-    .head_line             (head_line),
+    .head_last             (head_last),
+    .head_line_next        (head_line_next),
     .head_write            (head_write),
     .head_lookup           (head_lookup),
     .head_direct           (head_direct),
@@ -357,18 +361,22 @@ module iocu
   logic [1:0]                            launch_op;
   logic [1:0]                            launch_cluster;
   logic                                  result_valid;
-  logic [INDEX_WIDTH-1:0]                result_entry;
+  logic [TRACKER_ENTRIES-1:0]            result_entry;
   logic                                  result_message;
   logic                                  result_invalidate;
   logic [CLUSTERS-1:0]                   result_targets;
   logic                                  result_parity_error;
   logic                                  result_deferred;
+  logic                                  result_held;
+  logic [TRACKER_ENTRIES-1:0]            message_hold;
   logic                                  claim_done;
   logic                                  victim_valid;
   logic [INDEX_WIDTH-1:0]                victim_report;
   logic                                  victim_taken;
   logic [LINE_WIDTH-1:0]                 victim_line;
   logic [CLUSTERS-1:0]                   victim_holders;
+  logic                                  victim_found;
+  logic [LINE_WIDTH-1:0]                 victim_found_line;
   logic                                  memory_push;
   logic                                  memory_aw_sent;
   logic [INDEX_WIDTH-1:0]                memory_aw_entry;
@@ -376,12 +384,15 @@ module iocu
   logic [INDEX_WIDTH-1:0]                memory_w_entry;
   logic                                  memory_b_valid;
   logic [INDEX_WIDTH-1:0]                memory_b_id;
+  logic [TRACKER_ENTRIES-1:0]            memory_b_match;
   logic [1:0]                            memory_b_response;
   logic                                  victim_job;
-  logic                                  report_job;
-  logic [INDEX_WIDTH-1:0]                report_job_entry;
-  logic [1:0]                            report_job_cluster;
-  logic [LINE_WIDTH-1:0]                 report_job_line;
+  logic                                  tracker_job;
+  logic [INDEX_WIDTH-1:0]                tracker_job_entry;
+  logic [1:0]                            tracker_job_op;
+  logic [CLUSTERS-1:0]                   tracker_job_targets;
+  logic [LINE_WIDTH-1:0]                 tracker_job_line;
+  logic [5:0]                            tracker_job_merge_line;
   logic                                  decode_job;
   logic [INDEX_WIDTH-1:0]                decode_job_entry;
   logic                                  decode_job_invalidate;
@@ -395,7 +406,6 @@ module iocu
   logic [TRACKER_ENTRIES-1:0][LINE_WIDTH-1:0]  entry_line;
   logic [TRACKER_ENTRIES-1:0][INDEX_WIDTH-1:0] entry_memory_id;
   logic [TRACKER_ENTRIES-1:0][5:0]             entry_merge_line;
-  logic [TRACKER_ENTRIES-1:0]                  entry_direct;
   logic [TRACKER_ENTRIES-1:0]                  entry_memory_hold;
   logic [TRACKER_ENTRIES-1:0]                  entry_data_done;
   logic [TRACKER_ENTRIES-1:0]                  entry_memory_sent;
@@ -407,14 +417,12 @@ module iocu
     .clk                   (clk),
     .reset_n               (reset_n),
     .scan_en               (scan_en),
-    .arrival               (arrival),
-    .ticket                (ticket),
+    .arrivals              (arrivals),
     .inbound_valid         (head_valid),
-    .inbound_ticket        (head_ticket),
-    .inbound_line          (head_line),
+    .inbound_line_next     (head_line_next),
+    .inbound_last          (head_last),
     .inbound_write         (head_write),
     .inbound_lookup        (head_lookup),
-    .inbound_direct        (head_direct),
     .inbound_slot          (head_slot),
     .inbound_room          (head_room),
     .inbound_take          (head_take),
@@ -425,9 +433,8 @@ module iocu
     .merge_free            (merge_free),
     .merge_free_line       (merge_free_line),
     .report_valid          (report_valid),
-    .report_ticket         (report_ticket),
     .report_op             (report_op),
-    .report_line           (report_line),
+    .report_line_next      (report_line_next),
     .report_take           (report_take),
     .bank_busy             (bank_busy),
     .bank_pending_valid    (bank_pending_valid),
@@ -446,11 +453,15 @@ module iocu
     .result_targets        (result_targets),
     .result_parity_error   (result_parity_error),
     .result_deferred       (result_deferred),
+    .result_held           (result_held),
+    .message_hold          (message_hold),
     .claim_done            (claim_done),
     .victim_valid          (victim_valid),
     .victim_report         (victim_report),
     .victim_taken          (victim_taken),
     .victim_line           (victim_line),
+    .victim_found          (victim_found),
+    .victim_found_line     (victim_found_line),
     .victim_holders        (victim_holders),
     .piece_done            (piece_done),
     .piece_done_entry      (piece_done_entry),
@@ -462,12 +473,15 @@ module iocu
     .memory_w_entry        (memory_w_entry),
     .memory_b_valid        (memory_b_valid),
     .memory_b_id           (memory_b_id),
+    .memory_b_match        (memory_b_match),
     .memory_b_response     (memory_b_response),
     .victim_job            (victim_job),
-    .report_job            (report_job),
-    .report_job_entry      (report_job_entry),
-    .report_job_cluster    (report_job_cluster),
-    .report_job_line       (report_job_line),
+    .tracker_job           (tracker_job),
+    .tracker_job_entry     (tracker_job_entry),
+    .tracker_job_op        (tracker_job_op),
+    .tracker_job_targets   (tracker_job_targets),
+    .tracker_job_line      (tracker_job_line),
+    .tracker_job_merge_line (tracker_job_merge_line),
     .job_room              (job_room),
     .job_done              (job_done),
     .job_done_entry        (job_done_entry),
@@ -476,7 +490,6 @@ module iocu
     .entry_line            (entry_line),
     .entry_memory_id       (entry_memory_id),
     .entry_merge_line      (entry_merge_line),
-    .entry_direct          (entry_direct),
     .entry_memory_hold     (entry_memory_hold),
     .entry_data_done       (entry_data_done),
     .entry_memory_sent     (entry_memory_sent),
@@ -499,7 +512,8 @@ module iocu
   logic [3:0][WAYS-1:0]            compare_match;
   logic [3:0][WAYS-1:0]            compare_usable;
   logic [3:0][WAYS-1:0]            compare_parity_bad;
-  logic [3:0][WAYS-1:0][CLUSTERS-1:0] compare_presence;
+  logic [3:0]                      compare_hit;
+  logic [3:0][CLUSTERS-1:0]        compare_presence;
   logic [3:0][3:0]                 compare_victim_way;
   logic [3:0][TAG_WIDTH-1:0]       compare_victim_tag;
   logic [3:0][CLUSTERS-1:0]        compare_victim_presence;
@@ -543,6 +557,7 @@ module iocu
       .compare_match           (compare_match[bank]),
       .compare_usable          (compare_usable[bank]),
       .compare_parity_bad      (compare_parity_bad[bank]),
+      .compare_hit             (compare_hit[bank]),
       .compare_presence        (compare_presence[bank]),
       .compare_victim_way      (compare_victim_way[bank]),
       .compare_victim_tag      (compare_victim_tag[bank]),
@@ -561,7 +576,7 @@ module iocu
   logic [3:0]           event_parity_way;
 
   iocu_filter_ctrl #(
-    .INDEX_WIDTH (INDEX_WIDTH)
+    .ENTRIES (TRACKER_ENTRIES)
   ) u_filter_ctrl (
     .clk                     (clk),
     .reset_n                 (reset_n),
@@ -575,6 +590,7 @@ module iocu
     .compare_match           (compare_match),
     .compare_usable          (compare_usable),
     .compare_parity_bad      (compare_parity_bad),
+    .compare_hit             (compare_hit),
     .compare_presence        (compare_presence),
     .compare_victim_way      (compare_victim_way),
     .compare_victim_tag      (compare_victim_tag),
@@ -593,12 +609,16 @@ module iocu
     .result_targets          (result_targets),
     .result_parity_error     (result_parity_error),
     .result_deferred         (result_deferred),
+    .result_held             (result_held),
+    .message_hold            (message_hold),
     .claim_done              (claim_done),
     .victim_valid            (victim_valid),
     .victim_report           (victim_report),
     .victim_taken            (victim_taken),
     .victim_line             (victim_line),
     .victim_holders          (victim_holders),
+    .victim_found            (victim_found),
+    .victim_found_line       (victim_found_line),
     .decode_job              (decode_job),
     .decode_job_entry        (decode_job_entry),
     .decode_job_invalidate   (decode_job_invalidate),
@@ -619,11 +639,13 @@ module iocu
   );
 
   // merge buffer, one read port for update and memory issue
-  logic         update_read;
-  logic [5:0]   update_read_line;
-  logic         memory_read;
-  logic [5:0]   memory_read_line;
-  logic         memory_read_grant;
+  logic           update_read;
+  logic           update_soon;
+  logic           memory_soon;
+  logic [8:0][5:0] update_read_lines;
+  logic           memory_read;
+  logic [8:0][5:0] memory_read_lines;
+  logic           memory_read_grant;
   logic [511:0] merge_read_data;
   logic [63:0]  merge_read_mask;
 
@@ -632,6 +654,7 @@ module iocu
   iocu_merge_buffer u_merge_buffer (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .alloc_valid  (merge_available),
     .alloc_line   (merge_offered),
     .alloc_take   (merge_take),
@@ -643,8 +666,11 @@ module iocu
     .write_first  (merge_write_first),
     .write_data   (merge_write_data),
     .write_strobe (merge_write_strobe),
-    .read_valid   (update_read || memory_read),
-    .read_line    (update_read ? update_read_line : memory_read_line),
+    .update_read  (update_read),
+    .update_soon  (update_soon),
+    .update_lines (update_read_lines),
+    .memory_soon  (memory_soon),
+    .memory_lines (memory_read_lines),
     .read_data    (merge_read_data),
     .read_mask    (merge_read_mask)
   );
@@ -659,10 +685,10 @@ module iocu
     .scan_en           (scan_en),
     .push              (memory_push),
     .push_entry        (allocated_entry),
+    .push_direct       (head_direct),
+    .push_merge_line   (merge_offered),
     .entry_line        (entry_line),
     .entry_memory_id   (entry_memory_id),
-    .entry_merge_line  (entry_merge_line),
-    .entry_direct      (entry_direct),
     .entry_memory_hold (entry_memory_hold),
     .entry_data_done   (entry_data_done),
     .direct_open       (direct_open),
@@ -676,7 +702,8 @@ module iocu
     .direct_data       (merge_write_data),
     .direct_strobe     (merge_write_strobe),
     .read_request      (memory_read),
-    .read_line         (memory_read_line),
+    .read_soon         (memory_soon),
+    .read_lines        (memory_read_lines),
     .read_grant        (memory_read_grant),
     .read_data         (merge_read_data),
     .read_mask         (merge_read_mask),
@@ -699,6 +726,7 @@ module iocu
     .w_entry           (memory_w_entry),
     .b_valid           (memory_b_valid),
     .b_id              (memory_b_id),
+    .b_match           (memory_b_match),
     .b_response        (memory_b_response)
   );
 
@@ -722,16 +750,19 @@ module iocu
     .decode_job_invalidate (decode_job_invalidate),
     .decode_job_targets    (decode_job_targets),
     .decode_job_line       (decode_job_line),
-    .report_job            (report_job),
-    .report_job_entry      (report_job_entry),
-    .report_job_cluster    (report_job_cluster),
-    .report_job_line       (report_job_line),
+    .tracker_job           (tracker_job),
+    .tracker_job_entry     (tracker_job_entry),
+    .tracker_job_op        (tracker_job_op),
+    .tracker_job_targets   (tracker_job_targets),
+    .tracker_job_line      (tracker_job_line),
+    .tracker_job_merge_line (tracker_job_merge_line),
     .entry_halves          (entry_halves),
     .entry_merge_line      (entry_merge_line),
     .entry_data_done       (entry_data_done),
     .entry_memory_sent     (entry_memory_sent),
     .read_valid            (update_read),
-    .read_line             (update_read_line),
+    .read_soon             (update_soon),
+    .read_lines            (update_read_lines),
     .read_data             (merge_read_data),
     .read_mask             (merge_read_mask),
     .job_room              (job_room),

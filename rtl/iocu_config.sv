@@ -101,7 +101,7 @@ module iocu_config
       counter <= '0;
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
-        counter[index] <= counter[index] + 32'(increment[index]);
+        counter[index] <= 32'(add_small(64'(counter[index]), increment[index]));
       end
     end
   end

@@ -47,7 +47,8 @@ module iocu_filter_bank
   output logic [WAYS-1:0]              compare_match,
   output logic [WAYS-1:0]              compare_usable,
   output logic [WAYS-1:0]              compare_parity_bad,
-  output logic [WAYS-1:0][CLUSTERS-1:0] compare_presence,
+  output logic                         compare_hit,
+  output logic [CLUSTERS-1:0]          compare_presence,
   output logic [3:0]                   compare_victim_way,
   output logic [TAG_WIDTH-1:0]         compare_victim_tag,
   output logic [CLUSTERS-1:0]          compare_victim_presence
@@ -79,17 +80,34 @@ module iocu_filter_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch_valid || write_any) begin
-      access_set <= clear_valid ? clear_set : (write_valid ? compare_set : launch_set);
-    end
-    if (launch_valid) begin
-      access_tag     <= launch_tag;
-      access_entry   <= launch_entry;
-      access_report  <= launch_report;
-      access_op      <= launch_op;
-      access_cluster <= launch_cluster;
-    end
+  // The access registers load through clock gates, so the launch reaches only the gates.
+  logic set_clock;
+  logic launch_clock;
+
+  iocu_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (launch_valid || write_any),
+    .test_enable (scan_en),
+    .gated_clk   (set_clock)
+  );
+
+  iocu_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (launch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clock)
+  );
+
+  always_ff @(posedge set_clock) begin
+    access_set <= clear_valid ? clear_set : (write_valid ? compare_set : launch_set);
+  end
+
+  always_ff @(posedge launch_clock) begin
+    access_tag     <= launch_tag;
+    access_entry   <= launch_entry;
+    access_report  <= launch_report;
+    access_op      <= launch_op;
+    access_cluster <= launch_cluster;
   end
 
   // write data register
@@ -187,17 +205,21 @@ module iocu_filter_bank
   logic [WAYS-1:0]       match;
   logic [WAYS-1:0]       usable;
   logic [WAYS-1:0]       parity_bad;
-  logic [WAYS-1:0][CLUSTERS-1:0] presence;
+  logic [CLUSTERS-1:0]   presence;
   logic [27:0]           victim_value;
 
+  // The holders of the matching way are gathered here, so that only the result leaves the bank.
   always_comb begin
+    presence = '0;
     for (int way = 0; way < WAYS; way++) begin
       logic [31:0] value;
       value           = read_word[32*way +: 32];
       parity_bad[way] = ^value;
       usable[way]     = !parity_bad[way] && value[29:28] != STATE_INVALID;
       match[way]      = usable[way] && value[23:0] == read_tag;
-      presence[way]   = value[27:24];
+      if (match[way]) begin
+        presence = presence | value[27:24];
+      end
     end
   end
 
@@ -223,6 +245,7 @@ module iocu_filter_bank
       compare_match           <= match;
       compare_usable          <= usable;
       compare_parity_bad      <= parity_bad;
+      compare_hit             <= match != '0;
       compare_presence        <= presence;
       compare_victim_way      <= victim_pointer;
       compare_victim_tag      <= victim_value[23:0];

@@ -5,7 +5,8 @@
 module iocu_filter_ctrl
   import iocu_pkg::*;
 #(
-  parameter int INDEX_WIDTH = 4
+  parameter int ENTRIES = 16,
+  localparam int INDEX_WIDTH = $clog2(ENTRIES)
 ) (
   input  logic                                  clk,
   input  logic                                  reset_n,
@@ -21,7 +22,8 @@ module iocu_filter_ctrl
   input  logic [3:0][WAYS-1:0]                  compare_match,
   input  logic [3:0][WAYS-1:0]                  compare_usable,
   input  logic [3:0][WAYS-1:0]                  compare_parity_bad,
-  input  logic [3:0][WAYS-1:0][CLUSTERS-1:0]    compare_presence,
+  input  logic [3:0]                            compare_hit,
+  input  logic [3:0][CLUSTERS-1:0]              compare_presence,
   input  logic [3:0][3:0]                       compare_victim_way,
   input  logic [3:0][TAG_WIDTH-1:0]             compare_victim_tag,
   input  logic [3:0][CLUSTERS-1:0]              compare_victim_presence,
@@ -39,18 +41,22 @@ module iocu_filter_ctrl
 
   // results for the tracker
   output logic                                  result_valid,
-  output logic [INDEX_WIDTH-1:0]                result_entry,
+  output logic [ENTRIES-1:0]                    result_entry,
   output logic                                  result_message,
   output logic                                  result_invalidate,
   output logic [CLUSTERS-1:0]                   result_targets,
   output logic                                  result_parity_error,
   output logic                                  result_deferred,
+  output logic                                  result_held,
+  input  logic [ENTRIES-1:0]                    message_hold,
   output logic                                  claim_done,
   output logic                                  victim_valid,
   output logic [INDEX_WIDTH-1:0]                victim_report,
   input  logic                                  victim_taken,
   output logic [LINE_WIDTH-1:0]                 victim_line,
   output logic [CLUSTERS-1:0]                   victim_holders,
+  output logic                                  victim_found,
+  output logic [LINE_WIDTH-1:0]                 victim_found_line,
 
   // message of a write, straight into the job queue of the update issue
   output logic                                  decode_job,
@@ -90,15 +96,40 @@ module iocu_filter_ctrl
   logic                   report;
   logic [1:0]             op;
   logic [1:0]             cluster;
-  logic [WAYS-1:0]        match;
-  logic [WAYS-1:0]        usable;
+  logic                   full;
+  logic [WAYS-1:0]        hit_way;
+  logic [WAYS-1:0]        free_way;
+  logic [WAYS-1:0]        victim_onehot;
   logic [WAYS-1:0]        parity_bad;
+  logic                   hit;
   logic [CLUSTERS-1:0]    presence;
-  logic [3:0]             victim_way;
   logic [TAG_WIDTH-1:0]   victim_tag;
   logic [CLUSTERS-1:0]    victim_presence;
 
   assign lookup_valid = |compare_valid;
+
+  // ways of each bank, found before the bank is selected
+  logic [3:0]            bank_full;
+  logic [3:0][WAYS-1:0]  bank_hit_way;
+  logic [3:0][WAYS-1:0]  bank_free_way;
+  logic [3:0][WAYS-1:0]  bank_victim;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      bank_full[index]     = &compare_usable[index];
+      bank_hit_way[index]  = '0;
+      bank_free_way[index] = '0;
+      for (int way = WAYS - 1; way >= 0; way--) begin
+        if (compare_match[index][way]) begin
+          bank_hit_way[index] = WAYS'(1) << way;
+        end
+        if (!compare_usable[index][way]) begin
+          bank_free_way[index] = WAYS'(1) << way;
+        end
+      end
+      bank_victim[index] = WAYS'(1) << compare_victim_way[index];
+    end
+  end
 
   always_comb begin
     bank            = '0;
@@ -108,11 +139,13 @@ module iocu_filter_ctrl
     report          = 1'b0;
     op              = '0;
     cluster         = '0;
-    match           = '0;
-    usable          = '0;
+    full            = 1'b0;
+    hit_way         = '0;
+    free_way        = '0;
+    victim_onehot   = '0;
     parity_bad      = '0;
+    hit             = 1'b0;
     presence        = '0;
-    victim_way      = '0;
     victim_tag      = '0;
     victim_presence = '0;
     for (int index = 0; index < 4; index++) begin
@@ -124,25 +157,21 @@ module iocu_filter_ctrl
         report          = report | compare_report[index];
         op              = op | compare_op[index];
         cluster         = cluster | compare_cluster[index];
-        match           = match | compare_match[index];
-        usable          = usable | compare_usable[index];
+        full            = full | bank_full[index];
+        hit_way         = hit_way | bank_hit_way[index];
+        free_way        = free_way | bank_free_way[index];
+        victim_onehot   = victim_onehot | bank_victim[index];
         parity_bad      = parity_bad | compare_parity_bad[index];
-        for (int way = 0; way < WAYS; way++) begin
-          if (compare_match[index][way]) begin
-            presence = presence | compare_presence[index][way];
-          end
-        end
-        victim_way      = victim_way | compare_victim_way[index];
+        hit             = hit | compare_hit[index];
+        presence        = presence | compare_presence[index];
         victim_tag      = victim_tag | compare_victim_tag[index];
         victim_presence = victim_presence | compare_victim_presence[index];
       end
     end
   end
 
-  logic hit;
   logic parity_error;
 
-  assign hit          = |match;
   assign parity_error = |parity_bad;
 
   // presence decode
@@ -160,10 +189,7 @@ module iocu_filter_ctrl
   // report decode
   logic [CLUSTERS-1:0] cluster_bit;
   logic                claims;
-  logic                full;
-  logic [WAYS-1:0]     hit_way;
-  logic [WAYS-1:0]     free_way;
-  logic [WAYS-1:0]     victim_onehot;
+  logic                evict_invalidate;
   logic                back_invalidate;
   logic [CLUSTERS-1:0] new_presence;
   logic [1:0]          new_state;
@@ -172,23 +198,10 @@ module iocu_filter_ctrl
 
   assign cluster_bit   = CLUSTERS'(1) << cluster;
   assign claims        = op == REPORT_ALLOCATE || op == REPORT_UPGRADE;
-  assign full          = &usable;
-  assign victim_onehot = WAYS'(1) << victim_way;
 
-  always_comb begin
-    hit_way  = '0;
-    free_way = '0;
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (match[way]) begin
-        hit_way = WAYS'(1) << way;
-      end
-    end
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (!usable[way]) begin
-        free_way = WAYS'(1) << way;
-      end
-    end
-  end
+  // An evict of a line that the filter holds for the cluster invalidates it in that cluster, so that a dirty copy
+  // is written back before any later write to the line goes to memory.
+  assign evict_invalidate = op == REPORT_EVICT && hit && (presence & cluster_bit) != '0;
 
   always_comb begin
     back_invalidate = 1'b0;
@@ -217,19 +230,26 @@ module iocu_filter_ctrl
   end
 
   // write-back of reports
+  // A reserved report passes through the bank for its place in order alone: it changes nothing, sends nothing
+  // and logs nothing.
   logic report_lookup;
+  logic order_only;
+  logic filter_write;
 
   assign report_lookup = lookup_valid && report;
+  assign order_only    = report && op == 2'b11;
+  assign filter_write  = report_lookup && !order_only;
 
   always_comb begin
     write_valid = '0;
-    if (report_lookup) begin
+    if (filter_write) begin
       write_valid[bank] = 1'b1;
     end
   end
 
+  // A way that becomes invalid is written as zero, with the parity bit set when the injection asks for it.
   assign write_way   = report_way;
-  assign write_value = (new_state == STATE_INVALID) ? '0 : filter_entry(tag, new_presence, new_state, inject);
+  assign write_value = (new_state == STATE_INVALID) ? {inject, 31'b0} : filter_entry(tag, new_presence, new_state, inject);
 
   always_comb begin
     victim_advance = '0;
@@ -240,9 +260,8 @@ module iocu_filter_ctrl
 
   // results, registered for the tracker
   // The victim is held until the tracker has an entry for it.
-  logic victim_found;
-
-  assign victim_found = report_lookup && back_invalidate;
+  assign victim_found      = report_lookup && back_invalidate;
+  assign victim_found_line = {victim_tag, set, bank};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -262,32 +281,35 @@ module iocu_filter_ctrl
 
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
-      result_entry        <= entry;
-      result_message      <= !report && write_message;
-      result_invalidate   <= write_invalidate;
-      result_targets      <= write_targets;
-      result_parity_error <= parity_error;
+      result_entry        <= ENTRIES'(1) << entry;
+      result_message      <= report ? evict_invalidate : write_message;
+      result_invalidate   <= report || write_invalidate;
+      result_targets      <= report ? cluster_bit : write_targets;
+      result_parity_error <= parity_error && !order_only;
       result_deferred     <= victim_found;
+      result_held         <= message_hold[entry];
     end
     if (victim_found) begin
-      victim_line    <= {victim_tag, set, bank};
+      victim_line    <= victim_found_line;
       victim_holders <= victim_presence;
       victim_report  <= entry;
     end
   end
 
   // The job queue register takes the message in the decode cycle, so the update issue can pick it one cycle later.
-  assign decode_job            = lookup_valid && !report && write_message && write_targets != '0;
+  // A message that must follow the report done of an earlier report on its line is held in the tracker instead.
+  assign decode_job            = lookup_valid && !message_hold[entry]
+                                 && (report ? evict_invalidate : (write_message && write_targets != '0));
   assign decode_job_entry      = entry;
-  assign decode_job_invalidate = write_invalidate;
-  assign decode_job_targets    = write_targets;
+  assign decode_job_invalidate = report || write_invalidate;
+  assign decode_job_targets    = report ? cluster_bit : write_targets;
   assign decode_job_line       = {tag, set, bank};
 
   // events
   assign event_hit             = lookup_valid && !report && hit;
   assign event_miss            = lookup_valid && !report && !hit;
   assign event_back_invalidate = report_lookup && back_invalidate;
-  assign event_parity          = lookup_valid && parity_error;
+  assign event_parity          = lookup_valid && !order_only && parity_error;
   assign event_parity_bank     = bank;
   assign event_parity_set      = set;
 
@@ -311,7 +333,7 @@ module iocu_filter_ctrl
       inject <= 1'b0;
     end else if (control_hit) begin
       inject <= config_data[0];
-    end else if (report_lookup) begin
+    end else if (filter_write) begin
       inject <= 1'b0;
     end
   end
@@ -333,7 +355,7 @@ module iocu_filter_ctrl
 
   // one lookup at a time reaches filter control, and reserved reports never look up
   assert property (@(posedge clk) disable iff (!reset_n) $onehot0(compare_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) report_lookup |-> claims || op == REPORT_EVICT);
+  assert property (@(posedge clk) disable iff (!reset_n) filter_write |-> claims || op == REPORT_EVICT);
   assert property (@(posedge clk) disable iff (!reset_n) victim_found |-> !victim_valid);
 
 endmodule

@@ -48,12 +48,11 @@ module iocu_inbound
   output logic                    io_rlast,
 
   // tracker
-  input  logic [TICKET_WIDTH-1:0] ticket,
   output logic                    aw_arrival,
   input  logic                    lookup_enable,
   output logic                    head_valid,
-  output logic [TICKET_WIDTH-1:0] head_ticket,
-  output logic [LINE_WIDTH-1:0]   head_line,
+  output logic                    head_last,
+  output logic [LINE_WIDTH-1:0]   head_line_next,
   output logic                    head_write,
   output logic                    head_lookup,
   output logic                    head_direct,
@@ -121,104 +120,169 @@ module iocu_inbound
 
   assign slot_room = slot_count != (SLOT_WIDTH+1)'(SLOTS);
 
+  // decode of the write address, at the pins
+  // The request is decoded before the port register, so the tracker's decision starts from registered bits. The
+  // decode is kept shallow: whether the burst stays in one line is found per beat size, without adders, and the
+  // number of pieces of a longer burst is worked out later from the port register.
+  logic        in_window;
+  logic        noshare;
+  logic        write_no_snoop;
+  logic        write_unique;
+  logic        write_line_unique;
+  logic        offset_aligned;
+  logic        incr_single;
+  logic        wrap_single;
+  logic        in_single;
+  logic        wrap_length_ok;
+  logic        burst_error;
+  logic        line_unique_ok;
+  logic        config_ok;
+  logic        in_error;
+  logic        in_config;
+  logic        in_write;
+  logic        in_unique;
+  logic        in_direct;
+
+  assign in_window         = io_awaddr[39:12] == CONFIG_BASE[39:12];
+  assign noshare           = io_awdomain == 2'b00 || io_awdomain == 2'b11;
+  assign write_no_snoop    = noshare && io_awsnoop == 4'b0000;
+  assign write_unique      = !noshare && io_awsnoop == 4'b0000;
+  assign write_line_unique = !noshare && io_awsnoop == 4'b0001;
+
+  // An INCR burst stays in its line when the beat number of its start in the line plus its length does not
+  // carry out of the line, worked out for each beat size side by side.
+  logic [5:0] fits_size;
+
+  always_comb begin
+    for (int size = 0; size < 6; size++) begin
+      logic [6:0] beat_sum;
+      beat_sum        = {1'b0, 6'(io_awaddr[5:0] >> size)} + {1'b0, io_awlen[5:0]};
+      fits_size[size] = (io_awlen >> (6 - size)) == '0 && (beat_sum >> (6 - size)) == '0;
+    end
+  end
+
+  assign offset_aligned = (io_awaddr[5:0] & ~(6'h3F << io_awsize)) == '0;
+  assign incr_single    = io_awsize <= 3'd5 && fits_size[io_awsize];
+  assign wrap_single    = {1'b0, io_awlen} < (9'd64 >> io_awsize);
+  assign wrap_length_ok = io_awlen == 8'd1 || io_awlen == 8'd3 || io_awlen == 8'd7 || io_awlen == 8'd15;
+  assign burst_error    = io_awsize > 3'd5 || io_awburst == 2'b11
+                          || (io_awburst == BURST_FIXED && io_awlen != 8'd0)
+                          || (io_awburst == BURST_WRAP && (!wrap_length_ok || !offset_aligned));
+  assign line_unique_ok = io_awlen == 8'd1 && io_awsize == 3'd5 && io_awaddr[5:0] == 6'd0
+                          && io_awburst != BURST_FIXED;
+  assign config_ok      = io_awlen == 8'd0 && io_awsize <= 3'd2;
+  assign in_config      = in_window && config_ok && io_awburst != 2'b11;
+  assign in_unique      = write_unique || write_line_unique;
+
+  always_comb begin
+    unique case (io_awburst)
+      BURST_FIXED: in_single = 1'b1;
+      BURST_WRAP:  in_single = wrap_single;
+      default:     in_single = incr_single;
+    endcase
+  end
+
+  always_comb begin
+    if (in_window) begin
+      in_error = !config_ok || io_awburst == 2'b11;
+    end else begin
+      in_error = burst_error || !(write_no_snoop || write_unique || write_line_unique)
+                 || (write_unique && !in_single) || (write_line_unique && !line_unique_ok);
+    end
+  end
+
+  assign in_write = !in_window && !in_error;
+
+  // Memory beats can be taken as the write beats come when the burst fills halves in rising order.
+  always_comb begin
+    if (io_awsize == 3'd5) begin
+      in_direct = !(io_awburst == BURST_WRAP && io_awlen == 8'd1 && io_awaddr[5]);
+    end else begin
+      in_direct = io_awlen == 8'd0;
+    end
+  end
+
   // write address port register
-  localparam int AW_WIDTH = 40 + 8 + 3 + 2 + 4 + 2 + TICKET_WIDTH + SLOT_WIDTH;
+  localparam int AW_WIDTH = 40 + 8 + 3 + 2 + SLOT_WIDTH + 5;
 
   logic [AW_WIDTH-1:0]    aw_in;
   logic [AW_WIDTH-1:0]    aw_out;
+  logic [LINE_WIDTH-1:0]  aw_next_line;
   logic                   aw_pop;
   logic [39:0]            aw_addr;
   logic [7:0]             aw_len;
   logic [2:0]             aw_size;
   logic [1:0]             aw_burst;
-  logic [3:0]             aw_snoop;
-  logic [1:0]             aw_domain;
   logic [SLOT_WIDTH-1:0]  aw_slot;
+  logic                   aw_write;
+  logic                   aw_config;
+  logic                   aw_unique;
+  logic                   aw_direct;
+  logic                   aw_single;
 
-  assign aw_in = {io_awaddr, io_awlen, io_awsize, io_awburst, io_awsnoop, io_awdomain, ticket, slot_write};
-  assign {aw_addr, aw_len, aw_size, aw_burst, aw_snoop, aw_domain, head_ticket, aw_slot} = aw_out;
+  assign aw_in = {io_awaddr, io_awlen, io_awsize, io_awburst, slot_write, in_write, in_config, in_unique, in_direct,
+                  in_single || !in_write};
+  assign {aw_addr, aw_len, aw_size, aw_burst, aw_slot, aw_write, aw_config, aw_unique, aw_direct,
+          aw_single} = aw_out;
 
   iocu_report_intake #(
-    .WIDTH (AW_WIDTH)
+    .WIDTH      (AW_WIDTH),
+    .NEXT_WIDTH (LINE_WIDTH)
   ) u_aw_port (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .accept_enable (accept_enable && slot_room),
     .in_valid      (io_awvalid),
     .in_ready      (io_awready),
     .in_data       (aw_in),
     .out_valid     (head_valid),
     .out_ready     (aw_pop),
-    .out_data      (aw_out)
+    .out_data      (aw_out),
+    .next_data     (aw_next_line)
   );
 
   assign aw_fire    = io_awvalid && io_awready;
   assign aw_arrival = aw_fire;
 
-  // decode of the head
-  logic        in_window;
-  logic        noshare;
-  logic        write_no_snoop;
-  logic        write_unique;
-  logic        write_line_unique;
-  logic [5:0]  aligned_offset;
-  logic [13:0] burst_bytes;
-  logic [14:0] incr_end;
-  logic        single_line;
-  logic        wrap_length_ok;
-  logic        burst_error;
-  logic        line_unique_ok;
-  logic        config_ok;
-  logic        head_error;
-  logic        head_config;
-
-  assign in_window         = aw_addr[39:12] == CONFIG_BASE[39:12];
-  assign noshare           = aw_domain == 2'b00 || aw_domain == 2'b11;
-  assign write_no_snoop    = noshare && aw_snoop == 4'b0000;
-  assign write_unique      = !noshare && aw_snoop == 4'b0000;
-  assign write_line_unique = !noshare && aw_snoop == 4'b0001;
-  assign aligned_offset    = aw_addr[5:0] & ~((6'd1 << aw_size) - 6'd1);
-  assign burst_bytes       = ({6'b0, aw_len} + 14'd1) << aw_size;
-  assign incr_end          = {9'b0, aligned_offset} + {1'b0, burst_bytes} - 15'd1;
-  assign single_line       = (aw_burst == BURST_WRAP) ? (burst_bytes <= 14'd64) : (incr_end < 15'd64);
-  assign wrap_length_ok    = aw_len == 8'd1 || aw_len == 8'd3 || aw_len == 8'd7 || aw_len == 8'd15;
-  assign burst_error       = aw_size > 3'd5 || aw_burst == 2'b11
-                             || (aw_burst == BURST_FIXED && aw_len != 8'd0)
-                             || (aw_burst == BURST_WRAP && (!wrap_length_ok || aligned_offset != aw_addr[5:0]));
-  assign line_unique_ok    = aw_len == 8'd1 && aw_size == 3'd5 && aw_addr[5:0] == 6'd0 && aw_burst != BURST_FIXED;
-  assign config_ok         = aw_len == 8'd0 && aw_size <= 3'd2;
-  assign head_config       = in_window && config_ok && aw_burst != 2'b11;
-
-  always_comb begin
-    if (in_window) begin
-      head_error = !config_ok || aw_burst == 2'b11;
-    end else begin
-      head_error = burst_error || !(write_no_snoop || write_unique || write_line_unique)
-                   || (write_unique && !single_line) || (write_line_unique && !line_unique_ok);
-    end
-  end
-
-  assign head_write  = !in_window && !head_error;
-  assign head_lookup = (write_unique || write_line_unique) && lookup_enable;
+  assign head_write  = aw_write;
+  assign head_lookup = aw_unique && lookup_enable;
   assign head_slot   = aw_slot;
+  assign head_direct = aw_direct;
 
-  // Memory beats can be taken as the write beats come when the burst fills halves in rising order.
-  always_comb begin
-    if (aw_size == 3'd5) begin
-      head_direct = !(aw_burst == BURST_WRAP && aw_len == 8'd1 && aw_addr[5]);
-    end else begin
-      head_direct = aw_len == 8'd0;
-    end
-  end
-
-  // pieces of a write, one a line
+  // pieces of the head, one a line
+  // A burst of several lines learns its number of pieces from the port register as its first piece is taken.
+  logic [LINE_WIDTH-1:0] head_line;
+  logic [5:0]            aligned_offset;
+  logic [13:0]           burst_bytes;
+  logic [6:0]            span_low;
+  logic [7:0]            incr_last;
   logic [2:0]            wrap_lines_log;
   logic [LINE_WIDTH-1:0] wrap_mask;
   logic [7:0]            piece_total_minus_one;
+  logic [7:0]            piece_last;
   logic [7:0]            piece_index;
+  logic                  piece_first;
   logic [LINE_WIDTH-1:0] piece_line;
   logic                  last_piece;
   logic [LINE_WIDTH-1:0] next_line;
+
+  assign aligned_offset = aw_addr[5:0] & ~((6'd1 << aw_size) - 6'd1);
+  assign burst_bytes    = ({6'b0, aw_len} + 14'd1) << aw_size;
+
+  // An INCR burst ends in the line of its start plus its whole lines, one more when the rest of its bytes runs
+  // past the end of a line, and one less when it ends exactly on a line boundary.
+  assign span_low = {1'b0, aligned_offset} + {1'b0, burst_bytes[5:0]};
+
+  always_comb begin
+    if (span_low > 7'd64) begin
+      incr_last = burst_bytes[13:6] + 8'd1;
+    end else if (span_low == '0) begin
+      incr_last = burst_bytes[13:6] - 8'd1;
+    end else begin
+      incr_last = burst_bytes[13:6];
+    end
+  end
 
   assign wrap_lines_log = (burst_bytes >= 14'd512) ? 3'd3
                         : (burst_bytes >= 14'd256) ? 3'd2
@@ -226,26 +290,47 @@ module iocu_inbound
   assign wrap_mask      = (LINE_WIDTH'(1) << wrap_lines_log) - LINE_WIDTH'(1);
 
   always_comb begin
-    if (!head_write || aw_burst == BURST_FIXED) begin
+    if (aw_single) begin
       piece_total_minus_one = '0;
     end else if (aw_burst == BURST_WRAP) begin
       piece_total_minus_one = (8'd1 << wrap_lines_log) - ((aligned_offset == 6'd0 || wrap_lines_log == 3'd0) ? 8'd1 : 8'd0);
     end else begin
-      piece_total_minus_one = 8'(incr_end >> 6);
+      piece_total_minus_one = incr_last;
     end
   end
 
-  assign head_line  = (piece_index == '0) ? aw_addr[39:6] : piece_line;
-  assign last_piece = piece_index == piece_total_minus_one;
-  assign next_line  = (aw_burst == BURST_WRAP) ? ((head_line & ~wrap_mask) | ((head_line + 1'b1) & wrap_mask))
-                                               : head_line + 1'b1;
+  assign head_line  = piece_first ? aw_addr[39:6] : piece_line;
+  assign last_piece = piece_first ? aw_single : piece_index == piece_last;
+  logic [LINE_WIDTH-1:0] line_plus_one;
+
+  assign line_plus_one = LINE_WIDTH'(add_small(64'(head_line), 3'd1));
+  assign next_line     = (aw_burst == BURST_WRAP) ? ((head_line & ~wrap_mask) | (line_plus_one & wrap_mask))
+                                                  : line_plus_one;
   assign aw_pop     = head_take && last_piece;
+  assign head_last  = last_piece;
+
+  always_ff @(posedge clk) begin
+    if (head_take && piece_first) begin
+      piece_last <= piece_total_minus_one;
+    end
+  end
+
+  // the line of the head in the next cycle, for the tracker's compare register
+  always_comb begin
+    if (head_take) begin
+      head_line_next = last_piece ? aw_next_line : next_line;
+    end else begin
+      head_line_next = piece_first ? aw_next_line : piece_line;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       piece_index <= '0;
+      piece_first <= 1'b1;
     end else if (head_take) begin
       piece_index <= last_piece ? '0 : piece_index + 1'b1;
+      piece_first <= last_piece;
     end
   end
 
@@ -255,7 +340,43 @@ module iocu_inbound
     end
   end
 
+  // beat addresses of a burst
+  function automatic logic [39:0] step_address(input logic [39:0] address, input logic [2:0] size,
+                                               input logic [1:0] burst, input logic [13:0] bytes);
+    logic [39:0] aligned;
+    logic [39:0] container;
+    logic [39:0] result;
+    aligned   = address & ~((40'd1 << size) - 40'd1);
+    container = {26'b0, bytes} - 40'd1;
+    unique case (burst)
+      BURST_FIXED: result = address;
+      BURST_WRAP:  result = (aligned & ~container) | ((aligned + (40'd1 << size)) & container);
+      default:     result = aligned + (40'd1 << size);
+    endcase
+    return result;
+  endfunction
+
+  // The next beat leaves the line when the increment carries out of the line offset, for INCR and for a WRAP
+  // whose container is larger than a line.
+  function automatic logic leaves_line(input logic [5:0] offset, input logic [2:0] size, input logic [1:0] burst,
+                                       input logic [13:0] bytes);
+    logic [5:0] aligned;
+    logic       carry;
+    aligned = offset & ~((6'd1 << size) - 6'd1);
+    carry   = ({1'b0, aligned} + (7'd1 << size)) > 7'd63;
+    return carry && burst != BURST_FIXED && !(burst == BURST_WRAP && bytes <= 14'd64);
+  endfunction
+
+  function automatic logic [13:0] burst_length(input logic [7:0] len, input logic [2:0] size);
+    return ({6'b0, len} + 14'd1) << size;
+  endfunction
+
   // address queue for the W beats, pushed with the first piece
+  // The first beat's line step is worked out as the burst is queued.
+  logic head_step;
+
+  assign head_step = leaves_line(aw_addr[5:0], aw_size, aw_burst, burst_length(aw_len, aw_size));
+
   logic [ADDRESS_DEPTH-1:0][39:0]           queue_addr;
   logic [ADDRESS_DEPTH-1:0][7:0]            queue_len;
   logic [ADDRESS_DEPTH-1:0][2:0]            queue_size;
@@ -263,6 +384,7 @@ module iocu_inbound
   logic [ADDRESS_DEPTH-1:0]                 queue_write;
   logic [ADDRESS_DEPTH-1:0]                 queue_config;
   logic [ADDRESS_DEPTH-1:0]                 queue_direct;
+  logic [ADDRESS_DEPTH-1:0]                 queue_step;
   logic [ADDRESS_DEPTH-1:0][SLOT_WIDTH-1:0] queue_slot;
   logic [2:0]                               queue_head;
   logic [2:0]                               queue_tail;
@@ -279,9 +401,12 @@ module iocu_inbound
   logic                                     piece_push;
   logic                                     piece_pop;
 
-  assign head_room  = (piece_index != '0 || queue_count != 4'(ADDRESS_DEPTH))
-                      && (!head_write || piece_count != 4'(PIECE_DEPTH));
-  assign queue_push = head_take && piece_index == '0;
+  // the two queues full, registered
+  logic queue_full;
+  logic piece_full;
+
+  assign head_room  = (!piece_first || !queue_full) && (!head_write || !piece_full);
+  assign queue_push = head_take && piece_first;
   assign piece_push = head_take && head_write;
 
   always_ff @(posedge clk) begin
@@ -289,62 +414,133 @@ module iocu_inbound
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
+      queue_full  <= 1'b0;
       piece_head  <= '0;
       piece_tail  <= '0;
       piece_count <= '0;
+      piece_full  <= 1'b0;
     end else begin
+      queue_full  <= step_count(8'(queue_count), queue_push, queue_pop) == 8'(ADDRESS_DEPTH);
+      piece_full  <= step_count(8'(piece_count), piece_push, piece_pop) == 8'(PIECE_DEPTH);
       queue_head  <= queue_head + 3'(queue_pop);
       queue_tail  <= queue_tail + 3'(queue_push);
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+      queue_count <= 4'(step_count(8'(queue_count), queue_push, queue_pop));
       piece_head  <= piece_head + 3'(piece_pop);
       piece_tail  <= piece_tail + 3'(piece_push);
-      piece_count <= piece_count + 4'(piece_push) - 4'(piece_pop);
+      piece_count <= 4'(step_count(8'(piece_count), piece_push, piece_pop));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_addr[queue_tail]   <= aw_addr;
-      queue_len[queue_tail]    <= aw_len;
-      queue_size[queue_tail]   <= aw_size;
-      queue_burst[queue_tail]  <= aw_burst;
-      queue_write[queue_tail]  <= head_write;
-      queue_config[queue_tail] <= head_config;
-      queue_direct[queue_tail] <= head_direct;
-      queue_slot[queue_tail]   <= aw_slot;
-    end
     if (piece_push) begin
       piece_entry[piece_tail]      <= allocated_entry;
       piece_merge_line[piece_tail] <= allocated_merge_line;
     end
   end
 
+  // Each address slot loads through a clock gate of its own, so the take reaches only the gates.
+  for (genvar slot = 0; slot < ADDRESS_DEPTH; slot++) begin : g_queue
+    logic slot_clock;
+
+    iocu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_tail == 3'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    logic [39:0]           addr_held;
+    logic [7:0]            len_held;
+    logic [2:0]            size_held;
+    logic [1:0]            burst_held;
+    logic                  write_held;
+    logic                  config_held;
+    logic                  direct_held;
+    logic                  step_held;
+    logic [SLOT_WIDTH-1:0] slot_held;
+
+    always_ff @(posedge slot_clock) begin
+      addr_held   <= aw_addr;
+      len_held    <= aw_len;
+      size_held   <= aw_size;
+      burst_held  <= aw_burst;
+      write_held  <= head_write;
+      config_held <= aw_config;
+      direct_held <= head_direct;
+      step_held   <= head_step;
+      slot_held   <= aw_slot;
+    end
+
+    assign queue_addr[slot]   = addr_held;
+    assign queue_len[slot]    = len_held;
+    assign queue_size[slot]   = size_held;
+    assign queue_burst[slot]  = burst_held;
+    assign queue_write[slot]  = write_held;
+    assign queue_config[slot] = config_held;
+    assign queue_direct[slot] = direct_held;
+    assign queue_step[slot]   = step_held;
+    assign queue_slot[slot]   = slot_held;
+  end
+
+  // piece at the head, held in registers of its own
+  // It loads whenever a piece leaves or the queue is empty: the piece behind it, or else the one allocated now.
+  logic                   pieces_behind;
+  logic                   piece_clock;
+  logic [INDEX_WIDTH-1:0] piece_head_entry;
+  logic [5:0]             piece_head_merge_line;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pieces_behind <= 1'b0;
+    end else begin
+      pieces_behind <= step_count(8'(piece_count), piece_push, piece_pop) > 8'd1;
+    end
+  end
+
+  iocu_clock_gate u_piece_gate (
+    .clk         (clk),
+    .enable      (piece_pop || piece_count == '0),
+    .test_enable (scan_en),
+    .gated_clk   (piece_clock)
+  );
+
+  always_ff @(posedge piece_clock) begin
+    if (pieces_behind) begin
+      piece_head_entry      <= piece_entry[piece_head + 3'd1];
+      piece_head_merge_line <= piece_merge_line[piece_head + 3'd1];
+    end else begin
+      piece_head_entry      <= allocated_entry;
+      piece_head_merge_line <= allocated_merge_line;
+    end
+  end
+
   // write data port registers
+  // The beats queue up in place, so the oldest one always sits in the first registers. Each register loads
+  // through its own clock gate and picks its data by the count alone, so the handshakes reach only the gates.
   logic [W_DEPTH-1:0][255:0] w_data;
   logic [W_DEPTH-1:0][31:0]  w_strobe;
   logic [W_DEPTH-1:0]        w_last;
-  logic [1:0]                w_head;
-  logic [1:0]                w_tail;
   logic [1:0]                w_count;
+  logic [1:0]                w_target;
   logic                      w_fire;
   logic                      w_pop;
 
   assign io_wready = accept_enable && w_count != 2'(W_DEPTH);
   assign w_fire    = io_wvalid && io_wready;
+  assign w_target  = w_count - 2'(w_pop);
+
+  // The data selects have registers of their own, apart from the count.
+  logic [W_DEPTH-2:0] w_behind;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      w_head  <= '0;
-      w_tail  <= '0;
-      w_count <= '0;
+      w_count  <= '0;
+      w_behind <= '0;
     end else begin
-      if (w_pop) begin
-        w_head <= (w_head == 2'(W_DEPTH - 1)) ? '0 : w_head + 1'b1;
+      w_count <= 2'(step_count(8'(w_count), w_fire, w_pop));
+      for (int index = 0; index < W_DEPTH - 1; index++) begin
+        w_behind[index] <= step_count(8'(w_count), w_fire, w_pop) > 8'(index + 1);
       end
-      if (w_fire) begin
-        w_tail <= (w_tail == 2'(W_DEPTH - 1)) ? '0 : w_tail + 1'b1;
-      end
-      w_count <= w_count + 2'(w_fire) - 2'(w_pop);
     end
   end
 
@@ -352,7 +548,7 @@ module iocu_inbound
     logic load;
     logic port_clock;
 
-    assign load = w_fire && w_tail == 2'(index);
+    assign load = (w_pop && w_count > 2'(index)) || (w_fire && w_target == 2'(index));
 
     iocu_clock_gate u_gate (
       .clk         (clk),
@@ -365,10 +561,18 @@ module iocu_inbound
     logic [31:0]  strobe_held;
     logic         last_held;
 
-    always_ff @(posedge port_clock) begin
-      data_held   <= io_wdata;
-      strobe_held <= io_wstrb;
-      last_held   <= io_wlast;
+    if (index == W_DEPTH - 1) begin : g_last
+      always_ff @(posedge port_clock) begin
+        data_held   <= io_wdata;
+        strobe_held <= io_wstrb;
+        last_held   <= io_wlast;
+      end
+    end else begin : g_inner
+      always_ff @(posedge port_clock) begin
+        data_held   <= w_behind[index] ? w_data[index+1] : io_wdata;
+        strobe_held <= w_behind[index] ? w_strobe[index+1] : io_wstrb;
+        last_held   <= w_behind[index] ? w_last[index+1] : io_wlast;
+      end
     end
 
     assign w_data[index]   = data_held;
@@ -377,18 +581,39 @@ module iocu_inbound
   end
 
   // walk the beats of the address queue head
-  logic [39:0]            walk_addr;
+  // The burst at the head of the queue and its present beat are held in registers: the beat's address, whether it
+  // is the burst's last, and whether the next beat leaves its line. Each beat works out the next one's, so the
+  // decision to take a beat starts from registers alone.
+  logic                   walk_load;
+  logic                   walk_clock;
+  logic                   walk_next_burst;
+  logic [39:0]            next_addr;
+  logic [7:0]             next_len;
+  logic [2:0]             next_size;
+  logic [1:0]             next_burst;
+  logic [13:0]            next_bytes;
+  logic                   next_write;
+  logic                   next_config;
+  logic                   next_direct;
+  logic                   next_step;
+  logic [SLOT_WIDTH-1:0]  next_slot;
+  logic [39:0]            stepped_addr;
+  logic [39:0]            beat_addr;
+  logic [7:0]             burst_len;
+  logic [2:0]             burst_size;
+  logic [1:0]             burst_type;
+  logic [13:0]            burst_bytes_held;
+  logic                   burst_write;
+  logic                   burst_config;
+  logic                   burst_direct;
+  logic [SLOT_WIDTH-1:0]  burst_slot;
   logic [7:0]             walk_beat;
   logic                   walk_in_piece;
   logic [1:0]             walk_halves;
   logic                   walk_last_error;
   logic                   beat_last_error;
-  logic [39:0]            beat_addr;
-  logic [39:0]            beat_aligned;
-  logic [39:0]            beat_next;
-  logic [39:0]            wrap_bytes_mask;
-  logic [13:0]            queue_bytes;
   logic                   beat_last;
+  logic                   line_step;
   logic                   beat_piece_last;
   logic                   beat_piece_first;
   logic                   beat_ready;
@@ -398,46 +623,110 @@ module iocu_inbound
   logic [1:0]             beat_halves;
   logic [INDEX_WIDTH-1:0] beat_entry;
   logic                   queue_valid;
+  logic [2:0]             queue_next;
 
-  assign queue_valid     = queue_count != '0;
-  assign beat_addr       = (walk_beat == '0) ? queue_addr[queue_head] : walk_addr;
-  assign beat_aligned    = beat_addr & ~((40'd1 << queue_size[queue_head]) - 40'd1);
-  assign queue_bytes     = ({6'b0, queue_len[queue_head]} + 14'd1) << queue_size[queue_head];
-  assign wrap_bytes_mask = {26'b0, queue_bytes} - 40'd1;
+  assign queue_valid = queue_count != '0;
+  assign queue_next  = queue_head + 3'd1;
+
+  // The data selects of the walk have registers of their own: a burst queued behind the head, and a new burst
+  // to load in the next cycle.
+  logic bursts_behind;
+  logic walk_select;
+  logic beat_last_next;
 
   always_comb begin
-    unique case (queue_burst[queue_head])
-      BURST_FIXED: beat_next = beat_addr;
-      BURST_WRAP:  beat_next = (beat_aligned & ~wrap_bytes_mask)
-                               | ((beat_aligned + (40'd1 << queue_size[queue_head])) & wrap_bytes_mask);
-      default:     beat_next = beat_aligned + (40'd1 << queue_size[queue_head]);
-    endcase
+    if (!walk_load) begin
+      beat_last_next = beat_last;
+    end else if (walk_next_burst) begin
+      beat_last_next = next_len == '0;
+    end else begin
+      beat_last_next = walk_beat + 8'd1 == burst_len;
+    end
   end
 
-  // The next beat leaves the line when the increment carries out of the line offset, for INCR and for a WRAP
-  // whose container is larger than a line.
-  logic offset_carry;
-  logic line_step;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bursts_behind <= 1'b0;
+      walk_select   <= 1'b1;
+    end else begin
+      bursts_behind <= step_count(8'(queue_count), queue_push, queue_pop) > 8'd1;
+      walk_select   <= step_count(8'(queue_count), queue_push, queue_pop) == '0 || beat_last_next;
+    end
+  end
 
-  assign offset_carry    = ({1'b0, beat_aligned[5:0]} + (7'd1 << queue_size[queue_head])) > 7'd63;
-  assign line_step       = offset_carry && queue_burst[queue_head] != BURST_FIXED
-                           && !(queue_burst[queue_head] == BURST_WRAP && queue_bytes <= 14'd64);
-  assign beat_last       = walk_beat == queue_len[queue_head];
-  assign beat_piece_last = beat_last || line_step;
+  // the burst that follows: the one queued behind the head, or else the one pushed now
+  always_comb begin
+    if (bursts_behind) begin
+      next_addr   = queue_addr[queue_next];
+      next_len    = queue_len[queue_next];
+      next_size   = queue_size[queue_next];
+      next_burst  = queue_burst[queue_next];
+      next_write  = queue_write[queue_next];
+      next_config = queue_config[queue_next];
+      next_direct = queue_direct[queue_next];
+      next_step   = queue_step[queue_next];
+      next_slot   = queue_slot[queue_next];
+    end else begin
+      next_addr   = aw_addr;
+      next_len    = aw_len;
+      next_size   = aw_size;
+      next_burst  = aw_burst;
+      next_write  = head_write;
+      next_config = aw_config;
+      next_direct = head_direct;
+      next_step   = head_step;
+      next_slot   = aw_slot;
+    end
+  end
+
+  assign next_bytes   = burst_length(next_len, next_size);
+  assign stepped_addr = step_address(beat_addr, burst_size, burst_type, burst_bytes_held);
+
+  // The registers load on every beat taken and while the queue is empty, so the take reaches only the gate.
+  assign walk_next_burst = !queue_valid || beat_last;
+  assign walk_load       = !queue_valid || beat_ready;
+
+  iocu_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
+    beat_last <= beat_last_next;
+    if (walk_select) begin
+      beat_addr        <= next_addr;
+      line_step        <= next_step;
+      burst_len        <= next_len;
+      burst_size       <= next_size;
+      burst_type       <= next_burst;
+      burst_bytes_held <= next_bytes;
+      burst_write      <= next_write;
+      burst_config     <= next_config;
+      burst_direct     <= next_direct;
+      burst_slot       <= next_slot;
+    end else begin
+      beat_addr <= stepped_addr;
+      line_step <= leaves_line(stepped_addr[5:0], burst_size, burst_type, burst_bytes_held);
+    end
+  end
+
+  assign beat_piece_last  = beat_last || line_step;
   assign beat_piece_first = !walk_in_piece;
-  assign beat_data        = (w_head == 2'd2) ? w_data[2] : (w_head[0] ? w_data[1] : w_data[0]);
-  assign beat_strobe      = (w_head == 2'd2) ? w_strobe[2] : (w_head[0] ? w_strobe[1] : w_strobe[0]);
-  assign beat_wlast       = (w_head == 2'd2) ? w_last[2] : (w_head[0] ? w_last[1] : w_last[0]);
-  assign beat_entry       = piece_entry[piece_head];
+  assign beat_data        = w_data[0];
+  assign beat_strobe      = w_strobe[0];
+  assign beat_wlast       = w_last[0];
+  assign beat_entry       = piece_head_entry;
   assign beat_halves      = (beat_piece_first ? 2'b00 : walk_halves) | ((|beat_strobe) ? (2'b01 << beat_addr[5]) : 2'b00);
 
   always_comb begin
     beat_ready = 1'b0;
     if (queue_valid && w_count != '0) begin
-      if (!queue_write[queue_head]) begin
+      if (!burst_write) begin
         beat_ready = 1'b1;
       end else if (piece_count != '0) begin
-        if (!queue_direct[queue_head]) begin
+        if (!burst_direct) begin
           beat_ready = 1'b1;
         end else begin
           beat_ready = direct_open && direct_entry == beat_entry
@@ -449,7 +738,7 @@ module iocu_inbound
 
   assign w_pop     = beat_ready;
   assign queue_pop = beat_ready && beat_last;
-  assign piece_pop = beat_ready && queue_write[queue_head] && beat_piece_last;
+  assign piece_pop = beat_ready && burst_write && beat_piece_last;
 
   // WLAST must agree with the beat count of AWLEN
   assign beat_last_error = (walk_beat != '0 && walk_last_error) || (beat_wlast != beat_last);
@@ -468,60 +757,71 @@ module iocu_inbound
 
   always_ff @(posedge clk) begin
     if (beat_ready) begin
-      walk_addr   <= beat_next;
       walk_halves <= beat_halves;
     end
   end
 
   // merge buffer and memory
-  assign merge_write        = beat_ready && queue_write[queue_head];
-  assign merge_write_line   = piece_merge_line[piece_head];
+  assign merge_write        = beat_ready && burst_write;
+  assign merge_write_line   = piece_head_merge_line;
   assign merge_write_half   = beat_addr[5];
   assign merge_write_first  = beat_piece_first;
   assign merge_write_data   = beat_data;
   assign merge_write_strobe = beat_strobe;
 
-  assign direct_beat  = merge_write && queue_direct[queue_head];
+  assign direct_beat  = merge_write && burst_direct;
   assign direct_first = beat_piece_first;
   assign direct_last  = beat_piece_last;
 
-  assign piece_done        = piece_pop;
-  assign piece_done_entry  = beat_entry;
-  assign piece_done_halves = beat_halves;
+  // A piece is reported done a cycle late, once its last beat is in the merge buffer.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      piece_done <= 1'b0;
+    end else begin
+      piece_done <= piece_pop;
+    end
+  end
 
-  // configuration writes take effect with their beat
-  assign config_write        = beat_ready && queue_config[queue_head];
-  assign config_write_offset = beat_addr[11:2];
-  assign config_write_data   = beat_data[32*beat_addr[4:2] +: 32];
-  assign config_write_strobe = beat_strobe[4*beat_addr[4:2] +: 4];
+  always_ff @(posedge clk) begin
+    if (piece_pop) begin
+      piece_done_entry  <= beat_entry;
+      piece_done_halves <= beat_halves;
+    end
+  end
+
+  // configuration writes, registered on the way to the registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_write <= 1'b0;
+    end else begin
+      config_write <= beat_ready && burst_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_ready && burst_config) begin
+      config_write_offset <= beat_addr[11:2];
+      config_write_data   <= beat_data[32*beat_addr[4:2] +: 32];
+      config_write_strobe <= beat_strobe[4*beat_addr[4:2] +: 4];
+    end
+  end
 
   // completion of the address in the response queue
   assign slot_mark          = queue_pop;
-  assign slot_mark_index    = queue_slot[queue_head];
-  assign slot_mark_response = ((queue_write[queue_head] || queue_config[queue_head]) && !beat_last_error)
+  assign slot_mark_index    = burst_slot;
+  assign slot_mark_response = ((burst_write || burst_config) && !beat_last_error)
                               ? RESPONSE_OKAY : RESPONSE_SLVERR;
 
   // write responses
-  // Retired responses are merged a cycle late, and a slot with one still on its way is not answered yet.
+  // Retired responses arrive a cycle after the retire, and a slot with one still on its way is not answered yet.
   logic                  retire_seen;
   logic [SLOT_WIDTH-1:0] retire_seen_slot;
   logic [1:0]            retire_seen_response;
   logic                  head_done;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      retire_seen <= 1'b0;
-    end else begin
-      retire_seen <= retire_response_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (retire_response_valid) begin
-      retire_seen_slot     <= retire_response_slot;
-      retire_seen_response <= retire_response;
-    end
-  end
+  assign retire_seen          = retire_response_valid;
+  assign retire_seen_slot     = retire_response_slot;
+  assign retire_seen_response = retire_response;
 
   assign response_head_slot = slot_read;
   assign head_done          = slot_count != '0 && slot_complete[slot_read] && !response_head_busy
@@ -538,7 +838,7 @@ module iocu_inbound
     end else begin
       slot_write <= slot_write + SLOT_WIDTH'(aw_fire);
       slot_read  <= slot_read + SLOT_WIDTH'(slot_pop);
-      slot_count <= slot_count + (SLOT_WIDTH+1)'(aw_fire) - (SLOT_WIDTH+1)'(slot_pop);
+      slot_count <= (SLOT_WIDTH+1)'(step_count(8'(slot_count), aw_fire, slot_pop));
       if (slot_mark) begin
         slot_complete[slot_mark_index] <= 1'b1;
       end
@@ -601,17 +901,22 @@ module iocu_inbound
   logic [31:0]            read_bytes;
 
   iocu_report_intake #(
-    .WIDTH (AR_WIDTH)
+    .WIDTH      (AR_WIDTH),
+    .NEXT_WIDTH (1)
   ) u_ar_port (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .accept_enable (accept_enable),
     .in_valid      (io_arvalid),
     .in_ready      (io_arready),
     .in_data       ({io_arid, io_araddr, io_arlen, io_arsize}),
     .out_valid     (ar_valid),
     .out_ready     (read_step && read_last),
-    .out_data      (ar_out)
+    .out_data      (ar_out),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .next_data     ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   assign {ar_id, ar_addr, ar_len, ar_size} = ar_out;

@@ -16,10 +16,10 @@ module iocu_memory_issue
   // pieces in tracker order
   input  logic                                   push,
   input  logic [INDEX_WIDTH-1:0]                 push_entry,
+  input  logic                                   push_direct,
+  input  logic [5:0]                             push_merge_line,
   input  logic [ENTRIES-1:0][LINE_WIDTH-1:0]     entry_line,
   input  logic [ENTRIES-1:0][INDEX_WIDTH-1:0]    entry_memory_id,
-  input  logic [ENTRIES-1:0][5:0]                entry_merge_line,
-  input  logic [ENTRIES-1:0]                     entry_direct,
   input  logic [ENTRIES-1:0]                     entry_memory_hold,
   input  logic [ENTRIES-1:0]                     entry_data_done,
 
@@ -37,7 +37,8 @@ module iocu_memory_issue
 
   // merge buffer read-back
   output logic                                   read_request,
-  output logic [5:0]                             read_line,
+  output logic                                   read_soon,
+  output logic [8:0][5:0]                        read_lines,
   input  logic                                   read_grant,
   input  logic [511:0]                           read_data,
   input  logic [63:0]                            read_mask,
@@ -64,51 +65,101 @@ module iocu_memory_issue
   output logic [INDEX_WIDTH-1:0]                 w_entry,
   output logic                                   b_valid,
   output logic [INDEX_WIDTH-1:0]                 b_id,
+  output logic [ENTRIES-1:0]                     b_match,
   output logic [1:0]                             b_response
 );
 
   // pieces waiting for memory
+  // The piece at the head of the queue is also held in registers of its own, loaded a cycle ahead.
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] queue;
-  logic [INDEX_WIDTH-1:0]              queue_head;
+  logic [ENTRIES-1:0]                  queue_direct;
+  logic [ENTRIES-1:0][5:0]             queue_merge_line;
+  logic [INDEX_WIDTH-1:0]              queue_next;
   logic [INDEX_WIDTH-1:0]              queue_tail;
   logic [INDEX_WIDTH:0]                queue_count;
   logic                                head_valid;
   logic [INDEX_WIDTH-1:0]              head;
-  logic                                head_hold;
   logic                                head_direct;
+  logic                                head_hold;
   logic                                head_aw_done;
   logic                                head_w_done;
+  logic                                head_load;
+  logic                                head_clock;
   logic                                advance;
+  logic                                queued_behind;
 
-  assign head_valid  = queue_count != '0;
-  assign head        = queue[queue_head];
-  assign head_hold   = entry_memory_hold[head];
-  assign head_direct = entry_direct[head];
+  assign head_valid = queue_count != '0;
+  assign head_hold  = entry_memory_hold[head];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      queue_head  <= '0;
+      queue_next  <= INDEX_WIDTH'(1);
       queue_tail  <= '0;
       queue_count <= '0;
+      queued_behind <= 1'b0;
     end else begin
       if (advance) begin
-        queue_head <= (queue_head == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : queue_head + 1'b1;
+        queue_next <= (queue_next == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : queue_next + 1'b1;
       end
       if (push) begin
         queue_tail <= (queue_tail == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : queue_tail + 1'b1;
       end
-      queue_count <= queue_count + (INDEX_WIDTH+1)'(push) - (INDEX_WIDTH+1)'(advance);
+      queue_count <= (INDEX_WIDTH+1)'(step_count(8'(queue_count), push, advance));
+      queued_behind <= step_count(8'(queue_count), push, advance) > 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[queue_tail] <= push_entry;
+      queue[queue_tail]            <= push_entry;
+      queue_direct[queue_tail]     <= push_direct;
+      queue_merge_line[queue_tail] <= push_merge_line;
+    end
+  end
+
+  // The head loads whenever it leaves or is empty, from the queue if a piece is queued behind it and from the
+  // push otherwise, so the advance reaches only the clock gate.
+  assign head_load = advance || !head_valid;
+
+  iocu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (queued_behind) begin
+      head        <= queue[queue_next];
+      head_direct <= queue_direct[queue_next];
+      for (int macro_index = 0; macro_index < 9; macro_index++) begin
+        read_lines[macro_index] <= queue_merge_line[queue_next];
+      end
+    end else begin
+      head        <= push_entry;
+      head_direct <= push_direct;
+      for (int macro_index = 0; macro_index < 9; macro_index++) begin
+        read_lines[macro_index] <= push_merge_line;
+      end
+    end
+  end
+
+  // a read-back piece at the head in the next cycle
+  always_comb begin
+    if (head_load) begin
+      if (queued_behind) begin
+        read_soon = !queue_direct[queue_next];
+      end else begin
+        read_soon = push && !push_direct;
+      end
+    end else begin
+      read_soon = head_valid && !head_direct;
     end
   end
 
   // write address
   logic aw_load;
+  logic aw_clock;
 
   assign aw_load = head_valid && !head_aw_done && !head_hold && (!mem_awvalid || mem_awready);
 
@@ -122,27 +173,34 @@ module iocu_memory_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
-      mem_awid   <= entry_memory_id[head];
-      mem_awaddr <= entry_line[head];
-      aw_entry   <= head;
-    end
+  iocu_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_load),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clock)
+  );
+
+  always_ff @(posedge aw_clock) begin
+    mem_awid   <= entry_memory_id[head];
+    mem_awaddr <= entry_line[head];
+    aw_entry   <= head;
   end
 
   assign aw_sent = mem_awvalid && mem_awready;
 
   // write beat queue, two deep, the first drives the pins
-  logic [1:0]         beat_count;
-  logic [1:0][255:0]  beat_data;
-  logic [1:0][31:0]   beat_strobe;
-  logic [1:0]         beat_last;
+  // Each register loads through its own clock gate and picks its data by the count alone, so the memory's ready
+  // reaches only the gates.
+  logic [1:0]                  beat_count;
+  logic [1:0][255:0]           beat_data;
+  logic [1:0][31:0]            beat_strobe;
+  logic [1:0]                  beat_last;
   logic [1:0][INDEX_WIDTH-1:0] beat_entry;
-  logic               beat_pop;
-  logic [1:0]         push_count;
-  logic [1:0][255:0]  push_data;
-  logic [1:0][31:0]   push_strobe;
-  logic [1:0]         push_last;
+  logic                        beat_pop;
+  logic [1:0]                  push_count;
+  logic [1:0][255:0]           push_data;
+  logic [1:0][31:0]            push_strobe;
+  logic [1:0]                  push_last;
 
   assign beat_pop        = beat_count != '0 && mem_wready;
   assign direct_room_one = beat_count != 2'd2;
@@ -153,7 +211,6 @@ module iocu_memory_issue
 
   assign read_request = head_valid && !head_direct && !head_hold && !head_w_done && entry_data_done[head]
                         && beat_count == '0 && !read_pending;
-  assign read_line    = entry_merge_line[head];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -164,87 +221,101 @@ module iocu_memory_issue
   end
 
   // beats to push this cycle
+  // A direct beat is offered to both registers. Data bytes under a low strobe carry no meaning, so only the
+  // strobes of the missing half are cleared, and the data is chosen by the read-back alone.
+  logic direct_single;
+
+  assign direct_single = direct_first && direct_last;
+
   always_comb begin
-    push_count  = '0;
-    push_data   = '0;
-    push_strobe = '0;
-    push_last   = '0;
+    push_count = '0;
+    push_last  = '0;
     if (read_pending) begin
-      push_count     = 2'd2;
-      push_data[0]   = read_data[255:0];
-      push_strobe[0] = read_mask[31:0];
-      push_data[1]   = read_data[511:256];
-      push_strobe[1] = read_mask[63:32];
-      push_last      = 2'b10;
+      push_count = 2'd2;
+      push_last  = 2'b10;
     end else if (direct_beat) begin
-      if (direct_first && direct_last) begin
-        push_count = 2'd2;
-        push_last  = 2'b10;
-        if (direct_half) begin
-          push_data[1]   = direct_data;
-          push_strobe[1] = direct_strobe;
-        end else begin
-          push_data[0]   = direct_data;
-          push_strobe[0] = direct_strobe;
-        end
-      end else begin
-        push_count     = 2'd1;
-        push_data[0]   = direct_data;
-        push_strobe[0] = direct_strobe;
-        push_last[0]   = direct_last;
-      end
+      push_count = direct_single ? 2'd2 : 2'd1;
+      push_last  = direct_single ? 2'b10 : {1'b0, direct_last};
     end
   end
 
-  // beat queue update
-  logic [1:0] kept;
+  assign push_data[0]   = read_pending ? read_data[255:0] : direct_data;
+  assign push_data[1]   = read_pending ? read_data[511:256] : direct_data;
+  assign push_strobe[0] = read_pending ? read_mask[31:0] : ((direct_single && direct_half) ? '0 : direct_strobe);
+  assign push_strobe[1] = read_pending ? read_mask[63:32] : ((direct_single && !direct_half) ? '0 : direct_strobe);
 
-  assign kept = beat_count - 2'(beat_pop);
+  // beat queue update
+  // The first register takes the second beat when two are queued and the first push otherwise. The second takes
+  // the second push into an empty queue and the first push otherwise.
+  logic [1:0] kept;
+  logic       first_load;
+  logic       second_load;
+  logic       first_clock;
+  logic       second_clock;
+
+  assign kept        = beat_count - 2'(beat_pop);
+  assign first_load  = (beat_count == 2'd0 && push_count != '0) || (beat_pop && (beat_count == 2'd2 || push_count != '0));
+  assign second_load = push_count == 2'd2 || (push_count != '0 && kept == 2'd1);
+
+  // The data selects have registers of their own, apart from the count that the control reads.
+  logic beats_two;
+  logic beats_none;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_count <= '0;
+      mem_wvalid <= 1'b0;
+      beats_two  <= 1'b0;
+      beats_none <= 1'b1;
     end else begin
       beat_count <= kept + push_count;
+      mem_wvalid <= kept + push_count != '0;
+      beats_two  <= kept + push_count == 2'd2;
+      beats_none <= kept + push_count == '0;
     end
   end
 
-  logic beat_clock;
-
-  iocu_clock_gate u_beat_gate (
+  iocu_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (beat_pop || push_count != '0),
+    .enable      (first_load),
     .test_enable (scan_en),
-    .gated_clk   (beat_clock)
+    .gated_clk   (first_clock)
   );
 
-  always_ff @(posedge beat_clock) begin
-    if (kept == 2'd0) begin
+  iocu_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    if (beats_two) begin
+      beat_data[0]   <= beat_data[1];
+      beat_strobe[0] <= beat_strobe[1];
+      beat_last[0]   <= beat_last[1];
+      beat_entry[0]  <= beat_entry[1];
+    end else begin
       beat_data[0]   <= push_data[0];
       beat_strobe[0] <= push_strobe[0];
       beat_last[0]   <= push_last[0];
       beat_entry[0]  <= head;
-      beat_data[1]   <= push_data[1];
-      beat_strobe[1] <= push_strobe[1];
-      beat_last[1]   <= push_last[1];
-      beat_entry[1]  <= head;
-    end else begin
-      if (beat_pop) begin
-        beat_data[0]   <= beat_data[1];
-        beat_strobe[0] <= beat_strobe[1];
-        beat_last[0]   <= beat_last[1];
-        beat_entry[0]  <= beat_entry[1];
-      end
-      if (push_count != '0) begin
-        beat_data[1]   <= push_data[0];
-        beat_strobe[1] <= push_strobe[0];
-        beat_last[1]   <= push_last[0];
-        beat_entry[1]  <= head;
-      end
     end
   end
 
-  assign mem_wvalid = beat_count != '0;
+  always_ff @(posedge second_clock) begin
+    if (beats_none) begin
+      beat_data[1]   <= push_data[1];
+      beat_strobe[1] <= push_strobe[1];
+      beat_last[1]   <= push_last[1];
+    end else begin
+      beat_data[1]   <= push_data[0];
+      beat_strobe[1] <= push_strobe[0];
+      beat_last[1]   <= push_last[0];
+    end
+    beat_entry[1] <= head;
+  end
+
   assign mem_wdata  = beat_data[0];
   assign mem_wstrb  = beat_strobe[0];
   assign mem_wlast  = beat_last[0];
@@ -277,6 +348,7 @@ module iocu_memory_issue
   end
 
   // write responses, registered at the pins
+  // The response is matched to the entries of its ID at the pins already.
   assign mem_bready = ready_enable;
 
   always_ff @(posedge clk) begin
@@ -291,6 +363,9 @@ module iocu_memory_issue
     if (mem_bvalid) begin
       b_id       <= mem_bid;
       b_response <= mem_bresp;
+      for (int index = 0; index < ENTRIES; index++) begin
+        b_match[index] <= entry_memory_id[index] == mem_bid;
+      end
     end
   end
 

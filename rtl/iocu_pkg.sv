@@ -6,7 +6,6 @@ package iocu_pkg;
   localparam int SET_WIDTH    = 8;
   localparam int WAYS         = 16;
   localparam int CLUSTERS     = 4;
-  localparam int TICKET_WIDTH = 5;
   localparam int SLOT_WIDTH   = 5;
   localparam int SLOTS        = 32;
 
@@ -53,6 +52,38 @@ package iocu_pkg;
     logic [30:0] body;
     body = {1'b0, state, presence, tag};
     return {(^body) ^ invert_parity, body};
+  endfunction
+
+  // A counter that moves by one at most. Both neighbours come from the register, so the late up and down
+  // signals only choose among them.
+  function automatic logic [7:0] step_count(input logic [7:0] count, input logic up, input logic down);
+    logic [7:0] result;
+    result = count;
+    if (up && !down) begin
+      result = count + 8'd1;
+    end else if (down && !up) begin
+      result = count - 8'd1;
+    end
+    return result;
+  endfunction
+
+  // Adds a step of 0 to 7 to a value of up to 64 bits. The carry out of the low bits ripples through the rest by
+  // a separate AND of the bits below each one, which keeps the adder shallow for wide counters and line numbers.
+  function automatic logic [63:0] add_small(input logic [63:0] value, input logic [2:0] step);
+    logic [3:0]  low;
+    logic [63:0] result;
+    low    = {1'b0, value[2:0]} + {1'b0, step};
+    result = value;
+    result[2:0] = low[2:0];
+    for (int bit_index = 3; bit_index < 64; bit_index++) begin
+      logic ones_below;
+      ones_below = 1'b1;
+      for (int lower = 3; lower < bit_index; lower++) begin
+        ones_below = ones_below & value[lower];
+      end
+      result[bit_index] = value[bit_index] ^ (low[3] & ones_below);
+    end
+    return result;
   endfunction
 
   function automatic logic [2:0] count_ones(input logic [CLUSTERS-1:0] bits);

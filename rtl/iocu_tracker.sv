@@ -14,17 +14,15 @@ module iocu_tracker
   input  logic                                   reset_n,
   input  logic                                   scan_en,
 
-  // arrival order
-  input  logic                                   arrival,
-  output logic [TICKET_WIDTH-1:0]                ticket,
+  // handshakes of the inbound port and the report channels, in tie order
+  input  logic [CLUSTERS:0]                      arrivals,
 
   // inbound head
   input  logic                                   inbound_valid,
-  input  logic [TICKET_WIDTH-1:0]                inbound_ticket,
-  input  logic [LINE_WIDTH-1:0]                  inbound_line,
+  input  logic [LINE_WIDTH-1:0]                  inbound_line_next,
+  input  logic                                   inbound_last,
   input  logic                                   inbound_write,
   input  logic                                   inbound_lookup,
-  input  logic                                   inbound_direct,
   input  logic [SLOT_WIDTH-1:0]                  inbound_slot,
   input  logic                                   inbound_room,
   output logic                                   inbound_take,
@@ -39,9 +37,8 @@ module iocu_tracker
 
   // report channel heads
   input  logic [CLUSTERS-1:0]                    report_valid,
-  input  logic [CLUSTERS-1:0][TICKET_WIDTH-1:0]  report_ticket,
   input  logic [CLUSTERS-1:0][1:0]               report_op,
-  input  logic [CLUSTERS-1:0][LINE_WIDTH-1:0]    report_line,
+  input  logic [CLUSTERS-1:0][LINE_WIDTH-1:0]    report_line_next,
   output logic [CLUSTERS-1:0]                    report_take,
 
   // filter launch, one bank a cycle
@@ -58,17 +55,21 @@ module iocu_tracker
 
   // lookup results and victims from filter control
   input  logic                                   result_valid,
-  input  logic [INDEX_WIDTH-1:0]                 result_entry,
+  input  logic [ENTRIES-1:0]                     result_entry,
   input  logic                                   result_message,
   input  logic                                   result_invalidate,
   input  logic [CLUSTERS-1:0]                    result_targets,
   input  logic                                   result_parity_error,
   input  logic                                   result_deferred,
+  input  logic                                   result_held,
+  output logic [ENTRIES-1:0]                     message_hold,
   input  logic                                   claim_done,
   input  logic                                   victim_valid,
   input  logic [INDEX_WIDTH-1:0]                 victim_report,
   output logic                                   victim_taken,
   input  logic [LINE_WIDTH-1:0]                  victim_line,
+  input  logic                                   victim_found,
+  input  logic [LINE_WIDTH-1:0]                  victim_found_line,
   input  logic [CLUSTERS-1:0]                    victim_holders,
 
   // write data arrived
@@ -84,14 +85,17 @@ module iocu_tracker
   input  logic [INDEX_WIDTH-1:0]                 memory_w_entry,
   input  logic                                   memory_b_valid,
   input  logic [INDEX_WIDTH-1:0]                 memory_b_id,
+  input  logic [ENTRIES-1:0]                     memory_b_match,
   input  logic [1:0]                             memory_b_response,
 
   // update issue
   output logic                                   victim_job,
-  output logic                                   report_job,
-  output logic [INDEX_WIDTH-1:0]                 report_job_entry,
-  output logic [1:0]                             report_job_cluster,
-  output logic [LINE_WIDTH-1:0]                  report_job_line,
+  output logic                                   tracker_job,
+  output logic [INDEX_WIDTH-1:0]                 tracker_job_entry,
+  output logic [1:0]                             tracker_job_op,
+  output logic [CLUSTERS-1:0]                    tracker_job_targets,
+  output logic [LINE_WIDTH-1:0]                  tracker_job_line,
+  output logic [5:0]                             tracker_job_merge_line,
   input  logic                                   job_room,
   input  logic                                   job_done,
   input  logic [INDEX_WIDTH-1:0]                 job_done_entry,
@@ -102,7 +106,6 @@ module iocu_tracker
   output logic [ENTRIES-1:0][LINE_WIDTH-1:0]     entry_line,
   output logic [ENTRIES-1:0][INDEX_WIDTH-1:0]    entry_memory_id,
   output logic [ENTRIES-1:0][5:0]                entry_merge_line,
-  output logic [ENTRIES-1:0]                     entry_direct,
   output logic [ENTRIES-1:0]                     entry_memory_hold,
   output logic [ENTRIES-1:0]                     entry_data_done,
   output logic [ENTRIES-1:0]                     entry_memory_sent,
@@ -128,7 +131,6 @@ module iocu_tracker
   logic [ENTRIES-1:0][5:0]             merge_line;
   logic [ENTRIES-1:0][SLOT_WIDTH-1:0]  slot;
   logic [ENTRIES-1:0]                  has_slot;
-  logic [ENTRIES-1:0]                  direct;
   logic [ENTRIES-1:0]                  tail;
   logic [ENTRIES-1:0]                  predecessor_valid;
   logic [ENTRIES-1:0][ENTRIES-1:0]     predecessor;
@@ -143,75 +145,172 @@ module iocu_tracker
   logic [ENTRIES-1:0]                  message_pending;
   logic [ENTRIES-1:0][CLUSTERS-1:0]    inv_pending;
   logic [ENTRIES-1:0]                  victim_blocked;
+  logic [ENTRIES-1:0]                  victim_waiting;
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] blocked_by;
   logic [ENTRIES-1:0]                  chain_blocked;
   logic [ENTRIES-1:0]                  set_wait;
   logic [ENTRIES-1:0]                  parity_seen;
   logic                                retire_any;
-  logic [INDEX_WIDTH-1:0]              retire_index;
-  logic [ENTRIES-1:0]                  victim_entries;
+  logic [ENTRIES-1:0]                  retire_grant;
+  logic                                allocate_victim;
+  logic                                allocate_any;
+  logic                                retire_tail;
+  logic                                retire_predecessor_valid;
+  logic [ENTRIES-1:0]                  retire_predecessor;
+  logic [ENTRIES-1:0]                  holding;
 
+  // Entries that hold their line against later requests: a victim, and an evict until its cluster has answered
+  // the invalidate of its line.
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      victim_entries[index] = kind[index] == KIND_VICTIM;
+      holding[index] = kind[index] == KIND_VICTIM
+                       || (kind[index] == KIND_REPORT && (message_pending[index] || inv_pending[index] != '0));
     end
   end
 
-  // arrival tickets
+  // order of the waiting requests
+  // Each handshake pushes its source, a cycle later and in tie order. The oldest waiting request is registered
+  // too: the next head of the queue, or the first of this cycle's handshakes when the queue runs empty.
+  localparam int ORDER_DEPTH = 2 * SOURCES;
+
+  logic [SOURCES-1:0]                  arrived;
+  logic [ORDER_DEPTH-1:0][SOURCES-1:0] order;
+  logic [$clog2(ORDER_DEPTH+1)-1:0]    order_count;
+  logic                                order_empty;
+  logic                                order_pop;
+  logic [SOURCES-1:0][SOURCES-1:0]     arrived_item;
+  logic [2:0]                          arrived_total;
+  logic [ORDER_DEPTH:0][SOURCES-1:0]   order_joined;
+  logic [SOURCES-1:0]                  chosen;
+  logic [SOURCES-1:0]                  chosen_next;
+  logic                                chosen_valid;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ticket <= '0;
-    end else if (arrival) begin
-      ticket <= ticket + 1'b1;
+      arrived <= '0;
+    end else begin
+      arrived <= arrivals;
     end
   end
 
-  // oldest of five by ticket, ties to the lower source
-  logic [SOURCES-1:0]                   source_valid;
-  logic [SOURCES-1:0][TICKET_WIDTH-1:0] source_ticket;
-  logic [SOURCES-1:0][LINE_WIDTH-1:0]   source_line;
-  logic [SOURCES-1:0]                   chosen;
+  // the arrivals one-hot, first to last
+  always_comb begin
+    logic [SOURCES-1:0] rest;
+    rest          = arrived;
+    arrived_total = '0;
+    for (int item = 0; item < SOURCES; item++) begin
+      arrived_item[item] = rest & ~(rest - 1'b1);
+      rest               = rest & ~arrived_item[item];
+      arrived_total      = arrived_total + 3'(arrived[item]);
+    end
+  end
 
-  assign source_valid[0]  = inbound_valid;
-  assign source_ticket[0] = inbound_ticket;
-  assign source_line[0]   = inbound_line;
+  assign order_empty = order_count == '0;
+
+  logic [SOURCES-1:0] arrivals_first;
+  logic               order_any;
+  logic               order_several;
+  logic               order_left;
+
+  assign arrivals_first = arrivals & ~(arrivals - 1'b1);
+  assign order_any      = !order_empty || arrived != '0;
+  // at least two requests waiting, without adding up the arrivals
+  logic arrived_two;
+
+  always_comb begin
+    arrived_two = 1'b0;
+    for (int first = 0; first < SOURCES; first++) begin
+      for (int second = first + 1; second < SOURCES; second++) begin
+        arrived_two = arrived_two | (arrived[first] & arrived[second]);
+      end
+    end
+  end
+
+  assign order_several  = order_count > ($clog2(ORDER_DEPTH+1))'(1) || (order_count == ($clog2(ORDER_DEPTH+1))'(1) && arrived != '0)
+                          || arrived_two;
+  assign order_left     = order_pop ? order_several : order_any;
+
+  assign chosen_next = order_left ? (order_pop ? order_joined[1] : order_joined[0]) : arrivals_first;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      chosen_valid <= 1'b0;
+      chosen       <= '0;
+    end else begin
+      chosen_valid <= order_left || arrivals != '0;
+      chosen       <= chosen_next;
+    end
+  end
+
+  // line to compare, registered
+  // The compare register takes the line of the next cycle's request: the waiting victim, or else the head of
+  // the source chosen next, as that head will be after this cycle. So the compare starts from a register.
+  logic [SOURCES-1:0][LINE_WIDTH-1:0] source_line_next;
+  logic [LINE_WIDTH-1:0]              compare_line_next;
+  logic [LINE_WIDTH-1:0]              compare_line;
+  logic [3:0][LINE_WIDTH-1:0]         compare_copies;
+
+  assign source_line_next[0] = inbound_line_next;
 
   for (genvar channel = 0; channel < CLUSTERS; channel++) begin : g_source
-    assign source_valid[channel+1]  = report_valid[channel];
-    assign source_ticket[channel+1] = report_ticket[channel];
-    assign source_line[channel+1]   = report_line[channel];
+    assign source_line_next[channel+1] = report_line_next[channel];
   end
 
   always_comb begin
-    for (int first = 0; first < SOURCES; first++) begin
-      chosen[first] = source_valid[first];
-      for (int second = 0; second < SOURCES; second++) begin
-        if (second != first) begin
-          logic [TICKET_WIDTH-1:0] distance;
-          logic                    first_older;
-          distance    = source_ticket[second] - source_ticket[first];
-          first_older = (distance == '0) ? (first < second) : !distance[TICKET_WIDTH-1];
-          if (source_valid[second] && !first_older) begin
-            chosen[first] = 1'b0;
-          end
+    compare_line_next = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      compare_line_next = compare_line_next | (source_line_next[source] & {LINE_WIDTH{chosen_next[source]}});
+    end
+    if (victim_found) begin
+      compare_line_next = victim_found_line;
+    end else if (victim_valid && !allocate_victim) begin
+      compare_line_next = victim_line;
+    end
+  end
+
+  // Each quarter of the entries compares against a copy of its own.
+  always_ff @(posedge clk) begin
+    compare_line   <= compare_line_next;
+    compare_copies <= {4{compare_line_next}};
+  end
+
+  // the queue with the arrivals appended, then shifted by one on a pop
+  always_comb begin
+    for (int position = 0; position <= ORDER_DEPTH; position++) begin
+      order_joined[position] = '0;
+      for (int item = 0; item < SOURCES; item++) begin
+        if (position == int'(order_count) + item) begin
+          order_joined[position] = arrived_item[item];
         end
       end
+      if (position < ORDER_DEPTH && position < int'(order_count)) begin
+        order_joined[position] = order[position];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      order_count <= '0;
+    end else begin
+      order_count <= ($clog2(ORDER_DEPTH+1))'(step_count(8'(order_count) + 8'(arrived_total), 1'b0, order_pop));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < ORDER_DEPTH; position++) begin
+      order[position] <= order_pop ? order_joined[position+1] : order_joined[position];
     end
   end
 
   logic                  chosen_report;
   logic [1:0]            chosen_cluster;
   logic [1:0]            chosen_op;
-  logic [LINE_WIDTH-1:0] chosen_line;
 
   always_comb begin
     chosen_report  = 1'b0;
     chosen_cluster = '0;
     chosen_op      = '0;
-    chosen_line    = '0;
-    for (int source = 0; source < SOURCES; source++) begin
-      chosen_line = chosen_line | (source_line[source] & {LINE_WIDTH{chosen[source]}});
-    end
     for (int channel = 0; channel < CLUSTERS; channel++) begin
       if (chosen[channel+1]) begin
         chosen_report  = 1'b1;
@@ -222,27 +321,86 @@ module iocu_tracker
   end
 
   // free entries
-  logic [INDEX_WIDTH:0]   free_count;
   logic [INDEX_WIDTH-1:0] free_index;
+  logic [ENTRIES-1:0]     free_onehot;
   logic                   room;
+
+  // The lowest free entry is registered, as it will be after this cycle's allocation and retire: the lowest
+  // free entry now or the one above it, unless the retiring entry lies lower still.
+  logic [ENTRIES-1:0] free_second;
+  logic [ENTRIES-1:0] free_after_allocate;
+  logic [ENTRIES-1:0] free_above;
+  logic               retire_lower;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      logic free_below;
+      logic after_above;
+      free_below  = 1'b0;
+      after_above = 1'b0;
+      for (int lower = 0; lower < index; lower++) begin
+        free_below = free_below | (!valid[lower] && !free_onehot[lower]);
+      end
+      for (int upper = index + 1; upper < ENTRIES; upper++) begin
+        after_above = after_above | free_after_allocate[upper];
+      end
+      free_second[index] = !valid[index] && !free_onehot[index] && !free_below;
+      free_above[index]  = after_above || free_after_allocate == '0;
+    end
+  end
+
+  assign free_after_allocate = allocate_any ? free_second : free_onehot;
+  assign retire_lower        = (retire_grant & free_above) != '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_onehot <= ENTRIES'(1);
+      room        <= 1'b1;
+    end else begin
+      free_onehot <= retire_lower ? retire_grant : free_after_allocate;
+      room        <= retire_any || free_after_allocate != '0;
+    end
+  end
 
   always_comb begin
     free_index = '0;
-    for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (!valid[index]) begin
-        free_index = INDEX_WIDTH'(index);
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (free_onehot[index]) begin
+        free_index = free_index | INDEX_WIDTH'(index);
       end
     end
   end
 
-  assign room = free_count != '0;
+
+  // Allocates and upgrades still to be decided, oldest first, by allocation number
+  // A victim needs a free entry while lookups are stopped. Entries older than the oldest such claim retire
+  // without it, so at most ENTRIES - 2 requests are let in behind that claim, and one entry is always either free
+  // or on its way out.
+  logic [7:0]                  allocation_number;
+  logic [ENTRIES-1:0][7:0]     claim_numbers;
+  logic [INDEX_WIDTH-1:0]      claim_head;
+  logic [INDEX_WIDTH-1:0]      claim_tail;
+  logic [INDEX_WIDTH:0]        claim_count;
+  logic                        claim_push;
+  logic                        claim_pop;
+  logic [7:0]                  behind_claim;
+  logic                        claim_limit;
+
+  // The limit is taken from the previous cycle, one allocation early, so that it starts from registers.
+  assign behind_claim = allocation_number - claim_numbers[claim_head];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      claim_limit <= 1'b0;
+    end else begin
+      claim_limit <= claim_count != '0 && behind_claim >= 8'(ENTRIES - 2);
+    end
+  end
 
   // request decision
   logic chosen_can_go;
   logic take_any;
   logic allocate_source;
-  logic allocate_victim;
-  logic allocate_any;
   logic allocate_write;
   logic allocate_report;
   logic allocate_lookup;
@@ -257,7 +415,7 @@ module iocu_tracker
     end
   end
 
-  assign take_any        = (|source_valid) && chosen_can_go && !victim_valid;
+  assign take_any        = chosen_valid && chosen_can_go && !victim_valid && !claim_limit;
   assign allocate_report = take_any && chosen_report;
   assign allocate_write  = take_any && chosen[0] && inbound_write;
   assign allocate_source = allocate_report || allocate_write;
@@ -265,27 +423,27 @@ module iocu_tracker
   assign allocate_victim = victim_valid && room;
   assign victim_taken    = allocate_victim;
   assign allocate_any    = allocate_source || allocate_victim;
-  assign allocate_lookup = allocate_report ? (chosen_op != 2'b11) : (allocate_write && inbound_lookup);
+  // Every report looks up, a reserved one for its place in order alone.
+  assign allocate_lookup = allocate_report || (allocate_write && inbound_lookup);
 
   assign inbound_take    = take_any && chosen[0];
+  assign order_pop       = take_any && (!chosen[0] || inbound_last);
   assign report_take     = take_any ? chosen[SOURCES-1:1] : '0;
   assign allocated_entry = free_index;
   assign merge_take      = allocate_write;
   assign memory_push     = allocate_write;
 
   // compare against every entry
-  logic [LINE_WIDTH-1:0]  compare_line;
   logic [ENTRIES-1:0]     chained;
   logic [ENTRIES-1:0]     match;
   logic [ENTRIES-1:0]     youngest;
   logic                   new_predecessor_valid;
 
-  assign compare_line = victim_valid ? victim_line : chosen_line;
   assign chained      = valid;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      match[index] = chained[index] && (line[index] == compare_line);
+      match[index] = chained[index] && (line[index] == compare_copies[index%4]);
     end
   end
 
@@ -294,15 +452,13 @@ module iocu_tracker
 
   // Predecessors are kept one-hot. A youngest entry that retires in this very cycle hands its own predecessor to
   // the new entry.
-  logic [ENTRIES-1:0] retire_onehot;
   logic               joined_retiring;
   logic               final_predecessor_valid;
   logic [ENTRIES-1:0] final_predecessor;
 
-  assign retire_onehot           = retire_any ? (ENTRIES'(1) << retire_index) : '0;
-  assign joined_retiring         = |(youngest & retire_onehot);
-  assign final_predecessor_valid = joined_retiring ? predecessor_valid[retire_index] : new_predecessor_valid;
-  assign final_predecessor       = joined_retiring ? predecessor[retire_index] : youngest;
+  assign joined_retiring         = |(youngest & retire_grant);
+  assign final_predecessor_valid = joined_retiring ? retire_predecessor_valid : new_predecessor_valid;
+  assign final_predecessor       = joined_retiring ? retire_predecessor : youngest;
 
   logic [INDEX_WIDTH-1:0] new_memory_id;
   logic                   new_chain_blocked;
@@ -314,35 +470,41 @@ module iocu_tracker
     for (int index = 0; index < ENTRIES; index++) begin
       if (youngest[index]) begin
         new_memory_id     = new_memory_id | memory_id[index];
-        new_chain_blocked = new_chain_blocked || kind[index] == KIND_VICTIM || chain_blocked[index];
+        new_chain_blocked = new_chain_blocked || holding[index] || chain_blocked[index];
       end
     end
   end
 
-  // A write that finds an allocate or upgrade to its set still before its lookup holds its memory write until its
-  // own lookup, because that report may back-invalidate the write's line.
+  // A write that finds an allocate or upgrade to its set, or an evict of its line, still before its lookup holds
+  // its memory write until its own lookup, because that report may invalidate the write's line.
   logic [ENTRIES-1:0] set_report_pending;
   logic               new_set_wait;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       set_report_pending[index] = valid[index] && kind[index] == KIND_REPORT && !lookup_done[index]
-                                  && (operation[index] == REPORT_ALLOCATE || operation[index] == REPORT_UPGRADE)
-                                  && line[index][9:0] == chosen_line[9:0];
+                                  && (((operation[index] == REPORT_ALLOCATE || operation[index] == REPORT_UPGRADE)
+                                       && line[index][9:0] == compare_copies[index%4][9:0])
+                                      || (operation[index] == REPORT_EVICT && match[index]));
     end
   end
 
   assign new_set_wait = |set_report_pending;
 
   // filter queue
-  // Lookups launch in allocation order, so lookup results and their messages come out in tracker order.
+  // Lookups launch in allocation order, so lookup results and their messages come out in tracker order. The entry
+  // at the head of the queue is also held in registers of its own, loaded a cycle ahead.
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] lookup_queue;
-  logic [INDEX_WIDTH-1:0]              lookup_head;
+  logic [INDEX_WIDTH-1:0]              lookup_next;
   logic [INDEX_WIDTH-1:0]              lookup_tail;
   logic [INDEX_WIDTH:0]                lookup_count;
+  logic                                lookups_behind;
   logic                                lookup_queue_empty;
   logic [INDEX_WIDTH-1:0]              head_entry;
   logic [LINE_WIDTH-1:0]               head_line;
+  logic                                head_report;
+  logic [1:0]                          head_op;
+  logic [1:0]                          head_cluster;
   logic                                head_free;
   logic                                bypass_free;
   logic [LINE_WIDTH-1:0]               candidate_line;
@@ -352,11 +514,11 @@ module iocu_tracker
   logic                                launch_bypass;
   logic                                launch_head;
   logic                                lookup_push;
+  logic                                head_from_queue;
+  logic                                head_from_push;
 
   assign lookup_queue_empty = lookup_count == '0;
-  assign head_entry         = lookup_queue[lookup_head];
-  assign head_line          = line[head_entry];
-  assign candidate_line     = lookup_queue_empty ? chosen_line : head_line;
+  assign candidate_line     = lookup_queue_empty ? compare_line : head_line;
   assign candidate_valid    = lookup_queue_empty ? allocate_lookup : 1'b1;
 
   // The queue head and the new request are checked against the banks side by side.
@@ -375,11 +537,11 @@ module iocu_tracker
   endfunction
 
   assign head_free      = bank_free(head_line[9:0], bank_busy, bank_pending_valid, bank_pending_set);
-  assign bypass_free    = bank_free(chosen_line[9:0], bank_busy, bank_pending_valid, bank_pending_set);
+  assign bypass_free    = bank_free(compare_line[9:0], bank_busy, bank_pending_valid, bank_pending_set);
   assign candidate_free = lookup_queue_empty ? bypass_free : head_free;
 
   // Only one allocate or upgrade is in the filter pipeline at a time, and no lookup starts while a victim waits for
-  // an entry, so a victim never meets a second one and no request to its line looks up before it is held.
+  // an entry, so a victim never meets a second one.
   logic candidate_claims;
   logic claim_busy;
 
@@ -409,29 +571,60 @@ module iocu_tracker
   assign launch_set     = candidate_line[9:2];
   assign launch_tag     = candidate_line[33:10];
   assign launch_entry   = lookup_queue_empty ? free_index : head_entry;
-  assign launch_report  = lookup_queue_empty ? chosen_report : (kind[head_entry] == KIND_REPORT);
-  assign launch_op      = lookup_queue_empty ? chosen_op : operation[head_entry];
-  assign launch_cluster = lookup_queue_empty ? chosen_cluster : cluster[head_entry];
+  assign launch_report  = lookup_queue_empty ? chosen_report : head_report;
+  assign launch_op      = lookup_queue_empty ? chosen_op : head_op;
+  assign launch_cluster = lookup_queue_empty ? chosen_cluster : head_cluster;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lookup_head  <= '0;
+      lookup_next  <= INDEX_WIDTH'(1);
       lookup_tail  <= '0;
       lookup_count <= '0;
+      lookups_behind <= 1'b0;
     end else begin
       if (launch_head) begin
-        lookup_head <= (lookup_head == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : lookup_head + 1'b1;
+        lookup_next <= (lookup_next == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : lookup_next + 1'b1;
       end
       if (lookup_push) begin
         lookup_tail <= (lookup_tail == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : lookup_tail + 1'b1;
       end
-      lookup_count <= lookup_count + (INDEX_WIDTH+1)'(lookup_push) - (INDEX_WIDTH+1)'(launch_head);
+      lookup_count <= (INDEX_WIDTH+1)'(step_count(8'(lookup_count), lookup_push, launch_head));
+      lookups_behind <= step_count(8'(lookup_count), lookup_push, launch_head) > 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (lookup_push) begin
       lookup_queue[lookup_tail] <= free_index;
+    end
+  end
+
+  // The head reloads from the queue when an entry behind it is already queued, otherwise from the new request.
+  assign head_from_queue = launch_head && lookup_count > (INDEX_WIDTH+1)'(1);
+  assign head_from_push  = (lookup_queue_empty || (launch_head && lookup_count == (INDEX_WIDTH+1)'(1))) && lookup_push;
+
+  logic head_clock;
+
+  iocu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_from_queue || head_from_push),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (lookups_behind) begin
+      head_entry   <= lookup_queue[lookup_next];
+      head_line    <= line[lookup_queue[lookup_next]];
+      head_report  <= kind[lookup_queue[lookup_next]] == KIND_REPORT;
+      head_op      <= operation[lookup_queue[lookup_next]];
+      head_cluster <= cluster[lookup_queue[lookup_next]];
+    end else begin
+      head_entry   <= free_index;
+      head_line    <= compare_line;
+      head_report  <= chosen_report;
+      head_op      <= chosen_op;
+      head_cluster <= chosen_cluster;
     end
   end
 
@@ -452,7 +645,7 @@ module iocu_tracker
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      same_id[index]      = outstanding[index] && memory_id[index] == memory_b_id;
+      same_id[index]      = outstanding[index] && memory_b_match[index];
       response_now[index] = memory_b_valid && same_id[index] && responses_ahead[index] == '0;
     end
   end
@@ -486,102 +679,238 @@ module iocu_tracker
   end
 
   // retire, one entry a cycle, round robin
-  logic [ENTRIES-1:0]     ready;
-  logic [ENTRIES-1:0]     ready_upper;
-  logic [INDEX_WIDTH-1:0] retire_pointer;
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] retire_upper;
+  logic [ENTRIES-1:0] ready_upper;
+  logic [ENTRIES-1:0] grant_upper;
+  logic [ENTRIES-1:0] grant_any;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       logic unblocked;
-      unblocked = !victim_blocked[index] && !chain_blocked[index];
+      unblocked = !victim_blocked[index] && !chain_blocked[index] && !victim_waiting[index];
       unique case (kind[index])
         KIND_WRITE:  ready[index] = valid[index] && lookup_done[index] && (memory_done[index] || response_now[index])
                                     && !message_pending[index] && inv_pending[index] == '0
                                     && !predecessor_valid[index];
         KIND_REPORT: ready[index] = valid[index]
-                                    && (lookup_done[index] || (result_valid && !result_deferred
-                                                               && result_entry == INDEX_WIDTH'(index)))
+                                    && (lookup_done[index] || (result_valid && !result_deferred && !result_message
+                                                               && result_entry[index]))
+                                    && !message_pending[index] && inv_pending[index] == '0
                                     && !predecessor_valid[index] && unblocked && job_room;
         default:     ready[index] = valid[index] && !message_pending[index] && inv_pending[index] == '0
                                     && !chain_blocked[index];
       endcase
-      ready_upper[index] = ready[index] && INDEX_WIDTH'(index) >= retire_pointer;
+    end
+  end
+
+  // the lowest ready entry at or above the pointer, else the lowest of all
+  assign ready_upper = ready & retire_upper;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      logic upper_below;
+      logic any_below;
+      upper_below = 1'b0;
+      any_below   = 1'b0;
+      for (int lower = 0; lower < index; lower++) begin
+        upper_below = upper_below | ready_upper[lower];
+        any_below   = any_below | ready[lower];
+      end
+      grant_upper[index] = ready_upper[index] && !upper_below;
+      grant_any[index]   = ready[index] && !any_below;
+    end
+  end
+
+  assign retire_grant = (ready_upper != '0) ? grant_upper : grant_any;
+  assign retire_any   = ready != '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      retire_upper <= '1;
+    end else if (retire_any) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        logic granted_below;
+        granted_below = 1'b0;
+        for (int lower = 0; lower < index; lower++) begin
+          granted_below = granted_below | retire_grant[lower];
+        end
+        retire_upper[index] <= granted_below;
+      end
+    end
+  end
+
+  // chain of the retiring entry, needed in the same cycle
+  always_comb begin
+    retire_tail              = 1'b0;
+    retire_predecessor_valid = 1'b0;
+    retire_predecessor       = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (retire_grant[index]) begin
+        retire_tail              = retire_tail | tail[index];
+        retire_predecessor_valid = retire_predecessor_valid | predecessor_valid[index];
+        retire_predecessor       = retire_predecessor | predecessor[index];
+      end
+    end
+  end
+
+  // fields of the retired entry, a cycle later
+  // A retired entry keeps its contents for the cycle after its retire, because it cannot be allocated again
+  // before then, so its response, merge line and report done are taken from the registered grant.
+  logic                   retired;
+  logic [ENTRIES-1:0]     retired_grant;
+  logic [INDEX_WIDTH-1:0] retired_index;
+  logic [1:0]             retired_kind;
+  logic                   retired_has_slot;
+  logic [SLOT_WIDTH-1:0]  retired_slot;
+  logic [1:0]             retired_response;
+  logic                   retired_parity;
+  logic [5:0]             retired_merge_line;
+  logic [1:0]             retired_cluster;
+  logic [LINE_WIDTH-1:0]  retired_line;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      retired       <= 1'b0;
+      retired_grant <= '0;
+    end else begin
+      retired       <= retire_any;
+      retired_grant <= retire_grant;
     end
   end
 
   always_comb begin
-    retire_index = '0;
-    for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (ready[index]) begin
-        retire_index = INDEX_WIDTH'(index);
-      end
-    end
-    for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (ready_upper[index]) begin
-        retire_index = INDEX_WIDTH'(index);
+    retired_index      = '0;
+    retired_kind       = '0;
+    retired_has_slot   = 1'b0;
+    retired_slot       = '0;
+    retired_response   = '0;
+    retired_parity     = 1'b0;
+    retired_merge_line = '0;
+    retired_cluster    = '0;
+    retired_line       = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (retired_grant[index]) begin
+        retired_index      = retired_index | INDEX_WIDTH'(index);
+        retired_kind       = retired_kind | kind[index];
+        retired_has_slot   = retired_has_slot | has_slot[index];
+        retired_slot       = retired_slot | slot[index];
+        retired_response   = retired_response | response[index];
+        retired_parity     = retired_parity | parity_seen[index];
+        retired_merge_line = retired_merge_line | merge_line[index];
+        retired_cluster    = retired_cluster | cluster[index];
+        retired_line       = retired_line | line[index];
       end
     end
   end
 
-  assign retire_any = |ready;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      retire_pointer <= '0;
-    end else if (retire_any) begin
-      retire_pointer <= (retire_index == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : retire_index + 1'b1;
-    end
-  end
-
-  logic retire_report;
-
-  assign retire_report = retire_any && kind[retire_index] == KIND_REPORT;
-
-  assign retire_response_valid = retire_any && kind[retire_index] == KIND_WRITE && has_slot[retire_index];
-  assign retire_response_slot  = slot[retire_index];
-  assign retire_response       = worst_response(response_now[retire_index] ? memory_b_response
-                                                                            : response[retire_index],
-                                                parity_seen[retire_index] ? RESPONSE_SLVERR : RESPONSE_OKAY);
+  assign retire_response_valid = retired && retired_kind == KIND_WRITE && retired_has_slot;
+  assign retire_response_slot  = retired_slot;
+  assign retire_response       = worst_response(retired_response, retired_parity ? RESPONSE_SLVERR : RESPONSE_OKAY);
 
   // the merge line goes back to the free list a cycle after its write retires
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      merge_free <= 1'b0;
-    end else begin
-      merge_free <= retire_any && kind[retire_index] == KIND_WRITE;
+  assign merge_free      = retired && retired_kind == KIND_WRITE;
+  assign merge_free_line = retired_merge_line;
+
+  // messages held behind a report done
+  // The messages of a request may not go out ahead of the report done of an earlier report on its line, so a
+  // request with such a report ahead of it in its chain, or a held message, keeps its message here until the way
+  // is clear. The report done and the held messages share one push into the job queue, the report done first.
+  logic [ENTRIES-1:0]                report_entries;
+  logic [ENTRIES-1:0]                report_ahead;
+  logic [ENTRIES-1:0]                held_ahead;
+  logic [ENTRIES-1:0]                message_held;
+  logic [ENTRIES-1:0][CLUSTERS-1:0]  held_targets;
+  logic [ENTRIES-1:0]                held_invalidate;
+  logic [ENTRIES-1:0]                release_ready;
+  logic [ENTRIES-1:0]                release_grant;
+  logic                              release_any;
+  logic                              report_done_now;
+  logic                              release_now;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      report_entries[index] = valid[index] && kind[index] == KIND_REPORT;
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      message_hold[index] = report_ahead[index] || held_ahead[index]
+                            || (predecessor_valid[index]
+                                && (predecessor[index] & (report_entries | message_held | held_ahead)) != '0);
+      release_ready[index] = message_held[index] && !message_hold[index];
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      logic ready_below;
+      ready_below = 1'b0;
+      for (int lower = 0; lower < index; lower++) begin
+        ready_below = ready_below | release_ready[lower];
+      end
+      release_grant[index] = release_ready[index] && !ready_below;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire_any) begin
-      merge_free_line <= merge_line[retire_index];
+  assign release_any     = release_ready != '0;
+  assign report_done_now = retired && retired_kind == KIND_REPORT;
+  assign release_now     = release_any && !report_done_now;
+
+  // fields of the released message
+  logic [INDEX_WIDTH-1:0] release_index;
+  logic [CLUSTERS-1:0]    release_targets;
+  logic                   release_invalidate;
+  logic [LINE_WIDTH-1:0]  release_line;
+  logic [5:0]             release_merge_line;
+
+  always_comb begin
+    release_index      = '0;
+    release_targets    = '0;
+    release_invalidate = 1'b0;
+    release_line       = '0;
+    release_merge_line = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (release_grant[index]) begin
+        release_index      = release_index | INDEX_WIDTH'(index);
+        release_targets    = release_targets | held_targets[index];
+        release_invalidate = release_invalidate | held_invalidate[index];
+        release_line       = release_line | line[index];
+        release_merge_line = release_merge_line | merge_line[index];
+      end
     end
   end
 
-  // The report done job is pushed a cycle after the retire, to keep the memory response match off the job queue.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      report_job <= 1'b0;
-    end else begin
-      report_job <= retire_report;
-    end
-  end
+  // A report done is pushed a cycle after its retire, to keep the memory response match off the job queue.
+  assign tracker_job         = report_done_now || release_any;
+  assign tracker_job_entry   = report_done_now ? retired_index : release_index;
+  assign tracker_job_op      = report_done_now ? MESSAGE_REPORT_DONE
+                                               : (release_invalidate ? MESSAGE_INVALIDATE : MESSAGE_UPDATE);
+  assign tracker_job_targets = report_done_now ? CLUSTERS'(1) << retired_cluster : release_targets;
+  assign tracker_job_line    = report_done_now ? retired_line : release_line;
+  assign tracker_job_merge_line = release_merge_line;
 
-  always_ff @(posedge clk) begin
-    if (retire_report) begin
-      report_job_entry   <= retire_index;
-      report_job_cluster <= cluster[retire_index];
-      report_job_line    <= line[retire_index];
-    end
-  end
   assign victim_job         = allocate_victim && victim_holders != '0;
 
-  // free count
+  assign claim_push = allocate_report && (chosen_op == REPORT_ALLOCATE || chosen_op == REPORT_UPGRADE);
+  assign claim_pop  = claim_done || allocate_victim;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      free_count <= (INDEX_WIDTH+1)'(ENTRIES);
+      allocation_number <= '0;
+      claim_head        <= '0;
+      claim_tail        <= '0;
+      claim_count       <= '0;
     end else begin
-      free_count <= free_count - (INDEX_WIDTH+1)'(allocate_any) + (INDEX_WIDTH+1)'(retire_any);
+      allocation_number <= step_count(allocation_number, allocate_any, 1'b0);
+      if (claim_pop) begin
+        claim_head <= (claim_head == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : claim_head + 1'b1;
+      end
+      if (claim_push) begin
+        claim_tail <= (claim_tail == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : claim_tail + 1'b1;
+      end
+      claim_count <= (INDEX_WIDTH+1)'(step_count(8'(claim_count), claim_push, claim_pop));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim_push) begin
+      claim_numbers[claim_tail] <= allocation_number;
     end
   end
 
@@ -590,7 +919,7 @@ module iocu_tracker
     logic load;
     logic entry_clock;
 
-    assign load = allocate_any && free_index == INDEX_WIDTH'(index);
+    assign load = allocate_any && free_onehot[index];
 
     iocu_clock_gate u_gate (
       .clk         (clk),
@@ -603,7 +932,6 @@ module iocu_tracker
     logic [INDEX_WIDTH-1:0] memory_id_held;
     logic [5:0]             merge_line_held;
     logic [SLOT_WIDTH-1:0]  slot_held;
-    logic                   direct_held;
     logic [1:0]             operation_held;
     logic [1:0]             cluster_held;
 
@@ -612,7 +940,6 @@ module iocu_tracker
       memory_id_held  <= new_memory_id;
       merge_line_held <= merge_offered;
       slot_held       <= inbound_slot;
-      direct_held     <= inbound_direct;
       operation_held  <= chosen_op;
       cluster_held    <= chosen_cluster;
     end
@@ -621,7 +948,6 @@ module iocu_tracker
     assign memory_id[index]  = memory_id_held;
     assign merge_line[index] = merge_line_held;
     assign slot[index]       = slot_held;
-    assign direct[index]     = direct_held;
     assign operation[index]  = operation_held;
     assign cluster[index]    = cluster_held;
   end
@@ -646,24 +972,31 @@ module iocu_tracker
       message_pending    <= '0;
       inv_pending        <= '0;
       victim_blocked     <= '0;
+      victim_waiting     <= '0;
       blocked_by         <= '0;
       chain_blocked      <= '0;
       set_wait           <= '0;
       parity_seen        <= '0;
+      report_ahead       <= '0;
+      held_ahead         <= '0;
+      message_held       <= '0;
     end else begin
       for (int index = 0; index < ENTRIES; index++) begin
 
         // chain order follows the predecessor
         chain_blocked[index] <= predecessor_valid[index]
-                                && (|(predecessor[index] & ((victim_entries & valid) | chain_blocked)));
+                                && (|(predecessor[index] & ((holding & valid) | chain_blocked)));
+        report_ahead[index]  <= predecessor_valid[index] && (|(predecessor[index] & (report_entries | report_ahead)));
+        held_ahead[index]    <= predecessor_valid[index] && (|(predecessor[index] & (message_held | held_ahead)));
 
         // lookup result; a report that evicted a victim is done once the victim holds an entry
-        if (result_valid && result_entry == INDEX_WIDTH'(index)) begin
+        if (result_valid && result_entry[index]) begin
           lookup_done[index]        <= !result_deferred;
           parity_seen[index]        <= result_parity_error;
           if (result_message && result_targets != '0) begin
             message_pending[index]    <= 1'b1;
             inv_pending[index]        <= result_invalidate ? result_targets : '0;
+            message_held[index]       <= result_held;
           end
         end
 
@@ -693,6 +1026,9 @@ module iocu_tracker
         end
 
         // messages
+        if (release_now && release_grant[index]) begin
+          message_held[index] <= 1'b0;
+        end
         if (job_done && job_done_entry == INDEX_WIDTH'(index)) begin
           message_pending[index] <= 1'b0;
         end
@@ -703,26 +1039,32 @@ module iocu_tracker
         end
 
         // retire: successors take over the retiring entry's place in its chain
-        if (retire_any) begin
-          if (retire_index == INDEX_WIDTH'(index)) begin
-            tail[index]  <= 1'b0;
-            valid[index] <= 1'b0;
-          end
-          if (predecessor_valid[index] && predecessor[index][retire_index]) begin
-            predecessor_valid[index] <= predecessor_valid[retire_index];
-            predecessor[index]       <= predecessor[retire_index];
-          end
-          if (tail[retire_index] && !(allocate_any && youngest[retire_index]) && predecessor_valid[retire_index]
-              && predecessor[retire_index][index]) begin
-            tail[index] <= 1'b1;
-          end
-          if (victim_blocked[index] && blocked_by[index] == retire_index) begin
-            victim_blocked[index] <= 1'b0;
-          end
+        if (retire_grant[index]) begin
+          tail[index]  <= 1'b0;
+          valid[index] <= 1'b0;
+        end
+        if (predecessor_valid[index] && (predecessor[index] & retire_grant) != '0) begin
+          predecessor_valid[index] <= retire_predecessor_valid;
+          predecessor[index]       <= retire_predecessor;
+        end
+        if (retire_any && retire_tail && !(allocate_any && joined_retiring) && retire_predecessor_valid
+            && retire_predecessor[index]) begin
+          tail[index] <= 1'b1;
+        end
+        // released a cycle after the victim retires, from its valid bit
+        if (!valid[blocked_by[index]]) begin
+          victim_blocked[index] <= 1'b0;
         end
 
-        // a victim blocks the requests to its line that have not looked up yet
-        if (allocate_victim && match[index] && !lookup_done[index]) begin
+        // A victim blocks the requests to its line that had not looked up when it was found. While it waits for an
+        // entry, lookups that were already launched come back, so those requests are held until then.
+        if (victim_valid && match[index] && !lookup_done[index]) begin
+          victim_waiting[index] <= 1'b1;
+        end
+        if (allocate_victim) begin
+          victim_waiting[index] <= 1'b0;
+        end
+        if (allocate_victim && match[index] && (!lookup_done[index] || victim_waiting[index])) begin
           victim_blocked[index] <= 1'b1;
           blocked_by[index]     <= free_index;
         end
@@ -733,7 +1075,7 @@ module iocu_tracker
         end
 
         // allocation
-        if (allocate_any && free_index == INDEX_WIDTH'(index)) begin
+        if (allocate_any && free_onehot[index]) begin
           valid[index]              <= 1'b1;
           kind[index]               <= allocate_victim ? KIND_VICTIM : (allocate_report ? KIND_REPORT : KIND_WRITE);
           has_slot[index]           <= allocate_write;
@@ -750,10 +1092,24 @@ module iocu_tracker
           message_pending[index]    <= allocate_victim && victim_holders != '0;
           inv_pending[index]        <= allocate_victim ? victim_holders : '0;
           victim_blocked[index]     <= 1'b0;
+          victim_waiting[index]     <= 1'b0;
           chain_blocked[index]      <= new_chain_blocked;
+          report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
+          held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
+          message_held[index]       <= 1'b0;
           set_wait[index]           <= allocate_write && inbound_lookup && new_set_wait;
           parity_seen[index]        <= 1'b0;
         end
+      end
+    end
+  end
+
+  // targets of a held message
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (result_valid && result_entry[index]) begin
+        held_targets[index]    <= result_targets;
+        held_invalidate[index] <= result_invalidate;
       end
     end
   end
@@ -771,7 +1127,7 @@ module iocu_tracker
   // contents for the issue units
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      entry_memory_hold[index] = victim_blocked[index] || chain_blocked[index]
+      entry_memory_hold[index] = victim_blocked[index] || victim_waiting[index] || chain_blocked[index]
                                  || (set_wait[index] && !lookup_done[index]);
       entry_memory_sent[index] = aw_sent[index] && w_sent[index];
     end
@@ -780,13 +1136,14 @@ module iocu_tracker
   assign entry_line       = line;
   assign entry_memory_id  = memory_id;
   assign entry_merge_line = merge_line;
-  assign entry_direct     = direct;
   assign entry_data_done  = data_done;
   assign entry_halves     = halves;
 
   // invariants
   assert property (@(posedge clk) disable iff (!reset_n) $onehot0(youngest));
+  assert property (@(posedge clk) disable iff (!reset_n) chosen_valid |-> (chosen & {report_valid, inbound_valid}) != '0);
   assert property (@(posedge clk) disable iff (!reset_n) allocate_any |-> !valid[free_index]);
+  assert property (@(posedge clk) disable iff (!reset_n) free_onehot == (~valid & (valid + 1'b1)));
   assert property (@(posedge clk) disable iff (!reset_n) memory_b_valid |-> (|response_now));
 
 endmodule

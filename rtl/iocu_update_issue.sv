@@ -26,10 +26,12 @@ module iocu_update_issue
   input  logic                                  decode_job_invalidate,
   input  logic [CLUSTERS-1:0]                   decode_job_targets,
   input  logic [LINE_WIDTH-1:0]                 decode_job_line,
-  input  logic                                  report_job,
-  input  logic [INDEX_WIDTH-1:0]                report_job_entry,
-  input  logic [1:0]                            report_job_cluster,
-  input  logic [LINE_WIDTH-1:0]                 report_job_line,
+  input  logic                                  tracker_job,
+  input  logic [INDEX_WIDTH-1:0]                tracker_job_entry,
+  input  logic [1:0]                            tracker_job_op,
+  input  logic [CLUSTERS-1:0]                   tracker_job_targets,
+  input  logic [LINE_WIDTH-1:0]                 tracker_job_line,
+  input  logic [5:0]                            tracker_job_merge_line,
 
   // entry contents
   input  logic [ENTRIES-1:0][1:0]               entry_halves,
@@ -39,7 +41,8 @@ module iocu_update_issue
 
   // merge buffer read
   output logic                                  read_valid,
-  output logic [5:0]                            read_line,
+  output logic                                  read_soon,
+  output logic [8:0][5:0]                       read_lines,
   input  logic [511:0]                          read_data,
   input  logic [63:0]                           read_mask,
 
@@ -69,38 +72,32 @@ module iocu_update_issue
 
   // job queue, up to three pushes a cycle
   // Every entry has at most one job queued and report done jobs stop at ENTRIES - 2 queued, so 2 * ENTRIES never
-  // overflows.
+  // overflows. The job at the head is also held in registers of its own, loaded a cycle ahead, so the pick and
+  // the merge buffer read address start from registers.
   logic [JOB_DEPTH-1:0][INDEX_WIDTH-1:0] jobs;
   logic [JOB_DEPTH-1:0][1:0]             job_op;
   logic [JOB_DEPTH-1:0][CLUSTERS-1:0]    job_targets;
   logic [JOB_DEPTH-1:0][LINE_WIDTH-1:0]  job_line;
-  logic [JOB_WIDTH-1:0]                  job_head;
-  logic [JOB_WIDTH-1:0]                  job_tail;
+  logic [JOB_DEPTH-1:0][5:0]             job_merge_line;
+  logic [JOB_DEPTH-1:0]                  job_next;
   logic [JOB_WIDTH:0]                    job_count;
-  logic [2:0]                          push_valid;
+  logic                                  jobs_behind;
   logic [2:0][INDEX_WIDTH-1:0]         push_entry;
   logic [2:0][1:0]                     push_op;
   logic [2:0][CLUSTERS-1:0]            push_targets;
   logic [2:0][LINE_WIDTH-1:0]          push_line;
+  logic [2:0][5:0]                     push_merge_line;
   logic [1:0]                          push_total;
   logic                                pick;
 
-  assign push_valid   = {report_job, decode_job, victim_job};
-  assign push_entry   = {report_job_entry, decode_job_entry, victim_job_entry};
-  assign push_op      = {MESSAGE_REPORT_DONE, decode_job_invalidate ? MESSAGE_INVALIDATE : MESSAGE_UPDATE,
-                         MESSAGE_INVALIDATE};
-  assign push_targets = {CLUSTERS'(1) << report_job_cluster, decode_job_targets, victim_job_targets};
-  assign push_line    = {report_job_line, decode_job_line, victim_job_line};
-  assign push_total   = 2'(victim_job) + 2'(decode_job) + 2'(report_job);
-
-  function automatic logic [JOB_WIDTH-1:0] job_add(input logic [JOB_WIDTH-1:0] base, input logic [1:0] step);
-    logic [JOB_WIDTH:0] sum;
-    sum = (JOB_WIDTH+1)'(base) + (JOB_WIDTH+1)'(step);
-    if (sum >= (JOB_WIDTH+1)'(JOB_DEPTH)) begin
-      sum = sum - (JOB_WIDTH+1)'(JOB_DEPTH);
-    end
-    return sum[JOB_WIDTH-1:0];
-  endfunction
+  assign push_entry      = {tracker_job_entry, decode_job_entry, victim_job_entry};
+  assign push_op         = {tracker_job_op, decode_job_invalidate ? MESSAGE_INVALIDATE : MESSAGE_UPDATE,
+                            MESSAGE_INVALIDATE};
+  assign push_targets    = {tracker_job_targets, decode_job_targets, victim_job_targets};
+  assign push_line       = {tracker_job_line, decode_job_line, victim_job_line};
+  assign push_total      = 2'(victim_job) + 2'(decode_job) + 2'(tracker_job);
+  // only updates read the merge buffer: those of the decode, and those the tracker held back
+  assign push_merge_line = {tracker_job_merge_line, {2{entry_merge_line[decode_job_entry]}}};
 
   function automatic logic [INDEX_WIDTH-1:0] wrap_add(input logic [INDEX_WIDTH-1:0] base, input logic [1:0] step);
     logic [INDEX_WIDTH:0] sum;
@@ -111,41 +108,233 @@ module iocu_update_issue
     return sum[INDEX_WIDTH-1:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      job_head  <= '0;
-      job_tail  <= '0;
-      job_count <= '0;
-    end else begin
-      if (pick) begin
-        job_head <= job_add(job_head, 2'd1);
-      end
-      job_tail  <= job_add(job_tail, push_total);
-      job_count <= job_count + (JOB_WIDTH+1)'(push_total) - (JOB_WIDTH+1)'(pick);
+  // The tail is kept one-hot, so each slot sees directly which of the pushes, if any, lands on it.
+  logic [JOB_DEPTH-1:0] job_tail;
+
+  // The count moves by -1 to +3 a cycle. Every outcome and its room is worked out from the register, and the
+  // pushes and the pick only choose among them.
+  logic [4:0][JOB_WIDTH:0] count_outcome;
+  logic [4:0]              room_outcome;
+  logic [2:0]              outcome;
+
+  always_comb begin
+    for (int step = 0; step < 5; step++) begin
+      count_outcome[step] = job_count + (JOB_WIDTH+1)'(step) - (JOB_WIDTH+1)'(1);
+      room_outcome[step]  = job_count + (JOB_WIDTH+1)'(step) < (JOB_WIDTH+1)'(ENTRIES - 1);
     end
   end
 
-  logic [2:0][1:0] push_position;
+  assign outcome = 3'(victim_job) + 3'(tracker_job) + 3'(decode_job) + 3'(!pick);
 
-  assign push_position[0] = 2'd0;
-  assign push_position[1] = 2'(victim_job);
-  assign push_position[2] = 2'(victim_job) + 2'(decode_job);
+  // Report done jobs stop at ENTRIES - 2 queued, registered for the tracker's retire.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_room <= 1'b1;
+    end else begin
+      job_room <= room_outcome[outcome];
+    end
+  end
 
   always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_next  <= JOB_DEPTH'(2);
+      job_tail  <= JOB_DEPTH'(1);
+      job_count <= '0;
+      jobs_behind <= 1'b0;
+    end else begin
+      if (pick) begin
+        job_next <= {job_next[JOB_DEPTH-2:0], job_next[JOB_DEPTH-1]};
+      end
+      unique case (push_total)
+        2'd0:    job_tail <= job_tail;
+        2'd1:    job_tail <= {job_tail[JOB_DEPTH-2:0], job_tail[JOB_DEPTH-1]};
+        2'd2:    job_tail <= {job_tail[JOB_DEPTH-3:0], job_tail[JOB_DEPTH-1 -: 2]};
+        default: job_tail <= {job_tail[JOB_DEPTH-4:0], job_tail[JOB_DEPTH-1 -: 3]};
+      endcase
+      job_count <= count_outcome[outcome];
+      jobs_behind <= count_outcome[outcome] > (JOB_WIDTH+1)'(1);
+    end
+  end
+
+  // Pushes wait a cycle in registers of their own before they are written into the queue, so the decode reaches
+  // only those registers and the head. A job still in them is read from there.
+  logic [2:0]                  pushed_valid;
+  logic [2:0][INDEX_WIDTH-1:0] pushed_entry;
+  logic [2:0][1:0]             pushed_op;
+  logic [2:0][CLUSTERS-1:0]    pushed_targets;
+  logic [2:0][LINE_WIDTH-1:0]  pushed_line;
+  logic [2:0][5:0]             pushed_merge_line;
+  logic [JOB_DEPTH-1:0]        pushed_tail;
+  logic [2:0][JOB_DEPTH-1:0]   pushed_slot;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pushed_valid <= '0;
+    end else begin
+      pushed_valid <= {tracker_job, decode_job, victim_job};
+    end
+  end
+
+  logic pushed_clock;
+
+  iocu_clock_gate u_pushed_gate (
+    .clk         (clk),
+    .enable      (victim_job || decode_job || tracker_job),
+    .test_enable (scan_en),
+    .gated_clk   (pushed_clock)
+  );
+
+  always_ff @(posedge pushed_clock) begin
+    pushed_entry      <= push_entry;
+    pushed_op         <= push_op;
+    pushed_targets    <= push_targets;
+    pushed_line       <= push_line;
+    pushed_merge_line <= push_merge_line;
+    pushed_tail       <= job_tail;
+  end
+
+  // slot of each push, one-hot
+  always_comb begin
+    pushed_slot[0] = pushed_tail;
+    pushed_slot[1] = pushed_valid[0] ? {pushed_tail[JOB_DEPTH-2:0], pushed_tail[JOB_DEPTH-1]} : pushed_tail;
+    unique case (2'(pushed_valid[0]) + 2'(pushed_valid[1]))
+      2'd0:    pushed_slot[2] = pushed_tail;
+      2'd1:    pushed_slot[2] = {pushed_tail[JOB_DEPTH-2:0], pushed_tail[JOB_DEPTH-1]};
+      default: pushed_slot[2] = {pushed_tail[JOB_DEPTH-3:0], pushed_tail[JOB_DEPTH-1 -: 2]};
+    endcase
+  end
+
+  // Each slot loads through a clock gate of its own, from the push that lands on it.
+  for (genvar slot = 0; slot < JOB_DEPTH; slot++) begin : g_slot
+    logic [2:0]             lands;
+    logic                   slot_clock;
+    logic [INDEX_WIDTH-1:0] entry_held;
+    logic [1:0]             op_held;
+    logic [CLUSTERS-1:0]    targets_held;
+    logic [LINE_WIDTH-1:0]  line_held;
+    logic [5:0]             merge_line_held;
+
+    for (genvar source = 0; source < 3; source++) begin : g_source
+      assign lands[source] = pushed_valid[source] && pushed_slot[source][slot];
+    end
+
+    iocu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lands != '0),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      entry_held      <= lands[0] ? pushed_entry[0] : (lands[1] ? pushed_entry[1] : pushed_entry[2]);
+      op_held         <= lands[0] ? pushed_op[0] : (lands[1] ? pushed_op[1] : pushed_op[2]);
+      targets_held    <= lands[0] ? pushed_targets[0] : (lands[1] ? pushed_targets[1] : pushed_targets[2]);
+      line_held       <= lands[0] ? pushed_line[0] : (lands[1] ? pushed_line[1] : pushed_line[2]);
+      merge_line_held <= lands[2] ? pushed_merge_line[2] : pushed_merge_line[1];
+    end
+
+    assign jobs[slot]           = entry_held;
+    assign job_op[slot]         = op_held;
+    assign job_targets[slot]    = targets_held;
+    assign job_line[slot]       = line_held;
+    assign job_merge_line[slot] = merge_line_held;
+  end
+
+  // the job behind the head, from the queue or from the pushes of the previous cycle
+  logic [INDEX_WIDTH-1:0] queued_entry;
+  logic [1:0]             queued_op;
+  logic [CLUSTERS-1:0]    queued_targets;
+  logic [LINE_WIDTH-1:0]  queued_line;
+  logic [5:0]             queued_merge_line;
+
+  always_comb begin
+    queued_entry      = '0;
+    queued_op         = '0;
+    queued_targets    = '0;
+    queued_line       = '0;
+    queued_merge_line = '0;
+    for (int slot = 0; slot < JOB_DEPTH; slot++) begin
+      if (job_next[slot]) begin
+        queued_entry      = queued_entry | jobs[slot];
+        queued_op         = queued_op | job_op[slot];
+        queued_targets    = queued_targets | job_targets[slot];
+        queued_line       = queued_line | job_line[slot];
+        queued_merge_line = queued_merge_line | job_merge_line[slot];
+      end
+    end
     for (int source = 0; source < 3; source++) begin
-      if (push_valid[source]) begin
-        jobs[job_add(job_tail, push_position[source])]        <= push_entry[source];
-        job_op[job_add(job_tail, push_position[source])]      <= push_op[source];
-        job_targets[job_add(job_tail, push_position[source])] <= push_targets[source];
-        job_line[job_add(job_tail, push_position[source])]    <= push_line[source];
+      if (pushed_valid[source] && (pushed_slot[source] & job_next) != '0) begin
+        queued_entry      = pushed_entry[source];
+        queued_op         = pushed_op[source];
+        queued_targets    = pushed_targets[source];
+        queued_line       = pushed_line[source];
+        queued_merge_line = pushed_merge_line[source];
+      end
+    end
+  end
+
+  // head registers
+  // The head loads whenever it leaves or is empty, from the queue if a job is queued behind it and from the first
+  // push otherwise, so the pick reaches only the clock gate. The merge line is held once for every macro.
+  logic                   head_valid;
+  logic [INDEX_WIDTH-1:0] head;
+  logic [1:0]             head_op;
+  logic [CLUSTERS-1:0]    head_targets;
+  logic [LINE_WIDTH-1:0]  head_line;
+  logic [1:0]             first_push;
+  logic                   head_clock;
+
+  assign first_push = victim_job ? 2'd0 : (decode_job ? 2'd1 : 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+    end else if (pick || !head_valid) begin
+      head_valid <= job_count > (JOB_WIDTH+1)'(1) || push_total != '0;
+    end
+  end
+
+  // an update at the head in the next cycle, which may read the merge buffer then
+  always_comb begin
+    if (pick || !head_valid) begin
+      if (jobs_behind) begin
+        read_soon = queued_op == MESSAGE_UPDATE;
+      end else begin
+        read_soon = push_total != '0 && push_op[first_push] == MESSAGE_UPDATE;
+      end
+    end else begin
+      read_soon = head_op == MESSAGE_UPDATE;
+    end
+  end
+
+  iocu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pick || !head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (jobs_behind) begin
+      head         <= queued_entry;
+      head_op      <= queued_op;
+      head_targets <= queued_targets;
+      head_line    <= queued_line;
+      for (int macro_index = 0; macro_index < 9; macro_index++) begin
+        read_lines[macro_index] <= queued_merge_line;
+      end
+    end else begin
+      head         <= push_entry[first_push];
+      head_op      <= push_op[first_push];
+      head_targets <= push_targets[first_push];
+      head_line    <= push_line[first_push];
+      for (int macro_index = 0; macro_index < 9; macro_index++) begin
+        read_lines[macro_index] <= push_merge_line[first_push];
       end
     end
   end
 
   // head job
-  logic [INDEX_WIDTH-1:0] head;
-  logic [1:0]             head_op;
-  logic [CLUSTERS-1:0]    head_targets;
   logic [1:0]             head_halves;
   logic [1:0]             head_beats;
   logic                   head_ready;
@@ -153,16 +342,12 @@ module iocu_update_issue
 
   logic [CLUSTERS-1:0][CREDIT_WIDTH-1:0] credits;
 
-  assign head         = jobs[job_head];
-  assign head_op      = job_op[job_head];
-  assign head_targets = job_targets[job_head];
-  assign head_halves  = (head_op == MESSAGE_UPDATE) ? entry_halves[head] : 2'b01;
-
-  assign head_beats = 2'(head_halves[0]) + 2'(head_halves[1]);
+  assign head_halves = (head_op == MESSAGE_UPDATE) ? entry_halves[head] : 2'b01;
+  assign head_beats  = 2'(head_halves[0]) + 2'(head_halves[1]);
 
   // A two-beat message holds the line register one cycle more, so the next pick waits a cycle.
   always_comb begin
-    head_ready = job_count != '0 && !spacing;
+    head_ready = head_valid && !spacing;
     if (head_op == MESSAGE_UPDATE && !(entry_data_done[head] && entry_memory_sent[head])) begin
       head_ready = 1'b0;
     end
@@ -174,9 +359,7 @@ module iocu_update_issue
   end
 
   assign pick       = head_ready;
-  assign job_room   = job_count < (JOB_WIDTH+1)'(ENTRIES - 2);
   assign read_valid = pick && head_op == MESSAGE_UPDATE && head_beats != '0;
-  assign read_line  = entry_merge_line[head];
 
   // credits
   logic [CLUSTERS-1:0] credit_seen;
@@ -198,9 +381,19 @@ module iocu_update_issue
     if (!reset_n) begin
       credits <= {CLUSTERS{CREDIT_WIDTH'(UPDATE_CREDITS)}};
     end else begin
+      // The outcomes -2 to +1 come from the register, the pick only chooses.
       for (int port = 0; port < CLUSTERS; port++) begin
-        credits[port] <= credits[port] + CREDIT_WIDTH'(credit_seen[port])
-                         - ((pick && head_targets[port]) ? CREDIT_WIDTH'(head_beats) : '0);
+        logic [1:0] taken;
+        taken = (pick && head_targets[port]) ? head_beats : 2'd0;
+        unique case ({credit_seen[port], taken})
+          3'b000:  credits[port] <= credits[port];
+          3'b001:  credits[port] <= credits[port] - CREDIT_WIDTH'(1);
+          3'b010:  credits[port] <= credits[port] - CREDIT_WIDTH'(2);
+          3'b100:  credits[port] <= credits[port] + CREDIT_WIDTH'(1);
+          3'b101:  credits[port] <= credits[port];
+          3'b110:  credits[port] <= credits[port] - CREDIT_WIDTH'(1);
+          default: credits[port] <= credits[port];
+        endcase
       end
     end
   end
@@ -221,14 +414,21 @@ module iocu_update_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
-      stage_one_entry   <= head;
-      stage_one_op      <= head_op;
-      stage_one_targets <= head_targets;
-      stage_one_halves  <= head_halves;
-      stage_one_line    <= job_line[job_head];
-    end
+  logic stage_one_clock;
+
+  iocu_clock_gate u_stage_one_gate (
+    .clk         (clk),
+    .enable      (pick),
+    .test_enable (scan_en),
+    .gated_clk   (stage_one_clock)
+  );
+
+  always_ff @(posedge stage_one_clock) begin
+    stage_one_entry   <= head;
+    stage_one_op      <= head_op;
+    stage_one_targets <= head_targets;
+    stage_one_halves  <= head_halves;
+    stage_one_line    <= head_line;
   end
 
   // stage 2: line register beside the macros
@@ -426,5 +626,6 @@ module iocu_update_issue
     assert property (@(posedge clk) disable iff (!reset_n) credits[port] <= CREDIT_WIDTH'(UPDATE_CREDITS));
   end
   assert property (@(posedge clk) disable iff (!reset_n) job_count <= (JOB_WIDTH+1)'(JOB_DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_n) head_valid == (job_count != '0));
 
 endmodule
