@@ -73,11 +73,10 @@ close $report
 puts [exec cat $reports/place_density.rpt]
 
 # congestion
-# M1 carries only the cells' pins, so routing starts on M2.
+# M1 carries only the cells' pins, so routing starts on M2. These routes only estimate congestion: the stage's
+# DEF is already written, and they are not timed, which halves their run time.
 set top_signal [lindex $signal_layers end]
 set_routing_layers -signal M2-$top_signal -clock M4-$top_signal
 set_global_routing_layer_adjustment M2-$top_signal 0.25
-log_begin $reports/place_routability.rpt
-set routable [check_routability -allow_congestion -report_file $reports/place_congestion.rpt]
-log_end
-puts "routable: $routable"
+global_route -allow_congestion -critical_nets_percentage 0 -verbose \
+  -congestion_report_file $reports/place_congestion.rpt

@@ -11,12 +11,15 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # standard cells
-# VDD and VSS straps alternate at half the pitch, so every row segment between macros, the narrowest being the
-# merge channels, lies under at least one strap of each net. The pattern is centred on the core, so the end
-# strips get both nets too.
+# VDD and VSS straps alternate at half the pitch, so every row segment between macros lies under at least one
+# strap of each net. The narrowest are the gaps between the bank pairs, whose width follows the outline (4.3 um
+# inside the keep-outs at a core of 184.5 um), and a strap pair at half the pitch needs 4.24 um. The pattern is
+# centred on the core, so the end strips get both nets too.
 # The stacks down to the rails keep M3 to M7 at their least width, so that they take few signal tracks.
-# Horizontal straps on M8 were left out: every M8 strap crosses the M9 stacks of the rails beneath it, and the
-# grid generator then made neither the M8 to M9 vias there nor the stacks, leaving rail segments unconnected.
+# Horizontal straps on M8 were left out. M8 runs along the rails, so each strap lies over the whole length of
+# the rows beneath it, and the grid generator made no stack to M9 for the rails under or next to a strap, which
+# stayed unconnected (PDN-0179). That held for straps 0.04 to 0.24 um wide, each centred on a rail of its own
+# net, and with vias from M2 to M8 as well.
 proc strap_offset {length} {
   global strap_pitch strap_width
   set pairs [expr {int(($length - $strap_pitch / 2 - $strap_width) / $strap_pitch) + 1}]
@@ -36,7 +39,24 @@ define_pdn_grid -name macros -macro -cells [list $filter_master $merge_master] -
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers [list M4 $strap_layer] -max_columns 2 -min_width_layers {M5 M6 M7 M8}
 
+# The grid generator drops the row segments that no strap pair reaches, so the row area is counted before
+# and after it.
+proc row_area {} {
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  return $area
+}
+set rows_before [row_area]
 pdngen
+set rows_lost [expr {1.0 - [row_area] / $rows_before}]
+puts [format "rows lost to the grid: %.2f%%" [expr {100 * $rows_lost}]]
+if {$rows_lost > $grid_row_loss} {
+  error [format "the grid left %.1f%% of the row area without supply, over %.1f%%" \
+    [expr {100 * $rows_lost}] [expr {100 * $grid_row_loss}]]
+}
 global_connect
 check_supply_pins
 foreach net {VDD VSS} {

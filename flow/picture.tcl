@@ -19,7 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.2 $image
+save_image -width 800 $image
 save_image -resolution 0.2 -display_option {{Heat Maps/Placement Density} true} [file rootname $image]_density.png
 save_image -resolution 0.2 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   [file rootname $image]_rudy.png

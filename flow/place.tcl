@@ -7,25 +7,33 @@ read_constraints $::env(SDC_FILES)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Timed placement sizes cells too, so the barred cells are set before it.
+set_dont_use $dont_use_cells
+
 # first placement, for the chain order
-global_placement -skip_io -density $place_density
+# The floorplan fixed every port on its edge, so both placements count the port wires. Left out (-skip_io), they
+# had port registers placed up to 170 um from their pins, and the second placement was not timed at all.
+global_placement -density $place_density
 stitch_scan_chains
 global_connect
 check_supply_pins
 
 # timing-driven placement with the chains in
-global_placement -skip_io -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 check_constraints $layout_dir/reports/place_check_setup.rpt
 
 # electrical repair
-# Synthesis leaves the buffering of wide fanouts to layout. The scan enable is left alone here: it gets its own
-# buffer tree with the clock tree, since only shift mode times it.
+# Synthesis leaves the buffering of wide fanouts to layout, and slew and load limits alone left nets of up to
+# 77 loads, so a fanout limit is set too. The scan enable is a constant in both modes, and repair leaves a net
+# under case analysis with all its loads, so the case is lifted while its tree is built.
 set reports $layout_dir/reports
-set_dont_use $dont_use_cells
-set_dont_touch [get_nets scan_en]
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+report_scan_enable_tree $reports/place_scan_enable.rpt $max_fanout
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 200 -format end > $reports/place_unrepaired_endpoints.rpt
 report_wns -digits 1 > $reports/place_unrepaired_wns.rpt
@@ -33,9 +41,21 @@ report_tns -digits 1 > $reports/place_unrepaired_tns.rpt
 
 # timing repair
 # Cells as synthesis sized them drive placed wires far slower than its estimate assumed, so the slack is
-# read after one setup repair.
+# read after setup repair.
 repair_timing -setup
 detailed_placement
+
+# SLVT for the paths that still miss
+# A second repair may use SLVT cells. It starts from the first one's result, so only the paths that RVT and LVT
+# could not close take them, and the share of SLVT cells is checked against its limit below.
+if {[sta::worst_slack -max] < 0} {
+  unset_dont_use $dont_use_cells
+  set_dont_use $critical_dont_use_cells
+  repair_timing -setup
+  detailed_placement
+  unset_dont_use $critical_dont_use_cells
+  set_dont_use $dont_use_cells
+}
 check_placement
 
 # timing at the slow corner, ideal clocks
@@ -45,11 +65,16 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay max -group_path_count 200 -format end > $reports/place_endpoints.rpt
 report_wns -digits 1 > $reports/place_wns.rpt
 report_tns -digits 1 > $reports/place_tns.rpt
+report_worst_slack -max -digits 1 > $reports/place_setup.rpt
+report_worst_slack -min -digits 1 > $reports/place_hold.rpt
 report_design_area > $reports/place_area.rpt
 report_cell_usage > $reports/place_cells.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_vt_share $reports/place_vt.rpt $slvt_share_limit
 foreach stage {place_unrepaired place} {
   puts "$stage: [string trim [exec cat $reports/${stage}_wns.rpt]] [string trim [exec cat $reports/${stage}_tns.rpt]]"
 }
+puts "place: [string trim [exec cat $reports/place_setup.rpt]], [string trim [exec cat $reports/place_hold.rpt]]"
 
 # supplies of the repair cells
 global_connect

@@ -43,7 +43,8 @@ set tap_rule 30
 # power grid
 set rail_width 0.018
 set strap_width 1.0
-set strap_pitch 8.64
+set strap_pitch 6.48
+set grid_row_loss 0.01
 set strap_layer M9
 set signal_layers {M1 M7}
 
@@ -52,6 +53,9 @@ set eco_cells 300
 set eco_room_density 0.40
 
 # placement
-# Repair takes the cells that synthesis may use, and no SLVT yet.
+# Repair takes the cells that synthesis may use. SLVT is left to a second repair of the paths that still miss.
 set place_density 0.68
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL TAPCELL*}
+set critical_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TAPCELL*}
+set slvt_share_limit 0.25
+set max_fanout 32

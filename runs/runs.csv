@@ -1,0 +1,16 @@
+run,date,commit or netlist,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,note
+A,2026-12-20,netlist before 00:18,place,-105.2,-20.06,,2%,,10492,first floorplan and flow
+B,2026-12-20,netlist before 00:18,place,-120.1,-44.77,,2%,,10497,south data pins in slices over the merge pairs
+C,2026-12-20,netlist before 00:18,place,-165.9,-117.41,,8%,6130 predicted,10554,tracker registers held in the band by a region
+D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement density 0.78
+000,2026-12-20,netlist 00:18,place,-182.0,-5.21,,2%,,10542,committed flow after one setup repair; worst path rpt1_valid to u_tracker.compare_line
+001,2026-12-20,netlist 00:23,place,-33.7,-1.70,,2%,,9752,committed flow; port registers 155-170 um from their pins
+002,2026-12-20,netlist 00:23,place,6.9,0,,2%,,9642,ports counted in both placements and timed placement on; scan_en buffer tree; 1.6% SLVT leaked in placement
+003,2026-12-20,netlist 00:23,place,-13.1,-0.09,-7.3,2%,,9844,barred cells set before placement; no SLVT
+004,2026-12-20,netlist 00:38 (1bbefe5f41da),place,-26.5,-2.74,-7.6,2%,,9953,flow of 003; rptN_valid to tracker compare registers
+005,2026-12-20,netlist 00:38 (1bbefe5f41da),place,25.7,0,-7.4,2%,,9908,second setup repair with SLVT; 3.8% SLVT
+006,2026-12-20,netlist 00:38 (1bbefe5f41da),place,26.9,0,-7.5,2%,,9932,fanout limit 32; scan_en tree at most 32 loads a net; 4.7% SLVT
+007,2026-12-20,e02531b (a0edc1a34239),place,51.4,0,-6.9,3%,,10302,flow of 006 on the committed RTL; 9.4% SLVT; placed netlist proved equal to the RTL
+008,2026-12-20,netlist 00:38 (1bbefe5f41da),floorplan,,,,,,,M8 and M9 mesh tried four ways; PDN-0179 each time; grid stays on M9
+009,2026-12-20,netlist 01:04,place,3.9,0,-3.2,3.2%,,9727,flow of 006; strap pitch 8.64 left 3.0% of the row area without supply; no SLVT needed
+010,2026-12-20,netlist 01:16 (3bc7b7a50e91),place,11.3,0,-3.2,1.7%,,9867,strap pitch 6.48 with a check of row area lost to the grid; 3.2% SLVT; equivalence inconclusive as for its synthesized netlist
