@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. The
+reviewers worked concrete cases through it step by step and recomputed its
+budgets, and each fault below was shown with its failing case. The plan was
+then changed as the fix says. Two more faults (R12 and R13) came out of the
+protocol models and changed the design in the same way. A serious fault
+gives a wrong outcome at a port or misses a target, and each one is covered
+by a bench, model or flow run that fails without its fix. A minor fault costs
+margin.
+
+The bench runs are those of the testbench (``+test=...``), which all pass on
+commit d136a91. The model runs are those of ``make model``, the message model
+(the unit, memory and two clusters) and the pipeline model (the tracker and
+one filter bank, cycle by cycle), each with mutants that drop one rule and
+must fail. The flow runs are the floorplan check in CI and the placement run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The report handshake was taken as the ordering point, but the skid
+       buffer takes a report before the tracker orders it. An upgrade taken
+       in cycle 0 was ordered after a WriteUnique to the same line taken in
+       the same cycle, and the write's update overwrote the cluster's later
+       store. An allocation taken at once missed a write ordered ahead of it,
+       and the cluster kept stale data.
+     - serious
+     - Requests are allocated in handshake order, oldest first with a fixed
+       tie rule. A report that retires sends report done on its cluster's
+       update port behind every update ordered before it, and the cluster's
+       obligations are keyed to that message.
+     - ``+test=race_upgrade``, and the message model (mutants 1, 2 and 7)
+   * - R2
+     - A back-invalidated victim was dropped at once. Line V is dirty in
+       cluster 0 and its set is full. An allocation evicts V, a write to V in
+       the next cycle misses, writes memory and is answered OKAY while port 0
+       has no credits for the invalidate. Cluster 0's write-back of V then
+       lands after the write and reverts it.
+     - serious
+     - Each holder pulses ``updN_inv_done`` after it has dropped the line and
+       finished any write-back. The victim line keeps a tracker entry until
+       every holder has answered, and later requests to it wait.
+     - ``+test=race_victim``, and the message model (mutants 3 and 5)
+   * - R3
+     - A request whose line was in flight waited at the head of the inbound
+       queue and blocked every later request. Two writes to one line stopped
+       the port for about 27 cycles. A completion line rewritten every 8 lines
+       gave 3.6 cycles a line against 2.
+     - serious
+     - Every request is allocated on arrival and waits inside the tracker
+       behind the youngest entry of its line. Writes to one line go to memory
+       under one AXI ID, and entries of one line retire in order.
+     - ``+test=workload`` with a line repeated every 8 lines (2.00 cycles a
+       line), ``+test=same_line``, and the pipeline model
+   * - R4
+     - With a blocked inbound head, a later report could be ordered before an
+       earlier write to another line, and the reverse, against the arrival
+       order that the requirements ask for.
+     - serious
+     - The tracker takes the oldest request of all five sources by handshake
+       cycle, with the tie rule given in the interface specification.
+     - ``+test=same_line``, checked against the reference model, and the
+       pipeline model
+   * - R5
+     - The two-flop reset synchronizer delayed the reset by up to three
+       edges, and the ports accepted transfers that the reset then dropped
+       with no response.
+     - serious
+     - The synchronizer asserts at once and releases on the clock, and its
+       output gates every ready output.
+     - ``+test=reset_async``
+   * - R6
+     - A reset of the unit alone in mid-traffic left a memory burst half
+       sent, credits out of step with the clusters' buffers, and the filter
+       empty while clusters held lines.
+     - serious
+     - The unit is reset together with the far sides of its AXI ports and
+       the clusters' endpoints. A mid-traffic reset drops every request in
+       flight on both sides, and the credits restart at their reset value.
+     - ``+test=reset_traffic``
+   * - R7
+     - Legal bursts were answered SLVERR, for example a WriteNoSnoop of four
+       32-byte beats over two lines and a WriteUnique of four 8-byte beats
+       inside one line.
+     - serious
+     - Any burst whose bytes stay inside one line is accepted. A WriteNoSnoop
+       that crosses lines is split by line and answered once, with the worst
+       response of its pieces.
+     - ``+test=bursts``, checked against the reference model
+   * - R8
+     - The macro rows did not fit the 206 um outline. A row took
+       20 + 82.5 + 10 + 82.5 + 20 = 215 um.
+     - serious
+     - The die height is set by the two macro rows and a 50 um band, and the
+       width by 56% utilization, with the room beside the bank pairs shared
+       by the strips and the gap (7.0 um each in run 010).
+     - the floorplan check in CI (outline, utilization, macro positions and
+       orientation, pin sides), and the row area check of run 010
+   * - R9
+     - The centre band held about half the logic in under a third of the
+       free area, about 80% dense at the start, and the merge macros' pin
+       edges took more of it.
+     - serious
+     - A 50 um band, the merge data macros paired by write slice across an
+       8 um channel on the band's south side, and the band density read at
+       every placement.
+     - the placement run records (band at 73.0% in run 010)
+   * - R10
+     - With a register half-way to the strips, the first update beat came 9
+       or 10 cycles after the last W beat, with no margin on 10.
+     - minor
+     - The bank's access register drives the filter macro pins, and the
+       merge line register feeds the port register in the strip directly,
+       which gives 8 cycles.
+     - ``+test=latency`` (8 cycles), held to 10 by a locked goal
+   * - R11
+     - The macros' typical-only views (10% derate) and their 50 ps hold on
+       3,406 input pins were not budgeted. Five hold buffers a pin would add
+       about 17,000 cells.
+     - minor
+     - The macros are clocked a little ahead of their input registers so
+       that skew covers most of the hold, up to two hold buffers a pin are
+       budgeted, and figures that rest on these views are marked as
+       estimates.
+     - the first clock tree run, with the hold buffer count at FF (not yet
+       run)
+   * - R12
+     - A dirty evict was written back after its report done. Cluster 0
+       holds B dirty and evicts it, and the unit clears its presence. An I/O
+       write to B ordered after the evict misses and lands in memory, then
+       the cluster's write-back lands over it (counterexample C4).
+     - serious
+     - Every evict of a line that the filter holds for the evicting cluster
+       is answered with an invalidate to that cluster. The evict completes
+       at its inv_done, and later writes to the line wait for it.
+     - the message model (mutant 6), and ``+test=same_line`` with a dirty
+       evict and a write in both orders
+   * - R13
+     - With every entry taken by requests to one full set, an allocate that
+       must back-invalidate found no entry for its victim. It held the bank,
+       the entries of the victim line never reached the filter, and nothing
+       completed (counterexample C7).
+     - serious
+     - At most N - 2 requests are let in behind the oldest allocate or
+       upgrade not yet decided, so an older entry always retires. A waiting
+       victim takes the next free entry ahead of every request, and no
+       lookup starts while it waits.
+     - the pipeline model (variant 3, deadlock), and ``+test=race_victim``
+       with 20 requests to one full set at 12 entries
+
+The reviewers also checked these parts of the plan and found them sound:
+
+* the tracker entry lifetimes, 20 of 24 cycles at 12 entries and a 16-cycle
+  memory latency, and 28 of 32 at 16 entries and 24 cycles
+* the pin counts against the tracks of each edge
+* the bandwidth of the filter banks, the merge buffer and the update ports
+* tracker entry numbers used as memory AXI IDs
+* the SS estimates of the tracker decision, the tag compare and the port
+  budgets
+* the split of the IR-drop limit between our grid and the chip's
+* 16 scan chains within 5% of each other
+* the SLVT share
+
+Two of these moved with the build. The tracker decision was split over two
+cycles in the RTL, and the power grid was built with M9 straps only, because
+the M8 straps of the plan left rails unconnected (run 008).

@@ -1,0 +1,174 @@
+Integrating the I/O coherency unit
+==================================
+
+The unit is one hard block with its pins on all four edges. The I/O fabric
+connects on the south edge, memory on the north edge, clusters 0 and 1 on the
+west edge and clusters 2 and 3 on the east edge. Port behaviour and registers
+are specified in the interface specification, "Interface of the I/O
+coherency unit".
+
+The height is fixed by the two filter macro rows and the centre band, and the
+width follows from the cell area at 56% utilization, so the width moves a
+little with every netlist until the design is frozen.
+
+========================  =======================  ==========================
+figure                    value                    from
+========================  =======================  ==========================
+die                       190.242 x 222.480 um     floorplan of run 010
+core                      185.922 x 218.160 um     floorplan of run 010
+core margin               2.16 um                  flow setting
+starting utilization      55.9%                    floorplan of run 010
+========================  =======================  ==========================
+
+Clock and reset
+---------------
+
+``clk`` is the only clock, 1.0 GHz in functional mode and 100 MHz in scan
+shift. Its pin is at the centre of the south edge. The block's own tree is
+balanced from the die centre, and its insertion delay will be in the Liberty
+views for the chip tree to balance against. The tree has not been built yet,
+so the insertion delay is not known.
+
+``rst_n`` is active low and may fall at any time. It is synchronized inside
+the unit (asserted at once, released on the second rising edge of ``clk``),
+so it needs no timing relation to ``clk`` at the pin. The unit must be reset
+together with the far sides of its AXI ports (the I/O fabric and the memory
+controller) and with the clusters' update and report endpoints. A reset drops
+every request in flight on both sides, and the update credit counters restart
+at their reset value, so the clusters' update buffers must be empty when the
+reset ends. After a reset the unit clears its filter for 256 cycles, and
+its ready outputs rise only after edge 259, counting the first rising edge
+with ``rst_n`` high as edge 1 (interface specification, section "Reset and
+filter clear").
+
+Memory port
+-----------
+
+Every memory write is one aligned 64-byte line of two 32-byte beats, so the
+unit has no outputs for the fixed fields. They are tied at the chip level.
+
+===========  ================  ==========================================
+AXI field    value             note
+===========  ================  ==========================================
+AWLEN        1                 two beats
+AWSIZE       5                 32 bytes a beat
+AWBURST      INCR (01)
+AWADDR       {mem_awaddr, 0}   ``mem_awaddr`` carries line address bits
+                               [39:6], and bits [5:0] are 0
+AWID         ``mem_awid``      clog2(TRACKER_ENTRIES) bits, 4 at the
+                               default of 12 entries
+===========  ================  ==========================================
+
+The memory side must keep the order of writes that share an ID, may return
+B responses of different IDs in any order, and must accept a W beat before
+its AW. At 12 entries it must return each B within 16 cycles (2N - 8) of the
+last W beat for the unit to sustain one line every two cycles. It must also keep the
+arrival order of writes to one line from the unit and from the clusters,
+because a cluster's write-back and a later I/O write to the same line are
+ordered by the unit only up to the memory port. Other AW fields that the
+memory controller needs are tied by the chip.
+
+Clusters
+--------
+
+UPDATE_CREDITS is 16 on each of the four update ports. Each cluster must
+hold 16 beats of buffering on its update port and return one credit
+(``updN_credit`` high for one cycle) for every beat it has consumed. A beat
+costs one credit whatever its op, and the unit never sends without one. At
+one beat a cycle, a cluster that returns each credit within 16 cycles of
+taking the beat never slows its port.
+
+The ordering of the unit holds only if each cluster keeps the obligations
+listed in the interface specification, section "Obligations of the
+clusters". These three need care in the cluster's design:
+
+* Every evict of a line that the unit holds for the cluster is answered with
+  an invalidate. A dirty line is written back on that invalidate, and
+  ``updN_inv_done`` is pulsed after memory has answered the write-back.
+* The fill read of an allocated line is sent only after the allocate's
+  report done, and every update of the line is merged into the fill until
+  the fill returns.
+* An upgrade holds its store until its report done. If an invalidate of the
+  line comes first, the upgrade has failed and the cluster allocates the
+  line again.
+
+``updN_inv_done`` must never wait for credits, for a report done or for the
+cluster's own report channel.
+
+Port budgets
+------------
+
+Budgets are counted from the mean clock arrival at the port registers, which
+all lie within 30 ps of it. Each input is driven as if by
+``BUFx2_ASAP7_75t_R`` and each output drives 4 fF. Minimum delays are 0 ps.
+
+=====  ============================  =====  ======  ==============  ==============
+edge   ports                         pins   layers  input (ps)      output (ps)
+=====  ============================  =====  ======  ==============  ==============
+south  ``io_*``                      702    M5, M7  450             450
+south  ``scan_*``                    33     M5, M7  450 in func,    450 in func,
+                                                    4,000 in shift  4,000 in shift
+north  ``mem_*``                     339    M5, M7  400             400
+west   ``upd0_*``, ``upd1_*``,       734    M4, M6  550             550
+       ``rpt0_*``, ``rpt1_*``
+east   ``upd2_*``, ``upd3_*``,       734    M4, M6  550             550
+       ``rpt2_*``, ``rpt3_*``
+=====  ============================  =====  ======  ==============  ==============
+
+``clk`` and ``rst_n`` are also on the south edge and carry no budget. The
+north edge has 341 pins when TRACKER_ENTRIES is 20 or 24. These budgets are
+met at placement with ideal clocks (+11.3 ps worst slack in run 010). The
+report valid inputs and the inbound AW fields are the tightest, because they
+feed the tracker's choice of the next request.
+
+Power
+-----
+
+The block uses M1 to M7 for signals and takes its supply on M9 straps, 1.0 um
+wide, VDD and VSS alternating at half of a 6.48 um pitch. M8 carries only the
+via stacks from the rails to M9. The chip grid connects to the M9 straps. The
+static IR-drop limit of 3% per rail is shared with the chip. The block keeps
+its own drop within 1.5%, so the chip grid down to the block's straps may
+take the other 1.5%. The block draws about 130 mA at 0.63 V, of which 98 mA
+is the 17 macros. Both figures are estimates (the macro figures rest on
+their typical views) until the power and IR analysis on the workload's
+activity.
+
+Scan
+----
+
+Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
+by location, within 5% of each other in length. Run 010 stitched 944 flops a
+chain, so a full load takes about 9.4 us in shift. The ``shift`` mode holds
+``scan_en`` at 1 with ``clk`` at 100 MHz, which also opens every clock gate.
+The ``func`` mode holds ``scan_en`` at 0. The two reset synchronizer flops are
+not on a chain, so ``rst_n`` must be held high during shift and capture.
+
+Hand-off views
+--------------
+
+These views will be built from the routed database, for the base and the
+ECO revision alike. The design has been placed but not yet routed, so none of
+them exists yet.
+
+* GDS of the block
+* LEF abstract with pins and obstructions
+* Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+* the routed Verilog netlist, with scan
+* SPEF parasitics
+* SDC for the ``func`` and ``shift`` modes
+
+The macros have typical-only timing models, so timing in these views is an
+estimate where it passes through a macro.
+
+The ECO revision
+----------------
+
+The next stepping adds a wide-share fallback. When it is enabled, a write
+hit whose presence shows three or more clusters invalidates them and writes
+memory only, instead of updating them. It is enabled by bit 1 of
+FILTER_CONTROL (offset 0x040 in the configuration window), which is reserved
+and reads 0 in the base revision. Pins, outline, macros, clock tree and power
+grid are the same in both revisions, so either can be placed in the same
+chip floorplan. Both revisions ship, and software should leave bit 1 at 0
+until the cluster owners accept invalidates under update-credit pressure.

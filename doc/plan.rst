@@ -1,0 +1,751 @@
+I/O coherency unit design plan
+==============================
+
+The I/O coherency unit orders every I/O write to shareable memory in a chip
+with four core clusters. It takes ACE5-Lite writes from the I/O fabric, looks
+the shareable ones up in a snoop filter, writes every line to memory over a
+256-bit AXI4 manager port and, where a cluster holds the line, pushes the
+written bytes into that cluster over its update port instead of invalidating
+it. The clusters report their allocations, evictions and upgrades on four
+report channels, so the filter stays exact. The unit runs on one clock,
+``clk``, at 1.0 GHz in ASAP7 and is implemented flat, as one level of about
+52,000 cells at synthesis (59,000 after placement) and 17 SRAM macros.
+
+What is seen at the ports and in the registers, including the outcome
+wherever requests meet, is given in the interface specification, "Interface
+of the I/O coherency unit". This plan explains how the unit is built and
+where its sizes and margins come from.
+
+Units
+-----
+
+================  ======================  ==========================================
+unit              module                  contents
+================  ======================  ==========================================
+inbound queue     ``iocu_inbound``        port registers and skid buffers, decode,
+                                          8-entry address queue, line split, B and R
+merge buffer      ``iocu_merge_buffer``   64 lines of 512 data and 64 mask bits in
+                                          8 data and 1 mask ``fakeregfile_64x64``
+tracker           ``iocu_tracker``        TRACKER_ENTRIES entries, the ordering point
+filter bank (x4)  ``iocu_filter_bank``    256 sets of 16 ways in two
+                                          ``fakeram7_256x256``, read, compare, write
+filter control    ``iocu_filter_ctrl``    bank results, presence decode, victim
+                                          choice, invalidates, FILTER_CONTROL
+update issue      ``iocu_update_issue``   four update ports, credit counters
+memory issue      ``iocu_memory_issue``   memory AW, W and B
+report intake     ``iocu_report_intake``  a skid buffer on each report channel
+configuration     ``iocu_config``         window decode, registers, counters
+wrappers          ``iocu_sram_filter``,   the macros, ``ICGx1_ASAP7_75t_R`` and the
+                  ``iocu_sram_merge``,    reset synchronizer
+                  ``iocu_clock_gate``,
+                  ``iocu_reset_sync``
+================  ======================  ==========================================
+
+A filter set is one 256-bit word in each of its bank's two macros (ways 0 to
+7 in macro A, 8 to 15 in macro B), read together in one cycle. The macros
+have no write mask, so a filter write rewrites the whole word that was read,
+with one way changed. A merge buffer line spreads over the eight data macros
+at one address, 64 bits each, so one read gives a whole line, and the mask
+macro holds its 64 byte-mask bits. Beats of one line are merged by byte mask
+as they are written.
+
+Pipeline of a write
+-------------------
+
+The table follows a two-beat WriteUnique that hits, with no contention.
+Cycle 0 is the AW handshake, and a register named in a cycle loads at the
+end of that cycle.
+
+=====  ==============================  ===============================  ==================
+cycle  tracker, filter and issue       inbound and merge data           memory port
+=====  ==============================  ===============================  ==================
+0      tracker registers the source    AW and W beat 0 into the port
+       that goes next and its line     registers
+1      tracker compares, allocates     W beat 1 (last) taken, beat 0
+       and launches the lookup into    written to the merge buffer
+       the bank's access register
+2      access register drives the      beat 1 written to the merge      AW registered
+       filter macro pins               buffer
+3      filter macros read, data                                         AW and W beat 0
+       registered in the bank channel                                   on the pins
+4      16 tag compares and parity                                       W beat 1 on the
+       checks, registered                                               pins
+5      presence decode in filter
+       control, registered
+6      update issue picks the line     merge read address driven
+       and checks credits
+7                                      merge buffer read, line
+                                       registered beside the macros
+8                                      beat 0 into the update port
+                                       register in the strip
+9                                      first update beat on the pins
+=====  ==============================  ===============================  ==================
+
+The last W beat is taken in cycle 1 and the first update beat leaves in cycle
+9, so the update latency is 8 cycles against the 10 that the clusters sized
+their credits on. The latency run of the testbench measures exactly 8. The
+two spare cycles are kept for the routed design, where a register may yet
+have to be added on the way to a far strip.
+
+A miss stops after cycle 5, because filter control finds no holder. Memory
+write data comes straight from the inbound W path when the beats fill the
+line halves in rising order, and from the merge buffer otherwise (a narrow
+burst, or WRAP starting in the upper half). A WriteNoSnoop takes an entry like
+the others and skips cycles 2 to 5.
+
+A report goes through the same bank pipeline. It is allocated in cycle 1,
+reads its set, compares, and in the next cycle filter control sets or clears
+its presence bit (or picks a victim), and the bank writes the word back. A
+report that does not wait lives about six cycles in the tracker, and its
+report done then joins the queue of its cluster's update port. An evict of a
+line that the filter holds for its cluster lives longer, because it waits for
+that cluster's ``updN_inv_done`` (see Protocol models).
+
+Ordering
+--------
+
+The tracker is the ordering point. Every cycle it takes the oldest waiting
+request of the five sources (the inbound queue and report channels 0 to 3),
+by the cycle of its handshake, with ties going to the inbound queue and then
+to clusters 0 to 3.
+
+The handshake order is kept in an order queue of ten entries (twice the
+number of sources). Each entry is the one-hot source of one waiting request.
+The handshakes of a cycle are registered and appended in the next cycle, up
+to five at once, in the tie order. The choice is made a cycle ahead. Each
+cycle the tracker registers which source goes next (the next head of the
+queue, or the first of this cycle's handshakes when the queue runs empty)
+together with the line that source's head will then hold, in one compare
+register and four copies, one for each quarter of the entries. The compare in
+the allocation cycle therefore starts from registers. A WriteNoSnoop that is
+split by line stays at the head of the queue until its last piece is taken.
+
+The picked request's line is compared against every valid entry and the
+request is allocated a free entry in the same cycle. The lowest free entry is
+itself registered a cycle ahead. An entry allocated in one cycle takes part
+in the compare from the next cycle on.
+
+A request whose line is already in the tracker is still allocated. It records
+the youngest entry of its line and waits behind it, so it never blocks
+requests to other lines. Each entry keeps a flag that marks it as the
+youngest of its line, so the compare gives one entry at most. The rules that
+follow from the chain are these:
+
+* Entries of one line read and write the filter, send their messages and
+  retire in allocation order. Lookups launch in allocation order for all
+  lines, so results and messages come out in tracker order.
+* A write behind another write of the same line issues to memory with the
+  older entry's AXI ID, so memory keeps their order.
+* A lookup of a bank waits while the bank is busy or while an earlier access
+  to the same set is still in the bank's pipeline. Accesses to one bank are
+  spaced two cycles apart, so the read register still holds a lookup's word
+  while filter control decides it.
+* Update messages leave in one order for all four ports. A message waits
+  until every port it goes to has credits for all its beats.
+
+A write entry retires when its memory B has returned and every update beat
+that it owes has left its port. A report entry retires when its filter write
+is done and every earlier entry of its line has completed, and then its
+report done goes to its cluster's port behind every message ordered before
+it. Messages of later requests on the same line wait for that report done.
+What the clusters must do in return is listed in the interface
+specification, section "Obligations of the clusters".
+
+A full set back-invalidates a victim. The allocate or upgrade that found 16
+valid ways takes the way of its bank's round-robin pointer, writes its own
+line over it, and sends an invalidate to every holder of the victim. The
+victim line then keeps an entry of its own until every holder has pulsed
+``updN_inv_done``, so a later request to that line waits until no cluster
+holds it and no write-back of it is in flight. A waiting victim takes the
+next free entry ahead of every request, and no lookup starts while it waits.
+Only one allocate or upgrade is between its launch and its decode at a time.
+The same wait covers the invalidates that the ECO's wide-share fallback will
+send.
+
+A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set,
+or an evict of its line, still before its lookup holds its memory write until
+its own lookup, because that report may yet invalidate its line. WriteNoSnoop
+pieces and writes with lookups disabled are not held.
+
+The outcomes seen at the ports are tabulated in the interface specification,
+section "Ordering".
+
+Throughput and tracker size
+---------------------------
+
+The unit must sustain one 64-byte line every two cycles (32 GB/s at 1.0 GHz)
+with full-line writes, hits and misses mixed, and a report every 8 cycles or
+so. At that rate the average entry can live 2N cycles with N entries. A write
+lives from allocation to its last memory beat (3 cycles), then the memory
+latency L to its B, then one cycle to retire, 4 + L in all, and holds
+(4 + L) / 2 entries on average. A report lives about 6 cycles, one every 8
+cycles, so reports hold 0.75 entries on average.
+
+TRACKER_ENTRIES is 12. It was chosen at the first synthesis of the full RTL
+(commit ddd54a5 with the working edits of that time, at SS with RVT and LVT
+cells), because 12 entries come nearest the planned 50,000 cells.
+
+=======  ===========  ================  =====================
+entries  cells        registers         standard-cell area
+=======  ===========  ================  =====================
+12       51,794       14,777            7,860 um2
+16       56,432
+20       63,726
+24       68,881                          10,397 um2
+=======  ===========  ================  =====================
+
+Of the 51,794 cells at 12 entries, synthesis counts 51,623 as logic. The
+requirement ties L to N as L = 2N - 8, so at 12 entries memory must answer a
+write within 16 cycles of its last W beat instead of the 24 cycles at 16
+entries. The testbench's memory model returns every B exactly 16 cycles
+after the last W beat. The table gives the share at the four sizes allowed.
+
+====  ==========  =========  ==============  ================  ============  ==========
+N     2N cycles   L = 2N-8   write life      entries held by   entries left  largest L
+                             4 + L           writes (4+L)/2    for reports   with reports
+====  ==========  =========  ==============  ================  ============  ==========
+12    24          16         20              10                2             18
+16    32          24         28              14                2             26
+20    40          32         36              18                2             34
+24    48          40         44              22                2             42
+====  ==========  =========  ==============  ================  ============  ==========
+
+The last column is the largest whole L for which (4 + L) / 2 + 0.75 stays
+within N. Two spare entries cover the average 0.75 of the reports with room
+for two reports in flight at once. The tracker also lets at most N - 2
+requests in behind the oldest allocate or upgrade whose lookup is not yet
+decided, so that a victim always finds an entry (see Protocol models). The
+workload run measures 2.00 cycles a line at 12 entries with this limit in
+place.
+
+A write of half a line or less also costs two memory beats, because every
+memory write is a whole line. Such writes therefore reach one request every
+two cycles, which is 16 bytes a cycle, half the full-line rate.
+
+Each filter bank starts an access at most every other cycle. A write that
+hits only reads, and a report reads and writes, so the four banks need about
+0.75 accesses a cycle of the 2 they offer. The merge buffer takes one beat a
+cycle in, which is the peak inbound rate, and gives one line a cycle out. One
+update read serves every port that the line goes to.
+
+Timing budgets
+--------------
+
+A cycle at SS (0.63 V, 100 C) is 1000 ps less 30 ps of setup uncertainty,
+970 ps, and every cell and net delay carries the 5% late derate. A path
+whose underated delay is D and capture setup is S therefore fits when
+1.05 D + S is at most 970 ps, which leaves about 924 ps for D. The two macro
+types have a typical view only and carry a 10% derate instead, so every
+figure below that passes through a macro is an estimate until a
+characterized view exists.
+
+The gate delays below come from the ASAP7 SS Liberty tables, read at an input
+slew of about 40 ps and a load of 1.5 to 3 fF for a gate and 8 to 14 fF for a
+buffer driving a fan-out. They use the smallest cells (``NAND2xp5``,
+``NOR2xp33``, ``XNOR2xp5``, ``AOI22xp5``) as representative, so they are
+first estimates. The placed design replaces them (see Placement timing).
+
+=================================  =====  =====  =====
+SS figure (ps), 40 ps in, 2 fF     RVT    LVT    SLVT
+=================================  =====  =====  =====
+``NAND2xp5``, slower arc           40     33     28
+``NOR2xp33``                       57     45     37
+``XNOR2xp5``                       54     42     35
+``AOI22xp5``                       49     39     32
+``DFFHQNx1`` clock to QN           87     65     52
+``DFFHQNx1`` setup                 21     14     10
+``SDFHx1`` clock to QN             90     67     53
+``SDFHx1`` setup at D              37     30     23
+=================================  =====  =====  =====
+
+Every flop becomes an ``SDFHx1`` at the scan swap, so the budgets use its
+figures, which are about 3 ps slower to QN and 16 ps longer in setup than
+those of ``DFFHQNx1``.
+
+Tracker decision
+~~~~~~~~~~~~~~~~
+
+Done in one cycle from the order queue, the decision would run through the
+head decode, the 34-bit five-to-one line select and its fan-out, the compare
+against every entry and the youngest-of-line gate into the new entry's
+registers. That estimate is kept below, because it is why the choice is made
+a cycle ahead.
+
+=======================  ==============================  ========  ======
+stage                    cells                           RVT (ps)  levels
+=======================  ==============================  ========  ======
+launch                   ``SDFHx1`` clock to QN          100
+order queue head decode  ``AOI22xp5``, ``NAND2xp5``      107       2
+select fan-out           ``BUFx4f``                      62        1
+5 to 1 line select       ``AOI22xp5``, ``NAND3xp33``     111       2
+line fan-out to N        2 x ``BUFx4f``                  113       2
+compare                  ``XNOR2xp5``                    54        1
+34-bit AND               ``NAND4xp25``, ``NOR3xp33``,    169       3
+                         ``NAND3xp33``
+youngest-of-line gate    ``NOR2xp33``                    65        1
+entry load               ``AO22x1``                      68        1
+wire allowance           about 40 um in the tracker      40
+total D                                                  889       13
+=======================  ==============================  ========  ======
+
+All-RVT cells would leave no margin (1.05 x 889 + 37 = 970 ps). In the RTL the
+head decode, the select and most of the fan-out move into the cycle before,
+ending at the compare register and its four copies. The allocation cycle
+keeps the compare, the AND tree, the youngest gate and the entry load, about
+500 to 560 ps in RVT by the same figures. The cycle before now carries the select, and it starts at the
+port pins for a request that arrives into an empty queue. That path is the
+one placement finds hardest (see Placement timing).
+
+Filter read and the other macro paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter macro gives read data 218 ps after its clock in the typical view,
+240 ps with the 10% derate. The read register sits in the bank's channel
+within 16 um of the pins, so the path is 240 ps, about 10 ps of wire and
+37 ps of setup, 287 ps, with 683 ps of margin (an estimate on the typical
+view). The margin is large on purpose, because a characterized macro at SS
+will be slower than its typical view. The merge macro has the same 218 ps,
+and its line register sits beside it.
+
+The bank's access register, in the bank channel, drives the filter macro
+pins (cycle 2), so the long wire from the tracker ends at a register next to
+the macros. The update data path runs from the merge line register in the
+centre band to the port registers in the west and east strips, about 90 um
+with three repeaters, near 380 ps (estimate). Its difficulty is the number of
+wires, not their delay (see Floorplan).
+
+Ports
+~~~~~
+
+Every port is registered next to its pin. The external budgets are 450 ps
+south, 400 ps north and 550 ps west and east, in and out. With the 30 ps
+uncertainty that leaves 520 ps, 570 ps and 420 ps inside the unit. The port
+registers of all four edges must lie within 30 ps of the mean clock arrival,
+because the budgets count from it. Two inputs do reach logic ahead of a
+register. The report channels' valid and the inbound AW fields feed the
+tracker's next-source choice, and the AW length and size feed the burst
+decode ahead of the AW port register. Both showed up in placement.
+
+Hold at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have 3,406 input pins (266 a filter macro for address, enables and
+write data, 142 a merge macro for the two addresses, enables, data and mask),
+each with 50 ps of hold at every corner in the typical view. At FF (0.77 V,
+0 C) the launching ``SDFHx1`` has a clock to QN of 38.7 ps, 36.8 ps with the
+5% early derate, against 50 ps plus 8 ps of hold uncertainty. Each pin is
+short by about 21 ps at zero skew, and one ``HB1xp67`` gives 17 ps at FF.
+
+We clock the macros about 30 ps ahead of the registers that feed them, which
+turns the 21 ps shortfall into 9 ps of surplus. The cost falls on the macro
+input setup paths, which have hundreds of picoseconds to spare, and the read
+paths gain the same 30 ps. Where the tree cannot clock a macro early, up to
+two hold buffers a pin are budgeted, 6,812 cells and 397 um2 at most. These
+are estimates on the typical macro view, and the first clock tree run at FF
+gives the real count.
+
+Floorplan
+---------
+
+The eight filter macros stand in two rows of four, one along the north edge
+and one along the south edge. Each bank is a facing pair of 33.25 by 84 um
+macros, one mirrored and one not, so that both pin edges face a 16 um channel
+between them. The channel holds the bank's access, read and write registers,
+tag compare and parity, so only a short result (hit, way, presence, state,
+victim) leaves the bank. Banks 0 and 1 form the north row and banks 2 and 3
+the south row.
+
+Two rows of 84 um and a centre band of 50 um give a core of 218.160 um
+(rounded to rows) and, with the 2.16 um core margin, a die 222.480 um high.
+The width follows from the utilization. The room left beside the two bank
+pairs of a row is shared equally by the west strip, the gap between the pairs
+and the east strip, each at least 5 um. The band holds the tracker, filter
+control with the presence decode, the merge buffer and the memory and inbound
+port registers. The strips hold the update port registers, the credit
+counters and the report intake next to their pins.
+
+The merge data macros pair up by write slice (data i with data i + 4), so a
+pair shares one 64-bit write bus, and each pair faces an 8 um channel. The
+four pairs stand on the band's south side, each over one south filter macro
+and clear of the filter channels, which open into the band. The mask macro
+stands over the gap between the south bank pairs.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area A of the scan netlist over the core
+area outside the macros, 56% at the start. The macros cover 24,451 um2
+(8 x 33.25 x 84 = 22,344 and 9 x 8.36 x 28 = 2,107), so
+
+   core area = 24,451 um2 + A / 0.56
+
+The floorplan counts every flop that scan will swap at the area of
+``SDFHx1``, so A is that of the netlist at placement, not the smaller one
+that synthesis writes. The first estimate of A was 8,100 um2 for 10,100
+flops. The netlist has about half as many flops again, so A came out higher.
+
+==========================  ==============  =====================  ======================
+figure                      first estimate  first synthesis (12)   floorplan of run 010
+==========================  ==============  =====================  ======================
+flops                       10,100          14,777                 15,104 (scan)
+cells                       50,000          51,794
+standard-cell area (um2)    8,100           7,860 (no scan)        8,999 (scan)
+die (um)                    195 x 218                              190.242 x 222.480
+core (um)                                                          185.922 x 218.160
+starting utilization        56%                                    55.9%
+strips and gap (um)         10                                     7.0
+==========================  ==============  =====================  ======================
+
+The strips and the gap came out at 7.0 um instead of the planned 10 um,
+because 56% on the real netlist leaves that width. The width moves with the
+netlist, by about 0.8 um of core for each 100 um2 of cells. The gaps must
+still hold a pair of power straps (see Power grid). Placement of run 010 left
+the three regions evenly filled.
+
+=============  ===========  ===========  =======
+region         cells (um2)  rows (um2)   density
+=============  ===========  ===========  =======
+south row      2,967        4,018        73.8%
+centre band    4,361        5,976        73.0%
+north row      2,539        3,547        71.6%
+=============  ===========  ===========  =======
+
+The band was the concern of the plan (about 80% at the start in the first
+estimate). With the netlist's area it is no denser than the macro rows.
+
+Pins
+~~~~
+
+Pins go on M4 and M6 (horizontal) at the west and east edges and on M5 and
+M7 (vertical) at the north and south edges, 6 um clear of the corners. The
+macros obstruct M1 to M4 only, so north and south wires cross the macro rows
+on M5 and M7. The pitches from the ASAP7 technology LEF are 48 nm on M4 and
+M5 and 64 nm on M6 and M7. The counts below are taken from the port list at
+N = 12. At N = 20 and 24 ``mem_awid`` and ``mem_bid`` gain a bit each and
+the north edge has 341.
+
+=======  ========================================  ======  ======  ======  =====
+edge     ports                                     pins    edge    tracks  used
+                                                           (um)
+=======  ========================================  ======  ======  ======  =====
+south    ``io_*`` (702), ``scan_*`` (33),          737     190.2   6,935   11%
+         ``clk``, ``rst_n``
+north    ``mem_*``                                 339     190.2   6,935   5%
+west     ``upd0_*``, ``upd1_*`` (329 each),        734     222.5   8,111   9%
+         ``rpt0_*``, ``rpt1_*`` (38 each)
+east     ``upd2_*``, ``upd3_*``, ``rpt2_*``,       734     222.5   8,111   9%
+         ``rpt3_*``
+=======  ========================================  ======  ======  ======  =====
+
+Tracks are the edge length over the pitch, summed over the two pin layers,
+for the die of run 010. Even with pins on every fourth track the busiest edge
+uses under half of them. The memory port has no AWLEN, AWSIZE or AWBURST
+outputs, because every memory write is one whole line and the chip ties
+those fields.
+
+The harder count is inside. The update data runs from the band to each strip,
+up to two 330-bit buses a side, about 660 wires crossing 90 um on M4 and M6.
+The band's 50 um gives 1,041 tracks on M4 and 781 on M6, so the buses take
+about 36% of them, beside the filter results and the memory data. Placement
+of run 010 predicts 1.7% of the die over 100% routing demand, most of it on
+M6. The router will measure it.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7. The grid uses the M1 and M2 rails and straps on M9
+only, 1.0 um wide, VDD and VSS alternating at half of a 6.48 um pitch, with
+via stacks down to the rails and to the macros' M4 supply pins. The plan had
+straps on M8 as well. Run 008 tried the M8 and M9 mesh four ways (straps of
+0.04 to 0.24 um, with and without extra vias from M2), and every time the
+grid generator left rails under and beside the M8 straps unconnected, because
+M8 runs along the rails. The grid therefore stays on M9.
+
+The pitch is set by the narrow gaps. Every row segment between macros must
+lie under a strap of each net, and at a pitch of 8.64 um no strap pair fits in
+a gap of 4.3 um inside the keep-outs. The grid generator then dropped 3.04%
+of the row area (run 009). At 6.48 um a pair needs 4.24 um, and run 010 lost
+0.00% of the row area on the netlist it placed. The floorplan now counts the
+row area before and after the grid and stops when more than 1% is lost.
+
+======================  ========  ===========  ==================
+load                    count     power (mW)   current at 0.63 V
+======================  ========  ===========  ==================
+filter macro            8         6.0 each     9.5 mA each
+merge macro             9         1.5 each     2.4 mA each
+standard cells          59,000    about 20     about 32 mA
+total                             about 82     about 130 mA
+======================  ========  ===========  ==================
+
+All figures in this table are estimates. The macro figures rest on their
+typical views, and the cell power on the workload's expected activity. The
+power analysis on the workload run's activity will replace them.
+
+The limit is 3% per rail. The chip's grid and ours are in series, so their
+drops add at every cell. We take half, 1.5% (9.5 mV at 0.63 V), for our own
+grid from the M9 straps down to the rails and macro pins, and leave the other
+1.5% to the chip grid above us. An equal split suits this node, because
+most of the drop arises in the M1 and M2 rails and the via stacks, which all
+lie inside the block, while the chip grid runs on the thick top layers. Our
+drop is an estimate until the sign-off static IR analysis, which holds the
+block alone to the locked 3%. Without M8 straps the stacks from the rails
+reach M9 directly, so that analysis is the first real test of the M9-only
+grid.
+
+Placement timing
+~~~~~~~~~~~~~~~~
+
+Placement is timed at SS with the scan flops in place, 5% derate, 30 ps
+uncertainty and ideal clocks. The flow keeps synthesis to RVT and LVT and
+bars SLVT before the first placement. A second setup repair may use SLVT for
+the paths that the first leaves late, and stops the run when SLVT passes 25%
+of the cells.
+
+=====  ===================  ==========  =========  =======  =====================================
+run    netlist              WNS (ps)    hold (ps)  SLVT     note
+=====  ===================  ==========  =========  =======  =====================================
+001    00:23                -33.7                           ports left out of the placement
+002    00:23                +6.9                   1.6%     ports counted, placement timed
+003    00:23                -13.1       -7.3       0        barred cells set before placement
+004    00:38                -26.5       -7.6       0        report valid into the tracker
+005    00:38                +25.7       -7.4       3.8%     second repair with SLVT
+006    00:38                +26.9       -7.5       4.7%     fanout limit of 32
+007    commit e02531b       +51.4       -6.9       9.4%     placed netlist proved equal to RTL
+009    01:04                +3.9        -3.2       0        strap pitch 8.64 um
+010    01:16                +11.3       -3.2       3.2%     strap pitch 6.48 um
+=====  ===================  ==========  =========  =======  =====================================
+
+Hold is not repaired before the clock tree. In run 006 the paths with less
+than 60 ps of slack were the report valid into the tracker's compare
+registers and the AW length and size into the AW port register (port and
+wire), the bank read word into the presence gather (wire, because the bank
+registers spread 30 um out of their channel), and the tracker's victim block,
+claim limit and update issue head (logic depth, 13 to 17 levels). In run 010
+the worst path runs from ``io_awaddr`` into the tracker's compare copies, at
++11.3 ps. The clock tree will add skew, the macros' hold buffers and real
+clock slews, so these paths need more margin before it.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT cells must stay at or under 25% of the cells, taps left out. Synthesis
+maps to RVT and LVT only, so SLVT enters only through the second setup
+repair. The share is written at every placement and has stayed between 0 and
+9.4% (runs 003 to 010), 3.2% (1,915 of 59,101 cells) in run 010.
+
+Clocking, reset and test
+------------------------
+
+One clock, ``clk``, drives everything. Clock gates (``ICGx1_ASAP7_75t_R``
+behind ``iocu_clock_gate``) enable the register groups that load together,
+namely the port registers, the tracker entries, the bank access, read and
+write registers, the merge buffer data registers and the update port
+registers. Their test enable is ``scan_en``. The tree is balanced from the
+die centre, because the port registers on all four edges must lie within
+30 ps of the mean arrival. The SRAM clock pins hang on the register tree
+about 30 ps ahead of the registers that feed them. Skew and insertion delay
+are estimates until the first clock tree run.
+
+``rst_n`` passes through a two-flop synchronizer (``DFFASRHQNx1``, kept out of
+scan) that asserts at once and releases on the clock. Its output gates every
+ready output directly, so no port accepts a transfer from the moment
+``rst_n`` falls. The synchronous reset of the control state only (valid
+bits, pointers, counters, credits, configuration) comes from a copy
+registered one cycle later, so that the synchronizer drives the ready gates
+alone and not the large reset tree. Data registers and the macros are not
+reset. After the release the filter is cleared in 256 cycles, one set in
+every bank a cycle, and no ready rises until the clear is done. The outcomes
+at the ports are in the interface specification, section "Reset and filter
+clear".
+
+Full scan replaces every flop but the synchronizer with ``SDFHx1``. The
+chains are stitched by location after global placement, 16 of them, from
+``scan_in`` to ``scan_out`` on the south edge. Run 010 stitched 15,104 flops
+into 16 chains of 944, and the 5% window allows at most 47 flops between the
+longest and the shortest. The ``shift`` mode holds ``scan_en`` at 1 with the
+clock at 100 MHz, so a full load takes about 9.4 us. The ``func`` mode holds
+it at 0. The scan enable has its own buffer tree, 801 buffers with at most 32
+loads a net in run 010. Its slews are judged only when shift mode is timed.
+
+Room for the ECO
+----------------
+
+The next stepping adds a wide-share fallback. A write hit whose presence
+shows three or more clusters invalidates them and writes memory only, when a
+new configuration bit is set. The change sits in the presence decode of
+``iocu_filter_ctrl``, about 60 gates and two flops. So that it stays local,
+the filter control register lives in ``iocu_filter_ctrl`` itself, on the
+configuration write bus, with bit 1 reserved and reading 0 in the base
+revision. The invalidate with its inv_done wait and a filter write after a
+hit already exist for back-invalidation and evicts, so nothing else changes.
+
+The floorplan holds a region in the middle of the band, above the merge
+macros, to 40% density, so that 300 average cells find free sites there. It
+came out 13.7 by 13.7 um in run 010. Note that run 010 placed no cells in it
+at all, although it may hold up to 40%, so whether the presence decode
+stands beside its room is still to be checked.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol at the smallest size at which requests
+collide, and ``make model`` runs both. The message model covers the unit,
+memory, one I/O writer and two clusters, with updates, invalidates, report
+done and inv_done, and any message that a cluster state does not expect is
+an error. The pipeline model covers the tracker and one filter bank cycle by
+cycle, with the stalls stated in this plan and no bypasses. Both check data,
+ownership, order and deadlock, and the pipeline model also checks every
+filter write against a reference filter.
+
+=========  ==========  ======  ======
+model      states      time    result
+=========  ==========  ======  ======
+messages   3,752,965   83 s    pass
+pipeline   9,752,750   217 s   pass
+=========  ==========  ======  ======
+
+``make model`` also runs eleven mutants, seven of the message model and four
+of the pipeline model, each dropping one rule. All eleven are caught, each by
+an error of its own. The rules that the models decided, and that the RTL and
+the interface specification now follow, are these:
+
+* Every evict of a line that the filter holds for the evicting cluster is
+  answered with an invalidate of the line to that cluster. The evict holds
+  its entry, as a victim does, and completes at that cluster's inv_done, and
+  a later write to the line waits for it. Without this, an I/O write ordered
+  after the evict of a dirty line reaches memory before the write-back
+  (counterexample C4).
+* A cluster sends the fill read of an allocated line only after the
+  allocate's report done, and merges every update of the line into the fill
+  until the fill returns.
+* An upgrade that is overtaken by an invalidate of its line has failed, and
+  the cluster allocates the line again.
+* A victim takes the place of the allocate that chose it in tracker order
+  (C3). A victim always gets a tracker entry, because at most N - 2 requests
+  are let in behind the oldest allocate or upgrade not yet decided (C7). A
+  write to a line that an older allocate or upgrade of its set may still
+  pick as victim holds its memory write until its own lookup (C8).
+
+The models leave these out. Both use one set of one way, so the round-robin
+victim pointer, the choice among free ways and lines in different sets or
+banks are not exercised. Updates are one beat and one credit, writes are
+whole lines, and byte masks are not modelled. Parity errors, reset,
+configuration writes, split WriteNoSnoop bursts, inbound responses and memory
+error responses are left out, and a write's B is taken to return when its
+data lands. Each cluster has at most one report waiting and one open report a
+line, and stores only at the report done of an upgrade. Two rules stand in
+for the clusters' own coherence. The run length was cut to 4 reports in the
+message model and 3 in the pipeline model, so the longest sequences (an
+evict, a re-allocate and a back-invalidation of one line by one cluster) are
+not reached. The testbench covers what the models leave out.
+
+Verification
+------------
+
+A Python reference model predicts memory contents, update messages and
+responses for any input stream. The self-checking testbench is written from
+the interface specification, independently of the RTL, and compares the unit
+with the reference model at every port. Its memory model returns every B
+exactly 2N - 8 = 16 cycles after the last W beat, and its cluster models keep
+the obligations of the interface specification and return credits. The
+counterexamples of the models are checks inside the runs below. All twelve
+runs pass on commit d136a91.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - run
+     - stimulus and check
+     - figure or review fault
+   * - ``+test=workload``
+     - full-line writes (WriteLineUnique, full WriteUnique and WriteNoSnoop),
+       hits and misses mixed, a report about every 8 cycles and one line
+       repeated every 8 lines. It also gives the activity for power.
+     - ``cycles_per_line`` 2.00 (at most 2.0)
+   * - ``+test=latency``
+     - one full-line WriteUnique that hits, with no other traffic
+     - ``update_latency_cycles`` 8 (at most 10)
+   * - ``+test=race_upgrade``
+     - a WriteUnique and an upgrade to one line in the same cycle, and a
+       write against an allocation whose fill is in flight, checking the
+       cluster's copy and memory
+     - R1
+   * - ``+test=race_victim``
+     - a full set whose victim is dirty in a cluster with no credits, then a
+       write and an allocation to the victim line, an evict of the victim
+       (C1, C3), an upgrade picked as victim with a write (C8), and more
+       requests than entries to one full set (C7)
+     - R2, R13
+   * - ``+test=same_line``
+     - chains of writes and reports of several clusters on one line in
+       consecutive cycles in both orders, and a dirty evict against a write
+       (C4)
+     - R3, R4, R12
+   * - ``+test=bursts``
+     - narrow multi-beat WriteUniques (four 8-byte beats), WRAP, a
+       WriteNoSnoop of four 32-byte beats across two lines, each rule that
+       gives SLVERR
+     - R7
+   * - ``+test=reset_async``
+     - ``rst_n`` falls between edges with ``valid`` high on every port, and
+       no handshake may complete. A request follows in the first cycle after
+       the clear is done.
+     - R5
+   * - ``+test=reset_traffic``
+     - a reset in mid-traffic with every bench model reset too, then traffic
+       with a clean scoreboard
+     - R6
+   * - ``+test=config``
+     - every register, formats inside the window, reads outside it
+     -
+   * - ``+test=parity``
+     - error injection through FILTER_CONTROL, the SLVERR, the log and the
+       counter
+     -
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - random mixes with back-pressure on every channel and random credit
+       return
+     -
+
+The random runs follow the ACE coherency verification guide, section "Stress
+concurrency and recovery paths": sustained back-pressure, exactly one
+response per request, and competing accesses that keep the expected cache
+state and data. Following its section "Verify cache-line state and returned
+data together", the scoreboard tracks the expected value and the presence of
+every line across the unit, memory and all four clusters, rather than trust
+the state reported by one cluster. Protocol assertions on every port check
+handshakes, response order and the encodings (its section "Check transaction
+legality at the interface"). The protocol profile is ACE5-Lite for the
+inbound port and AXI4 for the memory port, as its section "Make the protocol
+revision an explicit project decision" asks.
+
+Beyond the bench, the sign-off command runs the testbench on the netlists,
+mutants and coverage, and our own scripts run a scan shift simulation
+through every chain and a short four-state simulation in which no control
+output is unknown after reset. The placed netlist of run 007 (commit
+e02531b) was proved equal to its RTL. The same proof on later netlists ends
+inconclusive already between the RTL and synthesis, so they are not yet
+proved.
+
+Figures and what measures them
+------------------------------
+
+======================================  ===========================  ====================================
+figure                                  value                        from
+======================================  ===========================  ====================================
+cells at 12 entries                     51,794                       first synthesis (SS, RVT and LVT)
+standard-cell area with scan flops      8,999 um2                    floorplan of run 010
+flops, chain length                     15,104, 944                  scan stitching of run 010
+placement WNS at SS, ideal clocks       +11.3 ps                     run 010
+band density                            73.0%                        run 010
+SLVT share                              3.2%                         run 010
+cycles per line                         2.00                         ``+test=workload``
+update latency                          8 cycles                     ``+test=latency``
+filter read path margin                 683 ps, estimate             characterized macro view, routing
+hold buffers at macro inputs            at most 6,812, estimate      first clock tree run at FF
+clock skew and insertion delay          estimate                     first clock tree run
+routing overflow                        1.7% predicted (run 010)     routing
+cell power                              about 20 mW, estimate        power on the workload's activity
+IR drop of our grid                     within 1.5%, estimate        sign-off static IR analysis
+======================================  ===========================  ====================================
