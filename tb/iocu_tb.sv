@@ -327,12 +327,15 @@ module iocu_tb;
       $display("TRACE %0d MEMERR %h %h", env.cycle, env.random_pool[25], RESP_SLVERR);
       $display("TRACE %0d MEMERR %h %h", env.cycle, env.random_pool[30], RESP_DECERR);
     end
-    random_traffic(1500);
+    env.spread_memory_errors(20);
+    random_traffic(4000);
     wait_idle(3000, "random traffic");
     read_all_registers();
     final_checks();
     `EXPECT(env.count_back_invalidate > 0 && env.count_hit > 0 && env.count_update > 0, $sformatf("random traffic reached no back-invalidation (%0d) or hit (%0d)",
            env.count_back_invalidate, env.count_hit))
+    `EXPECT(env.b_resp_seen[RESP_SLVERR] > 10 && env.b_resp_seen[RESP_DECERR] > 10, $sformatf("random traffic saw %0d SLVERR and %0d DECERR responses",
+           env.b_resp_seen[RESP_SLVERR], env.b_resp_seen[RESP_DECERR]))
     $display("BENCH random: %0d writes, %0d reports, %0d hits, %0d updates, %0d back-invalidations, %0d memory writes",
              env.writes.size(), env.count_report, env.count_hit, env.count_update, env.count_back_invalidate, env.count_write);
   endtask
@@ -351,6 +354,7 @@ module iocu_tb;
     int turn;
     real cycles_per_line;
 
+    env.watchdog_cycles = 45000;
     // lines held by one or two clusters give the hits
     for (int i = 0; i < 32; i++) begin
       line_t line;
@@ -408,6 +412,17 @@ module iocu_tb;
     `EXPECT(cycles_per_line <= 2.0, $sformatf("sustained %0.3f cycles a line, more than 2", cycles_per_line))
     `EXPECT(env.count_hit > 300 && env.count_report > 100, $sformatf("workload mix: %0d hits, %0d reports", env.count_hit, env.count_report))
     read_all_registers();
+
+    // misses to lines nobody holds, until the counters have carried into bit 13
+    while (env.count_miss < 32'h2000 + 64) begin
+      int n;
+      n = env.writes.size();
+      void'(env.write_line(n % 2 ? KIND_UNIQUE : KIND_LINE_UNIQUE, env.make_line(20000 + n, n % 256, (n / 256) % 4), '1, 0));
+      while (env.aw_queue.size() >= 3) tick();
+    end
+    wait_idle(2000, "counter carries");
+    read_all_registers();
+    `EXPECT(env.count_miss > 32'h2000 && env.count_write > 32'h2000, $sformatf("counters at %0d misses and %0d writes", env.count_miss, env.count_write))
     final_checks();
   endtask
 
@@ -688,7 +703,54 @@ module iocu_tb;
     victim_then_evict();
     upgrade_victim_and_write();
     flood_full_set();
+    victim_behind_write(0, 8);
+    victim_behind_write(2, 14);
+    victim_behind_write(3, 22);
+    evict_storm(7);
+    evict_storm(12);
+    evict_storm(5);
     final_checks();
+  endtask
+
+  // A victim whose line still has a write waiting for its memory response. The victim's invalidate is answered
+  // before that response, so its entry retires first, and the requests that came behind it must go on waiting for
+  // the write.
+  task automatic victim_behind_write(int bank, int gap);
+    int t;
+    fill_set(bank, 8'hB0 + bank, 16'h700 + 16 * bank);
+    env.memory_latency_low = 90;
+    env.memory_latency_high = 90;
+    env.inv_done_delay = 30;
+    t = env.cycle + 3;
+    void'(env.write_line(KIND_UNIQUE, victim_line, env.random_mask64() | 64'h1, t));
+    `EXPECT(env.cluster_allocate((victim_owner + 1) % 4, env.make_line(16'h7F0 + gap, 8'hB0 + bank, bank), t + 2), "bench: allocate refused")
+    `EXPECT(env.cluster_reserved((victim_owner + 2) % 4, victim_line, t + gap), "bench: reserved report refused")
+    void'(env.write_line(KIND_LINE_UNIQUE, victim_line, env.random_mask64() | 64'h1, t + gap + 1));
+    `EXPECT(env.cluster_allocate((victim_owner + 3) % 4, victim_line, t + gap + 2), "bench: allocate refused")
+    wait_idle(800, "victim behind a write");
+    env.memory_latency_low = MEMORY_LATENCY;
+    env.memory_latency_high = MEMORY_LATENCY;
+    env.inv_done_delay = 0;
+  endtask
+
+  // Every cluster evicts many lines at once and answers the invalidates late, so that the invalidates of each
+  // port wait in many tracker entries at once.
+  task automatic evict_storm(int count);
+    line_t lines [4][$];
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < count; i++) begin
+        lines[c].push_back(env.make_line(16'hA00 + 16 * c + i, 8'hC0 + i + count, (i + c) % 4));
+        void'(env.cluster_allocate(c, lines[c][i], 0));
+      end
+    end
+    wait_idle(800, "lines for the evicts");
+    env.inv_done_delay = 24;
+    for (int i = 0; i < count; i++) begin
+      for (int c = 0; c < 4; c++) void'(env.cluster_evict(c, lines[c][i], 0));
+      if (i % 3 == 1) void'(env.write_line(KIND_UNIQUE, lines[i % 4][i], env.random_mask64() | 64'h1, 0));
+    end
+    wait_idle(1500, "evicts of every cluster");
+    env.inv_done_delay = 0;
   endtask
 
   task automatic test_same_line();
@@ -1088,7 +1150,53 @@ module iocu_tb;
     wait_idle(300, "write after injection on evict");
     read_all_registers();
     `EXPECT(env.count_parity >= 4 && env.reg_status[0], $sformatf("parity errors counted %0d", env.count_parity))
+    write_and_read(12'h008, 32'h1, 4'hF);
+    for (int b = 0; b < 4; b++) begin
+      parity_in_full_set(b, 8'hA0 + 4 * b, 7);
+      parity_in_full_set(b, 8'hA1 + 4 * b, 8);
+      parity_in_full_set(b, 8'hA2 + 4 * b, (4 * b + 2) % 16);
+    end
     final_checks();
+  endtask
+
+  // A full set with one corrupted way: every way is written once, read back from the array and not from a
+  // recent filter write, and the ways on both sides of the two macros are among the corrupted ones.
+  task automatic parity_in_full_set(int bank, int set, int way);
+    line_t lines [16];
+    line_t extra;
+    int holder;
+
+    for (int w = 0; w < 16; w++) begin
+      lines[w] = env.make_line(16'h800 + 16 * (set % 4) + w, set, bank);
+      void'(env.cluster_allocate(w % 4, lines[w], 0));
+      if (w % 5 == 0) void'(env.cluster_allocate((w + 1) % 4, lines[w], 0));
+    end
+    wait_idle(600, "full set for parity");
+    for (int w = 0; w < 16; w++) lines[w] = env.line_in_way(bank, set, w);
+
+    // free the way, then put a new line there with bad parity
+    for (int c = 0; c < 4; c++) if (env.cluster_holds(c, lines[way])) void'(env.cluster_evict(c, lines[way], 0));
+    wait_idle(300, "way freed");
+    write_and_read(12'h040, 32'h1, 4'hF);
+    extra = env.make_line(16'h8F0 + set % 4, set, bank);
+    holder = (way + 1) % 4;
+    allocate_and_wait(holder, extra);
+    `EXPECT(env.filter_bad[bank][set][way], $sformatf("bench: injection expected in bank %0d set %h way %0d", bank, set, way))
+
+    // every line of the set once: hits on the good ways, a miss on the bad one, all answered SLVERR
+    for (int w = 0; w < 16; w++) void'(env.write_line(w % 2 ? KIND_UNIQUE : KIND_LINE_UNIQUE, w == way ? extra : lines[w], env.random_mask64() | 64'h1, 0));
+    wait_idle(400, "writes to the set");
+    read_all_registers();
+    write_and_read(12'h008, 32'h1, 4'hF);
+
+    // another cluster allocates the line: the report clears the bad way and takes it
+    allocate_and_wait((holder + 1) % 4, extra);
+    `EXPECT(env.filter_find(extra) == way, $sformatf("bench: line not back in way %0d", way))
+    void'(env.write_line(KIND_LINE_UNIQUE, extra, '1, 0));
+    void'(env.write_line(KIND_UNIQUE, lines[(way + 9) % 16], env.random_mask64() | 64'h1, 0));
+    wait_idle(300, "writes after the clear");
+    read_all_registers();
+    write_and_read(12'h008, 32'h1, 4'hF);
   endtask
 
   //--------------------------------------------------------------------------

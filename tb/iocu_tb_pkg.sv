@@ -399,6 +399,7 @@ package iocu_tb_pkg;
     int       line_history [line_t][$];
     int       w_fill = 0;
     int       b_index = 0;
+    int       b_resp_seen [4];
     int       r_index = 0;
     int       r_beat = 0;
     int       gold_next = 0;
@@ -1028,6 +1029,7 @@ package iocu_tb_pkg;
           if (trace_on) $display("TRACE %0d B %h %h", cycle, s.io_bid, s.io_bresp);
           `CHECK(s.io_bid == writes[b_index].id, $sformatf("io B id %h, expected %h", s.io_bid, writes[b_index].id))
           `CHECK(s.io_bresp == expected_response(b_index), $sformatf("io B id %h resp %b, expected %b", s.io_bid, s.io_bresp, expected_response(b_index)))
+          b_resp_seen[s.io_bresp]++;
           b_index++;
         end
       end
@@ -2127,6 +2129,24 @@ package iocu_tb_pkg;
         key = candidates[random_range(0, candidates.size() - 1)];
         if (choice < 75) void'(cluster_evict(c, key[33:0], 0));
         else void'(cluster_upgrade(c, key[33:0], random_line(), random_store_mask(), 0));
+      end
+    endfunction
+
+    function automatic void set_memory_error(line_t line, bit [1:0] resp);
+      memory_error[line] = resp;
+      if (trace_on) $display("TRACE %0d MEMERR %h %h", cycle, line, resp);
+    endfunction
+
+    // error responses on a share of the lines that random traffic uses, so that they reach every tracker entry
+    function automatic void spread_memory_errors(int percent);
+      line_t lines [$];
+      lines = random_pool;
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int tag = 600; tag < 608; tag++) lines.push_back(make_line(tag, 8'h77, bank));
+      end
+      foreach (lines[i]) begin
+        if (!memory_error.exists(lines[i]) && random_percent(percent))
+          set_memory_error(lines[i], random_percent(50) ? RESP_DECERR : RESP_SLVERR);
       end
     endfunction
 
