@@ -36,7 +36,7 @@ PLACE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/2_scan.def f
 floorplan: $(LAYOUT)/1_floorplan.def
 place: $(LAYOUT)/3_place.def $(LAYOUT)/3_place.png
 
-$(LAYOUT)/1_floorplan.sum: FORCE
+$(LAYOUT)/1_floorplan.sum: $(FLOORPLAN_NETLIST) FORCE
 	$(call input_sum,$@,$(FLOORPLAN_INPUTS))
 $(LAYOUT)/2_scan.sum: $(LAYOUT)/1_floorplan.def FORCE
 	$(call input_sum,$@,$(SCAN_INPUTS))
