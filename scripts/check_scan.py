@@ -279,7 +279,7 @@ class Chains:
             net = pins[next_pin][0]
 
     def check_enable(self, scan_enable):
-        """Every scan flop's SE must reach the enable port through buffers alone."""
+        """Every scan flop's SE must reach the enable port through buffers and an even number of inverters."""
         verdicts = {}
         bad = []
         for flop in sorted(self.flops):
@@ -293,6 +293,8 @@ class Chains:
             self.errors.append(f"{len(bad)} scan flops do not take SE from {scan_enable}, such as {bad[0]}")
 
     def enable_source(self, net, scan_enable):
+        # Repair may build the enable tree from inverter pairs as well as buffers.
+        inversions = 0
         for _ in range(64):
             if net is None:
                 return False
@@ -301,10 +303,13 @@ class Chains:
                 return False
             net, (name, _) = resolved
             if name == "port":
-                return net == scan_enable
+                return net == scan_enable and inversions % 2 == 0
             cell, pins = self.netlist.instances[name]
-            if not BUFFER.match(base_cell(cell)) or len(pins.get("A", [])) != 1:
+            kind = base_cell(cell)
+            if not (BUFFER.match(kind) or INVERTER.match(kind)) or len(pins.get("A", [])) != 1:
                 return False
+            if INVERTER.match(kind):
+                inversions += 1
             net = pins["A"][0]
         return False
 
