@@ -285,8 +285,8 @@ module iocu_filter_bank
   assign pending_set[2]   = compare_set;
 
   // accesses never meet in the bank
-  assert property (@(posedge clk) disable iff (!reset_n) !(launch_valid && write_any));
-  assert property (@(posedge clk) disable iff (!reset_n) write_valid |-> compare_valid);
-  assert property (@(posedge clk) disable iff (!reset_n) macro_valid |-> !read_valid || !access_read);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(launch_valid && write_any));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_valid |-> compare_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) macro_valid |-> !read_valid || !access_read);
 
 endmodule

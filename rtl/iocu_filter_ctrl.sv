@@ -86,6 +86,14 @@ module iocu_filter_ctrl
 );
 
   localparam logic [9:0] FILTER_CONTROL_OFFSET = 10'h010;
+  localparam int         SPAN                  = 1 << INDEX_WIDTH;
+
+  // a bit of an entry vector at a computed index; an index past the last entry reads zero
+  function automatic logic pick_bit(input logic [ENTRIES-1:0] bits, input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0] span;
+    span = SPAN'(bits);
+    return span[index];
+  endfunction
 
   // the bank in its compare stage
   logic                   lookup_valid;
@@ -287,7 +295,7 @@ module iocu_filter_ctrl
       result_targets      <= report ? cluster_bit : write_targets;
       result_parity_error <= parity_error && !order_only;
       result_deferred     <= victim_found;
-      result_held         <= message_hold[entry];
+      result_held         <= pick_bit(message_hold, entry);
     end
     if (victim_found) begin
       victim_line    <= victim_found_line;
@@ -298,7 +306,7 @@ module iocu_filter_ctrl
 
   // The job queue register takes the message in the decode cycle, so the update issue can pick it one cycle later.
   // A message that must follow the report done of an earlier report on its line is held in the tracker instead.
-  assign decode_job            = lookup_valid && !message_hold[entry]
+  assign decode_job            = lookup_valid && !pick_bit(message_hold, entry)
                                  && (report ? evict_invalidate : (write_message && write_targets != '0));
   assign decode_job_entry      = entry;
   assign decode_job_invalidate = report || write_invalidate;
@@ -354,8 +362,8 @@ module iocu_filter_ctrl
   assign clear_valid = !clear_done;
 
   // one lookup at a time reaches filter control, and reserved reports never look up
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(compare_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) filter_write |-> claims || op == REPORT_EVICT);
-  assert property (@(posedge clk) disable iff (!reset_n) victim_found |-> !victim_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(compare_valid));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) filter_write |-> claims || op == REPORT_EVICT);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) victim_found |-> !victim_valid);
 
 endmodule

@@ -149,20 +149,22 @@ module iocu_inbound
   assign write_unique      = !noshare && io_awsnoop == 4'b0000;
   assign write_line_unique = !noshare && io_awsnoop == 4'b0001;
 
-  // An INCR burst stays in its line when the beat number of its start in the line plus its length does not
-  // carry out of the line, worked out for each beat size side by side.
-  logic [5:0] fits_size;
+  // beats that fit between the aligned start address and the end of its line
+  logic [6:0] beats_left;
 
   always_comb begin
-    for (int size = 0; size < 6; size++) begin
-      logic [6:0] beat_sum;
-      beat_sum        = {1'b0, 6'(io_awaddr[5:0] >> size)} + {1'b0, io_awlen[5:0]};
-      fits_size[size] = (io_awlen >> (6 - size)) == '0 && (beat_sum >> (6 - size)) == '0;
-    end
+    unique case (io_awsize)
+      3'd0:    beats_left = 7'd64 - {1'b0, io_awaddr[5:0]};
+      3'd1:    beats_left = 7'd32 - {2'b0, io_awaddr[5:1]};
+      3'd2:    beats_left = 7'd16 - {3'b0, io_awaddr[5:2]};
+      3'd3:    beats_left = 7'd8 - {4'b0, io_awaddr[5:3]};
+      3'd4:    beats_left = 7'd4 - {5'b0, io_awaddr[5:4]};
+      default: beats_left = 7'd2 - {6'b0, io_awaddr[5]};
+    endcase
   end
 
   assign offset_aligned = (io_awaddr[5:0] & ~(6'h3F << io_awsize)) == '0;
-  assign incr_single    = io_awsize <= 3'd5 && fits_size[io_awsize];
+  assign incr_single    = {1'b0, io_awlen} < {2'b0, beats_left};
   assign wrap_single    = {1'b0, io_awlen} < (9'd64 >> io_awsize);
   assign wrap_length_ok = io_awlen == 8'd1 || io_awlen == 8'd3 || io_awlen == 8'd7 || io_awlen == 8'd15;
   assign burst_error    = io_awsize > 3'd5 || io_awburst == 2'b11
@@ -203,7 +205,7 @@ module iocu_inbound
   end
 
   // write address port register
-  localparam int AW_WIDTH = 40 + 8 + 3 + 2 + SLOT_WIDTH + 5;
+  localparam int AW_WIDTH = 40 + 8 + 3 + 2 + SLOT_WIDTH + 5 + LINE_WIDTH;
 
   logic [AW_WIDTH-1:0]    aw_in;
   logic [AW_WIDTH-1:0]    aw_out;
@@ -219,11 +221,18 @@ module iocu_inbound
   logic                   aw_unique;
   logic                   aw_direct;
   logic                   aw_single;
+  logic [13:0]            aw_bytes;
+  logic [LINE_WIDTH-1:0]  aw_line_plus;
+  logic [LINE_WIDTH-1:0]  in_line_plus;
+
+  // The line after the start is worked out at the pins too, off the decode.
+  assign in_line_plus = LINE_WIDTH'(add_small(64'(io_awaddr[39:6]), 3'd1));
+  assign aw_bytes     = ({6'b0, aw_len} + 14'd1) << aw_size;
 
   assign aw_in = {io_awaddr, io_awlen, io_awsize, io_awburst, slot_write, in_write, in_config, in_unique, in_direct,
-                  in_single || !in_write};
+                  in_single || !in_write, in_line_plus};
   assign {aw_addr, aw_len, aw_size, aw_burst, aw_slot, aw_write, aw_config, aw_unique, aw_direct,
-          aw_single} = aw_out;
+          aw_single, aw_line_plus} = aw_out;
 
   iocu_report_intake #(
     .WIDTH      (AW_WIDTH),
@@ -268,7 +277,7 @@ module iocu_inbound
   logic [LINE_WIDTH-1:0] next_line;
 
   assign aligned_offset = aw_addr[5:0] & ~((6'd1 << aw_size) - 6'd1);
-  assign burst_bytes    = ({6'b0, aw_len} + 14'd1) << aw_size;
+  assign burst_bytes    = aw_bytes;
 
   // An INCR burst ends in the line of its start plus its whole lines, one more when the rest of its bytes runs
   // past the end of a line, and one less when it ends exactly on a line boundary.
@@ -300,12 +309,17 @@ module iocu_inbound
   end
 
   assign head_line  = piece_first ? aw_addr[39:6] : piece_line;
-  assign last_piece = piece_first ? aw_single : piece_index == piece_last;
-  logic [LINE_WIDTH-1:0] line_plus_one;
 
-  assign line_plus_one = LINE_WIDTH'(add_small(64'(head_line), 3'd1));
-  assign next_line     = (aw_burst == BURST_WRAP) ? ((head_line & ~wrap_mask) | (line_plus_one & wrap_mask))
-                                                  : line_plus_one;
+  // The line after the head comes from registers: the port register's line plus one for the first piece, and a
+  // register that runs one piece ahead for the others. WRAP keeps the bits above its container.
+  logic [LINE_WIDTH-1:0] piece_line_plus;
+  logic [LINE_WIDTH-1:0] line_plus_one;
+  logic [LINE_WIDTH-1:0] following_plus_one;
+  assign last_piece = piece_first ? aw_single : piece_index == piece_last;
+  assign line_plus_one      = piece_first ? aw_line_plus : piece_line_plus;
+  assign next_line          = (aw_burst == BURST_WRAP) ? ((head_line & ~wrap_mask) | (line_plus_one & wrap_mask))
+                                                       : line_plus_one;
+  assign following_plus_one = LINE_WIDTH'(add_small(64'(next_line), 3'd1));
   assign aw_pop     = head_take && last_piece;
   assign head_last  = last_piece;
 
@@ -336,7 +350,8 @@ module iocu_inbound
 
   always_ff @(posedge clk) begin
     if (head_take) begin
-      piece_line <= next_line;
+      piece_line      <= next_line;
+      piece_line_plus <= following_plus_one;
     end
   end
 
@@ -375,7 +390,7 @@ module iocu_inbound
   // The first beat's line step is worked out as the burst is queued.
   logic head_step;
 
-  assign head_step = leaves_line(aw_addr[5:0], aw_size, aw_burst, burst_length(aw_len, aw_size));
+  assign head_step = leaves_line(aw_addr[5:0], aw_size, aw_burst, aw_bytes);
 
   logic [ADDRESS_DEPTH-1:0][39:0]           queue_addr;
   logic [ADDRESS_DEPTH-1:0][7:0]            queue_len;
@@ -963,7 +978,7 @@ module iocu_inbound
   end
 
   // usage checks
-  assert property (@(posedge clk) disable iff (!reset_n) head_take |-> head_valid && head_room);
-  assert property (@(posedge clk) disable iff (!reset_n) piece_pop |-> piece_count != '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_take |-> head_valid && head_room);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) piece_pop |-> piece_count != '0);
 
 endmodule

@@ -69,6 +69,35 @@ module iocu_memory_issue
   output logic [1:0]                             b_response
 );
 
+  localparam int SPAN = 1 << INDEX_WIDTH;
+
+  // Reads of entry arrays at a computed index; an index past the last entry reads zero.
+  function automatic logic pick_bit(input logic [ENTRIES-1:0] bits, input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0] span;
+    span = SPAN'(bits);
+    return span[index];
+  endfunction
+
+  function automatic logic [5:0] pick_merge(input logic [ENTRIES-1:0][5:0] lines, input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][5:0] span;
+    span = (SPAN*6)'(lines);
+    return span[index];
+  endfunction
+
+  function automatic logic [INDEX_WIDTH-1:0] pick_index(input logic [ENTRIES-1:0][INDEX_WIDTH-1:0] indexes,
+                                                         input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][INDEX_WIDTH-1:0] span;
+    span = (SPAN*INDEX_WIDTH)'(indexes);
+    return span[index];
+  endfunction
+
+  function automatic logic [LINE_WIDTH-1:0] pick_line(input logic [ENTRIES-1:0][LINE_WIDTH-1:0] lines,
+                                                       input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][LINE_WIDTH-1:0] span;
+    span = (SPAN*LINE_WIDTH)'(lines);
+    return span[index];
+  endfunction
+
   // pieces waiting for memory
   // The piece at the head of the queue is also held in registers of its own, loaded a cycle ahead.
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] queue;
@@ -89,7 +118,7 @@ module iocu_memory_issue
   logic                                queued_behind;
 
   assign head_valid = queue_count != '0;
-  assign head_hold  = entry_memory_hold[head];
+  assign head_hold  = pick_bit(entry_memory_hold, head);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -130,10 +159,10 @@ module iocu_memory_issue
 
   always_ff @(posedge head_clock) begin
     if (queued_behind) begin
-      head        <= queue[queue_next];
-      head_direct <= queue_direct[queue_next];
+      head        <= pick_index(queue, queue_next);
+      head_direct <= pick_bit(queue_direct, queue_next);
       for (int macro_index = 0; macro_index < 9; macro_index++) begin
-        read_lines[macro_index] <= queue_merge_line[queue_next];
+        read_lines[macro_index] <= pick_merge(queue_merge_line, queue_next);
       end
     end else begin
       head        <= push_entry;
@@ -148,7 +177,7 @@ module iocu_memory_issue
   always_comb begin
     if (head_load) begin
       if (queued_behind) begin
-        read_soon = !queue_direct[queue_next];
+        read_soon = !pick_bit(queue_direct, queue_next);
       end else begin
         read_soon = push && !push_direct;
       end
@@ -181,8 +210,8 @@ module iocu_memory_issue
   );
 
   always_ff @(posedge aw_clock) begin
-    mem_awid   <= entry_memory_id[head];
-    mem_awaddr <= entry_line[head];
+    mem_awid   <= pick_index(entry_memory_id, head);
+    mem_awaddr <= pick_line(entry_line, head);
     aw_entry   <= head;
   end
 
@@ -209,7 +238,7 @@ module iocu_memory_issue
   // read-back of the whole line
   logic read_pending;
 
-  assign read_request = head_valid && !head_direct && !head_hold && !head_w_done && entry_data_done[head]
+  assign read_request = head_valid && !head_direct && !head_hold && !head_w_done && pick_bit(entry_data_done, head)
                         && beat_count == '0 && !read_pending;
 
   always_ff @(posedge clk) begin
@@ -370,8 +399,8 @@ module iocu_memory_issue
   end
 
   // direct beats belong to the head and fit the queue
-  assert property (@(posedge clk) disable iff (!reset_n) direct_beat |-> direct_open);
-  assert property (@(posedge clk) disable iff (!reset_n) !(read_pending && direct_beat));
-  assert property (@(posedge clk) disable iff (!reset_n) kept + push_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) direct_beat |-> direct_open);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_pending && direct_beat));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) kept + push_count <= 2'd2);
 
 endmodule

@@ -209,8 +209,8 @@ module iocu_merge_buffer (
   assign alloc_line  = offer_line;
 
   // usage checks
-  assert property (@(posedge clk) disable iff (!reset_n) alloc_take |-> alloc_valid);
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) alloc_take |-> alloc_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    free_valid |-> !free_map[free_line] && !(offer_valid && offer_line == free_line));
 
 endmodule

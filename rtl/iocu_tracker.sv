@@ -120,6 +120,41 @@ module iocu_tracker
 );
 
   localparam int SOURCES = 1 + CLUSTERS;
+  localparam int SPAN    = 1 << INDEX_WIDTH;
+
+  // Reads of entry arrays at a computed index; an index past the last entry reads zero.
+  function automatic logic pick_bit(input logic [ENTRIES-1:0] bits, input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0] span;
+    span = SPAN'(bits);
+    return span[index];
+  endfunction
+
+  function automatic logic [1:0] pick_pair(input logic [ENTRIES-1:0][1:0] pairs, input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][1:0] span;
+    span = (SPAN*2)'(pairs);
+    return span[index];
+  endfunction
+
+  function automatic logic [7:0] pick_number(input logic [ENTRIES-1:0][7:0] numbers,
+                                              input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][7:0] span;
+    span = (SPAN*8)'(numbers);
+    return span[index];
+  endfunction
+
+  function automatic logic [INDEX_WIDTH-1:0] pick_index(input logic [ENTRIES-1:0][INDEX_WIDTH-1:0] indexes,
+                                                         input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][INDEX_WIDTH-1:0] span;
+    span = (SPAN*INDEX_WIDTH)'(indexes);
+    return span[index];
+  endfunction
+
+  function automatic logic [LINE_WIDTH-1:0] pick_line(input logic [ENTRIES-1:0][LINE_WIDTH-1:0] lines,
+                                                       input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][LINE_WIDTH-1:0] span;
+    span = (SPAN*LINE_WIDTH)'(lines);
+    return span[index];
+  endfunction
 
   // entry state
   logic [ENTRIES-1:0]                  valid;
@@ -133,7 +168,7 @@ module iocu_tracker
   logic [ENTRIES-1:0]                  has_slot;
   logic [ENTRIES-1:0]                  tail;
   logic [ENTRIES-1:0]                  predecessor_valid;
-  logic [ENTRIES-1:0][ENTRIES-1:0]     predecessor;
+  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] predecessor;
   logic [ENTRIES-1:0]                  lookup_done;
   logic [ENTRIES-1:0]                  data_done;
   logic [ENTRIES-1:0][1:0]             halves;
@@ -152,11 +187,14 @@ module iocu_tracker
   logic [ENTRIES-1:0]                  parity_seen;
   logic                                retire_any;
   logic [ENTRIES-1:0]                  retire_grant;
+  logic [ENTRIES-1:0]                  retired_grant;
+  logic [INDEX_WIDTH:0]                held_count;
+  logic [ENTRIES-1:0][INDEX_WIDTH:0]   held_before;
   logic                                allocate_victim;
   logic                                allocate_any;
   logic                                retire_tail;
   logic                                retire_predecessor_valid;
-  logic [ENTRIES-1:0]                  retire_predecessor;
+  logic [INDEX_WIDTH-1:0]              retire_predecessor;
   logic [ENTRIES-1:0]                  holding;
 
   // Entries that hold their line against later requests: a victim, and an evict until its cluster has answered
@@ -165,6 +203,17 @@ module iocu_tracker
     for (int index = 0; index < ENTRIES; index++) begin
       holding[index] = kind[index] == KIND_VICTIM
                        || (kind[index] == KIND_REPORT && (message_pending[index] || inv_pending[index] != '0));
+    end
+  end
+
+  // an entry is blocked while an entry ahead in its chain holds the line
+  logic [ENTRIES-1:0] chain_next;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      chain_next[index] = predecessor_valid[index]
+                          && ((pick_bit(holding, predecessor[index]) && pick_bit(valid, predecessor[index]))
+                              || pick_bit(chain_blocked, predecessor[index]));
     end
   end
 
@@ -387,7 +436,7 @@ module iocu_tracker
   logic                        claim_limit;
 
   // The limit is taken from the previous cycle, one allocation early, so that it starts from registers.
-  assign behind_claim = allocation_number - claim_numbers[claim_head];
+  assign behind_claim = allocation_number - pick_number(claim_numbers, claim_head);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -450,15 +499,25 @@ module iocu_tracker
   assign youngest              = match & tail;
   assign new_predecessor_valid = |youngest;
 
-  // Predecessors are kept one-hot. A youngest entry that retires in this very cycle hands its own predecessor to
-  // the new entry.
-  logic               joined_retiring;
-  logic               final_predecessor_valid;
-  logic [ENTRIES-1:0] final_predecessor;
+  // Predecessors are kept as entry numbers. A youngest entry that retires in this very cycle hands its own
+  // predecessor to the new entry.
+  logic                   joined_retiring;
+  logic                   final_predecessor_valid;
+  logic [INDEX_WIDTH-1:0] youngest_index;
+  logic [INDEX_WIDTH-1:0] final_predecessor;
+
+  always_comb begin
+    youngest_index = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (youngest[index]) begin
+        youngest_index = youngest_index | INDEX_WIDTH'(index);
+      end
+    end
+  end
 
   assign joined_retiring         = |(youngest & retire_grant);
   assign final_predecessor_valid = joined_retiring ? retire_predecessor_valid : new_predecessor_valid;
-  assign final_predecessor       = joined_retiring ? retire_predecessor : youngest;
+  assign final_predecessor       = joined_retiring ? retire_predecessor : youngest_index;
 
   logic [INDEX_WIDTH-1:0] new_memory_id;
   logic                   new_chain_blocked;
@@ -511,11 +570,6 @@ module iocu_tracker
   logic                                candidate_valid;
   logic                                candidate_free;
   logic                                launch_any;
-  logic                                launch_bypass;
-  logic                                launch_head;
-  logic                                lookup_push;
-  logic                                head_from_queue;
-  logic                                head_from_push;
 
   assign lookup_queue_empty = lookup_count == '0;
   assign candidate_line     = lookup_queue_empty ? compare_line : head_line;
@@ -557,9 +611,6 @@ module iocu_tracker
       claim_busy <= 1'b0;
     end
   end
-  assign launch_bypass = launch_any && lookup_queue_empty;
-  assign launch_head   = launch_any && !lookup_queue_empty;
-  assign lookup_push   = allocate_lookup && !launch_bypass;
 
   always_comb begin
     launch_valid = '0;
@@ -582,43 +633,43 @@ module iocu_tracker
       lookup_count <= '0;
       lookups_behind <= 1'b0;
     end else begin
-      if (launch_head) begin
+      if (launch_any) begin
         lookup_next <= (lookup_next == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : lookup_next + 1'b1;
       end
-      if (lookup_push) begin
+      if (allocate_lookup) begin
         lookup_tail <= (lookup_tail == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : lookup_tail + 1'b1;
       end
-      lookup_count <= (INDEX_WIDTH+1)'(step_count(8'(lookup_count), lookup_push, launch_head));
-      lookups_behind <= step_count(8'(lookup_count), lookup_push, launch_head) > 8'd1;
+      lookup_count <= (INDEX_WIDTH+1)'(step_count(8'(lookup_count), allocate_lookup, launch_any));
+      lookups_behind <= step_count(8'(lookup_count), allocate_lookup, launch_any) > 8'd1;
     end
   end
 
+  // Every lookup is queued, and one launched straight away leaves the queue in the same cycle, so the queue's
+  // writes do not wait for the launch.
   always_ff @(posedge clk) begin
-    if (lookup_push) begin
+    if (allocate_lookup) begin
       lookup_queue[lookup_tail] <= free_index;
     end
   end
 
-  // The head reloads from the queue when an entry behind it is already queued, otherwise from the new request.
-  assign head_from_queue = launch_head && lookup_count > (INDEX_WIDTH+1)'(1);
-  assign head_from_push  = (lookup_queue_empty || (launch_head && lookup_count == (INDEX_WIDTH+1)'(1))) && lookup_push;
-
+  // The head loads whenever it leaves or the queue is empty, from the queue when an entry behind it is already
+  // queued, otherwise from the new request.
   logic head_clock;
 
   iocu_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_from_queue || head_from_push),
+    .enable      (lookup_queue_empty || launch_any),
     .test_enable (scan_en),
     .gated_clk   (head_clock)
   );
 
   always_ff @(posedge head_clock) begin
     if (lookups_behind) begin
-      head_entry   <= lookup_queue[lookup_next];
-      head_line    <= line[lookup_queue[lookup_next]];
-      head_report  <= kind[lookup_queue[lookup_next]] == KIND_REPORT;
-      head_op      <= operation[lookup_queue[lookup_next]];
-      head_cluster <= cluster[lookup_queue[lookup_next]];
+      head_entry   <= pick_index(lookup_queue, lookup_next);
+      head_line    <= pick_line(line, pick_index(lookup_queue, lookup_next));
+      head_report  <= pick_pair(kind, pick_index(lookup_queue, lookup_next)) == KIND_REPORT;
+      head_op      <= pick_pair(operation, pick_index(lookup_queue, lookup_next));
+      head_cluster <= pick_pair(cluster, pick_index(lookup_queue, lookup_next));
     end else begin
       head_entry   <= free_index;
       head_line    <= compare_line;
@@ -661,11 +712,11 @@ module iocu_tracker
   always_ff @(posedge clk) begin
     if (memory_aw_sent) begin
       aw_seen_entry <= memory_aw_entry;
-      aw_seen_id    <= memory_id[memory_aw_entry];
+      aw_seen_id    <= pick_index(memory_id, memory_aw_entry);
     end
   end
 
-  assign ahead_count = id_count[aw_seen_id] - INDEX_WIDTH'(memory_b_valid && memory_b_id == aw_seen_id);
+  assign ahead_count = pick_index(id_count, aw_seen_id) - INDEX_WIDTH'(memory_b_valid && memory_b_id == aw_seen_id);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -685,22 +736,62 @@ module iocu_tracker
   logic [ENTRIES-1:0] grant_upper;
   logic [ENTRIES-1:0] grant_any;
 
+  // The conditions that only wait for the entry's own state are registered a cycle ahead, so an entry that
+  // meets them last retires a cycle later. The memory response, the lookup result and the job room count at once.
+  // A retired entry is kept out until its register has seen it go.
+  logic [ENTRIES-1:0] write_settled;
+  logic [ENTRIES-1:0] report_quiet;
+  logic [ENTRIES-1:0] report_settled;
+  logic [ENTRIES-1:0] victim_settled;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_settled  <= '0;
+      report_quiet   <= '0;
+      report_settled <= '0;
+      victim_settled <= '0;
+    end else begin
+      // messages and invalidates that end in this cycle, and a lookup result that sends nothing, count already
+      for (int index = 0; index < ENTRIES; index++) begin
+        logic                message_left;
+        logic [CLUSTERS-1:0] invalidates_left;
+        logic                result_here;
+        logic                quiet;
+        logic                looked_up;
+        message_left     = message_pending[index] && !(job_done && job_done_entry == INDEX_WIDTH'(index));
+        invalidates_left = inv_pending[index];
+        for (int port = 0; port < CLUSTERS; port++) begin
+          if (inv_done_valid[port] && inv_done_entry[port] == INDEX_WIDTH'(index)) begin
+            invalidates_left[port] = 1'b0;
+          end
+        end
+        result_here = result_valid && result_entry[index];
+        quiet       = valid[index] && !message_left && invalidates_left == '0
+                      && !(result_here && result_message && result_targets != '0);
+        looked_up   = lookup_done[index] || (result_here && !result_deferred);
+        write_settled[index]  <= quiet && kind[index] == KIND_WRITE && looked_up && !predecessor_valid[index];
+        report_quiet[index]   <= quiet && kind[index] == KIND_REPORT && !predecessor_valid[index]
+                                 && !victim_blocked[index] && !chain_blocked[index] && !victim_waiting[index]
+                                 && !(victim_valid && match[index] && !lookup_done[index]);
+        report_settled[index] <= quiet && kind[index] == KIND_REPORT && !predecessor_valid[index]
+                                 && !victim_blocked[index] && !chain_blocked[index] && !victim_waiting[index]
+                                 && (lookup_done[index] || (result_here && !result_deferred && !victim_valid))
+                                 && (result_here ? held_count == '0 : held_before[index] == '0);
+        victim_settled[index] <= quiet && kind[index] == KIND_VICTIM && !chain_next[index];
+      end
+    end
+  end
+
+  // A report may also retire with its lookup result, when the result sends nothing and no victim is waiting.
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      logic unblocked;
-      unblocked = !victim_blocked[index] && !chain_blocked[index] && !victim_waiting[index];
-      unique case (kind[index])
-        KIND_WRITE:  ready[index] = valid[index] && lookup_done[index] && (memory_done[index] || response_now[index])
-                                    && !message_pending[index] && inv_pending[index] == '0
-                                    && !predecessor_valid[index];
-        KIND_REPORT: ready[index] = valid[index]
-                                    && (lookup_done[index] || (result_valid && !result_deferred && !result_message
-                                                               && result_entry[index]))
-                                    && !message_pending[index] && inv_pending[index] == '0
-                                    && !predecessor_valid[index] && unblocked && job_room;
-        default:     ready[index] = valid[index] && !message_pending[index] && inv_pending[index] == '0
-                                    && !chain_blocked[index];
-      endcase
+      logic result_now;
+      result_now   = result_valid && !result_deferred && !result_message && !victim_valid && held_count == '0
+                     && result_entry[index];
+      ready[index] = !retired_grant[index]
+                     && ((write_settled[index] && (memory_done[index] || response_now[index]))
+                         || ((report_settled[index] || (report_quiet[index] && result_now)) && job_room)
+                         || victim_settled[index]);
     end
   end
 
@@ -758,7 +849,6 @@ module iocu_tracker
   // A retired entry keeps its contents for the cycle after its retire, because it cannot be allocated again
   // before then, so its response, merge line and report done are taken from the registered grant.
   logic                   retired;
-  logic [ENTRIES-1:0]     retired_grant;
   logic [INDEX_WIDTH-1:0] retired_index;
   logic [1:0]             retired_kind;
   logic                   retired_has_slot;
@@ -815,7 +905,9 @@ module iocu_tracker
   // messages held behind a report done
   // The messages of a request may not go out ahead of the report done of an earlier report on its line, so a
   // request with such a report ahead of it in its chain, or a held message, keeps its message here until the way
-  // is clear. The report done and the held messages share one push into the job queue, the report done first.
+  // is clear. Held messages go out in the order they were held, and a report that looked up after a message was
+  // held waits for that message before its own report done. The report done and the held messages share one push
+  // into the job queue, the report done first.
   logic [ENTRIES-1:0]                report_entries;
   logic [ENTRIES-1:0]                report_ahead;
   logic [ENTRIES-1:0]                held_ahead;
@@ -823,6 +915,7 @@ module iocu_tracker
   logic [ENTRIES-1:0][CLUSTERS-1:0]  held_targets;
   logic [ENTRIES-1:0]                held_invalidate;
   logic [ENTRIES-1:0]                release_ready;
+  logic [ENTRIES-1:0]                hold_seen;
   logic [ENTRIES-1:0]                release_grant;
   logic                              release_any;
   logic                              report_done_now;
@@ -835,20 +928,99 @@ module iocu_tracker
     for (int index = 0; index < ENTRIES; index++) begin
       message_hold[index] = report_ahead[index] || held_ahead[index]
                             || (predecessor_valid[index]
-                                && (predecessor[index] & (report_entries | message_held | held_ahead)) != '0);
-      release_ready[index] = message_held[index] && !message_hold[index];
-    end
-    for (int index = 0; index < ENTRIES; index++) begin
-      logic ready_below;
-      ready_below = 1'b0;
-      for (int lower = 0; lower < index; lower++) begin
-        ready_below = ready_below | release_ready[lower];
-      end
-      release_grant[index] = release_ready[index] && !ready_below;
+                                && (pick_bit(report_entries, predecessor[index])
+                                    || pick_bit(message_held, predecessor[index])
+                                    || pick_bit(held_ahead, predecessor[index])));
+      release_ready[index] = message_held[index] && !hold_seen[index];
     end
   end
 
-  assign release_any     = release_ready != '0;
+  // order of the held messages
+  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] held_order;
+  logic [INDEX_WIDTH-1:0]              held_head;
+  logic [INDEX_WIDTH-1:0]              held_tail;
+  logic                                held_push;
+  logic [INDEX_WIDTH-1:0]              result_index;
+
+  always_comb begin
+    result_index = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (result_entry[index]) begin
+        result_index = result_index | INDEX_WIDTH'(index);
+      end
+    end
+  end
+
+  // The oldest held message is also kept one-hot in a register of its own, so the release reads no queue.
+  logic [ENTRIES-1:0]     held_first;
+  logic [INDEX_WIDTH-1:0] held_head_plus;
+  logic [ENTRIES-1:0]     held_first_released;
+  logic [ENTRIES-1:0]     held_first_kept;
+
+  assign held_push     = result_valid && result_held && result_message && result_targets != '0;
+  assign release_grant = held_first & release_ready;
+
+  assign held_head_plus      = (held_head == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : held_head + 1'b1;
+  assign held_first_released = (held_count > (INDEX_WIDTH+1)'(1))
+                               ? ENTRIES'(1) << pick_index(held_order, held_head_plus)
+                               : (held_push ? result_entry : '0);
+  assign held_first_kept     = (held_count == '0) ? (held_push ? result_entry : '0) : held_first;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_first <= '0;
+    end else begin
+      held_first <= release_now ? held_first_released : held_first_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_head  <= '0;
+      held_tail  <= '0;
+      held_count <= '0;
+    end else begin
+      if (release_now) begin
+        held_head <= held_head_plus;
+      end
+      if (held_push) begin
+        held_tail <= (held_tail == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : held_tail + 1'b1;
+      end
+      held_count <= (INDEX_WIDTH+1)'(step_count(8'(held_count), held_push, release_now));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_push) begin
+      held_order[held_tail] <= result_index;
+    end
+  end
+
+  // held messages still ahead of each report
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_before <= '0;
+    end else begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (result_valid && result_entry[index]) begin
+          held_before[index] <= (INDEX_WIDTH+1)'(step_count(8'(held_count), 1'b0, release_now));
+        end else if (release_now && held_before[index] != '0) begin
+          held_before[index] <= held_before[index] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // A held message goes a cycle after its hold has gone, from a register.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_seen <= '0;
+    end else begin
+      hold_seen <= message_hold;
+    end
+  end
+
+  assign release_any     = release_grant != '0;
   assign report_done_now = retired && retired_kind == KIND_REPORT;
   assign release_now     = release_any && !report_done_now;
 
@@ -984,10 +1156,13 @@ module iocu_tracker
       for (int index = 0; index < ENTRIES; index++) begin
 
         // chain order follows the predecessor
-        chain_blocked[index] <= predecessor_valid[index]
-                                && (|(predecessor[index] & ((holding & valid) | chain_blocked)));
-        report_ahead[index]  <= predecessor_valid[index] && (|(predecessor[index] & (report_entries | report_ahead)));
-        held_ahead[index]    <= predecessor_valid[index] && (|(predecessor[index] & (message_held | held_ahead)));
+        chain_blocked[index] <= chain_next[index];
+        report_ahead[index]  <= predecessor_valid[index]
+                                && (pick_bit(report_entries, predecessor[index])
+                                    || pick_bit(report_ahead, predecessor[index]));
+        held_ahead[index]    <= predecessor_valid[index]
+                                && (pick_bit(message_held, predecessor[index])
+                                    || pick_bit(held_ahead, predecessor[index]));
 
         // lookup result; a report that evicted a victim is done once the victim holds an entry
         if (result_valid && result_entry[index]) begin
@@ -1043,16 +1218,16 @@ module iocu_tracker
           tail[index]  <= 1'b0;
           valid[index] <= 1'b0;
         end
-        if (predecessor_valid[index] && (predecessor[index] & retire_grant) != '0) begin
+        if (predecessor_valid[index] && pick_bit(retire_grant, predecessor[index])) begin
           predecessor_valid[index] <= retire_predecessor_valid;
           predecessor[index]       <= retire_predecessor;
         end
         if (retire_any && retire_tail && !(allocate_any && joined_retiring) && retire_predecessor_valid
-            && retire_predecessor[index]) begin
+            && retire_predecessor == INDEX_WIDTH'(index)) begin
           tail[index] <= 1'b1;
         end
         // released a cycle after the victim retires, from its valid bit
-        if (!valid[blocked_by[index]]) begin
+        if (!pick_bit(valid, blocked_by[index])) begin
           victim_blocked[index] <= 1'b0;
         end
 
@@ -1140,10 +1315,10 @@ module iocu_tracker
   assign entry_halves     = halves;
 
   // invariants
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(youngest));
-  assert property (@(posedge clk) disable iff (!reset_n) chosen_valid |-> (chosen & {report_valid, inbound_valid}) != '0);
-  assert property (@(posedge clk) disable iff (!reset_n) allocate_any |-> !valid[free_index]);
-  assert property (@(posedge clk) disable iff (!reset_n) free_onehot == (~valid & (valid + 1'b1)));
-  assert property (@(posedge clk) disable iff (!reset_n) memory_b_valid |-> (|response_now));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(youngest));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) chosen_valid |-> (chosen & {report_valid, inbound_valid}) != '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) allocate_any |-> !valid[free_index]);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) free_onehot == (~valid & (valid + 1'b1)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) memory_b_valid |-> (|response_now));
 
 endmodule

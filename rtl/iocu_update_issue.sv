@@ -82,6 +82,34 @@ module iocu_update_issue
   logic [JOB_DEPTH-1:0]                  job_next;
   logic [JOB_WIDTH:0]                    job_count;
   logic                                  jobs_behind;
+  localparam int SPAN = 1 << INDEX_WIDTH;
+
+  // Reads of entry arrays at a computed index; an index past the last entry reads zero.
+  function automatic logic pick_bit(input logic [ENTRIES-1:0] bits, input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0] span;
+    span = SPAN'(bits);
+    return span[index];
+  endfunction
+
+  function automatic logic [1:0] pick_pair(input logic [ENTRIES-1:0][1:0] pairs, input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][1:0] span;
+    span = (SPAN*2)'(pairs);
+    return span[index];
+  endfunction
+
+  function automatic logic [INDEX_WIDTH-1:0] pick_index(input logic [ENTRIES-1:0][INDEX_WIDTH-1:0] indexes,
+                                                         input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][INDEX_WIDTH-1:0] span;
+    span = (SPAN*INDEX_WIDTH)'(indexes);
+    return span[index];
+  endfunction
+
+  function automatic logic [5:0] pick_merge(input logic [ENTRIES-1:0][5:0] lines, input logic [INDEX_WIDTH-1:0] index);
+    logic [SPAN-1:0][5:0] span;
+    span = (SPAN*6)'(lines);
+    return span[index];
+  endfunction
+
   logic [2:0][INDEX_WIDTH-1:0]         push_entry;
   logic [2:0][1:0]                     push_op;
   logic [2:0][CLUSTERS-1:0]            push_targets;
@@ -97,7 +125,7 @@ module iocu_update_issue
   assign push_line       = {tracker_job_line, decode_job_line, victim_job_line};
   assign push_total      = 2'(victim_job) + 2'(decode_job) + 2'(tracker_job);
   // only updates read the merge buffer: those of the decode, and those the tracker held back
-  assign push_merge_line = {tracker_job_merge_line, {2{entry_merge_line[decode_job_entry]}}};
+  assign push_merge_line = {tracker_job_merge_line, {2{pick_merge(entry_merge_line, decode_job_entry)}}};
 
   function automatic logic [INDEX_WIDTH-1:0] wrap_add(input logic [INDEX_WIDTH-1:0] base, input logic [1:0] step);
     logic [INDEX_WIDTH:0] sum;
@@ -126,12 +154,26 @@ module iocu_update_issue
 
   assign outcome = 3'(victim_job) + 3'(tracker_job) + 3'(decode_job) + 3'(!pick);
 
+  logic [JOB_WIDTH:0] count_chosen;
+  logic               room_chosen;
+
+  always_comb begin
+    count_chosen = '0;
+    room_chosen  = 1'b0;
+    for (int step = 0; step < 5; step++) begin
+      if (outcome == 3'(step)) begin
+        count_chosen = count_outcome[step];
+        room_chosen  = room_outcome[step];
+      end
+    end
+  end
+
   // Report done jobs stop at ENTRIES - 2 queued, registered for the tracker's retire.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       job_room <= 1'b1;
     end else begin
-      job_room <= room_outcome[outcome];
+      job_room <= room_chosen;
     end
   end
 
@@ -151,8 +193,8 @@ module iocu_update_issue
         2'd2:    job_tail <= {job_tail[JOB_DEPTH-3:0], job_tail[JOB_DEPTH-1 -: 2]};
         default: job_tail <= {job_tail[JOB_DEPTH-4:0], job_tail[JOB_DEPTH-1 -: 3]};
       endcase
-      job_count <= count_outcome[outcome];
-      jobs_behind <= count_outcome[outcome] > (JOB_WIDTH+1)'(1);
+      job_count <= count_chosen;
+      jobs_behind <= count_chosen > (JOB_WIDTH+1)'(1);
     end
   end
 
@@ -281,10 +323,33 @@ module iocu_update_issue
   logic [1:0]             head_op;
   logic [CLUSTERS-1:0]    head_targets;
   logic [LINE_WIDTH-1:0]  head_line;
-  logic [1:0]             first_push;
+  logic [2:0]             first_push;
+  logic [INDEX_WIDTH-1:0] first_entry;
+  logic [1:0]             first_op;
+  logic [CLUSTERS-1:0]    first_targets;
+  logic [LINE_WIDTH-1:0]  first_line;
+  logic [5:0]             first_merge_line;
   logic                   head_clock;
 
-  assign first_push = victim_job ? 2'd0 : (decode_job ? 2'd1 : 2'd2);
+  // the first push, one-hot
+  assign first_push = {!victim_job && !decode_job, !victim_job && decode_job, victim_job};
+
+  always_comb begin
+    first_entry      = '0;
+    first_op         = '0;
+    first_targets    = '0;
+    first_line       = '0;
+    first_merge_line = '0;
+    for (int source = 0; source < 3; source++) begin
+      if (first_push[source]) begin
+        first_entry      = first_entry | push_entry[source];
+        first_op         = first_op | push_op[source];
+        first_targets    = first_targets | push_targets[source];
+        first_line       = first_line | push_line[source];
+        first_merge_line = first_merge_line | push_merge_line[source];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -300,7 +365,7 @@ module iocu_update_issue
       if (jobs_behind) begin
         read_soon = queued_op == MESSAGE_UPDATE;
       end else begin
-        read_soon = push_total != '0 && push_op[first_push] == MESSAGE_UPDATE;
+        read_soon = push_total != '0 && first_op == MESSAGE_UPDATE;
       end
     end else begin
       read_soon = head_op == MESSAGE_UPDATE;
@@ -324,12 +389,12 @@ module iocu_update_issue
         read_lines[macro_index] <= queued_merge_line;
       end
     end else begin
-      head         <= push_entry[first_push];
-      head_op      <= push_op[first_push];
-      head_targets <= push_targets[first_push];
-      head_line    <= push_line[first_push];
+      head         <= first_entry;
+      head_op      <= first_op;
+      head_targets <= first_targets;
+      head_line    <= first_line;
       for (int macro_index = 0; macro_index < 9; macro_index++) begin
-        read_lines[macro_index] <= push_merge_line[first_push];
+        read_lines[macro_index] <= first_merge_line;
       end
     end
   end
@@ -342,13 +407,13 @@ module iocu_update_issue
 
   logic [CLUSTERS-1:0][CREDIT_WIDTH-1:0] credits;
 
-  assign head_halves = (head_op == MESSAGE_UPDATE) ? entry_halves[head] : 2'b01;
+  assign head_halves = (head_op == MESSAGE_UPDATE) ? pick_pair(entry_halves, head) : 2'b01;
   assign head_beats  = 2'(head_halves[0]) + 2'(head_halves[1]);
 
   // A two-beat message holds the line register one cycle more, so the next pick waits a cycle.
   always_comb begin
     head_ready = head_valid && !spacing;
-    if (head_op == MESSAGE_UPDATE && !(entry_data_done[head] && entry_memory_sent[head])) begin
+    if (head_op == MESSAGE_UPDATE && !(pick_bit(entry_data_done, head) && pick_bit(entry_memory_sent, head))) begin
       head_ready = 1'b0;
     end
     for (int port = 0; port < CLUSTERS; port++) begin
@@ -618,14 +683,14 @@ module iocu_update_issue
     end
 
     assign inv_done_valid[port] = inv_done_seen[port];
-    assign inv_done_entry[port] = waiting[waiting_head];
+    assign inv_done_entry[port] = pick_index(waiting, waiting_head);
   end
 
   // credits never exceed their reset value and the queue never overflows
   for (genvar port = 0; port < CLUSTERS; port++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n) credits[port] <= CREDIT_WIDTH'(UPDATE_CREDITS));
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credits[port] <= CREDIT_WIDTH'(UPDATE_CREDITS));
   end
-  assert property (@(posedge clk) disable iff (!reset_n) job_count <= (JOB_WIDTH+1)'(JOB_DEPTH));
-  assert property (@(posedge clk) disable iff (!reset_n) head_valid == (job_count != '0));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) job_count <= (JOB_WIDTH+1)'(JOB_DEPTH));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid == (job_count != '0));
 
 endmodule
