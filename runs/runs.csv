@@ -14,3 +14,4 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 008,2026-12-20,netlist 00:38 (1bbefe5f41da),floorplan,,,,,,,M8 and M9 mesh tried four ways; PDN-0179 each time; grid stays on M9
 009,2026-12-20,netlist 01:04,place,3.9,0,-3.2,3.2%,,9727,flow of 006; strap pitch 8.64 left 3.0% of the row area without supply; no SLVT needed
 010,2026-12-20,netlist 01:16 (3bc7b7a50e91),place,11.3,0,-3.2,1.7%,,9867,strap pitch 6.48 with a check of row area lost to the grid; 3.2% SLVT; equivalence inconclusive as for its synthesized netlist
+011,2026-12-20,eda1a45,place,-1.8,-0.0018,-0.0,7617 tracks (global route),,9797,flow of 010 on the committed RTL from a clean clone; 3.6% SLVT; placed netlist proved equal to the RTL; 16 chains of 956 to 957
