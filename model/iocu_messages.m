@@ -19,6 +19,10 @@ const
   --   5 unit lets later requests pass a back-invalidated victim at once
   --   6 unit takes the evict of a unique line without an invalidate
   --   7 unit sends report done before older entries of the line retire
+  --   8 cluster holds a dirty evicted line until the evict's report done,
+  --     and answers an invalidate of it only after that write-back
+  --   9 as 8, with the runs in which an evict gets its own invalidate cut
+  --     off, so that only a back-invalidation can meet the held line
   MUTATION : 0;
 
 type
@@ -52,7 +56,8 @@ type
     CEvictWriteBack,  -- write-back after the evict's invalidate
     CEvictDone,       -- write-back done, report done still to come
     CInvWriteBack,    -- write-back after a back-invalidation
-    CLateWriteBack    -- write-back after report done (mutation 6 only)
+    CLateWriteBack,   -- write-back after report done (mutation 6 only)
+    CEvictHeld        -- invalidated dirty evict held for report done (mutations 8 and 9)
   };
 
   Message : record
@@ -213,7 +218,8 @@ begin
     (copies[d][l].state = CUpgradeWait | copies[d][l].state = CModified |
      copies[d][l].state = CEvictDirty | copies[d][l].state = CEvictWriteBack |
      copies[d][l].state = CEvictDone | copies[d][l].state = CInvWriteBack |
-     copies[d][l].state = CLateWriteBack | copies[d][l].state = CUpgradeLost)
+     copies[d][l].state = CLateWriteBack | copies[d][l].state = CUpgradeLost |
+     copies[d][l].state = CEvictHeld)
   endexists;
 end;
 
@@ -660,6 +666,9 @@ ruleset c : Cluster do
           x.state := CInvWriteBack;
           x.writeBackRequest := true;
           InvPush(c, m.line, MUTATION = 3);
+        elsif x.state = CEvictDirty & (MUTATION = 8 | MUTATION = 9) then
+          x.state := CEvictHeld;
+          InvPush(c, m.line, false);
         elsif x.state = CEvictDirty then
           x.state := CEvictWriteBack;
           x.writeBackRequest := true;
@@ -689,6 +698,9 @@ ruleset c : Cluster do
           ClearCopy(c, m.line, CInvalid);
         elsif x.state = CEvictDirty & MUTATION = 6 then
           x.state := CLateWriteBack;
+          x.writeBackRequest := true;
+        elsif x.state = CEvictHeld then
+          x.state := CInvWriteBack;
           x.writeBackRequest := true;
         else
           error "report done in an unexpected state";
@@ -820,6 +832,28 @@ invariant "credits are conserved"
   forall c : Cluster do
     credit[c] + port[c].count + returning[c] = CREDITS
   endforall;
+
+-- Mutation 9 explores only the runs where no evict is answered with an
+-- invalidate of its own, which would deadlock sooner under the same rule.
+assume "mutation 9: an evict gets no invalidate of its own"
+  MUTATION != 9 |
+  forall i : EntryIndex do
+    i < count -> (entries[i].kind != ReportEntry |
+      forall c : Cluster do !entries[i].send[c] & !entries[i].wait[c] endforall)
+  endforall;
+
+-- A back-invalidation meets a cluster that is evicting the victim line
+-- dirty, its evict report sent before the invalidate arrives. A run that
+-- misses this fails.
+cover "back-invalidation crosses a dirty evict"
+  exists c : Cluster do
+    exists i : EntryIndex do
+      i < count & entries[i].kind = VictimEntry &
+      (entries[i].send[c] | entries[i].wait[c]) &
+      (copies[c][entries[i].line].state = CEvictDirty |
+       copies[c][entries[i].line].state = CEvictWriteBack)
+    endexists
+  endexists;
 
 -- Every run is finite, so a state with no rule enabled is a deadlock
 -- unless it is quiet.

@@ -8,7 +8,6 @@ const
   CREDITS  : 1;
   WRITES   : 2;
   STORES   : 1;
-  REPORTS  : 3;
 
   -- 0 is the pipeline as specified. Each other value drops one rule, and
   -- the run is expected to fail:
@@ -16,8 +15,13 @@ const
   --   2 victim entry is ordered by the cycle of its choice, not with its allocate
   --   3 no tracker entry held back for the victim of an allocate
   --   4 writes go to memory while an older allocate of their set has not
-  --      yet written the filter
+  --      yet decided its victim
+  --   5 as 3, with reports alone and one more of them, so that every entry
+  --      can be an allocate to the full set
   VARIANT : 0;
+
+  REPORTS  : (VARIANT = 5 ? 4 : 3);
+  RESERVE  : (VARIANT = 3 | VARIANT = 5 ? 0 : 1);
 
   SOURCES : CLUSTERS + 1;   -- inbound queue, then report channels
 
@@ -466,7 +470,7 @@ begin
     entries[me].kind := ReportEntry;
     entries[me].cluster := s - 1;
     entries[me].op := slot[s].op;
-    entries[me].reserve := VARIANT != 3 & slot[s].op = Allocate;
+    entries[me].reserve := RESERVE = 1 & slot[s].op = Allocate;
     ApplyReport(reference, refVictim, s - 1, slot[s].op, slot[s].line,
                 victim, victimSet, invalidateSelf, upgraded);
     entries[me].expected := reference;
@@ -661,7 +665,7 @@ begin
   -- allocation: oldest waiting request of the sources
   if waiting > 0 then
     head := order[0];
-    free := count + Reserved() + ((!slot[head].write & slot[head].op = Allocate & VARIANT != 3) ? 1 : 0) < ENTRIES;
+    free := count + Reserved() + ((!slot[head].write & slot[head].op = Allocate) ? RESERVE : 0) < ENTRIES;
     if free then
       AllocateEntry(head);
       for k : Source do
@@ -699,7 +703,7 @@ end;
 
 ruleset l : Line do
   rule "io write"
-    !slot[0].valid & writes < WRITES
+    !slot[0].valid & writes < WRITES & VARIANT != 5
   ==>
   begin
     writes := writes + 1;
@@ -1028,3 +1032,23 @@ invariant "credits are conserved"
   forall c : Cluster do
     credit[c] + port[c].count + returning[c] = CREDITS
   endforall;
+
+-- A write to the line that an older, undecided allocate will pick as its
+-- victim, while a cluster holds that line dirty or is about to store to
+-- it. A run that misses this fails.
+cover "write to the coming victim behind an undecided allocate"
+  exists i : EntryIndex do
+    exists j : EntryIndex do
+      i < count & j < i &
+      entries[i].kind = WriteEntry & entries[i].memory = MemWait &
+      entries[j].kind = ReportEntry & entries[j].op = Allocate &
+      entries[j].stage != SWrite & entries[j].stage != SDone &
+      entries[j].line != entries[i].line &
+      (forall w : Way do filter[w].valid endforall) &
+      FindIn(filter, entries[i].line) != WAYS &
+      (exists c : Cluster do
+         copies[c][entries[i].line].state = CModified |
+         copies[c][entries[i].line].state = CUpgradeWait
+       endexists)
+    endexists
+  endexists;

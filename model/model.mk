@@ -11,8 +11,8 @@ MODEL_DEADLOCK_iocu_messages := stuck
 MODEL_DEADLOCK_iocu_pipeline := stuttering
 
 # variants that drop one rule, each expected to fail
-MODEL_MUTANTS := $(foreach v,1 2 3 4 5 6 7,iocu_messages-MUTATION-$(v)) \
-                 $(foreach v,1 2 3 4,iocu_pipeline-VARIANT-$(v))
+MODEL_MUTANTS := $(foreach v,1 2 3 4 5 6 7 8 9,iocu_messages-MUTATION-$(v)) \
+                 $(foreach v,1 2 3 4 5,iocu_pipeline-VARIANT-$(v))
 
 .PHONY: model model-clean
 model: $(MODEL_BUILD)/iocu_messages.pass $(MODEL_BUILD)/iocu_pipeline.pass \
