@@ -22,7 +22,7 @@ SIGNAL_TOP = 7
 RAIL_LAYERS = {"M1", "M2"}
 STRAP_LAYERS = {"M8", "M9"}
 TRACK_Y = 0.048
-BUFFER_MASTERS = r"(BUF|INV|HB)[0-9a-z]*_"
+BUFFER_MASTERS = r"(CK)?(BUF|INV|HB)[0-9A-Za-z]*_"
 
 
 def read_settings(path):
@@ -53,6 +53,22 @@ def read_lef_sizes(paths):
                     sizes[macro] = (float(words[1]), float(words[3]))
                     macro = None
     return sizes
+
+
+def read_lef_classes(paths):
+    """LEF class of every cell and macro, such as CORE, CORE WELLTAP, CORE SPACER or BLOCK."""
+    classes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words and words[0] == "CLASS":
+                    classes[macro] = " ".join(words[1:])
+                    macro = None
+    return classes
 
 
 def statements(text):
@@ -175,29 +191,45 @@ class Check:
         self.notes.append(message)
 
 
+def core_box(design, settings):
+    margin = float(settings["core_margin"])
+    return [design.die[0] + margin, design.die[1] + margin, design.die[2] - margin, design.die[3] - margin]
+
+
+def utilization(design, settings, sizes, skipped):
+    """Standard-cell area over the core area outside the macros, leaving out the masters that skipped() names.
+
+    Returns the utilization, the cell area, the free core area and the masters that have no LEF size.
+    """
+    core = core_box(design, settings)
+    cell_area = 0.0
+    macro_area = 0.0
+    missing = set()
+    for component in design.components.values():
+        master = component["master"]
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        if master in (settings["filter_master"], settings["merge_master"]):
+            macro_area += width * height
+        elif not skipped(master):
+            cell_area += width * height
+    free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
+    return cell_area / free, cell_area, free, sorted(missing)
+
+
 def check_utilization(check, start, settings, sizes):
     target = float(settings["core_utilization"])
     band = float(settings["utilization_band"])
-    margin = float(settings["core_margin"])
-    core = [start.die[0] + margin, start.die[1] + margin, start.die[2] - margin, start.die[3] - margin]
-    cell_area = 0.0
-    macro_area = 0.0
-    for name, component in start.components.items():
-        if component["master"] not in sizes:
-            check.fail(f"no LEF size for {component['master']} ({plain(name)})")
-            continue
-        width, height = sizes[component["master"]]
-        if component["master"].startswith(settings["tap_master"].split("_")[0]):
-            continue
-        if component["master"] in (settings["filter_master"], settings["merge_master"]):
-            macro_area += width * height
-        else:
-            cell_area += width * height
-    free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
-    utilization = cell_area / free
-    check.note(f"start utilization {100 * utilization:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2)")
-    if abs(utilization - target) > band:
-        check.fail(f"start utilization {utilization:.3f} is outside {target} +- {band}")
+    tap = settings["tap_master"].split("_")[0]
+    share, cell_area, free, missing = utilization(start, settings, sizes, lambda master: master.startswith(tap))
+    for master in missing:
+        check.fail(f"no LEF size for {master}")
+    check.note(f"start utilization {100 * share:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2)")
+    if abs(share - target) > band:
+        check.fail(f"start utilization {share:.3f} is outside {target} +- {band}")
+    core = core_box(start, settings)
     width, height = core[2] - core[0], core[3] - core[1]
     check.note(f"core {width:.3f} x {height:.3f} um, aspect {height / width:.2f}")
 
@@ -377,10 +409,12 @@ def check_pins(check, design, settings):
     check.note("pins by edge: " + ", ".join(f"{side} {counts[side]}" for side in ("south", "north", "west", "east")))
 
 
-def check_chains(check, design, settings):
-    """Follows each chain from scan_in to scan_out through scan inputs and any buffers that repair put in."""
-    chains = int(settings["scan_chains"])
-    tolerance = float(settings["scan_chain_tolerance"])
+def chain_lengths(design, chains):
+    """Follows each chain from scan_in to scan_out through scan inputs and any buffers that repair put in.
+
+    Returns the flop count of each chain that could be followed, and the faults found on the others.
+    """
+    failures = []
     pins_of = defaultdict(dict)
     for net, connections in design.nets.items():
         for instance, pin in connections:
@@ -414,7 +448,7 @@ def check_chains(check, design, settings):
         net = pins_of["PIN"].get(f"scan_in[{chain}]")
         end = pins_of["PIN"].get(f"scan_out[{chain}]")
         if net is None or end is None:
-            check.fail(f"chain {chain}: scan_in or scan_out has no net")
+            failures.append(f"chain {chain}: scan_in or scan_out has no net")
             continue
         flops = set()
         while True:
@@ -423,17 +457,26 @@ def check_chains(check, design, settings):
                 lengths.append(len(flops))
                 break
             if len(found) != 1:
-                check.fail(f"chain {chain}: net {plain(net)} reaches {len(found)} scan inputs")
+                failures.append(f"chain {chain}: net {plain(net)} reaches {len(found)} scan inputs")
                 break
             instance = found[0]
             if instance in flops:
-                check.fail(f"chain {chain}: loops at {plain(instance)}")
+                failures.append(f"chain {chain}: loops at {plain(instance)}")
                 break
             flops.add(instance)
             net = pins_of[instance].get("QN")
             if net is None:
-                check.fail(f"chain {chain}: {plain(instance)} drives no net")
+                failures.append(f"chain {chain}: {plain(instance)} drives no net")
                 break
+    return lengths, failures
+
+
+def check_chains(check, design, settings):
+    chains = int(settings["scan_chains"])
+    tolerance = float(settings["scan_chain_tolerance"])
+    lengths, failures = chain_lengths(design, chains)
+    for failure in failures:
+        check.fail(failure)
     if len(lengths) == chains:
         check.note(f"{chains} chains of {min(lengths)} to {max(lengths)} flops")
         if max(lengths) > (1 + tolerance) * min(lengths):

@@ -17,8 +17,8 @@ TOKEN = re.compile(r"""
   | (?P<mark>[(){}\[\],;.:=\#])
 """, re.S | re.X)
 
-BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
 
 
