@@ -134,6 +134,13 @@ There is no ready: each beat costs one credit and the cluster must take every
 beat it gets. The unit holds one credit counter per port, reset to
 UPDATE_CREDITS, and sends a beat only against a credit.
 
+A returned credit also tells the unit that the cluster has applied a beat.
+The cluster returns the credit of an update beat once the beat's bytes are
+visible to every load of its cores, and the credit of an invalidate or report
+done beat once it has taken the beat. Credits come back in beat order, so the
+count alone tells the unit which beats have been applied. The write
+responses wait for them (see Responses).
+
 =======  ============  =====================================================
 op       name          beats
 =======  ============  =====================================================
@@ -236,6 +243,16 @@ responses in AR handshake order. A write is answered only after every memory
 write of it has returned its response and every update beat of it has left
 its port.
 
+A write with a piece that sent update beats is also held until every beat
+sent on any of the four update ports, up to and including that piece's last
+update beat, has had its credit back. Once the B response is seen, a load
+from any core of any cluster returns the written bytes or newer ones, so a
+device may raise its interrupt at once. For example, a WriteLineUnique that hits in
+clusters 0 and 2 is answered only after both clusters have returned the
+credits of its two beats and of every beat sent before them on ports 0 to 3.
+The unit counts the beats still out when the write's entry retires, so the
+response may also wait for a few beats sent after the piece's last one.
+
 Write path
 ----------
 
@@ -305,12 +322,17 @@ presence bits. The victim line then holds a tracker entry of its own until
 every one of those clusters has pulsed ``updN_inv_done`` for that invalidate.
 Until then no report, WriteUnique or WriteLineUnique piece to the victim
 line that is ordered after the report (tracker order) completes: such a write
-sends no memory write, and such a report sends no report done. The victim
-thus takes the place of the report that chose it in tracker order, and its
-invalidates leave ahead of the report done of every request on the victim
-line handshaken after that report. The unit always keeps a tracker entry
-within reach of a victim, so the back-invalidation goes ahead even when every
-entry is taken by requests to the full set.
+sends no memory write, and such a report sends no report done. This includes
+a write that the tracker took before the report chose its victim. A
+WriteUnique or WriteLineUnique piece ordered after an allocate or upgrade of
+the same bank and set sends no memory write before that report has read its
+set and any victim holds its tracker entry, so its data cannot reach memory
+ahead of the write-back of a dirty victim. The victim thus takes the place of
+the report that chose it in tracker order, and its invalidates leave ahead of
+the report done of every request on the victim line handshaken after that
+report. The unit always keeps a tracker entry within reach of a victim, so
+the back-invalidation goes ahead even when every entry is taken by requests
+to the full set.
 
 Invalidate after an evict
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,6 +398,9 @@ credits at zero                 messages wait; all update messages leave in
                                 credits for all its beats, so a port without
                                 credits holds back messages to the other ports
                                 that come after it
+write that sent updates         its B response waits for the credits of its
+                                update beats and of every beat sent before
+                                them on any port, as described in Responses
 report done                     sent after the report's filter write and after
                                 every earlier request on its line has
                                 completed, including their memory responses;
@@ -408,8 +433,9 @@ Obligations of the clusters
 
 The ordering above is sound only if each cluster does the following.
 
-* It takes every update beat and returns one credit for each beat it has
-  consumed, without waiting for anything the unit sends later.
+* It takes every update beat and returns the beat's credit once it has
+  applied the beat (see Update ports), in beat order and without waiting for
+  anything the unit sends later.
 * After an allocate it sends the fill read of the line only after the
   allocate's report done, and merges into the line every update of it that
   arrives from that report done until the fill data returns.
@@ -432,6 +458,9 @@ The ordering above is sound only if each cluster does the following.
   them back.
 * Memory keeps the arrival order of writes to one line from the unit and the
   clusters.
+* Its L2 holds no shareable line when ``rst_n`` is released, and every dirty
+  shareable line has been written back before that (see Reset and filter
+  clear).
 
 Reset and filter clear
 ----------------------
@@ -451,9 +480,17 @@ transfer can complete at edge 260. A request presented earlier waits for
 them.
 
 A reset in mid-traffic drops every request in flight on every port, without
-a response. The memory and the clusters must be reset with the unit. Credit
-counters restart at UPDATE_CREDITS, victim pointers at 0 and configuration
-registers at their reset values. The filter is empty after the clear.
+a response. Credit counters restart at UPDATE_CREDITS, victim pointers at 0
+and configuration registers at their reset values. The filter is empty after
+the clear.
+
+A reset of the unit is part of a reset of the coherent domain, in which the
+memory and the clusters are reset too. A line left in an L2 would have no
+presence bit in the cleared filter and would miss every later update.
+``rst_n`` is released only after every cluster has written back its dirty
+shareable lines and invalidated every shareable line of its L2. The chip's
+reset sequencing ensures this by holding ``rst_n`` low until the clusters
+have finished.
 
 Configuration registers
 -----------------------

@@ -151,6 +151,22 @@ it. Messages of later requests on the same line wait for that report done.
 What the clusters must do in return is listed in the interface
 specification, section "Obligations of the clusters".
 
+The B response of a write can still wait after its retire. A write that
+sent updates is answered only when the clusters have returned the credits of
+every beat sent up to its own, because a credit now means that the cluster's
+loads see the beat. We count this beside the response queue in the inbound
+unit, so that entries do not live longer. When such a write retires, the
+beats still out on each port are copied into one of four wait records, which
+count down as credits return, and the write's slot is answered once its
+record reaches zero. The update issue registers the counts and the credit
+returns in the strips, and the inbound unit registers them again in the band,
+so both views are two cycles late and agree with each other. Because credits
+return in beat order, a later snapshot never asks for less than an earlier
+one. When all four records are busy, the newest one therefore takes the new
+snapshot over, and its writes merely wait a little longer. Four records
+cover a write hit retiring every other cycle for a credit round trip of about
+eight cycles (a cluster that answers two cycles after the beat).
+
 A full set back-invalidates a victim. The allocate or upgrade that found 16
 valid ways takes the way of its bank's round-robin pointer, writes its own
 line over it, and sends an invalidate to every holder of the victim. The
@@ -164,8 +180,13 @@ send.
 
 A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set,
 or an evict of its line, still before its lookup holds its memory write until
-its own lookup, because that report may yet invalidate its line. WriteNoSnoop
-pieces and writes with lookups disabled are not held.
+its own lookup, because that report may yet invalidate its line. Its lookup
+cannot start before the report has written its set back, so the hold lasts
+at least until the report has decided. If the report picks the write's line
+as victim, the victim's entry blocks the write from the cycle after the
+choice until the victim retires, and the write reaches memory only after the
+holder's write-back. WriteNoSnoop pieces and writes with lookups disabled are
+not held.
 
 The outcomes seen at the ports are tabulated in the interface specification,
 section "Ordering".
@@ -595,19 +616,24 @@ done and inv_done, and any message that a cluster state does not expect is
 an error. The pipeline model covers the tracker and one filter bank cycle by
 cycle, with the stalls stated in this plan and no bypasses. Both check data,
 ownership, order and deadlock, and the pipeline model also checks every
-filter write against a reference filter.
+filter write against a reference filter. Each model has a cover property
+for a race that it must reach, and a run that misses it fails. The message
+model must reach a back-invalidation that crosses a dirty evict of its
+victim line. The pipeline model must reach an I/O write to the coming victim
+that waits behind an undecided allocate while a cluster holds that line
+dirty.
 
 =========  ==========  ======  ======
 model      states      time    result
 =========  ==========  ======  ======
-messages   3,752,965   83 s    pass
-pipeline   9,752,750   217 s   pass
+messages   3,752,965   76 s    pass
+pipeline   9,752,750   182 s   pass
 =========  ==========  ======  ======
 
-``make model`` also runs eleven mutants, seven of the message model and four
-of the pipeline model, each dropping one rule. All eleven are caught, each by
-an error of its own. The rules that the models decided, and that the RTL and
-the interface specification now follow, are these:
+``make model`` also runs fourteen mutants, nine of the message model and
+five of the pipeline model, each dropping one rule. All fourteen are caught,
+each by an error of its own. The rules that the models decided, and that the
+RTL and the interface specification now follow, are these:
 
 * Every evict of a line that the filter holds for the evicting cluster is
   answered with an invalidate of the line to that cluster. The evict holds
@@ -620,11 +646,17 @@ the interface specification now follow, are these:
   until the fill returns.
 * An upgrade that is overtaken by an invalidate of its line has failed, and
   the cluster allocates the line again.
+* A cluster writes a dirty evicted line back when the unit's invalidate
+  arrives, never at the evict's report done. An evict that crosses a
+  back-invalidation of its line waits behind the victim entry, so a cluster
+  that held the write-back for that report done would never send the
+  victim's inv_done (C9).
 * A victim takes the place of the allocate that chose it in tracker order
   (C3). A victim always gets a tracker entry, because at most N - 2 requests
-  are let in behind the oldest allocate or upgrade not yet decided (C7). A
-  write to a line that an older allocate or upgrade of its set may still
-  pick as victim holds its memory write until its own lookup (C8).
+  are let in behind the oldest allocate or upgrade not yet decided (C7, and
+  C10 with every entry an allocate to a full set). A write to a line that an
+  older allocate or upgrade of its set may still pick as victim holds its
+  memory write until its own lookup (C8).
 
 The models leave these out. Both use one set of one way, so the round-robin
 victim pointer, the choice among free ways and lines in different sets or
@@ -634,10 +666,19 @@ configuration writes, split WriteNoSnoop bursts, inbound responses and memory
 error responses are left out, and a write's B is taken to return when its
 data lands. Each cluster has at most one report waiting and one open report a
 line, and stores only at the report done of an upgrade. Two rules stand in
-for the clusters' own coherence. The run length was cut to 4 reports in the
-message model and 3 in the pipeline model, so the longest sequences (an
-evict, a re-allocate and a back-invalidation of one line by one cluster) are
-not reached. The testbench covers what the models leave out.
+for the clusters' own coherence, so a cluster never holds a line dirty while
+the other has a copy. The run length was cut to 4 reports in the message
+model and 3 in the pipeline model, so the longest sequences (an evict, a
+re-allocate and a back-invalidation of one line by one cluster) are not
+reached. One pipeline mutant runs 4 reports without I/O writes, so that
+every entry can be an allocate to the full set.
+
+The models' filter is simpler than the one in the interface specification.
+A way turns unique only on an upgrade, an evict gets an invalidate only when
+its way is unique, and an upgrade of a line that is not in the filter
+changes nothing. The pipeline model also holds one entry in reserve for
+each undecided allocate, where the RTL counts the N - 2 requests behind the
+oldest one. The testbench covers what the models leave out.
 
 Verification
 ------------

@@ -120,6 +120,7 @@ module iocu
 
   localparam int INDEX_WIDTH  = MEM_ID_WIDTH;
   localparam int REPORT_WIDTH = 2 + LINE_WIDTH;
+  localparam int CREDIT_WIDTH = $clog2(UPDATE_CREDITS + 1);
 
   // reset and clear
   logic reset_sync_n;
@@ -157,6 +158,8 @@ module iocu
   logic [CLUSTERS-1:0][255:0]           update_data;
   logic [CLUSTERS-1:0][31:0]            update_mask;
   logic [CLUSTERS-1:0]                  update_last;
+  logic [CLUSTERS-1:0][CREDIT_WIDTH-1:0] outstanding_beats;
+  logic [CLUSTERS-1:0]                  credit_returned;
 
   assign report_pin_valid = {rpt3_valid, rpt2_valid, rpt1_valid, rpt0_valid};
   assign report_pin_op    = {rpt3_op, rpt2_op, rpt1_op, rpt0_op};
@@ -260,15 +263,17 @@ module iocu
   logic                    retire_response_valid;
   logic [SLOT_WIDTH-1:0]   retire_response_slot;
   logic [1:0]              retire_response;
+  logic                    retire_response_updated;
   logic                    merge_available;
   logic [5:0]              merge_offered;
 
   assign arrivals = {report_pin_valid & report_pin_ready, aw_arrival};
 
   iocu_inbound #(
-    .IO_ID_WIDTH (IO_ID_WIDTH),
-    .INDEX_WIDTH (INDEX_WIDTH),
-    .CONFIG_BASE (CONFIG_BASE)
+    .IO_ID_WIDTH    (IO_ID_WIDTH),
+    .INDEX_WIDTH    (INDEX_WIDTH),
+    .UPDATE_CREDITS (UPDATE_CREDITS),
+    .CONFIG_BASE    (CONFIG_BASE)
   ) u_inbound (
     .clk                   (clk),
     .reset_n               (reset_n),
@@ -343,7 +348,10 @@ module iocu
     .response_head_busy    (response_head_busy),
     .retire_response_valid (retire_response_valid),
     .retire_response_slot  (retire_response_slot),
-    .retire_response       (retire_response)
+    .retire_response       (retire_response),
+    .retire_response_updated (retire_response_updated),
+    .outstanding_beats     (outstanding_beats),
+    .credit_returned       (credit_returned)
   );
 
   // tracker
@@ -498,7 +506,8 @@ module iocu
     .response_head_busy    (response_head_busy),
     .retire_response_valid (retire_response_valid),
     .retire_response_slot  (retire_response_slot),
-    .retire_response       (retire_response)
+    .retire_response       (retire_response),
+    .retire_response_updated (retire_response_updated)
   );
 
   // filter banks
@@ -772,6 +781,8 @@ module iocu
     .inv_done_entry        (inv_done_entry),
     .credit                (update_credit),
     .inv_done              (update_inv_done),
+    .outstanding_beats     (outstanding_beats),
+    .credit_returned       (credit_returned),
     .port_valid            (update_valid),
     .port_op               (update_op),
     .port_addr             (update_addr),

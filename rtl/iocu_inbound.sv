@@ -6,9 +6,11 @@
 module iocu_inbound
   import iocu_pkg::*;
 #(
-  parameter int          IO_ID_WIDTH = 8,
-  parameter int          INDEX_WIDTH = 4,
-  parameter logic [39:0] CONFIG_BASE = 40'hF0_0000_0000
+  parameter int          IO_ID_WIDTH    = 8,
+  parameter int          INDEX_WIDTH    = 4,
+  parameter int          UPDATE_CREDITS = 16,
+  parameter logic [39:0] CONFIG_BASE    = 40'hF0_0000_0000,
+  localparam int         CREDIT_WIDTH   = $clog2(UPDATE_CREDITS + 1)
 ) (
   input  logic                    clk,
   input  logic                    reset_n,
@@ -95,7 +97,12 @@ module iocu_inbound
   input  logic                    response_head_busy,
   input  logic                    retire_response_valid,
   input  logic [SLOT_WIDTH-1:0]   retire_response_slot,
-  input  logic [1:0]              retire_response
+  input  logic [1:0]              retire_response,
+  input  logic                    retire_response_updated,
+
+  // update port credits
+  input  logic [CLUSTERS-1:0][CREDIT_WIDTH-1:0] outstanding_beats,
+  input  logic [CLUSTERS-1:0]                   credit_returned
 );
 
   localparam logic [1:0] BURST_FIXED = 2'b00;
@@ -838,28 +845,156 @@ module iocu_inbound
   assign retire_seen_slot     = retire_response_slot;
   assign retire_seen_response = retire_response;
 
+  // credit wait of the responses
+  // A write that sent updates is answered only when every beat sent before its retire has its credit back, so the
+  // beats still out at its retire are counted down in a wait record. Credits return in beat order, so a later
+  // snapshot never needs less than an earlier one, and the newest record takes a snapshot over when none is free.
+  localparam int RECORDS      = 4;
+  localparam int RECORD_WIDTH = $clog2(RECORDS);
+
+  logic [CLUSTERS-1:0][CREDIT_WIDTH-1:0]              snapshot;
+  logic [CLUSTERS-1:0]                                credit_seen;
+  logic                                               wait_request;
+  logic [SLOT_WIDTH-1:0]                              wait_slot;
+  logic                                               snapshot_take;
+  logic [RECORDS-1:0][CLUSTERS-1:0][CREDIT_WIDTH-1:0] record_count;
+  logic [RECORDS-1:0]                                 record_free;
+  logic [RECORDS-1:0]                                 record_free_next;
+  logic [RECORD_WIDTH-1:0]                            record_newest;
+  logic [RECORD_WIDTH-1:0]                            record_chosen;
+  logic [SLOTS-1:0]                                   slot_wait;
+  logic [SLOTS-1:0]                                   slot_wait_next;
+  logic [SLOTS-1:0][RECORD_WIDTH-1:0]                 slot_record;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      snapshot     <= '0;
+      credit_seen  <= '0;
+      wait_request <= 1'b0;
+    end else begin
+      snapshot     <= outstanding_beats;
+      credit_seen  <= credit_returned;
+      wait_request <= retire_seen && retire_response_updated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_seen) begin
+      wait_slot <= retire_seen_slot;
+    end
+  end
+
+  assign snapshot_take = wait_request && snapshot != '0;
+
+  // the lowest free record, or the newest when none is free
+  always_comb begin
+    record_chosen = record_newest;
+    for (int record = RECORDS - 1; record >= 0; record--) begin
+      if (record_free[record]) begin
+        record_chosen = RECORD_WIDTH'(record);
+      end
+    end
+  end
+
+  // Whether a record is free is kept in a register of its own, worked out a cycle ahead, so that the record choice
+  // and the slots start from registers.
+  always_comb begin
+    for (int record = 0; record < RECORDS; record++) begin
+      logic emptying;
+      emptying = 1'b1;
+      for (int port = 0; port < CLUSTERS; port++) begin
+        if (record_count[record][port] > CREDIT_WIDTH'(credit_seen[port])) begin
+          emptying = 1'b0;
+        end
+      end
+      record_free_next[record] = emptying && !(snapshot_take && record_chosen == RECORD_WIDTH'(record));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_count  <= '0;
+      record_free   <= '1;
+      record_newest <= '0;
+    end else begin
+      record_free <= record_free_next;
+      for (int record = 0; record < RECORDS; record++) begin
+        for (int port = 0; port < CLUSTERS; port++) begin
+          if (snapshot_take && record_chosen == RECORD_WIDTH'(record)) begin
+            record_count[record][port] <= snapshot[port];
+          end else if (credit_seen[port] && record_count[record][port] != '0) begin
+            record_count[record][port] <= record_count[record][port] - 1'b1;
+          end
+        end
+      end
+      if (snapshot_take) begin
+        record_newest <= record_chosen;
+      end
+    end
+  end
+
+  // A slot waits from its retire on. It stops a cycle later if nothing was out, and otherwise once its record has
+  // counted down to zero.
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      if (retire_seen && retire_response_updated && retire_seen_slot == SLOT_WIDTH'(index)) begin
+        slot_wait_next[index] = 1'b1;
+      end else if (wait_request && wait_slot == SLOT_WIDTH'(index)) begin
+        slot_wait_next[index] = snapshot != '0;
+      end else begin
+        slot_wait_next[index] = slot_wait[index] && !record_free[slot_record[index]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_wait <= '0;
+    end else begin
+      slot_wait <= slot_wait_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snapshot_take) begin
+      slot_record[wait_slot] <= record_chosen;
+    end
+  end
+
+  // A slot can be answered when all its pieces are in and it waits for no credits. Both are kept in one register
+  // a slot, so the head's choice reads no more than before.
+  logic [SLOTS-1:0] slot_complete_next;
+  logic [SLOTS-1:0] slot_answerable;
+
+  always_comb begin
+    slot_complete_next = slot_complete;
+    if (slot_mark) begin
+      slot_complete_next[slot_mark_index] = 1'b1;
+    end
+    if (aw_fire) begin
+      slot_complete_next[slot_write] = 1'b0;
+    end
+  end
+
   assign response_head_slot = slot_read;
-  assign head_done          = slot_count != '0 && slot_complete[slot_read] && !response_head_busy
+  assign head_done          = slot_count != '0 && slot_answerable[slot_read] && !response_head_busy
                               && !(retire_seen && retire_seen_slot == slot_read);
   assign slot_pop           = head_done && (!io_bvalid || io_bready);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      slot_write    <= '0;
-      slot_read     <= '0;
-      slot_count    <= '0;
-      slot_complete <= '0;
-      io_bvalid     <= 1'b0;
+      slot_write      <= '0;
+      slot_read       <= '0;
+      slot_count      <= '0;
+      slot_complete   <= '0;
+      slot_answerable <= '0;
+      io_bvalid       <= 1'b0;
     end else begin
-      slot_write <= slot_write + SLOT_WIDTH'(aw_fire);
-      slot_read  <= slot_read + SLOT_WIDTH'(slot_pop);
-      slot_count <= (SLOT_WIDTH+1)'(step_count(8'(slot_count), aw_fire, slot_pop));
-      if (slot_mark) begin
-        slot_complete[slot_mark_index] <= 1'b1;
-      end
-      if (aw_fire) begin
-        slot_complete[slot_write] <= 1'b0;
-      end
+      slot_write      <= slot_write + SLOT_WIDTH'(aw_fire);
+      slot_read       <= slot_read + SLOT_WIDTH'(slot_pop);
+      slot_count      <= (SLOT_WIDTH+1)'(step_count(8'(slot_count), aw_fire, slot_pop));
+      slot_complete   <= slot_complete_next;
+      slot_answerable <= slot_complete_next & ~slot_wait_next;
       if (slot_pop) begin
         io_bvalid <= 1'b1;
       end else if (io_bready) begin
@@ -979,6 +1114,9 @@ module iocu_inbound
 
   // usage checks
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_take |-> head_valid && head_room);
+  for (genvar record = 0; record < RECORDS; record++) begin : g_record_check
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) record_free[record] == (record_count[record] == '0));
+  end
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) piece_pop |-> piece_count != '0);
 
 endmodule

@@ -116,7 +116,8 @@ module iocu_tracker
   output logic                                   response_head_busy,
   output logic                                   retire_response_valid,
   output logic [SLOT_WIDTH-1:0]                  retire_response_slot,
-  output logic [1:0]                             retire_response
+  output logic [1:0]                             retire_response,
+  output logic                                   retire_response_updated
 );
 
   localparam int SOURCES = 1 + CLUSTERS;
@@ -178,6 +179,7 @@ module iocu_tracker
   logic [ENTRIES-1:0][1:0]             response;
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] responses_ahead;
   logic [ENTRIES-1:0]                  message_pending;
+  logic [ENTRIES-1:0]                  updated;
   logic [ENTRIES-1:0][CLUSTERS-1:0]    inv_pending;
   logic [ENTRIES-1:0]                  victim_blocked;
   logic [ENTRIES-1:0]                  victim_waiting;
@@ -854,6 +856,7 @@ module iocu_tracker
   logic                   retired_has_slot;
   logic [SLOT_WIDTH-1:0]  retired_slot;
   logic [1:0]             retired_response;
+  logic                   retired_updated;
   logic                   retired_parity;
   logic [5:0]             retired_merge_line;
   logic [1:0]             retired_cluster;
@@ -875,6 +878,7 @@ module iocu_tracker
     retired_has_slot   = 1'b0;
     retired_slot       = '0;
     retired_response   = '0;
+    retired_updated    = 1'b0;
     retired_parity     = 1'b0;
     retired_merge_line = '0;
     retired_cluster    = '0;
@@ -886,6 +890,7 @@ module iocu_tracker
         retired_has_slot   = retired_has_slot | has_slot[index];
         retired_slot       = retired_slot | slot[index];
         retired_response   = retired_response | response[index];
+        retired_updated    = retired_updated | updated[index];
         retired_parity     = retired_parity | parity_seen[index];
         retired_merge_line = retired_merge_line | merge_line[index];
         retired_cluster    = retired_cluster | cluster[index];
@@ -894,9 +899,10 @@ module iocu_tracker
     end
   end
 
-  assign retire_response_valid = retired && retired_kind == KIND_WRITE && retired_has_slot;
-  assign retire_response_slot  = retired_slot;
-  assign retire_response       = worst_response(retired_response, retired_parity ? RESPONSE_SLVERR : RESPONSE_OKAY);
+  assign retire_response_valid   = retired && retired_kind == KIND_WRITE && retired_has_slot;
+  assign retire_response_slot    = retired_slot;
+  assign retire_response         = worst_response(retired_response, retired_parity ? RESPONSE_SLVERR : RESPONSE_OKAY);
+  assign retire_response_updated = retired_updated;
 
   // the merge line goes back to the free list a cycle after its write retires
   assign merge_free      = retired && retired_kind == KIND_WRITE;
@@ -1142,6 +1148,7 @@ module iocu_tracker
       response           <= '0;
       responses_ahead    <= '0;
       message_pending    <= '0;
+      updated            <= '0;
       inv_pending        <= '0;
       victim_blocked     <= '0;
       victim_waiting     <= '0;
@@ -1170,6 +1177,7 @@ module iocu_tracker
           parity_seen[index]        <= result_parity_error;
           if (result_message && result_targets != '0) begin
             message_pending[index]    <= 1'b1;
+            updated[index]            <= kind[index] == KIND_WRITE;
             inv_pending[index]        <= result_invalidate ? result_targets : '0;
             message_held[index]       <= result_held;
           end
@@ -1265,6 +1273,7 @@ module iocu_tracker
           memory_done[index]        <= 1'b0;
           response[index]           <= RESPONSE_OKAY;
           message_pending[index]    <= allocate_victim && victim_holders != '0;
+          updated[index]            <= 1'b0;
           inv_pending[index]        <= allocate_victim ? victim_holders : '0;
           victim_blocked[index]     <= 1'b0;
           victim_waiting[index]     <= 1'b0;

@@ -57,6 +57,10 @@ module iocu_update_issue
   input  logic [CLUSTERS-1:0]                   credit,
   input  logic [CLUSTERS-1:0]                   inv_done,
 
+  // beats still without a credit, for the write responses
+  output logic [CLUSTERS-1:0][CREDIT_WIDTH-1:0] outstanding_beats,
+  output logic [CLUSTERS-1:0]                   credit_returned,
+
   // update ports
   output logic [CLUSTERS-1:0]                   port_valid,
   output logic [CLUSTERS-1:0][1:0]              port_op,
@@ -463,6 +467,20 @@ module iocu_update_issue
     end
   end
 
+  // Beats still out on each port once this cycle's credit is counted, and the credits coming back, registered
+  // before the long way to the response queue. The queue counts from this view, a cycle later, for both.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      outstanding_beats <= '0;
+      credit_returned   <= '0;
+    end else begin
+      for (int port = 0; port < CLUSTERS; port++) begin
+        outstanding_beats[port] <= CREDIT_WIDTH'(UPDATE_CREDITS) - credits[port] - CREDIT_WIDTH'(credit_seen[port]);
+      end
+      credit_returned <= credit_seen;
+    end
+  end
+
   // stage 1: merge buffer read
   logic                   stage_one_valid;
   logic [INDEX_WIDTH-1:0] stage_one_entry;
@@ -689,6 +707,7 @@ module iocu_update_issue
   // credits never exceed their reset value and the queue never overflows
   for (genvar port = 0; port < CLUSTERS; port++) begin : g_check
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credits[port] <= CREDIT_WIDTH'(UPDATE_CREDITS));
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credit_seen[port] |-> credits[port] != CREDIT_WIDTH'(UPDATE_CREDITS));
   end
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) job_count <= (JOB_WIDTH+1)'(JOB_DEPTH));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head_valid == (job_count != '0));

@@ -367,7 +367,6 @@ module iocu_tb;
     env.aw_with_data = 1'b1;
     void'(env.cluster_allocate(2, repeated, 0));
     wait_idle(1000, "workload set-up");
-    for (int c = 0; c < 4; c++) env.credit_delay[c] = 2;
 
     // full-line writes: hits and misses, a repeated line every 8 lines, a report about every 8 cycles
     total = 1000;
@@ -548,12 +547,15 @@ module iocu_tb;
     final_checks();
   endtask
 
-  // wait until every request has its response, with credits possibly held back
-  task automatic wait_responses(int limit, string what);
+  // A response waits for the credits of the update beats sent before it, so a test that holds credits back waits for
+  // its beats to be sent and not for the responses.
+  task automatic wait_credits_used(int c, int limit, string what);
     int start;
     start = env.cycle;
-    while ((env.b_index != env.writes.size() || env.aw_queue.size() != 0) && env.cycle - start < limit) tick();
-    `EXPECT(env.b_index == env.writes.size() && env.aw_queue.size() == 0, $sformatf("%s: not done after %0d cycles: %s", what, limit, env.outstanding()))
+    while (env.beats_received[c] - env.credits_returned[c] < UPDATE_CREDITS && env.cycle - start < limit) tick();
+    `EXPECT(env.beats_received[c] - env.credits_returned[c] == UPDATE_CREDITS && env.aw_queue.size() == 0,
+            $sformatf("%s: port %0d has %0d beats out after %0d cycles: %s", what, c, env.beats_received[c] - env.credits_returned[c], limit,
+                      env.outstanding()))
   endtask
 
   line_t full_set [16];
@@ -586,7 +588,7 @@ module iocu_tb;
     wait_idle(400, "lines for the credits");
     env.credit_hold_until[victim_owner] = env.cycle + 100000;
     for (int i = 0; i < 8; i++) void'(env.write_line(KIND_LINE_UNIQUE, extra[i], '1, 0));
-    wait_responses(400, "credits used up");
+    wait_credits_used(victim_owner, 400, "credits used up");
     void'(env.write_line(KIND_LINE_UNIQUE, extra[0], '1, 0));
     t = env.cycle + 3;
     `EXPECT(env.cluster_allocate((victim_owner + 1) % 4, incoming, t), "bench: allocate refused")
@@ -660,7 +662,7 @@ module iocu_tb;
     // port 0 runs out of credits, and one more update waits for them
     env.credit_hold_until[0] = env.cycle + 100000;
     for (int i = 0; i < 8; i++) void'(env.write_line(KIND_LINE_UNIQUE, held[i], '1, 0));
-    wait_responses(300, "credits used up");
+    wait_credits_used(0, 300, "credits used up");
     void'(env.write_line(KIND_LINE_UNIQUE, held[0], '1, 0));
     tick(20);
     `EXPECT(env.beats_received[0] - env.credits_returned[0] == UPDATE_CREDITS,
@@ -709,7 +711,164 @@ module iocu_tb;
     evict_storm(7);
     evict_storm(12);
     evict_storm(5);
+    for (int gap = 0; gap <= 4; gap++) write_near_victim_choice(gap);
+    for (int gap = 0; gap <= 2; gap++) evict_crossing_victim(gap);
+    allocations_behind_slow_writes();
     final_checks();
+  endtask
+
+  // tracker order of the latest report of a cluster on a line
+  function automatic int report_order(int c, line_t line);
+    for (int seq = env.orders.size() - 1; seq >= 0; seq--) begin
+      if (env.orders[seq].is_report && env.orders[seq].cluster == c && env.orders[seq].line == line) return seq;
+    end
+    return -1;
+  endfunction
+
+  // The I/O write's bytes are in memory, and the line holds what the reference order gives.
+  task automatic expect_write_kept(line_t line, int seq, string what);
+    bit [511:0] bits;
+    bits = byte_mask_bits(env.orders[seq].mask);
+    `EXPECT((env.memory_read(line) & bits) == (env.orders[seq].data & bits), $sformatf("%s: memory line %h lost bytes of the I/O write", what, line))
+    `EXPECT(env.memory_read(line) == env.gold_read(line), $sformatf("%s: memory line %h differs from the reference order", what, line))
+  endtask
+
+  // A write ordered after the report that makes the cluster write the line back reaches memory after that write-back.
+  task automatic expect_write_back_first(line_t line, int write_seq, string what);
+    `EXPECT(env.last_write_back_cycle.exists(line), $sformatf("%s: line %h was never written back", what, line))
+    if (env.last_write_back_cycle.exists(line)) begin
+      `EXPECT(env.orders[write_seq].mem_issue_cycle > env.last_write_back_cycle[line],
+              $sformatf("%s: I/O write of line %h reached memory at %0d, the cluster's write-back at %0d", what, line,
+                        env.orders[write_seq].mem_issue_cycle, env.last_write_back_cycle[line]))
+    end
+  endtask
+
+  // Sixteen lines into an empty set, one a cycle, so that line w takes way w and cluster 0 holds the next victim,
+  // which it then makes dirty.
+  task automatic fill_set_dirty_victim(int bank, int set, int tag_base);
+    int pointer;
+    int t;
+    pointer = env.victim_pointer[bank];
+    t = env.cycle + 2;
+    for (int w = 0; w < 16; w++) begin
+      full_set[w] = env.make_line(tag_base + w, set, bank);
+      void'(env.cluster_allocate(w == pointer ? 0 : 1 + w % 3, full_set[w], t + w));
+    end
+    wait_idle(800, "full set");
+    victim_line = env.line_in_way(bank, set, pointer);
+    victim_owner = env.first_holder(victim_line);
+    `EXPECT(victim_line == full_set[pointer] && victim_owner == 0, "bench: the next victim is not held by cluster 0")
+    `EXPECT(env.cluster_upgrade(0, victim_line, env.random_line(), env.random_store_mask(), 0), "bench: upgrade refused")
+    wait_idle(300, "dirty victim");
+    env.last_write_back_cycle.delete(victim_line);
+  endtask
+
+  // An allocate picks cluster 0's dirty line as victim and a WriteUnique to that line follows 0 to 4 cycles later.
+  // Ordered after the allocate, the write must wait for the write-back; ordered before it, its update must be in the
+  // line that is written back.
+  task automatic write_near_victim_choice(int gap);
+    line_t incoming;
+    string what;
+    int index;
+    int id;
+    int t;
+    int allocate_seq;
+    int write_seq;
+
+    what = $sformatf("write %0d cycles after the victim choice", gap);
+    fill_set_dirty_victim(gap % 4, 8'hE0 + gap, 16'hC00 + 16 * gap);
+    incoming = env.make_line(16'hCF0 + gap, 8'hE0 + gap, gap % 4);
+    env.write_back_delay_low = 12;
+    env.write_back_delay_high = 12;
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_allocate(1, incoming, t), "bench: allocate refused")
+    index = env.writes.size() + env.aw_queue.size();
+    id = env.write_line(KIND_UNIQUE, victim_line, env.random_mask64() | 64'h1, t + gap);
+    wait_idle(600, what);
+    env.write_back_delay_low = 2;
+    env.write_back_delay_high = 2;
+
+    `EXPECT(env.last_aw_cycle.exists(id) && env.last_aw_cycle[id] - env.last_report_cycle[1] == gap,
+            $sformatf("%s: handshakes %0d cycles apart", what, env.last_aw_cycle.exists(id) ? env.last_aw_cycle[id] - env.last_report_cycle[1] : -1))
+    `EXPECT(!env.cluster_holds(0, victim_line), $sformatf("%s: cluster 0 still holds the victim", what))
+    if (env.writes.size() > index) begin
+      allocate_seq = report_order(1, incoming);
+      write_seq = env.writes[index].first_seq;
+      `EXPECT((write_seq > allocate_seq) == (gap > 0), $sformatf("%s: write at order %0d, allocate at %0d", what, write_seq, allocate_seq))
+      if (write_seq > allocate_seq) expect_write_back_first(victim_line, write_seq, what);
+      expect_write_kept(victim_line, write_seq, what);
+    end
+  endtask
+
+  // Cluster 0 has moved its dirty line to the write-back buffer and reports the evict, but an allocate that picks the
+  // line as victim is taken first. The cluster writes the line back on the invalidate without waiting for the evict's
+  // report done, and the evict then finds nothing to change.
+  task automatic evict_crossing_victim(int gap);
+    line_t incoming;
+    string what;
+    int t;
+    int index;
+    int allocate_seq;
+    int evict_seq;
+
+    what = $sformatf("evict %0d cycles after the victim choice", gap);
+    fill_set_dirty_victim((gap + 1) % 4, 8'hE8 + gap, 16'hD00 + 16 * gap);
+    incoming = env.make_line(16'hDF0 + gap, 8'hE8 + gap, (gap + 1) % 4);
+    env.write_back_delay_low = 6;
+    env.write_back_delay_high = 6;
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_allocate(1, incoming, t), "bench: allocate refused")
+    `EXPECT(env.cluster_evict(0, victim_line, t + gap), "bench: evict refused")
+    wait_idle(600, what);
+    env.write_back_delay_low = 2;
+    env.write_back_delay_high = 2;
+
+    allocate_seq = report_order(1, incoming);
+    evict_seq = report_order(0, victim_line);
+    `EXPECT((evict_seq > allocate_seq) == (gap > 0), $sformatf("%s: evict at order %0d, allocate at %0d", what, evict_seq, allocate_seq))
+    `EXPECT(env.last_write_back_cycle.exists(victim_line), $sformatf("%s: line %h was never written back", what, victim_line))
+    `EXPECT(!env.cluster_lines.exists(env.cluster_key(0, victim_line)), $sformatf("%s: cluster 0 still has the line", what))
+    `EXPECT(env.memory_read(victim_line) == env.gold_read(victim_line), $sformatf("%s: memory line %h differs from the reference order", what, victim_line))
+
+    // nobody holds the line now, so a write to it sends no update
+    index = env.writes.size() + env.aw_queue.size();
+    void'(env.write_line(KIND_UNIQUE, victim_line, env.random_mask64() | 64'h1, 0));
+    wait_idle(300, what);
+    if (env.writes.size() > index) expect_write_kept(victim_line, env.writes[index].first_seq, what);
+  endtask
+
+  // Every tracker entry holds a write that waits for memory, and one allocation to each of twenty full sets queues up
+  // behind them. Once memory answers, each allocation needs a second entry for its victim.
+  task automatic allocations_behind_slow_writes();
+    line_t incoming [20];
+    int victims;
+    int hits;
+
+    for (int k = 0; k < 20; k++) begin
+      for (int w = 0; w < 16; w++) void'(env.cluster_allocate(w % 4, env.make_line(16'hE00 + w, 8'h50 + k, k % 4), 0));
+      incoming[k] = env.make_line(16'hEF0, 8'h50 + k, k % 4);
+    end
+    wait_idle(3000, "twenty full sets");
+
+    env.memory_b_held = 1'b1;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) void'(env.write_line(KIND_UNIQUE, env.make_line(16'hE80 + i, 8'hF0 + i, i % 4), '1, 0));
+    for (int i = 0; i < 200 && (env.aw_queue.size() > 0 || env.mem_w_index < env.mem_expect.size()); i++) tick();
+    `EXPECT(env.mem_b_queue.size() == TRACKER_ENTRIES, $sformatf("%0d memory writes wait for a response, %0d expected", env.mem_b_queue.size(), TRACKER_ENTRIES))
+    victims = env.count_back_invalidate;
+    for (int k = 0; k < 20; k++) `EXPECT(env.cluster_allocate(k % 4, incoming[k], 0), "bench: allocate refused")
+    tick(100);
+    env.memory_b_held = 1'b0;
+    wait_idle(3000, "allocations behind slow writes");
+    `EXPECT(env.count_back_invalidate == victims + 20, $sformatf("%0d back-invalidations for twenty full sets", env.count_back_invalidate - victims))
+
+    // a write to every line of the sets shows the filter state: hits on the lines held, misses on the victims
+    hits = env.count_hit;
+    for (int k = 0; k < 20; k++) begin
+      for (int w = 0; w < 16; w++) void'(env.write_line(KIND_LINE_UNIQUE, env.make_line(16'hE00 + w, 8'h50 + k, k % 4), '1, 0));
+      void'(env.write_line(KIND_UNIQUE, incoming[k], env.random_mask64() | 64'h1, 0));
+    end
+    wait_idle(3000, "writes to the twenty sets");
+    `EXPECT(env.count_hit - hits == 20 * 16, $sformatf("%0d hits in the twenty sets, %0d expected", env.count_hit - hits, 20 * 16))
   endtask
 
   // A victim whose line still has a write waiting for its memory response. The victim's invalidate is answered
@@ -853,7 +1012,136 @@ module iocu_tb;
     void'(env.write_line(KIND_UNIQUE, line_x, env.random_mask64(), t + 2));
     void'(env.write_line(KIND_LINE_UNIQUE, line_x, env.random_mask64(), t + 3));
     wait_idle(500, "chain around an upgrade");
+    write_upgrade_write(14);
+    for (int gap = 0; gap <= 4; gap++) dirty_evict_then_write(gap);
+    slow_update_apply();
+    misses_while_credits_held();
     final_checks();
+  endtask
+
+  // On two lines that cluster 0 holds alone, a WriteUnique, an upgrade by cluster 0 in the next cycle and a second
+  // WriteUnique in the cycle after, the two lines one cycle apart. Each second write's update waits for its upgrade's
+  // report done and lands over the store, so two messages are held at once, and the rounds hold many more messages
+  // than there are tracker entries.
+  task automatic write_upgrade_write(int rounds);
+    line_t lines [2];
+    bit [511:0] bits;
+    string what;
+    int base;
+    int t;
+    int first_seq;
+    int upgrade_seq;
+    int second_seq;
+
+    lines[0] = env.make_line(8'h3D, 8'h1D, 3);
+    lines[1] = env.make_line(8'h3E, 8'h1D, 1);
+    allocate_and_wait(0, lines[0]);
+    allocate_and_wait(0, lines[1]);
+    for (int i = 0; i < rounds; i++) begin
+      what = $sformatf("write, upgrade, write round %0d", i);
+      t = env.cycle + 3;
+      base = env.writes.size() + env.aw_queue.size();
+      void'(env.write_line(KIND_UNIQUE, lines[0], env.random_mask64() | 64'h1, t));
+      `EXPECT(env.cluster_upgrade(0, lines[0], env.random_line(), env.random_store_mask(), t + 1), "bench: upgrade refused")
+      void'(env.write_line(KIND_UNIQUE, lines[1], env.random_mask64() | 64'h1, t + 1));
+      `EXPECT(env.cluster_upgrade(0, lines[1], env.random_line(), env.random_store_mask(), t + 2), "bench: upgrade refused")
+      void'(env.write_line(KIND_UNIQUE, lines[0], env.random_mask64() | 64'h1, t + 2));
+      void'(env.write_line(KIND_UNIQUE, lines[1], env.random_mask64() | 64'h1, t + 3));
+      wait_idle(300, what);
+
+      `EXPECT(env.writes.size() == base + 4, $sformatf("%s: %0d writes taken", what, env.writes.size() - base))
+      for (int k = 0; k < 2; k++) begin
+        if (env.writes.size() == base + 4) begin
+          first_seq = env.writes[base + k].first_seq;
+          second_seq = env.writes[base + 2 + k].first_seq;
+          upgrade_seq = report_order(0, lines[k]);
+          `EXPECT(first_seq < upgrade_seq && upgrade_seq < second_seq,
+                  $sformatf("%s: line %h at orders %0d, %0d, %0d", what, lines[k], first_seq, upgrade_seq, second_seq))
+          bits = byte_mask_bits(env.orders[second_seq].mask);
+          `EXPECT((env.memory_read(lines[k]) & bits) == (env.orders[second_seq].data & bits),
+                  $sformatf("%s: memory line %h lost bytes of the second write", what, lines[k]))
+        end
+        `EXPECT(env.cluster_holds(0, lines[k]) && env.cluster_lines[env.cluster_key(0, lines[k])].data == env.gold_read(lines[k]),
+                $sformatf("%s: cluster 0 copy of line %h differs from the reference order", what, lines[k]))
+      end
+    end
+  endtask
+
+  // Cluster 0 alone holds a dirty line and evicts it, and a WriteUnique to the line follows 0 to 4 cycles later. The
+  // write-back is slow, so a write ordered after the evict that does not wait for it loses its bytes in memory.
+  task automatic dirty_evict_then_write(int gap);
+    line_t line;
+    string what;
+    int index;
+    int id;
+    int t;
+    int evict_seq;
+    int write_seq;
+
+    what = $sformatf("write %0d cycles after a dirty evict", gap);
+    line = env.make_line(8'h38 + gap, 8'h18 + gap, gap % 4);
+    allocate_and_wait(0, line);
+    `EXPECT(env.cluster_upgrade(0, line, env.random_line(), env.random_store_mask(), 0), "bench: upgrade refused")
+    wait_idle(300, "dirty line");
+    env.write_back_delay_low = 20;
+    env.write_back_delay_high = 20;
+    t = env.cycle + 3;
+    `EXPECT(env.cluster_evict(0, line, t), "bench: evict refused")
+    index = env.writes.size() + env.aw_queue.size();
+    id = env.write_line(KIND_UNIQUE, line, env.random_mask64() | 64'h1, t + gap);
+    wait_idle(400, what);
+    env.write_back_delay_low = 2;
+    env.write_back_delay_high = 2;
+
+    `EXPECT(env.last_aw_cycle.exists(id) && env.last_aw_cycle[id] - env.last_report_cycle[0] == gap, $sformatf("%s: handshakes not %0d cycles apart", what, gap))
+    `EXPECT(!env.cluster_lines.exists(env.cluster_key(0, line)), $sformatf("%s: cluster 0 still has the line", what))
+    if (env.writes.size() > index) begin
+      evict_seq = report_order(0, line);
+      write_seq = env.writes[index].first_seq;
+      `EXPECT((write_seq > evict_seq) == (gap > 0), $sformatf("%s: write at order %0d, evict at %0d", what, write_seq, evict_seq))
+      if (write_seq > evict_seq) expect_write_back_first(line, write_seq, what);
+      expect_write_kept(line, write_seq, what);
+    end
+  endtask
+
+  // Clusters 1 and 2 apply their updates long after the beats arrive while memory answers at once, so the responses
+  // must wait for the updates to be applied.
+  task automatic slow_update_apply();
+    line_t line;
+    line = env.make_line(8'h3F, 8'h1F, 2);
+    allocate_and_wait(1, line);
+    allocate_and_wait(2, line);
+    env.credit_delay[1] = 30;
+    env.credit_delay[2] = 12;
+    env.memory_latency_low = 1;
+    env.memory_latency_high = 1;
+    for (int i = 0; i < 4; i++) void'(env.write_line(i % 2 ? KIND_UNIQUE : KIND_LINE_UNIQUE, line, env.random_mask64() | 64'h1, 0));
+    wait_idle(600, "slow update apply");
+    env.credit_delay[1] = 1;
+    env.credit_delay[2] = 1;
+    env.memory_latency_low = MEMORY_LATENCY;
+    env.memory_latency_high = MEMORY_LATENCY;
+  endtask
+
+  // Cluster 0 keeps the credits of its report dones. Writes that send no update must still be answered meanwhile,
+  // because only a write that sent updates waits for credits.
+  task automatic misses_while_credits_held();
+    int first;
+    int start;
+    env.credit_hold_until[0] = env.cycle + 100000;
+    for (int i = 0; i < 4; i++) `EXPECT(env.cluster_allocate(0, env.make_line(8'hC0 + i, 8'h1E, i), 0), "bench: allocate refused")
+    tick(40);
+    `EXPECT(env.beats_received[0] - env.credits_returned[0] == 4, $sformatf("port 0 has %0d beats out, 4 expected", env.beats_received[0] - env.credits_returned[0]))
+
+    first = env.writes.size() + env.aw_queue.size();
+    for (int i = 0; i < 16; i++) void'(env.write_line(i % 2 ? KIND_NOSNOOP : KIND_LINE_UNIQUE, env.make_line(8'hD0 + i, 8'h1E + i, i % 4), '1, 0));
+    start = env.cycle;
+    while (env.b_index < first + 16 && env.cycle - start < 400) tick();
+    `EXPECT(env.b_index == first + 16 && env.beats_received[0] - env.credits_returned[0] == 4,
+            $sformatf("%0d of 16 writes without updates answered while port 0 holds %0d credits", env.b_index - first,
+                      env.beats_received[0] - env.credits_returned[0]))
+    env.credit_hold_until[0] = 0;
+    wait_idle(400, "credits returned");
   endtask
 
   //--------------------------------------------------------------------------
@@ -945,6 +1233,21 @@ module iocu_tb;
     void'(env.write_line(KIND_LINE_UNIQUE, line_u, '1, 0));
     wait_idle(400, "wrong WLAST");
 
+    // full-line writes back to back while AWREADY stalls and WREADY stays high, so the W beats of a write can all be
+    // taken while the AW of the write before it still waits
+    // A stall of 3 to 8 cycles starting with a 6 % chance a cycle keeps AWREADY low about a quarter of the time.
+    env.w_ahead_count = 0;
+    env.aw_stall_chance = 6;
+    for (int n = 0; n < 240; n++) begin
+      line_t line;
+      line = (n % 8 == 5) ? line_u : env.make_line(16'hB00 + n, n % 64, n % 4);
+      void'(env.write_line(n % 2 ? KIND_LINE_UNIQUE : KIND_NOSNOOP, line, n % 4 == 2 ? env.random_mask64() : '1, 0));
+      while (env.aw_queue.size() >= 3) tick();
+    end
+    wait_idle(800, "memory address stalls");
+    env.aw_stall_chance = 0;
+    `EXPECT(env.w_ahead_count >= 8, $sformatf("W beats of a write finished ahead of the previous AW only %0d times", env.w_ahead_count))
+
     // reads outside the window, and a reserved report
     env.read_request({line_u, 6'd0}, 8'd2, 3'd5, 0);
     env.read_request(40'h12_3456_7890, 8'd0, 3'd2, 0);
@@ -1010,12 +1313,28 @@ module iocu_tb;
   endtask
 
   task automatic test_reset_traffic();
+    line_t kept [8];
+    int dirty;
+
+    // lines that the clusters hold into the reset, half of them dirty
     env.build_random_pool();
+    for (int i = 0; i < 8; i++) begin
+      kept[i] = env.make_line(16'h9C0 + i, 8'h68 + i, i % 4);
+      void'(env.cluster_allocate(i % 4, kept[i], 0));
+    end
+    wait_idle(400, "lines kept into the reset");
+    for (int i = 0; i < 8; i += 2) `EXPECT(env.cluster_upgrade(i % 4, kept[i], env.random_line(), env.random_store_mask(), 0), "bench: upgrade refused")
+    wait_idle(300, "dirty lines");
     env.random_settings();
     random_traffic(500);
 
-    // reset with requests queued and in flight on every port
+    // reset with requests queued and in flight on every port; the clusters write back and drop their lines
     `EXPECT(!env.bench_idle(), "reset in mid-traffic found the unit idle")
+    dirty = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (env.cluster_lines.exists(env.cluster_key(i % 4, kept[i])) && env.cluster_lines[env.cluster_key(i % 4, kept[i])].dirty != 0) dirty++;
+    end
+    `EXPECT(dirty > 0, "bench: no dirty line held into the reset")
     reset_unit(3, 0.45, 0.7);
     env.first_access_line = env.make_line(8'h3F, 8'h6F, 2);
     env.queue_first_access();
@@ -1024,6 +1343,14 @@ module iocu_tb;
     wait_unit_ready();
     tick();
     check_first_access("reset in mid-traffic");
+
+    // the filter is empty, so writes to the kept lines miss, and a cluster that kept a copy would hold stale bytes
+    for (int i = 0; i < 8; i++) void'(env.write_line(i % 2 ? KIND_UNIQUE : KIND_LINE_UNIQUE, kept[i], env.random_mask64() | 64'h1, 0));
+    wait_idle(500, "writes to the lines kept into the reset");
+    for (int i = 0; i < 4; i++) void'(env.cluster_allocate((i + 1) % 4, kept[i], 0));
+    wait_idle(400, "kept lines allocated again");
+    for (int i = 0; i < 8; i++) void'(env.write_line(KIND_UNIQUE, kept[i], env.random_mask64() | 64'h1, 0));
+    wait_idle(500, "writes after the allocations");
     random_traffic(500);
     wait_idle(3000, "traffic after reset");
     read_all_registers();

@@ -339,6 +339,9 @@ package iocu_tb_pkg;
       bit         mem_done;
       int         mem_id;
       bit [3:0]   sent;
+      bit [3:0]   applied;
+      bit         updates_out;
+      bit [3:0][31:0] beats_before;
       int         first_update_cycle;
       bit         report_done;
     } order_t;
@@ -410,8 +413,8 @@ package iocu_tb_pkg;
     int       rd_pending [4][$];
     int       inv_waiting [4][$];
     int       port_beat_index [4];
-    bit [511:0] message_data [4];
-    bit [63:0]  message_mask [4];
+    int       port_message_seq [4] = '{-1, -1, -1, -1};
+    int       messages_ended [$];
     int       beats_received [4];
     int       credits_returned [4];
 
@@ -469,6 +472,10 @@ package iocu_tb_pkg;
     int               memory_latency_low = MEMORY_LATENCY;
     int               memory_latency_high = MEMORY_LATENCY;
     int               memory_ready_percent = 100;
+    bit               memory_b_held = 1'b0;
+    int               aw_stall_chance = 0;
+    int               aw_stall_until = -1;
+    int               w_ahead_count = 0;
 
     // cluster models
     typedef struct {
@@ -482,7 +489,20 @@ package iocu_tb_pkg;
       bit         dropped;
       int         fill_cycle;
       int         report_seq;
+      int         since_seq;
     } cluster_line_t;
+
+    // a beat in the cluster's update input queue, with what it means to the cluster once applied
+    typedef struct {
+      bit [1:0]   op;
+      line_t      line;
+      bit         half;
+      bit [255:0] data;
+      bit [31:0]  mask;
+      int         seq;
+      bit         message_end;
+      int         cycle;
+    } input_beat_t;
 
     typedef struct {
       line_t      line;
@@ -502,11 +522,11 @@ package iocu_tb_pkg;
     bit            stale [bit [35:0]];
     int            reserved_pending [bit [35:0]];
     inv_work_t     inv_work [4][$];
-    int            credit_debt [4];
+    input_beat_t   input_queue [4][$];
     int            credit_hold_until [4];
     int            credit_percent = 100;
     int            credit_delay [4];
-    int            beat_cycle_queue [4][$];
+    int            last_write_back_cycle [line_t];
     int            write_back_delay_low = 2;
     int            write_back_delay_high = 2;
 
@@ -788,6 +808,9 @@ package iocu_tb_pkg;
       o.mem_done = 1'b0;
       o.mem_id = -1;
       o.sent = '0;
+      o.applied = '0;
+      o.updates_out = 1'b0;
+      o.beats_before = '0;
       o.first_update_cycle = -1;
       o.report_done = 1'b0;
       return o;
@@ -931,6 +954,7 @@ package iocu_tb_pkg;
         `CHECK(cluster_lines.exists(key) && cluster_lines[key].report_seq < 0, $sformatf("bench: report of cluster %0d line %h not pending", c, line))
         if (cluster_lines.exists(key)) begin
           cluster_lines[key].report_seq = seq;
+          if (op == REPORT_ALLOCATE) cluster_lines[key].since_seq = seq;
           // the store counts only if the cluster still holds the line here, else the invalidate reaches it first
           if (op == REPORT_UPGRADE && filter_find(line) >= 0 && filter_presence[line[1:0]][line[9:2]][filter_find(line)][c]) begin
             o.store_data = cluster_lines[key].store_data;
@@ -989,6 +1013,32 @@ package iocu_tb_pkg;
       return orders[seq].mem_done && ((orders[seq].sent & orders[seq].targets) == orders[seq].targets);
     endfunction
 
+    // When a write is answered, every beat sent on any port up to the piece's last update beat has had its credit
+    // back, every cluster that holds its line in the reference state has applied its bytes, and no cluster keeps a copy
+    // that was already there at the lookup but did not get the update.
+    function automatic void check_copies(int index, int seq);
+      line_t line;
+      line = orders[seq].line;
+      for (int c = 0; c < 4; c++) begin
+        bit [35:0] key;
+        key = cluster_key(c, line);
+        if (orders[seq].updates_out) begin
+          `CHECK(credits_returned[c] + int'(s.upd_credit[c]) >= int'(orders[seq].beats_before[c]),
+                 $sformatf("io B of id %h with %0d beats on port %0d sent up to the last update of line %h (order %0d) not credited",
+                           writes[index].id, int'(orders[seq].beats_before[c]) - credits_returned[c] - int'(s.upd_credit[c]), c, line, seq))
+        end
+        if (orders[seq].targets[c]) begin
+          `CHECK(orders[seq].applied[c] || orders[seq].mask == 0,
+                 $sformatf("io B of id %h before cluster %0d applied the update of line %h (order %0d): %0d beats queued there",
+                           writes[index].id, c, line, seq, input_queue[c].size()))
+        end else if (cluster_lines.exists(key) && !cluster_lines[key].dropped && !stale.exists(key)) begin
+          `CHECK(!(cluster_lines[key].state inside {CL_VALID, CL_UPGRADE} && cluster_lines[key].since_seq < seq),
+                 $sformatf("io B of id %h while cluster %0d holds line %h (allocated at order %0d) without the write (order %0d)",
+                           writes[index].id, c, line, cluster_lines[key].since_seq, seq))
+        end
+      end
+    endfunction
+
     //--------------------------------------------------------------------------
     // Inbound responses
     //--------------------------------------------------------------------------
@@ -1016,11 +1066,13 @@ package iocu_tb_pkg;
           writes[b_index].answered = 1'b1;
           writes[b_index].b_cycle = cycle;
           `CHECK(writes[b_index].beats_in == int'(writes[b_index].len) + 1, $sformatf("io B of id %h before all its W beats", writes[b_index].id))
+          for (int c = 0; c < 4; c++) skip_empty_messages(c);
           for (int p = 0; p < writes[b_index].pieces; p++) begin
             int seq;
             seq = writes[b_index].first_seq + p;
             `CHECK(piece_complete(seq), $sformatf("io B of id %h before piece %0d (line %h) completed: memory B %0d, sent %b of %b",
                    writes[b_index].id, p, orders[seq].line, orders[seq].mem_done, orders[seq].sent, orders[seq].targets))
+            if (orders[seq].lookup) check_copies(b_index, seq);
           end
           if (writes[b_index].is_config && !writes[b_index].malformed)
             register_write(writes[b_index].addr[11:0], writes[b_index].config_data, writes[b_index].config_strobe);
@@ -1132,6 +1184,7 @@ package iocu_tb_pkg;
         orders[seq].mem_id = id;
       end
       mem_aw_pending.push_back(entry);
+      memory_pair();
     endfunction
 
     function automatic void memory_w(bit [255:0] data, bit [31:0] strobe, bit last);
@@ -1162,6 +1215,9 @@ package iocu_tb_pkg;
       end
       mem_w_beat = (mem_w_beat == 1) ? 0 : 1;
       if (mem_w_beat == 0) mem_w_index++;
+
+      // both beats of a write taken while the AW of the write before it still waits
+      if (mem_w_beat == 0 && mem_w_index - mem_aw_index >= 2) w_ahead_count++;
       memory_pair();
     endfunction
 
@@ -1287,6 +1343,7 @@ package iocu_tb_pkg;
       entry.dropped = 1'b0;
       entry.fill_cycle = -1;
       entry.report_seq = -1;
+      entry.since_seq = -1;
       cluster_lines[key] = entry;
       push_report(c, line, REPORT_ALLOCATE, not_before);
       return 1'b1;
@@ -1329,6 +1386,7 @@ package iocu_tb_pkg;
     function automatic void cluster_write_back(int c, line_t line, bit [511:0] data, int seq);
       if (trace_on) $display("TRACE %0d WB %0d %h %h %s", cycle, c, line, data, seq < 0 ? "end" : $sformatf("%0d", seq));
       memory_write(line, data, '1);
+      last_write_back_cycle[line] = cycle;
     endfunction
 
     // A dirty copy is written back first, and inv_done follows the write-back's response.
@@ -1458,10 +1516,25 @@ package iocu_tb_pkg;
 
     // updates whose merged mask is empty have no beats
     function automatic void skip_empty_messages(int c);
-      while (port_queue[c].size() > 0 && orders[port_queue[c][0].seq].data_done && orders[port_queue[c][0].seq].mask == '0) begin
-        orders[port_queue[c][0].seq].sent[c] = 1'b1;
-        void'(port_queue[c].pop_front());
+      for (int i = 0; i < port_queue[c].size(); i++) begin
+        if (orders[port_queue[c][i].seq].data_done && orders[port_queue[c][i].seq].mask == '0 && port_queue[c][i].seq != port_message_seq[c]) begin
+          orders[port_queue[c][i].seq].sent[c] = 1'b1;
+          port_queue[c].delete(i);
+          i--;
+        end
       end
+    endfunction
+
+    // The update that a beat starting a message belongs to: the oldest on the port, or a younger one of another line
+    // while every update ahead of it waits for the report done of an earlier report on its own line.
+    function automatic int update_slot(int c, line_t line);
+      for (int i = 0; i < port_queue[c].size(); i++) begin
+        int queued;
+        queued = port_queue[c][i].seq;
+        if (orders[queued].line == line) return i;
+        if (!report_open_before(orders[queued].line, queued)) return 0;
+      end
+      return 0;
     endfunction
 
     // On one port, the report done of a report precedes every message of younger requests of its line.
@@ -1475,15 +1548,38 @@ package iocu_tb_pkg;
       return 1'b1;
     endfunction
 
-    function automatic bit updates_sent_before(int c, int seq);
-      skip_empty_messages(c);
-      return port_queue[c].size() == 0 || port_queue[c][0].seq > seq;
+    // any report on the line ordered before seq whose report done has not been sent
+    function automatic bit report_open_before(line_t line, int seq);
+      for (int i = 0; i < line_history[line].size(); i++) begin
+        int earlier;
+        earlier = line_history[line][i];
+        if (earlier < seq && orders[earlier].is_report && orders[earlier].line == line && !orders[earlier].report_done) return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
-    function automatic string next_update(int c);
-      if (port_queue[c].size() == 0) return "nothing";
-      return $sformatf("update of line %h (order %0d, cycle %0d)", orders[port_queue[c][0].seq].line, port_queue[c][0].seq,
-                       orders[port_queue[c][0].seq].cycle);
+    // Position on the port of the first update ordered before seq that a message of the given line must follow, or -1.
+    // An update still waiting for the report done of an earlier report on its own line may follow messages of other lines.
+    function automatic int update_owed(int c, int seq, line_t line);
+      skip_empty_messages(c);
+      for (int i = 0; i < port_queue[c].size() && port_queue[c][i].seq < seq; i++) begin
+        int earlier;
+        earlier = port_queue[c][i].seq;
+        if (orders[earlier].line == line || !report_open_before(orders[earlier].line, earlier)) return i;
+      end
+      return -1;
+    endfunction
+
+    function automatic bit updates_sent_before(int c, int seq, line_t line);
+      return update_owed(c, seq, line) < 0;
+    endfunction
+
+    function automatic string next_update(int c, int seq, line_t line);
+      int i;
+      i = update_owed(c, seq, line);
+      if (i < 0) return "nothing";
+      return $sformatf("update of line %h (order %0d, cycle %0d)", orders[port_queue[c][i].seq].line, port_queue[c][i].seq,
+                       orders[port_queue[c][i].seq].cycle);
     endfunction
 
     function automatic void report_done_beat(int c, bit [39:5] addr, bit [255:0] data, bit [31:0] mask, bit last);
@@ -1505,8 +1601,8 @@ package iocu_tb_pkg;
       rd_pending[c].delete(slot);
 
       // behind every message ordered before the report, and behind every older request of its line
-      `CHECK(updates_sent_before(c, seq), $sformatf("port %0d report done of line %h (order %0d, op %0d, cycle %0d) ahead of the %s",
-             c, line, seq, orders[seq].op, orders[seq].cycle, next_update(c)))
+      `CHECK(updates_sent_before(c, seq, line), $sformatf("port %0d report done of line %h (order %0d, op %0d, cycle %0d) ahead of the %s",
+             c, line, seq, orders[seq].op, orders[seq].cycle, next_update(c, seq, line)))
       foreach (inv_expect[c][i]) begin
         `CHECK(inv_expect[c][i].seq >= seq, $sformatf("port %0d report done of line %h (order %0d, op %0d) ahead of the invalidate of line %h (order %0d)",
                c, line, seq, orders[seq].op, holds[inv_expect[c][i].hold].line, inv_expect[c][i].seq))
@@ -1526,7 +1622,7 @@ package iocu_tb_pkg;
       end
       `CHECK(holds_clear(line, seq + 1), $sformatf("port %0d report done of line %h before the inv_done of its invalidate", c, line))
       orders[seq].report_done = 1'b1;
-      cluster_report_done(c, line, seq);
+      input_queue[c][input_queue[c].size() - 1].seq = seq;
     endfunction
 
     function automatic void invalidate_beat(int c, bit [39:5] addr, bit [255:0] data, bit [31:0] mask, bit last);
@@ -1546,13 +1642,13 @@ package iocu_tb_pkg;
       end
       entry = inv_expect[c][slot];
       inv_expect[c].delete(slot);
-      `CHECK(updates_sent_before(c, entry.seq), $sformatf("port %0d invalidate of line %h (order %0d) ahead of the %s", c, line, entry.seq,
-             next_update(c)))
+      `CHECK(updates_sent_before(c, entry.seq, line), $sformatf("port %0d invalidate of line %h (order %0d) ahead of the %s", c, line, entry.seq,
+             next_update(c, entry.seq, line)))
       `CHECK(earlier_reports_done(c, line, entry.seq), $sformatf("port %0d invalidate of line %h (order %0d) ahead of the report done of an earlier report on the line",
              c, line, entry.seq))
       count_invalidate++;
       inv_waiting[c].push_back(entry.hold);
-      cluster_invalidate(c, line, entry.seq);
+      input_queue[c][input_queue[c].size() - 1].seq = entry.seq;
     endfunction
 
     function automatic void update_beat(int c, bit [39:5] addr, bit [255:0] data, bit [31:0] mask, bit last);
@@ -1562,12 +1658,16 @@ package iocu_tb_pkg;
       bit [255:0] expected_data;
       int half;
       int beats;
-      if (port_beat_index[c] == 0) skip_empty_messages(c);
-      if (port_queue[c].size() == 0) begin
-        `CHECK(1'b0, $sformatf("port %0d update beat for line %h with no update expected", c, addr[39:6]))
-        return;
+      if (port_beat_index[c] == 0) begin
+        port_message_seq[c] = -1;
+        skip_empty_messages(c);
+        if (port_queue[c].size() == 0) begin
+          `CHECK(1'b0, $sformatf("port %0d update beat for line %h with no update expected", c, addr[39:6]))
+          return;
+        end
+        port_message_seq[c] = port_queue[c][update_slot(c, addr[39:6])].seq;
       end
-      seq = port_queue[c][0].seq;
+      seq = port_message_seq[c];
       full_mask = orders[seq].mask;
       beats = (full_mask[31:0] != 0 ? 1 : 0) + (full_mask[63:32] != 0 ? 1 : 0);
       half = (port_beat_index[c] == 1 || full_mask[31:0] == 0) ? 1 : 0;
@@ -1579,39 +1679,68 @@ package iocu_tb_pkg;
       `CHECK((data & strobe_bits(mask)) == (expected_data & strobe_bits(mask)), $sformatf("port %0d update of line %h half %0d data differs", c, orders[seq].line, half))
       `CHECK(last == (port_beat_index[c] == beats - 1), $sformatf("port %0d update of line %h last %0d on beat %0d of %0d", c, orders[seq].line, last, port_beat_index[c], beats))
       if (port_beat_index[c] == 0) begin
-        message_data[c] = '0;
-        message_mask[c] = '0;
         `CHECK(orders[seq].mem_aw_done && orders[seq].mem_w_done && orders[seq].mem_issue_cycle < cycle,
                $sformatf("port %0d update of line %h before its memory write was issued", c, orders[seq].line))
         `CHECK(earlier_reports_done(c, orders[seq].line, seq),
                $sformatf("port %0d update of line %h (order %0d) ahead of the report done of an earlier report on the line", c, orders[seq].line, seq))
         if (orders[seq].first_update_cycle < 0) orders[seq].first_update_cycle = cycle;
       end
-      message_data[c][256*half +: 256] = data;
-      message_mask[c][32*half +: 32] = mask;
+      input_queue[c][input_queue[c].size() - 1].seq = seq;
       port_beat_index[c]++;
       if (last || port_beat_index[c] >= beats) begin
-        void'(port_queue[c].pop_front());
+        for (int i = 0; i < port_queue[c].size(); i++) begin
+          if (port_queue[c][i].seq == seq) begin
+            port_queue[c].delete(i);
+            break;
+          end
+        end
         port_beat_index[c] = 0;
+        port_message_seq[c] = -1;
         orders[seq].sent[c] = 1'b1;
         count_update++;
-        cluster_update(c, orders[seq].line, message_data[c], message_mask[c]);
+        input_queue[c][input_queue[c].size() - 1].message_end = 1'b1;
+        messages_ended.push_back(seq);
       end
     endfunction
 
+    // Every beat enters the cluster's input queue, and the checks below fill in what it means to the cluster.
     function automatic void monitor_port(int c);
+      input_beat_t beat;
       if (!s.upd_valid[c]) return;
       if (trace_on) $display("TRACE %0d UPD %0d %h %h %h %h %0d", cycle, c, s.upd_op[c], s.upd_addr[c], s.upd_data[c], s.upd_mask[c], s.upd_last[c]);
       beats_received[c]++;
       `CHECK(beats_received[c] <= UPDATE_CREDITS + credits_returned[c],
              $sformatf("port %0d beat without a credit: %0d beats against %0d credits", c, beats_received[c], UPDATE_CREDITS + credits_returned[c]))
-      credit_debt[c]++;
-      beat_cycle_queue[c].push_back(cycle);
+      beat.op = s.upd_op[c];
+      beat.line = s.upd_addr[c][34:1];
+      beat.half = s.upd_addr[c][0];
+      beat.data = s.upd_data[c];
+      beat.mask = s.upd_mask[c];
+      beat.seq = -1;
+      beat.message_end = 1'b0;
+      beat.cycle = cycle;
+      input_queue[c].push_back(beat);
       case (s.upd_op[c])
         OP_UPDATE:      update_beat(c, s.upd_addr[c], s.upd_data[c], s.upd_mask[c], s.upd_last[c]);
         OP_INVALIDATE:  invalidate_beat(c, s.upd_addr[c], s.upd_data[c], s.upd_mask[c], s.upd_last[c]);
         OP_REPORT_DONE: report_done_beat(c, s.upd_addr[c], s.upd_data[c], s.upd_mask[c], s.upd_last[c]);
         default: `CHECK(1'b0, $sformatf("port %0d reserved op 11", c))
+      endcase
+    endfunction
+
+    // The cluster takes the oldest beat of its queue, and its credit goes back in the same cycle.
+    function automatic void apply_input(int c);
+      input_beat_t beat;
+      beat = input_queue[c].pop_front();
+      if (beat.seq < 0) return;
+      case (beat.op)
+        OP_UPDATE: begin
+          cluster_update(c, beat.line, beat.half ? {beat.data, 256'b0} : {256'b0, beat.data}, beat.half ? {beat.mask, 32'b0} : {32'b0, beat.mask});
+          if (beat.message_end) orders[beat.seq].applied[c] = 1'b1;
+        end
+        OP_INVALIDATE:  cluster_invalidate(c, beat.line, beat.seq);
+        OP_REPORT_DONE: cluster_report_done(c, beat.line, beat.seq);
+        default: ;
       endcase
     endfunction
 
@@ -1737,6 +1866,11 @@ package iocu_tb_pkg;
       monitor_r();
       monitor_memory();
       for (int c = 0; c < 4; c++) monitor_port(c);
+      foreach (messages_ended[i]) begin
+        orders[messages_ended[i]].updates_out = 1'b1;
+        for (int c = 0; c < 4; c++) orders[messages_ended[i]].beats_before[c] = 32'(beats_received[c]);
+      end
+      messages_ended.delete();
       for (int c = 0; c < 4; c++) monitor_cluster_inputs(c);
       cluster_fills();
     endfunction
@@ -1763,7 +1897,7 @@ package iocu_tb_pkg;
       end
 
       // memory B, earliest due first
-      d.mem_bvalid = (hold_valids && !s.rst_n) || (mem_b_queue.size() > 0 && mem_b_queue[0].due <= cycle + 1);
+      d.mem_bvalid = (hold_valids && !s.rst_n) || (!memory_b_held && mem_b_queue.size() > 0 && mem_b_queue[0].due <= cycle + 1);
       d.mem_bid = mem_b_queue.size() > 0 ? mem_b_queue[0].id : 0;
       d.mem_bresp = mem_b_queue.size() > 0 ? mem_b_queue[0].resp : RESP_OKAY;
 
@@ -1773,14 +1907,19 @@ package iocu_tb_pkg;
       d.mem_awready = random_percent(memory_ready_percent);
       d.mem_wready = random_percent(memory_ready_percent);
 
+      // AWREADY stalls of 3 to 8 cycles
+      if (aw_stall_chance > 0) begin
+        if (cycle + 1 > aw_stall_until && random_percent(aw_stall_chance)) aw_stall_until = cycle + random_range(3, 8);
+        if (cycle + 1 <= aw_stall_until) d.mem_awready = 1'b0;
+      end
+
       // credits and inv_done pulses
       for (int c = 0; c < 4; c++) begin
         d.credit[c] = 1'b0;
-        if (credit_debt[c] > 0 && beat_cycle_queue[c].size() > 0 && cycle + 1 >= credit_hold_until[c] &&
-            cycle + 1 > beat_cycle_queue[c][0] + credit_delay[c] && random_percent(credit_percent)) begin
+        if (input_queue[c].size() > 0 && cycle + 1 >= credit_hold_until[c] && cycle + 1 > input_queue[c][0].cycle + credit_delay[c] &&
+            random_percent(credit_percent)) begin
           d.credit[c] = 1'b1;
-          credit_debt[c]--;
-          void'(beat_cycle_queue[c].pop_front());
+          apply_input(c);
         end
         d.inv_done[c] = 1'b0;
         if (!s.upd_inv_done[c] && inv_work[c].size() > 0 && inv_work[c][0].written && cycle + 1 >= inv_work[c][0].done_cycle) begin
@@ -1794,7 +1933,22 @@ package iocu_tb_pkg;
     // Bench reset and idle state
     //--------------------------------------------------------------------------
 
+    // A reset of the unit is part of a reset of the coherent domain, so before rst_n is released every cluster writes
+    // back its dirty lines, those in write-back buffers and those still owed to an invalidate included, and drops them all.
+    function automatic void flush_clusters();
+      foreach (cluster_lines[key]) begin
+        if (!cluster_lines[key].dropped && cluster_lines[key].dirty != 0)
+          cluster_write_back(int'(key[35:34]), key[33:0], cluster_lines[key].data, -1);
+      end
+      for (int c = 0; c < 4; c++) begin
+        foreach (inv_work[c][i]) begin
+          if (inv_work[c][i].write_back && !inv_work[c][i].written) cluster_write_back(c, inv_work[c][i].line, inv_work[c][i].data, -1);
+        end
+      end
+    endfunction
+
     function automatic void bench_reset();
+      flush_clusters();
       aw_queue.delete();
       w_queue.delete();
       w_queued = 0;
@@ -1831,11 +1985,11 @@ package iocu_tb_pkg;
         rd_pending[c].delete();
         inv_waiting[c].delete();
         inv_work[c].delete();
-        beat_cycle_queue[c].delete();
+        input_queue[c].delete();
         port_beat_index[c] = 0;
+        port_message_seq[c] = -1;
         beats_received[c] = 0;
         credits_returned[c] = 0;
-        credit_debt[c] = 0;
         credit_hold_until[c] = 0;
       end
       filter_clear();
@@ -1863,7 +2017,7 @@ package iocu_tb_pkg;
       if (mem_aw_index != mem_expect.size() || mem_w_index != mem_expect.size() || mem_b_queue.size() != 0) return 1'b0;
       for (int c = 0; c < 4; c++) begin
         if (report_queue[c].size() != 0 || port_queue[c].size() != 0 || rd_pending[c].size() != 0 || inv_expect[c].size() != 0) return 1'b0;
-        if (inv_work[c].size() != 0 || credit_debt[c] != 0 || s.upd_credit[c] || s.upd_inv_done[c]) return 1'b0;
+        if (inv_work[c].size() != 0 || input_queue[c].size() != 0 || s.upd_credit[c] || s.upd_inv_done[c]) return 1'b0;
       end
       foreach (holds[h]) if (holds[h].pending != 0) return 1'b0;
       if (fills.size() != 0) return 1'b0;
@@ -1880,9 +2034,9 @@ package iocu_tb_pkg;
                        aw_queue.size(), w_queue.size(), ar_queue.size(), b_index, writes.size(), r_index, reads.size(),
                        mem_aw_index, mem_w_index, mem_expect.size(), mem_b_queue.size());
       for (int c = 0; c < 4; c++) begin
-        text = {text, $sformatf("; port %0d: reports %0d updates %0d invalidates %0d report done %0d inv_done %0d credits %0d", c,
+        text = {text, $sformatf("; port %0d: reports %0d updates %0d invalidates %0d report done %0d inv_done %0d queued beats %0d", c,
                                 report_queue[c].size(), port_queue[c].size(), inv_expect[c].size(), rd_pending[c].size(), inv_work[c].size(),
-                                credit_debt[c])};
+                                input_queue[c].size())};
         if (port_queue[c].size() > 0) text = {text, $sformatf(" (next order %0d)", port_queue[c][0].seq)};
       end
       return text;

@@ -61,27 +61,37 @@ def reports_owed(port, message, flexible, matched):
             if other.op == ref.OP_REPORT_DONE and other.line == message.line and other.seq < message.seq and id(other) not in matched]
 
 
-def compare_port(port, predicted, beats):
+def compare_port(port, predicted, beats, reports):
     errors = []
     observed = observed_messages(beats)
     updates = sorted((m for m in predicted if m.op == ref.OP_UPDATE), key=lambda m: m.seq)
     flexible = sorted((m for m in predicted if m.op != ref.OP_UPDATE), key=lambda m: m.seq)
     matched = set()
-    updates_seen = 0
-    flexible_seen = []
+
+    # An update that waits for the report done of an earlier report on its line may be passed by messages of
+    # other lines ordered after it (interface specification, Ordering).
+    def held_by_report(update):
+        return any(line == update.line and seq < update.seq for seq, line in reports)
+
+    def updates_owed(seq):
+        return [m for m in updates if m.seq < seq and id(m) not in matched and not held_by_report(m)]
+
     for message in observed:
         op, addr = message[0][0], message[0][1]
         line = addr >> 1
         if op == ref.OP_UPDATE:
-            if updates_seen >= len(updates):
+            same_line = [m for m in updates if id(m) not in matched and m.line == line]
+            if not same_line:
                 errors.append(f"port {port}: update of line {line:x} not predicted")
                 continue
-            expected = updates[updates_seen]
-            updates_seen += 1
+            expected = same_line[0]
+            for owed in updates_owed(expected.seq):
+                errors.append(f"port {port}: update of line {line:x} (order {expected.seq}) ahead of the update of line {owed.line:x} (order {owed.seq})")
+            matched.add(id(expected))
             got = [(a, d & int.from_bytes(masked(b"\xff" * 32, m, 32), "little"), m, last) for _, a, d, m, last in message]
             want = [(a, d & int.from_bytes(masked(b"\xff" * 32, m, 32), "little"), m, last) for a, d, m, last in expected.beats]
             if got != want:
-                errors.append(f"port {port}: update of line {line:x} (order {expected.seq}) differs from the prediction for line {expected.line:x}")
+                errors.append(f"port {port}: update of line {line:x} (order {expected.seq}) differs from the prediction")
             errors += reports_owed(port, expected, flexible, matched)
             continue
         candidates = [m for m in flexible if id(m) not in matched and m.op == op and m.line == line]
@@ -92,16 +102,17 @@ def compare_port(port, predicted, beats):
         if op == ref.OP_INVALIDATE:
             errors += reports_owed(port, expected, flexible, matched)
         matched.add(id(expected))
-        owed = sum(1 for m in updates if m.seq < expected.seq)
-        if updates_seen < owed:
+        if updates_owed(expected.seq):
             errors.append(f"port {port}: op {op} of line {line:x} (order {expected.seq}) ahead of an update ordered before it")
+        if any(m.line == line and m.seq < expected.seq and id(m) not in matched for m in updates):
+            errors.append(f"port {port}: op {op} of line {line:x} (order {expected.seq}) ahead of an update of its line")
         if op == ref.OP_REPORT_DONE:
             for other in flexible:
                 if other.op == ref.OP_INVALIDATE and other.seq < expected.seq and id(other) not in matched:
                     errors.append(f"port {port}: report done of line {line:x} ahead of the invalidate of line {other.line:x}")
-        flexible_seen.append(expected)
-    if updates_seen != len(updates):
-        errors.append(f"port {port}: {len(updates) - updates_seen} predicted updates not sent")
+    unsent = [m for m in updates if id(m) not in matched]
+    if unsent:
+        errors.append(f"port {port}: {len(unsent)} predicted updates not sent")
     for message in flexible:
         if id(message) not in matched:
             errors.append(f"port {port}: predicted op {message.op} of line {message.line:x} (order {message.seq}) not sent")
@@ -128,8 +139,9 @@ def compare(prediction, outputs):
                 break
         if len(predicted_writes) != len(observed_writes):
             errors.append(f"{len(predicted_writes)} memory writes predicted, {len(observed_writes)} sent")
+    reports = [(m.seq, m.line) for port in range(4) for m in prediction.ports[port] if m.op == ref.OP_REPORT_DONE]
     for port in range(4):
-        errors += compare_port(port, prediction.ports[port], outputs["upd"][port])
+        errors += compare_port(port, prediction.ports[port], outputs["upd"][port], reports)
     lines = set(prediction.final_memory) | set(outputs["mem"])
     for line in sorted(lines):
         want = prediction.final_memory.get(line, ref.initial_line(line))
