@@ -5,13 +5,16 @@ The plan was reviewed against the requirements before any design work. The
 reviewers worked concrete cases through it step by step and recomputed its
 budgets, and each fault below was shown with its failing case. The plan was
 then changed as the fix says. Two more faults (R12 and R13) came out of the
-protocol models and changed the design in the same way. A serious fault
+protocol models and changed the design in the same way. A second review of
+the plan worked six more cases through it (R14 to R19). Three of them (R14,
+R16 and R17) had already been met by the models' findings, and the other
+three changed the interface specification, and for R15 the RTL. A serious fault
 gives a wrong outcome at a port or misses a target, and each one is covered
 by a bench, model or flow run that fails without its fix. A minor fault costs
 margin.
 
 The bench runs are those of the testbench (``+test=...``), which all pass on
-commit d136a91. The model runs are those of ``make model``, the message model
+commit 7578759. The model runs are those of ``make model``, the message model
 (the unit, memory and two clusters) and the pipeline model (the tracker and
 one filter bank, cycle by cycle), each with mutants that drop one rule and
 must fail. The flow runs are the floorplan check in CI and the placement run
@@ -156,6 +159,76 @@ records.
        lookup starts while it waits.
      - the pipeline model (variant 3, deadlock), and ``+test=race_victim``
        with 20 requests to one full set at 12 entries
+   * - R14
+     - A write taken just after an allocate of its set could reach memory
+       before the allocate chose the write's line as victim. Set S is full
+       and cluster 0 holds V dirty. An allocate of X in S is followed by a
+       WriteUnique to V. The write's lookup, stalled behind the allocate's
+       filter write, misses V and sends no update, and cluster 0 writes back
+       V without the write's bytes after the write reached memory.
+     - serious
+     - A WriteUnique or WriteLineUnique ordered after an allocate or upgrade
+       of its set sends no memory write before that report has read its set
+       and any victim holds a tracker entry. A write on the victim line then
+       waits behind the victim. The RTL already held the write (M-4 of the
+       model findings), and the interface specification now states it.
+     - ``+test=race_victim`` with the write 0 to 4 cycles after the
+       allocate, and the pipeline model (variant 4, counterexample C8)
+   * - R15
+     - A write response could leave while a cluster still read old data.
+       Update beats wait in the cluster's credited input queue when memory
+       answers the write, the device raises an interrupt on the response,
+       and a core of the cluster reads the line from its L2 before the
+       update is applied.
+     - serious
+     - A cluster returns the credit of an update beat only once the beat is
+       visible to its cores, in beat order. A write that sent updates is
+       answered only after every beat sent before its last update beat, on
+       every port, has had its credit back. The count is kept beside the
+       response queue, so tracker entries do not live longer.
+     - every bench run: at each B response of a WriteUnique or
+       WriteLineUnique, each holder must have applied the write (six runs
+       fail without the fix)
+   * - R16
+     - An evict entry that retired at its report done let the cluster's
+       later write-back overwrite a newer I/O write to the line.
+     - serious
+     - This is R12. The evict keeps its entry until the cluster's inv_done,
+       which follows the write-back.
+     - ``+test=same_line`` with a dirty evict and a write 0 to 4 cycles
+       later, and the message model (mutant 6, counterexample C4)
+   * - R17
+     - With every entry taken by writes that wait for memory, allocations to
+       different full sets each needing a second entry for a victim could
+       fill the tracker and deadlock.
+     - serious
+     - This is R13. At most N - 2 requests are let in behind the oldest
+       allocate or upgrade not yet decided, and a waiting victim takes the
+       next free entry ahead of every request.
+     - ``+test=race_victim`` with 12 writes held by memory and 20
+       allocations to 20 full sets, and the pipeline model (variants 3 and 5)
+   * - R18
+     - An evict that crossed a back-invalidation of the same line
+       deadlocked when the cluster kept the dirty line until the evict's
+       report done. The evict waited behind the victim entry, and the victim
+       waited for an inv_done that waited for that report done.
+     - serious
+     - A cluster writes a dirty evicted line back on the invalidate, never
+       at the report done, and its inv_done never waits for a report done
+       (interface specification, obligations of the clusters).
+     - ``+test=race_victim`` with the evict 0 to 2 cycles after the
+       allocate that picks its line, and the message model (mutants 8 and
+       9, counterexample C9)
+   * - R19
+     - A reset emptied the filter while the clusters' L2 caches kept their
+       lines. A later I/O write to such a line missed, and the cluster read
+       stale data, or wrote a dirty copy back over the write.
+     - serious
+     - A reset of the unit is part of a reset of the coherent domain.
+       ``rst_n`` is released only after every cluster has written back its
+       dirty shareable lines and dropped every shareable line.
+     - ``+test=reset_traffic``, with lines held into the reset and checked
+       at every later response
 
 The reviewers also checked these parts of the plan and found them sound:
 
