@@ -56,3 +56,17 @@ check-reset-final: $(FINAL_NETLIST)
 # floorplan and scan targets on the final layout
 check-floorplan-final: $(BUILD)/layout/final.def
 	python3 scripts/check_floorplan.py --def $< --start $(TARGETS_START) --settings flow/settings.tcl
+
+# supply feed points of the drop analysis, from the bump map over the floorplan's grid
+POWER_SOURCES := signoff/iocu_power.toml
+POWER_FLOORPLAN ?= $(BUILD)/layout/1_floorplan.def
+
+.PHONY: power-sources check-power-sources
+power-sources: $(POWER_FLOORPLAN)
+	python3 scripts/power_sources.py --def $< --source-name "the floorplan DEF" --out $(POWER_SOURCES)
+
+# The committed feed points must be those of the grid that was built.
+check-power-sources: $(POWER_FLOORPLAN)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/power_sources.py --def $< --source-name "the floorplan DEF" --out $(CHECK_DIR)/iocu_power.toml
+	cmp $(CHECK_DIR)/iocu_power.toml $(POWER_SOURCES)

@@ -1,4 +1,4 @@
-include = "signoff/iocu.limits.toml"
+include = ["signoff/iocu.limits.toml", "signoff/iocu_power.toml"]
 design = "design.json"
 
 [files]
@@ -104,3 +104,9 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "iocu_update_issue"
+text = ["default: credits[port] <= credits[port];"]
+reason = "A message takes one or two credits of a port, because its beat count is the sum of its two half bits, so the credit update never sees three credits taken and its default arm cannot run. Every message has one or two beats, as the interface specification states under Update ports."
