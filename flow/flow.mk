@@ -1,4 +1,4 @@
-# Layout stages: floorplan, scan swap and global placement
+# Layout stages: floorplan, scan swap, placement, clock tree, routing, fill and GDS
 
 FLOW_HOME         ?= /opt/orfs/flow
 PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
@@ -6,6 +6,7 @@ LAYOUT            ?= $(BUILD)/layout
 FLOORPLAN_NETLIST ?= $(BUILD)/synth/iocu.v
 LAYOUT_SDC        ?= constraints/iocu_func.sdc
 LAYOUT_THREADS    ?= 8
+PYTHON            ?= $(or $(PYTHON_EXE),python3)
 
 
 LAYOUT_ENV         = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT) NETLIST=$(FLOORPLAN_NETLIST) \
@@ -31,10 +32,17 @@ FLOORPLAN_INPUTS = $(LAYOUT_COMMON) $(FLOORPLAN_NETLIST) $(LAYOUT_CONSTRAINTS) \
 SCAN_INPUTS      = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/1_floorplan.def flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/2_scan.def flow/scan.tcl flow/place.tcl \
                    flow/density.tcl
+CTS_INPUTS       = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/3_place.def flow/corners.tcl flow/cts.tcl
+ROUTE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/4_cts.def flow/corners.tcl flow/route.tcl
+FINAL_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT)/5_route.def flow/finish.tcl
 
-.PHONY: floorplan place check-floorplan FORCE
+.PHONY: floorplan place cts route final gds check-floorplan FORCE
 floorplan: $(LAYOUT)/1_floorplan.def
 place: $(LAYOUT)/3_place.def $(LAYOUT)/3_place.png
+cts: $(LAYOUT)/4_cts.def
+route: $(LAYOUT)/5_route.def $(LAYOUT)/5_route.png
+final: $(LAYOUT)/final.def $(LAYOUT)/final.gds $(LAYOUT)/5_route.png
+gds: $(LAYOUT)/final.gds
 
 $(LAYOUT)/1_floorplan.sum: $(FLOORPLAN_NETLIST) FORCE
 	$(call input_sum,$@,$(FLOORPLAN_INPUTS))
@@ -42,6 +50,14 @@ $(LAYOUT)/2_scan.sum: $(LAYOUT)/1_floorplan.def FORCE
 	$(call input_sum,$@,$(SCAN_INPUTS))
 $(LAYOUT)/3_place.sum: $(LAYOUT)/2_scan.def FORCE
 	$(call input_sum,$@,$(PLACE_INPUTS))
+$(LAYOUT)/4_cts.sum: $(LAYOUT)/3_place.def FORCE
+	$(call input_sum,$@,$(CTS_INPUTS))
+$(LAYOUT)/5_route.sum: $(LAYOUT)/4_cts.def FORCE
+	$(call input_sum,$@,$(ROUTE_INPUTS))
+$(LAYOUT)/final.sum: $(LAYOUT)/5_route.def FORCE
+	$(call input_sum,$@,$(FINAL_INPUTS))
+$(LAYOUT)/gds.sum: $(LAYOUT)/final.def FORCE
+	$(call input_sum,$@,$(LAYOUT)/final.def flow/gds.py)
 
 $(LAYOUT)/1_floorplan.def: $(LAYOUT)/1_floorplan.sum
 	$(call run_stage,floorplan,1_floorplan)
@@ -49,11 +65,23 @@ $(LAYOUT)/2_scan.def: $(LAYOUT)/2_scan.sum
 	$(call run_stage,scan_swap,2_scan)
 $(LAYOUT)/3_place.def: $(LAYOUT)/3_place.sum
 	$(call run_stage,place,3_place)
+$(LAYOUT)/4_cts.def: $(LAYOUT)/4_cts.sum
+	$(call run_stage,cts,4_cts)
+$(LAYOUT)/5_route.def: $(LAYOUT)/5_route.sum
+	$(call run_stage,route,5_route)
+$(LAYOUT)/final.def: $(LAYOUT)/final.sum
+	$(call run_stage,finish,6_final)
 
-$(LAYOUT)/3_place.png: $(LAYOUT)/3_place.def flow/picture.tcl
+# The GDS is streamed from the DEF with the platform's layer map, and the cells' layouts are merged in.
+$(LAYOUT)/final.gds: $(LAYOUT)/gds.sum
+	$(PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --def $(LAYOUT)/final.def --out $@ \
+	  > $(LAYOUT)/6_gds.log 2>&1 || { tail -30 $(LAYOUT)/6_gds.log; exit 1; }
+
+# Pictures: the placed layout with its density maps, and the routed layout
+$(LAYOUT)/%.png: $(LAYOUT)/%.def flow/picture.tcl flow/settings.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT)/3_place_picture.log 2>&1 \
-	  || { tail -30 $(LAYOUT)/3_place_picture.log; exit 1; }
+	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT)/$*_picture.log 2>&1 \
+	  || { tail -30 $(LAYOUT)/$*_picture.log; exit 1; }
 
 check-floorplan: $(LAYOUT)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl

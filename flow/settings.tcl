@@ -59,3 +59,49 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75
 set critical_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TAPCELL*}
 set slvt_share_limit 0.25
 set max_fanout 32
+
+# clock tree
+# Clock wires are estimated on M5 instead of the platform's average, which is nearly three times as resistive.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 25
+set port_skew_limit 30
+
+# The macros are clocked this far ahead of their input registers at SS, so that skew covers most of their 50 ps
+# input hold. At FF the lead shrinks to about 60%. The paths into the macros can afford it: with this lead they
+# keep over 130 ps of setup slack at SS, and the paths out of them over 440 ps.
+set macro_clock_lead 60
+set macro_clock_reach 80
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+
+# Hold is repaired to a margin, because the routed clock and data wires will differ from the placement estimate.
+# The tree builder expects routing to add up to 27 ps of skew at worst, which few short paths see in full, and
+# the routing stage repairs what is left.
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing
+# Only M2 and M3 keep tracks in reserve, for the vias down to the cells' pins. Above them the global router may
+# fill every track. Over the filter macros, which block M1 to M4, M6 is the only horizontal layer left, and the
+# wires that cross a macro there run straight over it without a via.
+set bottom_signal_layer M2
+set bottom_clock_layer M4
+set routing_adjustments {M2-M3 0.20 M4-M7 0.0}
+set congestion_iterations 100
+
+# M2 stays one or two tracks short on up to 100 gcell edges after the clock tree. They lie under the via stacks of
+# the M9 straps, along the band over merge data macro 6 and in the 2 um slot between the south filter macros and
+# the merge macros, where no other layer takes their wires. Moving the strap pattern or the merge macros clears
+# them, so until then that many are let through.
+set overflow_edges_allowed 100
+
+# decaps and filler
+# Filler must match the implant of the cells beside it, so each threshold voltage has its own set.
+set decap_cells {}
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
