@@ -62,3 +62,8 @@ LAYOUT_NETLIST ?= $(BUILD)/layout/place.v
 
 eqcheck-layout:
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_NETLIST) EQCHECK_DIR=$(BUILD)/layout/eqcheck EQCHECK_SCAN=1
+
+# tool-neutral names of the equivalence targets, for the rest of the repository
+.PHONY: equivalence equivalence-layout
+equivalence: eqcheck
+equivalence-layout: eqcheck-layout
