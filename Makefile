@@ -9,7 +9,7 @@ RTL_FILES  := $(shell python3 -c "import json;print(' '.join(json.load(open('des
 all: views
 
 help:
-	@echo "make ci | synth | floorplan | place | eqcheck | eqcheck-layout | check-floorplan | check-scan | check-reset | model"
+	@echo "make ci | synth | floorplan | place | equivalence | equivalence-layout | check-floorplan | check-scan | check-reset | model"
 	@echo "make views | signoff | check-targets | check-floorplan-final | check-scan-final | check-reset-final"
 
 include tools/tools.mk
@@ -30,7 +30,7 @@ ci-function:
 	$(SIGNOFF) run signoff/iocu.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_DIR)/function
 
 ci-layout: place
-	$(MAKE) eqcheck-layout
+	$(MAKE) equivalence-layout
 	$(SIGNOFF) run signoff/iocu.toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
 	$(MAKE) check-targets TARGETS_DEF=$(PLACED_DEF)
