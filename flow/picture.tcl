@@ -35,8 +35,7 @@ if {!$routed} {
   save_image -resolution 0.2 -display_option {{Heat Maps/Placement Density} true} [file rootname $image]_density.png
   save_image -resolution 0.2 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
     [file rootname $image]_rudy.png
-  return
+} else {
+  # routed layout, small enough for the README
+  save_image -width 400 $image
 }
-
-# routed layout, small enough for the README
-save_image -width 400 $image
