@@ -87,6 +87,8 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib
 SIGNOFF_OUT  := $(BUILD)/signoff/iocu
 SIGNOFF_OWN  := $(BUILD)/signoff/own
 SIGNOFF_ONLY ?=
+# A whole run of about 110,000 instances with fill needs about 36 GB at four jobs, and more at eight.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_DEF  := $(shell python3 -c "import tomllib;print(tomllib.load(open('signoff/iocu.toml','rb'))['files']['def'])")
 
 # The command reads the layout that its configuration names, so the own checks must look at the same one.
@@ -108,11 +110,12 @@ signoff: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
 
 signoff-parts:
 	@rm -rf $(SIGNOFF_OWN) && mkdir -p $(SIGNOFF_OWN)
-	$(call signoff_part,sign-off,$(SIGNOFF) run signoff/iocu.toml -j $(THREADS) --out $(SIGNOFF_OUT) \
+	$(call signoff_part,sign-off,$(SIGNOFF) run signoff/iocu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)))
 	$(call signoff_part,floorplan,$(MAKE) --no-print-directory check-floorplan-final)
 	$(call signoff_part,targets,$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(BUILD)/layout/final.def)
 	$(call signoff_part,scan,$(MAKE) --no-print-directory check-scan-final)
 	$(call signoff_part,reset,$(MAKE) --no-print-directory check-reset-final)
+	$(call signoff_part,clock,$(MAKE) --no-print-directory check-clock)
 	$(call signoff_part,power-sources,$(MAKE) --no-print-directory check-power-sources)
 	@! grep -q '^FAIL' $(SIGNOFF_OWN)/*.verdict

@@ -70,3 +70,11 @@ check-power-sources: $(POWER_FLOORPLAN)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/power_sources.py --def $< --source-name "the floorplan DEF" --out $(CHECK_DIR)/iocu_power.toml
 	cmp $(CHECK_DIR)/iocu_power.toml $(POWER_SOURCES)
+
+# skew and insertion delay of the clock tree, from the arrival lists that the clock tree stage writes
+CLOCK_REPORTS ?= $(BUILD)/layout/reports/cts_arrival_slow.rpt $(BUILD)/layout/reports/cts_arrival_fast.rpt
+
+.PHONY: check-clock
+check-clock: $(BUILD)/layout/4_cts.def
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/clock_report.py --limit 30 --out $(CHECK_DIR)/clock.rpt $(CLOCK_REPORTS)
