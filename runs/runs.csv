@@ -15,3 +15,5 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 009,2026-12-20,netlist 01:04,place,3.9,0,-3.2,3.2%,,9727,flow of 006; strap pitch 8.64 left 3.0% of the row area without supply; no SLVT needed
 010,2026-12-20,netlist 01:16 (3bc7b7a50e91),place,11.3,0,-3.2,1.7%,,9867,strap pitch 6.48 with a check of row area lost to the grid; 3.2% SLVT; equivalence inconclusive as for its synthesized netlist
 011,2026-12-20,eda1a45,place,-1.8,-0.0018,-0.0,7617 tracks (global route),,9797,flow of 010 on the committed RTL from a clean clone; 3.6% SLVT; placed netlist proved equal to the RTL; 16 chains of 956 to 957
+012,2026-12-20,eda1a45,cts,4.1,0,10.0,,,10382,clock tree from the die centre; SRAMs on own buffers 41-85 ps ahead at SS; 4812 hold buffers; port registers within 18.4 ps of the mean
+013,2026-12-20,eda1a45,route,-160.1,-3.274,-72.0,101 tracks on 85 edges,79,10589,first route to GDS on an earlier tree; M6 shorts along the M9 strap over merge data macro 6; routing and LVS fail
