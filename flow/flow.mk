@@ -41,7 +41,7 @@ floorplan: $(LAYOUT)/1_floorplan.def
 place: $(LAYOUT)/3_place.def $(LAYOUT)/3_place.png
 cts: $(LAYOUT)/4_cts.def
 route: $(LAYOUT)/5_route.def $(LAYOUT)/5_route.png
-final: $(LAYOUT)/final.def $(LAYOUT)/final.gds $(LAYOUT)/5_route.png
+final: $(LAYOUT)/final.def $(LAYOUT)/final.gds $(LAYOUT)/5_route.png $(LAYOUT)/congestion.png
 gds: $(LAYOUT)/final.gds
 
 $(LAYOUT)/1_floorplan.sum: $(FLOORPLAN_NETLIST) FORCE
@@ -82,6 +82,16 @@ $(LAYOUT)/%.png: $(LAYOUT)/%.def flow/picture.tcl flow/settings.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT)/$*_picture.log 2>&1 \
 	  || { tail -30 $(LAYOUT)/$*_picture.log; exit 1; }
+
+# Congestion map of the routing stage's first global route, from the router's own capacity and usage
+.PHONY: congestion
+congestion: $(LAYOUT)/congestion.png
+
+$(LAYOUT)/congestion.png: $(LAYOUT)/5_route.def flow/congestion.tcl scripts/congestion_map.py
+	$(LAYOUT_ENV) CONGESTION_GRID=$(LAYOUT)/congestion_grid.txt $(PNR) -threads $(LAYOUT_THREADS) -exit \
+	  flow/congestion.tcl > $(LAYOUT)/congestion.log 2>&1 || { tail -30 $(LAYOUT)/congestion.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(LAYOUT)/congestion_grid.txt --out $@ > $(LAYOUT)/reports/congestion_map.rpt
+	@cat $(LAYOUT)/reports/congestion_map.rpt
 
 check-floorplan: $(LAYOUT)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
