@@ -22,6 +22,32 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Mean arrival at SS at the drivers of the tree nets, or at a list of pins
+proc tree_arrivals {tree_nets} {
+  set arrivals {}
+  dict for {net place} $tree_nets {
+    dict set arrivals $net [mean [clock_arrival [get_pins [lindex $place 2]] slow]]
+  }
+  return $arrivals
+}
+
+proc mean_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [mean [clock_arrival $pin slow]]
+  }
+  return [mean $arrivals]
+}
+
+# Branch buffer of a macro moved onto a tree net, beside the net's driver
+proc join_branch {branch net place} {
+  set input [$branch findITerm A]
+  $input disconnect
+  $input connect $net
+  $branch setLocation [dbu [lindex $place 0]] [dbu [lindex $place 1]]
+  $branch setPlacementStatus PLACED
+}
+
 # SRAM clock pins off the tree
 # The macros are clocked ahead of their input registers, which the tree builder would not do for sinks of its
 # own, so their clock pins are taken off the clock net here and joined to the register tree once it stands.
@@ -40,10 +66,10 @@ foreach iterm [$clock_net getITerms] {
 puts "[dict size $macro_clock_pins] macros off the clock tree"
 
 # register tree
-clock_tree_synthesis -buf_list $clock_buffers -no_inverters -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers {*}[clock_tree_options $clock_max_skew]
 estimate_parasitics -placement
 
-# ungated nets of the tree, with their drivers' places and arrivals
+# ungated nets of the tree, with their drivers' places
 set tree_nets {}
 set pending [list $clock_net]
 while {[llength $pending] > 0} {
@@ -57,8 +83,8 @@ while {[llength $pending] > 0} {
     foreach output [$inst getITerms] {
       if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
         lassign [$output getAvgXY] found x y
-        set arrival [mean [clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] slow]]
-        dict set tree_nets [$output getNet] [list [microns $x] [microns $y] $arrival]
+        dict set tree_nets [$output getNet] \
+          [list [microns $x] [microns $y] [$inst getName]/[[$output getMTerm] getName]]
         lappend pending [$output getNet]
       }
     }
@@ -77,28 +103,31 @@ foreach pin [all_registers -clock_pins] {
 
 # SRAM clock pins on the register tree
 # A macro clock pin loads its net like fifty register clock pins, so every macro gets a buffer of its own beside
-# the pin. The buffer joins the tree net nearest in time to the mean arrival at the macro's input registers, less
-# the lead and the buffer's own delay, among the nets whose driver is within reach.
-set macro_targets {}
+# the pin. A branch buffer beside the driver of the chosen tree net drives the long wire to it. Hung straight on a
+# tree net, that wire slowed every register behind the net, by up to 30 ps in the north-west.
+set macro_feeds {}
+set macro_places {}
 set macro_buffers {}
+set macro_branches {}
 dict for {name mterms} $macro_clock_pins {
   set inst [dict get $macro_insts $name]
   set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-  set arrivals {}
+  set pins {}
   foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
     set register [get_full_name $cell]
     if {[dict exists $register_clock_pins $register]} {
-      lappend arrivals [mean [clock_arrival [dict get $register_clock_pins $register] slow]]
+      lappend pins [dict get $register_clock_pins $register]
     }
   }
-  if {[llength $arrivals] == 0} {
+  if {[llength $pins] == 0} {
     error "no register feeds $name"
   }
-  dict set macro_targets $name [list [llength $arrivals] [mean $arrivals]]
+  dict set macro_feeds $name $pins
 
   lassign [[$inst findITerm [lindex $mterms 0]] getAvgXY] found pin_x pin_y
   set pin_x [microns $pin_x]
   set pin_y [microns $pin_y]
+  dict set macro_places $name [list $pin_x $pin_y]
   set nearest ""
   dict for {net place} $tree_nets {
     set distance [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}]
@@ -114,52 +143,105 @@ dict for {name mterms} $macro_clock_pins {
   }
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads -location [list $pin_x $pin_y] \
     -buffer_name macro_clock -net_name macro_clock]
-  dict set macro_buffers $name [$block findInst [get_full_name $buffer]]
+  set branch [insert_buffer -buffer_cell $macro_branch_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
+    -location [lrange [dict get $tree_nets $nearest] 0 1] -buffer_name macro_branch -net_name macro_branch]
+  dict set macro_buffers $name [get_full_name $buffer]
+  dict set macro_branches $name [$block findInst [get_full_name $branch]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The wire to a farther net adds to the buffer's delay, so the choice is made again with the delay measured on
-# the net of the round before.
-foreach round {1 2 3} {
+# The branch wire adds about 0.3 ps a micron at SS to the delay from the tree net to the macro, so the choice is
+# made again with the delay measured in the round before, corrected for the change in distance.
+set macro_tries {}
+foreach round {1 2 3 4} {
+  set arrivals [tree_arrivals $tree_nets]
   set macro_joins {}
-  dict for {name buffer} $macro_buffers {
-    set inst [dict get $macro_insts $name]
-    lassign [dict get $macro_targets $name] count registers
-    set input [$buffer findITerm A]
-    set macro_pin [get_pins [$inst getName]/[lindex [dict get $macro_clock_pins $name] 0]]
-    set delay [expr {[mean [clock_arrival $macro_pin slow]] - [lindex [dict get $tree_nets [$input getNet]] 2]}]
-    set target [expr {$registers - $macro_clock_lead - $delay}]
-    lassign [$input getAvgXY] found x y
-    set best ""
+  dict for {name branch} $macro_branches {
+    lassign [dict get $macro_places $name] pin_x pin_y
+    set registers [mean_arrival [dict get $macro_feeds $name]]
+    set macro_pin [get_pins [[dict get $macro_insts $name] getName]/[lindex [dict get $macro_clock_pins $name] 0]]
+    set macro_arrival [mean [clock_arrival $macro_pin slow]]
+    set input [$branch findITerm A]
+    set joined [$input getNet]
+    lassign [dict get $tree_nets $joined] net_x net_y
+    set joined_distance [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}]
+    set delay [expr {$macro_arrival - [dict get $arrivals $joined]}]
+    lappend macro_joins [list $name [$joined getName] $joined_distance $registers $macro_arrival]
+    if {![dict exists $macro_tries $name] || $joined ni [dict get $macro_tries $name]} {
+      dict lappend macro_tries $name $joined
+    }
+
+    set misses {}
     dict for {net place} $tree_nets {
-      lassign $place net_x net_y arrival
-      if {abs($net_x - [microns $x]) + abs($net_y - [microns $y]) > $macro_clock_reach} {
-        continue
+      lassign $place net_x net_y
+      set distance [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}]
+      if {$distance <= $macro_clock_reach} {
+        set arrival [expr {[dict get $arrivals $net] + $delay + 0.3 * ($distance - $joined_distance)}]
+        lappend misses [list [expr {abs($registers - $macro_clock_lead - $arrival)}] $net]
       }
-      set miss [expr {abs($arrival - $target)}]
+    }
+    if {[llength $misses] == 0} {
+      error "no tree net within $macro_clock_reach um of the clock pin of $name"
+    }
+    set misses [lsort -real -index 0 $misses]
+    foreach candidate [lrange $misses 0 2] {
+      set net [lindex $candidate 1]
+      if {$net ni [dict get $macro_tries $name]} {
+        dict lappend macro_tries $name $net
+      }
+    }
+    set best [lindex $misses 0 1]
+    if {$best ne $joined} {
+      join_branch $branch $best [dict get $tree_nets $best]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "round $round"
+  foreach join $macro_joins {
+    puts [format "  %-48s %-26s %5.1f um, registers %6.1f ps, macro %6.1f ps" {*}$join]
+  }
+}
+
+# The nets lie 20 to 40 ps apart in arrival, so the nets that came closest in the rounds are timed again with each
+# size of the buffer at the pin, and the closest pair is kept.
+dict for {name branch} $macro_branches {
+  set registers [mean_arrival [dict get $macro_feeds $name]]
+  set macro_pin [get_pins [[dict get $macro_insts $name] getName]/[lindex [dict get $macro_clock_pins $name] 0]]
+  set buffer [dict get $macro_buffers $name]
+  set best ""
+  foreach net [dict get $macro_tries $name] {
+    join_branch $branch $net [dict get $tree_nets $net]
+    estimate_parasitics -placement
+    foreach cell $clock_buffers {
+      replace_cell $buffer $cell
+      set miss [expr {abs($registers - $macro_clock_lead - [mean [clock_arrival $macro_pin slow]])}]
       if {$best eq "" || $miss < $best_miss} {
-        set best $net
+        set best [list $net $cell]
         set best_miss $miss
       }
     }
-    if {$best eq ""} {
-      error "no tree net within $macro_clock_reach um of the clock pin of $name"
-    }
-    if {$best ne [$input getNet]} {
-      $input disconnect
-      $input connect $best
-    }
-    lappend macro_joins [list $name [$best getName] $count $registers]
   }
-  estimate_parasitics -placement
+  lassign $best net cell
+  join_branch $branch $net [dict get $tree_nets $net]
+  replace_cell $buffer $cell
 }
+detailed_placement
+estimate_parasitics -placement
+
 set lines {}
-foreach join $macro_joins {
-  lassign $join name net count registers
+dict for {name branch} $macro_branches {
+  lassign [dict get $macro_places $name] pin_x pin_y
+  set net [[$branch findITerm A] getNet]
+  lassign [dict get $tree_nets $net] net_x net_y
+  set registers [mean_arrival [dict get $macro_feeds $name]]
   set pin [get_pins [[dict get $macro_insts $name] getName]/[lindex [dict get $macro_clock_pins $name] 0]]
-  lappend lines [format "%-48s %-26s %4d registers at %6.1f ps, macro at %6.1f ps" $name $net $count \
-    $registers [mean [clock_arrival $pin slow]]]
+  set arrival [mean [clock_arrival $pin slow]]
+  set buffer [[[$block findInst [dict get $macro_buffers $name]] getMaster] getName]
+  lappend lines [format "%-44s %-22s %5.1f um %-18s %3d registers at %5.1f ps, macro at %5.1f ps, lead %4.1f ps" \
+    $name [$net getName] [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}] $buffer \
+    [llength [dict get $macro_feeds $name]] $registers $arrival [expr {$registers - $arrival}]]
 }
 set channel [open $reports/cts_macro_joins.rpt w]
 puts $channel [join $lines \n]

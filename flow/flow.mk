@@ -11,7 +11,7 @@ PYTHON            ?= $(or $(PYTHON_EXE),python3)
 
 LAYOUT_ENV         = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT) NETLIST=$(FLOORPLAN_NETLIST) \
                      SDC_FILES="$(LAYOUT_SDC)"
-LAYOUT_COMMON      = flow/settings.tcl flow/load.tcl
+LAYOUT_COMMON      = flow/settings.tcl flow/load.tcl tools/layout_hooks.tcl
 LAYOUT_CONSTRAINTS = $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
 
 # Each stage runs again only when the checksum of its inputs changes, not their dates. The previous stage is

@@ -1,6 +1,7 @@
 # Libraries, constraints and checks shared by every stage
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source [file dirname $flow_dir]/tools/layout_hooks.tcl
 set platform $::env(PLATFORM_DIR)
 set layout_dir $::env(LAYOUT_DIR)
 file mkdir $layout_dir/reports

@@ -32,12 +32,15 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -offset [strap_offset $core_width]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $strap_layer] -max_columns 2 -min_width_layers {M3 M4 M5 M6 M7 M8}
+add_pdn_connect -grid core -layers [list M2 $strap_layer] -max_columns 2 {*}[via_stack_options {M3 M4 M5 M6 M7 M8}]
 
 # macros
+# The macro grid keeps its margin to a hair over the outline. With the placement halo as its margin, the core
+# straps that pass within 1.08 um of data macros 4 and 6 were cut beside them and replaced by extra straps in
+# the merge channels, which broke the M9 spacing and put a third column of via stacks along the pin edges.
 define_pdn_grid -name macros -macro -cells [list $filter_master $merge_master] -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers [list M4 $strap_layer] -max_columns 2 -min_width_layers {M5 M6 M7 M8}
+  -halo [lrepeat 4 $macro_grid_halo]
+add_pdn_connect -grid macros -layers [list M4 $strap_layer] -max_columns 2 {*}[via_stack_options {M5 M6 M7 M8}]
 
 # The grid generator drops the row segments that no strap pair reaches, so the row area is counted before
 # and after it.

@@ -1,6 +1,7 @@
 # Hand-off views of the final database, one session for the design views and one for each corner
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source [file dirname $flow_dir]/tools/layout_hooks.tcl
 set platform $::env(PLATFORM_DIR)
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
@@ -41,7 +42,7 @@ if {$::env(VIEWS_PART) eq "design"} {
     read_sdc $::env(VIEWS_SDC_DIR)/${top_module}_$mode.sdc
   }
   foreach mode $::env(VIEWS_MODES) {
-    write_sdc -mode $mode $views_dir/${top_module}_$mode.sdc
+    write_mode_constraints $mode $views_dir/${top_module}_$mode.sdc
   }
 
   # constraints for the timing models
