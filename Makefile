@@ -65,7 +65,7 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/layout/final.gds
 	cp $< $@
 
 # The final stage writes its database beside the DEF.
-$(VIEWS_DESIGN) &: $(BUILD)/layout/final.def flow/views.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_DESIGN) &: $(BUILD)/layout/final.def flow/views.tcl flow/settings.tcl tools/layout_hooks.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_PART=design VIEWS_CORNER=$(firstword $(VIEWS_CORNERS)) \
 	  $(PNR) -threads $(VIEWS_THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/design.log 2>&1 \
@@ -89,6 +89,8 @@ SIGNOFF_OWN  := $(BUILD)/signoff/own
 SIGNOFF_ONLY ?=
 # A whole run of about 110,000 instances with fill needs about 36 GB at four jobs, and more at eight.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures.
+SIGNOFF_RECORD ?=
 SIGNOFF_DEF  := $(shell python3 -c "import tomllib;print(tomllib.load(open('signoff/iocu.toml','rb'))['files']['def'])")
 
 # The command reads the layout that its configuration names, so the own checks must look at the same one.
@@ -111,7 +113,7 @@ signoff: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
 signoff-parts:
 	@rm -rf $(SIGNOFF_OWN) && mkdir -p $(SIGNOFF_OWN)
 	$(call signoff_part,sign-off,$(SIGNOFF) run signoff/iocu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
-	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)))
+	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(filter 1,$(SIGNOFF_RECORD)),--record))
 	$(call signoff_part,floorplan,$(MAKE) --no-print-directory check-floorplan-final)
 	$(call signoff_part,targets,$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(BUILD)/layout/final.def)
 	$(call signoff_part,scan,$(MAKE) --no-print-directory check-scan-final)

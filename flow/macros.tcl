@@ -119,6 +119,12 @@ create_blockage -region [list $room_x $room_y [expr {$room_x + $room_width}] [ex
 puts [format "room for the change: %.1f x %.1f um at (%.1f, %.1f), density at most %.0f%%" \
   $room_width $room_height $room_x $room_y [expr {100 * $eco_room_density}]]
 
+# narrow rows
+# A row piece narrower than a strap pair (half the strap pitch and one strap width) lacks one of the nets, and
+# the grid generator feeds it with an extra strap that breaks the M9 spacing to its neighbours. The slots
+# beside the merge mask macro are such pieces, so rows that narrow are left out.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {$strap_pitch / 2 + $strap_width}]
+
 # macro checks
 set manufacturing_grid [[ord::get_db_tech] getManufacturingGrid]
 set m4_tracks [lrange [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] 0 1]

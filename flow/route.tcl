@@ -51,7 +51,37 @@ report_checks -path_delay max -scenes slow -group_path_count 200 -format end -di
 # repair on the global routes
 # The router follows every net that the repairs and the legalizer touch, and routes them again at the end.
 global_route -start_incremental
-repair_design
+
+# port buffers
+# Each port that switches meets a buffer or an inverter before any other logic, so that the chip sees one known
+# load or drive at every pin. Placement repair has given most ports one (hold buffers do not count), and a buffer
+# on every port at placement moved the cells enough to overflow the centre band, so only the ports still without
+# one get it here, beside their pin, ahead of the repairs that then size it and mend the hold and setup it
+# changes. The clock has its tree, and the scan enable, constant in both modes, its own buffer tree.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getName] in {clk scan_en} || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(CK)?(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+      -location [list [microns $x] [microns $y]] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers"
+
+# Routed wires came out longer than the global routes on a few nets, which then broke the slew limit after
+# extraction (11 pins at 374 ps against 320 ps), so slew and load are repaired with a margin.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 if {[sta::worst_slack -max] < 0} {
   unset_dont_use $dont_use_cells
@@ -80,7 +110,9 @@ report_vt_share $reports/route_vt.rpt $slvt_share_limit
 # Decap cells carry M1 shapes of their own, so the rows are filled before detailed routing, which then keeps its
 # wires clear of them. Filler goes in with them because decaps alone leave gaps that no decap fits.
 # The room kept free for the next stepping's change is a placement blockage, which filler would leave empty. The
-# blockage has served placement and goes, and the change takes out the filler where it needs the sites.
+# blockage has served placement and goes, and the change takes out the filler where it needs the sites. A
+# blockage put back over the filled rows fails the placement check, so the room is held to its cell density by
+# the floorplan check against the starting floorplan.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

@@ -47,6 +47,7 @@ set strap_pitch 6.48
 set grid_row_loss 0.01
 set strap_layer M9
 set signal_layers {M1 M7}
+set macro_grid_halo 0.01
 
 # room for the wide-share change beside the presence decode
 set eco_cells 300
@@ -59,6 +60,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75
 set critical_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TAPCELL*}
 set slvt_share_limit 0.25
 set max_fanout 32
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # clock tree
 # Clock wires are estimated on M5 instead of the platform's average, which is nearly three times as resistive.
@@ -68,11 +70,16 @@ set clock_max_skew 25
 set port_skew_limit 30
 
 # The macros are clocked this far ahead of their input registers at SS, so that skew covers most of their 50 ps
-# input hold. At FF the lead shrinks to about 60%. The paths into the macros can afford it: with this lead they
-# keep over 130 ps of setup slack at SS, and the paths out of them over 440 ps.
+# input hold. At FF the lead shrinks to about 60%. The read addresses of the merge macros are the tightest paths
+# that pay for it, and with this lead they keep about 15 ps of setup slack at SS after repair. The paths out of
+# the macros keep over 430 ps.
 set macro_clock_lead 60
-set macro_clock_reach 80
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_branch_buffer BUFx8_ASAP7_75t_L
+
+# The clock pins of the north filter macros face the north edge, and the nearest tree nets that are early enough
+# for them lie about 100 um away.
+set macro_clock_reach 110
 
 # Hold is repaired to a margin, because the routed clock and data wires will differ from the placement estimate.
 # The tree builder expects routing to add up to 27 ps of skew at worst, which few short paths see in full, and
@@ -89,10 +96,10 @@ set bottom_clock_layer M4
 set routing_adjustments {M2-M3 0.20 M4-M7 0.0}
 set congestion_iterations 100
 
-# M2 stays one or two tracks short on up to 100 gcell edges after the clock tree. They lie under the via stacks of
-# the M9 straps, along the band over merge data macro 6 and in the 2 um slot between the south filter macros and
-# the merge macros, where no other layer takes their wires. Moving the strap pattern or the merge macros clears
-# them, so until then that many are let through.
+# M2 stays a track short on about 40 gcell edges after the clock tree, and on 15 to 30 after repair. They lie in
+# the via stack columns of the M9 straps over and above the merge data macros, and in the slot between the south
+# filter macros and the merge macros. Each of them still has free tracks inside the M2 reserve, and detailed
+# routing closes them, so up to 100 are let through.
 set overflow_edges_allowed 100
 
 # decaps and filler

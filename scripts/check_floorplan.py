@@ -333,7 +333,7 @@ def check_macros(check, design, settings, sizes):
     return boxes
 
 
-def check_keepouts(check, design, settings, sizes, macro_boxes):
+def check_keepouts(check, design, settings, sizes, macro_boxes, start=None):
     halo = float(settings["macro_halo"])
     keepouts = [[b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo] for b in macro_boxes.values()]
     cells = 0
@@ -360,6 +360,12 @@ def check_keepouts(check, design, settings, sizes, macro_boxes):
     if inside:
         check.fail(f"{len(inside)} cells in macro keep-outs or blockages, such as {inside[:3]}")
     rooms = [b for b in design.blockages if b["placement"] and b["partial"] is not None]
+    # The routing stage lifts the room's blockage for the filler, so a routed layout is held to the room of the
+    # floorplan that it started from.
+    if not rooms and start is not None:
+        rooms = [b for b in start.blockages if b["placement"] and b["partial"] is not None]
+        if rooms:
+            check.note("room taken from the starting floorplan, since this layout has no blockage of its own")
     room_density = 100 * float(settings["eco_room_density"])
     if not any(abs(b["partial"] - room_density) < 0.5 for b in rooms):
         check.fail(f"no partial placement blockage of {room_density:.0f}% for the change's room")
@@ -367,12 +373,14 @@ def check_keepouts(check, design, settings, sizes, macro_boxes):
         area = (room["rect"][2] - room["rect"][0]) * (room["rect"][3] - room["rect"][1])
         cell_area = 0.0
         for component in design.components.values():
-            if component["placed"] and component["master"] in sizes:
+            if component["placed"] and component["master"] in sizes \
+                    and not re.match(r"(FILLER|DECAP|TAPCELL)", component["master"]):
                 cell = box(component, sizes)
                 if overlaps(cell, room["rect"]):
                     cell_area += ((min(cell[2], room["rect"][2]) - max(cell[0], room["rect"][0]))
                                   * (min(cell[3], room["rect"][3]) - max(cell[1], room["rect"][1])))
-        check.note(f"room at {room['rect']}: cells fill {100 * cell_area / area:.0f}% (cap {room['partial']:.0f}%)")
+        check.note(f"room at {room['rect']}: logic cells fill {100 * cell_area / area:.0f}% (cap {room['partial']:.0f}%,"
+                   " filler and decaps left out)")
     check.note(f"{cells} placed cells outside the keep-outs")
 
 
@@ -536,7 +544,7 @@ def main(argv=None):
     check = Check()
     check_utilization(check, start, settings, sizes)
     macro_boxes = check_macros(check, design, settings, sizes) or {}
-    check_keepouts(check, design, settings, sizes, macro_boxes)
+    check_keepouts(check, design, settings, sizes, macro_boxes, start)
     check_pins(check, design, settings)
     check_chains(check, design, settings)
     check_layers(check, design, settings)
