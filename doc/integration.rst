@@ -8,16 +8,16 @@ are specified in the interface specification, "Interface of the I/O
 coherency unit".
 
 The height is fixed by the two filter macro rows and the centre band, and the
-width follows from the cell area at 56% utilization, so the width moves a
-little with every netlist until the design is frozen.
+width follows from the cell area at 56% utilization. The outline below is
+that of the frozen RTL (plan, RTL freeze).
 
 ========================  =======================  ==========================
 figure                    value                    from
 ========================  =======================  ==========================
-die                       190.242 x 222.480 um     floorplan of run 010
-core                      185.922 x 218.160 um     floorplan of run 010
+die                       193.644 x 222.480 um     floorplan of run 014
+core                      189.324 x 218.160 um     floorplan of run 014
 core margin               2.16 um                  flow setting
-starting utilization      55.9%                    floorplan of run 010
+starting utilization      55.9%                    floorplan of run 014
 ========================  =======================  ==========================
 
 Clock and reset
@@ -25,9 +25,10 @@ Clock and reset
 
 ``clk`` is the only clock, 1.0 GHz in functional mode and 100 MHz in scan
 shift. Its pin is at the centre of the south edge. The block's own tree is
-balanced from the die centre, and its insertion delay will be in the Liberty
-views for the chip tree to balance against. The tree has not been built yet,
-so the insertion delay is not known.
+balanced from the die centre. Its insertion delay is 294 to 399 ps (mean 337
+ps) at SS and 177 to 242 ps (mean 205 ps) at FF by the clock tree stage's
+placement estimates of run 014, and the Liberty views carry the routed
+figures for the chip tree to balance against.
 
 ``rst_n`` is active low and may fall at any time. It is synchronized inside
 the unit (asserted at once, released on the second rising edge of ``clk``),
@@ -36,7 +37,10 @@ together with the far sides of its AXI ports (the I/O fabric and the memory
 controller) and with the clusters' update and report endpoints. A reset drops
 every request in flight on both sides, and the update credit counters restart
 at their reset value, so the clusters' update buffers must be empty when the
-reset ends. After a reset the unit clears its filter for 256 cycles, and
+reset ends. The chip's reset sequencing must also hold ``rst_n`` low until
+every cluster has written back its dirty shareable lines and dropped every
+shareable line from its L2, because the unit's filter is empty after reset
+and a line left in an L2 would miss every later update. After a reset the unit clears its filter for 256 cycles, and
 its ready outputs rise only after edge 259, counting the first rising edge
 with ``rst_n`` high as edge 1 (interface specification, section "Reset and
 filter clear").
@@ -73,10 +77,18 @@ Clusters
 
 UPDATE_CREDITS is 16 on each of the four update ports. Each cluster must
 hold 16 beats of buffering on its update port and return one credit
-(``updN_credit`` high for one cycle) for every beat it has consumed. A beat
-costs one credit whatever its op, and the unit never sends without one. At
-one beat a cycle, a cluster that returns each credit within 16 cycles of
-taking the beat never slows its port.
+(``updN_credit`` high for one cycle) for every beat, in beat order. The
+credit of an update beat is returned only once the beat's bytes are visible
+to every load of the cluster's cores, and that of an invalidate or report
+done once the beat is taken. A beat costs one credit whatever its op, and the
+unit never sends without one. At one beat a cycle, a cluster that returns
+each credit within 16 cycles of taking the beat never slows its port.
+
+The unit answers a write that updated a cluster only after those credits
+have come back, so a device may signal its cores as soon as it sees the
+write response. A cluster that applies its updates slowly therefore delays
+the write responses of the whole unit, not only of the writes that went to
+it, because responses leave in order.
 
 The ordering of the unit holds only if each cluster keeps the obligations
 listed in the interface specification, section "Obligations of the
@@ -138,8 +150,8 @@ Scan
 ----
 
 Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
-by location, within 5% of each other in length. Run 010 stitched 944 flops a
-chain, so a full load takes about 9.4 us in shift. The ``shift`` mode holds
+by location, within 5% of each other in length. Run 014 stitched 973 or 974
+flops a chain (15,583 in all), so a full load takes about 9.7 us in shift. The ``shift`` mode holds
 ``scan_en`` at 1 with ``clk`` at 100 MHz, which also opens every clock gate.
 The ``func`` mode holds ``scan_en`` at 0. The two reset synchronizer flops are
 not on a chain, so ``rst_n`` must be held high during shift and capture.
@@ -147,15 +159,15 @@ not on a chain, so ``rst_n`` must be held high during shift and capture.
 Hand-off views
 --------------
 
-These views will be built from the routed database, for the base and the
-ECO revision alike. The design has been placed but not yet routed, so none of
-them exists yet.
+``make views`` builds these views from the routed database into
+``build/views/``, for the base and the ECO revision alike. Each Liberty model
+is written in a session of its own, from constraints without driving cells.
 
 * GDS of the block
 * LEF abstract with pins and obstructions
-* Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+* Liberty timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
 * the routed Verilog netlist, with scan
-* SPEF parasitics
+* SPEF parasitics for each corner
 * SDC for the ``func`` and ``shift`` modes
 
 The macros have typical-only timing models, so timing in these views is an

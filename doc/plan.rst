@@ -434,6 +434,29 @@ north row      2,539        3,547        71.6%
 The band was the concern of the plan (about 80% at the start in the first
 estimate). With the netlist's area it is no denser than the macro rows.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 7578759, after the first pass through routing,
+GDS and a whole sign-off run. That commit added the wait of write responses
+for update credits. The outline below is what 56% starting utilization gives
+on the frozen netlist, measured by the floorplan of the clean-checkout build
+behind the sign-off run (run 014).
+
+==========================  ========================================
+figure                      frozen netlist
+==========================  ========================================
+cells at synthesis          54,548, of which 15,585 registers
+scan flops                  15,583 (the two synchronizer flops stay out)
+standard-cell area (scan)   9,418 um2
+die                         193.644 x 222.480 um, 43,081.9 um2
+core                        189.324 x 218.160 um, 41,302.9 um2
+starting utilization        55.9%
+==========================  ========================================
+
+Later changes to the RTL need a reason from a report, a review or a failing
+test, and are made as an ECO where the stepping asks for one.
+
 Pins
 ~~~~
 

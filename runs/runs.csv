@@ -17,3 +17,4 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 011,2026-12-20,eda1a45,place,-1.8,-0.0018,-0.0,7617 tracks (global route),,9797,flow of 010 on the committed RTL from a clean clone; 3.6% SLVT; placed netlist proved equal to the RTL; 16 chains of 956 to 957
 012,2026-12-20,eda1a45,cts,4.1,0,10.0,,,10382,clock tree from the die centre; SRAMs on own buffers 41-85 ps ahead at SS; 4812 hold buffers; port registers within 18.4 ps of the mean
 013,2026-12-20,eda1a45,route,-160.1,-3.274,-72.0,101 tracks on 85 edges,79,10589,first route to GDS on an earlier tree; M6 shorts along the M9 strap over merge data macro 6; routing and LVS fail
+014,2026-12-20,b8276a4,signoff,6.5,0,6.1,34 edges (global route),0,10871,first whole sign-off from a clean clone; FAIL on ir (33.0%) electrical (201 ports without buffer; 11 slew pins) and record
