@@ -134,8 +134,9 @@ records.
        that skew covers most of the hold, up to two hold buffers a pin are
        budgeted, and figures that rest on these views are marked as
        estimates.
-     - the first clock tree run, with the hold buffer count at FF (not yet
-       run)
+     - the clock tree runs: 4,812 hold buffers at the tree in run 012, most
+       of them on scan inputs and input ports, and 7,736 over the tree and
+       routing stages of run 015
    * - R12
      - A dirty evict was written back after its report done. Cluster 0
        holds B dirty and evicts it, and the unit clears its presence. An I/O

@@ -357,13 +357,23 @@ each with 50 ps of hold at every corner in the typical view. At FF (0.77 V,
 5% early derate, against 50 ps plus 8 ps of hold uncertainty. Each pin is
 short by about 21 ps at zero skew, and one ``HB1xp67`` gives 17 ps at FF.
 
-We clock the macros about 30 ps ahead of the registers that feed them, which
-turns the 21 ps shortfall into 9 ps of surplus. The cost falls on the macro
-input setup paths, which have hundreds of picoseconds to spare, and the read
-paths gain the same 30 ps. Where the tree cannot clock a macro early, up to
-two hold buffers a pin are budgeted, 6,812 cells and 397 um2 at most. These
-are estimates on the typical macro view, and the first clock tree run at FF
-gives the real count.
+We clock the macros ahead of the registers that feed them, which turns the
+21 ps shortfall into a surplus. Where the tree cannot clock a macro early, up
+to two hold buffers a pin are budgeted, 6,812 cells and 397 um2 at most.
+
+The clock tree stage builds the tree for the registers alone and then hangs
+each macro on a buffer of its own, driven through a branch buffer from the
+tree net whose arrival lies closest to 60 ps before the mean arrival at the
+macro's input registers (runs 012 and 014). At SS the leads came out at 51 to
+72 ps after routing, and at FF at 28 to 45 ps, because the lead shrinks with
+the tree's delay. The cost falls on the macro input setup paths. The filter
+macros' inputs keep over 130 ps, but the merge macros' read addresses are the
+tightest of them and keep only about 15 ps at SS after repair, so the lead
+cannot grow there. The read paths gain the lead. The clock tree and routing
+stages together placed 7,736 hold buffers in run 015, over the budget of
+two a macro pin. In run 012 most of them went to the scan inputs and the
+input ports, whose hold starts from the full uncertainty. These figures rest on the
+typical macro view and are estimates.
 
 Floorplan
 ---------

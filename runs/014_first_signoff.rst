@@ -50,7 +50,9 @@ Causes and what followed:
   on a 40 um array (scripts/power_sources.py). The fix is a horizontal strap layer that ties the M9 straps
   together (M8, which run 008 could not connect to the rails), and it is open.
 * Record. The run had no row to compare against. The next run records one.
-* The floorplan check now reads the room's blockage, which the routing stage puts back after the filler, and
-  the clock tree was rebalanced (north port registers +15.7 ps at SS on the placement estimate).
+* The floorplan check now holds a routed layout to the change's room of its starting floorplan, because the
+  routing stage lifts that blockage for the filler (a blockage put back over the filled rows failed the
+  placement check), and the clock tree was rebalanced (north port registers +15.7 ps at SS on the placement
+  estimate).
 
 Not run here: ``make views`` (built from the same layout afterwards, in two minutes), and no ECO.
