@@ -138,13 +138,20 @@ Power
 
 The block uses M1 to M7 for signals and takes its supply on M9 straps, 1.0 um
 wide, VDD and VSS alternating at half of a 6.48 um pitch. M8 carries only the
-via stacks from the rails to M9. The chip grid connects to the M9 straps. The
-static IR-drop limit of 3% per rail is shared with the chip. The block keeps
-its own drop within 1.5%, so the chip grid down to the block's straps may
-take the other 1.5%. The block draws about 130 mA at 0.63 V, of which 98 mA
-is the 17 macros. Both figures are estimates (the macro figures rest on
-their typical views) until the power and IR analysis on the workload's
-activity.
+via stacks from the rails to M9. The static IR-drop limit of 3% per rail is
+the specification's, shared with the chip. On the workload of the testbench
+the block draws 153.6 mW at TT (run 015), 133.8 mW of it in the 17 macros,
+which are counted at 6 mW a filter macro and 1.5 mW a merge macro on top of
+their typical views, so the figure is an estimate.
+
+The drop analysis feeds the grid from bumps of 16 um on a 40 um array, VDD
+and VSS alternating like a checkerboard and centred on the die
+(``signoff/iocu_power.toml``, written by ``scripts/power_sources.py``). The
+chip's bump map must give the block at least that. With it the drop is 33%
+(run 015), far over the limit, because the M9 straps all run north to south
+and a strap that no bump covers is fed through the cell rails. The block
+needs a horizontal strap layer on M8 before it can be integrated, and the
+chip should expect the grid to change.
 
 Scan
 ----

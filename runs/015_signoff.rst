@@ -52,4 +52,4 @@ have taken some of it. Neither was isolated in this run. The slew misses moved t
 setup repair adds after the slew repair. Run 016 tried a second port-buffer pass after the repairs.
 
 Not run here: the views (built from the same layout in another folder), the ECO, and the VSS drop with the
-new feed points, which is run on the same layout separately.
+new feed points, which run 017 gives (34.0%).
