@@ -51,5 +51,9 @@ to -3.9 ps. The port buffers sit on these input paths, and the new tree is a lev
 have taken some of it. Neither was isolated in this run. The slew misses moved to the inputs of buffers that
 setup repair adds after the slew repair. Run 016 tried a second port-buffer pass after the repairs.
 
+``runs/route.png`` and ``runs/congestion.png`` come from the build in the other folder. Its congestion map
+reads 47 gcell edges over capacity on the first global route, nearly all on M2 (46 tracks), against 27 after
+the routing stage's repair.
+
 Not run here: the views (built from the same layout in another folder), the ECO, and the VSS drop with the
 new feed points, which run 017 gives (34.0%).

@@ -13,6 +13,9 @@ the filter and nine `fakeregfile_64x64` for the merge buffer).
 
 ![routed layout](runs/route.png)
 
+The picture and `runs/congestion.png` come from a build of commit f208ae5 whose
+stage figures equal those of run 015.
+
 ## Targets and results
 
 The RTL is frozen at commit 7578759 (doc/plan.rst, RTL freeze). Unless a row
@@ -85,9 +88,10 @@ Open:
   017). The grid has north-south M9 straps only,
   so a strap that no bump covers is fed through the cell rails. A horizontal
   M8 layer is needed, and run 008 could not connect it to the rails.
-* The global route still leaves 27 gcell edges of M2 one track short, in the
-  via stack columns over the merge macros; detailed routing closes them
-  (`runs/congestion.png`).
+* The first global route overflows on 47 gcell edges, nearly all M2 one
+  track short in the via stack columns over the merge macros
+  (`runs/congestion.png`), and 27 remain after repair. Detailed routing closes
+  them (run 015).
 * Surviving mutants: two carries of the 32-bit status counters (beyond 2^29
   events), the reset value of the tracker's allocation number (used only as
   a difference), the piece counter's low bit at a count that a push never
