@@ -72,3 +72,8 @@ max = 2.0
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 10
+
+# outline at RTL freeze: 56% starting utilization gives a die of 193.644 x 222.480 um
+[[goal]]
+figure = "die_area_um2"
+max = 43100
