@@ -41,6 +41,12 @@ ci-layout: place
 ci-tests: place
 	python3 -m pytest -q tests
 
+# formal answers to the mutants that no bench run reaches, outside CI (about three minutes); mutant 29 is a
+# listed miss, so the target fails until it is proved
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --out $(BUILD)/mutant_proofs
+
 # hand-off views of the final layout
 VIEWS            := $(BUILD)/views
 VIEWS_WORK       := $(VIEWS)/work

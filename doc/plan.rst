@@ -802,6 +802,71 @@ e02531b) was proved equal to its RTL. The same proof on later netlists ends
 inconclusive already between the RTL and synthesis, so they are not yet
 proved.
 
+Mutants that the bench does not catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit 3499d80 the sign-off mutant check catches 26 of its 30 mutants
+over all modules and 19 of 20 in control logic, and five survive. None of
+them shows in a run of a few seconds, and the bench drives only the unit's
+ports, so it cannot preset a counter near its carry. We answer them with
+formal checks instead, which ``python3 scripts/mutant_proofs.py`` runs with
+Yosys, SymbiYosys and ABC in about three minutes. Each check that passes on
+the RTL is also run on a mutation that it must reject, and the script fails
+when any result differs from the expected one.
+
+======  ===========================  ==================================  ===============
+mutant  change                       check                               result
+======  ===========================  ==================================  ===============
+25      the carry into bit 29 of     every counter reads back its        caught
+        INVALIDATE_COUNT ignores     value plus its events, modulo
+        bits 3 to 16                 2^32, from any start value
+27      the carry into bit 29 of     the same                            caught
+        MISS_COUNT ignores bit 13
+5       bit 0 of the piece count     the inbound port is equal with      proved equal
+        plus one is cleared where    and without the mutant while a
+        the piece queue is marked    piece is taken only with room,
+        full                         and the tracker takes an inbound
+                                     piece only with room
+29      the allocation number        the tracker is equal with and       not proved
+        resets to 8 instead of 0     without the mutant
+100     the direct-write test of     none                                open
+        the inbound port ignores
+        that the head has sent all
+        its W beats
+======  ===========================  ==================================  ===============
+
+The counter mutants need about 2^29 events before they change a value,
+which is more than half a second of the unit's time at one event a cycle.
+The counter check starts from any counter value and any events, so it
+covers the carries that the bench never reaches. It finds each of the two
+mutants within four cycles.
+
+Mutant 5 can only matter when a piece is taken into a full queue. The
+equivalence check of the inbound port therefore takes a piece only while
+the port shows room, and a second check proves that the tracker keeps that
+rule from any state after one reset cycle. That proof needs two invariants,
+which are checked with it, namely that every entry of the order queue and
+the chosen source have at most one bit set. The same change in the piece
+count itself is found unequal within 12 cycles.
+
+We expect mutants 29 and 100 to change no output of the unit, but neither
+is proved. The allocation numbers are only compared as a difference to the
+oldest open claim, so a constant offset cancels as long as a claim is closed
+only while one is open. At the tracker's own ports that is not given, and a
+``claim_done`` with no open claim shows a difference within six cycles, so a
+proof has to take in the filter control as well. Its check stays in the
+script, where it is the one result that differs. For mutant 100, once the
+head has sent its last direct beat, the next beat in the inbound piece
+queue belongs to a later piece, whose tracker entry differs from the head's
+until the head retires. The entry compare then holds the beat back. That
+argument spans the inbound port, the tracker and the memory issue, and no
+proof of it has been tried.
+
+The equivalence checks start both designs from all zeros, as the sign-off
+proofs do. They take every clock gate as a load enable of the registers
+behind it, which is exact for cycle-based logic, and they leave the RTL's
+assertions out.
+
 Figures and what measures them
 ------------------------------
 
