@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, straps on M9, via stacks down to the rails and the macros' M4 pins
+# Power grid: M1 and M2 rails, a mesh of M8 and M9 straps, via stacks down to the rails and the macros' M4 pins
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -16,10 +16,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # inside the keep-outs at a core of 184.5 um), and a strap pair at half the pitch needs 4.24 um. The pattern is
 # centred on the core, so the end strips get both nets too.
 # The stacks down to the rails keep M3 to M7 at their least width, so that they take few signal tracks.
-# Horizontal straps on M8 were left out. M8 runs along the rails, so each strap lies over the whole length of
-# the rows beneath it, and the grid generator made no stack to M9 for the rails under or next to a strap, which
-# stayed unconnected (PDN-0179). That held for straps 0.04 to 0.24 um wide, each centred on a rail of its own
-# net, and with vias from M2 to M8 as well.
+# M8 straps run across the M9 straps, so that a strap that no bump reaches is fed along M8 from its neighbours.
+# M8 runs along the rails, so an M8 strap laid over a rail hides that rail from every M9 strap above it, and the
+# rail's stacks are dropped. The straps therefore lie midway between two rails, narrow enough to clear the
+# stacks' M8 pads on either side, and we make up for their width with their number.
 proc strap_offset {length} {
   global strap_pitch strap_width
   set pairs [expr {int(($length - $strap_pitch / 2 - $strap_width) / $strap_pitch) + 1}]
@@ -31,16 +31,46 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -offset [strap_offset $core_width]
+add_pdn_stripe -grid core -layer $mesh_layer -width $mesh_width -pitch $mesh_pitch -offset [expr {$row_height / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer] -max_columns 2 {*}[via_stack_options {M3 M4 M5 M6 M7 M8}]
+add_pdn_connect -grid core -layers [list $mesh_layer $strap_layer] -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
 
 # macros
-# The macro grid keeps its margin to a hair over the outline. With the placement halo as its margin, the core
-# straps that pass within 1.08 um of data macros 4 and 6 were cut beside them and replaced by extra straps in
-# the merge channels, which broke the M9 spacing and put a third column of via stacks along the pin edges.
-define_pdn_grid -name macros -macro -cells [list $filter_master $merge_master] -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_grid_halo]
-add_pdn_connect -grid macros -layers [list M4 $strap_layer] -max_columns 2 {*}[via_stack_options {M5 M6 M7 M8}]
+# The macro grids keep their margin to a hair over the outline. With the placement halo as their margin, the
+# core straps that pass within 1.08 um of data macros 4 and 6 were cut beside them and replaced by extra straps
+# in the merge channels, which broke the M9 spacing and put a third column of via stacks along the pin edges.
+# Over a macro the M8 straps lie midway between its M4 supply lines, as they do between the rails, so each macro
+# has its own grid with the offset and pitch of its own lines.
+proc supply_line_gap {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set centres {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set centres [lsort -integer -unique $centres]
+  set pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
+  return [list [microns [expr {[lindex $centres 0] + $pitch / 2}]] [microns $pitch]]
+}
+foreach {grid master width} [list filter_macros $filter_master $filter_mesh_width \
+                                  merge_macros $merge_master $merge_mesh_width] {
+  lassign [supply_line_gap $master] offset line_pitch
+  define_pdn_grid -name $grid -macro -cells [list $master] -voltage_domains CORE \
+    -halo [lrepeat 4 $macro_grid_halo]
+  add_pdn_stripe -grid $grid -layer $mesh_layer -width $width -pitch [expr {2 * $line_pitch}] -offset $offset
+  add_pdn_connect -grid $grid -layers [list M4 $strap_layer] -max_columns 2 {*}[via_stack_options {M5 M6 M7 M8}]
+  add_pdn_connect -grid $grid -layers [list $mesh_layer $strap_layer] \
+    -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
+}
 
 # The grid generator drops the row segments that no strap pair reaches, so the row area is counted before
 # and after it.

@@ -46,6 +46,12 @@ set strap_width 1.0
 set strap_pitch 6.48
 set grid_row_loss 0.01
 set strap_layer M9
+set mesh_layer M8
+set mesh_width 0.14
+set mesh_pitch 1.08
+set filter_mesh_width 0.14
+set merge_mesh_width 0.3
+set mesh_cut_pitch 0.114
 set signal_layers {M1 M7}
 set macro_grid_halo 0.01
 
