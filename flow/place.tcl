@@ -15,6 +15,24 @@ set_dont_use $dont_use_cells
 # had port registers placed up to 170 um from their pins, and the second placement was not timed at all.
 global_placement -density $place_density
 stitch_scan_chains
+
+# port buffers
+# Every port that switches meets one buffer beside its pin, before any other logic, so that the chip sees one
+# known load or drive at each pin. They go in before the timed placement, which then places them with the rest,
+# and the nets between them and their pins are kept from later repair, so that no hold buffer or rebuffer lands
+# between a pin and its buffer. The clock has its tree, and the scan enable, under case analysis, gets its own
+# buffer tree from repair below.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set port_nets {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getName] in {clk scan_en} || [$port getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  lappend port_nets [$net getName]
+}
+set_dont_touch [get_nets $port_nets]
+puts "port nets kept from repair: [llength $port_nets]"
 global_connect
 check_supply_pins
 
@@ -75,6 +93,16 @@ foreach stage {place_unrepaired place} {
   puts "$stage: [string trim [exec cat $reports/${stage}_wns.rpt]] [string trim [exec cat $reports/${stage}_tns.rpt]]"
 }
 puts "place: [string trim [exec cat $reports/place_setup.rpt]], [string trim [exec cat $reports/place_hold.rpt]]"
+
+# The port buffers keep the size that this repair gave them. Hold repair at the later stages turned some of
+# them into hold cells, which are not counted as port buffers.
+set port_buffer_insts {}
+foreach net_name $port_nets {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    lappend port_buffer_insts [[$iterm getInst] getName]
+  }
+}
+set_dont_touch [get_cells $port_buffer_insts]
 
 # supplies of the repair cells
 global_connect

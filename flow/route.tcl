@@ -53,31 +53,23 @@ report_checks -path_delay max -scenes slow -group_path_count 200 -format end -di
 global_route -start_incremental
 
 # port buffers
-# Each port that switches meets a buffer or an inverter before any other logic, so that the chip sees one known
-# load or drive at every pin. Placement repair has given most ports one (hold buffers do not count), and a buffer
-# on every port at placement moved the cells enough to overflow the centre band, so only the ports still without
-# one get it here, beside their pin, ahead of the repairs that then size it and mend the hold and setup it
-# changes. The clock has its tree, and the scan enable, constant in both modes, its own buffer tree.
-set port_buffers 0
+# Placement gave every port a buffer and kept the nets between them from repair, so none may be missing here.
+set bare_ports {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {[$port getName] in {clk scan_en} || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+  if {[$port getName] in {clk scan_en} || [$port getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] == 0} {
     continue
   }
-  set buffered 0
   foreach iterm [$net getITerms] {
-    if {[regexp {^(CK)?(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_ports [$port getName]
+      break
     }
   }
-  if {!$buffered} {
-    lassign [$port getFirstPinLocation] found x y
-    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
-      -location [list [microns $x] [microns $y]] -buffer_name port_buffer -net_name port_net
-    incr port_buffers
-  }
 }
-puts "port buffers: $port_buffers"
+if {[llength $bare_ports] > 0} {
+  error "[llength $bare_ports] ports meet logic without a buffer, such as [lrange $bare_ports 0 4]"
+}
 
 # Routed wires came out longer than the global routes on a few nets, which then broke the slew limit after
 # extraction (11 pins at 374 ps against 320 ps), so slew and load are repaired with a margin.
@@ -90,6 +82,11 @@ if {[sta::worst_slack -max] < 0} {
   unset_dont_use $critical_dont_use_cells
   set_dont_use $dont_use_cells
 }
+
+# Setup repair adds buffers of its own after the slew repair, and their inputs came out over the slew limit
+# after extraction (41 pins up to 364 ps), so slew and load are repaired once more before hold repair, whose
+# small buffers drive short nets.
+repair_design -slew_margin 20 -cap_margin 20
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
@@ -126,6 +123,22 @@ detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $to
 set channel [open $reports/route_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
+
+# repair of the last violations
+# The router stops once its starts no longer gain, and run 018 ended with 53 violations in one crowded column.
+# A further pass keeps every sound wire, moves neighbours to make way and routes the faulty nets again, each
+# pass with another seed for the router's choices.
+set repair_passes 2
+set repair_pass 0
+while {$drc_count > 0 && $repair_pass < $repair_passes} {
+  incr repair_pass
+  puts "repair pass $repair_pass on $drc_count violations"
+  detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
+    -output_drc $reports/route_drc.rpt -or_seed $repair_pass -verbose 1
+  set channel [open $reports/route_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
 
 # antennas
 # The kit's technology LEF has no antenna rules, so the check is expected to find nothing to judge.
