@@ -247,6 +247,10 @@ set channel [open $reports/cts_macro_joins.rpt w]
 puts $channel [join $lines \n]
 close $channel
 
+source $flow_dir/scan.tcl
+order_scan_chains_by_leaf
+estimate_parasitics -placement
+
 # propagated clocks
 # The constraints are read again so that the port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1

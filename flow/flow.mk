@@ -15,7 +15,7 @@ LAYOUT_COMMON      = flow/settings.tcl flow/load.tcl tools/layout_hooks.tcl
 LAYOUT_CONSTRAINTS = $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
 
 # Each stage runs again only when the checksum of its inputs changes, not their dates. The previous stage is
-# an input through its DEF, which holds the same design as its database.
+# an input through its database, which also holds what a DEF leaves out (cells and nets kept from change).
 define input_sum
 	@mkdir -p $(LAYOUT)
 	@{ echo "$(FLOORPLAN_NETLIST) $(LAYOUT_SDC) $(PLATFORM_DIR)"; sha256sum $(2); } > $(1).new
@@ -29,12 +29,13 @@ endef
 
 FLOORPLAN_INPUTS = $(LAYOUT_COMMON) $(FLOORPLAN_NETLIST) $(LAYOUT_CONSTRAINTS) \
                    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl
-SCAN_INPUTS      = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/1_floorplan.def flow/scan.tcl flow/scan_swap.tcl
-PLACE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/2_scan.def flow/scan.tcl flow/place.tcl \
+SCAN_INPUTS      = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/1_floorplan.odb flow/scan.tcl flow/scan_swap.tcl
+PLACE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/2_scan.odb flow/scan.tcl flow/place.tcl \
                    flow/density.tcl
-CTS_INPUTS       = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/3_place.def flow/corners.tcl flow/cts.tcl
-ROUTE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/4_cts.def flow/corners.tcl flow/route.tcl
-FINAL_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT)/5_route.def flow/finish.tcl
+CTS_INPUTS       = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/3_place.odb flow/corners.tcl flow/cts.tcl \
+                   flow/scan.tcl
+ROUTE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/4_cts.odb flow/corners.tcl flow/route.tcl
+FINAL_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT)/5_route.odb flow/finish.tcl
 
 .PHONY: floorplan place cts route final gds check-floorplan FORCE
 floorplan: $(LAYOUT)/1_floorplan.def

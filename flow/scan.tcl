@@ -124,3 +124,127 @@ proc stitch_scan_chains {} {
     puts "chain $chain: [llength $order] flops"
   }
 }
+
+# Chains in clock tree order
+# A chain link between flops on two different leaves of the tree sees their skew, and after the first tree nearly
+# every such link needed hold buffers (3,300 of 7,510), while no link inside one leaf needed any. Once the tree
+# stands, each chain keeps its flops but visits them leaf by leaf: the leaves come in the order in which the
+# placement's chain first reached them, and the flops of a leaf keep their order from that chain. Buffers that
+# repair put on the old links are taken out first.
+proc order_scan_chains_by_leaf {} {
+  global scan_master scan_chains
+  set block [ord::get_db_block]
+
+  # the chains of the placement, as the stitch by location would cut them now
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match ${scan_master}_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set total [llength $flops]
+  set flops [lsort -integer -index 1 $flops]
+
+  # old links out, with the buffers that only they used
+  foreach entry $flops {
+    [[lindex $entry 0] findITerm SI] disconnect
+  }
+  # The supply nets are kept from change, which would stop the removal of a buffer's supply pins.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held_nets $net
+    }
+  }
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      set input_net [[$inst findITerm A] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      if {$input_net ne "NULL" && [llength [$input_net getBTerms]] > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+
+  set links_across 0
+  set start 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $scan_chains}]
+    set slab [lrange $flops $start [expr {$end - 1}]]
+    set start $end
+    set half [expr {[llength $slab] / 2}]
+    set order [concat \
+      [lsort -integer -index 2 [lrange $slab 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 2 [lrange $slab $half end]]]
+
+    # leaf by leaf
+    set first_seen [dict create]
+    set keyed {}
+    set index 0
+    foreach entry $order {
+      set leaf [[[lindex $entry 0] findITerm CLK] getNet]
+      if {![dict exists $first_seen $leaf]} {
+        dict set first_seen $leaf $index
+      }
+      lappend keyed [list [dict get $first_seen $leaf] $index [lindex $entry 0]]
+      incr index
+    }
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    set links_across [expr {$links_across + [dict size $first_seen] - 1}]
+
+    # The scan ports keep their buffers, so the chain starts behind the input's buffer and its last flop drives
+    # the output's buffer.
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach iterm [$previous getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set previous [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    foreach entry $keyed {
+      set inst [lindex $entry 2]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+    }
+    set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set output_driver ""
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output_driver [$iterm getInst]
+      }
+    }
+    if {$output_driver ne "" && [regexp {^BUF} [[$output_driver getMaster] getName]]} {
+      set input [$output_driver findITerm A]
+      set held [$output_driver isDoNotTouch]
+      $output_driver setDoNotTouch 0
+      $input disconnect
+      $input connect $previous
+      $output_driver setDoNotTouch $held
+    } else {
+      set bterm [$block findBTerm "scan_out\[$chain\]"]
+      $bterm disconnect
+      $bterm connect $previous
+    }
+  }
+  puts "scan chains in tree order: $links_across links between leaves, $removed chain buffers removed"
+}
