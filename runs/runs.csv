@@ -21,3 +21,4 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 015,2026-12-20,f208ae5,signoff,-3.9,-0.033,5.5,27 edges (after repair),0,11083,whole sign-off from a clean clone; FAIL on ir (33.2% VDD) slack (-3.9 ps on 11 endpoints) electrical (41 slew pins; 37 ports); routing DRC LVS clean
 016,2026-12-20,f208ae5 with a changed routing stage,route,,,,,,,port buffers before and after the repairs (694 and 264); detailed route stopped on DRT-0307 (a supply pin on a new port net); change taken back
 017,2026-12-20,f208ae5 layout with feed points of ae037c0,signoff (power and ir only),,,,,,,drop 33.2% VDD and 34.0% VSS against 3%
+018,2026-12-20,work tree after 418f2b8,signoff (power ir slack electrical),31.2,0,9.8,24 edges (after repair),53,,M8 mesh between the rails; port buffers at placement; chains in tree order; IR 13.9% VDD 11.6% VSS; slack and electrical pass
