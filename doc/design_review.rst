@@ -247,3 +247,123 @@ The reviewers also checked these parts of the plan and found them sound:
 Two of these moved with the build. The tracker decision was split over two
 cycles in the RTL, and the power grid was built with M9 straps only, because
 the M8 straps of the plan left rails unconnected (run 008).
+
+Review of the wide-share fallback
+---------------------------------
+
+The ECO revision's wide-share fallback changes the architecture, so its
+specification was reviewed in the same way before the bench and the ECO
+stage were written. The reviewer had only the requirements, the
+specification and the change, and worked each case through the cycle table
+of the plan and the rules of the interface specification. E9 came later,
+from the first ECO layout. The bench runs are those of the ECO revision's
+testbench, which adds ``+test=wide_share``, ``+test=wide_share_races`` and
+``+test=workload_wide`` to the base runs, and the model runs are the ECO
+variants of both protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - While WIDE_SHARE is 1, every WriteUnique and WriteLineUnique holds
+       its memory write until its lookup is decided, hits and misses
+       alike. The first update beat of a hit then comes about 12 cycles
+       after the last W beat, against the 10 of the requirements, and a
+       write holds its tracker entry five cycles longer.
+     - serious
+     - None in this ECO. Keeping the base timing for the writes that do not
+       fall back needs a second memory write of a fallback's line after its
+       last inv_done, taken out of tracker order, which is a change of the
+       memory issue, not of the presence decode. The cost stands with the
+       bit set, the bit resets to 0, and the integration notes ask the chip
+       to leave it clear until the cluster owners accept invalidates under
+       credit pressure (E8). With the bit clear the targets are met.
+     - ``+test=wide_share`` (latency 12 with the bit set, 8 with it
+       clear), and the pipeline model's ECO variant 7, which drops the hold
+       and fails on data
+   * - E2
+     - A piece that falls back holds its memory write until every holder
+       has answered, and memory writes leave in tracker order, so every
+       later memory write waits too. With one line in eight held by three
+       clusters the unit fell to about three cycles a line, and a holder's
+       port without credits stops the memory writes of the whole unit.
+     - serious
+     - None in this ECO, for the reason of E1. The bench measures the cost:
+       4.54 cycles a line on the workload with the bit set, against 2.00
+       with it clear.
+     - ``+test=workload_wide`` (figure only), and the credits case of
+       ``+test=wide_share_races``
+   * - E3
+     - The condition "its memory write has waited for the lookup" could be
+       read as met by a write whose hold behind a report had already ended
+       before its own lookup. Its memory write would then leave before the
+       invalidate of a dirty holder, whose write-back would land after it.
+     - serious
+     - The condition is the cycle of the decision: a piece falls back only
+       if its memory write has not been issued then, and with the bit set
+       every piece holds it until its own lookup.
+     - ``+test=wide_share_races`` (one set, the hold behind a report), and
+       the message model's mutation 10
+   * - E4
+     - The size rested on logic that the base netlist might not hold,
+       because the invalidate path of a write entry is tied off in the base
+       RTL and the unit is synthesized flat.
+     - serious
+     - Synthesis of the patched RTL gives 95 cells more than the base, two
+       of them flops. The ECO stage counts what it copies into the routed
+       database (run records of the ECO).
+     - the ECO stage's patch count and the [frozen] figures of its sign-off
+   * - E5
+     - The outcome row of a report ordered before the piece counted the
+       report's presence bit towards the three for an evict too, which
+       clears its bit.
+     - minor
+     - The row covers allocates and upgrades, and a row of its own says
+       that an evict ordered before the piece leaves the holders left.
+     - ``+test=wide_share_races`` (an evict ahead of a four-holder write)
+   * - E6
+     - A write with all strobes low meets every condition of the fallback,
+       so three clusters lose a line that no byte of changes.
+     - minor
+     - Stated: such a write falls back like any other.
+     - ``+test=wide_share`` (all strobes low)
+   * - E7
+     - WIDE_SHARE shares byte lane 0 with the self-clearing injection bit,
+       so a read-modify-write of FILTER_CONTROL can arm an injection again.
+     - minor
+     - The interface specification tells software to write bit 0 as 0
+       unless it means to arm an injection.
+     - ``+test=wide_share_races`` (an injection armed before a fallback)
+   * - E8
+     - The specification said that the fallback asks nothing new of the
+       clusters, but the cluster owners have not yet accepted invalidates
+       under update-credit pressure.
+     - minor
+     - The integration notes keep the bit clear until they have, and both
+       revisions ship.
+     - integration notes, Revisions
+   * - E9
+     - The first version wrote the hit way back invalid in the decode
+       cycle. That put the decode on the write data path of all four
+       banks, and the first ECO layout missed setup by 380 ps at SS.
+     - serious
+     - The fallback leaves the filter entry as it is. The holders' presence
+       bits stay set, like the bit of a failed upgrade, and a later write to
+       the line falls back again, or sends updates that the clusters drop.
+     - ``+test=wide_share`` (a later write falls back again), and the
+       protocol models' ECO variants
+
+The reviewer also worked these cases through and found them sound: reports
+racing the write (an upgrade or allocate before, in the same cycle and
+after), a queued update of the same line, an evict after the piece, a
+back-invalidation chosen before it, a cluster that allocates the line again,
+a dirty holder whose memory write was held, deadlock through credits,
+inv_done, tracker entries and message order, the base latency and throughput
+with the bit clear, the bank and merge buffer loads, the parity paths and
+the counters.

@@ -507,44 +507,82 @@ M6. The router will measure it.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. The grid uses the M1 and M2 rails and straps on M9
-only, 1.0 um wide, VDD and VSS alternating at half of a 6.48 um pitch, with
-via stacks down to the rails and to the macros' M4 supply pins. The plan had
-straps on M8 as well. Run 008 tried the M8 and M9 mesh four ways (straps of
-0.04 to 0.24 um, with and without extra vias from M2), and every time the
-grid generator left rails under and beside the M8 straps unconnected, because
-M8 runs along the rails. The grid therefore stays on M9.
+Signals use M1 to M7, and the supply uses the M1 and M2 rails and a mesh of
+M8 and M9 straps above them. The M9 straps run north to south, 1.0 um wide,
+VDD and VSS alternating at half of a 6.48 um pitch, with via stacks down to
+the rails and to the macros' M4 supply lines. The M8 straps run east to west
+and join the M9 straps of their net at every crossing. The pitch of M9 is
+set by the narrow gaps. Every row segment between macros must lie under a
+strap of each net, and at a pitch of 8.64 um no strap pair fits in a gap of
+4.3 um inside the keep-outs. The grid generator then dropped 3.04% of the
+row area (run 009). At 6.48 um a pair needs 4.24 um, and no row area is
+lost. The floorplan counts the row area before and after the grid and stops
+when more than 1% is lost.
 
-The pitch is set by the narrow gaps. Every row segment between macros must
-lie under a strap of each net, and at a pitch of 8.64 um no strap pair fits in
-a gap of 4.3 um inside the keep-outs. The grid generator then dropped 3.04%
-of the row area (run 009). At 6.48 um a pair needs 4.24 um, and run 010 lost
-0.00% of the row area on the netlist it placed. The floorplan now counts the
-row area before and after the grid and stops when more than 1% is lost.
+M8 runs along the rails, so an M8 strap laid over a rail hides that rail
+from every M9 strap above it, and the grid generator drops the rail's stacks
+(PDN-0179, run 008, with straps of 0.04 to 0.24 um centred on a rail). The
+M8 straps therefore lie midway between two rails. A strap there must clear
+the M8 pads of the stacks on the rails on either side, 0.135 um away, which
+0.14 um straps do and 0.18 um straps do not. We place one strap of each net
+every 1.08 um. Over a macro the straps lie midway between its M4 supply
+lines, whose offset and pitch the grid takes from the macro's LEF: 0.14 um
+every 0.768 um over a filter macro and 0.3 um every 1.536 um over a merge
+macro.
 
 ======================  ========  ===========  ==================
-load                    count     power (mW)   current at 0.63 V
+load                    count     power (mW)   current at 0.70 V
 ======================  ========  ===========  ==================
-filter macro            8         6.0 each     9.5 mA each
-merge macro             9         1.5 each     2.4 mA each
-standard cells          59,000    about 20     about 32 mA
-total                             about 82     about 130 mA
+filter macro            8         6.0 each,    8.6 mA each and
+                                  and the      their views' share
+                                  view's own
+merge macro             9         1.5 each,    2.1 mA each and
+                                  and the      their views' share
+                                  view's own
+all, on the workload              153.3        219 mA
 ======================  ========  ===========  ==================
 
-All figures in this table are estimates. The macro figures rest on their
-typical views, and the cell power on the workload's expected activity. The
-power analysis on the workload run's activity will replace them.
+The static analysis takes the power of the workload run at TT (153.3 mW in
+run 018, 133.8 mW of it in the macros, from their typical views and the
+figures of the specification), so all these figures are estimates. Each rail
+then carries 219 mA. The feed model is the chip's bump array over the block:
+bumps of 16 um on a 40 um pitch, VDD and VSS alternating like a
+checkerboard and centred on the die, so that each net has 10 bumps over the
+block and each bump feeds about 22 mA. The analysis feeds each bump's M9
+straps at its centre line and 6 um either side (``signoff/iocu_power.toml``,
+written by ``scripts/power_sources.py``).
 
-The limit is 3% per rail. The chip's grid and ours are in series, so their
-drops add at every cell. We take half, 1.5% (9.5 mV at 0.63 V), for our own
-grid from the M9 straps down to the rails and macro pins, and leave the other
-1.5% to the chip grid above us. An equal split suits this node, because
-most of the drop arises in the M1 and M2 rails and the via stacks, which all
-lie inside the block, while the chip grid runs on the thick top layers. Our
-drop is an estimate until the sign-off static IR analysis, which holds the
-block alone to the locked 3%. Without M8 straps the stacks from the rails
-reach M9 directly, so that analysis is the first real test of the M9-only
-grid.
+The drop follows from the sheet resistance of the straps. M8 and M9 have
+about 0.40 ohm a square, so the M9 straps give 0.40 x 6.48 / 1.0 = 2.6 ohm a
+square for each net across the die from north to south, and the M8 straps
+0.40 x 1.08 / 0.14 = 3.1 ohm a square from east to west. A bump that feeds a
+disc of the area it serves (4,300 um2, a radius of 37 um) from a radius of
+about 6 um then loses I R / 2 pi x (ln(37 / 6) - 1/2), about 12 mV, across
+the mesh. The stacks cost more than that. Each cut from V4 to V8 has 6 to
+12 ohms, so a stack from a macro's M4 line to M9, one cut a layer, has 46
+ohms, and a macro with only one strap of each net across it sends all its
+current through the stacks under that strap. The rails, 0.018 um wide, carry
+a cell's current to the nearest stack of its net, at most 3.24 um away.
+
+=======================================  ==========  =========  ==============
+grid                                     VDD drop    VSS drop   run
+=======================================  ==========  =========  ==============
+M9 straps only                           33.2%       34.0%      015, 017
+M8 and M9 mesh as above                  13.9%       11.6%      018
+M9 2.0 um wide, M8 in every rail gap     8.4%        7.9%       019
+=======================================  ==========  =========  ==============
+
+The limit is 3% per rail, and all three grids miss it. With the mesh the
+worst nodes are the merge macros that have one strap of each net across them
+(95 to 97 mV in run 018, against 20 to 40 mV for those with a second strap
+partly across them and 6 to 11 mV for the filter macros), and the cells at
+the west end of the north row (up to 91 mV), where the core's M8 straps stop
+at the macro grids and only the centre band ties the strip to the rest. Run
+019's grid read 8.4% but overflowed the first global route on 105 gcell
+edges and broke the slew limit on 7 pins, so the layout keeps the grid of
+run 018 and the drop stands as an open item. What would close it is more
+cuts in the macros' stacks and M8 straps that run on over the macros where
+the rails and the macro lines leave room for them.
 
 Placement timing
 ~~~~~~~~~~~~~~~~
