@@ -905,6 +905,30 @@ proofs do. They take every clock gate as a load enable of the registers
 behind it, which is exact for cycle-based logic, and they leave the RTL's
 assertions out.
 
+Known ordering fault
+~~~~~~~~~~~~~~~~~~~~
+
+Random traffic beyond the bench list's two seeds (``make -f tb/Makefile.inc
+bench-seeds``) fails on 14 of seeds 1 to 40 with the frozen RTL. In most of
+them a back-invalidation sends its invalidate ahead of the report done of
+an earlier report on the victim line. In seed 5, cluster 3 allocates line
+0x3969 in cycle 2593, a later report finds that line as its victim in cycle
+2650, the victim takes its tracker entry and pushes its invalidate in the same
+cycle, and the allocate's report done follows three cycles later on port 3.
+The Ordering section requires the report done first, because the victim takes
+the place of the report that chose it. The victim's invalidate is the one
+message of a line that does not pass the tracker's message hold, and in one
+cycle its push also lands ahead of the tracker's own. A fix that takes the
+victim only once no earlier entry of its line still owes a report done or a
+held message to one of its holders was tried on a copy of the RTL: 17 cells
+more, seeds 1 to 60 then fail only on the random traffic's own count of error
+responses, and synthesis estimates 6 ps of slack on the tracker's held
+messages, against 29 ps. The same runs showed that the bench is stricter than
+the specification in one case: an update held behind a report may be passed
+by messages of other lines once the report's report done has gone, which the
+bench allows only while the report is still open. Both changes wait for the
+next RTL revision, and the seeds that fail are listed as open.
+
 Figures and what measures them
 ------------------------------
 
