@@ -136,29 +136,33 @@ feed the tracker's choice of the next request.
 Power
 -----
 
-The block uses M1 to M7 for signals and takes its supply on M9 straps, 1.0 um
-wide, VDD and VSS alternating at half of a 6.48 um pitch. M8 carries only the
-via stacks from the rails to M9. The static IR-drop limit of 3% per rail is
-the specification's, shared with the chip. On the workload of the testbench
-the block draws 153.6 mW at TT (run 015), 133.8 mW of it in the 17 macros,
+The block uses M1 to M7 for signals and takes its supply on a mesh of M8 and
+M9 straps. The M9 straps are 1.0 um wide, VDD and VSS alternating at half of
+a 6.48 um pitch, and run north to south over the whole block. The M8 straps
+run east to west between the rails and over the macros, and join the M9
+straps at every crossing (the plan, Power grid and IR drop). The static
+IR-drop limit of 3% per rail is the specification's. On the workload of the
+testbench the block draws about 153 mW at TT, 134 mW of it in the 17 macros,
 which are counted at 6 mW a filter macro and 1.5 mW a merge macro on top of
 their typical views, so the figure is an estimate.
 
 The drop analysis feeds the grid from bumps of 16 um on a 40 um array, VDD
-and VSS alternating like a checkerboard and centred on the die
-(``signoff/iocu_power.toml``, written by ``scripts/power_sources.py``). The
-chip's bump map must give the block at least that. With it the drop is 33%
-(run 015), far over the limit, because the M9 straps all run north to south
-and a strap that no bump covers is fed through the cell rails. The block
-needs a horizontal strap layer on M8 before it can be integrated, and the
-chip should expect the grid to change.
+and VSS alternating like a checkerboard and centred on the die, each bump on
+the M9 straps under it (``signoff/iocu_power.toml``, written by
+``scripts/power_sources.py``). The chip's bump map must give the block at
+least that: 10 bumps of each net over the block, each carrying about 22 mA.
+With it the drop is 13.9% on VDD and 11.6% on VSS (run 018), over the limit,
+worst at the merge macros in the centre band. The block is handed over with
+this open, and the chip should expect the grid to change in a later revision.
 
 Scan
 ----
 
-Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
-by location, within 5% of each other in length. Run 014 stitched 973 or 974
-flops a chain (15,583 in all), so a full load takes about 9.7 us in shift. The ``shift`` mode holds
+Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, cut by
+location and, once the clock tree stands, threaded leaf by leaf, within 5% of
+each other in length. Each chain holds 973 or 974 flops (15,583 in all), so a
+full load takes about 9.7 us in shift. The ECO revision threads its two new
+flops into two existing chains. The ``shift`` mode holds
 ``scan_en`` at 1 with ``clk`` at 100 MHz, which also opens every clock gate.
 The ``func`` mode holds ``scan_en`` at 0. The two reset synchronizer flops are
 not on a chain, so ``rst_n`` must be held high during shift and capture.
@@ -180,14 +184,39 @@ is written in a session of its own, from constraints without driving cells.
 The macros have typical-only timing models, so timing in these views is an
 estimate where it passes through a macro.
 
-The ECO revision
-----------------
+Revisions
+---------
 
-The next stepping adds a wide-share fallback. When it is enabled, a write
-hit whose presence shows three or more clusters invalidates them and writes
-memory only, instead of updating them. It is enabled by bit 1 of
-FILTER_CONTROL (offset 0x040 in the configuration window), which is reserved
-and reads 0 in the base revision. Pins, outline, macros, clock tree and power
-grid are the same in both revisions, so either can be placed in the same
-chip floorplan. Both revisions ship, and software should leave bit 1 at 0
+Two revisions ship, built from one checkout. The base revision is the frozen
+RTL, laid out by ``make``. The ECO revision adds the wide-share fallback: a
+write hit whose presence shows three or more clusters invalidates them and
+writes memory only, instead of updating them. Its RTL, bench and documents
+are patches in ``eco/``, and its layout is a scripted ECO on the base's
+routed database (``flow/eco.tcl``), so pins, pin order, outline, macros,
+clock tree and power grid are the same in both. Either can be placed in the
+same chip floorplan, and the chip chooses one by the views that it takes:
+``build/views/`` for the base and ``build/views/eco/`` for the ECO revision.
+
+=====================  ======================================================
+item                   ECO revision
+=====================  ======================================================
+enable                 FILTER_CONTROL bit 1 (WIDE_SHARE, offset 0x040 of the
+                       configuration window), read-write, reset 0; reserved
+                       and read as 0 in the base revision
+bit clear              behaves exactly as the base revision
+bit set, 3 or 4        an invalidate to each holder, memory write only after
+holders                every holder's inv_done, B response after that; the
+                       filter entry keeps its presence bits
+bit set, any write     every lookup write holds its memory write until its
+                       lookup is decided: the first update beat of a hit
+                       comes 12 cycles after the last W beat instead of 8,
+                       and the workload runs at 4.54 cycles a line instead of
+                       2.00
+=====================  ======================================================
+
+With the bit set the unit misses the latency and throughput targets, and a
+cluster that is slow to answer an invalidate holds back every later memory
+write (design review, E1 and E2). Software should therefore leave bit 1 at 0
 until the cluster owners accept invalidates under update-credit pressure.
+Bit 1 shares byte lane 0 with the parity-error injection bit, so a write that
+changes it must write bit 0 as 0 unless it means to arm an injection.
