@@ -23,7 +23,23 @@ const
   --     and answers an invalidate of it only after that write-back
   --   9 as 8, with the runs in which an evict gets its own invalidate cut
   --     off, so that only a back-invalidation can meet the held line
+  -- Values from 10 on drop a rule of the wide-share fallback and imply ECO:
+  --  10 a fallback's memory write does not wait for its inv_done pulses
+  --  11 a cluster ignores an invalidate of a line that it does not hold
   MUTATION : 0;
+
+  -- 1 checks the ECO revision, with WIDE_SHARE clear at reset and set at
+  -- most once
+  ECO : 0;
+
+  WIDE : (ECO = 1 | MUTATION >= 10 ? 1 : 0);
+
+  -- Two clusters cannot show three holders, so a fallback needs both here.
+  THRESHOLD : 2;
+
+  -- Bits left by a fallback bring invalidates of lines already dropped, so
+  -- a port can have one open invalidate for every entry.
+  INV_SLOTS : (WIDE = 1 ? ENTRIES : LINES);
 
 type
   Cluster    : scalarset(CLUSTERS);
@@ -33,8 +49,8 @@ type
   EntryIndex : 0..ENTRIES-1;
   EntryCount : 0..ENTRIES;
   CreditCount: 0..CREDITS;
-  QueueIndex : 0..LINES-1;
-  QueueCount : 0..LINES;
+  QueueIndex : 0..INV_SLOTS-1;
+  QueueCount : 0..INV_SLOTS;
 
   ReportOp : enum { Allocate, Evict, Upgrade };
   PortOp   : enum { Update, Invalidate, ReportDone };
@@ -104,6 +120,7 @@ type
     memory  : MemState;
     send    : array [Cluster] of boolean;
     wait    : array [Cluster] of boolean;
+    fallback : boolean;
   end;
 
 var
@@ -152,6 +169,10 @@ var
   -- value of the last write in the order of the unit
   truth     : array [Line] of Value;
 
+  -- FILTER_CONTROL bit 1, and whether it has been written
+  wideShare : boolean;
+  configured : boolean;
+
 
 -- common functions
 
@@ -173,6 +194,18 @@ begin
     return false;
   endif;
   return filter[w].present[c];
+end;
+
+function HolderCount(w : Way) : 0..CLUSTERS;
+var n : 0..CLUSTERS;
+begin
+  n := 0;
+  for d : Cluster do
+    if filter[w].present[d] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
 end;
 
 function NeedsVictim(l : Line) : boolean;
@@ -234,6 +267,29 @@ begin
           endexists);
 end;
 
+-- ECO runs: a state in which the cluster has dropped the line or has not
+-- yet got it, although its presence bit may still be set
+function NotHeld(c : Cluster; l : Line) : boolean;
+begin
+  return copies[c][l].state = CInvalid | copies[c][l].state = CAllocWait |
+         copies[c][l].state = CFillDropped | copies[c][l].state = CUpgradeLost |
+         copies[c][l].state = CEvictWriteBack | copies[c][l].state = CEvictDone |
+         copies[c][l].state = CInvWriteBack;
+end;
+
+-- an invalidate of l on its way to c, not yet taken by the cluster
+function InvalidateOwed(c : Cluster; l : Line) : boolean;
+begin
+  return (exists i : EntryIndex do
+            i < count & entries[i].line = l & entries[i].send[c] &
+            (entries[i].kind != WriteEntry | entries[i].fallback)
+          endexists) |
+         (exists k : 0..CREDITS-1 do
+            k < port[c].count & port[c].messages[k].op = Invalidate &
+            port[c].messages[k].line = l
+          endexists);
+end;
+
 function Quiet() : boolean;
 begin
   return count = 0 & !ioValid &
@@ -263,6 +319,7 @@ begin
   undefine entries[count];
   entries[count].kind := k;
   entries[count].line := l;
+  entries[count].fallback := false;
   for d : Cluster do
     entries[count].send[d] := false;
     entries[count].wait[d] := false;
@@ -285,7 +342,7 @@ end;
 
 procedure InvPush(c : Cluster; l : Line; ready : boolean);
 begin
-  assert invQueue[c].count < LINES "inv_done queue overflow";
+  assert invQueue[c].count < INV_SLOTS "inv_done queue overflow";
   invQueue[c].items[invQueue[c].count].line := l;
   invQueue[c].items[invQueue[c].count].ready := ready;
   invQueue[c].count := invQueue[c].count + 1;
@@ -325,7 +382,15 @@ begin
 end;
 
 
--- I/O writer
+-- I/O writer and configuration write
+
+rule "configuration write sets WIDE_SHARE"
+  WIDE = 1 & !configured
+==>
+begin
+  wideShare := true;
+  configured := true;
+end;
 
 ruleset l : Line do
   rule "io write"
@@ -355,6 +420,10 @@ begin
     for d : Cluster do
       entries[count - 1].send[d] := filter[w].present[d];
     endfor;
+    -- the fallback leaves the way and its presence bits as they are
+    if WIDE = 1 & wideShare & HolderCount(w) >= THRESHOLD then
+      entries[count - 1].fallback := true;
+    endif;
   endif;
   truth[ioLine] := ioValue;
   ioValid := false;
@@ -380,6 +449,9 @@ ruleset c : Cluster do
     if rpt[c].op = Allocate then
       if w != WAYS then
         filter[w].present[c] := true;
+        if WIDE = 1 then
+          filter[w].unique := false;
+        endif;
       else
         if exists v : Way do !filter[v].valid endexists then
           for v : Way do
@@ -414,7 +486,12 @@ ruleset c : Cluster do
             if MUTATION != 6 then
               entries[me].send[c] := true;
             endif;
-            filter[w].unique := false;
+            -- With the ECO, a cluster that dropped its copy in an evict
+            -- may still show while another holds the line dirty, so the
+            -- way stays unique for that one.
+            if WIDE = 0 then
+              filter[w].unique := false;
+            endif;
           endif;
           if forall d : Cluster do !filter[w].present[d] endforall then
             undefine filter[w];
@@ -427,7 +504,13 @@ ruleset c : Cluster do
       if w != WAYS then
         if filter[w].present[c] then
           filter[w].unique := true;
-          truth[l] := rpt[c].value;
+          -- A bit left by a fallback makes a failed upgrade look like a
+          -- good one to the unit. The store counts only when no
+          -- invalidate reaches the cluster ahead of the report done.
+          if WIDE = 0 |
+             (copies[c][l].state = CUpgradeWait & !InvalidateOwed(c, l)) then
+            truth[l] := rpt[c].value;
+          endif;
         endif;
       endif;
     endif;
@@ -446,7 +529,9 @@ ruleset i : EntryIndex do
     !(exists j : EntryIndex do
         j < i & Blocks(j, i) &
         (entries[j].kind != WriteEntry | entries[j].memory = MemWait)
-      endexists)
+      endexists) &
+    !(entries[i].fallback & MUTATION != 10 &
+      exists d : Cluster do entries[i].send[d] | entries[i].wait[d] endexists)
   ==>
   var l : Line;
   begin
@@ -461,7 +546,7 @@ ruleset i : EntryIndex do
       i < count & entries[i].send[c] & credit[c] > 0 & !PortBlocked(i, c)
     ==>
     begin
-      if entries[i].kind = WriteEntry then
+      if entries[i].kind = WriteEntry & !entries[i].fallback then
         PortPush(c, Update, entries[i].line, entries[i].value);
       else
         PortPush(c, Invalidate, entries[i].line, 0);
@@ -598,7 +683,10 @@ ruleset c : Cluster; l : Line do
 
   rule "cluster upgrades for a store"
     copies[c][l].state = CShared & !rptValid[c] & reports < REPORTS & stores < STORES &
-    (forall d : Cluster do d = c | copies[d][l].state = CInvalid endforall)
+    (forall d : Cluster do
+       d = c | copies[d][l].state = CInvalid |
+       (WIDE = 1 & copies[d][l].state = CEvictWait)
+     endforall)
   ==>
   begin
     stores := stores + 1;
@@ -644,6 +732,8 @@ ruleset c : Cluster do
           x.data := m.value;
         elsif x.state = CEvictWait then
           -- ordered before the evict, and memory gets it from the unit
+        elsif WIDE = 1 & NotHeld(c, m.line) then
+          -- presence bit left by a fallback or a failed upgrade
         else
           error "update in an unexpected state";
         endif;
@@ -673,6 +763,12 @@ ruleset c : Cluster do
           x.state := CEvictWriteBack;
           x.writeBackRequest := true;
           InvPush(c, m.line, false);
+        elsif WIDE = 1 & NotHeld(c, m.line) then
+          -- Pulses leave in order, so one behind a write-back still waits
+          -- for it.
+          if MUTATION != 11 then
+            InvPush(c, m.line, true);
+          endif;
         else
           error "invalidate in an unexpected state";
         endif;
@@ -760,6 +856,8 @@ end;
 
 startstate
 begin
+  wideShare := false;
+  configured := false;
   for w : Way do
     undefine filter[w];
     filter[w].valid := false;
@@ -810,12 +908,15 @@ invariant "data: copies and memory hold the last ordered write"
      memory[l] = truth[l])
   endforall;
 
+-- With the ECO a presence bit may outlive its copy.
 invariant "ownership: filter equals the clusters' copies when quiet"
   Quiet() ->
   forall c : Cluster do
     forall l : Line do
-      Holds(c, l) = (copies[c][l].state != CInvalid) &
-      (Holds(c, l) -> filter[FindWay(l)].unique = (copies[c][l].state = CModified))
+      (copies[c][l].state != CInvalid -> Holds(c, l)) &
+      (WIDE = 0 -> (Holds(c, l) -> copies[c][l].state != CInvalid)) &
+      ((Holds(c, l) & copies[c][l].state != CInvalid) ->
+       filter[FindWay(l)].unique = (copies[c][l].state = CModified))
     endforall
   endforall;
 
@@ -852,6 +953,20 @@ cover "back-invalidation crosses a dirty evict"
       (entries[i].send[c] | entries[i].wait[c]) &
       (copies[c][entries[i].line].state = CEvictDirty |
        copies[c][entries[i].line].state = CEvictWriteBack)
+    endexists
+  endexists;
+
+-- A fallback invalidates a cluster that holds the line dirty, so its
+-- memory write must wait for the write-back. The base revision has nothing
+-- to reach here.
+cover "wide-share fallback meets a dirty holder"
+  WIDE = 0 |
+  exists c : Cluster do
+    exists i : EntryIndex do
+      i < count & entries[i].fallback &
+      (entries[i].send[c] | entries[i].wait[c]) &
+      (copies[c][entries[i].line].state = CModified |
+       copies[c][entries[i].line].state = CInvWriteBack)
     endexists
   endexists;
 

@@ -6,7 +6,6 @@ const
   WAYS     : 1;
   ENTRIES  : 3;
   CREDITS  : 1;
-  WRITES   : 2;
   STORES   : 1;
 
   -- 0 is the pipeline as specified. Each other value drops one rule, and
@@ -18,9 +17,29 @@ const
   --      yet decided its victim
   --   5 as 3, with reports alone and one more of them, so that every entry
   --      can be an allocate to the full set
+  -- Values from 6 on drop a rule of the wide-share fallback and imply ECO:
+  --   6 a fallback's memory write does not wait for its inv_done pulses
+  --   7 a write taken while WIDE_SHARE is set does not hold its memory
+  --     write for its lookup, with the bit set only in its handshake cycle
+  --   8 a fallback invalidates only its lowest-numbered holder
   VARIANT : 0;
 
-  REPORTS  : (VARIANT = 5 ? 4 : 3);
+  -- 1 checks the ECO revision, with WIDE_SHARE clear at reset and set at
+  -- most once, while the write is in flight
+  ECO : 0;
+
+  WIDE : (ECO = 1 | VARIANT >= 6 ? 1 : 0);
+
+  -- Two clusters cannot show three holders, so a fallback needs both here.
+  THRESHOLD : 2;
+
+  -- Bits left by a fallback bring invalidates of lines already dropped, so
+  -- a port can have one open invalidate for every entry.
+  INV_SLOTS : (WIDE = 1 ? ENTRIES : LINES);
+
+  -- a dirty holder in a shared way takes four reports
+  REPORTS  : (VARIANT = 5 | WIDE = 1 ? 4 : 3);
+  WRITES   : (WIDE = 1 ? 1 : 2);
   RESERVE  : (VARIANT = 3 | VARIANT = 5 ? 0 : 1);
 
   SOURCES : CLUSTERS + 1;   -- inbound queue, then report channels
@@ -33,8 +52,8 @@ type
   EntryIndex : 0..ENTRIES-1;
   EntryCount : 0..ENTRIES;
   CreditCount: 0..CREDITS;
-  QueueIndex : 0..LINES-1;
-  QueueCount : 0..LINES;
+  QueueIndex : 0..INV_SLOTS-1;
+  QueueCount : 0..INV_SLOTS;
   Source     : 0..SOURCES-1;
   SourceCount: 0..SOURCES;
 
@@ -47,7 +66,8 @@ type
   CopyState : enum {
     CInvalid, CAllocWait, CFill, CFillDropped, CShared, CUpgradeWait,
     CUpgradeLost, CModified, CEvictWait, CEvictDirty, CEvictWriteBack,
-    CEvictDone, CInvWriteBack
+    CEvictDone, CInvWriteBack,
+    CEvictLater       -- ECO runs: clean copy dropped, evict not yet presented
   };
 
   Message : record
@@ -103,6 +123,9 @@ type
     reserve : boolean;
     targets  : array [Cluster] of boolean;   -- reference hit of a write
     expected : FilterSet;                    -- reference set after a report
+    hold     : boolean;   -- memory write held for the lookup
+    fallback : boolean;
+    before   : Value;     -- ordered value ahead of an upgrade's store
   end;
 
 var
@@ -151,6 +174,10 @@ var
   truth     : array [Line] of Value;
   idle      : boolean;
 
+  -- FILTER_CONTROL bit 1, and whether it has been written
+  wideShare  : boolean;
+  configured : boolean;
+
 
 -- filter functions
 
@@ -197,6 +224,9 @@ begin
   if op = Allocate then
     if w != WAYS then
       s[w].present[c] := true;
+      if WIDE = 1 then
+        s[w].unique := false;
+      endif;
     else
       for v : Way do
         if w = WAYS & !s[v].valid then
@@ -223,7 +253,12 @@ begin
         s[w].present[c] := false;
         if s[w].unique then
           invalidateSelf := true;
-          s[w].unique := false;
+          -- With the ECO, a cluster that dropped its copy in an evict may
+          -- still show while another holds the line dirty, so the way
+          -- stays unique for that one.
+          if WIDE = 0 then
+            s[w].unique := false;
+          endif;
         endif;
         if forall d : Cluster do !s[w].present[d] endforall then
           ClearWay(s, w);
@@ -282,9 +317,43 @@ begin
   return n;
 end;
 
+function HolderCount(s : FilterSet; w : Way) : 0..CLUSTERS;
+var n : 0..CLUSTERS;
+begin
+  n := 0;
+  for d : Cluster do
+    if s[w].present[d] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function Decided(i : EntryIndex) : boolean;
+begin
+  return entries[i].stage = SWrite | entries[i].stage = SDone;
+end;
+
+-- set wait of a new write: an allocate or upgrade of the set, or an evict
+-- of the line, still ahead of its lookup
+function SetReportPending(l : Line) : boolean;
+begin
+  return exists j : EntryIndex do
+    j < count & entries[j].kind = ReportEntry & !Decided(j) &
+    (entries[j].op != Evict | entries[j].line = l)
+  endexists;
+end;
+
 function WriteMayIssue(i : EntryIndex) : boolean;
 begin
   if entries[i].kind != WriteEntry | entries[i].memory != MemWait then
+    return false;
+  endif;
+  if WIDE = 1 & VARIANT != 7 & entries[i].hold & !Decided(i) then
+    return false;
+  endif;
+  if WIDE = 1 & VARIANT != 6 & entries[i].fallback &
+     exists d : Cluster do entries[i].send[d] | entries[i].wait[d] endexists then
     return false;
   endif;
   -- same line: only older writes, which share the memory ID
@@ -314,6 +383,15 @@ begin
   endexists;
 end;
 
+-- WIDE_SHARE is read only at a write's allocation and decode.
+function WriteToCome() : boolean;
+begin
+  return writes < WRITES | slot[0].valid |
+    exists i : EntryIndex do
+      i < count & entries[i].kind = WriteEntry & !Decided(i)
+    endexists;
+end;
+
 function UniqueElsewhere(c : Cluster; l : Line) : boolean;
 begin
   return exists d : Cluster do
@@ -334,6 +412,29 @@ begin
             k < port[c].count & port[c].messages[k].op = Invalidate &
             port[c].messages[k].line = l
           endexists);
+end;
+
+-- an invalidate of l on its way to c, not yet taken by the cluster
+function InvalidateOwed(c : Cluster; l : Line) : boolean;
+begin
+  return (exists i : EntryIndex do
+            i < count & entries[i].line = l & entries[i].send[c] &
+            (entries[i].kind != WriteEntry | entries[i].fallback)
+          endexists) |
+         (exists k : 0..CREDITS-1 do
+            k < port[c].count & port[c].messages[k].op = Invalidate &
+            port[c].messages[k].line = l
+          endexists);
+end;
+
+-- ECO runs: a state in which the cluster has dropped the line or has not
+-- yet got it, although its presence bit may still be set
+function NotHeld(c : Cluster; l : Line) : boolean;
+begin
+  return copies[c][l].state = CInvalid | copies[c][l].state = CAllocWait |
+         copies[c][l].state = CFillDropped | copies[c][l].state = CUpgradeLost |
+         copies[c][l].state = CEvictWriteBack | copies[c][l].state = CEvictDone |
+         copies[c][l].state = CInvWriteBack;
 end;
 
 function Quiet() : boolean;
@@ -389,7 +490,7 @@ end;
 
 procedure InvPush(c : Cluster; l : Line; ready : boolean);
 begin
-  assert invQueue[c].count < LINES "inv_done queue overflow";
+  assert invQueue[c].count < INV_SLOTS "inv_done queue overflow";
   invQueue[c].items[invQueue[c].count].line := l;
   invQueue[c].items[invQueue[c].count].ready := ready;
   invQueue[c].count := invQueue[c].count + 1;
@@ -425,14 +526,19 @@ begin
   slot[s].fresh := false;
 end;
 
-procedure SendReport(c : Cluster; op : ReportOp; l : Line);
+procedure PresentReport(c : Cluster; op : ReportOp; l : Line);
 begin
-  reports := reports + 1;
   slot[c + 1].valid := true;
   slot[c + 1].fresh := true;
   slot[c + 1].write := false;
   slot[c + 1].op := op;
   slot[c + 1].line := l;
+end;
+
+procedure SendReport(c : Cluster; op : ReportOp; l : Line);
+begin
+  reports := reports + 1;
+  PresentReport(c, op, l);
 end;
 
 
@@ -451,6 +557,8 @@ begin
   entries[me].line := slot[s].line;
   entries[me].stage := SWait;
   entries[me].reserve := false;
+  entries[me].hold := false;
+  entries[me].fallback := false;
   for d : Cluster do
     entries[me].send[d] := false;
     entries[me].wait[d] := false;
@@ -466,6 +574,9 @@ begin
       entries[me].targets[d] := w != WAYS & reference[w].present[d];
     endfor;
     truth[slot[s].line] := slot[s].value;
+    if WIDE = 1 then
+      entries[me].hold := wideShare | SetReportPending(slot[s].line);
+    endif;
   else
     entries[me].kind := ReportEntry;
     entries[me].cluster := s - 1;
@@ -474,7 +585,17 @@ begin
     ApplyReport(reference, refVictim, s - 1, slot[s].op, slot[s].line,
                 victim, victimSet, invalidateSelf, upgraded);
     entries[me].expected := reference;
-    if upgraded then
+    -- A bit left by a fallback makes a failed upgrade look like a good one
+    -- to the unit. The store counts unless an invalidate reaches the
+    -- cluster ahead of the report done, and an older write that falls back
+    -- later takes it back (see the cluster's invalidate).
+    if upgraded &
+       (WIDE = 0 |
+        (copies[s - 1][slot[s].line].state = CUpgradeWait &
+         !InvalidateOwed(s - 1, slot[s].line))) then
+      if WIDE = 1 then
+        entries[me].before := truth[slot[s].line];
+      endif;
       truth[slot[s].line] := slot[s].value;
     endif;
   endif;
@@ -524,7 +645,7 @@ begin
     for j : EntryIndex do
       if !found & j < count & credit[c] > 0 then
         if entries[j].send[c] & !PortBlocked(j, c) then
-          if entries[j].kind = WriteEntry then
+          if entries[j].kind = WriteEntry & !entries[j].fallback then
             PortPush(c, Update, entries[j].line, entries[j].value);
           else
             PortPush(c, Invalidate, entries[j].line, 0);
@@ -563,6 +684,9 @@ begin
         filter := entries[j].word;
         assert filter = entries[j].expected "filter differs from the reference after a write";
         undefine entries[j].word;
+        if WIDE = 1 then
+          undefine entries[j].expected;
+        endif;
         entries[j].stage := SDone;
       endif;
     endif;
@@ -580,8 +704,22 @@ begin
           endfor;
           assert forall d : Cluster do entries[j].send[d] = entries[j].targets[d] endforall
             "write hit differs from the reference";
-          undefine entries[j].word;
           undefine entries[j].targets;
+          -- fallback: invalidates in place of the updates, and no filter
+          -- write
+          if WIDE = 1 & w != WAYS & wideShare & entries[j].hold &
+             HolderCount(entries[j].word, w) >= THRESHOLD then
+            entries[j].fallback := true;
+            if VARIANT = 8 then
+              for d : Cluster do
+                if exists e : Cluster do e < d & entries[j].send[e] endexists then
+                  entries[j].send[d] := false;
+                endif;
+              endfor;
+            endif;
+          endif;
+          entries[j].hold := false;
+          undefine entries[j].word;
           entries[j].stage := SDone;
         else
           pointer := victimWay;
@@ -611,6 +749,8 @@ begin
               entries[i].line := victimSet.line;
               entries[i].stage := SDone;
               entries[i].reserve := false;
+              entries[i].hold := false;
+              entries[i].fallback := false;
               for d : Cluster do
                 entries[i].send[d] := victimSet.present[d];
                 entries[i].wait[d] := false;
@@ -686,6 +826,13 @@ begin
       waiting := waiting + 1;
     endif;
   endfor;
+
+  -- Once no write can read it, the bit is set to one value, so that runs
+  -- which differ in it alone meet.
+  if WIDE = 1 & !WriteToCome() then
+    wideShare := false;
+    configured := true;
+  endif;
 end;
 
 
@@ -699,7 +846,24 @@ begin
 end;
 
 
--- I/O writer
+-- I/O writer and configuration write
+
+-- The bit is read only at the write's allocation and decode, so setting
+-- it in the handshake cycle or just before the decode gives every pair of
+-- values. Other times would only repeat those runs. Variant 7 sets it only
+-- in the handshake cycle, which is the case it breaks, to fail in time.
+rule "configuration write sets WIDE_SHARE"
+  WIDE = 1 & !configured &
+  ((slot[0].valid & slot[0].fresh) |
+   (VARIANT != 7 &
+    exists i : EntryIndex do
+      i < count & entries[i].kind = WriteEntry & entries[i].stage = SDecode
+    endexists))
+==>
+begin
+  wideShare := true;
+  configured := true;
+end;
 
 ruleset l : Line do
   rule "io write"
@@ -806,7 +970,9 @@ ruleset c : Cluster; l : Line do
 
   rule "cluster evicts"
     (copies[c][l].state = CShared | copies[c][l].state = CModified) &
-    !slot[c + 1].valid & reports < REPORTS
+    !slot[c + 1].valid & reports < REPORTS &
+    !(WIDE = 1 & copies[c][l].state = CShared &
+      exists d : Cluster do d != c & copies[d][l].state = CShared endexists)
   ==>
   begin
     SendReport(c, Evict, l);
@@ -820,7 +986,10 @@ ruleset c : Cluster; l : Line do
   rule "cluster upgrades for a store"
     copies[c][l].state = CShared & !slot[c + 1].valid & reports < REPORTS &
     stores < STORES &
-    (forall d : Cluster do d = c | copies[d][l].state = CInvalid endforall)
+    (forall d : Cluster do
+       d = c | copies[d][l].state = CInvalid |
+       (WIDE = 1 & (copies[d][l].state = CEvictWait | copies[d][l].state = CEvictLater))
+     endforall)
   ==>
   begin
     stores := stores + 1;
@@ -828,6 +997,27 @@ ruleset c : Cluster; l : Line do
     slot[c + 1].value := WRITES + stores;
     copies[c][l].store := WRITES + stores;
     copies[c][l].state := CUpgradeWait;
+  end;
+
+  -- ECO runs: a cluster may drop a clean line that another cluster shares
+  -- and present its evict later, so that the other can upgrade and store
+  -- while the dropped copy still shows in the filter. Such a line is never
+  -- evicted in one step, which is the same as presenting at once.
+  rule "cluster drops a shared line"
+    WIDE = 1 & copies[c][l].state = CShared & reports < REPORTS &
+    (exists d : Cluster do d != c & copies[d][l].state = CShared endexists)
+  ==>
+  begin
+    reports := reports + 1;
+    ClearCopy(c, l, CEvictLater);
+  end;
+
+  rule "cluster presents its evict"
+    copies[c][l].state = CEvictLater & !slot[c + 1].valid
+  ==>
+  begin
+    PresentReport(c, Evict, l);
+    copies[c][l].state := CEvictWait;
   end;
 end;
 
@@ -858,7 +1048,9 @@ ruleset c : Cluster do
         elsif x.state = CShared | x.state = CModified | x.state = CUpgradeWait |
               x.state = CEvictDirty then
           x.data := m.value;
-        elsif x.state = CEvictWait then
+        elsif x.state = CEvictWait | x.state = CEvictLater then
+        elsif WIDE = 1 & NotHeld(c, m.line) then
+          -- presence bit left by a fallback or a failed upgrade
         else
           error "update in an unexpected state";
         endif;
@@ -873,9 +1065,21 @@ ruleset c : Cluster do
           ClearCopy(c, m.line, CInvalid);
           InvPush(c, m.line, true);
         elsif x.state = CUpgradeWait then
+          -- An older write that fell back after the upgrade was taken
+          -- turns the store back.
+          if WIDE = 1 & truth[m.line] = x.store then
+            for i : EntryIndex do
+              if i < count then
+                if entries[i].kind = ReportEntry & entries[i].cluster = c &
+                   entries[i].op = Upgrade & entries[i].line = m.line then
+                  truth[m.line] := entries[i].before;
+                endif;
+              endif;
+            endfor;
+          endif;
           ClearCopy(c, m.line, CUpgradeLost);
           InvPush(c, m.line, true);
-        elsif x.state = CEvictWait then
+        elsif x.state = CEvictWait | x.state = CEvictLater then
           InvPush(c, m.line, true);
         elsif x.state = CModified then
           x.state := CInvWriteBack;
@@ -885,6 +1089,10 @@ ruleset c : Cluster do
           x.state := CEvictWriteBack;
           x.writeBackRequest := true;
           InvPush(c, m.line, false);
+        elsif WIDE = 1 & NotHeld(c, m.line) then
+          -- Pulses leave in order, so one behind a write-back still waits
+          -- for it.
+          InvPush(c, m.line, true);
         else
           error "invalidate in an unexpected state";
         endif;
@@ -955,6 +1163,8 @@ end;
 
 startstate
 begin
+  wideShare := false;
+  configured := false;
   for w : Way do
     ClearWay(filter, w);
     ClearWay(reference, w);
@@ -1006,13 +1216,16 @@ invariant "data: copies and memory hold the last ordered write"
      memory[l] = truth[l])
   endforall;
 
+-- With the ECO a presence bit may outlive its copy.
 invariant "ownership: filter equals the clusters' copies when quiet"
   Quiet() ->
   filter = reference &
   forall c : Cluster do
     forall l : Line do
-      Holds(c, l) = (copies[c][l].state != CInvalid) &
-      (Holds(c, l) -> filter[FindIn(filter, l)].unique = (copies[c][l].state = CModified))
+      (copies[c][l].state != CInvalid -> Holds(c, l)) &
+      (WIDE = 0 -> (Holds(c, l) -> copies[c][l].state != CInvalid)) &
+      ((Holds(c, l) & copies[c][l].state != CInvalid) ->
+       filter[FindIn(filter, l)].unique = (copies[c][l].state = CModified))
     endforall
   endforall;
 
@@ -1050,5 +1263,19 @@ cover "write to the coming victim behind an undecided allocate"
          copies[c][entries[i].line].state = CModified |
          copies[c][entries[i].line].state = CUpgradeWait
        endexists)
+    endexists
+  endexists;
+
+-- A fallback invalidates a cluster that holds the line dirty, so its
+-- memory write must wait for the write-back. The base revision has nothing
+-- to reach here.
+cover "wide-share fallback meets a dirty holder"
+  WIDE = 0 |
+  exists c : Cluster do
+    exists i : EntryIndex do
+      i < count & entries[i].fallback &
+      (entries[i].send[c] | entries[i].wait[c]) &
+      (copies[c][entries[i].line].state = CModified |
+       copies[c][entries[i].line].state = CInvWriteBack)
     endexists
   endexists;

@@ -10,12 +10,18 @@ MODEL_SECONDS  := 300
 MODEL_DEADLOCK_iocu_messages := stuck
 MODEL_DEADLOCK_iocu_pipeline := stuttering
 
+# the ECO revision with its wide-share fallback, each expected to pass
+MODEL_ECO := iocu_messages-ECO-1 iocu_pipeline-ECO-1
+
 # variants that drop one rule, each expected to fail
 MODEL_MUTANTS := $(foreach v,1 2 3 4 5 6 7 8 9,iocu_messages-MUTATION-$(v)) \
-                 $(foreach v,1 2 3 4 5,iocu_pipeline-VARIANT-$(v))
+                 $(foreach v,1 2 3 4 5,iocu_pipeline-VARIANT-$(v)) \
+                 $(foreach v,10 11,iocu_messages-MUTATION-$(v)) \
+                 $(foreach v,6 7 8,iocu_pipeline-VARIANT-$(v))
 
 .PHONY: model model-clean
 model: $(MODEL_BUILD)/iocu_messages.pass $(MODEL_BUILD)/iocu_pipeline.pass \
+       $(MODEL_ECO:%=$(MODEL_BUILD)/%.pass) \
        $(MODEL_MUTANTS:%=$(MODEL_BUILD)/%.fail)
 
 model-clean:
@@ -25,6 +31,18 @@ $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(MODEL_BUILD)
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) \
 	  --deadlock-detection $(MODEL_DEADLOCK_$*) --output $@ $<
+
+# A revision is its model with one constant changed, named MODEL-KEY-VALUE.
+$(MODEL_BUILD)/%.m: model/iocu_messages.m model/iocu_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	@set -e; \
+	  name=$*; base=$${name%%-*}; rest=$${name#*-}; key=$${rest%%-*}; value=$${rest#*-}; \
+	  sed "s/^  $$key : 0;/  $$key : $$value;/" model/$$base.m > $@; \
+	  grep -q "^  $$key : $$value;" $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) \
+	  --deadlock-detection $(MODEL_DEADLOCK_$(firstword $(subst -, ,$*))) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
