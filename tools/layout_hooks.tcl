@@ -15,3 +15,22 @@ proc via_stack_options {layers} {
 proc write_mode_constraints {mode file} {
   write_sdc -mode $mode $file
 }
+
+# router violations of the database as it stands, checked without routing
+proc check_routing {report bottom_layer top_layer} {
+  detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $report -verbose 0
+}
+
+# a bound in seconds on the detailed router, none where it is empty
+proc route_time_options {seconds} {
+  if {$seconds eq ""} {
+    return {}
+  }
+  return [list -droute_time_limit $seconds]
+}
+
+# an incremental global route that leaves the routes of untouched nets as they are, over capacity or not
+proc incremental_route_options {} {
+  return [list -infinite_cap]
+}
