@@ -1,0 +1,405 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -263,7 +263,9 @@
+ piece reads its filter set. If a valid way holds its line, the piece is a hit
+ and its holders are the presence bits of that way. The piece always writes
+ memory, and after a hit it also sends one update message to each holder,
+-with the merged bytes and mask of the line. A miss writes memory only.
++with the merged bytes and mask of the line. A miss writes memory only. In the
++ECO revision a hit with three or more holders may invalidate them instead,
++as described in Wide-share fallback below.
+ 
+ Memory writes
+ ~~~~~~~~~~~~~
+@@ -273,7 +275,8 @@
+ youngest such entry. So memory writes of one line share an ID and memory
+ keeps their order. Memory writes leave in tracker order, for all lines. Each
+ memory write is issued (AW and both W beats taken) before the first beat of
+-any update message of the same piece.
++any update message of the same piece. A piece that falls back is the
++exception, because its memory write waits for its invalidates to be answered.
+ 
+ The memory may return B responses of different IDs in any order. For one ID
+ the unit takes them in the order the writes were issued.
+@@ -355,9 +358,143 @@
+ way of its line, its response is SLVERR, and the error is logged: STATUS
+ bit 0 is set, PARITY_ERROR_INFO records the first error, and
+ PARITY_ERROR_COUNT counts the lookup. A report that finds a parity error is
+-logged in the same way. A way that a report leaves invalid is written as 0,
+-or as 0x80000000 (bit 31 alone) under the parity error injection of
+-FILTER_CONTROL, so that it reads back with a parity error.
++logged in the same way. A way that a report or a wide-share fallback leaves
++invalid is written as 0, or as 0x80000000 (bit 31 alone) under the parity
++error injection of FILTER_CONTROL, so that it reads back with a parity error.
++
++Wide-share fallback
++~~~~~~~~~~~~~~~~~~~
++
++The ECO revision can invalidate a widely shared line instead of updating it,
++which saves the update beats of a line that three or four clusters hold. The
++fallback is enabled by WIDE_SHARE, bit 1 of FILTER_CONTROL. In the base
++revision that bit reads 0, writes to it are ignored and nothing in this
++section applies. With WIDE_SHARE at 0 the ECO revision behaves exactly as the
++base revision.
++
++While WIDE_SHARE is 1, every WriteUnique or WriteLineUnique piece that looks
++up the filter holds its memory write from the cycle the tracker takes it
++until its lookup is decided. Until then the unit cannot tell whether the
++piece will invalidate a cluster that holds the line dirty, and the piece's
++data must not reach memory ahead of that cluster's write-back. A piece that
++does not fall back then goes on as in the base revision, only later (see
++Latency and throughput).
++
++A piece falls back when all of these hold:
++
++* WIDE_SHARE is 1 in the cycle its lookup is decided.
++* Its memory write has not been issued in that cycle. While WIDE_SHARE is 1,
++  every piece that the tracker takes holds its memory write until its own
++  lookup is decided, and so does a piece that finds an allocate or upgrade
++  of its set or an evict of its line still ahead of it, whatever the bit
++  (see Back-invalidation).
++* It hits, and the presence bits of the way that holds its line show three or
++  four clusters. The bits are counted as stored, so a bit left by a failed
++  upgrade counts too.
++
++A piece that falls back does the following:
++
++1. It sends one invalidate of its line to each holder, and no update. The
++   invalidate takes the place of its update message in the one message order
++   of the four ports, so it leaves only when every holder's port has a
++   credit, and after the report done of any earlier report on the line.
++2. It leaves the filter as it is. The presence bits of its holders stay set
++   although the holders drop the line, like the bit of a failed upgrade (see
++   Obligations of the clusters). A later write to the line therefore hits
++   the same way, and the bits go only when a report of a holder clears them
++   or the way is chosen as a victim.
++3. It issues its memory write of the merged line only after every holder has
++   pulsed ``updN_inv_done`` for its invalidate. A holder writes a dirty copy
++   back before that pulse, so the piece's bytes land in memory after the
++   write-back.
++4. It retires after its memory response, like any write. Its B response
++   then follows the rule of Responses, with its invalidate beats counted as
++   update beats.
++
++Once the B response is seen, no cluster holds the line and memory holds the
++written bytes, so a load from any core fetches the line and returns the
++written bytes or newer ones. A cluster that allocates the line again is
++ordered after the piece, gets its report done only after the piece has
++retired, and so fills from memory after the piece's memory write. The
++fallback asks nothing new of the clusters, because its invalidate is handled
++like that of a victim. Like a victim's, it may find the line dirty, with a
++fill in flight, or with an upgrade not yet answered.
++
++A piece whose strobes are all low falls back like any other, so its holders
++lose the line although no byte of it changes.
++
++A piece that falls back counts in HIT_COUNT and, with its memory write, in
++WRITE_COUNT. Its invalidates count in INVALIDATE_COUNT, one for each holder.
++It counts in neither UPDATE_COUNT nor BACK_INVALIDATE_COUNT, and no register
++counts fallbacks as such.
++
++Outcomes where a piece that falls back meets other requests:
++
++==============================  ===============================================
++case                            outcome
++==============================  ===============================================
++two holders or fewer            updates as in the base revision, sent after
++                                the memory write, which may have waited for
++                                the lookup
++allocate or upgrade on the      its presence bit counts towards the three; its
++line ordered before the piece   report done leaves ahead of the invalidate on
++                                its port, so an upgrade succeeds and its store
++                                reaches memory on the invalidate, ahead of the
++                                piece's bytes; a write and a report in the
++                                same cycle put the write first
++evict on the line ordered       clears its presence bit and sends its own
++before the piece                invalidate, so the piece counts only the
++                                holders left and falls back only when three
++                                remain
++allocate or upgrade on the      finds the way still valid with the old
++line ordered after the piece    presence bits and sets its own; its report
++                                done follows the piece's retire, so a
++                                cluster that held the line has already had
++                                the invalidate, and its upgrade has failed
++evict on the line ordered       finds its presence bit still set, clears it
++after the piece                 and sends its own invalidate as in Invalidate
++                                after an evict; a dirty line is written back
++                                on the piece's invalidate, which comes first,
++                                and the cluster answers both invalidates
++write on the line ordered       hits the way with the old presence bits; with
++after the piece                 WIDE_SHARE still 1 it falls back too, and the
++                                clusters answer its invalidates although they
++                                no longer hold the line; with the bit cleared
++                                it sends updates, which they drop; its memory
++                                write follows the piece's, and it is answered
++                                after the piece
++back-invalidation of the line   a victim chosen by a report ordered before the
++                                piece keeps the piece waiting as described in
++                                Back-invalidation, and the piece then misses;
++                                a report ordered after the piece may pick the
++                                way as a victim like any other, and each
++                                listed cluster answers its invalidate
++queued update of the line       updates of an earlier write reach each holder
++                                before the invalidate, because messages leave
++                                in one order, and that write's memory write
++                                is ahead in tracker order too
++credits at zero                 the invalidate waits for a credit on every
++                                holder's port, and the piece's memory write
++                                waits with it; memory writes leave in tracker
++                                order, so later memory writes wait too, and so
++                                can the inbound W channel
++parity error in the set         the piece still falls back on a valid way of
++                                its line, its response is SLVERR and the error
++                                is logged as in Parity errors
++WIDE_SHARE changed in           the change takes effect before the B of the
++mid-traffic                     configuration write; a piece handshaken after
++                                that B holds its memory write and may fall
++                                back when the bit was set; when it was
++                                cleared it never falls back, and holds its
++                                memory write only behind a report as in
++                                Back-invalidation; a piece in flight may do
++                                either, by the conditions above
++==============================  ===============================================
++
++A piece that waits for its inv_done pulses stops every later memory write, so
++a slow cluster delays the writes of the whole unit while the bit is set. This
++adds no deadlock, because ``updN_credit`` and ``updN_inv_done`` never wait
++for anything the unit sends later (see Obligations of the clusters).
+ 
+ Ordering
+ --------
+@@ -518,8 +655,8 @@
+ 0x01C    UPDATE_COUNT           RO      0           update messages sent, one
+                                                     per port
+ 0x020    INVALIDATE_COUNT       RO      0           invalidate messages sent,
+-                                                    one per port, victims and
+-                                                    evicts alike
++                                                    one per port, victims,
++                                                    evicts and fallbacks alike
+ 0x024    BACK_INVALIDATE_COUNT  RO      0           back-invalidations, one per
+                                                     victim
+ 0x028    REPORT_COUNT           RO      0           reports taken
+@@ -527,8 +664,12 @@
+                                                     reports that found a
+                                                     parity error
+ 0x040    FILTER_CONTROL         RW      0x00000000  bit 0 parity error
+-                                                    injection; bit 1 reserved,
+-                                                    reads 0; other bits read 0
++                                                    injection; bit 1
++                                                    WIDE_SHARE, fallback
++                                                    enable (reserved and read
++                                                    as 0 in the base
++                                                    revision); other bits
++                                                    read 0
+ =======  =====================  ======  ==========  ============================
+ 
+ The counters are 32 bits and wrap. A write lookup is the filter read of a
+@@ -537,6 +678,11 @@
+ while STATUS bit 0 is 0, and clearing STATUS bit 0 also clears it to 0. With FILTER_CONTROL bit 0 set,
+ the next filter write stores the written way with inverted parity and the bit
+ then clears itself. The filter clear after reset is not such a write.
++WIDE_SHARE keeps the value last written to it and reads back as written. It
++shares byte lane 0 with the injection bit, so a write that sets or clears
++WIDE_SHARE also writes bit 0. Software must write bit 0 as 0 there unless it
++means to arm an injection, and must not write back a value read while an
++injection was still armed, which would arm it again.
+ 
+ Latency and throughput
+ ----------------------
+@@ -559,3 +705,15 @@
+ multi-beat bursts, WRAP starting in the upper half) reads its merged line
+ back before its memory write, which adds a few cycles to its life in the
+ tracker.
++
++While WIDE_SHARE is 1, every WriteUnique and WriteLineUnique piece that looks
++up holds its memory write until its lookup is decided. Its memory AW and W
++beat 0 then come in cycle 8 of the example and W beat 1 in cycle 9, five
++cycles later than above. Its update beats wait for the memory write, so the
++first update beat of a hit with one or two holders is on the port 12 cycles
++after the last W beat. Memory writes leave in tracker order, so each write's
++wait also delays the writes behind it, and the inbound W channel with them.
++The sustained rate then falls well below one line every two cycles. A trial
++run of the workload above with the bit set, in which no write fell back,
++gave 4.54 cycles a line. A piece that falls back adds the round trip of its
++invalidates on top.
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -175,8 +175,8 @@
+ holds it and no write-back of it is in flight. A waiting victim takes the
+ next free entry ahead of every request, and no lookup starts while it waits.
+ Only one allocate or upgrade is between its launch and its decode at a time.
+-The same wait covers the invalidates that the ECO's wide-share fallback will
+-send.
++A write that takes the wide-share fallback of the ECO revision waits for its
++own invalidates in its own entry instead (see Room for the ECO).
+ 
+ A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set,
+ or an evict of its line, still before its lookup holds its memory write until
+@@ -624,20 +624,86 @@
+ Room for the ECO
+ ----------------
+ 
+-The next stepping adds a wide-share fallback. A write hit whose presence
+-shows three or more clusters invalidates them and writes memory only, when a
+-new configuration bit is set. The change sits in the presence decode of
+-``iocu_filter_ctrl``, about 60 gates and two flops. So that it stays local,
+-the filter control register lives in ``iocu_filter_ctrl`` itself, on the
+-configuration write bus, with bit 1 reserved and reading 0 in the base
+-revision. The invalidate with its inv_done wait and a filter write after a
+-hit already exist for back-invalidation and evicts, so nothing else changes.
++The next stepping adds a wide-share fallback. When bit 1 of FILTER_CONTROL
++(WIDE_SHARE) is set, a write hit whose presence shows three or more clusters
++invalidates them and writes memory only. The outcomes at the ports are in the
++interface specification, section "Wide-share fallback". The change is a
++patch to the frozen RTL, and the ECO puts it into the routed database.
++
++The decision sits in the presence decode of ``iocu_filter_ctrl``, where
++``write_invalidate`` is already kept apart and tied to 0. It becomes the AND
++of WIDE_SHARE, the hit, three or more presence bits and the entry's memory
++wait. The filter control register lives in ``iocu_filter_ctrl`` itself, on
++the configuration write bus, so WIDE_SHARE sits beside the injection bit.
++The rest already exists. The tracker records a write's invalidates in its
++pending set and retires the write only after every inv_done, the update
++issue sends invalidates to several ports and matches inv_done by entry, and
++the bank takes a write-back in the cycle a lookup is decided. The fallback
++leaves the filter as it is. A first version wrote the way back invalid in
++the decode cycle, which put the decode on the bank's write data path. That
++path fans out to the write data registers of all four banks, and its ECO
++layout missed setup by 380 ps at SS. The holders' presence bits are harmless
++once they have dropped the line, as after a failed upgrade, because a
++cluster drops updates of lines that it does not hold and answers every
++invalidate.
++
++The decode alone is not enough, because of the memory order. A hit has its
++memory AW on the pins in cycle 3, two cycles before its decode, and the
++invalidate would make a dirty holder write its copy back after that, over
++the I/O write. This is case R2 of the design review, with the write as its
++own victim. The tracker therefore changes in two places. A write
++taken while WIDE_SHARE is set holds its memory write until its lookup, by
++the set wait that already holds a write behind a report of its set. A write
++with invalidates pending keeps that hold until the last inv_done. The decode
++falls back only for a write whose set wait is on, which keeps a write taken
++before the bit was set from falling back after its memory write has gone.
++
++=====================================  ======================  ================
++part                                   module                  gates (estimate)
++=====================================  ======================  ================
++WIDE_SHARE and its load                ``iocu_filter_ctrl``    3
++three of four presence bits            ``iocu_filter_ctrl``    4
++set wait of the entry, 12 to 1         ``iocu_filter_ctrl``    12
++fallback and invalidate                ``iocu_filter_ctrl``    3
++set wait while WIDE_SHARE is set       ``iocu_tracker``        2
++hold while invalidates are pending     ``iocu_tracker``        24, 2 an entry
++=====================================  ======================  ================
++
++Synthesis of the patched RTL gives 54,643 cells against 54,548 for the base,
++95 more, of which two are flops. One is WIDE_SHARE. The other is bit 1 of
++the configuration write data register in ``iocu_inbound``, which the base
++netlist drops because nothing reads it. The remaining 93 cells are more than
++the 51 gates above, because the data register's bit brings its lane select
++and synthesis restructures some logic around the changes. With the same
++script the base netlist meets the clock with 29 ps to spare by the layout
++estimate of synthesis and the patched one with 18 ps. The latest path of both
++is the report valid into the tracker's compare register, which the patch does
++not touch.
++
++The two flops match the requirement's estimate. Neither records a write's
++wait, because the tracker's set wait and pending invalidates already hold
++that state for every entry. Neither protocol model covers the fallback
++yet, so the claim that it adds no deadlock rests on the obligations of the
++clusters alone.
++
++The hold costs every write while the bit is set, not only the ones that fall
++back. Its memory write leaves five cycles later and its updates follow it,
++so the update latency of an ordinary hit rises from 8 to 12 cycles, above
++the 10 cycles of the requirement. Memory writes leave in tracker order, so
++the waits add up along the memory queue, and a trial run of the workload
++with the bit set and no fallback taken gave 4.54 cycles a line against 2.00.
++With the bit clear none of this applies. The decision to enable the fallback
++has to weigh this cost as well as the invalidates.
+ 
+ The floorplan holds a region in the middle of the band, above the merge
+ macros, to 40% density, so that 300 average cells find free sites there. It
+ came out 13.7 by 13.7 um in run 010. Note that run 010 placed no cells in it
+ at all, although it may hold up to 40%, so whether the presence decode
+-stands beside its room is still to be checked.
++stands beside its room is still to be checked. The tracker's part lies
++outside that room, beside the set wait and pending invalidate registers of
++each entry, and takes free sites of the band, which was 73.0% full in run
++010. WIDE_SHARE takes the clock leaf and scan chain of the injection bit, and
++the data register's bit those of the other 31 bits of that register.
+ 
+ Protocol models
+ ---------------
+@@ -804,6 +870,71 @@
+ 
+ Mutants that the bench does not catch
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++On commit 3499d80 the sign-off mutant check catches 26 of its 30 mutants
++over all modules and 19 of 20 in control logic, and five survive. None of
++them shows in a run of a few seconds, and the bench drives only the unit's
++ports, so it cannot preset a counter near its carry. We answer them with
++formal checks instead, which ``python3 scripts/mutant_proofs.py`` runs with
++Yosys, SymbiYosys and ABC in about three minutes. Each check that passes on
++the RTL is also run on a mutation that it must reject, and the script fails
++when any result differs from the expected one.
++
++======  ===========================  ==================================  ===============
++mutant  change                       check                               result
++======  ===========================  ==================================  ===============
++25      the carry into bit 29 of     every counter reads back its        caught
++        INVALIDATE_COUNT ignores     value plus its events, modulo
++        bits 3 to 16                 2^32, from any start value
++27      the carry into bit 29 of     the same                            caught
++        MISS_COUNT ignores bit 13
++5       bit 0 of the piece count     the inbound port is equal with      proved equal
++        plus one is cleared where    and without the mutant while a
++        the piece queue is marked    piece is taken only with room,
++        full                         and the tracker takes an inbound
++                                     piece only with room
++29      the allocation number        the tracker is equal with and       not proved
++        resets to 8 instead of 0     without the mutant
++100     the direct-write test of     none                                open
++        the inbound port ignores
++        that the head has sent all
++        its W beats
++======  ===========================  ==================================  ===============
++
++The counter mutants need about 2^29 events before they change a value,
++which is more than half a second of the unit's time at one event a cycle.
++The counter check starts from any counter value and any events, so it
++covers the carries that the bench never reaches. It finds each of the two
++mutants within four cycles.
++
++Mutant 5 can only matter when a piece is taken into a full queue. The
++equivalence check of the inbound port therefore takes a piece only while
++the port shows room, and a second check proves that the tracker keeps that
++rule from any state after one reset cycle. That proof needs two invariants,
++which are checked with it, namely that every entry of the order queue and
++the chosen source have at most one bit set. The same change in the piece
++count itself is found unequal within 12 cycles.
++
++We expect mutants 29 and 100 to change no output of the unit, but neither
++is proved. The allocation numbers are only compared as a difference to the
++oldest open claim, so a constant offset cancels as long as a claim is closed
++only while one is open. At the tracker's own ports that is not given, and a
++``claim_done`` with no open claim shows a difference within six cycles, so a
++proof has to take in the filter control as well. Its check stays in the
++script, where it is the one result that differs. For mutant 100, once the
++head has sent its last direct beat, the next beat in the inbound piece
++queue belongs to a later piece, whose tracker entry differs from the head's
++until the head retires. The entry compare then holds the beat back. That
++argument spans the inbound port, the tracker and the memory issue, and no
++proof of it has been tried.
++
++The equivalence checks start both designs from all zeros, as the sign-off
++proofs do. They take every clock gate as a load enable of the registers
++behind it, which is exact for cycle-based logic, and they leave the RTL's
++assertions out.
++
++Mutants that the bench does not catch
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ 
+ On commit 3499d80 the sign-off mutant check catches 26 of its 30 mutants
+ over all modules and 19 of 20 in control logic, and five survive. None of

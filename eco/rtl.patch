@@ -1,0 +1,157 @@
+--- a/rtl/iocu.sv
++++ b/rtl/iocu.sv
+@@ -415,6 +415,8 @@
+   logic [TRACKER_ENTRIES-1:0][INDEX_WIDTH-1:0] entry_memory_id;
+   logic [TRACKER_ENTRIES-1:0][5:0]             entry_merge_line;
+   logic [TRACKER_ENTRIES-1:0]                  entry_memory_hold;
++  logic [TRACKER_ENTRIES-1:0]                  lookup_wait;
++  logic                                        wide_share;
+   logic [TRACKER_ENTRIES-1:0]                  entry_data_done;
+   logic [TRACKER_ENTRIES-1:0]                  entry_memory_sent;
+   logic [TRACKER_ENTRIES-1:0][1:0]             entry_halves;
+@@ -463,6 +465,8 @@
+     .result_deferred       (result_deferred),
+     .result_held           (result_held),
+     .message_hold          (message_hold),
++    .lookup_wait           (lookup_wait),
++    .wide_share            (wide_share),
+     .claim_done            (claim_done),
+     .victim_valid          (victim_valid),
+     .victim_report         (victim_report),
+@@ -620,6 +624,7 @@
+     .result_deferred         (result_deferred),
+     .result_held             (result_held),
+     .message_hold            (message_hold),
++    .lookup_wait             (lookup_wait),
+     .claim_done              (claim_done),
+     .victim_valid            (victim_valid),
+     .victim_report           (victim_report),
+@@ -647,6 +652,8 @@
+     .event_parity_way        (event_parity_way)
+   );
+ 
++  assign wide_share = filter_control[1];
++
+   // merge buffer, one read port for update and memory issue
+   logic           update_read;
+   logic           update_soon;
+--- a/rtl/iocu_filter_ctrl.sv
++++ b/rtl/iocu_filter_ctrl.sv
+@@ -1,6 +1,7 @@
+ // Filter control takes the lookup in the compare stage of whichever bank holds one, decides what the lookup means
+-// and tells the tracker. A write that hits gets an update for every holder; a report rewrites its set, taking the
+-// lowest free way for a new line or, in a full set, the way under the bank's victim pointer, whose holders are then
++// and tells the tracker. A write that hits gets an update for every holder, or with the wide-share fallback on and
++// three or more holders an invalidate for each; a report rewrites its set, taking the lowest
++// free way for a new line or, in a full set, the way under the bank's victim pointer, whose holders are then
+ // back-invalidated. It also clears the filter after reset and holds the filter control register.
+ module iocu_filter_ctrl
+   import iocu_pkg::*;
+@@ -49,6 +50,7 @@
+   output logic                                  result_deferred,
+   output logic                                  result_held,
+   input  logic [ENTRIES-1:0]                    message_hold,
++  input  logic [ENTRIES-1:0]                    lookup_wait,
+   output logic                                  claim_done,
+   output logic                                  victim_valid,
+   output logic [INDEX_WIDTH-1:0]                victim_report,
+@@ -68,7 +70,7 @@
+   // configuration
+   input  logic                                  config_write,
+   input  logic [9:0]                            config_offset,
+-  // the register holds bit 0 alone
++  // the register holds bits 0 and 1 alone
+   /* verilator lint_off UNUSEDSIGNAL */
+   input  logic [31:0]                           config_data,
+   input  logic [3:0]                            config_strobe,
+@@ -187,10 +189,16 @@
+   logic                write_message;
+   logic                write_invalidate;
+   logic [CLUSTERS-1:0] write_targets;
++  logic                wide_share;
++  logic                fallback;
++
++  // Only a write whose memory write still waits for this lookup may fall back. A dirty holder writes its copy back
++  // on the invalidate, and the write's data must reach memory after that.
++  assign fallback = wide_share && hit && count_ones(presence) >= 3'd3 && pick_bit(lookup_wait, entry);
+ 
+   always_comb begin
+     write_message    = hit;
+-    write_invalidate = 1'b0;
++    write_invalidate = fallback;
+     write_targets    = presence;
+   end
+ 
+@@ -331,7 +339,6 @@
+   end
+ 
+   // filter control register
+-  // Bit 1 is held for a later enable and reads 0.
+   logic control_hit;
+ 
+   assign control_hit = config_write && config_offset == FILTER_CONTROL_OFFSET && config_strobe[0];
+@@ -346,7 +353,15 @@
+     end
+   end
+ 
+-  assign filter_control = {30'b0, 1'b0, inject};
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      wide_share <= 1'b0;
++    end else if (control_hit) begin
++      wide_share <= config_data[1];
++    end
++  end
++
++  assign filter_control = {30'b0, wide_share, inject};
+ 
+   // clear after reset, one set in every bank a cycle
+   always_ff @(posedge clk) begin
+--- a/rtl/iocu_tracker.sv
++++ b/rtl/iocu_tracker.sv
+@@ -63,6 +63,8 @@
+   input  logic                                   result_deferred,
+   input  logic                                   result_held,
+   output logic [ENTRIES-1:0]                     message_hold,
++  output logic [ENTRIES-1:0]                     lookup_wait,
++  input  logic                                   wide_share,
+   input  logic                                   claim_done,
+   input  logic                                   victim_valid,
+   input  logic [INDEX_WIDTH-1:0]                 victim_report,
+@@ -537,7 +539,8 @@
+   end
+ 
+   // A write that finds an allocate or upgrade to its set, or an evict of its line, still before its lookup holds
+-  // its memory write until its own lookup, because that report may invalidate the write's line.
++  // its memory write until its own lookup, because that report may invalidate the write's line. With the wide-share
++  // fallback on, every write that looks up holds it, because its own lookup may invalidate the holders.
+   logic [ENTRIES-1:0] set_report_pending;
+   logic               new_set_wait;
+ 
+@@ -1281,7 +1284,7 @@
+           report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
+           held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
+           message_held[index]       <= 1'b0;
+-          set_wait[index]           <= allocate_write && inbound_lookup && new_set_wait;
++          set_wait[index]           <= allocate_write && inbound_lookup && (new_set_wait || wide_share);
+           parity_seen[index]        <= 1'b0;
+         end
+       end
+@@ -1309,14 +1312,16 @@
+   end
+ 
+   // contents for the issue units
++  // A write that falls back keeps its memory write until every holder has answered its invalidate.
+   always_comb begin
+     for (int index = 0; index < ENTRIES; index++) begin
+       entry_memory_hold[index] = victim_blocked[index] || victim_waiting[index] || chain_blocked[index]
+-                                 || (set_wait[index] && !lookup_done[index]);
++                                 || (set_wait[index] && (!lookup_done[index] || inv_pending[index] != '0));
+       entry_memory_sent[index] = aw_sent[index] && w_sent[index];
+     end
+   end
+ 
++  assign lookup_wait      = set_wait;
+   assign entry_line       = line;
+   assign entry_memory_id  = memory_id;
+   assign entry_merge_line = merge_line;
