@@ -6,7 +6,7 @@ TOP        := iocu
 RTL_FILES  := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
 .PHONY: all help
-all: views
+all: views views-eco
 
 help:
 	@echo "make ci | synth | floorplan | place | equivalence | equivalence-layout | check-floorplan | check-scan | check-reset | model"
@@ -14,6 +14,7 @@ help:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include model/model.mk
 include scripts/checks.mk
 
@@ -23,11 +24,15 @@ CI_DIR       := $(BUILD)/ci
 CI_FUNCTION  ?= lock,design,bench,mutants,coverage
 PLACED_DEF   := $(BUILD)/layout/3_place.def
 
-.PHONY: ci ci-function ci-layout ci-tests
-ci: ci-function ci-layout ci-tests
+.PHONY: ci ci-function ci-eco ci-layout ci-tests
+ci: ci-function ci-eco ci-layout ci-tests
 
 ci-function:
 	$(SIGNOFF) run signoff/iocu.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_DIR)/function
+
+# the ECO revision's design and bench, on the patched copy of the sources
+ci-eco: eco-source
+	$(SIGNOFF) run signoff/iocu_eco.toml -D eco=$(ECO) --only design,bench -j $(THREADS) --out $(CI_DIR)/eco
 
 ci-layout: place
 	$(MAKE) equivalence-layout
@@ -51,6 +56,8 @@ mutant-proofs:
 VIEWS            := $(BUILD)/views
 VIEWS_WORK       := $(VIEWS)/work
 VIEWS_DATABASE   ?= $(BUILD)/layout/6_final.odb
+VIEWS_DEF        ?= $(BUILD)/layout/final.def
+VIEWS_GDS        ?= $(BUILD)/layout/final.gds
 VIEWS_CORNERS    := SS TT FF
 VIEWS_MODES      := func shift
 # VIEWS_PARASITICS = placement gives early models from an unrouted database with its clock tree, and no SPEF.
@@ -66,12 +73,12 @@ VIEWS_TIMING      = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).
 .PHONY: views
 views: $(VIEWS)/$(TOP).gds $(VIEWS_DESIGN) $(VIEWS_TIMING)
 
-$(VIEWS)/$(TOP).gds: $(BUILD)/layout/final.gds
+$(VIEWS)/$(TOP).gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 # The final stage writes its database beside the DEF.
-$(VIEWS_DESIGN) &: $(BUILD)/layout/final.def flow/views.tcl flow/settings.tcl tools/layout_hooks.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_DESIGN) &: $(VIEWS_DEF) flow/views.tcl flow/settings.tcl tools/layout_hooks.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_PART=design VIEWS_CORNER=$(firstword $(VIEWS_CORNERS)) \
 	  $(PNR) -threads $(VIEWS_THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/design.log 2>&1 \
@@ -86,6 +93,12 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS_DESIGN)
 # The corner's session writes its parasitics beside the model.
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib
 	test -f $@
+
+# the same views of the ECO revision, from the ECO's final database
+.PHONY: views-eco
+views-eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory views VIEWS=$(BUILD)/views/eco VIEWS_DATABASE=$(ECO_LAYOUT)/6_final.odb \
+	  VIEWS_DEF=$(ECO_LAYOUT)/final.def VIEWS_GDS=$(ECO_LAYOUT)/final.gds
 
 # sign-off: the layout from the stages, the sign-off command, then the project's own checks on the final layout
 # Every part runs and writes its one-line verdict before the target fails on any of them. The sign-off command's
@@ -107,23 +120,43 @@ endif
 endif
 
 define signoff_part
-	@$(2) > $(SIGNOFF_OWN)/$(1).log 2>&1; status=$$?; \
-	  printf '%-5s %-10s %s\n' "$$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi)" $(1) \
-	    "$$(grep -v '^make' $(SIGNOFF_OWN)/$(1).log | tail -n 1)" | tee $(SIGNOFF_OWN)/$(1).verdict
+	@$(3) > $(1)/$(2).log 2>&1; status=$$?; \
+	  printf '%-5s %-10s %s\n' "$$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi)" $(2) \
+	    "$$(grep -v '^make' $(1)/$(2).log | tail -n 1)" | tee $(1)/$(2).verdict
 endef
 
-.PHONY: signoff signoff-parts
+# Both revisions are judged, the base first and then the ECO on the base's final database.
+.PHONY: signoff signoff-parts signoff-eco-parts
 signoff: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
-	$(MAKE) --no-print-directory signoff-parts
+	@$(MAKE) --no-print-directory signoff-parts; base=$$?; \
+	  $(MAKE) --no-print-directory signoff-eco-parts; eco=$$?; \
+	  test $$base -eq 0 -a $$eco -eq 0
 
 signoff-parts:
 	@rm -rf $(SIGNOFF_OWN) && mkdir -p $(SIGNOFF_OWN)
-	$(call signoff_part,sign-off,$(SIGNOFF) run signoff/iocu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
-	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(filter 1,$(SIGNOFF_RECORD)),--record))
-	$(call signoff_part,floorplan,$(MAKE) --no-print-directory check-floorplan-final)
-	$(call signoff_part,targets,$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(BUILD)/layout/final.def)
-	$(call signoff_part,scan,$(MAKE) --no-print-directory check-scan-final)
-	$(call signoff_part,reset,$(MAKE) --no-print-directory check-reset-final)
-	$(call signoff_part,clock,$(MAKE) --no-print-directory check-clock)
-	$(call signoff_part,power-sources,$(MAKE) --no-print-directory check-power-sources)
+	$(call signoff_part,$(SIGNOFF_OWN),sign-off,$(SIGNOFF) run signoff/iocu.toml -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(filter 1,$(SIGNOFF_RECORD)),--record))
+	$(call signoff_part,$(SIGNOFF_OWN),floorplan,$(MAKE) --no-print-directory check-floorplan-final)
+	$(call signoff_part,$(SIGNOFF_OWN),targets,$(MAKE) --no-print-directory check-targets \
+	  TARGETS_DEF=$(BUILD)/layout/final.def)
+	$(call signoff_part,$(SIGNOFF_OWN),scan,$(MAKE) --no-print-directory check-scan-final)
+	$(call signoff_part,$(SIGNOFF_OWN),reset,$(MAKE) --no-print-directory check-reset-final)
+	$(call signoff_part,$(SIGNOFF_OWN),clock,$(MAKE) --no-print-directory check-clock)
+	$(call signoff_part,$(SIGNOFF_OWN),power-sources,$(MAKE) --no-print-directory check-power-sources)
 	@! grep -q '^FAIL' $(SIGNOFF_OWN)/*.verdict
+
+# The ECO revision: its own configuration, with the frozen base, and the own checks on its final netlist.
+SIGNOFF_ECO_OUT := $(BUILD)/signoff/iocu_eco
+SIGNOFF_ECO_OWN := $(BUILD)/signoff/own_eco
+SIGNOFF_ECO_VARS = -D eco=$(ECO) -D base=$(ECO_BASE)
+
+signoff-eco-parts: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
+	@rm -rf $(SIGNOFF_ECO_OWN) && mkdir -p $(SIGNOFF_ECO_OWN)
+	$(call signoff_part,$(SIGNOFF_ECO_OWN),sign-off,$(SIGNOFF) run signoff/iocu_eco.toml $(SIGNOFF_ECO_VARS) \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	  $(if $(filter 1,$(SIGNOFF_RECORD)),--record))
+	$(call signoff_part,$(SIGNOFF_ECO_OWN),targets,$(MAKE) --no-print-directory check-targets \
+	  TARGETS_DEF=$(ECO_LAYOUT)/final.def)
+	$(call signoff_part,$(SIGNOFF_ECO_OWN),scan,$(MAKE) --no-print-directory eco-check-scan)
+	$(call signoff_part,$(SIGNOFF_ECO_OWN),reset,$(MAKE) --no-print-directory eco-check-reset)
+	@! grep -q '^FAIL' $(SIGNOFF_ECO_OWN)/*.verdict

@@ -1,0 +1,615 @@
+# Wide-share ECO: the patch from the new netlist, copied into the base's final database and routed
+source [file dirname [file normalize [info script]]]/corners.tcl
+
+read_db $::env(ECO_DATABASE)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILES)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $layout_dir/reports
+# The patch's own eco_cells list takes the name of the settings' cell limit.
+set cell_limit $eco_cells
+source $::env(ECO_PATCH)
+
+set physical_cells [concat [list $tap_master] $decap_cells $filler_cells]
+proc physical {inst} {
+  global physical_cells
+  return [expr {[[$inst getMaster] getName] in $physical_cells}]
+}
+
+proc register {inst} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+# Names come as the netlist writes them. The database keeps the brackets of flattened names escaped, and bus
+# bits plain.
+proc find_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "no net $name"
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+# Port nets are kept from change, so that every port meets its own buffer first. The patch must take the
+# buffer's other side.
+proc attach {iterm net} {
+  if {[$net isDoNotTouch]} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] would load [$net getName], which is kept from change"
+  }
+  $iterm connect $net
+}
+
+# A violation is a layer and a box in microns, as the router's report gives them.
+proc read_violations {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach {match x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lappend found [list $layer $x1 $y1 $x2 $y2]
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# base as read
+set base_places [dict create]
+foreach inst [$block getInsts] {
+  dict set base_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+# routing as in the routing stage
+set top_signal [lindex $signal_layers end]
+set_routing_layers -signal $bottom_signal_layer-$top_signal -clock $bottom_clock_layer-$top_signal
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+# router violations of the base, by the same check as after the change
+check_routing $reports/eco_base_drc.rpt $bottom_signal_layer $top_signal
+
+# timing before the change, on the same global routes as after it
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -format slack_only -digits 1 > $reports/eco_base_setup.rpt
+report_tns -digits 1 > $reports/eco_base_tns.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1 > $reports/eco_base_hold_$corner.rpt
+}
+
+# patch
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
+# Substituted base nets lose their old driver.
+set sweep {}
+foreach row $eco_unhooked {
+  set net [find_net [lindex $row 0]]
+  set driver [driver_of $net]
+  lappend sweep [$driver getInst]
+  $driver disconnect
+  touch $net
+}
+
+foreach row $eco_nets {
+  odb::dbNet_create $block [lindex $row 0]
+}
+
+set eco_flops {}
+foreach row $eco_cells {
+  lassign $row name master
+  if {[regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> kind suffix] && $kind in $scan_swap_masters} {
+    set master $scan_master$suffix
+  }
+  set library_cell [$db findMaster $master]
+  if {$library_cell eq "NULL"} {
+    error "no master $master for $name"
+  }
+  set inst [odb::dbInst_create $block $library_cell [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "cannot create $name ($master)"
+  }
+  if {[register $inst]} {
+    lappend eco_flops $inst
+  }
+}
+
+foreach row $eco_connections {
+  lassign $row name pin kind net_name
+  set net [find_net $net_name]
+  attach [[find_inst $name] findITerm $pin] $net
+  touch $net
+}
+
+foreach row $eco_merged {
+  lassign $row from to
+  set from_net [find_net $from]
+  set to_net [find_net $to]
+  foreach iterm [$from_net getITerms] {
+    $iterm disconnect
+    attach $iterm $to_net
+  }
+  foreach bterm [$from_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $to_net
+  }
+  touch $to_net
+  dict unset touched [$from_net getName]
+  odb::dbNet_destroy $from_net
+}
+
+foreach row $eco_reconnections {
+  lassign $row name pin kind net_name
+  set iterm [[find_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    lappend sweep [[driver_of $old] getInst]
+  }
+  $iterm disconnect
+  set net [find_net $net_name]
+  attach $iterm $net
+  touch $net
+}
+
+# dead logic
+# Base cells that lost their loads to the patch stay in place, unloaded, because the frozen placement check
+# allows no base cell to go. Only their count is kept.
+set unloaded {}
+foreach inst [lsort -unique $sweep] {
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [physical $inst] || [register $inst]} {
+    continue
+  }
+  set live 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0)} {
+      set live 1
+    }
+  }
+  if {!$live} {
+    lappend unloaded [$inst getName]
+  }
+}
+puts "base cells left without loads: [llength $unloaded]"
+
+# placement of the new cells
+# Each new cell goes to the centroid of the cells that drive its inputs and of the loads of its output. A few
+# passes let cells that only meet other new cells follow them.
+set new_cells {}
+foreach row $eco_cells {
+  lappend new_cells [find_inst [string map {[ \\[ ] \\]} [lindex $row 0]]]
+}
+set target [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
+          continue
+        }
+        if {[dict exists $target [$neighbour getName]]} {
+          lassign [dict get $target [$neighbour getName]] x y
+        } elseif {[dict exists $base_places [$neighbour getName]]} {
+          lassign [centre $neighbour] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set target [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+}
+
+# Filler and decaps by row, for the sites that the new cells take.
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[physical $inst] && [[$inst getMaster] getName] ne $tap_master} {
+    lassign [$inst getLocation] x y
+    dict lappend spares $y [list $x [[$inst getMaster] getWidth] $inst]
+  }
+}
+foreach y [dict keys $spares] {
+  dict set spares $y [lsort -integer -index 0 [dict get $spares $y]]
+}
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+
+# A new cell takes a run of neighbouring filler and decaps in the nearest row where the run is wide enough. The
+# run is taken out whole and its rest refilled later. Runs of three cell widths, where the rows have them, leave
+# room for the repair's larger sizes and buffers beside the cell.
+set eco_site_share 3
+proc take_sites {inst x y {share 0}} {
+  global spares row_height block eco_site_share
+  if {$share == 0} {
+    if {![catch {take_sites $inst $x $y $eco_site_share} found]} {
+      return $found
+    }
+    set share 1
+  }
+  set width [expr {$share * [[$inst getMaster] getWidth]}]
+  set best {}
+  set row_y [expr {($y / $row_height) * $row_height}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
+    set candidate_y [expr {$row_y + $step * $row_height}]
+    if {![dict exists $spares $candidate_y]} {
+      continue
+    }
+    set entries [dict get $spares $candidate_y]
+    set count [llength $entries]
+    for {set first 0} {$first < $count} {incr first} {
+      set start [lindex $entries $first 0]
+      set end $start
+      set last $first
+      while {$last < $count && [lindex $entries $last 0] == $end && $end - $start < $width} {
+        set end [expr {$end + [lindex $entries $last 1]}]
+        incr last
+      }
+      if {$end - $start < $width} {
+        continue
+      }
+      set cost [expr {abs($start + $width / 2 - $x) + abs($candidate_y - $y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $candidate_y $first $last $start]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free sites for [$inst getName] near ($x, $y)"
+  }
+  lassign $best cost found_y first last start
+  set entries [dict get $spares $found_y]
+  set taken 0
+  foreach entry [lrange $entries $first [expr {$last - 1}]] {
+    odb::dbInst_destroy [lindex $entry 2]
+    incr taken
+  }
+  dict set spares $found_y [lreplace $entries $first [expr {$last - 1}]]
+  return [list $start $found_y $taken]
+}
+
+set fill_removed 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {![dict exists $target $name]} {
+    error "new cell $name meets no placed cell"
+  }
+  lassign [dict get $target $name] x y
+  lassign [take_sites $inst $x $y] site_x site_y taken
+  incr fill_removed $taken
+  set orient R0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $site_y} {
+      set orient [$row getOrient]
+      break
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus PLACED
+}
+puts "filler and decaps taken out: $fill_removed"
+
+# clock and scan of the new flops
+# Each new flop joins the leaf of the nearest flop that shares its clock in the new netlist (the clock port or
+# the same clock gate), and enters that flop's chain just ahead of it, where the chain link comes straight from
+# another flop of the same leaf if one does.
+foreach row $eco_clock_peers {
+  set flop [find_inst [string map {[ \\[ ] \\]} [lindex $row 0]]]
+  lassign [centre $flop] x y
+  set candidates {}
+  foreach name [lrange $row 1 end] {
+    set inst [find_inst $name]
+    if {![string match ${scan_master}_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [centre $inst] other_x other_y
+    lappend candidates [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $inst]
+  }
+  if {[llength $candidates] == 0} {
+    error "no scan flop on the clock of [$flop getName]"
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  set leaf [[[lindex $candidates 0 1] findITerm CLK] getNet]
+  set next {}
+  foreach entry $candidates {
+    set inst [lindex $entry 1]
+    if {[[$inst findITerm CLK] getNet] ne $leaf} {
+      continue
+    }
+    set link [[$inst findITerm SI] getNet]
+    set source [driver_of $link]
+    if {$source ne "NULL" && [[$source getInst] findITerm CLK] ne "NULL"} {
+      set source_clock [[[$source getInst] findITerm CLK] getNet]
+      if {$source_clock eq $leaf} {
+        set next $inst
+        break
+      }
+    }
+    if {$next eq ""} {
+      set next $inst
+    }
+  }
+  [$flop findITerm CLK] connect $leaf
+  [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  set link [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$flop findITerm SI] connect $link
+  [$next findITerm SI] connect [[$flop findITerm QN] getNet]
+  foreach net [list $leaf $link [[$flop findITerm QN] getNet] [[$next findITerm SE] getNet]] {
+    touch $net
+  }
+  puts "[$flop getName]: clock [$leaf getName], chain ahead of [$next getName]"
+}
+
+# global routes of the patch
+# The new nets get global routes before repair, so that it sees the same wire model as the base's timing above.
+# The updates leave the routes of untouched nets alone. Bound by capacity, they rerouted the neighbours of a
+# few overfull gcells, and their cut wires gave the detailed router more to mend.
+global_route -end_incremental {*}[incremental_route_options]
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -format slack_only -digits 1 > $reports/eco_patched_setup.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_patched_paths.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1 > $reports/eco_patched_hold_$corner.rpt
+}
+
+# repair
+# The patch's cells come in synthesis sizes, and some now drive the base's large nets. Slew, load and setup are
+# repaired on the new cells alone: the base cells are held, so that none grows over its neighbours.
+set new_set [dict create]
+foreach inst $new_cells {
+  dict set new_set [$inst getName] 1
+}
+# Every base cell is locked from here until the new cells are legalized, and set back afterwards. With the
+# lock only around the legalizer, repair shifted three base cells and 17 filler cells by about 0.3 um.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIXED COVER}} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set cells_before_repair [llength [$block getInsts]]
+repair_design -slew_margin 20 -cap_margin 20
+# Setup repair sizes and swaps pins alone. Its buffers and rebuilt cones took the change past its 300 cells,
+# and its last steps may change the clock tree, which stays frozen.
+repair_timing -setup -sequence size,swap,vt_swap -skip_last_gasp
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+puts "repair added [expr {[llength [$block getInsts]] - $cells_before_repair}] cells"
+# Repair's cells are renamed as the patch's own, so that reports and the final netlist tell them from the base.
+set repair_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $base_places [$inst getName]] && ![dict exists $new_set [$inst getName]]} {
+    $inst rename eco_repair_[incr repair_cells]
+    lappend new_cells $inst
+    dict set new_set [$inst getName] 1
+  }
+}
+
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+
+# The logic is final here, so its netlist can go to the equivalence check while the router works.
+write_verilog -remove_cells $physical_cells $layout_dir/eco_placed.v
+
+# refill and route
+filler_placement -prefix ECO_FILLER_ [concat $decap_cells $filler_cells]
+check_placement
+global_connect
+check_supply_pins
+
+set rerouted 0
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "nets rerouted: $rerouted"
+file delete $reports/eco_congestion.rpt
+global_route -end_incremental {*}[incremental_route_options] -congestion_report_file $reports/eco_congestion.rpt
+# A time bound, where one is given, stops the router with its violations left.
+set route_seconds [expr {[info exists ::env(ECO_ROUTE_SECONDS)] ? $::env(ECO_ROUTE_SECONDS) : ""}]
+detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
+  -output_drc $reports/eco_drc.rpt -verbose 1 {*}[route_time_options $route_seconds]
+set channel [open $reports/eco_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
+# The base carries violations of its own that the router cannot clear either. Only those that lie more than
+# a micron from every violation of the base on the same layer count against the change.
+set base_violations [read_violations $reports/eco_base_drc.rpt]
+set new_violations 0
+foreach violation [read_violations $reports/eco_drc.rpt] {
+  lassign $violation layer x1 y1 x2 y2
+  set near 0
+  foreach other $base_violations {
+    lassign $other other_layer ox1 oy1 ox2 oy2
+    if {$other_layer eq $layer && $ox1 - 1 <= $x2 && $x1 <= $ox2 + 1 && $oy1 - 1 <= $y2 && $y1 <= $oy2 + 1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    incr new_violations
+  }
+}
+
+# every row filled
+filler_placement -prefix ECO_FILLER_ $filler_cells
+check_placement
+global_connect
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# counts
+# A base cell counts as moved when its location or orientation changed. Filler and decaps are counted apart,
+# because sign-off's frozen placement check passes over all of them.
+set added 0
+set moved {}
+set physical_moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_places $name]} {
+    if {![physical $inst]} {
+      incr added
+    }
+  } elseif {[dict get $base_places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    set entry [list $name {*}[dict get $base_places $name] [$inst getLocation] [$inst getOrient]]
+    if {[physical $inst]} {
+      lappend physical_moved $entry
+    } else {
+      lappend moved $entry
+    }
+  }
+}
+set missing 0
+dict for {name place} $base_places {
+  if {[$block findInst $name] eq "NULL"} {
+    incr missing
+  }
+}
+set channel [open $reports/eco_moved.rpt w]
+foreach entry [concat $moved $physical_moved] {
+  puts $channel [join $entry "  "]
+}
+close $channel
+set filler_added 0
+foreach inst [$block getInsts] {
+  if {[physical $inst] && ![dict exists $base_places [$inst getName]]} {
+    incr filler_added
+  }
+}
+
+# timing after the change, on the global routes
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1 > $reports/eco_hold_$corner.rpt
+}
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 1 > $reports/eco_setup_$corner.rpt
+}
+report_tns -digits 1 > $reports/eco_tns.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+
+set channel [open $reports/eco_summary.rpt w]
+puts $channel "logic cells added $added, of them flops [llength $eco_flops]"
+puts $channel "base cells left without loads [llength $unloaded]"
+puts $channel "cells moved [llength $moved], filler and decaps moved [llength $physical_moved]"
+puts $channel "filler and decaps taken out $fill_removed, put in $filler_added, base cells gone $missing"
+puts $channel "nets rerouted $rerouted"
+puts $channel "detailed route violations $drc_count, of them $new_violations away from the base's [llength $base_violations]"
+puts $channel "setup at slow before: [string trim [exec cat $reports/eco_base_setup.rpt]], [string trim [exec cat $reports/eco_base_tns.rpt]]"
+foreach corner {slow fast} {
+  puts $channel "hold at $corner before: [string trim [exec cat $reports/eco_base_hold_$corner.rpt]]"
+}
+puts $channel "setup at slow after: [string trim [exec cat $reports/eco_setup_slow.rpt]], [string trim [exec cat $reports/eco_tns.rpt]]"
+puts $channel "setup at fast after: [string trim [exec cat $reports/eco_setup_fast.rpt]]"
+foreach corner {slow fast} {
+  puts $channel "hold at $corner after: [string trim [exec cat $reports/eco_hold_$corner.rpt]]"
+}
+puts $channel "instances before [dict size $base_places], after [llength [$block getInsts]]"
+close $channel
+puts [exec cat $reports/eco_summary.rpt]
+
+# The database and DEF are written before any parasitic extraction, which drops the router's patches.
+write_db $layout_dir/6_final.odb
+write_def $layout_dir/final.def
+write_verilog -remove_cells $physical_cells $layout_dir/final.v
+
+# The outputs are kept for a look at a failed stage, which still fails the make.
+if {$added > $cell_limit} {
+  error "the change added $added cells, over the $cell_limit allowed"
+}
+if {$new_violations > 0} {
+  error "$new_violations detailed route violations away from those of the base, see $reports/eco_drc.rpt"
+}
+if {$missing != $fill_removed} {
+  error "$missing base cells are gone, but only $fill_removed filler and decaps were taken out"
+}
+if {[llength $moved] + [llength $physical_moved] > 0} {
+  error "[llength $moved] base cells and [llength $physical_moved] filler or decaps moved, see $reports/eco_moved.rpt"
+}
+

@@ -1,0 +1,14 @@
+// a cell that the Liberty files lack
+module top (clk, a, b, c, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  output y;
+  wire q0, q1, n1;
+
+  DFFHQNx1 r0 (.CLK(clk), .D(a), .QN(q0));
+  NAND9x1 _10_ (.A(q0), .B(b), .Y(n1));
+  DFFHQNx1 \r1[0]  (.CLK(clk), .D(n1), .QN(q1));
+  INVx1 _13_ (.A(q1), .Y(y));
+endmodule
