@@ -97,11 +97,22 @@ for {set slice 0} {$slice < 4} {incr slice} {
   place_fixed [lindex $low 0] [snap $x $snap_x] $merge_y MY
   place_fixed [lindex $high 0] [snap [expr {$x + $merge_width + $merge_channel}] $snap_x] $merge_y R0
 }
+# The mask macro stands between the backs of two data macros. Centred there, its pins faced a slot of 3.7 um,
+# and detailed routing left violations along it after global routing had overflowed there (runs 018 and 020),
+# so it stands against the western data macro at the halos' distance and faces east, where the whole rest of
+# the space is left to its pins.
 set mask [macros_of $merge_master $merge_mask_regexp]
 if {[llength $mask] != 1} {
   error "expected one merge mask macro matching $merge_mask_regexp, found {$mask}"
 }
-place_fixed [lindex $mask 0] [snap [expr {$die_centre_x - $merge_width / 2.0}] $snap_x] $merge_y R0
+set west_edge $core_x
+dict for {slice names} $data_macros {
+  set right [microns [[[$block findInst [lindex $names 0]] getBBox] xMax]]
+  if {$right <= $die_centre_x && $right > $west_edge} {
+    set west_edge $right
+  }
+}
+place_fixed [lindex $mask 0] [snap [expr {$west_edge + 2 * $macro_halo}] $snap_x ceil] $merge_y MY
 
 # room for the wide-share change
 # The presence decode of the filter control is placed in the middle of the centre band, above the merge macros.

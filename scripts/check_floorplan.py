@@ -290,7 +290,9 @@ def expected_macros(design, settings, sizes):
     if len(masks) != 1:
         raise ValueError(f"{len(masks)} merge mask macros")
     centre_x = (design.die[0] + design.die[2]) / 2
-    expected[masks[0]] = (snap(centre_x - merge_width / 2, snap_x), merge_y, "N")
+    west_edge = max(expected[name][0] + merge_width for name in data.values()
+                    if expected[name][0] + merge_width <= centre_x)
+    expected[masks[0]] = (snap(west_edge + 2 * halo, snap_x, math.ceil), merge_y, "FN")
     return expected
 
 
