@@ -25,3 +25,4 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 019,2026-12-20,work tree after 976ace3 (M9 2.0 um; M8 0.54 um; mask macro moved),signoff (power ir slack electrical),1.3,0,9.3,62 edges (after repair; 105 first),0,,denser mesh: IR 8.4% VDD 7.9% VSS; 7 slew pins; grid not kept
 020,2026-12-20,976ace3 (clean clone),route,,,,24 edges (after repair),41,,two repair passes of the detailed router on run 018 layout: 53 to 33 to 41 violations; stopped before sign-off
 021,2026-12-20,8a58824 with the mask macro facing east,signoff (slack electrical routing),-1.1,-0.003,9.2,24 edges (after repair; 25 first),0,,routing clean; setup -1.1 ps on 3 endpoints; 8 slew pins; kept
+022,2026-12-20,work tree ECO stage on copies of the bases of runs 015 and 018,eco,-236,-2.905,34.9,,53 (base),,239 cells added 0 moved; frozen PASS; equiv FAIL (1134 registers); setup misses in every patch variant
