@@ -51,9 +51,13 @@ ECO_RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('$
 $(ECO)/synth.sum: $(ECO_SRC)/design.json FORCE
 	$(call eco_sum,$@,$(ECO_RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc))
 
+# The synthesis call below reads this file again with SYNTH_DIR set to the ECO's folder, where the synthesis
+# rule's own target must stand alone, or the two rules call each other without end.
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(ECO_SYNTH)))
 $(ECO_NETLIST): $(ECO)/synth.sum
 	rm -f $@
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL_FILES)"
+endif
 
 # ECO stage
 # The patch is what the new netlist adds to the base's final netlist. The stage copies it into the final
