@@ -61,8 +61,8 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 | throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2) | bench `workload_wide`, `wide_share` |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
 | about 60 gates and two flops | 95 cells more at synthesis, two of them flops | synthesis of the patched RTL |
-| ECO on the routed database, at most 300 cells added or moved | 239 added, 0 moved or removed, frozen check passed; equivalence fails on 1,134 registers and setup misses by 236 ps at SS. Open | 022, on a development base |
-| sign-off of the ECO revision on the base's rebuilt database | not reached: the ECO stage does not pass | 023 |
+| ECO on the routed database, at most 300 cells added or moved | 235 added (2 flops), 0 moved; frozen and routing checks pass, scan and reset checks pass; equivalence fails on 1,122 registers and setup misses by 240 ps on the global routes. Open | 024, on the base of run 023 |
+| sign-off of the ECO revision on the base's rebuilt database | frozen, equiv and routing only: equiv fails; the rest not run | 024 |
 
 ## Status
 
@@ -104,10 +104,10 @@ Open:
 * The ordering fault that random seeds show (doc/plan.rst, Known ordering
   fault): a fix of 17 cells was tried on a copy of the RTL and waits for the
   next revision with the bench's correction.
-* The ECO stage does not pass: its patch (239 cells, none moved) fails
-  equivalence on 1,134 registers and misses setup by 236 ps, because the base
-  netlist lost the dormant invalidate path of write entries (runs 022, review
-  E4). The ECO revision therefore has no layout, views or sign-off, and its
+* The ECO stage does not pass: on the base of run 023 its patch (235 cells,
+  none moved) routes clean and keeps the frozen items, but fails equivalence
+  on 1,122 registers and misses setup by 240 ps, because the base netlist lost
+  the dormant invalidate path of write entries (runs 022 and 024, review E4). The ECO revision therefore has no layout, views or sign-off, and its
   fallback misses the latency and throughput targets with the bit set (E1,
   E2).
 * Surviving mutants 29 and 100 have no proof. The protocol models leave out
