@@ -56,7 +56,7 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | all twelve base runs pass on the patched RTL with `+eco` | CI (`make ci-eco`) |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, and all twelve in the bench's own ECO list | CI (`make ci-eco`), and `bench-eco` in the patched copy |
 | fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` passes; `+test=wide_share_races` passes its fallback checks and then fails on the base's ordering fault (listed) | CI |
 | throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2) | bench `workload_wide`, `wide_share` |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
@@ -107,9 +107,10 @@ Open:
 * The ECO stage does not pass: on the base of run 023 its patch (235 cells,
   none moved) routes clean and keeps the frozen items, but fails equivalence
   on 1,122 registers and misses setup by 240 ps, because the base netlist lost
-  the dormant invalidate path of write entries (runs 022 and 024, review E4). The ECO revision therefore has no layout, views or sign-off, and its
-  fallback misses the latency and throughput targets with the bit set (E1,
-  E2).
+  the dormant invalidate path of write entries (runs 022 and 024, review E4).
+  The ECO revision therefore has no layout that passes, no views and no whole
+  sign-off, and its fallback misses the latency and throughput targets with
+  the bit set (E1, E2).
 * Surviving mutants 29 and 100 have no proof. The protocol models leave out
   three or four holders, clearing the enable in mid-traffic and parity errors
   (model/README.rst).
@@ -118,8 +119,9 @@ Release 1.0 is not made. The release run of the sign-off command allows
 nothing open, and the base has three open checks while the ECO revision has
 no layout. The hand-off views of the base (`make views`: GDS, LEF, Liberty and
 SPEF at SS, TT and FF, netlist, SDC of both modes) were built from the layout
-of run 023 in ten minutes. The figures above come from commit 063b5c3, and the
-commits after it change only documents, records and the tools' README.
+of run 023 in ten minutes. The figures above come from commit 063b5c3. The
+commits after it change documents, records, the pending list and the tools'
+README, and mend the ECO's synthesis rule, on which run 024 ran (7f77eec).
 
 ## Sign-off
 
