@@ -315,9 +315,11 @@ variants of both protocol models.
        because the invalidate path of a write entry is tied off in the base
        RTL and the unit is synthesized flat.
      - serious
-     - Synthesis of the patched RTL gives 95 cells more than the base, two
-       of them flops. The ECO stage counts what it copies into the routed
-       database (run records of the ECO).
+     - Measured. Synthesis of the patched RTL gives 54,488 cells against
+       the base's 54,548, with two registers more, but the ECO stage must
+       copy 190 cells into the routed database, because the base lost the
+       dormant path (runs 022 and 024). Not fixed: the base netlist would
+       have to keep those nets.
      - the ECO stage's patch count and the [frozen] figures of its sign-off
    * - E5
      - The outcome row of a report ordered before the piece counted the

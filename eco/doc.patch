@@ -292,16 +292,16 @@
 +hold while invalidates are pending     ``iocu_tracker``        24, 2 an entry
 +=====================================  ======================  ================
 +
-+Synthesis of the patched RTL gives 54,643 cells against 54,548 for the base,
-+95 more, of which two are flops. One is WIDE_SHARE. The other is bit 1 of
-+the configuration write data register in ``iocu_inbound``, which the base
-+netlist drops because nothing reads it. The remaining 93 cells are more than
-+the 51 gates above, because the data register's bit brings its lane select
-+and synthesis restructures some logic around the changes. With the same
-+script the base netlist meets the clock with 29 ps to spare by the layout
-+estimate of synthesis and the patched one with 18 ps. The latest path of both
-+is the report valid into the tracker's compare register, which the patch does
-+not touch.
++Synthesis of the patched RTL gives 54,488 cells against 54,548 for the base,
++with two registers more. One is WIDE_SHARE. The other is bit 1 of the
++configuration write data register in ``iocu_inbound``, which the base
++netlist drops because nothing reads it. The cell count falls although gates
++are added, because synthesis restructures the tracker around the changes.
++With the same script the base netlist meets the clock with 29 ps to spare by
++the layout estimate of synthesis and the patched one with 12 ps (run 024).
++The latest path of the patched netlist runs from the tracker's entry kinds
++into the update issue's count of jobs behind, which the memory hold of the
++fallback now reaches.
 +
 +The two flops match the requirement's estimate. Neither records a write's
 +wait, because the tracker's set wait and pending invalidates already hold

@@ -2,8 +2,9 @@ M8 mesh, port buffers at placement and chains in tree order
 ===========================================================
 
 This run took the frozen RTL through every stage with four changes aimed at the misses of run 015, and then ran
-``signoff run --only power,ir`` and ``--only slack,electrical`` on its final layout. It was built from the
-work tree between commits 418f2b8 and the next, in the build folder at eight threads.
+``signoff run --only power,ir`` and ``--only slack,electrical`` on its final layout. It was built at eight
+threads from the work tree after commit 418f2b8, whose flow changes commits 6c913ad to 2175c98 then took in,
+all but the router's repair passes.
 
 * Grid. M8 straps now run across the M9 straps. In the standard-cell rows each one lies midway between two
   rails, 0.14 um wide, so that the stacks from the rails to M9 keep their M8 pads clear of it, one for each net

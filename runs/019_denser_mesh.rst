@@ -3,8 +3,9 @@ Denser mesh and the mask macro facing a wider channel
 
 Run 018 left the drop at 13.9% on VDD and 11.6% on VSS, worst at the merge macros with one strap of each net
 across them, and global routing overflowed along the 3.7 um slot that the mask macro's pins faced. This run
-tried a denser grid and a new place for the mask macro, from the floorplan, in the build folder at eight
-threads (route and final stage in a second folder at six threads, see below):
+tried a denser grid and a new place for the mask macro, from the floorplan, built from the work tree after
+commit 418f2b8 with run 018's flow changes, in the build folder at eight threads (route and final stage in a
+second folder at six threads, see below):
 
 * M9 straps 2.0 um wide instead of 1.0 (the spacing of 1.24 um keeps the 1.0 um that the rules ask of straps
   that wide), halving their resistance.

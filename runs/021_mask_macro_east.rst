@@ -5,7 +5,8 @@ Run 018 and run 020 left 33 to 53 routing violations where the global route over
 The congestion map showed the overflow along the 3.7 um slot between the back of data macro 5 and the pins of the
 centred mask macro, and in the slot under the merge row. This run placed the mask macro against the back of data
 macro 5 at the halos' distance, mirrored, so that its pins face a channel of 6.2 um, with run 018's grid. It was
-built from the work tree at commit 8a58824 plus that change, at eight threads, and judged by
+built at eight threads from the work tree after commit 418f2b8, whose flow files were those that commit 063b5c3
+then took in (its clean clone, run 023, repeated every stage figure of this run), and judged by
 ``signoff run --only slack,electrical,routing``::
 
     PASS  routing      6 of 6 items passed, 876 s

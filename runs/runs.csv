@@ -22,9 +22,9 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 016,2026-12-20,f208ae5 with a changed routing stage,route,,,,,,,port buffers before and after the repairs (694 and 264); detailed route stopped on DRT-0307 (a supply pin on a new port net); change taken back
 017,2026-12-20,f208ae5 layout with feed points of ae037c0,signoff (power and ir only),,,,,,,drop 33.2% VDD and 34.0% VSS against 3%
 018,2026-12-20,work tree after 418f2b8,signoff (power ir slack electrical),31.2,0,9.8,24 edges (after repair),53,,M8 mesh between the rails; port buffers at placement; chains in tree order; IR 13.9% VDD 11.6% VSS; slack and electrical pass
-019,2026-12-20,work tree after 976ace3 (M9 2.0 um; M8 0.54 um; mask macro moved),signoff (power ir slack electrical),1.3,0,9.3,62 edges (after repair; 105 first),0,,denser mesh: IR 8.4% VDD 7.9% VSS; 7 slew pins; grid not kept
+019,2026-12-20,work tree after 418f2b8 (M9 2.0 um; M8 0.54 um; mask macro moved),signoff (power ir slack electrical),1.3,0,9.3,62 edges (after repair; 105 first),0,,denser mesh: IR 8.4% VDD 7.9% VSS; 7 slew pins; grid not kept
 020,2026-12-20,976ace3 (clean clone),route,,,,24 edges (after repair),41,,two repair passes of the detailed router on run 018 layout: 53 to 33 to 41 violations; stopped before sign-off
-021,2026-12-20,8a58824 with the mask macro facing east,signoff (slack electrical routing),-1.1,-0.003,9.2,24 edges (after repair; 25 first),0,,routing clean; setup -1.1 ps on 3 endpoints; 8 slew pins; kept
+021,2026-12-20,work tree after 418f2b8 with the flow of 063b5c3,signoff (slack electrical routing),-1.1,-0.003,9.2,24 edges (after repair; 25 first),0,,routing clean; setup -1.1 ps on 3 endpoints; 8 slew pins; kept
 022,2026-12-20,work tree ECO stage on copies of the bases of runs 015 and 018,eco,-236,-2.905,34.9,,53 (base),,239 cells added 0 moved; frozen PASS; equiv FAIL (1134 registers); setup misses in every patch variant
 023,2026-12-20,063b5c3 (clean clone),signoff,-1.1,-0.003,9.2,24 edges (after repair; 25 first),0,10877,whole sign-off: OPEN with 25 passed; open ir (13.7% VDD 11.6% VSS) slack (-1.1 ps on 3 endpoints) electrical (8 slew pins); every own check passed
 024,2026-12-20,7f77eec (ECO on the base of run 023),eco (frozen equiv routing),-240.2,-17.45,10.7,,0,,235 cells added 0 moved; frozen and routing PASS; equiv FAIL (1122 registers); scan and reset checks pass

@@ -46,8 +46,8 @@ Base revision. Unless a row says otherwise, each figure comes from run 023,
 | power on the workload | 153.4 mW at TT, 133.8 mW of it in the SRAMs | 023, estimate (SRAM views) |
 | routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 023 |
 | no control output unknown after reset | final netlist clean in the four-state simulation | 023 (own reset check) |
-| coverage: 90% of lines and branches | 100% and 100%, one exclusion with its reason | 023, and CI |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; two survivors answered by formal checks, one proved equal, two open | CI, `make mutant-proofs` |
+| coverage: 90% of lines and branches | 100% and 100%, one exclusion with its reason | 023, and the CI dry run at 812a380 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; two survivors answered by formal checks, one proved equal, two open | 023; `make mutant-proofs` at 418f2b8 |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
 | ordering under random traffic | 14 of 40 random seeds fail, 12 on a victim's invalidate sent ahead of an earlier message. Open | `bench-seeds` at 3cdd3b5 |
 
@@ -56,11 +56,11 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, and all twelve in the bench's own ECO list | CI (`make ci-eco`), and `bench-eco` in the patched copy |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` passes; `+test=wide_share_races` passes its fallback checks and then fails on the base's ordering fault (listed) | CI |
-| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2) | bench `workload_wide`, `wide_share` |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, and all twelve in the bench's own ECO list | CI dry run at 812a380 (`make ci-eco`); `bench-eco` on the patches of d9d51b8 |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` passes (B response 36 cycles after the last W beat); `+test=wide_share_races` passes its fallback checks and then fails on the base's ordering fault at cycle 5009. Open | CI dry run at 812a380; `bench-eco` at d9d51b8 |
+| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d9d51b8 (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
-| about 60 gates and two flops | 95 cells more at synthesis, two of them flops | synthesis of the patched RTL |
+| about 60 gates and two flops | 54,488 cells at synthesis against the base's 54,548, with two registers more (15,587); synthesis restructures the tracker around the change, and 12 ps of slack by its estimate against 29 | 024 (`make eco-synth` at 7f77eec) |
 | ECO on the routed database, at most 300 cells added or moved | 235 added (2 flops), 0 moved; frozen and routing checks pass, scan and reset checks pass; equivalence fails on 1,122 registers and setup misses by 240 ps on the global routes. Open | 024, on the base of run 023 |
 | sign-off of the ECO revision on the base's rebuilt database | frozen, equiv and routing only: equiv fails; the rest not run | 024 |
 
@@ -70,16 +70,17 @@ Closed:
 
 * The grid is a mesh of M8 and M9 straps (doc/plan.rst, Power grid and IR
   drop): the M8 straps lie between the rails and between the macros' supply
-  lines, where the stacks to M9 keep their pads. The drop fell from 33% to
-  13.7%.
+  lines, where the stacks to M9 keep their pads. The drop fell from 33%
+  (run 015) to 13.7% (run 023).
 * Every port meets a buffer placed before the timed placement, the pin nets
   are kept from repair, and slew is repaired again after setup repair: no
   port is bare, and only 8 pins remain over the slew limit.
 * The scan chains are threaded leaf by leaf after the clock tree, which cut
-  the hold buffers from 7,736 (run 015) to 4,748.
+  the hold buffers from 7,736 (run 015) to 4,748 (run 023).
 * The mask macro faces a 6.2 um channel, so the first global route overflows
-  on 25 gcell edges instead of 72 and detailed routing closes with no
-  violation.
+  on 25 gcell edges instead of 72 (runs 023 and 018), and detailed routing
+  closes with no violation. 24 edges remain after global-route repair, which
+  detailed routing closes; that is listed as open.
 * The whole sign-off of the base (run 023) passes every check but slack,
   electrical and ir, whose misses stand in `signoff/pending`. Routing, DRC,
   LVS, equivalence of the routed netlist, hold, clocks and coverage pass. The
@@ -97,7 +98,7 @@ Open:
   one-cycle decision, and its slack has moved by 30 ps with each placement of
   the centre band (runs 018, 019, 021). Taking the look-ahead from the
   intake's registers is an RTL change for the next revision.
-* 8 pins exceed the slew limit by up to 12% after extraction.
+* 8 pins exceed the slew limit by up to 12% after extraction (run 023).
 * Static IR drop is 13.7% on VDD and 11.6% on VSS against 3%, after three
   attempts (runs 008, 018, 019). The merge macros' one-cut stacks and the M8
   straps that stop at the macro grids are the causes.
