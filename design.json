@@ -52,8 +52,8 @@
       "+test=reset_traffic",
       "+test=config",
       "+test=parity",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=5",
+      "+test=random +seed=582"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,7 +8,8 @@ then changed as the fix says. Two more faults (R12 and R13) came out of the
 protocol models and changed the design in the same way. A second review of
 the plan worked six more cases through it (R14 to R19). Three of them (R14,
 R16 and R17) had already been met by the models' findings, and the other
-three changed the interface specification, and for R15 the RTL. A serious fault
+three changed the interface specification, and for R15 the RTL. R20 came
+later, from random traffic beyond the bench list. A serious fault
 gives a wrong outcome at a port or misses a target, and each one is covered
 by a bench, model or flow run that fails without its fix. A minor fault costs
 margin.
@@ -230,6 +231,19 @@ records.
        dirty shareable lines and dropped every shareable line.
      - ``+test=reset_traffic``, with lines held into the reset and checked
        at every later response
+   * - R20
+     - A back-invalidation sent its invalidate ahead of a report done owed
+       on its line. In random seed 5, cluster 3 allocates line 0x3969, and
+       57 cycles later a report to the same set picks that line as victim.
+       The victim takes a free entry at once, and its invalidate leaves on
+       port 3 three cycles before the allocate's report done, although the
+       victim takes the place of the report that chose it.
+     - serious
+     - The victim takes its entry a cycle after no earlier entry of its line
+       owes one of its holders a report done or a held message. Reports that
+       look up while it waits retire only after it has its entry.
+     - ``+test=random +seed=5``, which fails without the fix, and
+       ``+seed=582``, which fails without the second rule
 
 The reviewers also checked these parts of the plan and found them sound:
 

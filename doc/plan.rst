@@ -815,10 +815,10 @@ runs pass on commit d136a91.
      - error injection through FILTER_CONTROL, the SLVERR, the log and the
        counter
      -
-   * - ``+test=random +seed=1``, ``+seed=2``
+   * - ``+test=random +seed=5``, ``+seed=582``
      - random mixes with back-pressure on every channel and random credit
        return
-     -
+     - R20
 
 The random runs follow the ACE coherency verification guide, section "Stress
 concurrency and recovery paths": sustained back-pressure, exactly one
@@ -908,26 +908,79 @@ assertions out.
 Known ordering fault
 ~~~~~~~~~~~~~~~~~~~~
 
-Random traffic beyond the bench list's two seeds (``make -f tb/Makefile.inc
-bench-seeds``) fails on 14 of seeds 1 to 40 with the frozen RTL. In most of
-them a back-invalidation sends its invalidate ahead of the report done of
-an earlier report on the victim line. In seed 5, cluster 3 allocates line
-0x3969 in cycle 2593, a later report finds that line as its victim in cycle
-2650, the victim takes its tracker entry and pushes its invalidate in the same
-cycle, and the allocate's report done follows three cycles later on port 3.
-The Ordering section requires the report done first, because the victim takes
-the place of the report that chose it. The victim's invalidate is the one
-message of a line that does not pass the tracker's message hold, and in one
-cycle its push also lands ahead of the tracker's own. A fix that takes the
-victim only once no earlier entry of its line still owes a report done or a
-held message to one of its holders was tried on a copy of the RTL: 17 cells
-more, seeds 1 to 60 then fail only on the random traffic's own count of error
-responses, and synthesis estimates 6 ps of slack on the tracker's held
-messages, against 29 ps. The same runs showed that the bench is stricter than
-the specification in one case: an update held behind a report may be passed
-by messages of other lines once the report's report done has gone, which the
-bench allows only while the report is still open. Both changes wait for the
-next RTL revision, and the seeds that fail are listed as open.
+Random traffic beyond the bench list (``make -f tb/Makefile.inc
+bench-seeds``) failed on 14 of seeds 1 to 40 before this fix. In 12 of them
+a back-invalidation sent its invalidate ahead of a message of its line that
+was ordered before the report that chose the victim. In seed 5, cluster 3
+allocates line 0x3969 in cycle 2593 and a later report finds that line as
+its victim in cycle 2650. The victim takes its tracker entry and pushes its
+invalidate in the same cycle, and the allocate's report done follows three
+cycles later on port 3. The Ordering section of the interface specification
+requires the report done first, because the victim takes the place of the
+report that chose it.
+
+The victim took an entry as soon as one was free. Its invalidate is the one
+message of a line that does not pass the tracker's message hold, and its
+push into the job queue goes ahead of the tracker's own push in the same
+cycle. A report done still owed by an earlier report on the victim line, or
+an update of the line held behind such a report, could therefore leave after
+the invalidate.
+
+The victim now waits in filter control until no earlier entry of its line
+owes one of its holders a report done or a held message, and takes its entry
+a cycle later, when the tracker's last push is already in the job queue.
+Holding the victim longer opened a second route to the same fault. A report
+ordered after the victim's report, whose lookup was already in the bank
+pipeline, could retire and send its report done before the invalidate. In
+seed 582 with the first rule alone, port 3 gets the report done of line
+0xE6B in cycle 3271 ahead of the invalidate of line 0x1969. Reports that
+look up while a victim waits therefore retire only once it has its entry.
+
+The bench needed two corrections. It was stricter than the specification
+for updates held behind a report. Such an update may be passed by messages
+of other lines even after the report done has gone, because it is released
+from the hold a cycle or more later. The bench now marks an update as held
+when its write arrives behind an open report on its line, and allows the
+pass for as long as the update waits. The other two of the 14 seeds failed
+on the random test's own count, which asks for more than 10 DECERR
+responses. Only memory answers DECERR, and with the error lines drawn at
+random some seeds saw 5 to 9. Four NoSnoop lines of each bank now always
+answer DECERR. They are set after the random draws, so every seed keeps its
+traffic.
+
+The bench list runs seeds 5 and 582 in place of seeds 1 and 2, because the
+sign-off allows twelve runs. Seed 5 fails before the fix and seed 582 with
+the first rule alone. Both lists reach the same coverage (1,651 of 1,652
+lines) and leave the same five surviving mutants. Both columns below use the
+corrected bench.
+
+=============================  ==================  ==================
+figure                         before the fix      with the fix
+=============================  ==================  ==================
+random seeds 1 to 60           15 fail             all pass
+random seeds 61 to 300         59 fail             3 stop
+cells (synthesis)              54,548              54,479
+registers                      15,585              15,598
+slack estimate at 1.0 GHz      29 ps               2 ps
+=============================  ==================  ==================
+
+The fix adds 13 registers, a flag for each entry and the registered clear of
+the victim. The cell count came out 69 lower, and 17 higher with the first
+rule alone, so the logic is lost in the scatter between synthesis runs. The
+worst estimated path is the same as before, from a report channel's valid
+pin to the tracker's compare register, now with 2 ps to spare. Paths inside
+the filter banks, which the fix does not touch, moved by about 23 ps between
+the two runs, so much of the drop is scatter. This path family already
+misses setup by 1.1 ps in the routed layout (run 023), so it has to be
+checked again at the next placement.
+
+Seeds 78, 183 and 285 stop with the update issue waiting, and seed 195 stops
+in the same way before the fix. This is a separate fault that the fix does
+not touch. An evict's invalidate held behind an earlier report done reaches
+the job queue after the update of a later write to another line. That
+update waits for its own memory write, which leaves in tracker order behind
+a write to the evict's line, and that write waits for the evict's inv_done.
+It stays open.
 
 Figures and what measures them
 ------------------------------

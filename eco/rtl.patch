@@ -118,7 +118,7 @@
    input  logic                                   claim_done,
    input  logic                                   victim_valid,
    input  logic [INDEX_WIDTH-1:0]                 victim_report,
-@@ -537,7 +539,8 @@
+@@ -541,7 +543,8 @@
    end
  
    // A write that finds an allocate or upgrade to its set, or an evict of its line, still before its lookup holds
@@ -128,7 +128,7 @@
    logic [ENTRIES-1:0] set_report_pending;
    logic               new_set_wait;
  
-@@ -1281,7 +1284,7 @@
+@@ -1317,7 +1320,7 @@
            report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
            held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
            message_held[index]       <= 1'b0;
@@ -137,7 +137,7 @@
            parity_seen[index]        <= 1'b0;
          end
        end
-@@ -1309,14 +1312,16 @@
+@@ -1345,14 +1348,16 @@
    end
  
    // contents for the issue units

@@ -183,6 +183,7 @@ module iocu_tracker
   logic [ENTRIES-1:0][CLUSTERS-1:0]    inv_pending;
   logic [ENTRIES-1:0]                  victim_blocked;
   logic [ENTRIES-1:0]                  victim_waiting;
+  logic [ENTRIES-1:0]                  victim_after;
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] blocked_by;
   logic [ENTRIES-1:0]                  chain_blocked;
   logic [ENTRIES-1:0]                  set_wait;
@@ -470,8 +471,11 @@ module iocu_tracker
   assign allocate_report = take_any && chosen_report;
   assign allocate_write  = take_any && chosen[0] && inbound_write;
   assign allocate_source = allocate_report || allocate_write;
-  // A victim waits in filter control until an entry frees, and takes it ahead of every request.
-  assign allocate_victim = victim_valid && room;
+  // A victim waits in filter control until an entry frees and its line is clear (victim order below), and takes
+  // the entry ahead of every request.
+  logic victim_clear;
+
+  assign allocate_victim = victim_valid && room && victim_clear;
   assign victim_taken    = allocate_victim;
   assign allocate_any    = allocate_source || allocate_victim;
   // Every report looks up, a reserved one for its place in order alone.
@@ -777,6 +781,7 @@ module iocu_tracker
                                  && !(victim_valid && match[index] && !lookup_done[index]);
         report_settled[index] <= quiet && kind[index] == KIND_REPORT && !predecessor_valid[index]
                                  && !victim_blocked[index] && !chain_blocked[index] && !victim_waiting[index]
+                                 && !victim_after[index]
                                  && (lookup_done[index] || (result_here && !result_deferred && !victim_valid))
                                  && (result_here ? held_count == '0 : held_before[index] == '0);
         victim_settled[index] <= quiet && kind[index] == KIND_VICTIM && !chain_next[index];
@@ -1064,6 +1069,37 @@ module iocu_tracker
   assign tracker_job_merge_line = release_merge_line;
 
   assign victim_job         = allocate_victim && victim_holders != '0;
+
+  // victim order
+  // A victim's invalidates take the place of its report in tracker order. The victim is therefore taken only a
+  // cycle after no earlier entry of its line owes one of its holders a report done or a held message, because its
+  // push goes ahead of the tracker's in the same cycle. Reports that look up while it waits are ordered after it,
+  // so they retire only once it holds an entry.
+  logic [ENTRIES-1:0] victim_behind;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      victim_behind[index] = match[index] && lookup_done[index] && !victim_waiting[index]
+                             && ((kind[index] == KIND_REPORT && victim_holders[cluster[index]])
+                                 || (message_held[index] && (held_targets[index] & victim_holders) != '0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      victim_clear <= 1'b0;
+      victim_after <= '0;
+    end else begin
+      victim_clear <= victim_valid && victim_behind == '0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (allocate_victim) begin
+          victim_after[index] <= 1'b0;
+        end else if (result_valid && result_entry[index] && victim_valid && !result_deferred) begin
+          victim_after[index] <= 1'b1;
+        end
+      end
+    end
+  end
 
   assign claim_push = allocate_report && (chosen_op == REPORT_ALLOCATE || chosen_op == REPORT_UPGRADE);
   assign claim_pop  = claim_done || allocate_victim;

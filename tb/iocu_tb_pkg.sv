@@ -344,6 +344,7 @@ package iocu_tb_pkg;
       bit [3:0][31:0] beats_before;
       int         first_update_cycle;
       bit         report_done;
+      bit         behind_report;
     } order_t;
 
     typedef struct {
@@ -813,6 +814,7 @@ package iocu_tb_pkg;
       o.beats_before = '0;
       o.first_update_cycle = -1;
       o.report_done = 1'b0;
+      o.behind_report = 1'b0;
       return o;
     endfunction
 
@@ -881,6 +883,7 @@ package iocu_tb_pkg;
             o.first_beat = n;
             o.last_beat = n;
             o.lookup = (w.kind != KIND_NOSNOOP) && reg_control[0];
+            o.behind_report = report_open_before(line, orders.size());
             orders.push_back(o);
             line_history[line].push_back(orders.size() - 1);
             mem_expect.push_back(orders.size() - 1);
@@ -1526,13 +1529,14 @@ package iocu_tb_pkg;
     endfunction
 
     // The update that a beat starting a message belongs to: the oldest on the port, or a younger one of another line
-    // while every update ahead of it waits for the report done of an earlier report on its own line.
+    // while every update ahead of it was ordered behind an open report on its own line. Such an update may follow
+    // messages of later requests on other lines even after that report done has gone out.
     function automatic int update_slot(int c, line_t line);
       for (int i = 0; i < port_queue[c].size(); i++) begin
         int queued;
         queued = port_queue[c][i].seq;
         if (orders[queued].line == line) return i;
-        if (!report_open_before(orders[queued].line, queued)) return 0;
+        if (!orders[queued].behind_report) return 0;
       end
       return 0;
     endfunction
@@ -1559,13 +1563,13 @@ package iocu_tb_pkg;
     endfunction
 
     // Position on the port of the first update ordered before seq that a message of the given line must follow, or -1.
-    // An update still waiting for the report done of an earlier report on its own line may follow messages of other lines.
+    // An update ordered behind an open report on its own line may follow messages of other lines.
     function automatic int update_owed(int c, int seq, line_t line);
       skip_empty_messages(c);
       for (int i = 0; i < port_queue[c].size() && port_queue[c][i].seq < seq; i++) begin
         int earlier;
         earlier = port_queue[c][i].seq;
-        if (orders[earlier].line == line || !report_open_before(orders[earlier].line, earlier)) return i;
+        if (orders[earlier].line == line || !orders[earlier].behind_report) return i;
       end
       return -1;
     endfunction
@@ -2301,6 +2305,15 @@ package iocu_tb_pkg;
       foreach (lines[i]) begin
         if (!memory_error.exists(lines[i]) && random_percent(percent))
           set_memory_error(lines[i], random_percent(50) ? RESP_DECERR : RESP_SLVERR);
+      end
+
+      // Only memory answers DECERR, while illegal writes and parity errors add SLVERR, so the draw above alone can
+      // leave a seed short of the DECERR that the random test asks for. Four NoSnoop lines of each bank always
+      // answer DECERR, set after the draws so that every seed keeps its traffic.
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int tag = 600; tag < 604; tag++) begin
+          if (!memory_error.exists(make_line(tag, 8'h77, bank))) set_memory_error(make_line(tag, 8'h77, bank), RESP_DECERR);
+        end
       end
     endfunction
 
