@@ -1,7 +1,7 @@
 # Filler, supplies and the final database, DEF and netlist
 source [file dirname [file normalize [info script]]]/load.tcl
 
-read_db $layout_dir/5_route.odb
+read_db $layout_dir/5_1_post_route.odb
 set block [ord::get_db_block]
 set reports $layout_dir/reports
 

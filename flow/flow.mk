@@ -1,4 +1,4 @@
-# Layout stages: floorplan, scan swap, placement, clock tree, routing, fill and GDS
+# Layout stages: floorplan, scan swap, placement, clock tree, routing, repair after routing, fill and GDS
 
 FLOW_HOME         ?= /opt/orfs/flow
 PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
@@ -35,7 +35,8 @@ PLACE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/2_scan.odb f
 CTS_INPUTS       = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/3_place.odb flow/corners.tcl flow/cts.tcl \
                    flow/scan.tcl
 ROUTE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/4_cts.odb flow/corners.tcl flow/route.tcl
-FINAL_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT)/5_route.odb flow/finish.tcl
+POST_ROUTE_INPUTS = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/5_route.odb flow/corners.tcl flow/post_route.tcl
+FINAL_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT)/5_1_post_route.odb flow/finish.tcl
 
 .PHONY: floorplan place cts route final gds check-floorplan FORCE
 floorplan: $(LAYOUT)/1_floorplan.def
@@ -55,7 +56,9 @@ $(LAYOUT)/4_cts.sum: $(LAYOUT)/3_place.def FORCE
 	$(call input_sum,$@,$(CTS_INPUTS))
 $(LAYOUT)/5_route.sum: $(LAYOUT)/4_cts.def FORCE
 	$(call input_sum,$@,$(ROUTE_INPUTS))
-$(LAYOUT)/final.sum: $(LAYOUT)/5_route.def FORCE
+$(LAYOUT)/5_1_post_route.sum: $(LAYOUT)/5_route.def FORCE
+	$(call input_sum,$@,$(POST_ROUTE_INPUTS))
+$(LAYOUT)/final.sum: $(LAYOUT)/5_1_post_route.def FORCE
 	$(call input_sum,$@,$(FINAL_INPUTS))
 $(LAYOUT)/gds.sum: $(LAYOUT)/final.def FORCE
 	$(call input_sum,$@,$(LAYOUT)/final.def flow/gds.py)
@@ -70,6 +73,8 @@ $(LAYOUT)/4_cts.def: $(LAYOUT)/4_cts.sum
 	$(call run_stage,cts,4_cts)
 $(LAYOUT)/5_route.def: $(LAYOUT)/5_route.sum
 	$(call run_stage,route,5_route)
+$(LAYOUT)/5_1_post_route.def: $(LAYOUT)/5_1_post_route.sum
+	$(call run_stage,post_route,5_1_post_route)
 $(LAYOUT)/final.def: $(LAYOUT)/final.sum
 	$(call run_stage,finish,6_final)
 

@@ -36,8 +36,34 @@ puts "port nets kept from repair: [llength $port_nets]"
 global_connect
 check_supply_pins
 
+# Each port buffer is set beside its pin and held there through the timed placement. Left to the placer, the
+# buffers followed their logic inward, and the nets from the pins, which repair may not buffer, ran that far on
+# the chip's driver (rpt1_valid in run 023: 128 um, 52 ps of wire and a 156 ps slew at the buffer).
+set core [$block getCoreArea]
+set port_buffers {}
+foreach net_name $port_nets {
+  set net [$block findNet $net_name]
+  set pin_box [[lindex [$net getBTerms] 0] getBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend port_buffers $inst
+  }
+}
+puts "port buffers set at their pins: [llength $port_buffers]"
+
 # timing-driven placement with the chains in
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+# The legalizer then moves them only onto the nearest free sites.
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 check_constraints $layout_dir/reports/place_check_setup.rpt
 
 # electrical repair

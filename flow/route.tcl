@@ -128,7 +128,6 @@ close $channel
 # The router stops once its starts no longer gain, and run 018 ended with 53 violations in one crowded column.
 # A further pass keeps every sound wire, moves neighbours to make way and routes the faulty nets again, each
 # pass with another seed for the router's choices.
-set repair_passes 2
 set repair_pass 0
 while {$drc_count > 0 && $repair_pass < $repair_passes} {
   incr repair_pass

@@ -107,6 +107,8 @@ set congestion_iterations 100
 # filter macros and the merge macros. Each of them still has free tracks inside the M2 reserve, and detailed
 # routing closes them, so up to 100 are let through.
 set overflow_edges_allowed 100
+# Passes of the detailed router with other seeds, after its own iterations stop with violations left
+set repair_passes 2
 
 # decaps and filler
 # Filler must match the implant of the cells beside it, so each threshold voltage has its own set.
@@ -118,3 +120,14 @@ foreach vt {R L SL} {
   }
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# repair after routing
+# Extraction takes each cut layer's resistance in ohms, the platform's figures for the routing estimate.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+# Setup is repaired to a small margin on the extracted wires, because the routes of the repaired nets change again.
+set post_route_setup_margin 5
+# Hold was repaired to its margin at routing, so where the extracted wires break it, it is repaired to a small
+# margin only. With the routing margin of 10 ps, the repair added 456 buffers to a layout that met hold.
+set post_route_hold_margin 2
+# bound in seconds on each call of the detailed router after the repair
+set post_route_seconds 600

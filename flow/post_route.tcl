@@ -1,0 +1,144 @@
+# Repair on extracted parasitics of the routed database, and incremental routing of what the repair changed
+source [file dirname [file normalize [info script]]]/corners.tcl
+
+read_db $layout_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILES)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set reports $layout_dir/reports
+set physical_cells [concat [list $tap_master] $decap_cells $filler_cells]
+
+# extraction
+# Cut resistances as the extraction of sign-off takes them, the platform's figures in ohms. The global routes
+# underestimated a few long nets, and run 023 missed slew on 8 pins and setup by 1.1 ps after extraction.
+proc extract_routed {spef} {
+  global tech platform cut_resistance
+  dict for {layer ohms} $cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_stage {label} {
+  global reports
+  report_checks -path_delay max -scenes slow -format slack_only -digits 1 > $reports/post_route_${label}_setup.rpt
+  report_tns -digits 1 > $reports/post_route_${label}_tns.rpt
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1 \
+      > $reports/post_route_${label}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/post_route_${label}_electrical.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/post_route_${label}_paths.rpt
+}
+
+extract_routed $layout_dir/5_route.spef
+report_stage before
+
+# repair
+# Instances and their masters are noted first, so that every net at a new or changed cell is routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Filler comes out so that resized and new cells find room, and goes back before routing.
+remove_fillers
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $post_route_setup_margin
+# Hold is repaired only where the extracted wires broke it. The repair otherwise pads every narrow endpoint, and
+# run 025's first try added 33 buffers to a layout that met hold by 7.9 ps, each a net more to route.
+set cells_before_hold [llength [$block getInsts]]
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $post_route_hold_margin
+}
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+detailed_placement
+check_placement
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "cells new or changed: [llength $changed], nets routed again: [dict size $touched]"
+
+filler_placement [concat $decap_cells $filler_cells]
+check_placement
+global_connect
+check_supply_pins
+file delete $reports/post_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/post_route_congestion.rpt
+
+# detailed route of the changed nets
+set top_signal [lindex $signal_layers end]
+# The router gets a time bound, because on the first try it worked for 15 minutes on two shorts in the stack
+# column of an M9 strap over a merge macro, which the passes below then take apart.
+detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
+  -output_drc $reports/post_route_drc.rpt -verbose 1 {*}[route_time_options $post_route_seconds]
+set channel [open $reports/post_route_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
+# As at the routing stage, further passes with other seeds take the last knots apart. Run 025's first try left
+# two M6 shorts over a merge macro, and extraction stops on any short.
+set repair_pass 0
+while {$drc_count > 0 && $repair_pass < $repair_passes} {
+  incr repair_pass
+  puts "repair pass $repair_pass on $drc_count violations"
+  detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
+    -output_drc $reports/post_route_drc.rpt -or_seed $repair_pass -verbose 1 {*}[route_time_options $post_route_seconds]
+  set channel [open $reports/post_route_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+if {$drc_count > 0} {
+  write_db $layout_dir/5_1_post_route_failed.odb
+  error "$drc_count routing violations are left after the repair passes, see $reports/post_route_drc.rpt"
+}
+
+# timing on the new wires
+extract_routed $layout_dir/5_1_post_route.spef
+report_stage after
+
+set channel [open $reports/post_route_summary.rpt w]
+foreach label {before after} {
+  puts $channel "$label: setup at slow [string trim [exec cat $reports/post_route_${label}_setup.rpt]],\
+    [string trim [exec cat $reports/post_route_${label}_tns.rpt]], hold at slow\
+    [string trim [exec cat $reports/post_route_${label}_hold_slow.rpt]], at fast\
+    [string trim [exec cat $reports/post_route_${label}_hold_fast.rpt]], electrical violators\
+    [regexp -all {VIOLATED} [exec cat $reports/post_route_${label}_electrical.rpt]]"
+}
+puts $channel "cells new or changed [llength $changed], hold buffers $hold_buffers, nets routed again [dict size $touched]"
+puts $channel "detailed route violations $drc_count"
+close $channel
+puts [exec cat $reports/post_route_summary.rpt]
+
+write_db $layout_dir/5_1_post_route.odb
+write_def $layout_dir/5_1_post_route.def
