@@ -44,87 +44,107 @@ proc report_stage {label} {
 extract_routed $layout_dir/5_route.spef
 report_stage before
 
-# repair
-# Instances and their masters are noted first, so that every net at a new or changed cell is routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Rounds of repair, routing and extraction, until the extracted wires meet every limit. The repair models the wires
+# of its new buffers by estimate, and in the release run's first round three of them came out over the slew limit
+# once routed (up to 410 ps), so each further round repairs with a wider margin.
+proc extracted_misses {} {
+  return [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0) + [sta::max_slew_violation_count] \
+    + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
 
-# Filler comes out so that resized and new cells find room, and goes back before routing.
-remove_fillers
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $post_route_setup_margin
-# Hold is repaired only where the extracted wires broke it. The repair otherwise pads every narrow endpoint, and
-# run 025's first try added 33 buffers to a layout that met hold by 7.9 ps, each a net more to route.
-set cells_before_hold [llength [$block getInsts]]
-if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin $post_route_hold_margin
-}
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
-detailed_placement
-check_placement
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend changed $inst
+set top_signal [lindex $signal_layers end]
+set post_route_rounds 3
+set round 0
+set changed_cells 0
+set hold_buffers 0
+set rerouted 0
+while {[extracted_misses] > 0 && $round < $post_route_rounds} {
+  incr round
+  puts "repair round $round"
+  # repair
+  # Instances and their masters are noted first, so that every net at a new or changed cell is routed again.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+
+  # Filler comes out so that resized and new cells find room, and goes back before routing.
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  repair_design -slew_margin [expr {10 * $round}] -cap_margin [expr {10 * $round}]
+  repair_timing -setup -setup_margin $post_route_setup_margin
+  # Hold is repaired only where the extracted wires broke it. The repair otherwise pads every narrow endpoint, and
+  # run 025's first try added 33 buffers to a layout that met hold by 7.9 ps, each a net more to route.
+  set cells_before_hold [llength [$block getInsts]]
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $post_route_hold_margin
+  }
+  incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+  detailed_placement
+  check_placement
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
     }
   }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-}
-puts "cells new or changed: [llength $changed], nets routed again: [dict size $touched]"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "cells new or changed: [llength $changed], nets routed again: [dict size $touched]"
+  incr changed_cells [llength $changed]
+  incr rerouted [dict size $touched]
 
-filler_placement [concat $decap_cells $filler_cells]
-check_placement
-global_connect
-check_supply_pins
-file delete $reports/post_route_congestion.rpt
-global_route -end_incremental -congestion_report_file $reports/post_route_congestion.rpt
+  filler_placement [concat $decap_cells $filler_cells]
+  check_placement
+  global_connect
+  check_supply_pins
+  file delete $reports/post_route_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/post_route_congestion.rpt
 
-# detailed route of the changed nets
-set top_signal [lindex $signal_layers end]
-# The router gets a time bound, because on the first try it worked for 15 minutes on two shorts in the stack
-# column of an M9 strap over a merge macro, which the passes below then take apart.
-detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
-  -output_drc $reports/post_route_drc.rpt -verbose 1 {*}[route_time_options $post_route_seconds]
-set channel [open $reports/post_route_drc.rpt]
-set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-
-# As at the routing stage, further passes with other seeds take the last knots apart. Run 025's first try left
-# two M6 shorts over a merge macro, and extraction stops on any short.
-set repair_pass 0
-while {$drc_count > 0 && $repair_pass < $repair_passes} {
-  incr repair_pass
-  puts "repair pass $repair_pass on $drc_count violations"
+  # detailed route of the changed nets
+  # The router gets a time bound, because on the first try it worked for 15 minutes on two shorts in the stack
+  # column of an M9 strap over a merge macro, which the passes below then take apart.
   detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
-    -output_drc $reports/post_route_drc.rpt -or_seed $repair_pass -verbose 1 {*}[route_time_options $post_route_seconds]
+    -output_drc $reports/post_route_drc.rpt -verbose 1 {*}[route_time_options $post_route_seconds]
   set channel [open $reports/post_route_drc.rpt]
   set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
-}
-if {$drc_count > 0} {
-  write_db $layout_dir/5_1_post_route_failed.odb
-  error "$drc_count routing violations are left after the repair passes, see $reports/post_route_drc.rpt"
+
+  # As at the routing stage, further passes with other seeds take the last knots apart. Run 025's first try left
+  # two M6 shorts over a merge macro, and extraction stops on any short.
+  set repair_pass 0
+  while {$drc_count > 0 && $repair_pass < $repair_passes} {
+    incr repair_pass
+    puts "repair pass $repair_pass on $drc_count violations"
+    detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
+      -output_drc $reports/post_route_drc.rpt -or_seed $repair_pass -verbose 1 {*}[route_time_options $post_route_seconds]
+    set channel [open $reports/post_route_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  if {$drc_count > 0} {
+    write_db $layout_dir/5_1_post_route_failed.odb
+    error "$drc_count routing violations are left after the repair passes, see $reports/post_route_drc.rpt"
+  }
+
+  extract_routed $layout_dir/5_1_post_route.spef
 }
 
 # timing on the new wires
-extract_routed $layout_dir/5_1_post_route.spef
 report_stage after
 
 set channel [open $reports/post_route_summary.rpt w]
@@ -135,8 +155,7 @@ foreach label {before after} {
     [string trim [exec cat $reports/post_route_${label}_hold_fast.rpt]], electrical violators\
     [regexp -all {VIOLATED} [exec cat $reports/post_route_${label}_electrical.rpt]]"
 }
-puts $channel "cells new or changed [llength $changed], hold buffers $hold_buffers, nets routed again [dict size $touched]"
-puts $channel "detailed route violations $drc_count"
+puts $channel "repair rounds $round, cells new or changed $changed_cells, hold buffers $hold_buffers, nets routed again $rerouted"
 close $channel
 puts [exec cat $reports/post_route_summary.rpt]
 
