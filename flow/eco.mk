@@ -67,6 +67,9 @@ endif
 # Every base net keeps its driver and loads (--duplicate). Base nets that took new drivers put three new cells
 # in series on the decode path from the bank compare to the victim pointers, which then missed setup by
 # 274 ps at SS.
+# The patch finder takes a base net for a new one only where a SAT proof says that they are equal, and it
+# stops unless the patched base is proved equal to the new netlist at every register, macro input and port.
+# Random vectors alone took 165 changed registers for unchanged and tied copied logic to wrong base nets.
 ECO_INPUTS  = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_NETLIST) \
               flow/corners.tcl flow/eco.tcl scripts/eco_patch.py
 

@@ -1,12 +1,13 @@
 """Find the cells that a changed netlist adds to a routed base netlist, as a patch for the ECO stage.
 
 Both netlists are flat cell netlists of the same design. Register outputs, macro outputs and input ports are cut
-points matched by name, and random vectors on them give every net a signature. A register input, macro input or
-output port whose signature differs has changed, and its cone in the new netlist is copied back only as far as the
-nets that the base already has, with the same or the inverted signature. A base net whose value the change
-alters either takes a new driver, or with --duplicate keeps its own and feeds the changed points through copies
-of the base cells between them, so that no new cell lands on a path that the change leaves alone. The
-signatures are a heuristic: the patched layout must still be proved equivalent to the new RTL.
+points matched by name. Random vectors on them give every net a signature, and the signatures propose which base
+net stands for a new net, but only a SAT proof on the two cones, cut at those points, makes it a match. A register
+input, macro input or output port that is not proved equal to its base twin has changed. Where the change enters
+the base, a base net takes a copy of the new net's cone as its driver, or with --duplicate keeps its own and
+feeds the changed points through copies of the base cells between them. Other changed points take a copy of
+their own new cones, down to the proved matches. The patched base is proved equal to the new netlist at every
+point before the patch is written.
 """
 
 import argparse
@@ -14,12 +15,12 @@ import copy
 import fnmatch
 import gzip
 import hashlib
-import heapq
 import re
 import sys
 from collections import defaultdict, deque
 
 import numpy as np
+from pysat.solvers import Solver
 
 # 32,768 random vectors. With 4,096 (64 words) the change showed 20 changed points fewer.
 WORDS = 512
@@ -515,6 +516,187 @@ def rare(words):
     return min(ones, WORDS * 64 - ones) < WORDS * 64 // 500
 
 
+# proof
+
+def truth_table(cell, pin, function):
+    """The function's value at every input row, row r setting input i to bit i of r."""
+    count = len(cell.inputs)
+    rows = 1 << count
+    words = max(1, rows // 64)
+    index = np.arange(words * 64, dtype=np.uint64)
+    inputs = {}
+    for bit, name in enumerate(cell.inputs):
+        column = ((index >> np.uint64(bit)) & np.uint64(1)).astype(np.uint8)
+        inputs[name] = np.packbits(column, bitorder="little").view(np.uint64)
+    zero = np.zeros(words, dtype=np.uint64)
+    value = compiled(cell.name, pin, function)(inputs, zero, ~zero)
+    return np.unpackbits(value.view(np.uint8), bitorder="little")[:rows].astype(bool)
+
+
+def cover(table, count):
+    """Prime cubes, as (mask, value) pairs of input bits, that together cover the true rows of a table."""
+    rows = np.arange(len(table))
+    covered = np.zeros(len(table), dtype=bool)
+    cubes = []
+    for row in np.flatnonzero(table):
+        if covered[row]:
+            continue
+        mask = (1 << count) - 1
+        for bit in range(count):
+            trial = mask & ~(1 << bit)
+            if table[(rows & trial) == (row & trial)].all():
+                mask = trial
+        cubes.append((mask, int(row) & mask))
+        covered |= (rows & mask) == (int(row) & mask)
+    return cubes
+
+
+CLAUSES = {}
+
+
+def gate_clauses(cell, pin, function):
+    """Clauses of one output over its inputs, as (mask, value, sign) rows: a cube of the inputs implies the
+    output (sign 1) or its complement (sign -1)."""
+    if (cell.name, pin) not in CLAUSES:
+        table = truth_table(cell, pin, function)
+        count = len(cell.inputs)
+        CLAUSES[(cell.name, pin)] = ([(mask, value, 1) for mask, value in cover(table, count)]
+                                     + [(mask, value, -1) for mask, value in cover(~table, count)])
+    return CLAUSES[(cell.name, pin)]
+
+
+def cut_keys(design):
+    """Cut points of a design by net, under the keys that the simulation draws their values from."""
+    keys = {}
+    for port in design.netlist.inputs:
+        keys[design.netlist.net(port)] = f"port {port}"
+    for instance in design.netlist.instances.values():
+        if design.is_combinational(instance):
+            continue
+        for pin, net in instance.pins.items():
+            if design.is_output(instance, pin):
+                keys[net] = f"{instance.name}/{pin}"
+    return keys
+
+
+class Prover:
+    """Two netlists in one SAT solver, their cut points shared by key. A net of the second that is proved equal
+    to a net of the first takes that net's literal, so that later cones meet there."""
+
+    def __init__(self, first, second, conflicts=20000):
+        self.solver = Solver(name="glucose4")
+        self.designs = [first, second]
+        self.keys = [cut_keys(first), cut_keys(second)]
+        self.literals = [{}, {}]
+        self.shared = [set(), set()]
+        self.cuts = {}
+        self.variables = 1
+        self.solver.add_clause([1])
+        self.conflicts = conflicts
+        self.proved = 0
+        self.refuted = 0
+        self.undecided = 0
+
+    def variable(self):
+        self.variables += 1
+        return self.variables
+
+    def add(self, design, shared=()):
+        """Another design, whose nets in shared have the same cones as in the first and take its literals."""
+        self.designs.append(design)
+        self.keys.append(cut_keys(design))
+        self.literals.append({})
+        self.shared.append(set(shared))
+        return len(self.designs) - 1
+
+    def literal(self, side, net):
+        """The literal of a net of the first (side 0) or second (side 1) design, its cone encoded on demand."""
+        literals = self.literals[side]
+        design = self.designs[side]
+        stack = [net]
+        while stack:
+            net = stack[-1]
+            if net in literals:
+                stack.pop()
+                continue
+            if net in ("1'b0", "1'b1"):
+                literals[net] = 1 if net == "1'b1" else -1
+            elif net in self.shared[side]:
+                literals[net] = self.literal(0, net)
+            elif net in self.keys[side]:
+                key = self.keys[side][net]
+                if key not in self.cuts:
+                    self.cuts[key] = self.variable()
+                literals[net] = self.cuts[key]
+            elif net not in design.driver:
+                literals[net] = -1
+            else:
+                instance = design.netlist.instances[design.driver[net][0]]
+                cell = design.cells[instance.master]
+                waiting = [instance.pins[pin] for pin in cell.inputs
+                           if pin in instance.pins and instance.pins[pin] not in literals]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                inputs = [literals[instance.pins[pin]] if pin in instance.pins else -1 for pin in cell.inputs]
+                for pin, output in self.gate(cell, inputs).items():
+                    if instance.pins.get(pin) is not None and instance.pins[pin] not in literals:
+                        literals[instance.pins[pin]] = output
+            stack.pop()
+        return literals[net]
+
+    def gate(self, cell, inputs):
+        """Output literals of a cell on the given input literals."""
+        outputs = {}
+        for pin, function in cell.outputs.items():
+            if function is None:
+                continue
+            outputs[pin] = self.variable()
+            for mask, value, sign in gate_clauses(cell, pin, function):
+                clause = [sign * outputs[pin]]
+                for bit, literal in enumerate(inputs):
+                    if mask >> bit & 1:
+                        clause.append(-literal if value >> bit & 1 else literal)
+                self.solver.add_clause(clause)
+        return outputs
+
+    def equal(self, first, second):
+        """True if two literals are proved equal, False if a vector tells them apart, None if undecided. A proof
+        is kept as a clause pair, so that later proofs above it are short."""
+        if first == second:
+            return True
+        if first == -second:
+            return False
+        select = self.variable()
+        self.solver.add_clause([-select, first, second])
+        self.solver.add_clause([-select, -first, -second])
+        self.solver.conf_budget(self.conflicts)
+        result = self.solver.solve_limited(assumptions=[select])
+        self.solver.add_clause([-select])
+        if result is False:
+            self.solver.add_clause([-first, second])
+            self.solver.add_clause([first, -second])
+            self.proved += 1
+            return True
+        if result is True:
+            self.refuted += 1
+            return False
+        self.undecided += 1
+        return None
+
+    def match(self, net, first_net, inverted=False):
+        """Prove a net of the second design equal to a net of the first, or to its complement, and take the
+        first's literal for it if so."""
+        mine = self.literal(1, net)
+        theirs = self.literal(0, first_net)
+        if inverted:
+            theirs = -theirs
+        if self.equal(mine, theirs):
+            self.literals[1][net] = theirs
+            return True
+        return False
+
+
 # patch
 
 class Patch:
@@ -529,6 +711,9 @@ class Patch:
         self.merged = []
         self.substituted = {}
         self.clock_peers = []
+        self.proved = 0
+        self.tries = 0
+        self.given_up = 0
 
 
 def driver_rank(design, net):
@@ -542,16 +727,245 @@ def driver_rank(design, net):
     return (0 if design.is_combinational(instance) else 1, len(design.loads[net]), net)
 
 
+def ignored(point, patterns):
+    label = f"{point[0]}/{point[1]}" if point[0] else point[1]
+    return any(fnmatch.fnmatchcase(label, pattern) for pattern in patterns)
+
+
+def sweep(prover, base, new, candidates=4):
+    """Nets of the new design proved equal to a base net or to its complement, as net: (base net, inverted).
+
+    Cut points match by name. A gate whose inputs all match, and which has the function of a base gate on the
+    same nets, matches that gate's output without a proof. The other nets are proved in the new design's order
+    against the first few base nets of the same random signature or its complement, so that the cones below
+    are already joined.
+    """
+    matches = {}
+    base_cuts = {key: net for net, key in prover.keys[0].items()}
+    for net, key in prover.keys[1].items():
+        if key in base_cuts:
+            matches[net] = (port_buffer(base, base_cuts[key]), False)
+
+    index = defaultdict(list)
+    for net, words in base.values.items():
+        if net in base.driver or net in base.netlist.inputs:
+            index[signature(words)].append(net)
+    for entries in index.values():
+        entries.sort(key=lambda net: driver_rank(base, net))
+
+    structure = {}
+    for instance in base.netlist.instances.values():
+        cell = base.cells[instance.master]
+        if not base.is_combinational(instance) or len(cell.outputs) != 1:
+            continue
+        (pin, function), = cell.outputs.items()
+        output = instance.pins.get(pin)
+        if output is not None and function is not None:
+            key = (function, tuple(sorted((name, instance.pins[name]) for name in cell.inputs
+                                          if name in instance.pins)))
+            structure.setdefault(key, output)
+
+    instances = sorted((instance for instance in new.netlist.instances.values() if new.is_combinational(instance)),
+                       key=lambda instance: new.order[instance.name])
+    for instance in instances:
+        cell = new.cells[instance.master]
+        for pin, function in cell.outputs.items():
+            net = instance.pins.get(pin)
+            if net is None or function is None:
+                continue
+            inputs = [(name, matches.get(instance.pins[name])) for name in cell.inputs if name in instance.pins]
+            if len(cell.outputs) == 1 and all(match and not match[1] for _, match in inputs):
+                same = structure.get((function, tuple(sorted((name, match[0]) for name, match in inputs))))
+                if same is not None:
+                    prover.literals[1][net] = prover.literal(0, same)
+                    matches[net] = (same, False)
+                    continue
+            words = new.values[net]
+            keys = (signature(words), signature(~words))
+            nearby = neighbours(base, [match[0] for _, match in inputs if match])
+            for inverted, key in ((False, keys[0]), (True, keys[1])):
+                tried = [candidate for candidate in nearby if signature(base.values[candidate]) == key][:candidates]
+                tried += [candidate for candidate in index.get(key, [])[:candidates] if candidate not in tried]
+                for candidate in tried:
+                    if prover.match(net, candidate, inverted):
+                        matches[net] = (candidate, inverted)
+                        break
+                if net in matches:
+                    break
+    return matches
+
+
+def port_buffer(design, net):
+    """The output of the buffer that an input port meets first, which stands for the port's net. Port nets are
+    kept from change in the layout."""
+    if net not in design.netlist.inputs:
+        return net
+    for name, pin in design.loads.get(net, []):
+        instance = design.netlist.instances.get(name)
+        if instance is None or not design.is_combinational(instance):
+            continue
+        cell = design.cells[instance.master]
+        if cell.inputs == [pin] and list(cell.outputs.values()) == [pin]:
+            (output,) = cell.outputs
+            if instance.pins.get(output) is not None:
+                return instance.pins[output]
+    return net
+
+
+def drives_port(design, net):
+    return any(load == "" for load, _ in design.loads.get(net, []))
+
+
+def neighbours(design, nets, limit=64):
+    """Outputs of the logic cells that load the given nets, directly or through one buffer or inverter. The
+    counterpart of a new gate whose inputs match is most often among them, also where its signature is shared
+    by many nets."""
+    found = []
+    seen = set(nets)
+    frontier = list(nets)
+    for depth in range(2):
+        following = []
+        for net in frontier:
+            for name, pin in design.loads.get(net, []):
+                instance = design.netlist.instances.get(name)
+                if instance is None or not design.is_combinational(instance):
+                    continue
+                cell = design.cells[instance.master]
+                for output in (instance.pins.get(pin) for pin in cell.outputs):
+                    if output is None or output in seen:
+                        continue
+                    seen.add(output)
+                    found.append(output)
+                    if len(cell.inputs) == 1:
+                        following.append(output)
+                if len(found) >= limit:
+                    return found
+        frontier = following
+    return found
+
+
+def correspond(base, new, matches, passes=2):
+    """Base nets that play the part of new nets which no proof matched, as base net: new net.
+
+    A new gate whose inputs all have base counterparts but one is paired with a base gate of the same function
+    that reads those counterparts, through buffers or not. Its output then has a counterpart, and so has its
+    remaining input, which is where a change most often enters. These pairs are guesses: a substitution made on
+    one is proved like everything else.
+    """
+    def root(net):
+        seen = 0
+        while net in base.driver and seen < 16:
+            instance = base.netlist.instances[base.driver[net][0]]
+            cell = base.cells[instance.master]
+            if not base.is_combinational(instance) or len(cell.inputs) != 1 or \
+                    list(cell.outputs.values()) != [cell.inputs[0]] or cell.inputs[0] not in instance.pins:
+                break
+            net = instance.pins[cell.inputs[0]]
+            seen += 1
+        return net
+
+    readers = defaultdict(list)
+    for instance in base.netlist.instances.values():
+        cell = base.cells[instance.master]
+        if not base.is_combinational(instance) or len(cell.outputs) != 1:
+            continue
+        for pin in cell.inputs:
+            if pin in instance.pins:
+                readers[root(instance.pins[pin])].append(instance)
+
+    counterpart = {net: root(base_net) for net, (base_net, inverted) in matches.items() if not inverted}
+    found = {}
+    instances = sorted((instance for instance in new.netlist.instances.values() if new.is_combinational(instance)),
+                       key=lambda instance: new.order[instance.name])
+    for _ in range(passes):
+        for instance in instances:
+            cell = new.cells[instance.master]
+            if len(cell.outputs) != 1:
+                continue
+            (pin, function), = cell.outputs.items()
+            output = instance.pins.get(pin)
+            if output is None or output in counterpart:
+                continue
+            inputs = [instance.pins[name] for name in cell.inputs if name in instance.pins]
+            known = [counterpart[net] for net in inputs if net in counterpart]
+            unknown = [net for net in inputs if net not in counterpart]
+            if len(unknown) > 1 or not known:
+                continue
+            for other in readers.get(known[0], []):
+                other_cell = base.cells[other.master]
+                if list(other_cell.outputs.values()) != [function]:
+                    continue
+                remaining = [root(other.pins[name]) for name in other_cell.inputs if name in other.pins]
+                if len(remaining) != len(inputs):
+                    continue
+                for net in known:
+                    if net in remaining:
+                        remaining.remove(net)
+                if len(remaining) != len(unknown):
+                    continue
+                (other_pin,) = other_cell.outputs
+                other_output = other.pins.get(other_pin)
+                if other_output is None or other_output in found:
+                    continue
+                counterpart[output] = other_output
+                found[other_output] = output
+                if unknown and remaining[0] not in found and remaining[0] in base.driver:
+                    counterpart[unknown[0]] = remaining[0]
+                    found[remaining[0]] = unknown[0]
+                break
+    return found
+
+
+def unchanged_nets(base, patched):
+    """Nets of the patched design whose cones are the base's own, gate for gate."""
+    touched = set()
+    same = set()
+    instances = sorted((instance for instance in patched.netlist.instances.values()
+                        if patched.is_combinational(instance)), key=lambda instance: patched.order[instance.name])
+    for instance in instances:
+        original = base.netlist.instances.get(instance.name)
+        outputs = [net for pin, net in instance.pins.items() if patched.is_output(instance, pin)]
+        if (original is not None and original.master == instance.master and original.pins == instance.pins
+                and not any(net in touched for pin, net in instance.pins.items()
+                            if not patched.is_output(instance, pin))):
+            same.update(outputs)
+        else:
+            touched.update(outputs)
+    return same
+
+
+def prove_patch(prover, base, new, patch, ignore=()):
+    """Points of the new design where the patched base is not proved equal to it."""
+    patched = apply_patch(base, patch)
+    side = prover.add(patched, unchanged_nets(base, patched))
+    points = patched.points()
+    seen = set(mismatches(patched, new, ignore))
+    failed = []
+    patch.proved = 0
+    for point, net in sorted(new.points().items()):
+        if ignored(point, ignore):
+            continue
+        if point in seen or point not in points or prover.equal(prover.literal(side, points[point]),
+                                                                prover.literal(1, net)) is not True:
+            failed.append(point)
+        else:
+            patch.proved += 1
+    return failed
+
+
 def make_patch(base, new, inverter, ties, ignore=(), prefer_change=True, prefix="eco_", substitute=True,
-               duplicate=False):
+               duplicate=False, conflicts=20000, candidates=4):
     """Substitute new values into the base at the first nets that need them, and copy their cones.
 
     With the new registers held at 0 the new design should behave as the base, so a new net whose signature then
     equals that of a base net is taken as its counterpart. The base is evaluated in order with the substitutions
     made so far, and a net whose value misses its counterpart's is substituted: it gets a copy of the counterpart's
     cone as its driver. Points that still differ at the end are moved to such a copy themselves.
+
+    The signatures only choose. A point counts as unchanged, and a copied cone stops at a base net, only where
+    a SAT proof says that the base net is equal to the new one. The patched base is then proved equal to the new
+    netlist at every point, and a point that fails takes a copy of its own new cone instead.
     """
-    patch = Patch()
     new_registers = sorted(name for name, instance in new.netlist.instances.items()
                            if not new.is_combinational(instance) and name not in base.netlist.instances)
     new.simulate(held=new_registers)
@@ -572,68 +986,131 @@ def make_patch(base, new, inverter, ties, ignore=(), prefer_change=True, prefix=
         else:
             changed_counterpart.setdefault(key, net)
 
+    prover = Prover(base, new, conflicts)
+    matches = sweep(prover, base, new, candidates)
+    structural = correspond(base, new, matches) if substitute else {}
+
     # base in order, with substitutions
-    substituted = {}
+    # A base net takes its counterpart's value where the random values show a difference or, failing that, where
+    # the counterpart is not proved equal to it, so that a change hidden from the random vectors is found too.
     instances = sorted((instance for instance in base.netlist.instances.values() if base.is_combinational(instance)),
                        key=lambda instance: base.order[instance.name])
-    value = dict(base.values)
-    tainted = set()
-    for instance in instances:
-        inputs_tainted = any(instance.pins.get(pin) in tainted for pin in base.cells[instance.master].inputs)
-        outputs = base.evaluate(instance, value) if inputs_tainted else {}
-        for pin in base.cells[instance.master].outputs:
-            net = instance.pins.get(pin)
-            if net is None:
-                continue
-            original = signature(base.values[net])
-            words = outputs.get(pin, base.values[net])
-            target = None
-            if not substitute:
-                pass
-            elif original in changed_counterpart and (prefer_change or original not in kept_counterpart):
-                target = changed_counterpart[original]
-            elif original in kept_counterpart and inputs_tainted:
-                target = kept_counterpart[original]
-            if target is not None and signature(words) != signature(on[target]):
-                substituted[net] = target
-                words = on[target]
-            value[net] = words
-            if inputs_tainted or net in substituted:
-                tainted.add(net)
 
-    index = defaultdict(list)
-    for net, words in base.values.items():
-        if (net in base.driver or net in base.netlist.inputs) and net not in tainted:
-            index[signature(words)].append(net)
-    for entries in index.values():
-        entries.sort(key=lambda net: driver_rank(base, net))
+    def substitute_nets(forbidden):
+        substituted = {}
+        carried = {}
+        value = dict(base.values)
+        literals = {}
+        tainted = set()
+        for instance in instances:
+            cell = base.cells[instance.master]
+            inputs_tainted = any(instance.pins.get(pin) in tainted for pin in cell.inputs)
+            outputs = base.evaluate(instance, value) if inputs_tainted else {}
+            gate = {}
+            if inputs_tainted:
+                gate = prover.gate(cell, [literals.get(instance.pins[pin]) or prover.literal(0, instance.pins[pin])
+                                          if pin in instance.pins else -1 for pin in cell.inputs])
+            for pin in cell.outputs:
+                net = instance.pins.get(pin)
+                if net is None:
+                    continue
+                original = signature(base.values[net])
+                words = outputs.get(pin, base.values[net])
+                target = None
+                if not substitute:
+                    pass
+                elif net in forbidden:
+                    pass
+                elif net in structural and not inputs_tainted:
+                    target = structural[net]
+                elif original in changed_counterpart and (prefer_change or original not in kept_counterpart):
+                    target = changed_counterpart[original]
+                elif original in kept_counterpart and inputs_tainted:
+                    target = kept_counterpart[original]
+                if target is not None:
+                    if signature(words) != signature(on[target]):
+                        differ = True
+                    elif not inputs_tainted and matches.get(target) == (net, False):
+                        differ = False
+                    else:
+                        mine = gate.get(pin) or prover.literal(0, net)
+                        differ = prover.equal(mine, prover.literal(1, target)) is not True
+                    if differ:
+                        substituted[net] = target
+                        words = on[target]
+                        gate[pin] = prover.literal(1, target)
+                    else:
+                        carried.setdefault(target, net)
+                value[net] = words
+                if inputs_tainted or net in substituted:
+                    tainted.add(net)
+                    literals[net] = gate[pin]
+        return substituted, carried, value, tainted
 
-    # Base gates by function and input nets. A rare net is matched only through these, which is exact.
-    structure = {}
-    for instance in base.netlist.instances.values():
-        cell = base.cells[instance.master]
-        if not base.is_combinational(instance) or len(cell.outputs) != 1:
+    # the points that differ
+    base_points = base.points()
+    differs = set()
+    for point, net in sorted(new.points().items()):
+        if point in base_points and not ignored(point, ignore):
+            if signature(on[net]) != signature(base.values[base_points[point]]) or \
+                    prover.equal(prover.literal(1, net), prover.literal(0, base_points[point])) is not True:
+                differs.add(point)
+
+    # A point that the proof fails first gives up the substitutions in its base cone, then takes a copy of its
+    # own new cone. The last try substitutes nothing, which copies every changed cone whole.
+    forbidden = set()
+    exact = set()
+    for attempt in range(6):
+        if attempt == 5:
+            forbidden = set(base.driver)
+            exact = set(differs)
+        substituted, carried, value, tainted = substitute_nets(forbidden)
+        patch = build_patch(base, new, matches, differs, exact, substituted, carried, value, tainted,
+                            new_registers, inverter, ties, prefix, duplicate)
+        failed = prove_patch(prover, base, new, patch, ignore)
+        patch.tries = attempt + 1
+        patch.given_up = len(forbidden & set(base.driver)) if attempt < 5 else None
+        if not failed:
+            return patch
+        cone = fan_in(base, [base_points[point] for point in failed if point in base_points])
+        culprits = set(substituted) & cone
+        if culprits - forbidden:
+            forbidden |= culprits
+        else:
+            exact |= set(failed)
+    raise ValueError(f"the patched base is not proved equal to the new netlist at {len(failed)} points, "
+                     f"such as {failed[:3]}")
+
+
+def fan_in(design, nets):
+    """Nets of the logic cones that drive the given nets, down to the cut points."""
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen:
             continue
-        (pin, function), = cell.outputs.items()
-        output = instance.pins.get(pin)
-        if output is None or function is None or output in tainted:
+        seen.add(net)
+        driver = design.driver.get(net)
+        if driver is None:
             continue
-        key = (function, tuple(sorted((name, instance.pins[name]) for name in cell.inputs if name in instance.pins)))
-        structure.setdefault(key, output)
+        instance = design.netlist.instances[driver[0]]
+        if design.is_combinational(instance):
+            stack.extend(net for pin, net in instance.pins.items() if not design.is_output(instance, pin))
+    return seen
 
-    def same_gate(instance, pin):
-        """A base net that a gate of the same function drives from the same nets, if there is one."""
-        cell = new.cells[instance.master]
-        if len(cell.outputs) != 1:
-            return None
-        inputs = [(name, resolve(instance.pins[name])) for name in cell.inputs if name in instance.pins]
-        if any(kind != "base" for _, (kind, _) in inputs):
-            return None
-        return structure.get((cell.outputs[pin], tuple(sorted((name, net) for name, (_, net) in inputs))))
 
+def build_patch(base, new, matches, differs, exact, substituted, carried, value, tainted, new_registers, inverter,
+                ties, prefix, duplicate):
+    """The patch for the points that differ. A point in exact takes a copy of its own new cone."""
+    patch = Patch()
+    on = new.values
     resolved = {}
     copied = {}
     pending_inputs = []
+    # While a substituted net is resolved, a base net that carries a new value must come before it, or its
+    # cone could run through the substituted net itself.
+    bound = [None]
 
     def new_net():
         name = f"{prefix}net_{len(patch.nets) + 1}"
@@ -662,12 +1139,20 @@ def make_patch(base, new, inverter, ties, ignore=(), prefer_change=True, prefix=
         """A base net, or a new net, that carries the value of a net of the new design."""
         if net in resolved:
             return resolved[net]
-        words = on[net]
-        same = None if rare(words) else index.get(signature(words))
+        match = matches.get(net)
+        if match:
+            match = (port_buffer(base, match[0]), match[1])
+        if match and (drives_port(base, match[0]) or not duplicate and match[0] in tainted):
+            match = None
         driver = new.driver.get(net)
         instance = new.netlist.instances[driver[0]] if driver else None
-        if same:
-            resolved[net] = ("base", same[0])
+        carrier = carried.get(net) if not duplicate else None
+        if carrier is not None and bound[0] is not None and base.order[base.driver[carrier][0]] >= bound[0]:
+            carrier = None
+        if match and not match[1]:
+            resolved[net] = ("base", match[0])
+        elif carrier is not None:
+            resolved[net] = ("base", carrier)
         elif net in ("1'b0", "1'b1"):
             master, pin = ties[net]
             output = new_net()
@@ -679,12 +1164,10 @@ def make_patch(base, new, inverter, ties, ignore=(), prefer_change=True, prefix=
             if instance.name in base.netlist.instances:
                 raise ValueError(f"output {driver[1]} of {instance.name} differs from the base")
             add_register(instance)
-        elif rare(words) and same_gate(instance, driver[1]):
-            resolved[net] = ("base", same_gate(instance, driver[1]))
-        elif not rare(words) and index.get(signature(~words)):
+        elif match:
             output = new_net()
             name = new_cell(inverter)
-            patch.connections.append((name, "A", "base", index[signature(~words)][0]))
+            patch.connections.append((name, "A", "base", match[0]))
             patch.connections.append((name, "Y", "new", output))
             resolved[net] = ("new", output)
         else:
@@ -738,23 +1221,22 @@ def make_patch(base, new, inverter, ties, ignore=(), prefer_change=True, prefix=
     for net, target in sorted(substituted.items() if not duplicate else (),
                               key=lambda item: base.order[base.driver[item[0]][0]]):
         patch.unhooked.append(net)
+        bound[0] = base.order[base.driver[net][0]]
         kind, source = resolve(target)
+        bound[0] = None
         if kind == "new" and source not in absorbed:
             absorbed[source] = net
         else:
             patch.merged.append((net, absorbed.get(source, source)))
     patch.substituted = substituted
 
-    # points that still differ
+    # points that differ
     base_points = base.points()
     for point, net in sorted(new.points().items()):
-        label = f"{point[0]}/{point[1]}" if point[0] else point[1]
-        if point not in base_points or any(fnmatch.fnmatchcase(label, pattern) for pattern in ignore):
-            continue
-        if signature(on[net]) == signature(base.values[base_points[point]]):
+        if point not in differs:
             continue
         patch.changed.append(point)
-        if signature(value[base_points[point]]) == signature(on[net]):
+        if point not in exact and signature(value[base_points[point]]) == signature(on[net]):
             if duplicate:
                 patch.reconnections.append((point[0], point[1]) + shadow(base_points[point]))
             continue
@@ -807,8 +1289,7 @@ def mismatches(patched, new, ignore=()):
     points = patched.points()
     found = []
     for point, net in sorted(new.points().items()):
-        label = f"{point[0]}/{point[1]}" if point[0] else point[1]
-        if any(fnmatch.fnmatchcase(label, pattern) for pattern in ignore):
+        if ignored(point, ignore):
             continue
         if point not in points or signature(patched.values[points[point]]) != signature(new.values[net]):
             found.append(point)
@@ -858,6 +1339,10 @@ def main(argv=None):
     parser.add_argument("--duplicate", action="store_true",
                         help="feed the changed points through copies of the base cells past the substituted nets")
     parser.add_argument("--max-cells", type=int, default=300)
+    parser.add_argument("--candidates", type=int, default=4,
+                        help="base nets of a net's signature that are tried in proofs, nearby ones and others each")
+    parser.add_argument("--conflicts", type=int, default=20000,
+                        help="SAT conflicts allowed a proof, past which the match is not taken")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
@@ -873,7 +1358,8 @@ def main(argv=None):
         print(f"{label}: {len(netlist.instances)} cells, {count} of them logic")
     ties = {"1'b0": (args.tie_low, "L"), "1'b1": (args.tie_high, "H")}
     patch = make_patch(designs["base"], designs["new"], args.inverter, ties, args.ignore,
-                       substitute=not args.no_substitute, duplicate=args.duplicate)
+                       substitute=not args.no_substitute, duplicate=args.duplicate, conflicts=args.conflicts,
+                       candidates=args.candidates)
 
     groups = defaultdict(int)
     for name, pin in patch.changed:
@@ -888,11 +1374,9 @@ def main(argv=None):
     print(f"base nets that take a new driver: {len(patch.unhooked)}, of them merged into another: {len(patch.merged)}")
     print(f"patch: {len(patch.cells)} cells, {len(patch.nets)} new nets, {len(patch.connections)} pins, "
           f"{len(patch.reconnections)} base pins moved")
-    # The patch is applied to a copy of the base and simulated again, so that a wrong match shows here.
-    wrong = mismatches(apply_patch(designs["base"], patch), designs["new"], args.ignore)
-    if wrong:
-        raise SystemExit(f"the patched base differs from the new netlist at {len(wrong)} points, such as {wrong[:3]}")
-    print("the patched base gives the new netlist's value at every point")
+    given_up = "every" if patch.given_up is None else patch.given_up
+    print(f"the patched base is proved equal to the new netlist at all {patch.proved} points "
+          f"(try {patch.tries}, {given_up} substitutions given up)")
     if len(patch.cells) > args.max_cells:
         raise SystemExit(f"the patch has {len(patch.cells)} cells, over the limit of {args.max_cells}")
     write_tcl(patch, args.out)

@@ -146,3 +146,46 @@ def test_rare_nets_are_never_matched_by_signature():
     # The lower gates, which both trees share, are found by structure, and the rest is copied.
     assert ("gu1", "AND2x2") not in [(source, master) for _, master, source in patch.cells]
     assert ("gu19", "AND2x2") in [(source, master) for _, master, source in patch.cells]
+
+
+def hidden_change(tmp_path):
+    """base_rare.v with one bit of its compare constant flipped: the register's input changes in one vector of
+    2**20, which random signatures never show."""
+    text = (CASES / "base_rare.v").read_text().replace(".B(n19), .Y(t10)", ".B(x19), .Y(t10)")
+    path = tmp_path / "new_hidden.v"
+    path.write_text(text)
+    cells = eco_patch.read_liberty([CASES / "cells.lib"])
+    result = eco_patch.Design(eco_patch.read_verilog(path, "top"), cells)
+    result.simulate()
+    return result
+
+
+def test_wrong_match_is_refused():
+    base, new = design("base_rare.v"), design("new_rare.v")
+    # The two compares agree on every random vector, so only the proof tells them apart.
+    assert eco_patch.signature(base.values["t19"]) == eco_patch.signature(new.values["u19"])
+    prover = eco_patch.Prover(base, new)
+    assert prover.match("u1", "t1")
+    assert not prover.match("u19", "t19")
+    assert eco_patch.sweep(eco_patch.Prover(base, new), base, new).get("u19") is None
+    # A patch that takes the base compare for the new one passes the random comparison but not the proof.
+    patch = eco_patch.make_patch(base, new, "INVx1", TIES)
+    source = next(row for row in patch.connections if row[:2] == ("n0", "D"))
+    wrong = copy.deepcopy(patch)
+    wrong.connections = [row[:2] + ("base", "t19") if row == source else row for row in patch.connections]
+    assert mismatches(apply_patch(base, wrong), new) == []
+    assert eco_patch.prove_patch(eco_patch.Prover(base, new), base, new, wrong) == [("n0", "D")]
+    assert eco_patch.prove_patch(eco_patch.Prover(base, new), base, new, patch) == []
+
+
+def test_change_seen_only_by_proof_is_patched(tmp_path):
+    base, new = design("base_rare.v"), hidden_change(tmp_path)
+    assert mismatches(base, new) == []
+    assert eco_patch.prove_patch(eco_patch.Prover(base, new), base, new, eco_patch.Patch()) == [("r1", "D")]
+    patch = eco_patch.make_patch(base, new, "INVx1", TIES)
+    assert patch.changed == [("r1", "D")]
+    assert patch.proved == len(new.points())
+    # Only the changed gate is copied. Its base twin gives up its output net, and the gates above it are kept.
+    assert [source for _, _, source in patch.cells] == ["gt10"]
+    assert patch.unhooked == ["t10"] and patch.reconnections == []
+    assert mismatches(apply_patch(base, patch), new) == []
