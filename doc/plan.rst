@@ -617,6 +617,32 @@ the worst path runs from ``io_awaddr`` into the tracker's compare copies, at
 +11.3 ps. The clock tree will add skew, the macros' hold buffers and real
 clock slews, so these paths need more margin before it.
 
+Port buffers and repair after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port that switches gets one buffer before the timed placement, and
+the net between pin and buffer is kept from repair. In run 023 the placer
+had moved the buffer of ``rpt1_valid`` 128 um inward to its logic, so the
+chip's driver ran the whole wire (52 ps of wire delay and a 156 ps slew at
+the buffer), and setup missed by 1.1 ps on that path. The buffers are now
+set beside their pins and held there through the timed placement, and the
+legalizer moves them only onto the nearest free site. The wire from the
+buffer inward can then be repaired like any other net, and the same netlist
+went from -3.3 ps to +12.7 ps at SS on extracted wires (run 025).
+
+The global-route estimate is 20 to 60 ps pessimistic on the long paths, but
+it misses slew on a few long nets by up to a third, past the 20% margin of
+the repair at the routing stage. A stage after routing therefore extracts
+the routed wires as sign-off does, repairs slew, load and fanout with a 20%
+margin, setup to a 5 ps margin and hold only where it fails, routes the
+changed nets again and extracts once more, for up to five rounds. The repair
+models its own new buffers by estimate until they are routed, which is why
+one round is not enough. The scan enable's buffer tree is repaired with its
+case analysis lifted, as at placement, because the constant hides its slew.
+In the release run the stage started from -2.4 ps and 49 pins over a limit
+(22 of them scan enable pins) and ended after three rounds at +7.1 ps with
+none, having changed 96 cells.
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 

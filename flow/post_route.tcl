@@ -36,7 +36,9 @@ proc report_stage {label} {
     report_checks -path_delay min -scenes $corner -format slack_only -digits 1 \
       > $reports/post_route_${label}_hold_$corner.rpt
   }
+  unset_case_analysis [get_ports scan_en]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/post_route_${label}_electrical.rpt
+  set_case_analysis 0 [get_ports scan_en]
   report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/post_route_${label}_paths.rpt
 }
@@ -46,14 +48,22 @@ report_stage before
 
 # Rounds of repair, routing and extraction, until the extracted wires meet every limit. The repair models the wires
 # of its new buffers by estimate, and in the release run's first round three of them came out over the slew limit
-# once routed (up to 410 ps), so each further round repairs with a wider margin.
+# once routed (up to 410 ps). A margin that widened by 10% a round touched 81 nets in the third round and left 4
+# pins over, while a steady 20% closed every pin in three rounds.
+# The scan enable is held by case analysis, which hides the slew of its buffer tree from the counts and the
+# repair, so the case is lifted for both as at placement. The release run's first sign-off found 22 of its
+# enable pins up to 360 ps after a repair that had not seen them.
 proc extracted_misses {} {
-  return [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0) + [sta::max_slew_violation_count] \
-    + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  set misses [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
+  unset_case_analysis [get_ports scan_en]
+  incr misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $misses
 }
 
 set top_signal [lindex $signal_layers end]
-set post_route_rounds 3
+set post_route_rounds 5
 set round 0
 set changed_cells 0
 set hold_buffers 0
@@ -71,7 +81,9 @@ while {[extracted_misses] > 0 && $round < $post_route_rounds} {
   # Filler comes out so that resized and new cells find room, and goes back before routing.
   remove_fillers
   global_route -start_incremental -allow_congestion
-  repair_design -slew_margin [expr {10 * $round}] -cap_margin [expr {10 * $round}]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $post_route_setup_margin
   # Hold is repaired only where the extracted wires broke it. The repair otherwise pads every narrow endpoint, and
   # run 025's first try added 33 buffers to a layout that met hold by 7.9 ps, each a net more to route.
