@@ -330,10 +330,12 @@ variants of both protocol models.
        RTL and the unit is synthesized flat.
      - serious
      - Measured. Synthesis of the patched RTL gives 54,488 cells against
-       the base's 54,548, with two registers more, but the ECO stage must
-       copy 190 cells into the routed database, because the base lost the
-       dormant path (runs 022 and 024). Not fixed: the base netlist would
-       have to keep those nets.
+       the base's 54,548, with two registers more, but the base lost the
+       dormant path. Once every match of the patch finder is proved, the
+       exact patch is 573 cells on the release base (567 on run 023's),
+       over the ECO's bound of 300, because the change reaches inbound and
+       memory issue cones that the patched synthesis rebuilds (runs 024 and
+       026). Not fixed: the base netlist would have to keep those nets.
      - the ECO stage's patch count and the [frozen] figures of its sign-off
    * - E5
      - The outcome row of a report ordered before the piece counted the

@@ -187,8 +187,9 @@ estimate where it passes through a macro.
 Revisions
 ---------
 
-Two revisions ship, built from one checkout. The base revision is the frozen
-RTL, laid out by ``make``. The ECO revision adds the wide-share fallback: a
+Two revisions are planned, built from one checkout. The base revision is the
+frozen RTL with the tracker's ordering fix (plan, Known ordering fault), laid
+out by ``make``. The ECO revision adds the wide-share fallback: a
 write hit whose presence shows three or more clusters invalidates them and
 writes memory only, instead of updating them. Its RTL, bench and documents
 are patches in ``eco/``, and its layout is a scripted ECO on the base's
@@ -196,6 +197,9 @@ routed database (``flow/eco.tcl``), so pins, pin order, outline, macros,
 clock tree and power grid are the same in both. Either can be placed in the
 same chip floorplan, and the chip chooses one by the views that it takes:
 ``build/views/`` for the base and ``build/views/eco/`` for the ECO revision.
+The ECO revision has no layout yet. Its exact patch needs 573 cells on the
+release base, over the 300 that the ECO may add (design review, E4), so only
+the base's views can be built today.
 
 =====================  ======================================================
 item                   ECO revision

@@ -996,9 +996,10 @@ rule alone, so the logic is lost in the scatter between synthesis runs. The
 worst estimated path is the same as before, from a report channel's valid
 pin to the tracker's compare register, now with 2 ps to spare. Paths inside
 the filter banks, which the fix does not touch, moved by about 23 ps between
-the two runs, so much of the drop is scatter. This path family already
-misses setup by 1.1 ps in the routed layout (run 023), so it has to be
-checked again at the next placement.
+the two runs, so much of the drop is scatter. This path family missed
+setup by 1.1 ps in the routed layout of run 023. In the layout of the fixed
+RTL (run 026), with the port buffers beside their pins and the repair after
+routing, sign-off reads +19.0 ps at SS.
 
 Seeds 78, 183 and 285 stop with the update issue waiting, and seed 195 stops
 in the same way before the fix. This is a separate fault that the fix does

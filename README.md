@@ -8,121 +8,119 @@ the line, pushes the written bytes into that cluster over one of four
 credit-based update ports. The clusters report allocations, evictions and
 upgrades on four report channels, and a single tracker orders writes and
 reports in arrival order. The block is implemented flat in ASAP7 at 1.0 GHz,
-with 54,548 cells at synthesis and 17 SRAM macros (eight `fakeram7_256x256` for
+with 54,479 cells at synthesis and 17 SRAM macros (eight `fakeram7_256x256` for
 the filter and nine `fakeregfile_64x64` for the merge buffer). Two revisions
-ship: the base revision, and the ECO revision with a wide-share fallback that
-one configuration bit enables.
+are planned: the base revision, and the ECO revision with a wide-share fallback
+that one configuration bit enables.
 
 ![routed layout](runs/route.png)
 
-The picture and `runs/congestion.png` come from run 023, `make signoff` from a
-clean clone of commit 063b5c3.
+The picture and `runs/congestion.png` come from run 026, the whole sign-off of
+the base from a clean clone (`runs/026_release_signoff.rst`).
 
 ## Targets and results
 
-The RTL is frozen at commit 7578759 (doc/plan.rst, RTL freeze). Neither
-revision is signed off. Timing and power figures that pass through the SRAMs
-rest on their typical-only views, with a 10% derate, and are estimates.
+The RTL was frozen at commit 7578759 (doc/plan.rst, RTL freeze) and changed
+once since, at commit 6aab12c, to fix the ordering fault that random traffic
+showed (doc/plan.rst, Known ordering fault). Neither revision is signed off.
+Timing and power figures that pass through the SRAMs rest on their
+typical-only views, with a 10% derate, and are estimates.
 
-Base revision. Unless a row says otherwise, each figure comes from run 023,
-`make signoff SIGNOFF_RECORD=1` from a clean clone of commit 063b5c3
-(`runs/023_release_signoff.rst`).
+Base revision. Unless a row says otherwise, each figure comes from run 026, the
+whole sign-off (`make final`, `make signoff-parts SIGNOFF_RECORD=1`) of a
+clean clone at commit 84804d9.
 
 | target (from the specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | WNS -1.1 ps at SS in `func` (3 of 34,649 endpoints, -3 ps in all, on the report path into the tracker's compare registers); +112 ps at TT, +172 ps at FF; `shift` +362 ps at SS. Open | 023, estimate (SRAM views) |
-| hold at SS and FF, 8 ps uncertainty | +34.5 ps at SS, +22.6 ps at TT, +9.2 ps at FF, both modes | 023 |
-| port registers within 30 ps of the mean clock arrival | 20.0 ps at SS (0 of 4,064 port registers over); tree skew 46 ps, mean insertion delay 308 ps at SS | 023 |
-| throughput: one 64-byte line every two cycles | 2.00 cycles per line | 023 (bench `+test=workload`) |
-| last W beat to first update beat: at most 10 cycles | 8 cycles | 023 (bench `+test=latency`) |
-| tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,548 cells at synthesis (frozen RTL) | `make synth` at 7578759 |
-| near-square outline at 56% starting utilization | die 193.644 x 222.480 um (43,081.9 um2, the locked goal is at most 43,100), core 189.324 x 218.160 um, 55.9%, long side 1.15 times the short | 023 (own floorplan and target checks) |
-| SLVT at most 25% of cells | 3.7% (2,624 of 71,771 cells) | 023 (own target check) |
-| 16 scan chains within 5% of each other | 973 and 974 flops, threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 023 (own scan check) |
-| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 023 (sign-off routing and grid) |
-| static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.7% on VDD, 11.6% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 023, estimate (SRAM views) |
-| slew, capacitance, fanout, a buffer at each port | 8 pins over the 320 ps slew limit at SS (worst 357.7 ps). Open. Capacitance met; every port meets a buffer first | 023 |
-| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean | 023 |
-| power on the workload | 153.4 mW at TT, 133.8 mW of it in the SRAMs | 023, estimate (SRAM views) |
-| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 023 |
-| no control output unknown after reset | final netlist clean in the four-state simulation | 023 (own reset check) |
-| coverage: 90% of lines and branches | 100% and 100%, one exclusion with its reason | 023, and the CI dry run at 812a380 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; two survivors answered by formal checks, one proved equal, two open | 023; `make mutant-proofs` at 418f2b8 |
+| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +19.0 ps at SS in `func`, +127 ps at TT, +178 ps at FF; `shift` +276 ps at SS | 026, estimate (SRAM views) |
+| hold at SS and FF, 8 ps uncertainty | +30.2 ps at SS, +18.2 ps at TT, +9.1 ps at FF, both modes | 026 |
+| port registers within 30 ps of the mean clock arrival | 25.8 ps at SS; tree skew 49.6 ps, mean insertion delay 348 ps at SS | 026 |
+| throughput: one 64-byte line every two cycles | 2.00 cycles per line | 026 (bench `+test=workload`) |
+| last W beat to first update beat: at most 10 cycles | 8 cycles | 026 (bench `+test=latency`) |
+| tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,479 cells and 15,598 registers at synthesis | 026 (`make synth` at 6aab12c) |
+| near-square outline at 56% starting utilization | die 193.644 x 222.480 um (43,081.9 um2, the locked goal is at most 43,100), core 189.324 x 218.160 um, 55.9%, long side 1.15 times the short | 026 (own floorplan and target checks) |
+| SLVT at most 25% of cells | 9.6% (6,781 of 70,880 cells) | 026 (own target check) |
+| 16 scan chains within 5% of each other | 974 and 975 flops, threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 026 (own scan check) |
+| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 026 (sign-off routing and grid) |
+| static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.7% on VDD, 11.6% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 026, estimate (SRAM views) |
+| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 026 |
+| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 4 gcell edges stay one track over after global-route repair (listed) | 026 |
+| power on the workload | 153.3 mW at TT, 133.8 mW of it in the SRAMs | 026, estimate (SRAM views) |
+| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 026 |
+| no control output unknown after reset | final netlist clean in the four-state simulation | 026 (own reset check) |
+| coverage: 90% of lines and branches | 99.9% of lines, 99.9% of branches, one exclusion with its reason | 026 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; two survivors answered by formal checks, one proved equal, two open | 026; `make mutant-proofs` at 6aab12c |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
-| ordering under random traffic | 14 of 40 random seeds fail, 12 on a victim's invalidate sent ahead of an earlier message. Open | `bench-seeds` at 3cdd3b5 |
+| ordering under random traffic | 297 of seeds 1 to 300 pass; seeds 78, 183 and 285 stop on a deadlock (listed) | `bench-seeds` at 6aab12c |
 
 ECO revision (wide-share fallback). Its RTL, bench and documents are patches
 in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, and all twelve in the bench's own ECO list | CI dry run at 812a380 (`make ci-eco`); `bench-eco` on the patches of d9d51b8 |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` passes (B response 36 cycles after the last W beat); `+test=wide_share_races` passes its fallback checks and then fails on the base's ordering fault at cycle 5009. Open | CI dry run at 812a380; `bench-eco` at d9d51b8 |
-| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d9d51b8 (`workload_wide`, `wide_share`) |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, and all fifteen of the bench's own ECO list | CI dry run at 84804d9 (`make ci-eco`); `bench-eco` at 84804d9 |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | CI dry run at 84804d9 |
+| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 84804d9 (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
-| about 60 gates and two flops | 54,488 cells at synthesis against the base's 54,548, with two registers more (15,587); synthesis restructures the tracker around the change, and 12 ps of slack by its estimate against 29 | 024 (`make eco-synth` at 7f77eec) |
-| ECO on the routed database, at most 300 cells added or moved | 235 added (2 flops), 0 moved; frozen and routing checks pass, scan and reset checks pass; equivalence fails on 1,122 registers and setup misses by 240 ps on the global routes. Open | 024, on the base of run 023 |
-| sign-off of the ECO revision on the base's rebuilt database | frozen, equiv and routing only: equiv fails; the rest not run | 024 |
+| about 60 gates and two flops | 54,549 cells and 15,600 registers at synthesis against the base's 54,479 and 15,598; synthesis restructures the logic that the change reaches | 026 (`make eco-synth`) |
+| ECO on the routed database, at most 300 cells added or moved | the exact patch, proved equal to the patched synthesis at all 21,043 compare points, is 573 cells, so the stage stops at its bound. Open | 026 (`make eco` on the release base) |
+| sign-off of the ECO revision on the base's rebuilt database | not run: no ECO layout | 026 |
 
 ## Status
 
 Closed:
 
+* Setup, hold and every electrical limit are met on the base (run 026). The
+  port buffers stand beside their pins, so the repair reaches the long wires
+  behind them, and a stage after routing repairs on extracted wires in rounds
+  until slew, load, fanout, setup and hold are met (doc/plan.rst, Port buffers
+  and repair after routing).
+* The ordering fault that random traffic showed is fixed in the tracker: a
+  victim's invalidate no longer passes an earlier report done or held message
+  of its line. Seeds 1 to 60 pass, against 15 failing before.
 * The grid is a mesh of M8 and M9 straps (doc/plan.rst, Power grid and IR
-  drop): the M8 straps lie between the rails and between the macros' supply
-  lines, where the stacks to M9 keep their pads. The drop fell from 33%
-  (run 015) to 13.7% (run 023).
-* Every port meets a buffer placed before the timed placement, the pin nets
-  are kept from repair, and slew is repaired again after setup repair: no
-  port is bare, and only 8 pins remain over the slew limit.
-* The scan chains are threaded leaf by leaf after the clock tree, which cut
-  the hold buffers from 7,736 (run 015) to 4,748 (run 023).
-* The mask macro faces a 6.2 um channel, so the first global route overflows
-  on 25 gcell edges instead of 72 (runs 023 and 018), and detailed routing
-  closes with no violation. 24 edges remain after global-route repair, which
-  detailed routing closes; that is listed as open.
-* The whole sign-off of the base (run 023) passes every check but slack,
-  electrical and ir, whose misses stand in `signoff/pending`. Routing, DRC,
-  LVS, equivalence of the routed netlist, hold, clocks and coverage pass. The
-  hand-off views of the base were built from that layout.
+  drop). The drop fell from 33% (run 015) to 13.7%.
+* Hold buffers fell from 7,736 (run 015) to 3,578 (run 026): the scan chains
+  are threaded leaf by leaf after the clock tree.
+* The first global route overflows on 13 gcell edges and 4 after repair
+  (run 026, against 47 and 27 in run 015), and detailed routing closes clean.
+* The whole sign-off of the base (run 026) is SIGNOFF OPEN with 27 checks
+  passed and ir open, and every own check passes. The base's hand-off views
+  (`make views`) were built from its final database.
 * The ECO revision is specified, reviewed (doc/design_review.rst, E1 to E9)
-  and patched in `eco/`, its bench runs pass on the patched RTL in CI up to
-  the base's ordering fault, and both protocol models check its fallback.
+  and patched in `eco/`, its bench runs pass on the patched RTL in CI, and both
+  protocol models check its fallback. Its patch finder proves every match and
+  the whole patch.
 * The surviving mutants have formal answers where a bench run cannot reach
   them (doc/plan.rst, Mutants that the bench does not catch).
 
 Open:
 
-* Setup misses by 1.1 ps on the report path from `rpt1_valid` into the
-  tracker's compare registers. The path crosses half the die into a
-  one-cycle decision, and its slack has moved by 30 ps with each placement of
-  the centre band (runs 018, 019, 021). Taking the look-ahead from the
-  intake's registers is an RTL change for the next revision.
-* 8 pins exceed the slew limit by up to 12% after extraction (run 023).
 * Static IR drop is 13.7% on VDD and 11.6% on VSS against 3%, after three
   attempts (runs 008, 018, 019). The merge macros' one-cut stacks and the M8
   straps that stop at the macro grids are the causes.
-* The ordering fault that random seeds show (doc/plan.rst, Known ordering
-  fault): a fix of 17 cells was tried on a copy of the RTL and waits for the
-  next revision with the bench's correction.
-* The ECO stage does not pass: on the base of run 023 its patch (235 cells,
-  none moved) routes clean and keeps the frozen items, but fails equivalence
-  on 1,122 registers and misses setup by 240 ps, because the base netlist lost
-  the dormant invalidate path of write entries (runs 022 and 024, review E4).
-  The ECO revision therefore has no layout that passes, no views and no whole
-  sign-off, and its fallback misses the latency and throughput targets with
-  the bit set (E1, E2).
+* Seeds 78, 183 and 285 of 300 stop on a deadlock between an evict's held
+  invalidate, a later write's update and a memory write behind the evict's
+  line (doc/plan.rst, Known ordering fault). Seed 195 shows it on the frozen
+  RTL too. A fix is not yet made.
+* The ECO stage stops at its 300-cell bound: the exact patch needs 573 cells,
+  because the base netlist lost the dormant invalidate path of write entries
+  and the change reaches inbound and memory issue logic that the patched
+  synthesis rebuilds (review E4). A trial with the bound lifted on run 023's
+  base added 782 cells, missed setup by 303 ps and left 5,517 router shorts.
+  The ECO revision therefore has no layout, no views and no sign-off, and its
+  fallback misses the latency and throughput targets with the bit set (E1,
+  E2). The cure is a base netlist that keeps those nets.
+* 4 gcell edges stay one track over after global-route repair; detailed
+  routing closes them.
 * Surviving mutants 29 and 100 have no proof. The protocol models leave out
   three or four holders, clearing the enable in mid-traffic and parity errors
-  (model/README.rst).
+  (model/README.rst), and neither found the deadlock above.
 
 Release 1.0 is not made. The release run of the sign-off command allows
-nothing open, and the base has three open checks while the ECO revision has
-no layout. The hand-off views of the base (`make views`: GDS, LEF, Liberty and
-SPEF at SS, TT and FF, netlist, SDC of both modes) were built from the layout
-of run 023 in ten minutes. The figures above come from commit 063b5c3. The
-commits after it change documents, records, the pending list and the tools'
-README, and mend the ECO's synthesis rule, on which run 024 ran (7f77eec).
+nothing open, and the base has ir open while the ECO revision has no layout.
+The figures above come from commit 84804d9 (run 026); the commits after it
+change documents, records and the pending list.
 
 ## Sign-off
 
@@ -144,7 +142,7 @@ targets that the command does not measure:
 | targets | SLVT share at most 25%, starting utilization 56%, near-square outline, 16 chains within 5% | `check-targets` |
 | clock | port registers of every edge within 30 ps of the mean arrival, skew and insertion delay, from the clock tree stage | `check-clock` |
 | feed points | the committed feed points are those of the built grid | `check-power-sources` |
-| random seeds | random traffic over 40 seeds beyond the bench list's two | `make -f tb/Makefile.inc bench-seeds` |
+| random seeds | random traffic over 300 seeds beyond the bench list's two | `make -f tb/Makefile.inc bench-seeds` |
 | surviving mutants | formal checks behind the mutants that no bench run reaches | `make mutant-proofs` |
 
 Each own check has a pytest case, or a run on a mutation, that shows it
@@ -159,7 +157,7 @@ failing on a bad input.
 | `model/` | the Murphi protocol models (`make model`) and the Python reference model |
 | `eco/` | the ECO revision's RTL, bench, reference model and document patches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, fill, ECO, GDS, views and picture scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair after routing, fill, ECO, GDS, views and picture scripts |
 | `tools/` | everything that names the in-house synthesis, layout, simulation and equivalence tools, and their versions |
 | `scripts/` | the project's own checks, the ECO patch finder, and the feed-point and congestion map generators |
 | `signoff/` | sign-off configurations, locked limits, feed points and the pending list |
@@ -187,4 +185,4 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make equivalence`, `make equivalence-layout`, `make eco-equivalence` | equivalence of the synthesized, placed or ECO netlist with its RTL |
 | `make model` | the two Murphi models, their ECO variants and 21 mutations (outside CI, about 20 minutes) |
 | `make mutant-proofs` | the formal checks behind the surviving mutants (outside CI, about 3 minutes) |
-| `make -f tb/Makefile.inc bench-local`, `bench-seeds` | the twelve bench runs, or random traffic over 40 seeds, in Verilator outside the sign-off command |
+| `make -f tb/Makefile.inc bench-local`, `bench-seeds` | the twelve bench runs, or random traffic over 300 seeds, in Verilator outside the sign-off command |
