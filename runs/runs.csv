@@ -30,3 +30,4 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 024,2026-12-20,7f77eec (ECO on the base of run 023),eco (frozen equiv routing),-240.2,-17.45,10.7,,0,,235 cells added 0 moved; frozen and routing PASS; equiv FAIL (1122 registers); scan and reset checks pass
 025,2026-12-20,work tree at 80008f3 on the frozen RTL's netlist,route and post-route,+12.7 (extracted; -47.4 on global routes),-0.234 (global routes),7.9,64 edges (after repair; 88 first),0 at routing; 2 shorts after the post-route repair,,port buffers at their pins; extracted setup +12.7 ps (run 023 -3.3 ps by the same extraction); 22 slew pins found; post-route router did not close
 026,2026-12-20,84804d9 (clean clone from 80008f3; the post-route stage rerun at ba4437b and dc9e6df),signoff,+19.0,0,9.1,4 edges (after repair; 13 first),0,10812,whole sign-off: OPEN with 27 passed; open ir (13.7% VDD 11.6% VSS); every own check passed; ECO patch 573 cells stops at its 300-cell bound
+027,2026-12-20,work tree taken in by 08a9d1c (ECO on the base of run 023; cell bound lifted),eco (frozen equiv routing),-303.2,-27.51,10.7,,12486 (sign-off routing),,exact patch 567 cells (782 added with repair) proved equal at 21030 points; frozen PASS; equiv proves all 15587 registers; routing FAIL

@@ -49,9 +49,9 @@ clean clone at commit 84804d9.
 | routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 026 |
 | no control output unknown after reset | final netlist clean in the four-state simulation | 026 (own reset check) |
 | coverage: 90% of lines and branches | 99.9% of lines, 99.9% of branches, one exclusion with its reason | 026 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; two survivors answered by formal checks, one proved equal, two open | 026; `make mutant-proofs` at 6aab12c |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; two survivors answered by formal checks, one proved equal, two open | 026; `make mutant-proofs` at 717fe6f |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
-| ordering under random traffic | 297 of seeds 1 to 300 pass; seeds 78, 183 and 285 stop on a deadlock (listed) | `bench-seeds` at 6aab12c |
+| ordering under random traffic | 297 of seeds 1 to 300 pass; seeds 78, 183 and 285 stop on a deadlock (listed) | `bench-seeds` at 717fe6f |
 
 ECO revision (wide-share fallback). Its RTL, bench and documents are patches
 in `eco/`, and its layout is a scripted ECO on the base's routed database.
@@ -63,7 +63,7 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 | throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 84804d9 (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
 | about 60 gates and two flops | 54,549 cells and 15,600 registers at synthesis against the base's 54,479 and 15,598; synthesis restructures the logic that the change reaches | 026 (`make eco-synth`) |
-| ECO on the routed database, at most 300 cells added or moved | the exact patch, proved equal to the patched synthesis at all 21,043 compare points, is 573 cells, so the stage stops at its bound. Open | 026 (`make eco` on the release base) |
+| ECO on the routed database, at most 300 cells added or moved | the exact patch, proved equal to the patched synthesis at all 21,043 compare points, is 573 cells, so the stage stops at its bound. Open | 026 (`make eco` on the release base); 027 (trial with the bound lifted) |
 | sign-off of the ECO revision on the base's rebuilt database | not run: no ECO layout | 026 |
 
 ## Status
@@ -107,7 +107,8 @@ Open:
   because the base netlist lost the dormant invalidate path of write entries
   and the change reaches inbound and memory issue logic that the patched
   synthesis rebuilds (review E4). A trial with the bound lifted on run 023's
-  base added 782 cells, missed setup by 303 ps and left 5,517 router shorts.
+  base (run 027) added 782 cells, missed setup by 303 ps and failed routing
+  with 12,486 violations.
   The ECO revision therefore has no layout, no views and no sign-off, and its
   fallback misses the latency and throughput targets with the bit set (E1,
   E2). The cure is a base netlist that keeps those nets.
@@ -119,8 +120,11 @@ Open:
 
 Release 1.0 is not made. The release run of the sign-off command allows
 nothing open, and the base has ir open while the ECO revision has no layout.
-The figures above come from commit 84804d9 (run 026); the commits after it
-change documents, records and the pending list.
+The layout and sign-off figures above come from commit 84804d9 (run 026),
+whose RTL, bench and flow are unchanged since; the random seeds and the
+mutant proofs were run again at 717fe6f, and run 027 is the ECO trial on run
+023's base. The commits after 84804d9 change documents, records, the pending
+list and the tools' README.
 
 ## Sign-off
 
