@@ -46,7 +46,7 @@ ci-layout: place
 ci-tests: place
 	python3 -m pytest -q tests
 
-# formal answers to the mutants that no bench run reaches, outside CI (about three minutes); mutant 29 is a
+# formal answers to the mutants that no bench run reaches, outside CI (about three minutes); mutant 30 is a
 # listed miss, so the target fails until it is proved
 .PHONY: mutant-proofs
 mutant-proofs:

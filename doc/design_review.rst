@@ -8,8 +8,8 @@ then changed as the fix says. Two more faults (R12 and R13) came out of the
 protocol models and changed the design in the same way. A second review of
 the plan worked six more cases through it (R14 to R19). Three of them (R14,
 R16 and R17) had already been met by the models' findings, and the other
-three changed the interface specification, and for R15 the RTL. R20 came
-later, from random traffic beyond the bench list. A serious fault
+three changed the interface specification, and for R15 the RTL. R20 and
+R21 came later, from random traffic beyond the bench list. A serious fault
 gives a wrong outcome at a port or misses a target, and each one is covered
 by a bench, model or flow run that fails without its fix. A minor fault costs
 margin.
@@ -244,6 +244,24 @@ records.
        look up while it waits retire only after it has its entry.
      - ``+test=random +seed=5``, which fails without the fix, and
        ``+seed=582``, which fails without the second rule
+   * - R21
+     - An evict's invalidate held behind a report done could close a ring
+       of waits. In random seed 78, clusters 3 and 0 evict line 0xC3C, and
+       WriteUniques to 0xC3C and to 0x90F follow. The second evict's
+       invalidate waits in the tracker for the first one's report done,
+       and the update of 0x90F enters the job queue ahead of it. That
+       update waits for its memory write, which leaves behind the write to
+       0xC3C, and that write waits for the inv_done of the held
+       invalidate. No update port carries a beat after cycle 1155.
+     - serious
+     - An evict looks up only once no earlier report or held message of
+       its line can hold its message, and later lookups wait with it, so
+       its invalidate enters the job queue in tracker order. An assertion
+       checks that no evict's invalidate is held.
+     - ``+test=same_line`` (an evict behind an evict of the same line),
+       random seeds 78, 183 and 285, which stop without the fix, and the
+       tracker's assertion, which fails without it in
+       ``+test=random +seed=5`` and ``+seed=582``
 
 The reviewers also checked these parts of the plan and found them sound:
 
@@ -335,7 +353,9 @@ variants of both protocol models.
        exact patch is 573 cells on the release base (567 on run 023's),
        over the ECO's bound of 300, because the change reaches inbound and
        memory issue cones that the patched synthesis rebuilds (runs 024 and
-       026). Not fixed: the base netlist would have to keep those nets.
+       026). Fixed in the base: its tracker keeps the memory hold term for a
+       write's own invalidates, which the base never sends, and the patch
+       on the synthesized base falls to 76 cells.
      - the ECO stage's patch count and the [frozen] figures of its sign-off
    * - E5
      - The outcome row of a report ordered before the piece counted the

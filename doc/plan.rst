@@ -186,7 +186,10 @@ at least until the report has decided. If the report picks the write's line
 as victim, the victim's entry blocks the write from the cycle after the
 choice until the victim retires, and the write reaches memory only after the
 holder's write-back. WriteNoSnoop pieces and writes with lookups disabled are
-not held.
+not held. A held write also keeps its memory write while any invalidate that
+it sent itself is unanswered. The base revision sends none, so this term
+never acts there, but it stays in the base netlist for the ECO (see
+Room for the ECO).
 
 The outcomes seen at the ports are tabulated in the interface specification,
 section "Ordering".
@@ -697,6 +700,19 @@ configuration write bus, with bit 1 reserved and reading 0 in the base
 revision. The invalidate with its inv_done wait and a filter write after a
 hit already exist for back-invalidation and evicts, so nothing else changes.
 
+The base netlist must also hold the logic behind the decode, because the
+unit is synthesized flat and a path tied off in the RTL leaves no gates to
+reuse. The base's decode never sends a write's invalidate, so synthesis of
+the first base removed the memory hold that waits for such an invalidate.
+The patched synthesis then rebuilt the memory and inbound issue cones behind
+that hold, and the exact patch came to 573 cells against the bound of 300
+(design review E4, run 027). The base tracker therefore carries the hold
+term for a write's own invalidates, which reads a register state that the
+base never sets. With it, the patch on the synthesized base is 76 cells
+and changes 25 register inputs, all in the presence decode's fan-out (the
+result register, the update issue's job op and the merge buffer's read
+enables), the set-wait flags and the configuration read data.
+
 The floorplan holds a region in the middle of the band, above the merge
 macros, to 40% density, so that 300 average cells find free sites there. It
 came out 13.7 by 13.7 um in run 010. Note that run 010 placed no cells in it
@@ -1001,13 +1017,67 @@ setup by 1.1 ps in the routed layout of run 023. In the layout of the fixed
 RTL (run 026), with the port buffers beside their pins and the repair after
 routing, sign-off reads +19.0 ps at SS.
 
-Seeds 78, 183 and 285 stop with the update issue waiting, and seed 195 stops
-in the same way before the fix. This is a separate fault that the fix does
-not touch. An evict's invalidate held behind an earlier report done reaches
-the job queue after the update of a later write to another line. That
-update waits for its own memory write, which leaves in tracker order behind
-a write to the evict's line, and that write waits for the evict's inv_done.
-It stays open.
+Seeds 78, 183 and 285 still stopped after this fix, with the update issue
+waiting, and seed 195 stopped in the same way before it. This was a deadlock
+of its own. In seed 78, cluster 3 evicts line 0xC3C in cycle 1070 and
+cluster 0 evicts it in cycle 1076. A WriteUnique to 0xC3C follows in cycle
+1077, and one to line 0x90F, which clusters 0, 2 and 3 hold, in cycle 1082.
+The tracker takes the four requests 35 to 50 cycles later. Cluster 0's evict
+looks up while cluster 3's evict still owes its report done, so its
+invalidate is held in the tracker. The update of 0x90F has no such hold and
+enters the job queue first, and the report done and the held invalidate
+queue behind it. Cluster 3 answers its own invalidate in cycle 1150, and no
+update port carries a beat after cycle 1155. The waits form a ring:
+
+* the update of 0x90F waits for its own memory write,
+* that write leaves behind the write to 0xC3C, because memory writes leave in
+  tracker order,
+* the write to 0xC3C waits for cluster 0's inv_done, as every write ordered
+  after an evict of its line does,
+* and cluster 0 answers only the invalidate that waits behind the update.
+
+Each of these waits is a rule of the interface specification. What closes
+the ring is the place of the held invalidate behind the update. The
+specification lets an evict's invalidate follow messages of later requests
+on other lines, but it does not require that, and in tracker order the
+invalidate comes ahead of the update. We therefore keep it there. An evict
+now looks up only once nothing ahead of it on its line can hold its message,
+that is, once every earlier report on the line has sent its report done and
+no held message of the line is ahead of it. Lookups launch in tracker order,
+so all later lookups wait with it. Its invalidate then goes into the job
+queue when it is decoded, ahead of every message of a later request, and no
+evict's invalidate is held any more. An assertion in the tracker checks
+that. The wait cannot stall on its own, because the report done it waits for
+depends only on requests ordered before the evict, and those have all looked
+up.
+
+The wait is a registered flag for each entry, and the launch reads it for the
+head of the lookup queue. The flag is only valid a cycle after the evict
+takes its entry, so an evict no longer looks up in the cycle of its
+allocation. An evict thus looks up a cycle later than before, and one
+behind an open report on its line waits for that report done.
+
+=============================  ==================  ==================
+figure                         before the fix      with the fix
+=============================  ==================  ==================
+random seeds 1 to 300          3 stop              all pass
+cells (synthesis)              54,479              54,824
+registers                      15,598              15,610
+slack estimate at 1.0 GHz      2 ps                11 ps
+workload, cycles a line        2.00                2.00
+update latency, cycles         8                   8
+=============================  ==================  ==================
+
+The 345 extra cells are more than the flags and their select need, so part
+of them is again scatter between synthesis runs. The worst estimated path is
+still the one from a report channel's valid pin to the tracker's compare
+register. No run of the bench list reached the deadlock, and a mutant of the
+wait that tests for an allocate instead of an evict (mutant 19) survived the
+sign-off mutants, which run without assertions. The same-line test therefore
+has a directed case: clusters 3 and 0 evict one line in consecutive cycles,
+cluster 3 answers its invalidate only after 40 cycles, and WriteUniques to
+that line and to a line that cluster 1 holds follow. It deadlocks on the RTL
+before the fix and on mutant 19, and passes with the fix.
 
 Figures and what measures them
 ------------------------------

@@ -235,7 +235,18 @@
  
  A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set,
  or an evict of its line, still before its lookup holds its memory write until
-@@ -662,20 +662,87 @@
+@@ -187,9 +187,7 @@
+ choice until the victim retires, and the write reaches memory only after the
+ holder's write-back. WriteNoSnoop pieces and writes with lookups disabled are
+ not held. A held write also keeps its memory write while any invalidate that
+-it sent itself is unanswered. The base revision sends none, so this term
+-never acts there, but it stays in the base netlist for the ECO (see
+-Room for the ECO).
++it sent itself is unanswered, which only the wide-share fallback sends.
+ 
+ The outcomes seen at the ports are tabulated in the interface specification,
+ section "Ordering".
+@@ -691,33 +689,97 @@
  Room for the ECO
  ----------------
  
@@ -247,6 +258,19 @@
 -configuration write bus, with bit 1 reserved and reading 0 in the base
 -revision. The invalidate with its inv_done wait and a filter write after a
 -hit already exist for back-invalidation and evicts, so nothing else changes.
+-
+-The base netlist must also hold the logic behind the decode, because the
+-unit is synthesized flat and a path tied off in the RTL leaves no gates to
+-reuse. The base's decode never sends a write's invalidate, so synthesis of
+-the first base removed the memory hold that waits for such an invalidate.
+-The patched synthesis then rebuilt the memory and inbound issue cones behind
+-that hold, and the exact patch came to 573 cells against the bound of 300
+-(design review E4, run 027). The base tracker therefore carries the hold
+-term for a write's own invalidates, which reads a register state that the
+-base never sets. With it, the patch on the synthesized base is 76 cells
+-and changes 25 register inputs, all in the presence decode's fan-out (the
+-result register, the update issue's job op and the merge buffer's read
+-enables), the set-wait flags and the configuration read data.
 +The next stepping adds a wide-share fallback. When bit 1 of FILTER_CONTROL
 +(WIDE_SHARE) is set, a write hit whose presence shows three or more clusters
 +invalidates them and writes memory only. The outcomes at the ports are in the
@@ -274,12 +298,21 @@
 +memory AW on the pins in cycle 3, two cycles before its decode, and the
 +invalidate would make a dirty holder write its copy back after that, over
 +the I/O write. This is case R2 of the design review, with the write as its
-+own victim. The tracker therefore changes in two places. A write
-+taken while WIDE_SHARE is set holds its memory write until its lookup, by
-+the set wait that already holds a write behind a report of its set. A write
-+with invalidates pending keeps that hold until the last inv_done. The decode
-+falls back only for a write whose set wait is on, which keeps a write taken
-+before the bit was set from falling back after its memory write has gone.
++own victim. A write taken while WIDE_SHARE is set therefore holds its
++memory write until its lookup, by the set wait that already holds a write
++behind a report of its set, and a write with invalidates pending keeps that
++hold until the last inv_done. The second part is in the base revision
++already, where it never acts, so the tracker changes in one place only. The
++decode falls back only for a write whose set wait is on, which keeps a write
++taken before the bit was set from falling back after its memory write has
++gone.
++
++The base netlist must hold the logic behind the decode, because the unit is
++synthesized flat and a path tied off in the RTL leaves no gates to reuse.
++Before the hold for a write's own invalidates went into the base, synthesis
++removed it there, the patched synthesis rebuilt the memory and inbound issue
++cones behind it, and the exact patch came to 573 cells against the bound of
++300 (design review E4, run 027).
 +
 +=====================================  ======================  ================
 +part                                   module                  gates (estimate)
@@ -289,19 +322,20 @@
 +set wait of the entry, 12 to 1         ``iocu_filter_ctrl``    12
 +fallback and invalidate                ``iocu_filter_ctrl``    3
 +set wait while WIDE_SHARE is set       ``iocu_tracker``        2
-+hold while invalidates are pending     ``iocu_tracker``        24, 2 an entry
++hold while invalidates are pending     ``iocu_tracker``        0, in the base
 +=====================================  ======================  ================
 +
-+Synthesis of the patched RTL gives 54,488 cells against 54,548 for the base,
++Synthesis of the patched RTL gives 54,736 cells against 54,843 for the base,
 +with two registers more. One is WIDE_SHARE. The other is bit 1 of the
 +configuration write data register in ``iocu_inbound``, which the base
 +netlist drops because nothing reads it. The cell count falls although gates
-+are added, because synthesis restructures the tracker around the changes.
-+With the same script the base netlist meets the clock with 29 ps to spare by
-+the layout estimate of synthesis and the patched one with 12 ps (run 024).
-+The latest path of the patched netlist runs from the tracker's entry kinds
-+into the update issue's count of jobs behind, which the memory hold of the
-+fallback now reaches.
++are added, because synthesis restructures the unit around the changes.
++With the same script the base netlist meets the clock with 4 ps to spare by
++the layout estimate of synthesis and the patched one with 0 ps. The latest
++path of the patched netlist runs from the update issue's queue head into
++its count of jobs behind, which the fallback's invalidates now reach.
++The patch that the ECO stage takes from the two synthesized netlists is 76
++cells, proved equal to the patched netlist at all 21,055 compare points.
 +
 +The two flops match the requirement's estimate. Neither records a write's
 +wait, because the tracker's set wait and pending invalidates already hold
@@ -332,7 +366,7 @@
  
  Protocol models
  ---------------
-@@ -842,6 +909,71 @@
+@@ -884,6 +946,71 @@
  
  Mutants that the bench does not catch
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -128,26 +128,16 @@
    logic [ENTRIES-1:0] set_report_pending;
    logic               new_set_wait;
  
-@@ -1317,7 +1320,7 @@
-           report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
+@@ -1331,7 +1334,7 @@
            held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
+           evict_hold[index]         <= allocate_report && chosen_op == REPORT_EVICT && new_predecessor_valid;
            message_held[index]       <= 1'b0;
 -          set_wait[index]           <= allocate_write && inbound_lookup && new_set_wait;
 +          set_wait[index]           <= allocate_write && inbound_lookup && (new_set_wait || wide_share);
            parity_seen[index]        <= 1'b0;
          end
        end
-@@ -1345,14 +1348,16 @@
-   end
- 
-   // contents for the issue units
-+  // A write that falls back keeps its memory write until every holder has answered its invalidate.
-   always_comb begin
-     for (int index = 0; index < ENTRIES; index++) begin
-       entry_memory_hold[index] = victim_blocked[index] || victim_waiting[index] || chain_blocked[index]
--                                 || (set_wait[index] && !lookup_done[index]);
-+                                 || (set_wait[index] && (!lookup_done[index] || inv_pending[index] != '0));
-       entry_memory_sent[index] = aw_sent[index] && w_sent[index];
+@@ -1370,6 +1373,7 @@
      end
    end
  

@@ -606,7 +606,18 @@ module iocu_tracker
   logic claim_busy;
 
   assign candidate_claims = launch_report && (launch_op == REPORT_ALLOCATE || launch_op == REPORT_UPGRADE);
-  assign launch_any       = candidate_valid && candidate_free && !victim_valid && !(candidate_claims && claim_busy);
+
+  // An evict whose invalidate would be held behind an earlier report done on its line waits here instead, and later
+  // lookups wait with it. A held invalidate could fall behind the update of a later write whose memory write waits
+  // for that invalidate's inv_done. The wait of a new evict is known only a cycle after its allocation, so an evict
+  // never looks up in that cycle.
+  logic [ENTRIES-1:0] evict_hold;
+  logic               evict_waits;
+
+  assign evict_waits = launch_report && launch_op == REPORT_EVICT
+                       && (lookup_queue_empty || pick_bit(evict_hold, head_entry));
+  assign launch_any  = candidate_valid && candidate_free && !victim_valid && !(candidate_claims && claim_busy)
+                       && !evict_waits;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1195,6 +1206,7 @@ module iocu_tracker
       report_ahead       <= '0;
       held_ahead         <= '0;
       message_held       <= '0;
+      evict_hold         <= '0;
     end else begin
       for (int index = 0; index < ENTRIES; index++) begin
 
@@ -1206,6 +1218,7 @@ module iocu_tracker
         held_ahead[index]    <= predecessor_valid[index]
                                 && (pick_bit(message_held, predecessor[index])
                                     || pick_bit(held_ahead, predecessor[index]));
+        evict_hold[index]    <= kind[index] == KIND_REPORT && operation[index] == REPORT_EVICT && message_hold[index];
 
         // lookup result; a report that evicted a victim is done once the victim holds an entry
         if (result_valid && result_entry[index]) begin
@@ -1316,6 +1329,7 @@ module iocu_tracker
           chain_blocked[index]      <= new_chain_blocked;
           report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
           held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
+          evict_hold[index]         <= allocate_report && chosen_op == REPORT_EVICT && new_predecessor_valid;
           message_held[index]       <= 1'b0;
           set_wait[index]           <= allocate_write && inbound_lookup && new_set_wait;
           parity_seen[index]        <= 1'b0;
@@ -1345,10 +1359,13 @@ module iocu_tracker
   end
 
   // contents for the issue units
+  // A write that sent invalidates of its own keeps its memory write until every holder has answered. Only the ECO
+  // revision's wide-share fallback sends them. The term stays in the base so that the fallback changes no logic
+  // past the presence decode.
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       entry_memory_hold[index] = victim_blocked[index] || victim_waiting[index] || chain_blocked[index]
-                                 || (set_wait[index] && !lookup_done[index]);
+                                 || (set_wait[index] && (!lookup_done[index] || inv_pending[index] != '0));
       entry_memory_sent[index] = aw_sent[index] && w_sent[index];
     end
   end
@@ -1365,5 +1382,7 @@ module iocu_tracker
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) allocate_any |-> !valid[free_index]);
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) free_onehot == (~valid & (valid + 1'b1)));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) memory_b_valid |-> (|response_now));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                  held_push |-> pick_pair(kind, result_index) != KIND_REPORT);
 
 endmodule

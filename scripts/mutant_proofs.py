@@ -36,11 +36,11 @@ PROOFS = [
         "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_config.sv", "scripts/proofs/config_counters_check.sv"],
         "variants": [
             ("rtl", None, "pass"),
-            ("mutant 27, MISS_COUNT bit 29 carries past a clear bit 13",
+            ("mutant 28, MISS_COUNT bit 29 carries past a clear bit 13",
              ("rtl/iocu_config.sv", COUNTER_LINE,
               carry_mutant(2, "counter[index][28:14] == '1 && counter[index][12:3] == '1 && !counter[index][13]")),
              "fail"),
-            ("mutant 25, INVALIDATE_COUNT bit 29 ignores bits 3 to 16",
+            ("mutant 26, INVALIDATE_COUNT bit 29 ignores bits 3 to 16",
              ("rtl/iocu_config.sv", COUNTER_LINE,
               carry_mutant(4, "counter[index][28:17] == '1 && counter[index][16:3] != '1")),
              "fail"),
@@ -84,7 +84,7 @@ PROOFS = [
                     ("parameter int ENTRIES = 16", "parameter int ENTRIES = 12")),
         "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_tracker.sv"],
         "variants": [
-            ("mutant 29, allocation number reset to 8, at the tracker's ports",
+            ("mutant 30, allocation number reset to 8, at the tracker's ports",
              ("rtl/iocu_tracker.sv", "allocation_number <= '0;", "allocation_number <= 8'h08;"),
              "pass"),
         ],

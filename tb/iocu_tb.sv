@@ -1015,6 +1015,7 @@ module iocu_tb;
     write_upgrade_write(14);
     for (int gap = 0; gap <= 4; gap++) dirty_evict_then_write(gap);
     slow_update_apply();
+    evict_behind_evict_then_writes();
     misses_while_credits_held();
     final_checks();
   endtask
@@ -1102,6 +1103,34 @@ module iocu_tb;
       if (write_seq > evict_seq) expect_write_back_first(line, write_seq, what);
       expect_write_kept(line, write_seq, what);
     end
+  endtask
+
+  // Clusters 3 and 0 evict one line in consecutive cycles, then come a WriteUnique to that line and one to a line
+  // that cluster 1 holds. Cluster 3 takes its invalidate only after 40 cycles, so the second evict must wait for the
+  // first one's report done. Its invalidate must still reach the job queue ahead of the update of the other line,
+  // whose memory write leaves behind the write that waits for this invalidate's inv_done.
+  task automatic evict_behind_evict_then_writes();
+    line_t line;
+    line_t other;
+    int t;
+
+    line = env.make_line(8'h4A, 8'h2A, 2);
+    other = env.make_line(8'h4B, 8'h2B, 0);
+    allocate_and_wait(3, line);
+    allocate_and_wait(0, line);
+    allocate_and_wait(1, other);
+    t = env.cycle + 3;
+    env.credit_hold_until[3] = t + 40;
+    `EXPECT(env.cluster_evict(3, line, t), "bench: evict refused")
+    `EXPECT(env.cluster_evict(0, line, t + 1), "bench: evict refused")
+    void'(env.write_line(KIND_UNIQUE, line, env.random_mask64() | 64'h1, t + 2));
+    void'(env.write_line(KIND_UNIQUE, other, env.random_mask64() | 64'h1, t + 3));
+    wait_idle(400, "evict behind an evict, then writes");
+    env.credit_hold_until[3] = 0;
+    `EXPECT(!env.cluster_lines.exists(env.cluster_key(0, line)) && !env.cluster_lines.exists(env.cluster_key(3, line)),
+            "evict behind an evict: a cluster still has the line")
+    `EXPECT(env.cluster_holds(1, other) && env.cluster_lines[env.cluster_key(1, other)].data == env.gold_read(other),
+            "evict behind an evict: cluster 1 copy of the other line differs from the reference order")
   endtask
 
   // Clusters 1 and 2 apply their updates long after the beats arrive while memory answers at once, so the responses
