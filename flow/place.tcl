@@ -13,6 +13,10 @@ set_dont_use $dont_use_cells
 # first placement, for the chain order
 # The floorplan fixed every port on its edge, so both placements count the port wires. Left out (-skip_io), they
 # had port registers placed up to 170 um from their pins, and the second placement was not timed at all.
+# The region east of the east merge pair carries the update bus to the east ports, and is held to a lower
+# density through both placements (see the settings). The blockage goes before the legalizer, which would fail
+# the taps and end caps that it covers.
+set bus_blockage [create_blockage -region $east_bus_region -max_density [expr {round(100 * $east_bus_density)}]]
 global_placement -density $place_density
 stitch_scan_chains
 
@@ -64,6 +68,7 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 foreach inst $port_buffers {
   $inst setPlacementStatus PLACED
 }
+odb::dbBlockage_destroy $bus_blockage
 check_constraints $layout_dir/reports/place_check_setup.rpt
 
 # electrical repair

@@ -74,11 +74,11 @@ if {[llength $bare_ports] > 0} {
 # Routed wires came out longer than the global routes on a few nets, which then broke the slew limit after
 # extraction (11 pins at 374 ps against 320 ps), so slew and load are repaired with a margin.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
-if {[sta::worst_slack -max] < 0} {
+repair_timing -setup -setup_margin $route_setup_margin
+if {[sta::worst_slack -max] < $route_setup_margin} {
   unset_dont_use $dont_use_cells
   set_dont_use $critical_dont_use_cells
-  repair_timing -setup
+  repair_timing -setup -setup_margin $route_setup_margin
   unset_dont_use $critical_dont_use_cells
   set_dont_use $dont_use_cells
 }
@@ -88,7 +88,7 @@ if {[sta::worst_slack -max] < 0} {
 # small buffers drive short nets.
 repair_design -slew_margin 20 -cap_margin 20
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement

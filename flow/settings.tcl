@@ -67,6 +67,12 @@ set critical_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* T
 set slvt_share_limit 0.25
 set max_fanout 32
 set port_buffer_cell BUFx2_ASAP7_75t_R
+# East of the pin channel of merge data macros 2 and 6, the update bus to the east ports crosses data macro 6 on M6
+# and the rows above and below it. With the fixed tracker (run 028) the first global route overflowed only there,
+# on 65 gcell edges between x 120 and 140 um, and detailed routing left 200 to 260 violations, most of them M6
+# shorts. This region, in um, keeps its cells to 60% through placement, so that their own wires leave the bus room.
+set east_bus_region {118.0 80.0 140.0 136.3}
+set east_bus_density 0.60
 
 # clock tree
 # Clock wires are estimated on M5 instead of the platform's average, which is nearly three times as resistive.
@@ -94,6 +100,14 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
+# Setup is repaired on the global routes only to within this margin, in ps, and the stage after routing repairs
+# it on the extracted wires. Repaired to 0, the fixed tracker's layout started at -160 ps on detoured global
+# routes and took 2,276 buffers, and the gcells over capacity rose from 65 to 251 (run 028).
+set route_setup_margin -30
+# Hold on the global routes is repaired to a smaller margin than after the tree. With the tree's 10 ps, the last
+# hold repair of the routing stage added 1,757 buffers in run 026 and 2,327 in run 028, for ends that already
+# met hold. The stage after routing repairs any end that misses hold on the extracted wires.
+set route_hold_margin 5
 # Only M2 and M3 keep tracks in reserve, for the vias down to the cells' pins. Above them the global router may
 # fill every track. Over the filter macros, which block M1 to M4, M6 is the only horizontal layer left, and the
 # wires that cross a macro there run straight over it without a via.
