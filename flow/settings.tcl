@@ -102,8 +102,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # routing
 # Setup is repaired on the global routes only to within this margin, in ps, and the stage after routing repairs
 # it on the extracted wires. Repaired to 0, the fixed tracker's layout started at -160 ps on detoured global
-# routes and took 2,276 buffers, and the gcells over capacity rose from 65 to 251 (run 028).
-set route_setup_margin -30
+# routes and took 2,276 buffers, and the gcells over capacity rose from 65 to 251 (run 028). At -30 ps the
+# extracted wires still read -30 ps, and the stage after routing then rerouted 2,518 nets.
+set route_setup_margin -10
 # Hold on the global routes is repaired to a smaller margin than after the tree. With the tree's 10 ps, the last
 # hold repair of the routing stage added 1,757 buffers in run 026 and 2,327 in run 028, for ends that already
 # met hold. The stage after routing repairs any end that misses hold on the extracted wires.
