@@ -188,8 +188,8 @@ Revisions
 ---------
 
 Two revisions are planned, built from one checkout. The base revision is the
-frozen RTL with the tracker's ordering fix (plan, Known ordering fault), laid
-out by ``make``. The ECO revision adds the wide-share fallback: a
+frozen RTL with the tracker's two ordering fixes (plan, Known ordering fault),
+laid out by ``make``. The ECO revision adds the wide-share fallback: a
 write hit whose presence shows three or more clusters invalidates them and
 writes memory only, instead of updating them. Its RTL, bench and documents
 are patches in ``eco/``, and its layout is a scripted ECO on the base's
@@ -197,9 +197,11 @@ routed database (``flow/eco.tcl``), so pins, pin order, outline, macros,
 clock tree and power grid are the same in both. Either can be placed in the
 same chip floorplan, and the chip chooses one by the views that it takes:
 ``build/views/`` for the base and ``build/views/eco/`` for the ECO revision.
-The ECO revision has no layout yet. Its exact patch needs 573 cells on the
-release base, over the 300 that the ECO may add (design review, E4), so only
-the base's views can be built today.
+The ECO revision has no layout yet. Its patch is 76 cells on the synthesized
+base, well inside the 300 that the ECO may add, but the layout of the current
+base RTL does not route clean yet, so neither revision's views of the current
+RTL can be built today. The views of run 026 are of the RTL before the second
+ordering fix.
 
 =====================  ======================================================
 item                   ECO revision

@@ -646,6 +646,18 @@ In the release run the stage started from -2.4 ps and 49 pins over a limit
 (22 of them scan enable pins) and ended after three rounds at +7.1 ps with
 none, having changed 96 cells.
 
+The fixed tracker's netlist (run 028) showed how little room the band has
+east of merge data macros 2 and 6. The merge read line and the update bus to
+the east ports cross data macro 6 there on M6, the only horizontal layer over
+a macro, and the first global route overflowed there and nowhere else.
+Placement therefore holds the region from x 118 to 140 um, over the merge row
+and the strips above and below it, to 60% through both placements, and the
+routing stage repairs setup on the global routes only to -10 ps and hold to
+5 ps. Repaired to 0 and 10 ps, the stage had added over 4,500 buffers, for
+paths that detoured on the global routes and for ends that already met hold,
+and detailed routing then stalled on M6 shorts in that column. The stage
+after routing repairs both on the extracted wires.
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 

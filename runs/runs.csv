@@ -31,3 +31,14 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 025,2026-12-20,work tree at 80008f3 on the frozen RTL's netlist,route and post-route,+12.7 (extracted; -47.4 on global routes),-0.234 (global routes),7.9,64 edges (after repair; 88 first),0 at routing; 2 shorts after the post-route repair,,port buffers at their pins; extracted setup +12.7 ps (run 023 -3.3 ps by the same extraction); 22 slew pins found; post-route router did not close
 026,2026-12-20,84804d9 (clean clone from 80008f3; the post-route stage rerun at ba4437b and dc9e6df),signoff,+19.0,0,9.1,4 edges (after repair; 13 first),0,10812,whole sign-off: OPEN with 27 passed; open ir (13.7% VDD 11.6% VSS); every own check passed; ECO patch 573 cells stops at its 300-cell bound
 027,2026-12-20,work tree taken in by 08a9d1c (ECO on the base of run 023; cell bound lifted),eco (frozen equiv routing),-303.2,-27.51,10.7,,12486 (sign-off routing),,exact patch 567 cells (782 added with repair) proved equal at 21030 points; frozen PASS; equiv proves all 15587 registers; routing FAIL
+028-b1,2026-12-21,work tree on 3d26c4c with the kept memory hold (54714 cells),route (first global route),,,,313 edges first (M2 304),,,strip above the merge row and slot below it; stopped at the 100-edge limit
+028-bx,2026-12-21,as 028-b1,route (first global route),,,,306 edges first,,,placer swelling coefficient 4 and routability check at 0.5: placer estimate better; router count unchanged
+028-by,2026-12-21,as 028-b1,cts and first global route,-51.6 (cts),-4.43 (cts),,1115 edges first,,,x 62 to 132 um of the upper band held to 70%: worse
+028-b2,2026-12-21,d6e08dc (54843 cells),route,-174.4 (global routes before repair),,,65 first; 251 after repair,about 260 after 10 router passes (M6 shorts),,flow of run 026 with the edge limit lifted to 300 to try detailed routing; stopped
+028-b3,2026-12-21,d6e08dc,route,,,,65 first; 177 after repair,about 260 after 9 router passes,,setup repaired to -30 ps on global routes; stopped
+028-b4,2026-12-21,d6e08dc,route and post-route,-69.6 (global routes),-2.13 (global routes),5.8 (global routes),65 first; 177 after repair,86 left; extraction refused the shorts,,and hold to 5 ps on global routes
+028-b5,2026-12-21,d6e08dc,route (first global route),,,,1162 edges first,,,15% M6 reserve everywhere
+028-b6,2026-12-21,d6e08dc,route and post-route,-30.0 (extracted before post-route repair),,,41 first; 66 after repair,0 at routing; post-route reroute of 2518 nets not closed after 10 min,,x 118 to 140 um held to 60% in placement with -30 and 5 ps; post-route stopped by hand
+028-b7,2026-12-21,d6e08dc,route (first global route),,,,1022 edges first,,,b6 and 25% of M6 taken over x 118 to 140 um
+028-b8,2026-12-21,d6e08dc,route,,,,41 first; 93 after repair,54 after 24 router passes,,b6 with setup repaired to 0 on global routes; stopped
+028-b9,2026-12-21,d6e08dc,route,,,,41 first; 55 after repair,8 after 22 router passes; 8 to 46 in the finishing passes,,b6 with setup repaired to -10 ps on global routes (the committed settings)

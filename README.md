@@ -8,7 +8,7 @@ the line, pushes the written bytes into that cluster over one of four
 credit-based update ports. The clusters report allocations, evictions and
 upgrades on four report channels, and a single tracker orders writes and
 reports in arrival order. The block is implemented flat in ASAP7 at 1.0 GHz,
-with 54,479 cells at synthesis and 17 SRAM macros (eight `fakeram7_256x256` for
+with 54,843 cells at synthesis and 17 SRAM macros (eight `fakeram7_256x256` for
 the filter and nine `fakeregfile_64x64` for the merge buffer). Two revisions
 are planned: the base revision, and the ECO revision with a wide-share fallback
 that one configuration bit enables.
@@ -16,76 +16,85 @@ that one configuration bit enables.
 ![routed layout](runs/route.png)
 
 The picture and `runs/congestion.png` come from run 026, the whole sign-off of
-the base from a clean clone (`runs/026_release_signoff.rst`).
+the base from a clean clone (`runs/026_release_signoff.rst`), which is of the
+RTL before commit d6e08dc.
 
 ## Targets and results
 
 The RTL was frozen at commit 7578759 (doc/plan.rst, RTL freeze) and changed
-once since, at commit 6aab12c, to fix the ordering fault that random traffic
-showed (doc/plan.rst, Known ordering fault). Neither revision is signed off.
-Timing and power figures that pass through the SRAMs rest on their
-typical-only views, with a 10% derate, and are estimates.
+twice since, both times in the tracker. Commit 6aab12c fixed the ordering
+fault that random traffic showed, and commit d6e08dc fixed the deadlock of
+three random seeds and kept the memory hold of a write's own invalidates in
+the base netlist, so that the ECO stays local (doc/plan.rst, Known ordering
+fault and Room for the ECO; design review R20, R21 and E4). Neither revision
+is signed off. Timing and power figures that pass through the SRAMs rest on
+their typical-only views, with a 10% derate, and are estimates.
 
-Base revision. Unless a row says otherwise, each figure comes from run 026, the
-whole sign-off (`make final`, `make signoff-parts SIGNOFF_RECORD=1`) of a
-clean clone at commit 84804d9.
+Base revision. The layout figures come from run 026, the whole sign-off
+(`make final`, `make signoff-parts SIGNOFF_RECORD=1`) of a clean clone at
+commit 84804d9, whose RTL is that of 6aab12c. The layout of the current RTL
+does not yet route clean (run 028), so those rows are not yet measured on it.
+Rows of function and synthesis name the commit that they were run at.
 
 | target (from the specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +19.0 ps at SS in `func`, +127 ps at TT, +178 ps at FF; `shift` +276 ps at SS | 026, estimate (SRAM views) |
 | hold at SS and FF, 8 ps uncertainty | +30.2 ps at SS, +18.2 ps at TT, +9.1 ps at FF, both modes | 026 |
 | port registers within 30 ps of the mean clock arrival | 25.8 ps at SS; tree skew 49.6 ps, mean insertion delay 348 ps at SS | 026 |
-| throughput: one 64-byte line every two cycles | 2.00 cycles per line | 026 (bench `+test=workload`) |
-| last W beat to first update beat: at most 10 cycles | 8 cycles | 026 (bench `+test=latency`) |
-| tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,479 cells and 15,598 registers at synthesis | 026 (`make synth` at 6aab12c) |
+| throughput: one 64-byte line every two cycles | 2.00 cycles per line | sign-off bench at d6e08dc (`+test=workload`) |
+| last W beat to first update beat: at most 10 cycles | 8 cycles | sign-off bench at d6e08dc (`+test=latency`) |
+| tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,843 cells and 15,610 registers at synthesis (+4 ps by the layout estimate) | `make synth` at d6e08dc |
 | near-square outline at 56% starting utilization | die 193.644 x 222.480 um (43,081.9 um2, the locked goal is at most 43,100), core 189.324 x 218.160 um, 55.9%, long side 1.15 times the short | 026 (own floorplan and target checks) |
 | SLVT at most 25% of cells | 9.6% (6,781 of 70,880 cells) | 026 (own target check) |
 | 16 scan chains within 5% of each other | 974 and 975 flops, threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 026 (own scan check) |
 | M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 026 (sign-off routing and grid) |
 | static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.7% on VDD, 11.6% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 026, estimate (SRAM views) |
 | slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 026 |
-| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 4 gcell edges stay one track over after global-route repair (listed) | 026 |
+| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 4 gcell edges stay one track over after global-route repair. The current RTL's layout stops at 8 router violations (listed) | 026; 028 |
 | power on the workload | 153.3 mW at TT, 133.8 mW of it in the SRAMs | 026, estimate (SRAM views) |
 | routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 026 |
 | no control output unknown after reset | final netlist clean in the four-state simulation | 026 (own reset check) |
-| coverage: 90% of lines and branches | 99.9% of lines, 99.9% of branches, one exclusion with its reason | 026 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20; two survivors answered by formal checks, one proved equal, two open | 026; `make mutant-proofs` at 717fe6f |
+| coverage: 90% of lines and branches | 99.9% of lines, 99.9% of branches, one exclusion with its reason | sign-off coverage at d6e08dc |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 (survivors 5, 26, 28, 30 and 100); two survivors answered by formal checks, one proved equal, two open | sign-off mutants and `make mutant-proofs` at d6e08dc |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
-| ordering under random traffic | 297 of seeds 1 to 300 pass; seeds 78, 183 and 285 stop on a deadlock (listed) | `bench-seeds` at 717fe6f |
+| ordering under random traffic | all of seeds 1 to 300 pass (seeds 78, 183 and 285 stopped on a deadlock before d6e08dc) | `bench-seeds` at d6e08dc |
 
 ECO revision (wide-share fallback). Its RTL, bench and documents are patches
 in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, and all fifteen of the bench's own ECO list | CI dry run at 84804d9 (`make ci-eco`); `bench-eco` at 84804d9 |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | CI dry run at 84804d9 |
-| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 84804d9 (`workload_wide`, `wide_share`) |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, and all fifteen of the bench's own ECO list | `make ci-eco` and `bench-eco` at d6e08dc |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | `make ci-eco` at d6e08dc |
+| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
-| about 60 gates and two flops | 54,549 cells and 15,600 registers at synthesis against the base's 54,479 and 15,598; synthesis restructures the logic that the change reaches | 026 (`make eco-synth`) |
-| ECO on the routed database, at most 300 cells added or moved | the exact patch, proved equal to the patched synthesis at all 21,043 compare points, is 573 cells, so the stage stops at its bound. Open | 026 (`make eco` on the release base); 027 (trial with the bound lifted) |
+| about 60 gates and two flops | 54,736 cells and 15,612 registers at synthesis against the base's 54,843 and 15,610; the patch that the ECO stage takes from the two synthesized netlists is 76 cells with the two flops, proved equal at all 21,055 compare points (573 cells before the base kept the memory hold, review E4) | `make eco-synth` and the patch finder at d6e08dc |
+| ECO on the routed database, at most 300 cells added or moved | not run: the current RTL has no routed base yet (row above). Open | 028 |
 | sign-off of the ECO revision on the base's rebuilt database | not run: no ECO layout | 026 |
 
 ## Status
 
 Closed:
 
-* Setup, hold and every electrical limit are met on the base (run 026). The
+* Setup, hold and every electrical limit are met on the base of run 026. The
   port buffers stand beside their pins, so the repair reaches the long wires
   behind them, and a stage after routing repairs on extracted wires in rounds
   until slew, load, fanout, setup and hold are met (doc/plan.rst, Port buffers
   and repair after routing).
-* The ordering fault that random traffic showed is fixed in the tracker: a
+* Both ordering faults that random traffic showed are fixed in the tracker. A
   victim's invalidate no longer passes an earlier report done or held message
-  of its line. Seeds 1 to 60 pass, against 15 failing before.
+  of its line (6aab12c), and an evict looks up only once its invalidate can go
+  into the job queue in tracker order, which ends the deadlock of seeds 78,
+  183 and 285 (d6e08dc). All of seeds 1 to 300 pass, and the same-line test
+  has a directed case for the deadlock.
+* The base netlist keeps the memory hold of a write's own invalidates, so the
+  ECO's patch on the synthesized base falls from 573 to 76 cells (review E4).
 * The grid is a mesh of M8 and M9 straps (doc/plan.rst, Power grid and IR
   drop). The drop fell from 33% (run 015) to 13.7%.
 * Hold buffers fell from 7,736 (run 015) to 3,578 (run 026): the scan chains
   are threaded leaf by leaf after the clock tree.
-* The first global route overflows on 13 gcell edges and 4 after repair
-  (run 026, against 47 and 27 in run 015), and detailed routing closes clean.
-* The whole sign-off of the base (run 026) is SIGNOFF OPEN with 27 checks
-  passed and ir open, and every own check passes. The base's hand-off views
+* The whole sign-off of the base of run 026 is SIGNOFF OPEN with 27 checks
+  passed and ir open, and every own check passes. Its hand-off views
   (`make views`) were built from its final database.
 * The ECO revision is specified, reviewed (doc/design_review.rst, E1 to E9)
   and patched in `eco/`, its bench runs pass on the patched RTL in CI, and both
@@ -96,35 +105,30 @@ Closed:
 
 Open:
 
+* The layout of the current RTL does not route clean yet (run 028). East of
+  merge data macros 2 and 6 the update bus to the east ports crosses data
+  macro 6 on M6, and with this netlist the global route overflowed there and
+  detailed routing stalled on M6 shorts. The flow now holds that region to 60%
+  in placement and repairs setup to -10 ps and hold to 5 ps on the global
+  routes, and detailed routing gets down to 8 spacing violations there, but
+  not to none. So the current RTL has no final layout, views or sign-off, and
+  the layout figures above are of run 026.
 * Static IR drop is 13.7% on VDD and 11.6% on VSS against 3%, after three
   attempts (runs 008, 018, 019). The merge macros' one-cut stacks and the M8
   straps that stop at the macro grids are the causes.
-* Seeds 78, 183 and 285 of 300 stop on a deadlock between an evict's held
-  invalidate, a later write's update and a memory write behind the evict's
-  line (doc/plan.rst, Known ordering fault). Seed 195 shows it on the frozen
-  RTL too. A fix is not yet made.
-* The ECO stage stops at its 300-cell bound: the exact patch needs 573 cells,
-  because the base netlist lost the dormant invalidate path of write entries
-  and the change reaches inbound and memory issue logic that the patched
-  synthesis rebuilds (review E4). A trial with the bound lifted on run 023's
-  base (run 027) added 782 cells, missed setup by 303 ps and failed routing
-  with 12,486 violations.
-  The ECO revision therefore has no layout, no views and no sign-off, and its
-  fallback misses the latency and throughput targets with the bit set (E1,
-  E2). The cure is a base netlist that keeps those nets.
-* 4 gcell edges stay one track over after global-route repair; detailed
-  routing closes them.
-* Surviving mutants 29 and 100 have no proof. The protocol models leave out
+* The ECO revision has no layout, views or sign-off, because its routed base
+  does not exist yet, and its fallback misses the latency and throughput
+  targets with the bit set (E1, E2).
+* Surviving mutants 30 and 100 have no proof. The protocol models leave out
   three or four holders, clearing the enable in mid-traffic and parity errors
-  (model/README.rst), and neither found the deadlock above.
+  (model/README.rst), and neither found the deadlock that d6e08dc fixed.
 
 Release 1.0 is not made. The release run of the sign-off command allows
-nothing open, and the base has ir open while the ECO revision has no layout.
-The layout and sign-off figures above come from commit 84804d9 (run 026),
-whose RTL, bench and flow are unchanged since; the random seeds and the
-mutant proofs were run again at 717fe6f, and run 027 is the ECO trial on run
-023's base. The commits after 84804d9 change documents, records, the pending
-list and the tools' README.
+nothing open, the base has ir open, and the current RTL has no routed layout.
+The layout and sign-off figures above come from commit 84804d9 (run 026), of
+the RTL before d6e08dc. The function figures (sign-off bench, coverage and
+mutants, random seeds, mutant proofs, the ECO's bench and patch) were run at
+d6e08dc, and the layout runs of the current RTL are recorded in run 028.
 
 ## Sign-off
 
