@@ -9,13 +9,13 @@ coherency unit".
 
 The height is fixed by the two filter macro rows and the centre band, and the
 width follows from the cell area at 56% utilization. The outline below is
-that of the frozen RTL (plan, RTL freeze).
+that of the current RTL (plan, RTL freeze).
 
 ========================  =======================  ==========================
 figure                    value                    from
 ========================  =======================  ==========================
-die                       193.644 x 222.480 um     floorplan of run 014
-core                      189.324 x 218.160 um     floorplan of run 014
+die                       193.698 x 222.480 um     floorplan of run 028
+core                      189.378 x 218.160 um     floorplan of run 028
 core margin               2.16 um                  flow setting
 starting utilization      55.9%                    floorplan of run 014
 ========================  =======================  ==========================

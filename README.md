@@ -44,7 +44,7 @@ Rows of function and synthesis name the commit that they were run at.
 | throughput: one 64-byte line every two cycles | 2.00 cycles per line | sign-off bench at d6e08dc (`+test=workload`) |
 | last W beat to first update beat: at most 10 cycles | 8 cycles | sign-off bench at d6e08dc (`+test=latency`) |
 | tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,843 cells and 15,610 registers at synthesis (+4 ps by the layout estimate) | `make synth` at d6e08dc |
-| near-square outline at 56% starting utilization | die 193.644 x 222.480 um (43,081.9 um2, the locked goal is at most 43,100), core 189.324 x 218.160 um, 55.9%, long side 1.15 times the short | 026 (own floorplan and target checks) |
+| near-square outline at 56% starting utilization | die 193.644 x 222.480 um (43,081.9 um2, the locked goal is at most 43,100), core 189.324 x 218.160 um, 55.9%, long side 1.15 times the short. The current RTL's floorplan is 193.698 x 222.480 um (43,093.9 um2), 55.9% | 026 (own floorplan and target checks); CI dry run at 96ed946 |
 | SLVT at most 25% of cells | 9.6% (6,781 of 70,880 cells) | 026 (own target check) |
 | 16 scan chains within 5% of each other | 974 and 975 flops, threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 026 (own scan check) |
 | M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 026 (sign-off routing and grid) |
