@@ -659,7 +659,12 @@ routing stage repairs setup on the global routes only to -10 ps and hold to
 5 ps. Repaired to 0 and 10 ps, the stage had added over 4,500 buffers, for
 paths that detoured on the global routes and for ends that already met hold,
 and detailed routing then stalled on M6 shorts in that column. The stage
-after routing repairs both on the extracted wires.
+after routing repairs both on the extracted wires. With these settings the
+route closes, but only in a repair pass, and its wires read -82 ps at SS once
+extracted, so the layout of the fixed tracker is not closed yet. The next
+step is the floorplan around the east merge pair: a wider channel, turned or
+moved macros so that the bus goes round data macro 6, or fewer straps over
+it, weighed against the drop at the merge macros.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

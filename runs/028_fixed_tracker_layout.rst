@@ -52,6 +52,35 @@ ten minutes, so the run was stopped.
 
 Between the two, repairing setup to -10 ps on the global routes (b9) left 55 edges after repair, fewer than b6,
 and detailed routing came down to 8 violations by its 22nd pass, spacing on M6 with a few on M2 and M4 in the
-same column. Its finishing passes then moved between 8 and 46 violations for over 30 minutes. Repairing to 0
-(b8) left 93 edges and 54 violations after 24 passes. The flow now holds the region east of the pair and
-repairs to -10 ps and 5 ps on the global routes, the settings of b9.
+same column. Its finishing passes then moved between 1 and 46 violations, and after 69 minutes the call ended
+with 3 left. The router's own diagnosis named the wires over merge data macro 6 as the knot, and moving or
+turning the macros so that buses go round them, wider channels, or fewer supply straps across them as cures.
+
+Over data macro 6, M6 also carries the pads of the macro grid's via stacks from the M8 straps down to the
+macro's M4 supply pins, which the drop analysis wants kept (the worst drop is at the merge macros). The routing
+stage's first repair pass, with another seed, then closed the route (0 violations, 74 minutes of detailed
+routing in all). Repairing to 0 (b8) left 93 edges and 54 violations after 24 passes. The flow now holds the
+region east of the pair and repairs to -10 ps and 5 ps on the global routes, the settings of b9.
+
+The routes of b9 are long, though. The routing stage's own estimate on the global routes read -123.0 ps at SS
+and -13.7 ps of hold at FF, and the extracted wires read -82.0 ps at SS before the stage after routing. Its
+first round found 230 endpoints over and 123 slew pins, but sizing alone took it only to -24.9 ps, and its
+reroute of the changed nets left 64 violations after the ten minutes that each call of the router may take, in
+the same column over data macro 6. The endpoints are the tracker's compare registers and the banks' compare
+registers, whose paths run through that column.
+
+=============================  ===================  ===================
+figure                         run 026              run 028, b9
+=============================  ===================  ===================
+synthesis cells, registers     54,479, 15,598       54,843, 15,610
+first global route, repaired   13, 4 gcell edges    41, 55 gcell edges
+detailed routing               0 in 8 passes        0 after a repair pass
+hold buffers (tree + route)    1,821 + 1,757        1,911 + 2,351
+setup on extracted wires       -2.4 ps              -82.0 ps
+=============================  ===================  ===================
+
+So the current RTL has no closed layout. The cause is the floorplan around the east merge pair, which the
+fixed tracker's placement loads more than run 026's did: the cures that the router names (turning or moving
+the merge macros so that the bus goes round them, a wider channel, or fewer straps over data macro 6) change
+the floorplan or the grid, and were not tried in this run. Not run: the stage after routing to its end, the
+sign-off and the ECO on this layout.

@@ -50,7 +50,7 @@ Rows of function and synthesis name the commit that they were run at.
 | M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 026 (sign-off routing and grid) |
 | static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.7% on VDD, 11.6% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 026, estimate (SRAM views) |
 | slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 026 |
-| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 4 gcell edges stay one track over after global-route repair. The current RTL's layout stops at 8 router violations (listed) | 026; 028 |
+| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 4 gcell edges stay one track over after global-route repair. The current RTL's layout is not closed (listed) | 026; 028 |
 | power on the workload | 153.3 mW at TT, 133.8 mW of it in the SRAMs | 026, estimate (SRAM views) |
 | routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 026 |
 | no control output unknown after reset | final netlist clean in the four-state simulation | 026 (own reset check) |
@@ -105,14 +105,18 @@ Closed:
 
 Open:
 
-* The layout of the current RTL does not route clean yet (run 028). East of
-  merge data macros 2 and 6 the update bus to the east ports crosses data
-  macro 6 on M6, and with this netlist the global route overflowed there and
-  detailed routing stalled on M6 shorts. The flow now holds that region to 60%
-  in placement and repairs setup to -10 ps and hold to 5 ps on the global
-  routes, and detailed routing gets down to 8 spacing violations there, but
-  not to none. So the current RTL has no final layout, views or sign-off, and
-  the layout figures above are of run 026.
+* The current RTL has no closed layout yet (run 028). East of merge data
+  macros 2 and 6 the update bus to the east ports crosses data macro 6 on M6,
+  and with this netlist the global route overflowed there and detailed
+  routing stalled on M6 shorts. The flow now holds that region to 60% in
+  placement and repairs setup to -10 ps and hold to 5 ps on the global
+  routes. Detailed routing then closes, but only after 74 minutes, on long
+  routes that read -82 ps at SS once extracted, and the stage after routing
+  could not reroute its repairs clean in that column. The cure lies in the
+  floorplan around the east merge pair (turned or moved macros, a wider
+  channel, or fewer straps over data macro 6), which was not tried. So the
+  current RTL has no final layout, views or sign-off, and the layout figures
+  above are of run 026.
 * Static IR drop is 13.7% on VDD and 11.6% on VSS against 3%, after three
   attempts (runs 008, 018, 019). The merge macros' one-cut stacks and the M8
   straps that stop at the macro grids are the causes.
