@@ -33,7 +33,7 @@ their typical-only views, with a 10% derate, and are estimates.
 Base revision. The layout figures come from run 026, the whole sign-off
 (`make final`, `make signoff-parts SIGNOFF_RECORD=1`) of a clean clone at
 commit 84804d9, whose RTL is that of 6aab12c. The layout of the current RTL
-does not yet route clean (run 028), so those rows are not yet measured on it.
+is not yet closed (run 028), so those rows are not yet measured on it.
 Rows of function and synthesis name the commit that they were run at.
 
 | target (from the specification) | measured | run |
