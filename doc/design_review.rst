@@ -355,7 +355,8 @@ variants of both protocol models.
        memory issue cones that the patched synthesis rebuilds (runs 024 and
        026). Fixed in the base: its tracker keeps the memory hold term for a
        write's own invalidates, which the base never sends, and the patch
-       on the synthesized base falls to 76 cells.
+       falls to 76 cells on the synthesized base and 72 on a routed one
+       (run 029).
      - the ECO stage's patch count and the [frozen] figures of its sign-off
    * - E5
      - The outcome row of a report ordered before the piece counted the
@@ -396,6 +397,17 @@ variants of both protocol models.
        the line falls back again, or sends updates that the clusters drop.
      - ``+test=wide_share`` (a later write falls back again), and the
        protocol models' ECO variants
+   * - E10
+     - The decision feeds the merge buffer's read enables in the cycle of
+       the compare, through the update issue's job op. On the routed base
+       of the fixed tracker the patch put nine new cells in series after
+       the bank's hit logic, and setup read -795 ps at SS (run 029).
+     - serious
+     - Not fixed. The read enable of a write must not wait for the same
+       cycle's decision: either the update read of a fallback write is
+       dropped a cycle later, or the decision is registered as the plan's
+       pipeline has it. Both change the ECO's RTL patch.
+     - the ECO stage's timing report (run 029)
 
 The reviewer also worked these cases through and found them sound: reports
 racing the write (an upgrade or allocate before, in the same cycle and

@@ -198,9 +198,10 @@ clock tree and power grid are the same in both. Either can be placed in the
 same chip floorplan, and the chip chooses one by the views that it takes:
 ``build/views/`` for the base and ``build/views/eco/`` for the ECO revision.
 The ECO revision has no layout yet. Its patch is 76 cells on the synthesized
-base, well inside the 300 that the ECO may add, but the layout of the current
-base RTL does not route clean yet, so neither revision's views of the current
-RTL can be built today. The views of run 026 are of the RTL before the second
+base and 72 on a routed one, well inside the 300 that the ECO may add, but the
+layout of the current base RTL is not closed, and the fallback's decision
+still misses setup into the merge buffer's read enables (design review, E10).
+So neither revision's views of the current RTL can be built today. The views of run 026 are of the RTL before the second
 ordering fix.
 
 =====================  ======================================================

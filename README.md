@@ -69,8 +69,8 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 | throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
 | about 60 gates and two flops | 54,736 cells and 15,612 registers at synthesis against the base's 54,843 and 15,610; the patch that the ECO stage takes from the two synthesized netlists is 76 cells with the two flops, proved equal at all 21,055 compare points (573 cells before the base kept the memory hold, review E4) | `make eco-synth` and the patch finder at d6e08dc |
-| ECO on the routed database, at most 300 cells added or moved | not run: the current RTL has no routed base yet (row above). Open | 028 |
-| sign-off of the ECO revision on the base's rebuilt database | not run: no ECO layout | 026 |
+| ECO on the routed database, at most 300 cells added or moved | the patch is 72 cells on the route-stage database of the current RTL, proved equal at all 21,055 compare points, with the two new flops on existing clock leaves and chains; setup then read -795 ps at SS through nine new cells in series into the merge buffer's read enables (review E10), and the stage stopped when its repair found no room. Open | 029 (trial on run 028's b9, not a closed base) |
+| sign-off of the ECO revision on the base's rebuilt database | not run: no closed base and no ECO layout | 028, 029 |
 
 ## Status
 
@@ -88,7 +88,8 @@ Closed:
   183 and 285 (d6e08dc). All of seeds 1 to 300 pass, and the same-line test
   has a directed case for the deadlock.
 * The base netlist keeps the memory hold of a write's own invalidates, so the
-  ECO's patch on the synthesized base falls from 573 to 76 cells (review E4).
+  ECO's exact patch falls from 573 cells to 76 on the synthesized base and 72
+  on a routed one (review E4, run 029).
 * The grid is a mesh of M8 and M9 straps (doc/plan.rst, Power grid and IR
   drop). The drop fell from 33% (run 015) to 13.7%.
 * Hold buffers fell from 7,736 (run 015) to 3,578 (run 026): the scan chains
@@ -120,9 +121,12 @@ Open:
 * Static IR drop is 13.7% on VDD and 11.6% on VSS against 3%, after three
   attempts (runs 008, 018, 019). The merge macros' one-cut stacks and the M8
   straps that stop at the macro grids are the causes.
-* The ECO revision has no layout, views or sign-off, because its routed base
-  does not exist yet, and its fallback misses the latency and throughput
-  targets with the bit set (E1, E2).
+* The ECO revision has no layout, views or sign-off. Its patch is small now
+  (72 cells on a routed database of the current RTL, run 029), but the
+  fallback decision drives the merge buffer's read enables in the cycle of
+  the compare, and a trial missed setup by 795 ps there (review E10). The
+  cure changes the ECO's RTL patch. Its fallback also misses the latency and
+  throughput targets with the bit set (E1, E2).
 * Surviving mutants 30 and 100 have no proof. The protocol models leave out
   three or four holders, clearing the enable in mid-traffic and parity errors
   (model/README.rst), and neither found the deadlock that d6e08dc fixed.
@@ -132,7 +136,10 @@ nothing open, the base has ir open, and the current RTL has no routed layout.
 The layout and sign-off figures above come from commit 84804d9 (run 026), of
 the RTL before d6e08dc. The function figures (sign-off bench, coverage and
 mutants, random seeds, mutant proofs, the ECO's bench and patch) were run at
-d6e08dc, and the layout runs of the current RTL are recorded in run 028.
+d6e08dc, the layout runs of the current RTL are recorded in run 028 (flow of
+170e141), and the ECO trial in run 029 (4e652d4). The CI dry run passed at
+4e652d4, and the commits after it change documents, records and the pending
+list.
 
 ## Sign-off
 
