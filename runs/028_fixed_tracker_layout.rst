@@ -65,8 +65,8 @@ region east of the pair and repairs to -10 ps and 5 ps on the global routes, the
 The routes of b9 are long, though. The routing stage's own estimate on the global routes read -123.0 ps at SS
 and -13.7 ps of hold at FF, and the extracted wires read -82.0 ps at SS before the stage after routing. Its
 first round found 230 endpoints over and 123 slew pins, but sizing alone took it only to -24.9 ps, and its
-reroute of the changed nets left 64 violations after the ten minutes that each call of the router may take, in
-the same column over data macro 6. The endpoints are the tracker's compare registers and the banks' compare
+reroute of the changed nets left 64 violations after the ten minutes that each call of the router may take, and
+56 after its two repair passes, in the same column over data macro 6, so the stage stopped. The endpoints are the tracker's compare registers and the banks' compare
 registers, whose paths run through that column.
 
 =============================  ===================  ===================

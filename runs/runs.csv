@@ -41,5 +41,5 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 028-b6,2026-12-21,d6e08dc,route and post-route,-30.0 (extracted before post-route repair),,,41 first; 66 after repair,0 at routing; post-route reroute of 2518 nets not closed after 10 min,,x 118 to 140 um held to 60% in placement with -30 and 5 ps; post-route stopped by hand
 028-b7,2026-12-21,d6e08dc,route (first global route),,,,1022 edges first,,,b6 and 25% of M6 taken over x 118 to 140 um
 028-b8,2026-12-21,d6e08dc,route,,,,41 first; 93 after repair,54 after 24 router passes,,b6 with setup repaired to 0 on global routes; stopped
-028-b9,2026-12-21,d6e08dc,route and post-route (first round),-82.0 (extracted before post-route repair; -24.9 after its sizing),-4.33 (global routes),-13.7 (fast; global routes),41 first; 55 after repair,0 at routing after a repair pass; 64 left by the post-route reroute,,b6 with setup repaired to -10 ps on global routes (the committed settings)
+028-b9,2026-12-21,d6e08dc,route and post-route (first round),-82.0 (extracted before post-route repair; -24.9 after its sizing),-4.33 (global routes),-13.7 (fast; global routes),41 first; 55 after repair,0 at routing after a repair pass; post-route stopped with 56 after its repair passes,,b6 with setup repaired to -10 ps on global routes (the committed settings)
 029,2026-12-21,"4e652d4 (ECO stage on the route-stage database of 028-b9, finished by hand)",eco (patch and repair),-795.4 (global routes after the patch; -537.2 after repair),-10.18 (after repair),,,,,patch 72 cells proved equal at 21055 points; repair added 313 cells that could not be legalized (977 sites short); stage stopped
