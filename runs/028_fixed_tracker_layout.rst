@@ -3,11 +3,14 @@ Layout of the fixed tracker: congestion east of the east merge pair
 
 Commit d6e08dc changed the tracker twice: the evict deadlock of random seeds 78, 183 and 285 is fixed, and the
 memory hold of a write's own invalidates stays in the base so that the ECO's patch stays small (plan, "Known
-ordering fault" and "Room for the ECO"). Synthesis gives 54,843 cells and 15,610 registers. These runs laid that
-netlist out with the flow of run 026 and then with one change at a time, each judged at the first global route,
-after the repair on the global routes, or after detailed routing. Every run used eight threads, and the flow
-repeats exactly at that count. Runs b3 to b5 and b7 restarted from the clock tree database of b2, and b6 from
-its scan database.
+ordering fault" and "Room for the ECO"). Synthesis gives 54,843 cells and 15,610 registers. Runs b1, bx and by
+laid out the netlist of a work tree on 3d26c4c that had the kept memory hold alone (54,714 cells); runs b2 to b9
+laid out the netlist of d6e08dc. They started from the flow of run 026 (3d26c4c) and changed one thing at a time,
+each judged at the first global route, after the repair on the global routes, or after detailed routing. Run b6
+used the placement and routing settings committed as 9cae28d, and b9 those committed as 170e141, which are the
+flow's settings now. Every run used eight threads, and the flow repeats exactly at that count. Runs b3 to b5
+restarted from the clock tree database of b2, b6 from its scan database, and b7 to b9 from the clock tree
+database of b6.
 
 ===========  ===============================================  ==========  ============  =====================
 run          change against the one before                     first GR    after repair  detailed routing

@@ -38,22 +38,22 @@ Rows of function and synthesis name the commit that they were run at.
 
 | target (from the specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +19.0 ps at SS in `func`, +127 ps at TT, +178 ps at FF; `shift` +276 ps at SS | 026, estimate (SRAM views) |
-| hold at SS and FF, 8 ps uncertainty | +30.2 ps at SS, +18.2 ps at TT, +9.1 ps at FF, both modes | 026 |
-| port registers within 30 ps of the mean clock arrival | 25.8 ps at SS; tree skew 49.6 ps, mean insertion delay 348 ps at SS | 026 |
+| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +19.0 ps at SS in `func`, +127 ps at TT, +178 ps at FF; `shift` +276 ps at SS | 026 at 84804d9, estimate (SRAM views) |
+| hold at SS and FF, 8 ps uncertainty | +30.2 ps at SS, +18.2 ps at TT, +9.1 ps at FF, both modes | 026 at 84804d9 |
+| port registers within 30 ps of the mean clock arrival | 25.8 ps at SS; tree skew 49.6 ps, mean insertion delay 348 ps at SS | 026 at 84804d9 |
 | throughput: one 64-byte line every two cycles | 2.00 cycles per line | sign-off bench at d6e08dc (`+test=workload`) |
 | last W beat to first update beat: at most 10 cycles | 8 cycles | sign-off bench at d6e08dc (`+test=latency`) |
 | tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,843 cells and 15,610 registers at synthesis (+4 ps by the layout estimate) | `make synth` at d6e08dc |
-| near-square outline at 56% starting utilization | die 193.644 x 222.480 um (43,081.9 um2, the locked goal is at most 43,100), core 189.324 x 218.160 um, 55.9%, long side 1.15 times the short. The current RTL's floorplan is 193.698 x 222.480 um (43,093.9 um2), 55.9% | 026 (own floorplan and target checks); CI dry run at 96ed946 |
-| SLVT at most 25% of cells | 9.6% (6,781 of 70,880 cells) | 026 (own target check) |
-| 16 scan chains within 5% of each other | 974 and 975 flops, threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 026 (own scan check) |
-| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 026 (sign-off routing and grid) |
-| static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.7% on VDD, 11.6% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 026, estimate (SRAM views) |
-| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 026 |
-| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 4 gcell edges stay one track over after global-route repair. The current RTL's layout is not closed (listed) | 026; 028 |
-| power on the workload | 153.3 mW at TT, 133.8 mW of it in the SRAMs | 026, estimate (SRAM views) |
-| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 026 |
-| no control output unknown after reset | final netlist clean in the four-state simulation | 026 (own reset check) |
+| near-square outline at 56% starting utilization | die 193.644 x 222.480 um (43,081.9 um2, the locked goal is at most 43,100), core 189.324 x 218.160 um, 55.9%, long side 1.15 times the short. The current RTL's floorplan is 193.698 x 222.480 um (43,093.9 um2), 55.9% | 026 at 84804d9 (own floorplan and target checks); floorplan of the CI dry run at 4e652d4 |
+| SLVT at most 25% of cells | 9.6% (6,781 of 70,880 cells) | 026 at 84804d9 (own target check) |
+| 16 scan chains within 5% of each other | 974 and 975 flops, threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 026 at 84804d9 (own scan check) |
+| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 026 at 84804d9 (sign-off routing and grid) |
+| static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.7% on VDD, 11.6% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019, work tree after 418f2b8) | 026 at 84804d9, estimate (SRAM views) |
+| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 026 at 84804d9 |
+| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 4 gcell edges stay one track over after global-route repair. The current RTL's layout is not closed (listed) | 026 at 84804d9; 028 (b9, flow of 170e141 on the netlist of d6e08dc) |
+| power on the workload | 153.3 mW at TT, 133.8 mW of it in the SRAMs | 026 at 84804d9, estimate (SRAM views) |
+| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 026 at 84804d9 |
+| no control output unknown after reset | final netlist clean in the four-state simulation | 026 at 84804d9 (own reset check) |
 | coverage: 90% of lines and branches | 99.9% of lines, 99.9% of branches, one exclusion with its reason | sign-off coverage at d6e08dc |
 | mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 (survivors 5, 26, 28, 30 and 100); two survivors answered by formal checks, one proved equal, two open | sign-off mutants and `make mutant-proofs` at d6e08dc |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
@@ -69,8 +69,8 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 | throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
 | about 60 gates and two flops | 54,736 cells and 15,612 registers at synthesis against the base's 54,843 and 15,610; the patch that the ECO stage takes from the two synthesized netlists is 76 cells with the two flops, proved equal at all 21,055 compare points (573 cells before the base kept the memory hold, review E4) | `make eco-synth` and the patch finder at d6e08dc |
-| ECO on the routed database, at most 300 cells added or moved | the patch is 72 cells on the route-stage database of the current RTL, proved equal at all 21,055 compare points, with the two new flops on existing clock leaves and chains; setup then read -795 ps at SS through nine new cells in series into the merge buffer's read enables (review E10), and the stage stopped when its repair found no room. Open | 029 (trial on run 028's b9, not a closed base) |
-| sign-off of the ECO revision on the base's rebuilt database | not run: no closed base and no ECO layout | 028, 029 |
+| ECO on the routed database, at most 300 cells added or moved | the patch is 72 cells on the route-stage database of the current RTL, proved equal at all 21,055 compare points, with the two new flops on existing clock leaves and chains; setup then read -795 ps at SS through nine new cells in series into the merge buffer's read enables (review E10), and the stage stopped when its repair found no room. Open | 029 at 4e652d4 (trial on run 028's b9, not a closed base) |
+| sign-off of the ECO revision on the base's rebuilt database | not run: no closed base and no ECO layout | 028 (flow of 170e141), 029 at 4e652d4 |
 
 ## Status
 
