@@ -403,11 +403,18 @@ variants of both protocol models.
        of the fixed tracker the patch put nine new cells in series after
        the bank's hit logic, and setup read -795 ps at SS (run 029).
      - serious
-     - Not fixed. The read enable of a write must not wait for the same
-       cycle's decision: either the update read of a fallback write is
-       dropped a cycle later, or the decision is registered as the plan's
-       pipeline has it. Both change the ECO's RTL patch.
-     - the ECO stage's timing report (run 029)
+     - Fixed in the ECO's RTL patch. The update issue predicts its merge
+       buffer read from the lookup's kind alone, as the base does, so a
+       write's decode job counts as an update there whatever the decision.
+       A write that falls back reads its line once and nothing takes the
+       data, while its job enters the queue as an invalidate and never
+       raises the update read. The patch on the synthesized base falls from
+       76 cells and 25 changed register inputs to 60 and 16, none of them a
+       read enable. The decision still feeds the result register and the
+       update issue's push and head op registers in the decode cycle.
+     - the patch finder's changed points on the synthesized base, and
+       ``+test=wide_share`` for the invalidates. Setup on a routed base is
+       not yet measured again.
 
 The reviewer also worked these cases through and found them sound: reports
 racing the write (an upgrade or allocate before, in the same cycle and

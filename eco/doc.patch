@@ -246,7 +246,7 @@
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -691,33 +689,97 @@
+@@ -711,33 +709,112 @@
  Room for the ECO
  ----------------
  
@@ -294,6 +294,18 @@
 +cluster drops updates of lines that it does not hold and answers every
 +invalidate.
 +
++The decision settles late in the decode cycle, so it must not reach the
++merge buffer's read enables, which are registered a cycle ahead from the
++update issue's next head. A first version fed it to them through the decode
++job's op, and its ECO trial put nine new cells in series after the bank's
++hit logic and missed setup by 795 ps at SS (design review E10, run 029).
++The update issue therefore predicts its read from the lookup's kind alone,
++as the base does, so every write's decode job counts as an update there. A
++write that falls back then reads its merge line once and nothing takes the
++data, because its job enters the queue as an invalidate and never raises
++the update read. The decision still reaches the result register and the
++update issue's push and head op registers in the decode cycle.
++
 +The decode alone is not enough, because of the memory order. A hit has its
 +memory AW on the pins in cycle 3, two cycles before its decode, and the
 +invalidate would make a dirty holder write its copy back after that, over
@@ -321,21 +333,24 @@
 +three of four presence bits            ``iocu_filter_ctrl``    4
 +set wait of the entry, 12 to 1         ``iocu_filter_ctrl``    12
 +fallback and invalidate                ``iocu_filter_ctrl``    3
++read prediction without the decision   ``iocu_update_issue``   1
 +set wait while WIDE_SHARE is set       ``iocu_tracker``        2
 +hold while invalidates are pending     ``iocu_tracker``        0, in the base
 +=====================================  ======================  ================
 +
-+Synthesis of the patched RTL gives 54,736 cells against 54,843 for the base,
++Synthesis of the patched RTL gives 54,816 cells against 54,843 for the base,
 +with two registers more. One is WIDE_SHARE. The other is bit 1 of the
 +configuration write data register in ``iocu_inbound``, which the base
 +netlist drops because nothing reads it. The cell count falls although gates
 +are added, because synthesis restructures the unit around the changes.
 +With the same script the base netlist meets the clock with 4 ps to spare by
-+the layout estimate of synthesis and the patched one with 0 ps. The latest
-+path of the patched netlist runs from the update issue's queue head into
-+its count of jobs behind, which the fallback's invalidates now reach.
-+The patch that the ECO stage takes from the two synthesized netlists is 76
-+cells, proved equal to the patched netlist at all 21,055 compare points.
++the layout estimate of synthesis and the patched one with 8 ps. The latest
++path of the patched netlist runs from the tracker's entry kind into the
++update issue's count of jobs behind. The patch that the ECO stage takes from
++the two synthesized netlists is 60 cells, proved equal to the patched
++netlist at all 21,055 compare points. It changes 16 register inputs, namely
++the result register, one bit each of the update issue's push and head op
++registers, the twelve set-wait flags and the configuration read data.
 +
 +The two flops match the requirement's estimate. Neither records a write's
 +wait, because the tracker's set wait and pending invalidates already hold
@@ -366,75 +381,3 @@
  
  Protocol models
  ---------------
-@@ -884,6 +946,71 @@
- 
- Mutants that the bench does not catch
- ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-+
-+On commit 3499d80 the sign-off mutant check catches 26 of its 30 mutants
-+over all modules and 19 of 20 in control logic, and five survive. None of
-+them shows in a run of a few seconds, and the bench drives only the unit's
-+ports, so it cannot preset a counter near its carry. We answer them with
-+formal checks instead, which ``python3 scripts/mutant_proofs.py`` runs with
-+Yosys, SymbiYosys and ABC in about three minutes. Each check that passes on
-+the RTL is also run on a mutation that it must reject, and the script fails
-+when any result differs from the expected one.
-+
-+======  ===========================  ==================================  ===============
-+mutant  change                       check                               result
-+======  ===========================  ==================================  ===============
-+25      the carry into bit 29 of     every counter reads back its        caught
-+        INVALIDATE_COUNT ignores     value plus its events, modulo
-+        bits 3 to 16                 2^32, from any start value
-+27      the carry into bit 29 of     the same                            caught
-+        MISS_COUNT ignores bit 13
-+5       bit 0 of the piece count     the inbound port is equal with      proved equal
-+        plus one is cleared where    and without the mutant while a
-+        the piece queue is marked    piece is taken only with room,
-+        full                         and the tracker takes an inbound
-+                                     piece only with room
-+29      the allocation number        the tracker is equal with and       not proved
-+        resets to 8 instead of 0     without the mutant
-+100     the direct-write test of     none                                open
-+        the inbound port ignores
-+        that the head has sent all
-+        its W beats
-+======  ===========================  ==================================  ===============
-+
-+The counter mutants need about 2^29 events before they change a value,
-+which is more than half a second of the unit's time at one event a cycle.
-+The counter check starts from any counter value and any events, so it
-+covers the carries that the bench never reaches. It finds each of the two
-+mutants within four cycles.
-+
-+Mutant 5 can only matter when a piece is taken into a full queue. The
-+equivalence check of the inbound port therefore takes a piece only while
-+the port shows room, and a second check proves that the tracker keeps that
-+rule from any state after one reset cycle. That proof needs two invariants,
-+which are checked with it, namely that every entry of the order queue and
-+the chosen source have at most one bit set. The same change in the piece
-+count itself is found unequal within 12 cycles.
-+
-+We expect mutants 29 and 100 to change no output of the unit, but neither
-+is proved. The allocation numbers are only compared as a difference to the
-+oldest open claim, so a constant offset cancels as long as a claim is closed
-+only while one is open. At the tracker's own ports that is not given, and a
-+``claim_done`` with no open claim shows a difference within six cycles, so a
-+proof has to take in the filter control as well. Its check stays in the
-+script, where it is the one result that differs. For mutant 100, once the
-+head has sent its last direct beat, the next beat in the inbound piece
-+queue belongs to a later piece, whose tracker entry differs from the head's
-+until the head retires. The entry compare then holds the beat back. That
-+argument spans the inbound port, the tracker and the memory issue, and no
-+proof of it has been tried.
-+
-+The equivalence checks start both designs from all zeros, as the sign-off
-+proofs do. They take every clock gate as a load enable of the registers
-+behind it, which is exact for cycle-based logic, and they leave the RTL's
-+assertions out.
-+
-+Mutants that the bench does not catch
-+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
- 
- On commit 3499d80 the sign-off mutant check catches 26 of its 30 mutants
- over all modules and 19 of 20 in control logic, and five survive. None of

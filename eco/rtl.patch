@@ -1,6 +1,14 @@
 --- a/rtl/iocu.sv
 +++ b/rtl/iocu.sv
-@@ -415,6 +415,8 @@
+@@ -404,6 +404,7 @@
+   logic                                  decode_job;
+   logic [INDEX_WIDTH-1:0]                decode_job_entry;
+   logic                                  decode_job_invalidate;
++  logic                                  decode_job_report;
+   logic [CLUSTERS-1:0]                   decode_job_targets;
+   logic [LINE_WIDTH-1:0]                 decode_job_line;
+   logic                                  job_room;
+@@ -415,6 +416,8 @@
    logic [TRACKER_ENTRIES-1:0][INDEX_WIDTH-1:0] entry_memory_id;
    logic [TRACKER_ENTRIES-1:0][5:0]             entry_merge_line;
    logic [TRACKER_ENTRIES-1:0]                  entry_memory_hold;
@@ -9,7 +17,7 @@
    logic [TRACKER_ENTRIES-1:0]                  entry_data_done;
    logic [TRACKER_ENTRIES-1:0]                  entry_memory_sent;
    logic [TRACKER_ENTRIES-1:0][1:0]             entry_halves;
-@@ -463,6 +465,8 @@
+@@ -463,6 +466,8 @@
      .result_deferred       (result_deferred),
      .result_held           (result_held),
      .message_hold          (message_hold),
@@ -18,7 +26,7 @@
      .claim_done            (claim_done),
      .victim_valid          (victim_valid),
      .victim_report         (victim_report),
-@@ -620,6 +624,7 @@
+@@ -620,6 +625,7 @@
      .result_deferred         (result_deferred),
      .result_held             (result_held),
      .message_hold            (message_hold),
@@ -26,7 +34,15 @@
      .claim_done              (claim_done),
      .victim_valid            (victim_valid),
      .victim_report           (victim_report),
-@@ -647,6 +652,8 @@
+@@ -631,6 +637,7 @@
+     .decode_job              (decode_job),
+     .decode_job_entry        (decode_job_entry),
+     .decode_job_invalidate   (decode_job_invalidate),
++    .decode_job_report       (decode_job_report),
+     .decode_job_targets      (decode_job_targets),
+     .decode_job_line         (decode_job_line),
+     .config_write            (config_write),
+@@ -647,6 +654,8 @@
      .event_parity_way        (event_parity_way)
    );
  
@@ -35,6 +51,14 @@
    // merge buffer, one read port for update and memory issue
    logic           update_read;
    logic           update_soon;
+@@ -757,6 +766,7 @@
+     .decode_job            (decode_job),
+     .decode_job_entry      (decode_job_entry),
+     .decode_job_invalidate (decode_job_invalidate),
++    .decode_job_report     (decode_job_report),
+     .decode_job_targets    (decode_job_targets),
+     .decode_job_line       (decode_job_line),
+     .tracker_job           (tracker_job),
 --- a/rtl/iocu_filter_ctrl.sv
 +++ b/rtl/iocu_filter_ctrl.sv
 @@ -1,6 +1,7 @@
@@ -55,7 +79,14 @@
    output logic                                  claim_done,
    output logic                                  victim_valid,
    output logic [INDEX_WIDTH-1:0]                victim_report,
-@@ -68,7 +70,7 @@
+@@ -62,13 +64,14 @@
+   output logic                                  decode_job,
+   output logic [INDEX_WIDTH-1:0]                decode_job_entry,
+   output logic                                  decode_job_invalidate,
++  output logic                                  decode_job_report,
+   output logic [CLUSTERS-1:0]                   decode_job_targets,
+   output logic [LINE_WIDTH-1:0]                 decode_job_line,
+ 
    // configuration
    input  logic                                  config_write,
    input  logic [9:0]                            config_offset,
@@ -64,7 +95,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [31:0]                           config_data,
    input  logic [3:0]                            config_strobe,
-@@ -187,10 +189,16 @@
+@@ -187,10 +190,16 @@
    logic                write_message;
    logic                write_invalidate;
    logic [CLUSTERS-1:0] write_targets;
@@ -82,7 +113,15 @@
      write_targets    = presence;
    end
  
-@@ -331,7 +339,6 @@
+@@ -310,6 +319,7 @@
+                                  && (report ? evict_invalidate : (write_message && write_targets != '0));
+   assign decode_job_entry      = entry;
+   assign decode_job_invalidate = report || write_invalidate;
++  assign decode_job_report     = report;
+   assign decode_job_targets    = report ? cluster_bit : write_targets;
+   assign decode_job_line       = {tag, set, bank};
+ 
+@@ -331,7 +341,6 @@
    end
  
    // filter control register
@@ -90,7 +129,7 @@
    logic control_hit;
  
    assign control_hit = config_write && config_offset == FILTER_CONTROL_OFFSET && config_strobe[0];
-@@ -346,7 +353,15 @@
+@@ -346,7 +355,15 @@
      end
    end
  
@@ -145,3 +184,35 @@
    assign entry_line       = line;
    assign entry_memory_id  = memory_id;
    assign entry_merge_line = merge_line;
+--- a/rtl/iocu_update_issue.sv
++++ b/rtl/iocu_update_issue.sv
+@@ -24,6 +24,7 @@
+   input  logic                                  decode_job,
+   input  logic [INDEX_WIDTH-1:0]                decode_job_entry,
+   input  logic                                  decode_job_invalidate,
++  input  logic                                  decode_job_report,
+   input  logic [CLUSTERS-1:0]                   decode_job_targets,
+   input  logic [LINE_WIDTH-1:0]                 decode_job_line,
+   input  logic                                  tracker_job,
+@@ -363,13 +364,20 @@
+     end
+   end
+ 
++  // A decode job counts as an update here unless it comes from a report, whatever the wide-share fallback decides,
++  // because that decision settles too late in the cycle for the merge buffer's read enables. A write that falls
++  // back then reads its line once, and nothing takes the data.
++  logic first_update;
++
++  assign first_update = first_push[1] ? !decode_job_report : first_push[2] && tracker_job_op == MESSAGE_UPDATE;
++
+   // an update at the head in the next cycle, which may read the merge buffer then
+   always_comb begin
+     if (pick || !head_valid) begin
+       if (jobs_behind) begin
+         read_soon = queued_op == MESSAGE_UPDATE;
+       end else begin
+-        read_soon = push_total != '0 && first_op == MESSAGE_UPDATE;
++        read_soon = push_total != '0 && first_update;
+       end
+     end else begin
+       read_soon = head_op == MESSAGE_UPDATE;
