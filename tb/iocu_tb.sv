@@ -1177,6 +1177,51 @@ module iocu_tb;
   // Bursts
   //--------------------------------------------------------------------------
 
+  // Memory keeps its B responses back while eight full-line writes to new lines enter the empty tracker, so the
+  // eighth takes entry 7, as its mem_awid shows. Memory answers that write with the given code, which must come back
+  // unchanged on the B port.
+  task automatic memory_error_in_eighth_entry(int tag, bit [1:0] code);
+    line_t lines [8];
+    int index;
+    int id;
+    int seq;
+    bit answered;
+    bit [1:0] response;
+
+    wait_idle(400, "tracker empty");
+    tick(10);
+    for (int i = 0; i < 8; i++) lines[i] = env.make_line(tag + i, 8'h70 + i, i % 4);
+    env.memory_error[lines[7]] = code;
+    if (env.trace_on) $display("TRACE %0d MEMERR %h %h", env.cycle, lines[7], code);
+
+    env.memory_b_held = 1'b1;
+    index = env.writes.size() + 7;
+    for (int i = 0; i < 8; i++) id = env.write_line(KIND_NOSNOOP, lines[i], '1, 0);
+    for (int i = 0; i < 200 && (env.aw_queue.size() > 0 || env.mem_aw_index < env.mem_expect.size()
+                                || env.mem_w_index < env.mem_expect.size()); i++) tick();
+    seq = (env.writes.size() > index) ? env.writes[index].first_seq : -1;
+    `EXPECT(seq >= 0 && env.orders[seq].mem_aw_done && env.orders[seq].mem_id == 7,
+           $sformatf("eighth write of an empty tracker: memory AW taken %0d, id %0d, entry 7 expected",
+                     seq >= 0 && env.orders[seq].mem_aw_done, seq >= 0 ? env.orders[seq].mem_id : -1))
+
+    // B port, read directly between edges
+    answered = 1'b0;
+    response = RESP_OKAY;
+    env.memory_b_held = 1'b0;
+    for (int t = 0; t < 400 && !answered; t++) begin
+      tick();
+      if (io_bvalid && io_bready && io_bid == 8'(id)) begin
+        answered = 1'b1;
+        response = io_bresp;
+      end
+    end
+    `EXPECT(answered && response == code, $sformatf("memory %b in tracker entry 7: io B id %h answered %0d with resp %b",
+           code, 8'(id), answered, response))
+    wait_idle(400, "memory error in entry 7");
+    env.memory_error.delete(lines[7]);
+    if (env.trace_on) $display("TRACE %0d MEMERR %h %h", env.cycle, lines[7], RESP_OKAY);
+  endtask
+
   task automatic test_bursts();
     line_t line_u;
     line_t line_n;
@@ -1227,6 +1272,10 @@ module iocu_tb;
     wait_idle(300, "hit with memory error");
     env.memory_error.delete(line_u);
     if (env.trace_on) $display("TRACE %0d MEMERR %h %h", env.cycle, line_u, RESP_OKAY);
+
+    // memory errors in the eighth tracker entry
+    memory_error_in_eighth_entry(16'hC70, RESP_DECERR);
+    memory_error_in_eighth_entry(16'hC80, RESP_SLVERR);
 
     // malformed and unsupported writes, between good ones
     base = {env.make_line(8'h61, 8'h40, 2), 6'd0};
