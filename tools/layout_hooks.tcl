@@ -34,3 +34,18 @@ proc route_time_options {seconds} {
 proc incremental_route_options {} {
   return [list -infinite_cap]
 }
+
+# hold repair that buffers only the ends below the margin, without padding those that meet it narrowly
+proc hold_repair_options {} {
+  return [list -hold_missed_only]
+}
+
+# repair on extracted wires by the router's own loop, which routes and extracts again after each round, takes
+# back the rounds that lose, and first moves late long nets to faster layers
+# (-all_gains: a round for any gain, and at the end of a narrow miss shorter late nets and moved register clocks)
+proc repair_extracted_timing {setup_margin hold_margin extraction_rules design_options route_options seconds {repair_hold 1}} {
+  set hold [expr {$repair_hold ? [list -hold_args [hold_repair_options]] : [list -skip_hold]}]
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains -more_rounds \
+    -extract_args [list -ext_model_file $extraction_rules -exact] {*}$hold \
+    -design_args $design_options -route_args [concat $route_options [route_time_options $seconds]]
+}
