@@ -35,7 +35,8 @@ PLACE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/2_scan.odb f
 CTS_INPUTS       = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/3_place.odb flow/corners.tcl flow/cts.tcl \
                    flow/scan.tcl
 ROUTE_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/4_cts.odb flow/corners.tcl flow/route.tcl
-POST_ROUTE_INPUTS = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/5_route.odb flow/corners.tcl flow/post_route.tcl
+POST_ROUTE_INPUTS = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT)/5_route.odb flow/corners.tcl flow/post_route.tcl \
+                    flow/skew.tcl
 FINAL_INPUTS     = $(LAYOUT_COMMON) $(LAYOUT)/5_1_post_route.odb flow/finish.tcl
 
 .PHONY: floorplan place cts route final gds check-floorplan FORCE

@@ -95,7 +95,8 @@ for {set slice 0} {$slice < 4} {incr slice} {
   set centre [expr {[lindex $south_filter_x $slice] + $filter_width / 2.0}]
   set x [expr {$centre - $merge_width - $merge_channel / 2.0}]
   place_fixed [lindex $low 0] [snap $x $snap_x] $merge_y MY
-  place_fixed [lindex $high 0] [snap [expr {$x + $merge_width + $merge_channel}] $snap_x] $merge_y R0
+  set high_orientation [expr {($slice + 4) in $merge_east_facing ? "MY" : "R0"}]
+  place_fixed [lindex $high 0] [snap [expr {$x + $merge_width + $merge_channel}] $snap_x] $merge_y $high_orientation
 }
 # The mask macro stands between the backs of two data macros. Centred there, its pins faced a slot of 3.7 um,
 # and detailed routing left violations along it after global routing had overflowed there (runs 018 and 020),

@@ -46,7 +46,102 @@ proc report_stage {label} {
 extract_routed $layout_dir/5_route.spef
 report_stage before
 
-# Rounds of repair, routing and extraction, until the extracted wires meet every limit. The repair models the wires
+# clock delay for the late inputs
+# The new cells are legalized, and every net at a new or moved cell is routed again.
+source $flow_dir/skew.tcl
+set top_signal [lindex $signal_layers end]
+set route_layers [list -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental -allow_congestion
+set delay_cells [delay_register_clocks $late_input_registers $late_input_clock_cells]
+detailed_placement
+check_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "nets routed again for the clock delay: [dict size $touched]"
+detailed_route {*}$route_layers -output_drc $reports/post_route_skew_drc.rpt -verbose 1
+set channel [open $reports/post_route_skew_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set repair_pass 0
+while {$drc_count > 0 && $repair_pass < $repair_passes} {
+  incr repair_pass
+  detailed_route {*}$route_layers -output_drc $reports/post_route_skew_drc.rpt -or_seed $repair_pass -verbose 1
+  set channel [open $reports/post_route_skew_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+if {$drc_count > 0} {
+  write_db $layout_dir/5_1_post_route_failed.odb
+  error "$drc_count routing violations are left after the clock delay, see $reports/post_route_skew_drc.rpt"
+}
+extract_routed $layout_dir/5_1_skew.spef
+report_stage skew
+
+# repair by the router's own loop
+# Our own rounds below sized only 17 cells on the fixed tracker's layout (run 030, -32.4 to -25.4 ps), since
+# the late paths are long wires, and their reroute of 390 nets left M6 shorts over the merge macros after ten
+# minutes. The router's loop moves late long nets to faster layers, routes and extracts after each round and
+# takes back a round that loses. Filler comes out first so that resized and new cells find room.
+repair_extracted_timing $post_route_setup_margin $post_route_hold_margin $platform/rcx_patterns.rules \
+  {-slew_margin 20 -cap_margin 20} $route_layers $post_route_loop_seconds
+
+# The scan enable is held by case analysis, which hides the slew of its buffer tree from the repair, so a second
+# call repairs the limits with the case lifted. It repairs no hold, since the lifted case also times the chains.
+unset_case_analysis [get_ports scan_en]
+repair_extracted_timing $post_route_setup_margin $post_route_hold_margin $platform/rcx_patterns.rules \
+  {-slew_margin 20 -cap_margin 20} $route_layers $post_route_loop_seconds 0
+set_case_analysis 0 [get_ports scan_en]
+filler_placement [concat $decap_cells $filler_cells]
+check_placement
+global_connect
+check_supply_pins
+
+# Decaps carry M1 shapes, so the wires are checked against them and mended where they meet.
+check_routing $reports/post_route_fill_drc.rpt $bottom_signal_layer $top_signal
+set channel [open $reports/post_route_fill_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "routing violations after the filler: $drc_count"
+set repair_pass 0
+while {$drc_count > 0 && $repair_pass <= $repair_passes} {
+  detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
+    -output_drc $reports/post_route_fill_drc.rpt -or_seed $repair_pass -verbose 1
+  set channel [open $reports/post_route_fill_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  incr repair_pass
+}
+if {$drc_count > 0} {
+  write_db $layout_dir/5_1_post_route_failed.odb
+  error "$drc_count routing violations are left after the filler, see $reports/post_route_fill_drc.rpt"
+}
+extract_routed $layout_dir/5_1_post_route.spef
+report_stage loop
+
+# Rounds of our own repair, routing and extraction, for the limits and hold misses that the router's loop leaves
+# on our extraction. Setup is the router's loop's alone: our rounds gained nothing on it in run 030 and their
+# reroutes stalled on M6 over the merge macros. The repair models the wires
 # of its new buffers by estimate, and in the release run's first round three of them came out over the slew limit
 # once routed (up to 410 ps). A margin that widened by 10% a round touched 81 nets in the third round and left 4
 # pins over, while a steady 20% closed every pin in three rounds.
@@ -54,7 +149,7 @@ report_stage before
 # repair, so the case is lifted for both as at placement. The release run's first sign-off found 22 of its
 # enable pins up to 360 ps after a repair that had not seen them.
 proc extracted_misses {} {
-  set misses [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
+  set misses [expr {[sta::worst_slack -min] < 0}]
   unset_case_analysis [get_ports scan_en]
   incr misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
@@ -62,7 +157,6 @@ proc extracted_misses {} {
   return $misses
 }
 
-set top_signal [lindex $signal_layers end]
 set post_route_rounds 5
 set round 0
 set changed_cells 0
@@ -84,12 +178,12 @@ while {[extracted_misses] > 0 && $round < $post_route_rounds} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $post_route_setup_margin
-  # Hold is repaired only where the extracted wires broke it. The repair otherwise pads every narrow endpoint, and
-  # run 025's first try added 33 buffers to a layout that met hold by 7.9 ps, each a net more to route.
+  # Hold is repaired only where the extracted wires broke it, and only at the ends below the margin. The repair
+  # otherwise pads every narrow end, and run 025's first try added 33 buffers to a layout that met hold by 7.9 ps,
+  # each a net more to route.
   set cells_before_hold [llength [$block getInsts]]
   if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin $post_route_hold_margin
+    repair_timing -hold -hold_margin $post_route_hold_margin {*}[hold_repair_options]
   }
   incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
   detailed_placement
@@ -160,7 +254,7 @@ while {[extracted_misses] > 0 && $round < $post_route_rounds} {
 report_stage after
 
 set channel [open $reports/post_route_summary.rpt w]
-foreach label {before after} {
+foreach label {before skew loop after} {
   puts $channel "$label: setup at slow [string trim [exec cat $reports/post_route_${label}_setup.rpt]],\
     [string trim [exec cat $reports/post_route_${label}_tns.rpt]], hold at slow\
     [string trim [exec cat $reports/post_route_${label}_hold_slow.rpt]], at fast\

@@ -99,6 +99,15 @@ if {$overflow_edges > $overflow_edges_allowed} {
   error "$overflow_edges gcell edges over capacity after repair, over the $overflow_edges_allowed allowed"
 }
 
+# timing on the repaired global routes, which the reroute of the repaired nets may have detoured
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -format slack_only -digits 1 > $reports/route_repaired_setup.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1 \
+    > $reports/route_repaired_hold_$corner.rpt
+}
+puts "setup on the repaired global routes: [string trim [exec cat $reports/route_repaired_setup.rpt]]"
+
 # Area and threshold voltages are counted before the filler, which would count as cells.
 report_design_area > $reports/route_area.rpt
 report_vt_share $reports/route_vt.rpt $slvt_share_limit

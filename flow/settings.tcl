@@ -20,6 +20,10 @@ set filter_channel 16.0
 set centre_band 50.0
 set strip_least 5.0
 set merge_channel 8.0
+# Data macro 6 faces east, away from its pair's channel. Facing west, its registers did not fit in the channel
+# beside those of data macro 2 and stood east of it, and their wires crossed it on M6, the only horizontal layer
+# over a macro, together with the update bus to the east ports (run 030).
+set merge_east_facing {6}
 set macro_halo 1.08
 
 # scan
@@ -105,10 +109,12 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # routes and took 2,276 buffers, and the gcells over capacity rose from 65 to 251 (run 028). At -30 ps the
 # extracted wires still read -30 ps, and the stage after routing then rerouted 2,518 nets.
 set route_setup_margin -10
-# Hold on the global routes is repaired to a smaller margin than after the tree. With the tree's 10 ps, the last
-# hold repair of the routing stage added 1,757 buffers in run 026 and 2,327 in run 028, for ends that already
-# met hold. The stage after routing repairs any end that misses hold on the extracted wires.
-set route_hold_margin 5
+# Hold on the global routes is repaired to zero, less a hair. At any margin of zero or more the repair also pads
+# every end that meets hold narrowly, and in run 030 it found no end below zero and still added 2,182 buffers.
+# Their placement and the reroute of their nets then cost the repaired setup paths about 100 ps in detours. The
+# clock's hold uncertainty of 8 ps already stands for coupling and variation. The stage after routing repairs
+# any end that misses hold on the extracted wires.
+set route_hold_margin -0.01
 # Only M2 and M3 keep tracks in reserve, for the vias down to the cells' pins. Above them the global router may
 # fill every track. Over the filter macros, which block M1 to M4, M6 is the only horizontal layer left, and the
 # wires that cross a macro there run straight over it without a via.
@@ -144,5 +150,12 @@ set post_route_setup_margin 5
 # Hold was repaired to its margin at routing, so where the extracted wires break it, it is repaired to a small
 # margin only. With the routing margin of 10 ps, the repair added 456 buffers to a layout that met hold.
 set post_route_hold_margin 2
+# The report channels' inputs end at the tracker's compare registers, which stand beside the tree's root. Once
+# routed, the tree clocked them 50 ps before the mean arrival from which the port budgets count, and their inputs
+# missed setup by up to 32 ps, while their own paths keep over 80 ps (run 030). Their clocks get two buffers.
+set late_input_registers {u_tracker.compare_copies(* u_tracker.compare_line(* u_tracker.chosen(*}
+set late_input_clock_cells {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # bound in seconds on each call of the detailed router after the repair
 set post_route_seconds 600
+# bound in seconds on all the routing of the router's own repair loop
+set post_route_loop_seconds 2400

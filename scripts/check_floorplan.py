@@ -240,6 +240,7 @@ def expected_macros(design, settings, sizes):
     halo = float(settings["macro_halo"])
     channel = float(settings["filter_channel"])
     merge_channel = float(settings["merge_channel"])
+    east_facing = {int(index) for index in settings.get("merge_east_facing", "").split()}
     snap_x = 0.432
     core_x, core_y = design.die[0] + margin, design.die[1] + margin
     core_width = design.die[2] - design.die[0] - 2 * margin
@@ -286,7 +287,8 @@ def expected_macros(design, settings, sizes):
         centre = south_x[slice_index] + filter_width / 2
         x = centre - merge_width - merge_channel / 2
         expected[data[slice_index]] = (snap(x, snap_x), merge_y, "FN")
-        expected[data[slice_index + 4]] = (snap(x + merge_width + merge_channel, snap_x), merge_y, "N")
+        high_orient = "FN" if slice_index + 4 in east_facing else "N"
+        expected[data[slice_index + 4]] = (snap(x + merge_width + merge_channel, snap_x), merge_y, high_orient)
     if len(masks) != 1:
         raise ValueError(f"{len(masks)} merge mask macros")
     centre_x = (design.die[0] + design.die[2]) / 2
