@@ -150,11 +150,14 @@ set post_route_setup_margin 5
 # Hold was repaired to its margin at routing, so where the extracted wires break it, it is repaired to a small
 # margin only. With the routing margin of 10 ps, the repair added 456 buffers to a layout that met hold.
 set post_route_hold_margin 2
-# The report channels' inputs end at the tracker's compare registers, which stand beside the tree's root. Once
-# routed, the tree clocked them 50 ps before the mean arrival from which the port budgets count, and their inputs
-# missed setup by up to 32 ps, while their own paths keep over 80 ps (run 030). Their clocks get two buffers.
+# Port budgets count from the mean clock arrival, taken late at the reference register, while a capturing
+# register's clock is taken early, and the 5% derates on some 350 ps of tree cost every input path about 35 ps
+# at SS that no common clock path gives back. The report channels' inputs run furthest, to the tracker's compare
+# registers, and missed setup by up to 32 ps once extracted, while those registers' own paths keep over 80 ps
+# (run 030). Their clocks get one buffer, about 26 ps at SS, which keeps them within the 30 ps from the mean
+# that port registers are allowed. Two buffers put them 52 ps after it.
 set late_input_registers {u_tracker.compare_copies(* u_tracker.compare_line(* u_tracker.chosen(*}
-set late_input_clock_cells {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set late_input_clock_cells {BUFx4_ASAP7_75t_L}
 # bound in seconds on each call of the detailed router after the repair
 set post_route_seconds 600
 # bound in seconds on all the routing of the router's own repair loop
