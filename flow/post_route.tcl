@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental -allow_congestion
-set delay_cells [delay_register_clocks $late_input_registers $late_input_clock_cells]
+set delay_cells [delay_register_clocks $late_input_registers $late_input_clock_cells $late_input_clock_limit \
+  $late_input_clock_delay]
 detailed_placement
 check_placement
 set touched [dict create]

@@ -154,10 +154,15 @@ set post_route_hold_margin 2
 # register's clock is taken early, and the 5% derates on some 350 ps of tree cost every input path about 35 ps
 # at SS that no common clock path gives back. The report channels' inputs run furthest, to the tracker's compare
 # registers, and missed setup by up to 32 ps once extracted, while those registers' own paths keep over 80 ps
-# (run 030). Their clocks get one buffer, about 26 ps at SS, which keeps them within the 30 ps from the mean
-# that port registers are allowed. Two buffers put them 52 ps after it.
+# (run 030). Their clocks get one buffer, which clocked most of them about 28 ps after the mean at SS.
+# Two buffers put them 52 ps after it.
 set late_input_registers {u_tracker.compare_copies(* u_tracker.compare_line(* u_tracker.chosen(*}
 set late_input_clock_cells {BUFx4_ASAP7_75t_L}
+# A leaf whose registers already come late keeps its clock. Sign-off allows port registers 5% of the period
+# from the mean, and the buffer added 31 ps at SS to a register 27.7 ps after the mean, which then stood at
+# 58.7 ps (run 032). A buffered leaf's latest register may come at most 46 ps after the mean.
+set late_input_clock_limit 46
+set late_input_clock_delay 31
 # bound in seconds on each call of the detailed router after the repair
 set post_route_seconds 600
 # bound in seconds on all the routing of the router's own repair loop
