@@ -401,8 +401,10 @@ counters and the report intake next to their pins.
 The merge data macros pair up by write slice (data i with data i + 4), so a
 pair shares one 64-bit write bus, and each pair faces an 8 um channel. The
 four pairs stand on the band's south side, each over one south filter macro
-and clear of the filter channels, which open into the band. The mask macro
-stands over the gap between the south bank pairs.
+and clear of the filter channels, which open into the band. Data macro 6
+alone faces east, away from its pair's channel (see Port buffers and repair
+after routing). The mask macro stands over the gap between the south bank
+pairs.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,43 +638,43 @@ legalizer moves them only onto the nearest free site. The wire from the
 buffer inward can then be repaired like any other net, and the same netlist
 went from -3.3 ps to +12.7 ps at SS on extracted wires (run 025).
 
-The global-route estimate is 20 to 60 ps pessimistic on the long paths, but
+The global-route estimate is 20 to 90 ps pessimistic on the long paths, but
 it misses slew on a few long nets by up to a third, past the 20% margin of
 the repair at the routing stage. A stage after routing therefore extracts
-the routed wires as sign-off does, repairs slew, load and fanout with a 20%
-margin, setup to a 5 ps margin and hold only where it fails, routes the
-changed nets again and extracts once more, for up to five rounds. The repair
-models its own new buffers by estimate until they are routed, which is why
-one round is not enough. The scan enable's buffer tree is repaired with its
-case analysis lifted, as at placement, because the constant hides its slew.
-In the release run the stage started from -2.4 ps and 49 pins over a limit
-(22 of them scan enable pins) and ended after three rounds at +7.1 ps with
-none, having changed 96 cells.
+the routed wires as sign-off does and repairs them. It runs the router's own
+repair loop, which repairs slew, load and fanout with a 20% margin, setup to
+a 5 ps margin and hold only at the ends that miss 2 ps, then routes and
+extracts again after each round, takes back a round that loses and moves
+late long nets to faster layers. A second call repairs the scan enable's
+buffer tree with its case analysis lifted, as at placement, because the
+constant hides its slew. That call repairs no hold, since the lifted case
+also times the chains. Filler goes back after the loop, and our own rounds
+then repair any limit or hold miss that our extraction still finds, for up
+to five rounds. In run 026 our own rounds also repaired setup, from -2.4 ps
+to +7.1 ps in three rounds. On the fixed tracker's layout (run 030) they sized
+17 cells and their reroute of 390 nets stalled on M6 over the merge macros,
+while the router's loop routed its rounds clean.
 
 The fixed tracker's netlist (run 028) showed how little room the band has
-east of merge data macros 2 and 6. The merge read line and the update bus to
-the east ports cross data macro 6 there on M6, the only horizontal layer over
-a macro, and the first global route overflowed there and nowhere else.
-Placement therefore holds the region from x 118 to 140 um, over the merge row
-and the strips above and below it, to 60% through both placements, and the
-routing stage repairs setup on the global routes only to -10 ps and hold to
-5 ps. Repaired to 0 and 10 ps, the stage had added over 4,500 buffers, for
-paths that detoured on the global routes and for ends that already met hold,
-and detailed routing then stalled on M6 shorts in that column. The stage
-after routing repairs both on the extracted wires. With these settings the
-route closes, but only in a repair pass, and its wires read -82 ps at SS once
-extracted, so the layout of the fixed tracker is not closed yet. The next
-step is the floorplan around the east merge pair: a wider channel, turned or
-moved macros so that the bus goes round data macro 6, or fewer straps over
-it, weighed against the drop at the merge macros.
+east of merge data macros 2 and 6. The pair faced one 8 um channel, and the
+registers for both macros' pins did not fit there, so data macro 6's write
+stage and read capture registers stood east of it and their wires crossed it
+on M6, the only horizontal layer over a macro, together with the update bus
+to the east ports. The first global route overflowed there and nowhere else,
+and detailed routing stalled on M6 shorts in that column. Data macro 6 now
+faces east, onto the open band between the pair and the channel of banks 1
+and 3, and placement still holds the region from x 118 to 140 um to 60%.
+The first global route then overflows on 9 gcell edges instead of 41, and
+detailed routing closes in 25 minutes (run 030).
 
-Threshold voltages
-~~~~~~~~~~~~~~~~~~
-
-SLVT cells must stay at or under 25% of the cells, taps left out. Synthesis
-maps to RVT and LVT only, so SLVT enters only through the second setup
-repair. The share is written at every placement and has stayed between 0 and
-9.4% (runs 003 to 010), 3.2% (1,915 of 59,101 cells) in run 010.
+The routing stage repairs setup on the global routes only to -10 ps, since
+the reroute of the repaired nets undoes much of any repair there (-1.7 ps
+became -106 ps once rerouted in run 030), and hold to just under zero. At a
+hold margin of zero or more the repair also pads every end that meets hold
+narrowly, and it added over 2,000 buffers to a layout without a hold miss.
+The clock's hold uncertainty of 8 ps already stands for coupling and
+variation, and the stage after routing repairs any end that misses on the
+extracted wires.
 
 Clocking, reset and test
 ------------------------
@@ -683,9 +685,21 @@ namely the port registers, the tracker entries, the bank access, read and
 write registers, the merge buffer data registers and the update port
 registers. Their test enable is ``scan_en``. The tree is balanced from the
 die centre, because the port registers on all four edges must lie within
-30 ps of the mean arrival. The SRAM clock pins hang on the register tree
-about 30 ps ahead of the registers that feed them. Skew and insertion delay
-are estimates until the first clock tree run.
+30 ps of the mean arrival. Port budgets count from that mean, taken late at
+a reference register, while a capturing register's clock is taken early. The
+5% derates on some 350 ps of tree therefore cost every input path about
+35 ps at SS that no common clock path gives back. The report channels'
+inputs run furthest, to the tracker's compare registers in the band, and
+missed setup by up to 32 ps once extracted, while the registers' own paths
+kept 82 ps (run 030). The stage after routing therefore splits these 175
+registers off their leaf nets behind one ``BUFx4`` each, about 31 ps at SS.
+A leaf whose latest compare register would then come more than 46 ps after
+the mean keeps its clock, because sign-off allows every register on a port
+path 5% of the period (50 ps) from the mean. These registers stand in the
+band, away from the pins, so the 30 ps above still holds for the registers
+beside the pins, which the clock tree stage checks. The SRAM clock
+pins hang on the register tree about 30 ps ahead of the registers that feed
+them. Skew and insertion delay are estimates until the first clock tree run.
 
 ``rst_n`` passes through a two-flop synchronizer (``DFFASRHQNx1``, kept out of
 scan) that asserts at once and releases on the clock. Its output gates every
