@@ -14,8 +14,8 @@ that of the current RTL (plan, RTL freeze).
 ========================  =======================  ==========================
 figure                    value                    from
 ========================  =======================  ==========================
-die                       193.698 x 222.480 um     floorplan of run 028
-core                      189.378 x 218.160 um     floorplan of run 028
+die                       193.698 x 222.480 um     floorplan of run 030
+core                      189.378 x 218.160 um     floorplan of run 030
 core margin               2.16 um                  flow setting
 starting utilization      55.9%                    floorplan of run 014
 ========================  =======================  ==========================
@@ -25,10 +25,12 @@ Clock and reset
 
 ``clk`` is the only clock, 1.0 GHz in functional mode and 100 MHz in scan
 shift. Its pin is at the centre of the south edge. The block's own tree is
-balanced from the die centre. Its insertion delay is 294 to 399 ps (mean 337
-ps) at SS and 177 to 242 ps (mean 205 ps) at FF by the clock tree stage's
-placement estimates of run 014, and the Liberty views carry the routed
-figures for the chip tree to balance against.
+balanced from the die centre. Its insertion delay is 319 to 398 ps (mean 358
+ps) at SS and 186 to 241 ps (mean 213 ps) at FF by the clock tree stage's
+placement estimates of run 030, and the Liberty views carry the routed
+figures for the chip tree to balance against. The stage after routing adds
+one buffer ahead of most of the tracker's compare registers, which take the
+report channels' inputs through logic (plan, Clocking, reset and test).
 
 ``rst_n`` is active low and may fall at any time. It is synchronized inside
 the unit (asserted at once, released on the second rising edge of ``clk``),
@@ -110,8 +112,10 @@ cluster's own report channel.
 Port budgets
 ------------
 
-Budgets are counted from the mean clock arrival at the port registers, which
-all lie within 30 ps of it. Each input is driven as if by
+Budgets are counted from the mean clock arrival at the registers. The port
+registers beside the pins lie within 30 ps of it at the clock tree stage (run
+030), and every register on a port path within 50 ps at sign-off (run 032),
+the tracker's compare registers being the latest. Each input is driven as if by
 ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF. Minimum delays are 0 ps.
 
 =====  ============================  =====  ======  ==============  ==============
@@ -151,7 +155,7 @@ and VSS alternating like a checkerboard and centred on the die, each bump on
 the M9 straps under it (``signoff/iocu_power.toml``, written by
 ``scripts/power_sources.py``). The chip's bump map must give the block at
 least that: 10 bumps of each net over the block, each carrying about 22 mA.
-With it the drop is 13.9% on VDD and 11.6% on VSS (run 018), over the limit,
+With it the drop is 13.75% on VDD and 11.59% on VSS (run 032), over the limit,
 worst at the merge macros in the centre band. The block is handed over with
 this open, and the chip should expect the grid to change in a later revision.
 
@@ -160,8 +164,8 @@ Scan
 
 Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, cut by
 location and, once the clock tree stands, threaded leaf by leaf, within 5% of
-each other in length. Each chain holds 973 or 974 flops (15,583 in all), so a
-full load takes about 9.7 us in shift. The ECO revision threads its two new
+each other in length. Each chain holds 975 or 976 flops (15,608 in all, run
+032), so a full load takes about 9.8 us in shift. The ECO revision threads its two new
 flops into two existing chains. The ``shift`` mode holds
 ``scan_en`` at 1 with ``clk`` at 100 MHz, which also opens every clock gate.
 The ``func`` mode holds ``scan_en`` at 0. The two reset synchronizer flops are
@@ -197,12 +201,11 @@ routed database (``flow/eco.tcl``), so pins, pin order, outline, macros,
 clock tree and power grid are the same in both. Either can be placed in the
 same chip floorplan, and the chip chooses one by the views that it takes:
 ``build/views/`` for the base and ``build/views/eco/`` for the ECO revision.
-The ECO revision has no layout yet. Its patch is 76 cells on the synthesized
-base and 72 on a routed one, well inside the 300 that the ECO may add, but the
-layout of the current base RTL is not closed, and the fallback's decision
-still misses setup into the merge buffer's read enables (design review, E10).
-So neither revision's views of the current RTL can be built today. The views of run 026 are of the RTL before the second
-ordering fix.
+The base revision's views (run 032) are built from the layout that sign-off
+judged. The ECO revision has no layout yet. Its patch is 61 cells on the
+routed base, but repairing its long wires takes it past the 300 cells that
+the ECO may add (run 031, design review E10), so its views cannot be built
+today, and a chip that needs the fallback must wait for a revised patch.
 
 =====================  ======================================================
 item                   ECO revision

@@ -53,3 +53,5 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 031-a,2026-12-21,"423d52c patch on 030-v1 (ECO stage of 911e355)",eco,-176.2 (global routes after repair; -612.7 before),-3.43,,,,,sizing only; 264 cells added; legalizer 542 sites short; stopped
 031-eco1,2026-12-21,"423d52c patch on 030-v1 (ECO stage changed by hand)",eco,-47.0 (global routes after repair; -612.7 before),,,,967 after the 600 s bound,,all filler out; buffers allowed; 467 cells added; stopped
 031-eco2,2026-12-21,"423d52c patch on 030-v1 (ECO stage changed by hand)",eco,-70.0 (global routes after repair),-1.71,-0.6 (fast),,751 after the 600 s bound,,filler out within 4 um; 438 cells added; stopped
+032-v1c,2026-12-21,"84c60c6 (work tree; layout of 030-v1c)",signoff,+1.6,0,2.5,12 edges (after repair; 9 first),0,,whole sign-off: FAIL with 25 passed; failed clocks (two compare registers 58.7 ps after the mean); open ir; every own check passed
+032-v2,2026-12-21,"a3f9bd3 (work tree; layout of 030-v2)",signoff,+3.0,0,2.8,12 edges (after repair; 9 first),0,10948,whole sign-off: OPEN with 27 passed; open ir (13.75% VDD 11.59% VSS); every own check passed; views built

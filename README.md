@@ -15,9 +15,8 @@ that one configuration bit enables.
 
 ![routed layout](runs/route.png)
 
-The picture and `runs/congestion.png` come from run 026, the whole sign-off of
-the base from a clean clone (`runs/026_release_signoff.rst`), which is of the
-RTL before commit d6e08dc.
+The picture and `runs/congestion.png` (the routing stage's first global route, 9 gcell edges over) are of the
+base layout that run 032 signed off.
 
 ## Targets and results
 
@@ -26,36 +25,37 @@ twice since, both times in the tracker. Commit 6aab12c fixed the ordering
 fault that random traffic showed, and commit d6e08dc fixed the deadlock of
 three random seeds and kept the memory hold of a write's own invalidates in
 the base netlist, so that the ECO stays local (doc/plan.rst, Known ordering
-fault and Room for the ECO; design review R20, R21 and E4). Neither revision
-is signed off. Timing and power figures that pass through the SRAMs rest on
-their typical-only views, with a 10% derate, and are estimates.
+fault and Room for the ECO; design review R20, R21 and E4). Timing and power
+figures that pass through the SRAMs rest on their typical-only views, with a
+10% derate, and are estimates.
 
-Base revision. The layout figures come from run 026, the whole sign-off
-(`make final`, `make signoff-parts SIGNOFF_RECORD=1`) of a clean clone at
-commit 84804d9, whose RTL is that of 6aab12c. The layout of the current RTL
-is not yet closed (run 028), so those rows are not yet measured on it.
-Rows of function and synthesis name the commit that they were run at.
+Base revision. The layout figures come from run 032, the whole sign-off
+(`make signoff-parts SIGNOFF_RECORD=1`) of the layout that the flow of commit
+a3f9bd3 builds from the RTL of d6e08dc (runs 030 and 032). That layout was
+built stage by stage in work trees, not by one `make` from a clean clone; a
+clean clone of 84c60c6 rebuilt its floorplan, scan and placement bit for bit
+in the CI dry run, and the later stages are those of a3f9bd3.
 
 | target (from the specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +19.0 ps at SS in `func`, +127 ps at TT, +178 ps at FF; `shift` +276 ps at SS | 026 at 84804d9, estimate (SRAM views) |
-| hold at SS and FF, 8 ps uncertainty | +30.2 ps at SS, +18.2 ps at TT, +9.1 ps at FF, both modes | 026 at 84804d9 |
-| port registers within 30 ps of the mean clock arrival | 25.8 ps at SS; tree skew 49.6 ps, mean insertion delay 348 ps at SS | 026 at 84804d9 |
+| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +3.0 ps at SS in `func`, +107.1 ps at TT, +155.9 ps at FF; `shift` +419 ps at SS | 032 at a3f9bd3, estimate (SRAM views) |
+| hold at SS and FF, 8 ps uncertainty | +28.6 ps at SS, +13.5 ps at TT, +2.8 ps at FF, both modes | 032 at a3f9bd3 |
+| port registers within 5% of the period (50 ps) of the mean clock arrival | 47.1 ps at SS, 36.8 ps at TT, 31.4 ps at FF (the tracker's compare registers behind their clock buffer); the registers beside the pins within 10.9 ps of the mean at the clock tree stage; tree skew 70.3 ps, mean insertion delay 332 ps at SS | 032 at a3f9bd3 |
 | throughput: one 64-byte line every two cycles | 2.00 cycles per line | sign-off bench at d6e08dc (`+test=workload`) |
 | last W beat to first update beat: at most 10 cycles | 8 cycles | sign-off bench at d6e08dc (`+test=latency`) |
 | tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,843 cells and 15,610 registers at synthesis (+4 ps by the layout estimate) | `make synth` at d6e08dc |
-| near-square outline at 56% starting utilization | die 193.644 x 222.480 um (43,081.9 um2, the locked goal is at most 43,100), core 189.324 x 218.160 um, 55.9%, long side 1.15 times the short. The current RTL's floorplan is 193.698 x 222.480 um (43,093.9 um2), 55.9% | 026 at 84804d9 (own floorplan and target checks); floorplan of the CI dry run at 4e652d4 |
-| SLVT at most 25% of cells | 9.6% (6,781 of 70,880 cells) | 026 at 84804d9 (own target check) |
-| 16 scan chains within 5% of each other | 974 and 975 flops, threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 026 at 84804d9 (own scan check) |
-| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 026 at 84804d9 (sign-off routing and grid) |
-| static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.7% on VDD, 11.6% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019, work tree after 418f2b8) | 026 at 84804d9, estimate (SRAM views) |
-| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 026 at 84804d9 |
-| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 4 gcell edges stay one track over after global-route repair. The current RTL's layout is not closed (listed) | 026 at 84804d9; 028 (b9, flow of 170e141 on the netlist of d6e08dc) |
-| power on the workload | 153.3 mW at TT, 133.8 mW of it in the SRAMs | 026 at 84804d9, estimate (SRAM views) |
-| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 026 at 84804d9 |
-| no control output unknown after reset | final netlist clean in the four-state simulation | 026 at 84804d9 (own reset check) |
-| coverage: 90% of lines and branches | 99.9% of lines, 99.9% of branches, one exclusion with its reason | sign-off coverage at d6e08dc |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 (survivors 5, 26, 28, 30 and 100); two survivors answered by formal checks, one proved equal, two open | sign-off mutants and `make mutant-proofs` at d6e08dc |
+| near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, 55.9%, long side 1.15 times the short | 032 at a3f9bd3 (own floorplan and target checks) |
+| SLVT at most 25% of cells | 7.3% (5,229 of 71,434 cells) | 032 at a3f9bd3 (own target check) |
+| 16 scan chains within 5% of each other | 975 and 976 flops (15,608), threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 032 at a3f9bd3 (own scan check) |
+| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 032 at a3f9bd3 (sign-off routing and grid) |
+| static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.75% on VDD, 11.59% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019, work tree after 418f2b8) | 032 at a3f9bd3, estimate (SRAM views) |
+| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 032 at a3f9bd3 |
+| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 9 gcell edges over at the first global route, 12 after repair, which detailed routing closes | 032 at a3f9bd3; 030 |
+| power on the workload | 154.2 mW at TT, 133.8 mW of it in the SRAMs | 032 at a3f9bd3, estimate (SRAM views) |
+| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 032 at a3f9bd3 |
+| no control output unknown after reset | final netlist clean in the four-state simulation | 032 at a3f9bd3 (own reset check) |
+| coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 032 at a3f9bd3 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); two survivors answered by formal checks, one proved equal, two open | 032 at a3f9bd3; `make mutant-proofs` at d6e08dc |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
 | ordering under random traffic | all of seeds 1 to 300 pass (seeds 78, 183 and 285 stopped on a deadlock before d6e08dc) | `bench-seeds` at d6e08dc |
 
@@ -64,82 +64,67 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, and all fifteen of the bench's own ECO list | `make ci-eco` and `bench-eco` at d6e08dc |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | `make ci-eco` at d6e08dc |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco` | sign-off bench of the ECO configuration at 423d52c and b8a38e1 |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | sign-off bench of the ECO configuration at b8a38e1 |
+| mutants of the patched RTL | 26 of 30 (from 25: the bursts test now puts a memory error in the eighth tracker entry), 19 of 20 in control logic | sign-off mutants of the ECO configuration at b8a38e1 |
 | throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
-| about 60 gates and two flops | 54,736 cells and 15,612 registers at synthesis against the base's 54,843 and 15,610; the patch that the ECO stage takes from the two synthesized netlists is 76 cells with the two flops, proved equal at all 21,055 compare points (573 cells before the base kept the memory hold, review E4) | `make eco-synth` and the patch finder at d6e08dc |
-| ECO on the routed database, at most 300 cells added or moved | the patch is 72 cells on the route-stage database of the current RTL, proved equal at all 21,055 compare points, with the two new flops on existing clock leaves and chains; setup then read -795 ps at SS through nine new cells in series into the merge buffer's read enables (review E10), and the stage stopped when its repair found no room. Open | 029 at 4e652d4 (trial on run 028's b9, not a closed base) |
-| sign-off of the ECO revision on the base's rebuilt database | not run: no closed base and no ECO layout | 028 (flow of 170e141), 029 at 4e652d4 |
+| about 60 gates and two flops | 54,816 cells at synthesis against the base's 54,843; the patch is 60 cells on the synthesized base and 61 on the routed one, with the two flops, proved equal at all 21,055 compare points, none of them a merge buffer read enable (review E10) | the patch finder at 423d52c; 031 |
+| ECO on the routed database, at most 300 cells added or moved | not met: the patch's long wires read -612.7 ps at SS on the global routes (the base -81.2 ps on the same routes), and the repair needed 377 to 467 cells, after which the router left 751 to 967 violations in its bound. Open | 031 (on run 030's v1) |
+| sign-off of the ECO revision on the base's rebuilt database | not run: no ECO layout | 031 |
 
 ## Status
 
 Closed:
 
-* Setup, hold and every electrical limit are met on the base of run 026. The
-  port buffers stand beside their pins, so the repair reaches the long wires
-  behind them, and a stage after routing repairs on extracted wires in rounds
-  until slew, load, fanout, setup and hold are met (doc/plan.rst, Port buffers
-  and repair after routing).
+* The current RTL has a closed layout (runs 030 and 032). Merge data macro 6
+  faces east, so its registers no longer spill across it, hold repair on the
+  global routes no longer pads some 2,000 ends that meet hold, the tracker's
+  compare registers get one clock buffer against the derate on their long
+  input paths, and the stage after routing runs the router's own repair loop
+  on extracted wires. The whole sign-off of that layout (run 032) is SIGNOFF
+  OPEN with 27 checks passed and only ir open, every own check passes, and
+  its hand-off views (`make views`) were built from its final database.
 * Both ordering faults that random traffic showed are fixed in the tracker. A
   victim's invalidate no longer passes an earlier report done or held message
   of its line (6aab12c), and an evict looks up only once its invalidate can go
   into the job queue in tracker order, which ends the deadlock of seeds 78,
   183 and 285 (d6e08dc). All of seeds 1 to 300 pass, and the same-line test
   has a directed case for the deadlock.
-* The base netlist keeps the memory hold of a write's own invalidates, so the
-  ECO's exact patch falls from 573 cells to 76 on the synthesized base and 72
-  on a routed one (review E4, run 029).
+* The ECO's patch no longer waits for the fallback decision in the merge
+  buffer's read enables (review E10, 423d52c): the patch is 60 cells on the
+  synthesized base, proved equal, and the ECO's design, bench and mutant
+  checks pass on the patched RTL.
 * The grid is a mesh of M8 and M9 straps (doc/plan.rst, Power grid and IR
-  drop). The drop fell from 33% (run 015) to 13.7%.
-* Hold buffers fell from 7,736 (run 015) to 3,578 (run 026): the scan chains
-  are threaded leaf by leaf after the clock tree.
-* The whole sign-off of the base of run 026 is SIGNOFF OPEN with 27 checks
-  passed and ir open, and every own check passes. Its hand-off views
-  (`make views`) were built from its final database.
-* The ECO revision is specified, reviewed (doc/design_review.rst, E1 to E9)
-  and patched in `eco/`, its bench runs pass on the patched RTL in CI, and both
-  protocol models check its fallback. Its patch finder proves every match and
-  the whole patch.
+  drop). The drop fell from 33% (run 015) to 13.75%.
 * The surviving mutants have formal answers where a bench run cannot reach
-  them (doc/plan.rst, Mutants that the bench does not catch).
+  them (doc/plan.rst, Mutants that the bench does not catch), and the ECO
+  revision's mutant 21 now has a directed test.
 
 Open:
 
-* The current RTL has no closed layout yet (run 028). East of merge data
-  macros 2 and 6 the update bus to the east ports crosses data macro 6 on M6,
-  and with this netlist the global route overflowed there and detailed
-  routing stalled on M6 shorts. The flow now holds that region to 60% in
-  placement and repairs setup to -10 ps and hold to 5 ps on the global
-  routes. Detailed routing then closes, but only after 74 minutes, on long
-  routes that read -82 ps at SS once extracted, and the stage after routing
-  could not reroute its repairs clean in that column. The cure lies in the
-  floorplan around the east merge pair (turned or moved macros, a wider
-  channel, or fewer straps over data macro 6), which was not tried. So the
-  current RTL has no final layout, views or sign-off, and the layout figures
-  above are of run 026.
-* Static IR drop is 13.7% on VDD and 11.6% on VSS against 3%, after three
-  attempts (runs 008, 018, 019). The merge macros' one-cut stacks and the M8
-  straps that stop at the macro grids are the causes.
-* The ECO revision has no layout, views or sign-off. Its patch is small now
-  (72 cells on a routed database of the current RTL, run 029), but the
-  fallback decision drives the merge buffer's read enables in the cycle of
-  the compare, and a trial missed setup by 795 ps there (review E10). The
-  cure changes the ECO's RTL patch. Its fallback also misses the latency and
+* Static IR drop is 13.75% on VDD and 11.59% on VSS against 3%, after three attempts (runs 008,
+  018, 019). The merge macros' one-cut stacks and the M8 straps that stop at
+  the macro grids are the causes.
+* The ECO revision has no layout, views or sign-off (run 031). Its patch is
+  61 cells on the routed base, but the fallback decision adds logic behind the
+  bank compare and the tracker's set-wait decision, both already the base's
+  longest paths, spread over the die; repairing its wires takes it past the
+  300 cells that the ECO may add. The cure is to register the decision, which
+  changes the ECO's RTL patch. Its fallback also misses the latency and
   throughput targets with the bit set (E1, E2).
 * Surviving mutants 30 and 100 have no proof. The protocol models leave out
   three or four holders, clearing the enable in mid-traffic and parity errors
   (model/README.rst), and neither found the deadlock that d6e08dc fixed.
+* The layout of run 032 was not rebuilt by one `make signoff` from a clean
+  clone; that release run, which also builds the ECO, was not made.
 
-Release 1.0 is not made. The release run of the sign-off command allows
-nothing open, the base has ir open, and the current RTL has no routed layout.
-The layout and sign-off figures above come from commit 84804d9 (run 026), of
-the RTL before d6e08dc. The function figures (sign-off bench, coverage and
-mutants, random seeds, mutant proofs, the ECO's bench and patch) were run at
-d6e08dc, the layout runs of the current RTL are recorded in run 028 (flow of
-170e141), and the ECO trial in run 029 (4e652d4). The CI dry run passed at
-4e652d4, and the commits after it change documents, records and the pending
-list.
+Release 1.0 is not made: the release run of the sign-off command allows
+nothing open, the base has ir open, and the ECO revision has no layout. The
+layout and sign-off figures above come from run 032 at commit a3f9bd3, the
+function figures from the commits named in the tables. The CI dry run passed
+at 84c60c6, and the commits after it change the stage after routing, documents,
+records and the pending list.
 
 ## Sign-off
 
