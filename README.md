@@ -122,9 +122,9 @@ Open:
 Release 1.0 is not made: the release run of the sign-off command allows
 nothing open, the base has ir open, and the ECO revision has no layout. The
 layout and sign-off figures above come from run 032 at commit a3f9bd3, the
-function figures from the commits named in the tables. The CI dry run passed
-at 84c60c6, and the commits after it change the stage after routing, documents,
-records and the pending list.
+function figures from the commits named in the tables. The test command
+(`make ci`) passed from a clean clone of bc1045c with an empty home folder in
+17 minutes; the commit after it changes only this paragraph.
 
 ## Sign-off
 
