@@ -43,9 +43,9 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 028-b8,2026-12-21,d6e08dc,route,,,,41 first; 93 after repair,54 after 24 router passes,,b6 with setup repaired to 0 on global routes; stopped
 028-b9,2026-12-21,d6e08dc,route and post-route (first round),-82.0 (extracted before post-route repair; -24.9 after its sizing),-4.33 (global routes),-13.7 (fast; global routes),41 first; 55 after repair,0 at routing after a repair pass; post-route stopped with 56 after its repair passes,,b6 with setup repaired to -10 ps on global routes (the committed settings)
 029,2026-12-21,"4e652d4 (ECO stage on the route-stage database of 028-b9, finished by hand)",eco (patch and repair),-795.4 (global routes after the patch; -537.2 after repair),-10.18 (after repair),,,,,patch 72 cells proved equal at 21055 points; repair added 313 cells that could not be legalized (977 sites short); stage stopped
-030-p1,2026-12-21,d6e08dc (028-b9 tree database),route (to the incremental reroute),-106.4 (global routes after reroute; -1.7 before),,,76 after two more rounds,,,probe: repair undone by the reroute's detours
-030-p2,2026-12-21,d6e08dc (028-b9 tree database),route (to the incremental reroute),,,,111 after repair,,,probe: hold margin 0 padded 1964 ends with 2182 buffers; stopped
-030-p3,2026-12-21,d6e08dc (028-b9 tree database),route (to the incremental reroute),,,,122 after repair,,,probe: hold margin -0.01 ps; no hold buffer; stopped
+030-p1,2026-12-21,d6e08dc (028-b9 tree database; route stage of 142c743 with timing probes),route (to the incremental reroute),-106.4 (global routes after reroute; -1.7 before),,,76 after two more rounds,,,probe: repair undone by the reroute's detours
+030-p2,2026-12-21,d6e08dc (028-b9 tree database; route stage of 142c743 with timing probes),route (to the incremental reroute),,,,111 after repair,,,probe: hold margin 0 padded 1964 ends with 2182 buffers; stopped
+030-p3,2026-12-21,d6e08dc (028-b9 tree database; route stage of 142c743 with timing probes),route (to the incremental reroute),,,,122 after repair,,,probe: hold margin -0.01 ps; no hold buffer; stopped
 030-v1,2026-12-21,d6e08dc (flow of 911e355),route and post-route,+8.9 (extracted after post-route; -32.4 before),0.0,+2.2 (fast; +7.7 slow),9 first; 12 after repair,0,35637,data macro 6 faces east; compare registers behind two clock buffers; the router's own repair loop
 030-v1b,2026-12-21,d6e08dc (v1 tree database),route (repaired global routes),-160.4 (repaired global routes),,,9 first; 13 after repair,,,setup repaired to 0 on global routes; stopped before detailed routing
 030-v1c,2026-12-21,d6e08dc (flow of 84c60c6),post-route (from v1's routing),+0.8 (extracted),0.0,+2.5 (fast; +29.1 slow),,0,,one clock buffer on each of the 24 leaves of the compare registers

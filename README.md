@@ -50,7 +50,7 @@ in the CI dry run, and the later stages are those of a3f9bd3.
 | M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 032 at a3f9bd3 (sign-off routing and grid) |
 | static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.75% on VDD, 11.59% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019, work tree after 418f2b8) | 032 at a3f9bd3, estimate (SRAM views) |
 | slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 032 at a3f9bd3 |
-| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 9 gcell edges over at the first global route, 12 after repair, which detailed routing closes | 032 at a3f9bd3; 030 |
+| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 9 gcell edges over at the first global route, 12 after repair, which detailed routing closes | 032 at a3f9bd3; 030 (v1, route stage of 911e355) |
 | power on the workload | 154.2 mW at TT, 133.8 mW of it in the SRAMs | 032 at a3f9bd3, estimate (SRAM views) |
 | routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 032 at a3f9bd3 |
 | no control output unknown after reset | final netlist clean in the four-state simulation | 032 at a3f9bd3 (own reset check) |
@@ -96,14 +96,15 @@ Closed:
   synthesized base, proved equal, and the ECO's design, bench and mutant
   checks pass on the patched RTL.
 * The grid is a mesh of M8 and M9 straps (doc/plan.rst, Power grid and IR
-  drop). The drop fell from 33% (run 015) to 13.75%.
+  drop). The drop fell from 33% (run 015) to 13.75% (run 032).
 * The surviving mutants have formal answers where a bench run cannot reach
   them (doc/plan.rst, Mutants that the bench does not catch), and the ECO
   revision's mutant 21 now has a directed test.
 
 Open:
 
-* Static IR drop is 13.75% on VDD and 11.59% on VSS against 3%, after three attempts (runs 008,
+* Static IR drop is 13.75% on VDD and 11.59% on VSS against 3% (run 032 at
+  a3f9bd3), after three attempts (runs 008,
   018, 019). The merge macros' one-cut stacks and the M8 straps that stop at
   the macro grids are the causes.
 * The ECO revision has no layout, views or sign-off (run 031). Its patch is
