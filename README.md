@@ -125,7 +125,8 @@ nothing open, the base has ir open, and the ECO revision has no layout. The
 layout and sign-off figures above come from run 032 at commit a3f9bd3, the
 function figures from the commits named in the tables. The test command
 (`make ci`) passed from a clean clone of bc1045c with an empty home folder in
-17 minutes; the commit after it changes only this paragraph.
+17 minutes; the commits after it change only the README, the run table and
+the pending list.
 
 ## Sign-off
 
