@@ -218,44 +218,78 @@ foreach inst [lsort -unique $sweep] {
 puts "base cells left without loads: [llength $unloaded]"
 
 # placement of the new cells
-# Each new cell goes to the centroid of the cells that drive its inputs and of the loads of its output. A few
-# passes let cells that only meet other new cells follow them.
+# Each new cell goes to the weighted mean of the drivers of its inputs and the loads of its output. A pin of a net
+# with k loads weighs 1/k, so that a wide net such as the configuration bit's pulls no cell off its path, and a
+# chain of new cells spreads along the path between its base ends. The passes run until no cell moves by more
+# than a micron: with a fixed four passes and equal weights, the cells stood at centroids tens of microns from
+# their paths and each drove 6 to 18 fF of wire (run 031).
 set new_cells {}
 foreach row $eco_cells {
   lappend new_cells [find_inst [string map {[ \\[ ] \\]} [lindex $row 0]]]
 }
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
 set target [dict create]
-for {set pass 0} {$pass < 4} {incr pass} {
+set dbu [$block getDefUnits]
+for {set pass 0} {$pass < 100} {incr pass} {
+  set largest 0
   foreach inst $new_cells {
-    set xs {}
-    set ys {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_w 0.0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} {
         continue
       }
+      set loads [expr {max(1, [llength [loads_of $net]])}]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
+        if {$neighbour eq $inst || ([$iterm isInputSignal] && ![$other isOutputSignal])
+            || ([$iterm isOutputSignal] && ![$other isInputSignal])} {
           continue
         }
         if {[dict exists $target [$neighbour getName]]} {
           lassign [dict get $target [$neighbour getName]] x y
+        } elseif {[dict exists $new_names [$neighbour getName]]} {
+          continue
         } elseif {[dict exists $base_places [$neighbour getName]]} {
           lassign [centre $neighbour] x y
         } else {
           continue
         }
-        lappend xs $x
-        lappend ys $y
+        set weight [expr {1.0 / $loads}]
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set sum_w [expr {$sum_w + $weight}]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set weight [expr {1.0 / $loads}]
+        set sum_x [expr {$sum_x + $weight * ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + $weight * ([$box yMin] + [$box yMax]) / 2}]
+        set sum_w [expr {$sum_w + $weight}]
       }
     }
-    if {[llength $xs] > 0} {
-      dict set target [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    if {$sum_w > 0} {
+      set x [expr {int($sum_x / $sum_w)}]
+      set y [expr {int($sum_y / $sum_w)}]
+      if {[dict exists $target [$inst getName]]} {
+        lassign [dict get $target [$inst getName]] old_x old_y
+        set largest [expr {max($largest, abs($x - $old_x) + abs($y - $old_y))}]
+      } else {
+        set largest [expr {max($largest, 1000 * $dbu)}]
+      }
+      dict set target [$inst getName] [list $x $y]
     }
   }
+  if {$largest < $dbu} {
+    break
+  }
 }
+puts "placement of the new cells: [expr {$pass + 1}] passes, last move [format %.2f [expr {double($largest) / $dbu}]] um"
 
 # Filler and decaps by row, for the sites that the new cells take.
 set rows [dict create]
@@ -276,49 +310,69 @@ foreach y [dict keys $spares] {
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [$row_height dy]
 
-# A new cell takes a run of neighbouring filler and decaps in the nearest row where the run is wide enough. The
-# run is taken out whole and its rest refilled later. Runs of three cell widths, where the rows have them, leave
-# room for the repair's larger sizes and buffers beside the cell.
-set eco_site_share 3
-proc take_sites {inst x y {share 0}} {
-  global spares row_height block eco_site_share
-  if {$share == 0} {
-    if {![catch {take_sites $inst $x $y $eco_site_share} found]} {
-      return $found
-    }
-    set share 1
-  }
-  set width [expr {$share * [[$inst getMaster] getWidth]}]
-  set best {}
+# A new cell takes a run of neighbouring filler and decaps, the nearest to its place by distance along x and y
+# together, and the run is taken out whole and its rest refilled later. Rows are 0.27 um high, so the search
+# spans rows within 40 um: a search of ten rows either side sent cells in the dense tracker up to 160 um along
+# their row. A run of three or two cell widths, which leaves room for the repair's larger sizes beside the cell,
+# is preferred where it lies at most 3 or 1.5 um further than the nearest run of one width.
+set eco_search_um 40
+proc take_sites {inst x y} {
+  global spares row_height block eco_search_um
+  set dbu [$block getDefUnits]
+  set cell_width [[$inst getMaster] getWidth]
+  set reach [expr {int($eco_search_um * $dbu / $row_height)}]
   set row_y [expr {($y / $row_height) * $row_height}]
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
+  set best [dict create 1 {} 2 {} 3 {}]
+  for {set step [expr {-$reach}]} {$step <= $reach} {incr step} {
     set candidate_y [expr {$row_y + $step * $row_height}]
     if {![dict exists $spares $candidate_y]} {
       continue
     }
+    set dy [expr {abs($candidate_y - $y)}]
     set entries [dict get $spares $candidate_y]
     set count [llength $entries]
     for {set first 0} {$first < $count} {incr first} {
       set start [lindex $entries $first 0]
-      set end $start
-      set last $first
-      while {$last < $count && [lindex $entries $last 0] == $end && $end - $start < $width} {
-        set end [expr {$end + [lindex $entries $last 1]}]
-        incr last
-      }
-      if {$end - $start < $width} {
+      if {abs($start - $x) + $dy > $eco_search_um * $dbu} {
         continue
       }
-      set cost [expr {abs($start + $width / 2 - $x) + abs($candidate_y - $y)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $candidate_y $first $last $start]
+      set end $start
+      set last $first
+      set share 0
+      while {$last < $count && [lindex $entries $last 0] == $end && $share < 3} {
+        set end [expr {$end + [lindex $entries $last 1]}]
+        incr last
+        set share [expr {($end - $start) / $cell_width}]
+        if {$share >= 1} {
+          set width [expr {$share * $cell_width}]
+          set cost [expr {abs($start + $cell_width / 2 - $x) + $dy}]
+          set known [dict get $best [expr {min($share, 3)}]]
+          if {$known eq "" || $cost < [lindex $known 0]} {
+            dict set best [expr {min($share, 3)}] [list $cost $candidate_y $first $last $start]
+          }
+        }
       }
     }
   }
-  if {$best eq ""} {
-    error "no free sites for [$inst getName] near ($x, $y)"
+  # a run good for more widths also serves fewer
+  foreach share {2 1} {
+    set wider [dict get $best [expr {$share + 1}]]
+    set known [dict get $best $share]
+    if {$wider ne "" && ($known eq "" || [lindex $wider 0] < [lindex $known 0])} {
+      dict set best $share $wider
+    }
   }
-  lassign $best cost found_y first last start
+  set chosen [dict get $best 1]
+  if {$chosen eq ""} {
+    error "no free sites for [$inst getName] within $eco_search_um um of ($x, $y)"
+  }
+  foreach {share allowance} {2 1.5 3 3.0} {
+    set option [dict get $best $share]
+    if {$option ne "" && [lindex $option 0] <= [lindex [dict get $best 1] 0] + $allowance * $dbu} {
+      set chosen $option
+    }
+  }
+  lassign $chosen cost found_y first last start
   set entries [dict get $spares $found_y]
   set taken 0
   foreach entry [lrange $entries $first [expr {$last - 1}]] {
@@ -440,6 +494,26 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
+# Repair may buffer only the patch's nets and the base nets that it loads. On the global routes the base has
+# slew misses of its own (its extracted wires pass), and with every net open repair_design put 189 buffers on
+# 84 nets, most of them base nets that the change never touched.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set open [dict exists $touched [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK SE}} {
+      set open 0
+    }
+  }
+  if {!$open} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "nets open to repair: [expr {[llength [$block getNets]] - [llength $held_nets]}]"
 set cells_before_repair [llength [$block getInsts]]
 repair_design -slew_margin 20 -cap_margin 20
 # Setup repair sizes and swaps pins alone. Its buffers and rebuilt cones took the change past its 300 cells,
@@ -447,6 +521,9 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -sequence size,swap,vt_swap -skip_last_gasp
 foreach inst $held_cells {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 puts "repair added [expr {[llength [$block getInsts]] - $cells_before_repair}] cells"
 # Repair's cells are renamed as the patch's own, so that reports and the final netlist tell them from the base.
@@ -459,8 +536,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The legalizer may use any site that filler holds: the filler goes before it and comes back after it, so
+# that repair's larger sizes and buffers find room beside the patch. Decaps stay where they are.
+set filler_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $filler_cells} {
+    odb::dbInst_destroy $inst
+    incr filler_removed
+  }
+}
+incr fill_removed $filler_removed
 detailed_placement
 dict for {name status} $statuses {
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
   [$block findInst $name] setPlacementStatus $status
 }
 
@@ -491,6 +581,67 @@ detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $to
 set channel [open $reports/eco_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
+
+# Violations left at the time bound lie between nets that the first pass tore up around the change. Their
+# signal nets lose their wires and are routed again, at most twice. Clock nets keep theirs: the tree is frozen.
+proc violation_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {unused name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+# the clock tree's nets, from the clock port through its buffers and clock gates
+set clock_nets [dict create]
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    if {[dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+puts "clock nets: [dict size $clock_nets]"
+for {set round 1} {$round <= 2 && $drc_count > 0} {incr round} {
+  global_route -start_incremental -allow_congestion
+  set torn {}
+  foreach name [violation_nets $reports/eco_drc.rpt] {
+    if {[catch {find_net $name} net] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set clock [dict exists $clock_nets [$net getName]]
+    if {!$clock} {
+      odb::dbWire_destroy [$net getWire]
+      lappend torn $name
+    }
+  }
+  puts "router round $round: $drc_count violations, wires torn up on [llength $torn] nets: [join $torn { }]"
+  global_route -end_incremental {*}[incremental_route_options]
+  file copy -force $reports/eco_drc.rpt $reports/eco_drc_round[expr {$round - 1}].rpt
+  detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
+    -output_drc $reports/eco_drc.rpt -verbose 1 {*}[route_time_options $route_seconds]
+  set channel [open $reports/eco_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
 
 # The base carries violations of its own that the router cannot clear either. Only those that lie more than
 # a micron from every violation of the base on the same layer count against the change.
