@@ -55,3 +55,8 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 031-eco2,2026-12-21,"423d52c patch on 030-v1 (ECO stage changed by hand)",eco,-70.0 (global routes after repair),-1.71,-0.6 (fast),,751 after the 600 s bound,,filler out within 4 um; 438 cells added; stopped
 032-v1c,2026-12-21,"84c60c6 (work tree; layout of 030-v1c)",signoff,+1.6,0,2.5,12 edges (after repair; 9 first),0,,whole sign-off: FAIL with 25 passed; failed clocks (two compare registers 58.7 ps after the mean); open ir; every own check passed
 032-v2,2026-12-21,"a3f9bd3 (work tree; layout of 030-v2)",signoff,+3.0,0,2.8,12 edges (after repair; 9 first),0,10948,whole sign-off: OPEN with 27 passed; open ir (13.75% VDD 11.59% VSS); every own check passed; views built
+033-a,2026-12-21,"423d52c patch on 030-v2 (ECO stage, work tree)",eco (before repair),-631.0 (global routes),,,,,,pins weighted by fan-out; old site search; cells up to 160 um from their targets
+033-b,2026-12-21,"423d52c patch on 030-v2 (ECO stage, work tree)",eco (before repair),-326.9 (global routes),,,,,,site search over 40 um; cells at most 19 um from their targets
+033-c,2026-12-21,"423d52c patch on 030-v2 (ECO stage, work tree)",eco (after repair),,,,,,,repair on every net: 189 buffers on 84 nets; legalizer 929 sites short; stopped
+033-d,2026-12-21,"423d52c patch on 030-v2 (ECO stage, work tree)",eco,-81.5 (global routes; base -81.5),-0.91,+1.5 (fast),,1 after the 600 s bound,,repair on the patch's nets only: 71 cells added; 0 moved; stage failed on the short
+033-e,2026-12-21,"423d52c patch on 030-v2 (ECO stage of f194e1d)",eco,-81.5 (global routes; base -81.5),-0.91,+1.5 (fast),,0,,one router round on the short's signal net; 71 cells added; 0 moved; stage passes
