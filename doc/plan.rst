@@ -742,16 +742,27 @@ The patched synthesis then rebuilt the memory and inbound issue cones behind
 that hold, and the exact patch came to 573 cells against the bound of 300
 (design review E4, run 027). The base tracker therefore carries the hold
 term for a write's own invalidates, which reads a register state that the
-base never sets. With it, the patch on the synthesized base is 76 cells
-and changes 25 register inputs, all in the presence decode's fan-out (the
-result register, the update issue's job op and the merge buffer's read
-enables), the set-wait flags and the configuration read data.
+base never sets. With it, and with the merge buffer's read prediction kept
+independent of the fallback decision (design review E10), the patch on the
+routed base is 61 cells and changes 16 register inputs: the filter
+control's result register, the update issue's job op, the twelve set-wait
+flags and the configuration read data.
 
 The floorplan holds a region in the middle of the band, above the merge
 macros, to 40% density, so that 300 average cells find free sites there. It
-came out 13.7 by 13.7 um in run 010. Note that run 010 placed no cells in it
-at all, although it may hold up to 40%, so whether the presence decode
-stands beside its room is still to be checked.
+came out 13.7 by 13.7 um in run 010. The patch does not use it. Its cells
+sit on paths that run from the bank compare registers to the update issue
+and the filter control, and from the tracker's compare copies to the
+set-wait flags, so the ECO stage places each cell at the mean of its
+drivers and loads, with each pin weighted by one over its net's fan-out,
+and takes the nearest free filler sites within 40 um (at most 19 um from
+that place in run 033). Repair may then size the new cells and buffer the
+patch's nets and the base nets that it loads, but no other net, and no
+base cell moves. On the base of run 032 this adds 71 cells (10 of them
+buffers) and leaves the global-route setup figure at the base's own
+-81.5 ps (run 033). A single cluster of room would have served a change
+that sits at one place. The fallback's logic is spread along paths that
+the base already spreads over the band.
 
 Protocol models
 ---------------
