@@ -246,7 +246,7 @@
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -711,33 +709,112 @@
+@@ -725,28 +723,102 @@
  Room for the ECO
  ----------------
  
@@ -267,10 +267,11 @@
 -that hold, and the exact patch came to 573 cells against the bound of 300
 -(design review E4, run 027). The base tracker therefore carries the hold
 -term for a write's own invalidates, which reads a register state that the
--base never sets. With it, the patch on the synthesized base is 76 cells
--and changes 25 register inputs, all in the presence decode's fan-out (the
--result register, the update issue's job op and the merge buffer's read
--enables), the set-wait flags and the configuration read data.
+-base never sets. With it, and with the merge buffer's read prediction kept
+-independent of the fallback decision (design review E10), the patch on the
+-routed base is 61 cells and changes 16 register inputs: the filter
+-control's result register, the update issue's job op, the twelve set-wait
+-flags and the configuration read data.
 +The next stepping adds a wide-share fallback. When bit 1 of FILTER_CONTROL
 +(WIDE_SHARE) is set, a write hit whose presence shows three or more clusters
 +invalidates them and writes memory only. The outcomes at the ports are in the
@@ -370,14 +371,14 @@
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
- came out 13.7 by 13.7 um in run 010. Note that run 010 placed no cells in it
- at all, although it may hold up to 40%, so whether the presence decode
--stands beside its room is still to be checked.
-+stands beside its room is still to be checked. The tracker's part lies
-+outside that room, beside the set wait and pending invalidate registers of
-+each entry, and takes free sites of the band, which was 73.0% full in run
-+010. WIDE_SHARE takes the clock leaf and scan chain of the injection bit, and
-+the data register's bit those of the other 31 bits of that register.
+@@ -762,7 +834,9 @@
+ buffers) and leaves the global-route setup figure at the base's own
+ -81.5 ps (run 033). A single cluster of room would have served a change
+ that sits at one place. The fallback's logic is spread along paths that
+-the base already spreads over the band.
++the base already spreads over the band. WIDE_SHARE takes the clock leaf and scan
++chain of the injection bit, and the data register's bit those of the other
++31 bits of that register.
  
  Protocol models
  ---------------
