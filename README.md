@@ -176,7 +176,7 @@ failing on a bad input.
 The project needs the installed `signoff` command, the four in-house tools
 named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys with
 SymbiYosys (for `make mutant-proofs`), rumur (for `make model`), Python 3 with
-pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+pytest and python-sat (the ECO's patch finder), and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 `build/` may be a link to a cache folder.
 
 | command | what it does |
