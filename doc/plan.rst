@@ -930,30 +930,35 @@ proved.
 Mutants that the bench does not catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On commit 3499d80 the sign-off mutant check catches 26 of its 30 mutants
-over all modules and 19 of 20 in control logic, and five survive. None of
-them shows in a run of a few seconds, and the bench drives only the unit's
-ports, so it cannot preset a counter near its carry. We answer them with
-formal checks instead, which ``python3 scripts/mutant_proofs.py`` runs with
-Yosys, SymbiYosys and ABC in about three minutes. Each check that passes on
-the RTL is also run on a mutation that it must reject, and the script fails
-when any result differs from the expected one.
+On commit 7ae03d0 the sign-off mutant check catches 26 of its 30 mutants
+over all modules and 19 of 20 in control logic, and five survive (5, 26, 28,
+30 and 100). None of them shows in a run of a few seconds, and the bench
+drives only the unit's ports, so it cannot preset a counter near its carry.
+We answer them with formal checks instead, which ``python3
+scripts/mutant_proofs.py`` runs with Yosys, SymbiYosys and ABC in about
+16 minutes. Each check that passes on the RTL is also run on a change
+that it must reject, and the script fails when any result differs from the
+expected one. A check that runs out of time or stops on an error counts as
+not passed.
 
 ======  ===========================  ==================================  ===============
 mutant  change                       check                               result
 ======  ===========================  ==================================  ===============
-25      the carry into bit 29 of     every counter reads back its        caught
+26      the carry into bit 29 of     every counter reads back its        caught
         INVALIDATE_COUNT ignores     value plus its events, modulo
         bits 3 to 16                 2^32, from any start value
-27      the carry into bit 29 of     the same                            caught
+28      the carry into bit 29 of     the same                            caught
         MISS_COUNT ignores bit 13
 5       bit 0 of the piece count     the inbound port is equal with      proved equal
         plus one is cleared where    and without the mutant while a
         the piece queue is marked    piece is taken only with room,
         full                         and the tracker takes an inbound
                                      piece only with room
-29      the allocation number        the tracker is equal with and       not proved
-        resets to 8 instead of 0     without the mutant
+30      the allocation number        the tracker is equal with the       proved equal
+        resets to 8 instead of 0     claim limit cut, the claim limit
+                                     is equal while a claim closes
+                                     only when one is open, and
+                                     filter control keeps that rule
 100     the direct-write test of     none                                open
         the inbound port ignores
         that the head has sent all
@@ -974,23 +979,125 @@ which are checked with it, namely that every entry of the order queue and
 the chosen source have at most one bit set. The same change in the piece
 count itself is found unequal within 12 cycles.
 
-We expect mutants 29 and 100 to change no output of the unit, but neither
-is proved. The allocation numbers are only compared as a difference to the
-oldest open claim, so a constant offset cancels as long as a claim is closed
-only while one is open. At the tracker's own ports that is not given, and a
-``claim_done`` with no open claim shows a difference within six cycles, so a
-proof has to take in the filter control as well. Its check stays in the
-script, where it is the one result that differs. For mutant 100, once the
-head has sent its last direct beat, the next beat in the inbound piece
-queue belongs to a later piece, whose tracker entry differs from the head's
-until the head retires. The entry compare then holds the beat back. That
-argument spans the inbound port, the tracker and the memory issue, and no
-proof of it has been tried.
+Mutant 30
+^^^^^^^^^
+
+The tracker reads its allocation number only to form the claim limit, as
+the distance from the number of the oldest open claim. A mutant that starts
+the count at 8 also stores every claim number 8 higher, so the distance is
+the same as long as the claim at the head of the claim queue was pushed
+after the reset. That holds when a claim is closed (``claim_done``, or a
+victim taking its entry) only while one is open. At the tracker's own ports
+nothing forbids a ``claim_done`` with no open claim, and the port-level
+check (``allocation_number``) shows a difference within six cycles. It
+stays in the script with the result fail expected, as the reason why the
+proof below needs the filter control. The proof has three checks:
+
+====================  ==========================================================
+check                 what it proves
+====================  ==========================================================
+``claim_limit_cut``   With the claim limit register cut to an input that both
+                      designs share, the tracker and the mutant are equal at
+                      every port and in the three claim events (allocation,
+                      claim push, claim pop).
+``claim_numbers``     Two copies of the tracker, the RTL and the mutant, with
+                      the three claim events cut free and shared and a claim
+                      closed only while one is open, have the same claim limit
+                      in every cycle after a reset.
+``claims_open``       In the tracker with the four filter banks and filter
+                      control, ``claim_done`` and ``victim_valid`` are asserted
+                      only while the tracker's claim count is non-zero, from
+                      any state after a reset.
+====================  ==========================================================
+
+They combine by induction over the cycles. While the two claim limits have
+agreed so far, ``claim_limit_cut`` gives the same claim events in both
+designs, and ``claim_numbers`` then gives the same claim limit in the next
+cycle, provided claims close only while one is open. ``claims_open`` proves
+that rule for the RTL, and both designs run the same up to that cycle. The
+claim limit is a register, so nothing is assumed in the cycle that it is
+used to prove.
+
+``claim_numbers`` is a k-induction of depth 1 with its invariants checked
+alongside: after a reset the mutant's allocation number and every claim
+number written since then are exactly 8 higher than the RTL's, the head
+and tail of the claim queue stay below 12, and the open claims fill the
+written slots from the head on. Dropping the rule on closing claims, or
+storing the claim numbers one allocation late, makes it fail at step 2.
+
+``claims_open`` leaves every tracker input that does not come from the
+filter free, holds ``scan_en`` at 0, and gives the filter macros free read
+data. In the tracker it also leaves free the request order, the claim
+limit, the line compares, the chains, the message and invalidate state, the
+memory responses, the bank-free test, the evict and victim waits and the
+retire pointer, and in the banks the read words. These signals only choose, hold back or time a
+request, a lookup or a retire, so freeing them adds behaviour and cannot
+hide a failure. The check proves 22 facts:
+
+* the registered free entry is one-hot or empty and never valid, and
+  ``room`` shows whether there is one;
+* an entry that is settled for retire is valid unless its grant is still
+  registered, and a victim or a settled entry has looked up;
+* a lookup result names one entry, and a deferred one names the report of
+  the waiting victim;
+* every entry waiting in the lookup queue or under way in a bank stage, the
+  result register or a waiting victim is valid, appears once and has not
+  looked up, and the queue head shows its entry's kind and operation;
+* the lookup queue's count, pointers and ``lookups_behind`` agree, and each
+  bank stage holds one lookup at most over the four banks;
+* the entries waiting for a lookup, as the events that queue and launch
+  them leave them, are exactly those in the queue, are valid, and number as
+  many as the queue's count;
+* at most one claiming lookup is under way, and only while ``claim_busy``
+  is set;
+* the claim count equals the claiming entries that wait for a lookup plus
+  ``claim_busy``;
+* ``claim_done`` and ``victim_valid`` come only while the claim count is
+  non-zero.
+
+Each fact is proved in a run of its own, by k-induction of depth 1 that
+assumes all 22 facts in the cycle before and the reset in the first cycle.
+Together the runs make the same induction step as one run over all facts,
+which the solver did not finish in 15 minutes. The count of waiting entries
+is kept apart from the queue for the same reason: without it, a full queue
+with no free entry can only be ruled out by matching 12 entries against 12
+places, and that query ran past 10 minutes.
+
+A bounded search of 12 cycles over all facts at once finds a failure when
+``claim_done`` follows every report lookup. That run also cuts the filter
+clear after reset short, because no lookup starts before the 256 sets are
+cleared.
+
+All three checks pass, so mutant 30 cannot change any output of the unit.
+The proof holds in functional mode, with ``scan_en`` low, from the first
+reset on, and it uses the unit's 12 tracker entries, so no parameter is
+reduced.
+
+Mutant 100
+^^^^^^^^^^
+
+The mutant drops ``head_w_done`` from ``direct_open`` in the memory issue,
+and keeps it in the read-back request. Only the inbound port reads
+``direct_open``, to take a beat of a direct piece, and only when the
+memory head's entry equals that of the piece at the head of the inbound
+piece queue. Both queues are pushed in the same cycle, because
+``memory_push`` is the tracker's inbound take of a write. Once the memory
+head has sent its last W beat, its piece has left the inbound queue, so
+the inbound head is a later piece. The memory head has not started its AW
+(it would have advanced), so it has no write response, and its entry cannot
+retire and be taken again by that later piece. The entries therefore
+differ, and the beat is held as in the RTL. A proof needs the two queues
+kept in step and all live entries distinct across the tracker, the inbound
+port and the memory issue, an invariant of the same size as that of
+``claims_open``, and the same means (one run per fact, and counts kept
+from the events rather than matched against the queues) should carry it. It
+has not been written, and the mutant stays open.
 
 The equivalence checks start both designs from all zeros, as the sign-off
 proofs do. They take every clock gate as a load enable of the registers
 behind it, which is exact for cycle-based logic, and they leave the RTL's
-assertions out.
+assertions out. The property checks start from any state and assume a reset
+in their first cycle.
 
 Known ordering fault
 ~~~~~~~~~~~~~~~~~~~~

@@ -28,6 +28,13 @@ PIECE_COUNT = "piece_count <= 4'(step_count(8'(piece_count), piece_push, piece_p
 UP_LOW_CLEAR = "((piece_push && !piece_pop) ? ((8'(piece_count) + 8'd1) & 8'hFE) : " \
                "step_count(8'(piece_count), piece_push, piece_pop))"
 
+ALLOCATION_RESET = ("rtl/iocu_tracker.sv", "allocation_number <= '0;", "allocation_number <= 8'h08;")
+TRACKER_CLOCK = "  input  logic                                   clk,"
+CLAIM_POP = "assign claim_pop  = claim_done || allocate_victim;"
+CLAIM_NUMBER = "claim_numbers[claim_tail] <= allocation_number;"
+CLAIM_DONE = "claim_done   <= report_lookup && claims && !back_invalidate;"
+CLAIMS_OPEN = "always_comb if (age != 2'd0) assume (!cut_claim_pop || u_gold.claim_count != '0);"
+
 PROOFS = [
     {
         "name": "config_counters",
@@ -84,9 +91,69 @@ PROOFS = [
                     ("parameter int ENTRIES = 16", "parameter int ENTRIES = 12")),
         "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_tracker.sv"],
         "variants": [
-            ("mutant 30, allocation number reset to 8, at the tracker's ports",
-             ("rtl/iocu_tracker.sv", "allocation_number <= '0;", "allocation_number <= 8'h08;"),
-             "pass"),
+            ("mutant 30 at the tracker's ports, claims closed at any time", ALLOCATION_RESET, "fail"),
+        ],
+    },
+    {
+        "name": "claim_limit_cut",
+        "kind": "equivalence",
+        "top": "tracker_cut",
+        "wrapper": ("rtl/iocu_tracker.sv", "iocu_tracker", "tracker_cut",
+                    "  iocu_tracker #(.ENTRIES(ENTRIES)) u_tracker (.*);\n"
+                    "  assign claim_events = {u_tracker.allocate_any, u_tracker.claim_push, u_tracker.claim_pop};\n",
+                    [("parameter int ENTRIES = 16", "parameter int ENTRIES = 12"),
+                     (TRACKER_CLOCK, TRACKER_CLOCK + "\n  input  logic claim_limit_cut,\n"
+                      "  output logic [2:0] claim_events,")]),
+        # The claim limit register is replaced by an input that both sides share.
+        "script": ["connect -set u_tracker.claim_limit claim_limit_cut"],
+        "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_tracker.sv"],
+        "variants": [
+            ("mutant 30 with the claim limit cut", ALLOCATION_RESET, "pass"),
+            ("a victim that leaves its claim open, with the claim limit cut",
+             ("rtl/iocu_tracker.sv", CLAIM_POP, "assign claim_pop  = claim_done;"), "fail"),
+        ],
+    },
+    {
+        "name": "claim_numbers",
+        "kind": "property",
+        "top": "claim_numbers_check",
+        "mutant": ("rtl/iocu_tracker.sv", "iocu_tracker", "iocu_tracker_mutant"),
+        "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_tracker.sv", "scripts/proofs/claim_numbers_check.sv"],
+        "depth": 1,
+        "script": ["flatten", "hierarchy -top claim_numbers_check"]
+                  + [f"connect -set u_{copy}.{event} cut_{event}" for copy in ("gold", "gate")
+                     for event in ("allocate_any", "claim_push", "claim_pop")] + ["opt_clean"],
+        "variants": [
+            ("mutant 30, claims closed only while one is open", ALLOCATION_RESET, "pass"),
+            ("mutant 30 with a claim closed while none is open",
+             [ALLOCATION_RESET, ("scripts/proofs/claim_numbers_check.sv", CLAIMS_OPEN, "")], "fail", {"depth": 8}),
+            ("mutant 30 with claim numbers taken one allocation late",
+             [ALLOCATION_RESET, ("rtl/iocu_tracker.sv", CLAIM_NUMBER, CLAIM_NUMBER.replace(
+                 "allocation_number;", "allocation_number + 8'd1;"))], "fail", {"depth": 8}),
+        ],
+    },
+    {
+        "name": "claims_open",
+        "kind": "property",
+        "top": "claims_open_check",
+        "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_tracker.sv", "rtl/iocu_filter_bank.sv", "rtl/iocu_filter_ctrl.sv",
+                    "scripts/proofs/sram_filter_free.sv", "scripts/proofs/claims_open_check.sv"],
+        "depth": 1,
+        "facts": 22,
+        # These signals only choose, hold back or time a request, a lookup or a retire, so they are left free.
+        "script": ["flatten"] + [f"cutpoint w:u_tracker.{name}" for name in (
+            "chosen", "chosen_valid", "claim_limit", "candidate_free", "evict_waits", "victim_clear", "retire_upper",
+            "match", "head_line", "compare_line", "compare_copies", "message_pending", "inv_pending",
+            "chain_blocked", "victim_blocked", "victim_waiting", "victim_after", "predecessor_valid", "held_count",
+            "held_before", "memory_done", "response_now")]
+                  + [f"cutpoint w:g_bank[{bank}].u_bank.read_word" for bank in range(4)]
+                  + ["setundef -undriven -anyseq", "opt_clean"],
+        "variants": [
+            ("rtl", None, "pass"),
+            ("claim_done after every report lookup, the filter clear cut short",
+             [("rtl/iocu_filter_ctrl.sv", CLAIM_DONE, CLAIM_DONE.replace(" && claims", "")),
+              ("rtl/iocu_filter_ctrl.sv", "clear_done <= clear_set == '1;", "clear_done <= 1'b1;")],
+             "fail", {"mode": "bmc", "depth": 12}),
         ],
     },
     {
@@ -125,10 +192,10 @@ def wrapper_text(text, module, name, body, replace):
     if not match:
         raise SystemExit(f"error: no header of {module}")
     header = match.group(1)
-    if replace:
-        if replace[0] not in header:
-            raise SystemExit(f"error: '{replace[0]}' is not in the header of {module}")
-        header = header.replace(*replace)
+    for old, new in replace if isinstance(replace, list) else [replace] if replace else []:
+        if old not in header:
+            raise SystemExit(f"error: '{old}' is not in the header of {module}")
+        header = header.replace(old, new)
     return f"module {name}{header}\n{body}endmodule\n"
 
 
@@ -147,27 +214,39 @@ def gates_as_enables(text):
 
 
 def write_sources(proof, change, folder, enables):
-    """Copies the sources into FOLDER with the change applied, and returns their names."""
+    """Copies the sources into FOLDER with the changes applied, and returns their names."""
     os.makedirs(folder, exist_ok=True)
+    changes = change if isinstance(change, list) else [change] if change else []
+    mutant = proof.get("mutant")
+    for path, old, _ in changes:
+        if path not in proof["sources"]:
+            raise SystemExit(f"error: {path} is not a source of {proof['name']}")
     names = []
     for path in proof["sources"]:
         with open(os.path.join(ROOT, path)) as handle:
-            text = handle.read()
-        if change and change[0] == path:
-            if text.count(change[1]) != 1:
-                raise SystemExit(f"error: the text to change is not found once in {path}")
-            text = text.replace(change[1], change[2])
-        if enables:
-            text = gates_as_enables(text)
-        if "lemmas" in proof and proof["lemmas"][0] == path:
-            end = text.rindex("endmodule")
-            text = text[:end] + proof["lemmas"][1] + "\n" + text[end:]
-        if path.startswith("rtl/"):
-            text = re.sub(r"^\s*assert property\b.*?;[ \t]*$", "", text, flags=re.S | re.M)
-        name = os.path.basename(path)
-        with open(os.path.join(folder, name), "w") as handle:
-            handle.write(text)
-        names.append(name)
+            original = handle.read()
+        copies = [(path, original, False)]
+        if mutant and mutant[0] == path:
+            copies.append((path, original.replace(f"module {mutant[1]}", f"module {mutant[2]}", 1), True))
+        for path, text, is_mutant in copies:
+            for changed, old, new in changes:
+                if changed == path and (is_mutant or not mutant or mutant[0] != path):
+                    if text.count(old) != 1:
+                        raise SystemExit(f"error: the text to change is not found once in {path}")
+                    text = text.replace(old, new)
+            if enables:
+                text = gates_as_enables(text)
+            if "lemmas" in proof and proof["lemmas"][0] == path:
+                end = text.rindex("endmodule")
+                text = text[:end] + proof["lemmas"][1] + "\n" + text[end:]
+            if path.startswith("rtl/"):
+                text = re.sub(r"^\s*assert property\b.*?;[ \t]*$", "", text, flags=re.S | re.M)
+            name = os.path.basename(path)
+            if is_mutant:
+                name = name.replace(".sv", "_mutant.sv")
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(text)
+            names.append(name)
     if "wrapper" in proof:
         path, module, name, body, replace = proof["wrapper"]
         with open(os.path.join(folder, os.path.basename(path))) as handle:
@@ -178,32 +257,54 @@ def write_sources(proof, change, folder, enables):
     return names
 
 
-def property_check(proof, change, folder, timeout):
-    names = write_sources(proof, change, os.path.join(folder, "src"), enables=True)
+def sby_check(top, names, folder, settings, timeout, fact):
     files = "\n".join(os.path.join(folder, "src", name) for name in names)
-    with open(os.path.join(folder, "check.sby"), "w") as handle:
-        handle.write(f"[options]\nmode prove\ndepth 6\n\n[engines]\nsmtbmc yices\n\n"
-                     f"[script]\nread_slang --top {proof['top']} {SLANG} {' '.join(names)}\n"
-                     f"prep -top {proof['top']}\n\n[files]\n{files}\n")
-    status = run(["sby", "-f", "-d", os.path.join(folder, "sby"), os.path.join(folder, "check.sby")],
-                 os.path.join(folder, "sby.log"), folder, timeout)
-    with open(os.path.join(folder, "sby.log")) as handle:
+    script = "".join(f"{command}\n" for command in settings["script"])
+    select = "" if fact is None else f" -G FACT={fact}"
+    name = "check" if fact is None or fact < 0 else f"fact{fact}"
+    with open(os.path.join(folder, name + ".sby"), "w") as handle:
+        handle.write(f"[options]\nmode {settings['mode']}\ndepth {settings['depth']}\n\n[engines]\nsmtbmc yices\n\n"
+                     f"[script]\nread_slang --top {top}{select} {SLANG} {' '.join(names)}\n"
+                     f"prep -top {top}\n{script}\n[files]\n{files}\n")
+    status = run(["sby", "-f", "-d", os.path.join(folder, name), os.path.join(folder, name + ".sby")],
+                 os.path.join(folder, name + ".log"), folder, timeout)
+    with open(os.path.join(folder, name + ".log")) as handle:
         log = handle.read()
     if status == 0 and "DONE (PASS" in log:
-        return "pass"
+        return "bounded" if settings["mode"] == "bmc" else "pass"
     if "DONE (FAIL" in log:
         return "fail"
     return "undecided" if status is None else "error"
 
 
-def equivalence_check(proof, change, folder, timeout):
+def property_check(proof, change, folder, timeout, options):
+    """Proves the check's assertions, or each of its facts in a run of its own."""
+    names = write_sources(proof, change, os.path.join(folder, "src"), enables=True)
+    settings = {"depth": 6, "script": [], "mode": "prove"}
+    settings.update({key: value for key, value in proof.items() if key in settings})
+    settings.update(options)
+    if "facts" not in proof:
+        return sby_check(proof["top"], names, folder, settings, timeout, None)
+    # A bounded search for a failure asserts all facts in one run.
+    if settings["mode"] == "bmc":
+        return sby_check(proof["top"], names, folder, settings, timeout, -1)
+    verdicts = []
+    for fact in range(proof["facts"]):
+        verdicts.append(sby_check(proof["top"], names, folder, settings, timeout, fact))
+        if verdicts[-1] == "fail":
+            return "fail"
+    return "pass" if set(verdicts) == {"pass"} else "error" if "error" in verdicts else "undecided"
+
+
+def equivalence_check(proof, change, folder, timeout, options):
     gold = write_sources(proof, None, os.path.join(folder, "gold"), enables=True)
     gate = write_sources(proof, change, os.path.join(folder, "gate"), enables=True)
     top = proof["top"]
     script = []
     for side, names in (("gold", gold), ("gate", gate)):
         script += [f"read_slang --top {top} {SLANG} --ignore-assertions " + " ".join(f"{side}/{name}" for name in names),
-                   "proc", "flatten", "opt_clean", f"rename {top} {side}", f"design -stash {side}"]
+                   "proc", "flatten", f"hierarchy -top {top}", *proof.get("script", []), "opt_clean",
+                   f"rename {top} {side}", f"design -stash {side}"]
     script += ["design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
                "miter -equiv -flatten -ignore_gold_x gold gate miter", "hierarchy -top miter",
                "opt -fast", "setundef -init -zero", "dffunmap", "techmap", "opt -fast -keepdc",
@@ -234,13 +335,13 @@ def main():
     for proof in PROOFS:
         if args.only and proof["name"] not in args.only:
             continue
-        for number, (label, change, expected) in enumerate(proof["variants"]):
+        for number, (label, change, expected, *options) in enumerate(proof["variants"]):
             folder = os.path.abspath(os.path.join(args.out, proof["name"], str(number)))
             shutil.rmtree(folder, ignore_errors=True)
             os.makedirs(folder)
             start = time.time()
             check = property_check if proof["kind"] == "property" else equivalence_check
-            verdict = check(proof, change, folder, args.timeout)
+            verdict = check(proof, change, folder, args.timeout, options[0] if options else {})
             seconds = time.time() - start
             good = verdict == expected
             print(f"{'ok  ' if good else 'MISS'} {proof['name']:16} {label:64} {verdict:9} "

@@ -114,9 +114,10 @@ Open:
   300 cells that the ECO may add. The cure is to register the decision, which
   changes the ECO's RTL patch. Its fallback also misses the latency and
   throughput targets with the bit set (E1, E2).
-* Surviving mutants 30 and 100 have no proof. The protocol models leave out
-  three or four holders, clearing the enable in mid-traffic and parity errors
-  (model/README.rst), and neither found the deadlock that d6e08dc fixed.
+* Surviving mutant 100 has no proof (doc/plan.rst, Mutant 100). The
+  protocol models leave out three or four holders, clearing the enable in
+  mid-traffic and parity errors (model/README.rst), and neither found the
+  deadlock that d6e08dc fixed.
 * The layout of run 032 was not rebuilt by one `make signoff` from a clean
   clone; that release run, which also builds the ECO, was not made.
 
@@ -190,5 +191,5 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make congestion` | the congestion map of the routing stage's global route |
 | `make equivalence`, `make equivalence-layout`, `make eco-equivalence` | equivalence of the synthesized, placed or ECO netlist with its RTL |
 | `make model` | the two Murphi models, their ECO variants and 21 mutations (outside CI, about 20 minutes) |
-| `make mutant-proofs` | the formal checks behind the surviving mutants (outside CI, about 3 minutes) |
+| `make mutant-proofs` | the formal checks behind the surviving mutants (outside CI, about 16 minutes) |
 | `make -f tb/Makefile.inc bench-local`, `bench-seeds` | the twelve bench runs, or random traffic over 300 seeds, in Verilator outside the sign-off command |
