@@ -55,7 +55,7 @@ in the CI dry run, and the later stages are those of a3f9bd3.
 | routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 032 at a3f9bd3 |
 | no control output unknown after reset | final netlist clean in the four-state simulation | 032 at a3f9bd3 (own reset check) |
 | coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 032 at a3f9bd3 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); two survivors answered by formal checks, one proved equal, two open | 032 at a3f9bd3; `make mutant-proofs` at d6e08dc |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5 and 30 proved equal, 100 open | 032 at a3f9bd3, sign-off mutants at 7ae03d0; `make mutant-proofs` at 510bbb4 |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
 | ordering under random traffic | all of seeds 1 to 300 pass (seeds 78, 183 and 285 stopped on a deadlock before d6e08dc) | `bench-seeds` at d6e08dc |
 
