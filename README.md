@@ -55,7 +55,7 @@ in the CI dry run, and the later stages are those of a3f9bd3.
 | routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 032 at a3f9bd3 |
 | no control output unknown after reset | final netlist clean in the four-state simulation | 032 at a3f9bd3 (own reset check) |
 | coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 032 at a3f9bd3 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); two survivors answered by formal checks, one proved equal, two open | 032 at a3f9bd3; `make mutant-proofs` at d6e08dc |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5 and 30 proved equal, 100 open | 032 at a3f9bd3, sign-off mutants at 7ae03d0; `make mutant-proofs` at 510bbb4 |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
 | ordering under random traffic | all of seeds 1 to 300 pass (seeds 78, 183 and 285 stopped on a deadlock before d6e08dc) | `bench-seeds` at d6e08dc |
 
@@ -114,9 +114,10 @@ Open:
   300 cells that the ECO may add. The cure is to register the decision, which
   changes the ECO's RTL patch. Its fallback also misses the latency and
   throughput targets with the bit set (E1, E2).
-* Surviving mutants 30 and 100 have no proof. The protocol models leave out
-  three or four holders, clearing the enable in mid-traffic and parity errors
-  (model/README.rst), and neither found the deadlock that d6e08dc fixed.
+* Surviving mutant 100 has no proof (doc/plan.rst, Mutant 100). The
+  protocol models leave out three or four holders, clearing the enable in
+  mid-traffic and parity errors (model/README.rst), and neither found the
+  deadlock that d6e08dc fixed.
 * The layout of run 032 was not rebuilt by one `make signoff` from a clean
   clone; that release run, which also builds the ECO, was not made.
 
@@ -190,5 +191,5 @@ pytest and python-sat (the ECO's patch finder), and the ASAP7 platform of OpenRO
 | `make congestion` | the congestion map of the routing stage's global route |
 | `make equivalence`, `make equivalence-layout`, `make eco-equivalence` | equivalence of the synthesized, placed or ECO netlist with its RTL |
 | `make model` | the two Murphi models, their ECO variants and 21 mutations (outside CI, about 20 minutes) |
-| `make mutant-proofs` | the formal checks behind the surviving mutants (outside CI, about 3 minutes) |
+| `make mutant-proofs` | the formal checks behind the surviving mutants (outside CI, about 16 minutes) |
 | `make -f tb/Makefile.inc bench-local`, `bench-seeds` | the twelve bench runs, or random traffic over 300 seeds, in Verilator outside the sign-off command |
