@@ -620,27 +620,213 @@ while {[llength $frontier] > 0} {
   set frontier $next
 }
 puts "clock nets: [dict size $clock_nets]"
-for {set round 1} {$round <= 2 && $drc_count > 0} {incr round} {
-  global_route -start_incremental -allow_congestion
-  set torn {}
-  foreach name [violation_nets $reports/eco_drc.rpt] {
-    if {[catch {find_net $name} net] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+proc route_violations {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+proc mend_routes {drc_count} {
+  global reports clock_nets bottom_signal_layer top_signal route_seconds
+  for {set round 1} {$round <= 2 && $drc_count > 0} {incr round} {
+    global_route -start_incremental -allow_congestion
+    set torn {}
+    foreach name [violation_nets $reports/eco_drc.rpt] {
+      if {[catch {find_net $name} net] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {![dict exists $clock_nets [$net getName]]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend torn $name
+      }
+    }
+    puts "router round $round: $drc_count violations, wires torn up on [llength $torn] nets: [join $torn { }]"
+    global_route -end_incremental {*}[incremental_route_options]
+    file copy -force $reports/eco_drc.rpt $reports/eco_drc_round[expr {$round - 1}].rpt
+    detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
+      -output_drc $reports/eco_drc.rpt -verbose 1 {*}[route_time_options $route_seconds]
+    set drc_count [route_violations $reports/eco_drc.rpt]
+  }
+  return $drc_count
+}
+set drc_count [mend_routes $drc_count]
+
+# repair on extracted wires
+# The global routes read the base's own paths some 85 ps late (run 032: -81.5 ps on them, +3.0 ps extracted),
+# so the repair above stops on base paths that it may not change, and a path of the patch can still miss once
+# routed. The first ECO layout of run 034 read -68.3 ps at SS into head_op[0] through seven new cells, all LVT,
+# and two base nets that the router had moved around the change came out up to 22 ps over the slew limit.
+# Up to two rounds therefore repair on extracted wires, setup by the new cells' sizes and Vt alone, slew and
+# load by buffers on the nets that miss, and route what changed.
+proc extract_routed {spef} {
+  global tech platform cut_resistance
+  dict for {layer ohms} $cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+proc report_extracted {label} {
+  global reports
+  report_checks -path_delay max -scenes slow -format slack_only -digits 1 > $reports/eco_extracted_${label}_setup.rpt
+  report_checks -path_delay min -scenes fast -format slack_only -digits 1 > $reports/eco_extracted_${label}_hold.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/eco_extracted_${label}_paths.rpt
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_extracted_${label}_electrical.rpt
+}
+# the nets at the pins over their slew or load limit, from the report above
+proc electrical_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    set slash [string last / $pin]
+    if {$slash < 0} {
       continue
     }
-    set clock [dict exists $clock_nets [$net getName]]
-    if {!$clock} {
-      odb::dbWire_destroy [$net getWire]
-      lappend torn $name
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    foreach candidate [list $inst_name [string map {\\ {}} $inst_name] [string map {[ \\[ ] \\]} $inst_name]] {
+      set inst [[ord::get_db_block] findInst $candidate]
+      if {$inst ne "NULL"} {
+        break
+      }
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $pin in $report"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend names [$net getName]
     }
   }
-  puts "router round $round: $drc_count violations, wires torn up on [llength $torn] nets: [join $torn { }]"
+  return [lsort -unique $names]
+}
+set tech [ord::get_db_tech]
+set extracted_rounds 0
+extract_routed $layout_dir/eco_route.spef
+report_extracted before
+for {set round 1} {$round <= 2} {incr round} {
+  set open_nets [electrical_nets $reports/eco_extracted_[expr {$round == 1 ? "before" : "round[expr {$round - 1}]"}]_electrical.rpt]
+  if {[sta::worst_slack -max] >= 0 && [llength $open_nets] == 0} {
+    break
+  }
+  set extracted_rounds $round
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  # The filler and decaps that this stage put in come out, so that new sizes and buffers find room, and go back
+  # before routing.
+  foreach inst [$block getInsts] {
+    if {[physical $inst] && ![dict exists $base_places [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental -allow_congestion
+
+  # The base cells and every net but the patch's own and those that miss are held, as in the repair above. The
+  # new flops are held too, because their clock wires stay.
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    set hold [expr {![dict exists $new_set [$inst getName]] || [register $inst]}]
+    if {$hold && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+    if {$hold && [$inst getPlacementStatus] ni {LOCKED FIXED COVER}} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set open [expr {[dict exists $touched [$net getName]] || [$net getName] in $open_nets}]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK SE}} {
+        set open 0
+      }
+    }
+    if {!$open} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  # SLVT is taken only where the other cells cannot close, as in the layout stages.
+  repair_timing -setup -setup_margin $post_route_setup_margin -sequence size,swap,vt_swap -skip_last_gasp
+  if {[sta::worst_slack -max] < $post_route_setup_margin} {
+    unset_dont_use $dont_use_cells
+    set_dont_use $critical_dont_use_cells
+    repair_timing -setup -setup_margin $post_route_setup_margin -sequence size,swap,vt_swap -skip_last_gasp
+    unset_dont_use $critical_dont_use_cells
+    set_dont_use $dont_use_cells
+  }
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      $inst rename eco_repair_[incr repair_cells]
+      lappend new_cells $inst
+      dict set new_set [$inst getName] 1
+    }
+  }
+
+  detailed_placement
+  dict for {name status} $statuses {
+    if {[$block findInst $name] ne "NULL"} {
+      [$block findInst $name] setPlacementStatus $status
+    }
+  }
+  filler_placement -prefix ECO_FILLER_R${round}_ [concat $decap_cells $filler_cells]
+  check_placement
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[physical $inst]} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr changed
+      # A swap of Vt keeps the footprint and the pins, so the cell's wires stay.
+      if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$location eq [$inst getLocation]
+            && [regsub {_(SL|L|R)$} $master {}] eq [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}]} {
+          continue
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" \
+            && ![dict exists $clock_nets [$net getName]]} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        if {$net ne "NULL"} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+  puts "extracted round $round: [llength $open_nets] nets over their limits, $changed cells new or changed"
   global_route -end_incremental {*}[incremental_route_options]
-  file copy -force $reports/eco_drc.rpt $reports/eco_drc_round[expr {$round - 1}].rpt
   detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
     -output_drc $reports/eco_drc.rpt -verbose 1 {*}[route_time_options $route_seconds]
-  set channel [open $reports/eco_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
+  set drc_count [mend_routes [route_violations $reports/eco_drc.rpt]]
+  extract_routed $layout_dir/eco_route.spef
+  report_extracted round$round
 }
 
 # The base carries violations of its own that the router cannot clear either. Only those that lie more than
@@ -741,6 +927,13 @@ puts $channel "setup at fast after: [string trim [exec cat $reports/eco_setup_fa
 foreach corner {slow fast} {
   puts $channel "hold at $corner after: [string trim [exec cat $reports/eco_hold_$corner.rpt]]"
 }
+puts $channel "repair rounds on extracted wires $extracted_rounds"
+puts $channel "setup at slow extracted before them: [string trim [exec cat $reports/eco_extracted_before_setup.rpt]]"
+puts $channel "hold at fast extracted before them: [string trim [exec cat $reports/eco_extracted_before_hold.rpt]]"
+set last [expr {$extracted_rounds == 0 ? "before" : "round$extracted_rounds"}]
+puts $channel "setup at slow extracted after them: [string trim [exec cat $reports/eco_extracted_${last}_setup.rpt]]"
+puts $channel "hold at fast extracted after them: [string trim [exec cat $reports/eco_extracted_${last}_hold.rpt]]"
+puts $channel "pins over their slew or load limit after them: [llength [electrical_nets $reports/eco_extracted_${last}_electrical.rpt]] nets"
 puts $channel "instances before [dict size $base_places], after [llength [$block getInsts]]"
 close $channel
 puts [exec cat $reports/eco_summary.rpt]
