@@ -656,8 +656,10 @@ set drc_count [mend_routes $drc_count]
 # so the repair above stops on base paths that it may not change, and a path of the patch can still miss once
 # routed. The first ECO layout of run 034 read -68.3 ps at SS into head_op[0] through seven new cells, all LVT,
 # and two base nets that the router had moved around the change came out up to 22 ps over the slew limit.
-# Up to two rounds therefore repair on extracted wires, setup by the new cells' sizes and Vt alone, slew and
-# load by buffers on the nets that miss, and route what changed.
+# The routed wires are therefore extracted and repaired by swaps of Vt alone, which keep every footprint, pin
+# and wire: setup with SLVT open to every cell off the clock tree, and slew by the drivers of the nets that miss.
+# A first version also sized the new cells and buffered the nets that miss, and its reroute left a short in the
+# congested channel east of the merge macros after two rounds of the router.
 proc extract_routed {spef} {
   global tech platform cut_resistance
   dict for {layer ohms} $cut_resistance {
@@ -707,126 +709,74 @@ proc electrical_nets {report} {
   return [lsort -unique $names]
 }
 set tech [ord::get_db_tech]
-set extracted_rounds 0
 extract_routed $layout_dir/eco_route.spef
 report_extracted before
-for {set round 1} {$round <= 2} {incr round} {
-  set open_nets [electrical_nets $reports/eco_extracted_[expr {$round == 1 ? "before" : "round[expr {$round - 1}]"}]_electrical.rpt]
-  if {[sta::worst_slack -max] >= 0 && [llength $open_nets] == 0} {
-    break
-  }
-  set extracted_rounds $round
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  # The filler and decaps that this stage put in come out, so that new sizes and buffers find room, and go back
-  # before routing.
-  foreach inst [$block getInsts] {
-    if {[physical $inst] && ![dict exists $base_places [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  global_route -start_incremental -allow_congestion
 
-  # The base cells and every net but the patch's own and those that miss are held, as in the repair above. The
-  # new flops are held too, because their clock wires stay.
-  set held_cells {}
-  foreach inst [$block getInsts] {
-    set hold [expr {![dict exists $new_set [$inst getName]] || [register $inst]}]
-    if {$hold && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_cells $inst
-    }
-    if {$hold && [$inst getPlacementStatus] ni {LOCKED FIXED COVER}} {
-      dict set statuses [$inst getName] [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
+set held_cells {}
+foreach inst [$block getInsts] {
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $clock_nets [[$iterm getNet] getName]]} {
+      set clock 1
     }
   }
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set open [expr {[dict exists $touched [$net getName]] || [$net getName] in $open_nets}]
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] in {CLK SE}} {
-        set open 0
-      }
-    }
-    if {!$open} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
+  if {($clock || [register $inst] || [physical $inst]) && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
   }
-  repair_design -slew_margin 10 -cap_margin 10
-  # SLVT is taken only where the other cells cannot close, as in the layout stages.
-  repair_timing -setup -setup_margin $post_route_setup_margin -sequence size,swap,vt_swap -skip_last_gasp
-  if {[sta::worst_slack -max] < $post_route_setup_margin} {
-    unset_dont_use $dont_use_cells
-    set_dont_use $critical_dont_use_cells
-    repair_timing -setup -setup_margin $post_route_setup_margin -sequence size,swap,vt_swap -skip_last_gasp
-    unset_dont_use $critical_dont_use_cells
-    set_dont_use $dont_use_cells
-  }
-  foreach inst $held_cells {
-    $inst setDoNotTouch 0
-  }
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      $inst rename eco_repair_[incr repair_cells]
-      lappend new_cells $inst
-      dict set new_set [$inst getName] 1
-    }
-  }
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+unset_dont_use $dont_use_cells
+set_dont_use $critical_dont_use_cells
+repair_timing -setup -setup_margin $post_route_setup_margin -sequence vt_swap -skip_last_gasp
 
-  detailed_placement
-  dict for {name status} $statuses {
-    if {[$block findInst $name] ne "NULL"} {
-      [$block findInst $name] setPlacementStatus $status
+# The drivers of the nets over their limits take the SLVT cell of the same size.
+set slew_swaps 0
+foreach name [electrical_nets $reports/eco_extracted_before_electrical.rpt] {
+  set driver [driver_of [find_net $name]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set faster [regsub {_(L|R)$} $master {_SL}]
+  if {[$inst isDoNotTouch] || $faster eq $master} {
+    continue
+  }
+  replace_cell [$inst getName] $faster
+  incr slew_swaps
+}
+unset_dont_use $critical_dont_use_cells
+set_dont_use $dont_use_cells
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+set vt_swaps 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters_before [$inst getName]] && [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr vt_swaps
+    if {[regsub {_(SL|L|R)$} [dict get $masters_before [$inst getName]] {}] ne [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}]} {
+      error "[$inst getName] changed from [dict get $masters_before [$inst getName]] to [[$inst getMaster] getName], more than its Vt"
     }
   }
-  filler_placement -prefix ECO_FILLER_R${round}_ [concat $decap_cells $filler_cells]
-  check_placement
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  error "the repair on extracted wires changed the number of cells"
+}
+puts "swaps of Vt on extracted wires: $vt_swaps, of them $slew_swaps for slew"
+report_extracted after
 
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[physical $inst]} {
-      continue
-    }
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      incr changed
-      # A swap of Vt keeps the footprint and the pins, so the cell's wires stay.
-      if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$location eq [$inst getLocation]
-            && [regsub {_(SL|L|R)$} $master {}] eq [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}]} {
-          continue
-        }
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" \
-            && ![dict exists $clock_nets [$net getName]]} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        if {$net ne "NULL"} {
-          dict set touched [$net getName] 1
-        }
-      }
-    }
-  }
-  puts "extracted round $round: [llength $open_nets] nets over their limits, $changed cells new or changed"
-  global_route -end_incremental {*}[incremental_route_options]
+# The wires are checked once more, since extraction can drop the router's patches, and mended where needed.
+check_routing $reports/eco_drc.rpt $bottom_signal_layer $top_signal
+set drc_count [route_violations $reports/eco_drc.rpt]
+puts "router violations after extraction: $drc_count"
+if {$drc_count > 0} {
   detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
     -output_drc $reports/eco_drc.rpt -verbose 1 {*}[route_time_options $route_seconds]
   set drc_count [mend_routes [route_violations $reports/eco_drc.rpt]]
-  extract_routed $layout_dir/eco_route.spef
-  report_extracted round$round
 }
 
 # The base carries violations of its own that the router cannot clear either. Only those that lie more than
@@ -927,13 +877,12 @@ puts $channel "setup at fast after: [string trim [exec cat $reports/eco_setup_fa
 foreach corner {slow fast} {
   puts $channel "hold at $corner after: [string trim [exec cat $reports/eco_hold_$corner.rpt]]"
 }
-puts $channel "repair rounds on extracted wires $extracted_rounds"
-puts $channel "setup at slow extracted before them: [string trim [exec cat $reports/eco_extracted_before_setup.rpt]]"
-puts $channel "hold at fast extracted before them: [string trim [exec cat $reports/eco_extracted_before_hold.rpt]]"
-set last [expr {$extracted_rounds == 0 ? "before" : "round$extracted_rounds"}]
-puts $channel "setup at slow extracted after them: [string trim [exec cat $reports/eco_extracted_${last}_setup.rpt]]"
-puts $channel "hold at fast extracted after them: [string trim [exec cat $reports/eco_extracted_${last}_hold.rpt]]"
-puts $channel "pins over their slew or load limit after them: [llength [electrical_nets $reports/eco_extracted_${last}_electrical.rpt]] nets"
+puts $channel "swaps of Vt on extracted wires $vt_swaps, of them $slew_swaps for slew"
+foreach label {before after} {
+  puts $channel "setup at slow extracted $label them: [string trim [exec cat $reports/eco_extracted_${label}_setup.rpt]]"
+  puts $channel "hold at fast extracted $label them: [string trim [exec cat $reports/eco_extracted_${label}_hold.rpt]]"
+  puts $channel "nets over their slew or load limit $label them: [llength [electrical_nets $reports/eco_extracted_${label}_electrical.rpt]]"
+}
 puts $channel "instances before [dict size $base_places], after [llength [$block getInsts]]"
 close $channel
 puts [exec cat $reports/eco_summary.rpt]
