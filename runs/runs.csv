@@ -60,3 +60,8 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 033-c,2026-12-21,"423d52c patch on 030-v2 (ECO stage, work tree)",eco (after repair),,,,,,,repair on every net: 189 buffers on 84 nets; legalizer 929 sites short; stopped
 033-d,2026-12-21,"423d52c patch on 030-v2 (ECO stage, work tree)",eco,-81.5 (global routes; base -81.5),-0.91,+1.5 (fast),,1 after the 600 s bound,,repair on the patch's nets only: 71 cells added; 0 moved; stage failed on the short
 033-e,2026-12-21,"423d52c patch on 030-v2 (ECO stage of f194e1d)",eco,-81.5 (global routes; base -81.5),-0.91,+1.5 (fast),,0,,one router round on the short's signal net; 71 cells added; 0 moved; stage passes
+034-base,2026-12-21,"363c96b (clean clone; make signoff)",signoff,+3.0,0,2.8,12 edges (after repair; 9 first),0,10948,release run: base to GDS in 42 min; whole sign-off OPEN with 27 passed; open ir (13.75% VDD 11.59% VSS); every own check passed; all figures equal to 032-v2; views built
+034-eco1,2026-12-21,"363c96b (ECO stage on 034-base; copy)",eco (early sign-off),-68.3,,,,0,,71 cells added; 0 moved; sign-off slack and electrical FAIL: 2 endpoints into head_op[0] and 2 slew pins (0.342 and 0.321 ns) on base nets that the router moved
+034-eco2,2026-12-21,"994c545 (ECO stage on 034-base; copy)",eco,-87.3 (extracted in the stage),,+2.5 (fast),,1 after two router rounds,,extracted repair sized new cells and buffered 4 nets (stage view -11.1 ps); its reroute left a short east of the merge macros; stage stopped
+034-eco3,2026-12-21,"87aa402 (extracted repair on 034-eco1's database; copy)",eco (trial),+0.7 (extracted in the stage),,+2.6 (fast),,0,,Vt swaps only: 16 cells (13 for setup; 3 drivers for slew); one slew net left; rerouting it cleared it but the router's mend round moved three other nets over the limit; not kept
+034-eco,2026-12-21,"87aa402 (ECO stage on 034-base; clean clone brought to 87aa402)",signoff,+6.4,0,2.8,,0,10956,ECO whole sign-off: FAIL with 27 passed; failed ir (13.75% VDD 11.59% VSS) and electrical (one slew pin 325.3 ps); both listed since 8397bf3; 71 cells added; 0 moved; 8 base cells swapped to another Vt; own scan; reset and target checks passed; views built
