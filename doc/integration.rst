@@ -114,7 +114,7 @@ Port budgets
 
 Budgets are counted from the mean clock arrival at the registers. The port
 registers beside the pins lie within 30 ps of it at the clock tree stage (run
-030), and every register on a port path within 50 ps at sign-off (run 032),
+030), and every register on a port path within 50 ps at sign-off (runs 032 and 034),
 the tracker's compare registers being the latest. Each input is driven as if by
 ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF. Minimum delays are 0 ps.
 
@@ -155,7 +155,7 @@ and VSS alternating like a checkerboard and centred on the die, each bump on
 the M9 straps under it (``signoff/iocu_power.toml``, written by
 ``scripts/power_sources.py``). The chip's bump map must give the block at
 least that: 10 bumps of each net over the block, each carrying about 22 mA.
-With it the drop is 13.75% on VDD and 11.59% on VSS (run 032), over the limit,
+With it the drop is 13.75% on VDD and 11.59% on VSS (runs 032 and 034), over the limit,
 worst at the merge macros in the centre band. The block is handed over with
 this open, and the chip should expect the grid to change in a later revision.
 
@@ -201,11 +201,12 @@ routed database (``flow/eco.tcl``), so pins, pin order, outline, macros,
 clock tree and power grid are the same in both. Either can be placed in the
 same chip floorplan, and the chip chooses one by the views that it takes:
 ``build/views/`` for the base and ``build/views/eco/`` for the ECO revision.
-The base revision's views (run 032) are built from the layout that sign-off
-judged. The ECO revision has no layout yet. Its patch is 61 cells on the
-routed base, but repairing its long wires takes it past the 300 cells that
-the ECO may add (run 031, design review E10), so its views cannot be built
-today, and a chip that needs the fallback must wait for a revised patch.
+Both revisions' views are built from the databases that sign-off judged in
+run 034. The base's final database was rebuilt from a clean clone, and the
+ECO revision's is that database with the 61 cells of the patch, 10 buffers
+on the patch's nets and 16 cells swapped to a faster Vt, with no base cell
+moved. The ECO revision has one slew miss of 5.3 ps at a base net that its
+router moved, which is listed as open, and it shares the base's IR drop.
 
 =====================  ======================================================
 item                   ECO revision
