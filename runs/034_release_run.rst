@@ -91,7 +91,11 @@ sign-off of ``signoff/iocu_eco.toml`` with the own checks::
     rebuilt, levels, faults, record
 
 The pending list had no rows for the ECO configuration when this ran. Both misses are now listed (8397bf3),
-and ``--only electrical,ir`` with that list is noted below. The own checks on the ECO's final netlist passed:
+and ``signoff run signoff/iocu_eco.toml --only electrical,ir`` on the same ECO database, with that list, gives::
+
+    OPEN  electrical   11 of 13 items passed, 1334 s
+    OPEN  ir           0 of 2 items passed, 1544 s
+    SIGNOFF PARTIAL iocu_eco (not signed off): 0 passed; open: ir, electrical; not run: ... The own checks on the ECO's final netlist passed:
 scan shift through 16 chains of 975 to 977 flops (15,610 with the two new flops), the four-state reset, and
 the targets. ``make views-eco`` built the ECO revision's views from its final database in a minute.
 
