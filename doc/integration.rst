@@ -191,7 +191,7 @@ estimate where it passes through a macro.
 Revisions
 ---------
 
-Two revisions are planned, built from one checkout. The base revision is the
+The unit comes in two revisions, built from one checkout. The base revision is the
 frozen RTL with the tracker's two ordering fixes (plan, Known ordering fault),
 laid out by ``make``. The ECO revision adds the wide-share fallback: a
 write hit whose presence shows three or more clusters invalidates them and
@@ -204,7 +204,7 @@ same chip floorplan, and the chip chooses one by the views that it takes:
 Both revisions' views are built from the databases that sign-off judged in
 run 034. The base's final database was rebuilt from a clean clone, and the
 ECO revision's is that database with the 61 cells of the patch, 10 buffers
-on the patch's nets and 16 cells swapped to a faster Vt, with no base cell
+on the nets that the patch drives or loads, and 16 cells swapped to a faster Vt, with no base cell
 moved. The ECO revision has one slew miss of 5.3 ps at a base net that its
 router moved, which is listed as open, and it shares the base's IR drop.
 

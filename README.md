@@ -9,14 +9,14 @@ credit-based update ports. The clusters report allocations, evictions and
 upgrades on four report channels, and a single tracker orders writes and
 reports in arrival order. The block is implemented flat in ASAP7 at 1.0 GHz,
 with 54,843 cells at synthesis and 17 SRAM macros (eight `fakeram7_256x256` for
-the filter and nine `fakeregfile_64x64` for the merge buffer). Two revisions
-are planned: the base revision, and the ECO revision with a wide-share fallback
-that one configuration bit enables.
+the filter and nine `fakeregfile_64x64` for the merge buffer). It comes in two
+revisions: the base revision, and the ECO revision with a wide-share fallback
+that one configuration bit enables, laid out as an ECO on the base's database.
 
 ![routed layout](runs/route.png)
 
 The picture and `runs/congestion.png` (the routing stage's first global route, 9 gcell edges over) are of the
-base layout that run 032 signed off.
+base layout that runs 032 and 034 signed off.
 
 ## Targets and results
 
@@ -29,33 +29,32 @@ fault and Room for the ECO; design review R20, R21 and E4). Timing and power
 figures that pass through the SRAMs rest on their typical-only views, with a
 10% derate, and are estimates.
 
-Base revision. The layout figures come from run 032, the whole sign-off
-(`make signoff-parts SIGNOFF_RECORD=1`) of the layout that the flow of commit
-a3f9bd3 builds from the RTL of d6e08dc (runs 030 and 032). That layout was
-built stage by stage in work trees, not by one `make` from a clean clone; a
-clean clone of 84c60c6 rebuilt its floorplan, scan and placement bit for bit
-in the CI dry run, and the later stages are those of a3f9bd3.
+Base revision. The layout figures come from run 034, one `make signoff
+SIGNOFF_RECORD=1` from a clean clone of 363c96b with an empty home folder,
+which built the RTL of d6e08dc with the flow of a3f9bd3 to GDS and ran the
+whole sign-off on it. Every sign-off figure equals that of run 032, the earlier sign-off of the
+same layout built stage by stage in work trees.
 
 | target (from the specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +3.0 ps at SS in `func`, +107.1 ps at TT, +155.9 ps at FF; `shift` +419 ps at SS | 032 at a3f9bd3, estimate (SRAM views) |
-| hold at SS and FF, 8 ps uncertainty | +28.6 ps at SS, +13.5 ps at TT, +2.8 ps at FF, both modes | 032 at a3f9bd3 |
-| port registers within 5% of the period (50 ps) of the mean clock arrival | 47.1 ps at SS, 36.8 ps at TT, 31.4 ps at FF (the tracker's compare registers behind their clock buffer); the registers beside the pins within 10.9 ps of the mean at the clock tree stage; tree skew 70.3 ps, mean insertion delay 332 ps at SS | 032 at a3f9bd3 |
+| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +3.0 ps at SS in `func`, +107.1 ps at TT, +155.9 ps at FF; `shift` +419 ps at SS | 034 at 363c96b, estimate (SRAM views) |
+| hold at SS and FF, 8 ps uncertainty | +28.6 ps at SS, +13.5 ps at TT, +2.8 ps at FF, both modes | 034 at 363c96b |
+| port registers within 5% of the period (50 ps) of the mean clock arrival | 47.1 ps at SS, 36.8 ps at TT, 31.4 ps at FF (the tracker's compare registers behind their clock buffer); the registers beside the pins within 10.9 ps of the mean at the clock tree stage; tree skew 70.3 ps, mean insertion delay 332 ps at SS | 034 at 363c96b |
 | throughput: one 64-byte line every two cycles | 2.00 cycles per line | sign-off bench at d6e08dc (`+test=workload`) |
 | last W beat to first update beat: at most 10 cycles | 8 cycles | sign-off bench at d6e08dc (`+test=latency`) |
 | tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,843 cells and 15,610 registers at synthesis (+4 ps by the layout estimate) | `make synth` at d6e08dc |
-| near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, 55.9%, long side 1.15 times the short | 032 at a3f9bd3 (own floorplan and target checks) |
-| SLVT at most 25% of cells | 7.3% (5,229 of 71,434 cells) | 032 at a3f9bd3 (own target check) |
-| 16 scan chains within 5% of each other | 975 and 976 flops (15,608), threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 032 at a3f9bd3 (own scan check) |
-| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 032 at a3f9bd3 (sign-off routing and grid) |
-| static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.75% on VDD, 11.59% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019, work tree after 418f2b8) | 032 at a3f9bd3, estimate (SRAM views) |
-| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 032 at a3f9bd3 |
-| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 9 gcell edges over at the first global route, 12 after repair, which detailed routing closes | 032 at a3f9bd3; 030 (v1, route stage of 911e355) |
-| power on the workload | 154.2 mW at TT, 133.8 mW of it in the SRAMs | 032 at a3f9bd3, estimate (SRAM views) |
-| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 032 at a3f9bd3 |
-| no control output unknown after reset | final netlist clean in the four-state simulation | 032 at a3f9bd3 (own reset check) |
-| coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 032 at a3f9bd3 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5 and 30 proved equal, 100 open | 032 at a3f9bd3, sign-off mutants at 7ae03d0; `make mutant-proofs` at 510bbb4 |
+| near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, 55.9%, long side 1.15 times the short | 034 at 363c96b (own floorplan and target checks) |
+| SLVT at most 25% of cells | 7.3% (5,229 of 71,434 cells) | 034 at 363c96b (own target check) |
+| 16 scan chains within 5% of each other | 975 and 976 flops (15,608), threaded leaf by leaf after the clock tree, a pattern through every chain of the final netlist intact | 034 at 363c96b (own scan check) |
+| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 034 at 363c96b (sign-off routing and grid) |
+| static IR drop within 3% per rail, 6 mW a filter SRAM, 1.5 mW a merge SRAM | 13.75% on VDD, 11.59% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019, work tree after 418f2b8) | 034 at 363c96b, estimate (SRAM views) |
+| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes; every port meets its buffer beside its pin | 034 at 363c96b |
+| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 9 gcell edges over at the first global route, 12 after repair, which detailed routing closes | 034 at 363c96b; 030 (v1, route stage of 911e355) |
+| power on the workload | 154.2 mW at TT, 133.8 mW of it in the SRAMs | 034 at 363c96b, estimate (SRAM views) |
+| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 034 at 363c96b |
+| no control output unknown after reset | final netlist clean in the four-state simulation | 034 at 363c96b (own reset check) |
+| coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 034 at 363c96b |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5 and 30 proved equal, 100 open | 034 at 363c96b; `make mutant-proofs` at 994c545 |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
 | ordering under random traffic | all of seeds 1 to 300 pass (seeds 78, 183 and 285 stopped on a deadlock before d6e08dc) | `bench-seeds` at d6e08dc |
 
@@ -70,64 +69,65 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 | throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
 | about 60 gates and two flops | 54,816 cells at synthesis against the base's 54,843; the patch is 60 cells on the synthesized base and 61 on the routed one, with the two flops, proved equal at all 21,055 compare points, none of them a merge buffer read enable (review E10) | the patch finder at 423d52c; 031 |
-| ECO on the routed database, at most 300 cells added or moved | not met: the patch's long wires read -612.7 ps at SS on the global routes (the base -81.2 ps on the same routes), and the repair needed 377 to 467 cells, after which the router left 751 to 967 violations in its bound. Open | 031 (on run 030's v1) |
-| sign-off of the ECO revision on the base's rebuilt database | not run: no ECO layout | 031 |
+| ECO on the routed database, at most 300 cells added or moved | 71 cells added (61 of the patch and 10 buffers), none moved; 16 cells swapped to a faster Vt on the extracted wires (13 for setup, 3 drivers for slew), no wire changed by the swaps; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 034 at 87aa402 |
+| setup and hold, both modes, SS, TT and FF | setup +6.4 ps at SS, +105.5 ps at TT, +157.1 ps at FF; hold +28.7 ps at SS, +13.5 ps at TT, +2.8 ps at FF | 034 at 87aa402, estimate (SRAM views) |
+| slew, capacitance and fanout | one pin over: `_095218_/B` at 325.3 ps against 320 ps at SS, a load of a base net that the ECO's router moved. Open | 034 at 87aa402 |
+| sign-off of the ECO revision on the base's rebuilt database | SIGNOFF FAIL with 27 checks passed (frozen, goals with 71 cells added and 0 moved, equivalence of the routed netlist with the patched synthesis, slack, clocks, routing, DRC, LVS, bench, coverage, mutants, power and the rest); ir and the slew pin failed; both are listed in `signoff/pending` since 8397bf3, with which `--only electrical,ir` reads OPEN on the same database | 034 at 87aa402 |
+| own checks on the ECO's final netlist | scan shift through 16 chains of 975 to 977 flops (the two new flops in two chains), four-state reset, targets: all pass | 034 at 87aa402 |
 
 ## Status
 
+The figures of release 1.0 come from run 034, a clean
+clone of 363c96b that built the base to GDS and ran sign-off on it with
+`make signoff`, and then, at 87aa402, which changes only the ECO stage, built
+the ECO on the base's database and ran sign-off on that. Neither revision reaches
+SIGNOFF PASS. The base is SIGNOFF OPEN with only ir open, and the ECO revision
+has the same IR drop and one slew pin open, both now listed. Since the items
+below stay open in `signoff/pending`, the release run of the sign-off command
+(`--release`), which allows nothing open, was not made.
+
 Closed:
 
-* The current RTL has a closed layout (runs 030 and 032). Merge data macro 6
-  faces east, so its registers no longer spill across it, hold repair on the
-  global routes no longer pads some 2,000 ends that meet hold, the tracker's
-  compare registers get one clock buffer against the derate on their long
-  input paths, and the stage after routing runs the router's own repair loop
-  on extracted wires. The whole sign-off of that layout (run 032) is SIGNOFF
-  OPEN with 27 checks passed and only ir open, every own check passes, and
-  its hand-off views (`make views`) were built from its final database.
-* Both ordering faults that random traffic showed are fixed in the tracker. A
-  victim's invalidate no longer passes an earlier report done or held message
-  of its line (6aab12c), and an evict looks up only once its invalidate can go
-  into the job queue in tracker order, which ends the deadlock of seeds 78,
-  183 and 285 (d6e08dc). All of seeds 1 to 300 pass, and the same-line test
-  has a directed case for the deadlock.
-* The ECO's patch no longer waits for the fallback decision in the merge
-  buffer's read enables (review E10, 423d52c): the patch is 60 cells on the
-  synthesized base, proved equal, and the ECO's design, bench and mutant
-  checks pass on the patched RTL.
+* The base rebuilds from a clean clone with one `make signoff`, with every
+  sign-off figure equal to run 032's, 27 checks passed and every own check
+  passing (run 034). Its hand-off views were built from that
+  database.
+* The ECO revision has a layout on the base's rebuilt database (run 034). The
+  stage places the patch's cells along their paths and repairs only the
+  patch's nets on the global routes (run 033). Since the global routes read
+  the base 85 ps late, it then extracts the routed wires and swaps Vt on the
+  cells that still miss, which changes no wire: the first ECO layout missed
+  setup by 68.3 ps into `head_op[0]` and slew on two pins, and the swaps
+  brought setup to +6.4 ps. The ECO revision's views were built from that
+  database.
+* Both ordering faults that random traffic showed are fixed in the tracker
+  (6aab12c, d6e08dc), and all of seeds 1 to 300 pass.
 * The grid is a mesh of M8 and M9 straps (doc/plan.rst, Power grid and IR
   drop). The drop fell from 33% (run 015) to 13.75% (run 032).
-* The surviving mutants have formal answers where a bench run cannot reach
-  them (doc/plan.rst, Mutants that the bench does not catch), and the ECO
-  revision's mutant 21 now has a directed test.
+* Surviving mutant 30 is proved equal by formal checks (510bbb4), as mutant 5
+  was before, and mutants 26 and 28 are caught by them (`make mutant-proofs`,
+  15 of 15 results as expected at 994c545).
 
 Open:
 
-* Static IR drop is 13.75% on VDD and 11.59% on VSS against 3% (run 032 at
-  a3f9bd3), after three attempts (runs 008,
-  018, 019). The merge macros' one-cut stacks and the M8 straps that stop at
-  the macro grids are the causes.
-* The ECO revision has no layout, views or sign-off (run 031). Its patch is
-  61 cells on the routed base, but the fallback decision adds logic behind the
-  bank compare and the tracker's set-wait decision, both already the base's
-  longest paths, spread over the die; repairing its wires takes it past the
-  300 cells that the ECO may add. The cure is to register the decision, which
-  changes the ECO's RTL patch. Its fallback also misses the latency and
-  throughput targets with the bit set (E1, E2).
+* Static IR drop is 13.75% on VDD and 11.59% on VSS against 3% in both
+  revisions (runs 032 and 034), after three attempts (runs 008, 018, 019).
+  The merge macros' one-cut stacks and the M8 straps that stop at the macro
+  grids are the causes.
+* In the ECO revision one pin misses slew by 5.3 ps (1.7%): a load of a base
+  net that the ECO's router moved through the crowded channel east of the
+  merge macros. Rerouting that net alone cleared it in a trial, but the
+  router's next round moved three other nets over the limit.
+* With the fallback bit set the ECO revision misses the latency and
+  throughput targets (design review E1, E2), so the bit must stay clear.
 * Surviving mutant 100 has no proof (doc/plan.rst, Mutant 100). The
   protocol models leave out three or four holders, clearing the enable in
   mid-traffic and parity errors (model/README.rst), and neither found the
   deadlock that d6e08dc fixed.
-* The layout of run 032 was not rebuilt by one `make signoff` from a clean
-  clone; that release run, which also builds the ECO, was not made.
 
-Release 1.0 is not made: the release run of the sign-off command allows
-nothing open, the base has ir open, and the ECO revision has no layout. The
-layout and sign-off figures above come from run 032 at commit a3f9bd3, the
-function figures from the commits named in the tables. The test command
-(`make ci`) passed from a clean clone of bc1045c with an empty home folder in
-17 minutes; the commits after it change only the README, the run table and
-the pending list.
+The test command (`make ci`) passed from a clean clone of 7e86ae7 with an
+empty home folder in 19 minutes; the commits after it change only the
+README, the integration notes and run 034's record.
 
 ## Sign-off
 
