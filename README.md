@@ -77,7 +77,8 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 ## Status
 
-The figures of release 1.0 come from run 034, a clean
+Release 1.0 is commit e3b81ef; the commits after it change only this
+README. The figures of release 1.0 come from run 034, a clean
 clone of 363c96b that built the base to GDS and ran sign-off on it with
 `make signoff`, and then, at 87aa402, which changes only the ECO stage, built
 the ECO on the base's database and ran sign-off on that. Neither revision reaches
