@@ -40,8 +40,8 @@ same layout built stage by stage in work trees.
 | 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +3.0 ps at SS in `func`, +107.1 ps at TT, +155.9 ps at FF; `shift` +419 ps at SS | 034 at 363c96b, estimate (SRAM views) |
 | hold at SS and FF, 8 ps uncertainty | +28.6 ps at SS, +13.5 ps at TT, +2.8 ps at FF, both modes | 034 at 363c96b |
 | port registers within 5% of the period (50 ps) of the mean clock arrival | 47.1 ps at SS, 36.8 ps at TT, 31.4 ps at FF (the tracker's compare registers behind their clock buffer); the registers beside the pins within 10.9 ps of the mean at the clock tree stage; tree skew 70.3 ps, mean insertion delay 332 ps at SS | 034 at 363c96b |
-| throughput: one 64-byte line every two cycles | 2.00 cycles per line | sign-off bench at d6e08dc (`+test=workload`) |
-| last W beat to first update beat: at most 10 cycles | 8 cycles | sign-off bench at d6e08dc (`+test=latency`) |
+| throughput: one 64-byte line every two cycles | 2.00 cycles per line | sign-off bench at d6e08dc (`+test=workload`); 034 at 363c96b |
+| last W beat to first update beat: at most 10 cycles | 8 cycles | sign-off bench at d6e08dc (`+test=latency`); 034 at 363c96b |
 | tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,843 cells and 15,610 registers at synthesis (+4 ps by the layout estimate) | `make synth` at d6e08dc |
 | near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, 55.9%, long side 1.15 times the short | 034 at 363c96b (own floorplan and target checks) |
 | SLVT at most 25% of cells | 7.3% (5,229 of 71,434 cells) | 034 at 363c96b (own target check) |
@@ -63,12 +63,12 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco` | sign-off bench of the ECO configuration at 423d52c and b8a38e1 |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | sign-off bench of the ECO configuration at b8a38e1 |
-| mutants of the patched RTL | 26 of 30 (from 25: the bursts test now puts a memory error in the eighth tracker entry), 19 of 20 in control logic | sign-off mutants of the ECO configuration at b8a38e1 |
-| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`) |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco` | sign-off bench of the ECO configuration at 423d52c and b8a38e1; 034 at 87aa402 |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | sign-off bench of the ECO configuration at b8a38e1; 034 at 87aa402 |
+| mutants of the patched RTL | 26 of 30 (from 25: the bursts test now puts a memory error in the eighth tracker entry), 19 of 20 in control logic; survivors 5, 26, 28, 30 and 100, the base's own, whose formal checks run on the base RTL only, not on the patched sources | sign-off mutants of the ECO configuration at b8a38e1; 034 at 87aa402 |
+| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`); 12 cycles again in 034 at 87aa402 |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
-| about 60 gates and two flops | 54,816 cells at synthesis against the base's 54,843; the patch is 60 cells on the synthesized base and 61 on the routed one, with the two flops, proved equal at all 21,055 compare points, none of them a merge buffer read enable (review E10) | the patch finder at 423d52c; 031 |
+| about 60 gates and two flops | 54,816 cells at synthesis against the base's 54,843; the patch is 60 cells on the synthesized base and 61 on the routed one, with the two flops, proved equal at all 21,055 compare points, none of them a merge buffer read enable (review E10) | the patch finder at 423d52c; 031; 034 at 87aa402 (61 cells, all 21,055 points) |
 | ECO on the routed database, at most 300 cells added or moved | 71 cells added (61 of the patch and 10 buffers), none moved; 16 cells swapped to a faster Vt on the extracted wires (13 for setup, 3 drivers for slew), no wire changed by the swaps; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 034 at 87aa402 |
 | setup and hold, both modes, SS, TT and FF | setup +6.4 ps at SS, +105.5 ps at TT, +157.1 ps at FF; hold +28.7 ps at SS, +13.5 ps at TT, +2.8 ps at FF | 034 at 87aa402, estimate (SRAM views) |
 | slew, capacitance and fanout | one pin over: `_095218_/B` at 325.3 ps against 320 ps at SS, a load of a base net that the ECO's router moved. Open | 034 at 87aa402 |
@@ -78,7 +78,7 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 ## Status
 
 Release 1.0 is commit e3b81ef; the commits after it change only this
-README. The figures of release 1.0 come from run 034, a clean
+README and the wording of the pending list's mutant row. The figures of release 1.0 come from run 034, a clean
 clone of 363c96b that built the base to GDS and ran sign-off on it with
 `make signoff`, and then, at 87aa402, which changes only the ECO stage, built
 the ECO on the base's database and ran sign-off on that. Neither revision reaches
@@ -121,7 +121,9 @@ Open:
   router's next round moved three other nets over the limit.
 * With the fallback bit set the ECO revision misses the latency and
   throughput targets (design review E1, E2), so the bit must stay clear.
-* Surviving mutant 100 has no proof (doc/plan.rst, Mutant 100). The
+* Surviving mutant 100 has no proof (doc/plan.rst, Mutant 100), and the
+  formal checks behind the other survivors run on the base RTL only, not on
+  the ECO revision's patched sources, which keep the same survivors. The
   protocol models leave out three or four holders, clearing the enable in
   mid-traffic and parity errors (model/README.rst), and neither found the
   deadlock that d6e08dc fixed.
