@@ -46,8 +46,7 @@ ci-layout: place
 ci-tests: place
 	python3 -m pytest -q tests
 
-# formal answers to the mutants that no bench run reaches, outside CI (about three minutes); mutant 30 is a
-# listed miss, so the target fails until it is proved
+# formal answers to the mutants that no bench run reaches, outside CI (about 15 minutes)
 .PHONY: mutant-proofs
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --out $(BUILD)/mutant_proofs

@@ -13,11 +13,15 @@ ECO_ROUTE_SECONDS ?= 600
 ECO_PATCHES  := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch eco/doc.patch)
 ECO_FOLDERS  := rtl tb model doc tests
 
-.PHONY: eco eco-source eco-synth eco-gds eco-equivalence
+.PHONY: eco eco-source eco-synth eco-gds eco-equivalence mutant-proofs-eco
 eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_NETLIST)
 eco-gds: $(ECO_LAYOUT)/final.gds
+
+# the formal answers to the surviving mutants, on the patched RTL
+mutant-proofs-eco: $(ECO_SRC)/design.json
+	python3 scripts/mutant_proofs.py --rtl-root $(ECO_SRC) --out $(ECO)/mutant_proofs
 
 # Like the layout stages, each ECO step runs again only when the checksum of its inputs changes.
 define eco_sum

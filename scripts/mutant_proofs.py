@@ -11,6 +11,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# RTL sources come from here, so that a patched copy of rtl/ can be checked with the same proofs
+RTL_ROOT = ROOT
 SLANG = "--unroll-limit 100000"
 
 # counter next values of two mutants of the carry chain, for bit 29 of one counter
@@ -223,7 +225,7 @@ def write_sources(proof, change, folder, enables):
             raise SystemExit(f"error: {path} is not a source of {proof['name']}")
     names = []
     for path in proof["sources"]:
-        with open(os.path.join(ROOT, path)) as handle:
+        with open(os.path.join(RTL_ROOT if path.startswith("rtl/") else ROOT, path)) as handle:
             original = handle.read()
         copies = [(path, original, False)]
         if mutant and mutant[0] == path:
@@ -329,7 +331,14 @@ def main():
     parser.add_argument("--out", default="build/mutant_proofs")
     parser.add_argument("--only", nargs="*", help="proof names")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool run")
+    parser.add_argument("--rtl-root", help="folder whose rtl/ holds the sources to check, the project's by default")
     args = parser.parse_args()
+    if args.rtl_root:
+        global RTL_ROOT
+        RTL_ROOT = os.path.abspath(args.rtl_root)
+        if not os.path.isdir(os.path.join(RTL_ROOT, "rtl")):
+            raise SystemExit(f"error: no rtl folder in {RTL_ROOT}")
+        print(f"RTL from {RTL_ROOT}")
 
     results = []
     for proof in PROOFS:

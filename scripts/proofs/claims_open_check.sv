@@ -78,6 +78,12 @@ module claims_open_check
   logic                            victim_found;
   logic [LINE_WIDTH-1:0]           victim_found_line;
 
+  // ports of the wide-share revision, left unconnected in the base
+  // The configuration bit is left free.
+  logic [ENTRIES-1:0]              lookup_wait;
+  logic                            wide_share;
+  logic                            decode_job_report;
+
   iocu_tracker #(.ENTRIES(ENTRIES)) u_tracker (
     .inbound_take (), .allocated_entry (), .merge_take (), .merge_free (), .merge_free_line (), .report_take (),
     .memory_push (), .victim_job (), .tracker_job (), .tracker_job_entry (), .tracker_job_op (),
