@@ -665,7 +665,10 @@ proc extract_routed {spef} {
   dict for {layer ohms} $cut_resistance {
     [$tech findLayer $layer] setResistance $ohms
   }
-  define_process_corner -ext_model_index 0 X
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   foreach corner {slow fast} {
@@ -768,6 +771,103 @@ if {[llength [$block getInsts]] != [dict size $masters_before]} {
 }
 puts "swaps of Vt on extracted wires: $vt_swaps, of them $slew_swaps for slew"
 report_extracted after
+
+# A net can stay over its limit on a route that the change lengthened: net14666 of run 034 grew from 114 to
+# 221 um around the change and read 337 ps at its far load with an SLVT driver. Its driver is then sized up in
+# place, into the filler and decaps on its right, to the first buffer or inverter of at least twice its drive,
+# and the nets at its pins are routed again. Rerouted alone, that net came back to 112 um; with a BUFx6f in
+# place of the BUFx3 it routed clean and met its limit in a trial on run 034's ECO database.
+proc wider_driver {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_(?:SL|L|R))$} $master unused kind drive suffix]} {
+    return ""
+  }
+  set choices {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {[regexp "^${kind}x(\\d+)\[a-z\]*_$suffix\$" [$candidate getName] unused size] && $size >= 2 * $drive} {
+        lappend choices [list [$candidate getWidth] [$candidate getName]]
+      }
+    }
+  }
+  return [lindex [lsort -integer -index 0 $choices] 0 1]
+}
+# the filler and decaps that a cell grown to WIDTH would cover, or NULL where logic is in the way
+proc sites_to_right {inst width} {
+  global tap_master
+  set box [$inst getBBox]
+  set right [expr {[$box xMin] + $width}]
+  set covered {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box yMin] == [$box yMin] && [$other_box xMin] < $right
+        && [$other_box xMax] > [$box xMin]} {
+      if {![physical $other] || [[$other getMaster] getName] eq $tap_master} {
+        return NULL
+      }
+      lappend covered $other
+    }
+  }
+  if {$right > [[[ord::get_db_block] getCoreArea] xMax]} {
+    return NULL
+  }
+  return $covered
+}
+set sized {}
+set sized_nets {}
+set slew_nets [electrical_nets $reports/eco_extracted_after_electrical.rpt]
+if {[llength $slew_nets] > 0} {
+  global_route -start_incremental -allow_congestion
+  unset_dont_use $critical_dont_use_cells
+  foreach name $slew_nets {
+    set driver [driver_of [find_net $name]]
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+      puts "slew on $name: no driver that may change"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [wider_driver $inst]
+    if {$master eq ""} {
+      puts "slew on $name: no larger buffer or inverter for [$inst getName] ([[$inst getMaster] getName])"
+      continue
+    }
+    set covered [sites_to_right $inst [[[ord::get_db] findMaster $master] getWidth]]
+    if {$covered eq "NULL"} {
+      puts "slew on $name: no free sites beside [$inst getName] for $master"
+      continue
+    }
+    foreach other $covered {
+      odb::dbInst_destroy $other
+      incr fill_removed
+    }
+    puts "slew on $name: [$inst getName] from [[$inst getMaster] getName] to $master"
+    replace_cell [$inst getName] $master
+    lappend sized [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"
+          && ![dict exists $clock_nets [$net getName]]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend sized_nets [$net getName]
+      }
+    }
+  }
+  set_dont_use $critical_dont_use_cells
+  if {[llength $sized] > 0} {
+    filler_placement -prefix ECO_FILLER_ [concat $decap_cells $filler_cells]
+    check_placement
+    global_connect
+  }
+  global_route -end_incremental {*}[incremental_route_options]
+  if {[llength $sized] > 0} {
+    detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
+      -output_drc $reports/eco_drc.rpt -verbose 1 {*}[route_time_options $route_seconds]
+    set drc_count [mend_routes [route_violations $reports/eco_drc.rpt]]
+    extract_routed $layout_dir/eco_route.spef
+  }
+}
+puts "drivers sized up for slew: [llength $sized], nets routed again: [join $sized_nets { }]"
+report_extracted sized
 
 # The wires are checked once more, since extraction can drop the router's patches, and mended where needed.
 check_routing $reports/eco_drc.rpt $bottom_signal_layer $top_signal
@@ -878,7 +978,8 @@ foreach corner {slow fast} {
   puts $channel "hold at $corner after: [string trim [exec cat $reports/eco_hold_$corner.rpt]]"
 }
 puts $channel "swaps of Vt on extracted wires $vt_swaps, of them $slew_swaps for slew"
-foreach label {before after} {
+puts $channel "drivers sized up for slew [llength $sized]: [join $sized { }]"
+foreach label {before after sized} {
   puts $channel "setup at slow extracted $label them: [string trim [exec cat $reports/eco_extracted_${label}_setup.rpt]]"
   puts $channel "hold at fast extracted $label them: [string trim [exec cat $reports/eco_extracted_${label}_hold.rpt]]"
   puts $channel "nets over their slew or load limit $label them: [llength [electrical_nets $reports/eco_extracted_${label}_electrical.rpt]]"
