@@ -13,7 +13,7 @@ ECO_ROUTE_SECONDS ?= 600
 ECO_PATCHES  := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch eco/doc.patch)
 ECO_FOLDERS  := rtl tb model doc tests
 
-.PHONY: eco eco-source eco-synth eco-gds eco-equivalence mutant-proofs-eco
+.PHONY: eco eco-source eco-synth eco-gds eco-equivalence mutant-proofs-eco eco-picture
 eco: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -94,6 +94,16 @@ $(ECO_LAYOUT)/final.def: $(ECO)/layout.sum
 	  || { tail -30 $(ECO_LAYOUT)/eco.log; mv -f $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/failed.def 2>/dev/null; exit 1; }
 
 $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/final.def
+
+# The picture needs the viewer's highlights, so the viewer runs off screen. The time bound ends it if the
+# script stops on an error and leaves the viewer open.
+eco-picture: $(ECO_LAYOUT)/eco.png
+
+$(ECO_LAYOUT)/eco.png: $(ECO_LAYOUT)/final.def flow/eco_picture.tcl flow/settings.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  PICTURE_RESIZED="$$(sed -n 's/^drivers sized up for slew [0-9]*: *//p' $(ECO_LAYOUT)/reports/eco_summary.rpt)" \
+	  timeout 600 $(OPENROAD) -gui -no_init -threads $(LAYOUT_THREADS) flow/eco_picture.tcl \
+	  > $(ECO_LAYOUT)/eco_picture.log 2>&1 || { tail -30 $(ECO_LAYOUT)/eco_picture.log; exit 1; }
 
 $(ECO)/gds.sum: $(ECO_LAYOUT)/final.def FORCE
 	$(call eco_sum,$@,$(ECO_LAYOUT)/final.def flow/gds.py)
