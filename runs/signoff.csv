@@ -18,7 +18,7 @@ iocu_eco,bench_cycles_per_line,2
 iocu_eco,bench_fallback_response_cycles,36
 iocu_eco,bench_update_latency_cycles,8
 iocu_eco,bench_update_latency_wide_cycles,12
-iocu_eco,cell_area_um2,10956.2
+iocu_eco,cell_area_um2,10956.3
 iocu_eco,core_area_um2,41314.7
 iocu_eco,die_area_um2,43093.9
 iocu_eco,excepted_endpoints,8
@@ -27,7 +27,7 @@ iocu_eco,hold_slack_ns,0.002756
 iocu_eco,max_delays_ns,0.5
 iocu_eco,period_ns,1
 iocu_eco,power_mw,154.223
-iocu_eco,setup_slack_ns,0.006369
+iocu_eco,setup_slack_ns,0.004422
 iocu_eco,synth_cells,54799
 iocu_eco,timed_endpoints,73290
-iocu_eco,wire_length_um,1.17477e+06
+iocu_eco,wire_length_um,1.17445e+06
