@@ -2,6 +2,7 @@
 """Formal checks behind the mutants that no bench run can catch, each run on the RTL and on its mutants."""
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -263,8 +264,8 @@ def sby_check(top, names, folder, settings, timeout, fact):
     select = "" if fact is None else f" -G FACT={fact}"
     name = "check" if fact is None or fact < 0 else f"fact{fact}"
     with open(os.path.join(folder, name + ".sby"), "w") as handle:
-        handle.write(f"[options]\nmode {settings['mode']}\ndepth {settings['depth']}\n\n[engines]\nsmtbmc yices\n\n"
-                     f"[script]\nread_slang --top {top}{select} {SLANG} {' '.join(names)}\n"
+        handle.write(f"[options]\nmode {settings['mode']}\ndepth {settings['depth']}\n\n"
+                     f"[engines]\n{settings['engine']}\n\n[script]\nread_slang --top {top}{select} {SLANG} {' '.join(names)}\n"
                      f"prep -top {top}\n{script}\n[files]\n{files}\n")
     status = run(["sby", "-f", "-d", os.path.join(folder, name), os.path.join(folder, name + ".sby")],
                  os.path.join(folder, name + ".log"), folder, timeout)
@@ -277,10 +278,10 @@ def sby_check(top, names, folder, settings, timeout, fact):
     return "undecided" if status is None else "error"
 
 
-def property_check(proof, change, folder, timeout, options):
-    """Proves the check's assertions, or each of its facts in a run of its own."""
+def property_check(proof, change, folder, timeout, options, jobs):
+    """Proves the check's assertions, or each of its facts in a run of its own, JOBS runs at a time."""
     names = write_sources(proof, change, os.path.join(folder, "src"), enables=True)
-    settings = {"depth": 6, "script": [], "mode": "prove"}
+    settings = {"depth": 6, "script": [], "mode": "prove", "engine": "smtbmc yices"}
     settings.update({key: value for key, value in proof.items() if key in settings})
     settings.update(options)
     if "facts" not in proof:
@@ -288,15 +289,15 @@ def property_check(proof, change, folder, timeout, options):
     # A bounded search for a failure asserts all facts in one run.
     if settings["mode"] == "bmc":
         return sby_check(proof["top"], names, folder, settings, timeout, -1)
-    verdicts = []
-    for fact in range(proof["facts"]):
-        verdicts.append(sby_check(proof["top"], names, folder, settings, timeout, fact))
-        if verdicts[-1] == "fail":
-            return "fail"
+    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+        verdicts = list(pool.map(lambda fact: sby_check(proof["top"], names, folder, settings, timeout, fact),
+                                 range(proof["facts"])))
+    if "fail" in verdicts:
+        return "fail"
     return "pass" if set(verdicts) == {"pass"} else "error" if "error" in verdicts else "undecided"
 
 
-def equivalence_check(proof, change, folder, timeout, options):
+def equivalence_check(proof, change, folder, timeout, options, jobs):
     gold = write_sources(proof, None, os.path.join(folder, "gold"), enables=True)
     gate = write_sources(proof, change, os.path.join(folder, "gate"), enables=True)
     top = proof["top"]
@@ -329,6 +330,7 @@ def main():
     parser.add_argument("--out", default="build/mutant_proofs")
     parser.add_argument("--only", nargs="*", help="proof names")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool run")
+    parser.add_argument("--jobs", type=int, default=3, help="fact runs at a time, each with up to two solvers")
     args = parser.parse_args()
 
     results = []
@@ -341,7 +343,7 @@ def main():
             os.makedirs(folder)
             start = time.time()
             check = property_check if proof["kind"] == "property" else equivalence_check
-            verdict = check(proof, change, folder, args.timeout, options[0] if options else {})
+            verdict = check(proof, change, folder, args.timeout, options[0] if options else {}, args.jobs)
             seconds = time.time() - start
             good = verdict == expected
             print(f"{'ok  ' if good else 'MISS'} {proof['name']:16} {label:64} {verdict:9} "
