@@ -959,10 +959,10 @@ mutant  change                       check                               result
                                      is equal while a claim closes
                                      only when one is open, and
                                      filter control keeps that rule
-100     the direct-write test of     none                                open
-        the inbound port ignores
-        that the head has sent all
-        its W beats
+100     the direct-write test of     a memory head that has passed on    proved equal
+        the inbound port ignores     its last beat never has the entry
+        that the head has sent all   of the inbound head piece, while
+        its W beats                  memory keeps AXI's response rules
 ======  ===========================  ==================================  ===============
 
 The counter mutants need about 2^29 events before they change a value,
@@ -1076,22 +1076,155 @@ reduced.
 Mutant 100
 ^^^^^^^^^^
 
-The mutant drops ``head_w_done`` from ``direct_open`` in the memory issue,
+The mutant drops ``head_w_done`` from ``direct_open`` in the memory issue
 and keeps it in the read-back request. Only the inbound port reads
-``direct_open``, to take a beat of a direct piece, and only when the
-memory head's entry equals that of the piece at the head of the inbound
-piece queue. Both queues are pushed in the same cycle, because
-``memory_push`` is the tracker's inbound take of a write. Once the memory
-head has sent its last W beat, its piece has left the inbound queue, so
-the inbound head is a later piece. The memory head has not started its AW
-(it would have advanced), so it has no write response, and its entry cannot
-retire and be taken again by that later piece. The entries therefore
-differ, and the beat is held as in the RTL. A proof needs the two queues
-kept in step and all live entries distinct across the tracker, the inbound
-port and the memory issue, an invariant of the same size as that of
-``claims_open``, and the same means (one run per fact, and counts kept
-from the events rather than matched against the queues) should carry it. It
-has not been written, and the mutant stays open.
+``direct_open``, to take a beat of a direct piece, and only together with
+the test that the memory head's entry is that of the piece at the head of
+the inbound piece queue (``direct_entry == beat_entry``). The mutant can
+therefore act only in a cycle in which the memory head has passed on its
+last beat and the inbound head piece has the same entry. The check
+``direct_entry`` proves that the RTL never reaches such a cycle. In every
+state that the RTL reaches, the mutant then gives the same outputs and the
+same next state, so from the reset on the two run alike, cycle by cycle.
+
+The argument goes as follows. Both queues are pushed in the same cycle by
+the tracker's ``allocate_write``, with the allocated entry. A direct piece
+leaves the inbound queue with its last beat, in the cycle in which the
+memory head passes that beat on, and a read-back piece leaves the memory
+queue only once its data is in the merge buffer. So the inbound queue
+always holds the last pieces of the memory queue, and once the memory head
+has passed on its last beat, the inbound head is a later piece. The entries
+in the memory queue are open writes and differ from each other, because an
+entry is allocated only while it is free and a write in the memory queue
+cannot retire.
+
+That last step needs more care than it first seems. The memory head may
+send its write address before its beats, and the tracker retires a write
+on its memory response alone, without looking at its data. A memory that
+answered the head's write before its last beat would retire the head's
+entry while the piece is still in both queues, and the entry could then be
+allocated to a later piece. AXI forbids such an answer, and the check
+assumes two rules that AXI implies, both at the memory pins:
+
+* a write response comes only for an ID with an unanswered write;
+* while the newest write address still lacks its last data beat, a
+  response of its ID needs a second unanswered write of that ID, because
+  each ID answers in address order.
+
+The check counts both at the pins from the reset, so memory is taken to be
+reset with the unit.
+
+Pieces of one line share an ID, and the tracker matches a response to the
+oldest write of its ID by counting (``id_count`` and ``responses_ahead``),
+so the check also proves these counts. They have four bits, which is enough
+only because memory IDs stay below 12, and that needs the chains, because a
+new entry takes the ID of the youngest entry of its line.
+
+The check joins the tracker, the inbound port and the memory issue as the
+unit does, with the unit's 12 tracker entries. Every other input is free
+and ``scan_en`` is held at 0. The following signals are also left free,
+because they only choose, hold back or time a take, a lookup, a retire or a
+beat:
+
+============  ==============================================================
+unit          signals left free
+============  ==============================================================
+tracker       ``claim_limit``, ``retire_upper``, ``lookup_done``,
+              ``message_pending``, ``inv_pending``, ``victim_blocked``,
+              ``victim_waiting``, ``victim_after``, ``chain_blocked``,
+              ``held_count``, ``held_before``, ``victim_clear``
+inbound port  the request at the head of the address port (``head_valid``,
+              ``head_last``, ``head_line_next``, ``head_write``,
+              ``head_lookup``, ``head_direct``, ``head_slot``),
+              ``piece_first``, ``queue_full``, ``queue_valid``,
+              ``w_count``, ``burst_write``, ``burst_direct``,
+              ``beat_piece_first``, ``beat_piece_last``
+memory issue  ``entry_memory_hold`` from the tracker
+============  ==============================================================
+
+A free signal can take in each cycle the value that the design would give
+it, so every run of the unit is also a run of the check. In the inbound
+port this lets a piece end on any beat and lets a burst pass its beats as
+direct or not, whatever its pieces were queued as, which the proof does not
+need to rule out. The piece-full test stays, so a piece is still taken only
+with room.
+
+The check proves 102 facts, many of them one for each entry, memory queue
+slot or ID:
+
+=====================  =====================================================
+facts                  what holds in every cycle after a reset
+=====================  =====================================================
+free entry (1)         the registered free entry is one-hot or empty and
+                       never valid, ``room`` shows it, only valid entries
+                       retire, a valid write has no report or victim settle
+                       bit, and other kinds have sent no write address
+request order (1)      the chosen source and each waiting request are
+                       one-hot, so an inbound piece is taken only with room
+chains (37)            memory IDs of valid entries are below 12, a line has
+                       one tail at most, a predecessor is an older valid
+                       entry of the same line, and each entry's age counts
+                       the valid entries allocated before it
+memory queue (16)      count, pointers and the head's copy agree, the
+                       pointers follow the pushes modulo 24, the head has
+                       not both sent its address and passed on its last
+                       beat, the beat queue agrees with its count, and the
+                       live slots hold different entries, exactly the set
+                       that the pushes and advances leave
+open writes (2)        the entries in the memory queue are valid writes
+                       without a response, only the head may have sent its
+                       address, and an address on its way names a valid
+                       write that has not sent one before
+response counts (38)   ``id_count`` is the number of unanswered writes at
+                       the pins less those on their way and at most the
+                       outstanding entries of the ID, each outstanding entry
+                       waits for fewer responses than that, no two of one ID
+                       wait for the same number, and the response match
+                       agrees with the entries' IDs
+newest write (3)       the beat queue and the head account for the write
+                       addresses still ahead of their last beat, the newest
+                       address has the head's ID, and a head that has sent
+                       its address waits for every other write of its ID and
+                       gets no response
+piece queue (3)        count and pointers agree, the piece queue holds the
+                       last pieces of the memory queue and no longer the
+                       head once it has passed on its last beat, a piece
+                       has the same entry in both queues, and no queued
+                       piece has its data done
+goal (1)               a memory head that has passed on its last beat does
+                       not have the entry of the inbound head piece
+=====================  =====================================================
+
+Each fact is proved by k-induction of depth 1 in a run of its own. A run
+assumes in the cycle before only the facts that its fact rests on, as
+listed in the check, which keeps the rest of the logic out of the solver's
+way, and the facts that range over all entries are split by entry, slot or
+ID. Yices had not finished a chain fact after six minutes, where Z3 needs
+seconds, while Z3 is the slower one on the response counts (about 100
+seconds against 20). So the check gives the 25 chain facts of memory IDs,
+tails and predecessors to Z3 and the rest to Yices. The script runs three
+fact runs at a time (``--jobs``), and the 102 runs take about 18 minutes.
+
+A bounded search of 10 cycles over all facts at once finds each of three
+changes that the check must reject:
+
+================================  ====  =====================================
+change                            step  fact that fails first
+================================  ====  =====================================
+a write entry retires without     5     a write address on its way names an
+its memory response                     entry that has retired
+the memory queue takes direct     3     the memory queue against the pushes,
+pieces only                             and the piece queue against it
+memory may answer a write before  6     the head that has sent its address
+its last beat                           gets a response
+================================  ====  =====================================
+
+The last row shows that the proof needs the AXI rules. Without them the
+head's entry can retire while its beats are still on their way, the RTL
+itself loses track of the piece, and we have not shown whether the mutant
+could then change an output. So mutant 100 is proved unable to change any
+output for a memory that keeps AXI's write response rules, in functional
+mode, from the first reset on, with no parameter reduced.
 
 The equivalence checks start both designs from all zeros, as the sign-off
 proofs do. They take every clock gate as a load enable of the registers

@@ -35,6 +35,8 @@ CLAIM_POP = "assign claim_pop  = claim_done || allocate_victim;"
 CLAIM_NUMBER = "claim_numbers[claim_tail] <= allocation_number;"
 CLAIM_DONE = "claim_done   <= report_lookup && claims && !back_invalidate;"
 CLAIMS_OPEN = "always_comb if (age != 2'd0) assume (!cut_claim_pop || u_gold.claim_count != '0);"
+WRITE_READY = "((write_settled[index] && (memory_done[index] || response_now[index]))"
+OLDER_RESPONSE = "    assume (unanswered[mem_bid] >= 5'd2);"
 
 PROOFS = [
     {
@@ -158,6 +160,37 @@ PROOFS = [
         ],
     },
     {
+        "name": "direct_entry",
+        "kind": "property",
+        "top": "direct_entry_check",
+        "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_tracker.sv", "rtl/iocu_report_intake.sv", "rtl/iocu_inbound.sv",
+                    "rtl/iocu_memory_issue.sv", "scripts/proofs/direct_entry_check.sv"],
+        "depth": 1,
+        "facts": 102,
+        # Yices takes minutes over the chains of lines, which Z3 proves in seconds, and Z3 is the slower on the rest.
+        "engine": lambda fact: "smtbmc z3" if 2 <= fact < 27 else "smtbmc yices",
+        # These signals only choose, hold back or time a request, a beat or a retire, so they are left free.
+        "script": ["flatten"] + [f"cutpoint w:u_tracker.{name}" for name in (
+            "claim_limit", "retire_upper", "lookup_done", "message_pending", "inv_pending", "victim_blocked",
+            "victim_waiting", "victim_after", "chain_blocked", "held_count", "held_before", "victim_clear")]
+                  + [f"cutpoint w:u_inbound.{name}" for name in (
+            "head_valid", "head_last", "head_line_next", "head_write", "head_lookup", "head_direct", "head_slot",
+            "piece_first", "queue_full", "queue_valid", "w_count", "burst_write", "burst_direct", "beat_piece_first",
+            "beat_piece_last")]
+                  + ["cutpoint w:entry_memory_hold", "setundef -undriven -anyseq", "opt_clean"],
+        "variants": [
+            ("rtl", None, "pass"),
+            ("a write entry retires without its memory response",
+             ("rtl/iocu_tracker.sv", WRITE_READY, "(write_settled[index]"), "fail", {"mode": "bmc", "depth": 10}),
+            ("the memory queue takes direct pieces only",
+             ("scripts/proofs/direct_entry_check.sv", ".push (memory_push)", ".push (memory_push && head_direct)"),
+             "fail", {"mode": "bmc", "depth": 10}),
+            ("memory may answer a write before its last beat",
+             ("scripts/proofs/direct_entry_check.sv", OLDER_RESPONSE, "    assume (1'b1);"),
+             "fail", {"mode": "bmc", "depth": 10}),
+        ],
+    },
+    {
         "name": "piece_full",
         "kind": "equivalence",
         "top": "inbound_taken",
@@ -263,9 +296,11 @@ def sby_check(top, names, folder, settings, timeout, fact):
     script = "".join(f"{command}\n" for command in settings["script"])
     select = "" if fact is None else f" -G FACT={fact}"
     name = "check" if fact is None or fact < 0 else f"fact{fact}"
+    engine = settings["engine"](fact) if callable(settings["engine"]) else settings["engine"]
     with open(os.path.join(folder, name + ".sby"), "w") as handle:
         handle.write(f"[options]\nmode {settings['mode']}\ndepth {settings['depth']}\n\n"
-                     f"[engines]\n{settings['engine']}\n\n[script]\nread_slang --top {top}{select} {SLANG} {' '.join(names)}\n"
+                     f"[engines]\n{engine}\n\n"
+                     f"[script]\nread_slang --top {top}{select} {SLANG} {' '.join(names)}\n"
                      f"prep -top {top}\n{script}\n[files]\n{files}\n")
     status = run(["sby", "-f", "-d", os.path.join(folder, name), os.path.join(folder, name + ".sby")],
                  os.path.join(folder, name + ".log"), folder, timeout)
