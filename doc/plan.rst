@@ -935,10 +935,10 @@ over all modules and 19 of 20 in control logic, and five survive (5, 26, 28,
 30 and 100). None of them shows in a run of a few seconds, and the bench
 drives only the unit's ports, so it cannot preset a counter near its carry.
 We answer them with formal checks instead, which ``python3
-scripts/mutant_proofs.py`` runs with Yosys, SymbiYosys and ABC in about
-16 minutes. Each check that passes on the RTL is also run on a change
-that it must reject, and the script fails when any result differs from the
-expected one. A check that runs out of time or stops on an error counts as
+scripts/mutant_proofs.py`` runs with Yosys, SymbiYosys (on Yices and Z3)
+and ABC in about 24 minutes. Each check that passes on the RTL is also run
+on a change that it must reject, and the script fails when any result
+differs from the expected one. A check that runs out of time or stops on an error counts as
 not passed.
 
 ======  ===========================  ==================================  ===============
@@ -1203,7 +1203,8 @@ ID. Yices had not finished a chain fact after six minutes, where Z3 needs
 seconds, while Z3 is the slower one on the response counts (about 100
 seconds against 20). So the check gives the 25 chain facts of memory IDs,
 tails and predecessors to Z3 and the rest to Yices. The script runs three
-fact runs at a time (``--jobs``), and the 102 runs take about 18 minutes.
+fact runs at a time (``--jobs``), and the 102 runs take about 14 minutes,
+none of them longer than 140 seconds.
 
 A bounded search of 10 cycles over all facts at once finds each of three
 changes that the check must reject:
