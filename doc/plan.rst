@@ -939,7 +939,9 @@ scripts/mutant_proofs.py`` runs with Yosys, SymbiYosys (on Yices and Z3)
 and ABC in about 24 minutes. Each check that passes on the RTL is also run
 on a change that it must reject, and the script fails when any result
 differs from the expected one. A check that runs out of time or stops on an error counts as
-not passed.
+not passed. The ECO revision keeps the same five survivors, and ``make
+mutant-proofs-eco`` runs the same checks on its patched RTL, where the new
+configuration bit WIDE_SHARE is left free.
 
 ======  ===========================  ==================================  ===============
 mutant  change                       check                               result

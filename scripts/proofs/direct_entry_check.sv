@@ -134,6 +134,11 @@ module direct_entry_check
   logic                                  mem_wlast;
   logic                                  mem_bready;
 
+  // ports of the wide-share revision, left unconnected in the base
+  // The configuration bit is left free.
+  logic [ENTRIES-1:0]                    lookup_wait;
+  logic                                  wide_share;
+
   iocu_tracker #(.ENTRIES(ENTRIES)) u_tracker (
     .inbound_valid (head_valid), .inbound_line_next (head_line_next), .inbound_last (head_last),
     .inbound_write (head_write), .inbound_lookup (head_lookup), .inbound_slot (head_slot),
