@@ -46,7 +46,7 @@ ci-layout: place
 ci-tests: place
 	python3 -m pytest -q tests
 
-# formal answers to the mutants that no bench run reaches, outside CI (about 15 minutes)
+# formal answers to the mutants that no bench run reaches, outside CI (about 25 minutes)
 .PHONY: mutant-proofs
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --out $(BUILD)/mutant_proofs

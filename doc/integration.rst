@@ -201,12 +201,13 @@ routed database (``flow/eco.tcl``), so pins, pin order, outline, macros,
 clock tree and power grid are the same in both. Either can be placed in the
 same chip floorplan, and the chip chooses one by the views that it takes:
 ``build/views/`` for the base and ``build/views/eco/`` for the ECO revision.
-Both revisions' views are built from the databases that sign-off judged in
-run 034. The base's final database was rebuilt from a clean clone, and the
-ECO revision's is that database with the 61 cells of the patch, 10 buffers
-on the nets that the patch drives or loads, and 16 cells swapped to a faster Vt, with no base cell
-moved. The ECO revision has one slew miss of 5.3 ps at a base net that its
-router moved, which is listed as open, and it shares the base's IR drop.
+Both revisions' views are built from the databases that sign-off judged,
+the base's in run 034 and the ECO revision's in run 035. The base's final
+database was rebuilt from a clean clone, and the ECO revision's is that
+database with the 61 cells of the patch, 10 buffers on the nets that the
+patch drives or loads, 16 cells swapped to a faster Vt and one base buffer
+sized up in place, with no base cell moved. Both revisions meet every
+sign-off limit but the IR drop, which they share.
 
 =====================  ======================================================
 item                   ECO revision
