@@ -295,7 +295,9 @@ def write_sources(proof, change, folder, enables):
 
 def sby_check(top, names, folder, settings, timeout, fact):
     files = "\n".join(os.path.join(folder, "src", name) for name in names)
-    script = "".join(f"{command}\n" for command in settings["script"])
+    # A cutpoint that matches nothing would leave its signal bound without a word, so each must match.
+    script = "".join((f"select -assert-any {command.split(None, 1)[1]}\n" if command.startswith("cutpoint ") else "")
+                     + f"{command}\n" for command in settings["script"])
     select = "" if fact is None else f" -G FACT={fact}"
     name = "check" if fact is None or fact < 0 else f"fact{fact}"
     engine = settings["engine"](fact) if callable(settings["engine"]) else settings["engine"]
