@@ -16,7 +16,8 @@ that one configuration bit enables, laid out as an ECO on the base's database.
 ![routed layout](runs/route.png)
 
 The picture and `runs/congestion.png` (the routing stage's first global route, 9 gcell edges over) are of the
-base layout that runs 032 and 034 signed off.
+base layout that runs 032 and 034 signed off. `runs/eco.png` shows the ECO revision's 71 added cells and its
+one resized base cell over the macros (run 035).
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ same layout built stage by stage in work trees.
 | routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 034 at 363c96b |
 | no control output unknown after reset | final netlist clean in the four-state simulation | 034 at 363c96b (own reset check) |
 | coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 034 at 363c96b |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5 and 30 proved equal, 100 open | 034 at 363c96b; `make mutant-proofs` at 994c545 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5, 30 and 100 proved unable to change an output (100 behind a memory that keeps AXI's write response rules) | 034 at 363c96b; `make mutant-proofs` at 81cfde6 |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
 | ordering under random traffic | all of seeds 1 to 300 pass (seeds 78, 183 and 285 stopped on a deadlock before d6e08dc) | `bench-seeds` at d6e08dc |
 
@@ -63,28 +64,32 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco` | sign-off bench of the ECO configuration at 423d52c and b8a38e1; 034 at 87aa402 |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | sign-off bench of the ECO configuration at b8a38e1; 034 at 87aa402 |
-| mutants of the patched RTL | 26 of 30 (from 25: the bursts test now puts a memory error in the eighth tracker entry), 19 of 20 in control logic; survivors 5, 26, 28, 30 and 100, the base's own, whose formal checks run on the base RTL only, not on the patched sources | sign-off mutants of the ECO configuration at b8a38e1; 034 at 87aa402 |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco` | sign-off bench of the ECO configuration at 423d52c and b8a38e1; 034 at 87aa402; 035 at ec80829 |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | sign-off bench of the ECO configuration at b8a38e1; 034 at 87aa402; 035 at ec80829 |
+| mutants of the patched RTL | 26 of 30 (from 25: the bursts test now puts a memory error in the eighth tracker entry), 19 of 20 in control logic; survivors 5, 26, 28, 30 and 100, the base's own; the same formal checks on the patched RTL catch 26 and 28 and prove 5, 30 and 100 unable to change an output | sign-off mutants of the ECO configuration at b8a38e1; 034 at 87aa402; 035 at ec80829; `make mutant-proofs-eco` at 81cfde6 |
 | throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`); 12 cycles again in 034 at 87aa402 |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
 | about 60 gates and two flops | 54,816 cells at synthesis against the base's 54,843; the patch is 60 cells on the synthesized base and 61 on the routed one, with the two flops, proved equal at all 21,055 compare points, none of them a merge buffer read enable (review E10) | the patch finder at 423d52c; 031; 034 at 87aa402 (61 cells, all 21,055 points) |
-| ECO on the routed database, at most 300 cells added or moved | 71 cells added (61 of the patch and 10 buffers), none moved; 16 cells swapped to a faster Vt on the extracted wires (13 for setup, 3 drivers for slew), no wire changed by the swaps; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 034 at 87aa402 |
-| setup and hold, both modes, SS, TT and FF | setup +6.4 ps at SS, +105.5 ps at TT, +157.1 ps at FF; hold +28.7 ps at SS, +13.5 ps at TT, +2.8 ps at FF | 034 at 87aa402, estimate (SRAM views) |
-| slew, capacitance and fanout | one pin over: `_095218_/B` at 325.3 ps against 320 ps at SS, a load of a base net that the ECO's router moved. Open | 034 at 87aa402 |
-| sign-off of the ECO revision on the base's rebuilt database | SIGNOFF FAIL with 27 checks passed (frozen, goals with 71 cells added and 0 moved, equivalence of the routed netlist with the patched synthesis, slack, clocks, routing, DRC, LVS, bench, coverage, mutants, power and the rest); ir and the slew pin failed; both are listed in `signoff/pending` since 8397bf3, with which `--only electrical,ir` reads OPEN on the same database | 034 at 87aa402 |
-| own checks on the ECO's final netlist | scan shift through 16 chains of 975 to 977 flops (the two new flops in two chains), four-state reset, targets: all pass | 034 at 87aa402 |
+| ECO on the routed database, at most 300 cells added or moved | 71 cells added (61 of the patch and 10 buffers), none moved; on the extracted wires 16 cells swapped to a faster Vt (13 for setup, 3 drivers for slew) and the driver of the one net still over its slew limit sized up in place from BUFx3 to BUFx6f, with its two nets rerouted; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 035 at ec80829 |
+| setup and hold, both modes, SS, TT and FF | setup +4.4 ps at SS, +107.6 ps at TT, +156.6 ps at FF; hold +28.7 ps at SS, +13.5 ps at TT, +2.8 ps at FF | 035 at ec80829, estimate (SRAM views) |
+| slew, capacitance and fanout | met at every corner in both modes (worst slew 298.3 ps at SS); run 034 had one pin at 325.3 ps on a base net that the ECO's router had moved | 035 at ec80829 |
+| sign-off of the ECO revision on the base's rebuilt database | SIGNOFF OPEN with 27 checks passed (frozen, goals with 71 cells added and 0 moved, equivalence of the routed netlist with the patched synthesis, slack, electrical, clocks, routing, DRC, LVS, bench, coverage, mutants, power and the rest); only ir open, listed | 035 at ec80829 (lock passed on the same tree with `--only lock`) |
+| own checks on the ECO's final netlist | scan shift through 16 chains of 975 to 977 flops (the two new flops in two chains), four-state reset, targets: all pass | 035 at ec80829 |
 
 ## Status
 
-Release 1.0 is commit e3b81ef; the commits after it change only this
-README and the wording of the pending list's mutant row. The figures of release 1.0 come from run 034, a clean
-clone of 363c96b that built the base to GDS and ran sign-off on it with
-`make signoff`, and then, at 87aa402, which changes only the ECO stage, built
-the ECO on the base's database and ran sign-off on that. Neither revision reaches
-SIGNOFF PASS. The base is SIGNOFF OPEN with only ir open, and the ECO revision
-has the same IR drop and one slew pin open, both now listed. Since the items
-below stay open in `signoff/pending`, the release run of the sign-off command
+Release 1.0 is commit e3b81ef, with the figures of run 034: a clean clone of
+363c96b that built the base to GDS and ran sign-off on it with `make
+signoff`, and then, at 87aa402, built the ECO on the base's database and ran
+sign-off on that. Since then the ECO stage sizes up the driver of a net that
+stays over its slew limit (ec80829), and run 035 built the ECO revision with
+it on run 034's base database. The ECO revision's figures and views now come
+from run 035. The formal checks behind the surviving mutants now cover
+mutant 100 and run on the ECO revision's patched RTL as well.
+
+Neither revision reaches SIGNOFF PASS. Both are SIGNOFF OPEN with only ir
+open (runs 034 and 035), and every own check passes on both. Since ir stays
+open in `signoff/pending`, the release run of the sign-off command
 (`--release`), which allows nothing open, was not made.
 
 Closed:
@@ -93,44 +98,47 @@ Closed:
   sign-off figure equal to run 032's, 27 checks passed and every own check
   passing (run 034). Its hand-off views were built from that
   database.
-* The ECO revision has a layout on the base's rebuilt database (run 034). The
-  stage places the patch's cells along their paths and repairs only the
-  patch's nets on the global routes (run 033). Since the global routes read
-  the base 85 ps late, it then extracts the routed wires and swaps Vt on the
+* The ECO revision has a layout on the base's rebuilt database. The stage
+  places the patch's cells along their paths and repairs only the patch's
+  nets on the global routes (run 033). Since the global routes read the
+  base 85 ps late, it then extracts the routed wires and swaps Vt on the
   cells that still miss, which changes no wire: the first ECO layout missed
   setup by 68.3 ps into `head_op[0]` and slew on two pins, and the swaps
-  brought setup to +6.4 ps. The ECO revision's views were built from that
-  database.
+  brought setup to +6.4 ps (run 034). One slew pin stayed 5.3 ps over, a
+  load of a base net that the ECO's router had moved from 114 to 221 um.
+  Its driver is now sized up in place from BUFx3 to BUFx6f, into the decap
+  beside it, and its nets are routed again, so the net is back to 112 um
+  and no pin is over (run 035). The ECO revision's views were rebuilt from
+  that database.
 * Both ordering faults that random traffic showed are fixed in the tracker
   (6aab12c, d6e08dc), and all of seeds 1 to 300 pass.
 * The grid is a mesh of M8 and M9 straps (doc/plan.rst, Power grid and IR
   drop). The drop fell from 33% (run 015) to 13.75% (run 032).
-* Surviving mutant 30 is proved equal by formal checks (510bbb4), as mutant 5
-  was before, and mutants 26 and 28 are caught by them (`make mutant-proofs`,
-  15 of 15 results as expected at 994c545).
+* Every surviving mutant is answered by a formal check (doc/plan.rst,
+  Mutants that the bench does not catch): 26 and 28 are caught, and 5, 30
+  and 100 are proved unable to change an output. The proof for mutant 100
+  holds for a memory that keeps AXI's write response rules (a response only
+  for an unanswered write, and not before the write's last beat), which the
+  check assumes at the memory pins. `make mutant-proofs` and `make
+  mutant-proofs-eco` run the same 19 checks on the base RTL and on the ECO
+  revision's patched RTL, each with its expected result.
 
 Open:
 
 * Static IR drop is 13.75% on VDD and 11.59% on VSS against 3% in both
-  revisions (runs 032 and 034), after three attempts (runs 008, 018, 019).
-  The merge macros' one-cut stacks and the M8 straps that stop at the macro
-  grids are the causes.
-* In the ECO revision one pin misses slew by 5.3 ps (1.7%): a load of a base
-  net that the ECO's router moved through the crowded channel east of the
-  merge macros. Rerouting that net alone cleared it in a trial, but the
-  router's next round moved three other nets over the limit.
+  revisions (runs 032, 034 and 035), after three attempts (runs 008, 018,
+  019). The merge macros' one-cut stacks and the M8 straps that stop at the
+  macro grids are the causes.
 * With the fallback bit set the ECO revision misses the latency and
   throughput targets (design review E1, E2), so the bit must stay clear.
-* Surviving mutant 100 has no proof (doc/plan.rst, Mutant 100), and the
-  formal checks behind the other survivors run on the base RTL only, not on
-  the ECO revision's patched sources, which keep the same survivors. The
-  protocol models leave out three or four holders, clearing the enable in
-  mid-traffic and parity errors (model/README.rst), and neither found the
+* The protocol models leave out three or four holders, clearing the enable
+  in mid-traffic and parity errors (model/README.rst), and neither found the
   deadlock that d6e08dc fixed.
+* Whether mutant 100 can change an output behind a memory that breaks AXI's
+  write response rules is not known.
 
-The test command (`make ci`) passed from a clean clone of 7e86ae7 with an
-empty home folder in 19 minutes; the commits after it change only the
-README, the integration notes and run 034's record.
+`make mutant-proofs` and `make mutant-proofs-eco` gave 19 of 19 results as
+expected at 81cfde6, in 28 minutes each with the two side by side.
 
 ## Sign-off
 
@@ -153,7 +161,7 @@ targets that the command does not measure:
 | clock | port registers of every edge within 30 ps of the mean arrival, skew and insertion delay, from the clock tree stage | `check-clock` |
 | feed points | the committed feed points are those of the built grid | `check-power-sources` |
 | random seeds | random traffic over 300 seeds beyond the bench list's two | `make -f tb/Makefile.inc bench-seeds` |
-| surviving mutants | formal checks behind the mutants that no bench run reaches | `make mutant-proofs` |
+| surviving mutants | formal checks behind the mutants that no bench run reaches, on the base RTL and on the ECO revision's patched RTL | `make mutant-proofs`, `make mutant-proofs-eco` |
 
 Each own check has a pytest case, or a run on a mutation, that shows it
 failing on a bad input.
@@ -179,7 +187,7 @@ failing on a bad input.
 
 The project needs the installed `signoff` command, the four in-house tools
 named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys with
-SymbiYosys (for `make mutant-proofs`), rumur (for `make model`), Python 3 with
+SymbiYosys, Yices and Z3 (for `make mutant-proofs`), rumur (for `make model`), Python 3 with
 pytest and python-sat (the ECO's patch finder), and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 `build/` may be a link to a cache folder.
 
@@ -194,5 +202,6 @@ pytest and python-sat (the ECO's patch finder), and the ASAP7 platform of OpenRO
 | `make congestion` | the congestion map of the routing stage's global route |
 | `make equivalence`, `make equivalence-layout`, `make eco-equivalence` | equivalence of the synthesized, placed or ECO netlist with its RTL |
 | `make model` | the two Murphi models, their ECO variants and 21 mutations (outside CI, about 20 minutes) |
-| `make mutant-proofs` | the formal checks behind the surviving mutants (outside CI, about 16 minutes) |
+| `make mutant-proofs`, `make mutant-proofs-eco` | the formal checks behind the surviving mutants, on the base RTL or on the ECO revision's patched RTL (outside CI, about 25 minutes each) |
+| `make eco-picture` | the picture of the ECO's added and resized cells over the macros |
 | `make -f tb/Makefile.inc bench-local`, `bench-seeds` | the twelve bench runs, or random traffic over 300 seeds, in Verilator outside the sign-off command |
