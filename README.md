@@ -140,6 +140,10 @@ Open:
 `make mutant-proofs` and `make mutant-proofs-eco` gave 19 of 19 results as
 expected at 81cfde6, in 28 minutes each with the two side by side.
 
+The test command (`make ci`) passed from a clean clone of 57dfa70 with an
+empty home folder in 15 minutes (65 Python tests); the commit after it
+changes only this README.
+
 ## Sign-off
 
 The project's sign-off is the installed `signoff` command, configured in
