@@ -65,6 +65,6 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 034-eco2,2026-12-21,"994c545 (ECO stage on 034-base; copy)",eco,-87.3 (extracted in the stage),,+2.5 (fast),,1 after two router rounds,,extracted repair sized new cells and buffered 4 nets (stage view -11.1 ps); its reroute left a short east of the merge macros; stage stopped
 034-eco3,2026-12-21,"87aa402 (extracted repair on 034-eco1's database; copy)",eco (trial),+0.7 (extracted in the stage),,+2.6 (fast),,0,,Vt swaps only: 16 cells (13 for setup; 3 drivers for slew); one slew net left; rerouting it cleared it but the router's mend round moved three other nets over the limit; not kept
 034-eco,2026-12-21,"87aa402 (ECO stage on 034-base; clean clone brought to 87aa402)",signoff,+6.4,0,2.8,,0,10956,ECO whole sign-off: FAIL with 27 passed; failed ir (13.75% VDD 11.59% VSS) and electrical (one slew pin 325.3 ps); both listed since 8397bf3; 71 cells added; 0 moved; 8 base cells swapped to another Vt; own scan; reset and target checks passed; views built
-035-t1,2026-12-21,"trial script on 034-eco's database (copy)",eco (trial),+0.7 (extracted),,+2.5 (fast),,0,,rebuffer14682 BUFx3 to BUFx6f SLVT in place of a DECAPx2; its two nets rerouted; net14666 221 to 112 um; no pin over a limit
-035-t2,2026-12-21,"trial script on 034-eco's database (copy)",eco (trial),+0.7 (extracted),,+2.5 (fast),,0,,the same with a BUFx8; routed clean but five pins of other nets read up to 415 ps; not taken
+035-t1,2026-12-21,"trial script, not committed, on 034-eco's database (copy); taken into ec80829",eco (trial),+0.7 (extracted),,+2.5 (fast),,0,,rebuffer14682 BUFx3 to BUFx6f SLVT in place of a DECAPx2; its two nets rerouted; net14666 221 to 112 um; no pin over a limit
+035-t2,2026-12-21,"trial script, not committed, on 034-eco's database (copy)",eco (trial),+0.7 (extracted),,+2.5 (fast),,0,,the same with a BUFx8; routed clean but five pins of other nets read up to 415 ps; not taken
 035-eco,2026-12-21,"ec80829 (ECO stage on 034-base; work tree)",signoff,+4.4,0,2.8,,0,10956,ECO whole sign-off: OPEN with 27 passed; only ir open (13.75% VDD 11.59% VSS); slew pin closed by sizing its driver up in place; 71 cells added; 0 moved; own scan; reset and target checks passed; views rebuilt

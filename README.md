@@ -67,9 +67,9 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 | with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco` | sign-off bench of the ECO configuration at 423d52c and b8a38e1; 034 at 87aa402; 035 at ec80829 |
 | fallback: 3 or 4 holders invalidated, memory write after their inv_done | `+test=wide_share` and `+test=wide_share_races` pass | sign-off bench of the ECO configuration at b8a38e1; 034 at 87aa402; 035 at ec80829 |
 | mutants of the patched RTL | 26 of 30 (from 25: the bursts test now puts a memory error in the eighth tracker entry), 19 of 20 in control logic; survivors 5, 26, 28, 30 and 100, the base's own; the same formal checks on the patched RTL catch 26 and 28 and prove 5, 30 and 100 unable to change an output | sign-off mutants of the ECO configuration at b8a38e1; 034 at 87aa402; 035 at ec80829; `make mutant-proofs-eco` at 81cfde6 |
-| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`); 12 cycles again in 034 at 87aa402 |
+| throughput and latency with the bit set | 4.54 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at d6e08dc (`workload_wide`, `wide_share`); 12 cycles again in 034 at 87aa402 and 035 at ec80829 |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected | `make model` at 8a58824 |
-| about 60 gates and two flops | 54,816 cells at synthesis against the base's 54,843; the patch is 60 cells on the synthesized base and 61 on the routed one, with the two flops, proved equal at all 21,055 compare points, none of them a merge buffer read enable (review E10) | the patch finder at 423d52c; 031; 034 at 87aa402 (61 cells, all 21,055 points) |
+| about 60 gates and two flops | 54,816 cells at synthesis against the base's 54,843; the patch is 60 cells on the synthesized base and 61 on the routed one, with the two flops, proved equal at all 21,055 compare points, none of them a merge buffer read enable (review E10) | the patch finder at 423d52c; 031; 034 at 87aa402 and 035 at ec80829 (61 cells, all 21,055 points) |
 | ECO on the routed database, at most 300 cells added or moved | 71 cells added (61 of the patch and 10 buffers), none moved; on the extracted wires 16 cells swapped to a faster Vt (13 for setup, 3 drivers for slew) and the driver of the one net still over its slew limit sized up in place from BUFx3 to BUFx6f, with its two nets rerouted; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 035 at ec80829 |
 | setup and hold, both modes, SS, TT and FF | setup +4.4 ps at SS, +107.6 ps at TT, +156.6 ps at FF; hold +28.7 ps at SS, +13.5 ps at TT, +2.8 ps at FF | 035 at ec80829, estimate (SRAM views) |
 | slew, capacitance and fanout | met at every corner in both modes (worst slew 298.3 ps at SS); run 034 had one pin at 325.3 ps on a base net that the ECO's router had moved | 035 at ec80829 |
@@ -141,8 +141,9 @@ Open:
 expected at 81cfde6, in 28 minutes each with the two side by side.
 
 The test command (`make ci`) passed from a clean clone of 57dfa70 with an
-empty home folder in 15 minutes (65 Python tests); the commit after it
-changes only this README.
+empty home folder in 15 minutes (65 Python tests); the commits after it
+change only this README, the run table's trial rows and the pending list's
+wording, to which they add the row of mutant 100's memory condition.
 
 ## Sign-off
 
