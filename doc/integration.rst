@@ -84,7 +84,9 @@ credit of an update beat is returned only once the beat's bytes are visible
 to every load of the cluster's cores, and that of an invalidate or report
 done once the beat is taken. A beat costs one credit whatever its op, and the
 unit never sends without one. At one beat a cycle, a cluster that returns
-each credit within 16 cycles of taking the beat never slows its port.
+each credit within 10 cycles of taking the beat (8 cycles at 24 entries)
+never slows its port (interface specification, section "Latency and
+throughput").
 
 The unit answers a write that updated a cluster only after those credits
 have come back, so a device may signal its cores as soon as it sees the

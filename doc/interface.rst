@@ -425,8 +425,12 @@ request ordered after a report wait for that report's report done, and may in
 turn follow messages of requests on other lines ordered after them.
 
 WriteNoSnoop pieces, and writes while lookups are disabled, do not look up
-the filter and take no part in this order beyond their memory writes: they
-are not held by a victim or by an evict of their line.
+the filter and send no message. On their line they keep the order of two
+requests on one line. A piece taken after its line's victim has taken a
+tracker entry, or after an evict of its line has sent its invalidate, sends
+its memory write only after that entry's inv_done pulses, and a later report
+done on the line waits for the piece's memory response. A piece taken before
+then may write memory ahead of those pulses.
 
 Obligations of the clusters
 ---------------------------
@@ -512,7 +516,7 @@ offset   name                   access  reset       contents
                                                     bits [7:0] set, [9:8] bank,
                                                     [13:10] lowest failing way,
                                                     bit 31 valid
-0x010    WRITE_COUNT            RO      0           memory writes issued
+0x010    WRITE_COUNT            RO      0           memory write addresses taken
 0x014    HIT_COUNT              RO      0           write lookups that hit
 0x018    MISS_COUNT             RO      0           write lookups that missed
 0x01C    UPDATE_COUNT           RO      0           update messages sent, one
@@ -552,7 +556,9 @@ memory response L cycles after the last memory W beat.
 The unit sustains one full-line write every two cycles (32 bytes a cycle)
 with hits and misses mixed, a report about every 8 cycles and lines repeated,
 as long as memory accepts one beat a cycle and returns B responses within
-2N - 8 cycles of the last W beat. The inbound W channel and the memory W
+2N - 8 cycles of the last W beat, and every cluster returns each credit within
+10 cycles of taking the beat (8 cycles at 24 entries). The inbound W channel
+and the memory W
 channel are then busy in every cycle. A write of half a line or less also
 costs two memory beats, so such writes reach one request every two cycles,
 half the byte rate. A write that is not a full line in order (narrow

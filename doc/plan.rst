@@ -186,7 +186,8 @@ at least until the report has decided. If the report picks the write's line
 as victim, the victim's entry blocks the write from the cycle after the
 choice until the victim retires, and the write reaches memory only after the
 holder's write-back. WriteNoSnoop pieces and writes with lookups disabled are
-not held. A held write also keeps its memory write while any invalidate that
+not held behind such a report. A held write also keeps its memory write while
+any invalidate that
 it sent itself is unanswered. The base revision sends none, so this term
 never acts there, but it stays in the base netlist for the ECO (see
 Room for the ECO).
@@ -698,8 +699,9 @@ the mean keeps its clock, because sign-off allows every register on a port
 path 5% of the period (50 ps) from the mean. These registers stand in the
 band, away from the pins, so the 30 ps above still holds for the registers
 beside the pins, which the clock tree stage checks. The SRAM clock
-pins hang on the register tree about 30 ps ahead of the registers that feed
-them. Skew and insertion delay are estimates until the first clock tree run.
+pins hang on the register tree ahead of the registers that feed them, by the
+lead given in Hold at the macro inputs. Skew and insertion delay are
+estimates until the first clock tree run.
 
 ``rst_n`` passes through a two-flop synchronizer (``DFFASRHQNx1``, kept out of
 scan) that asserts at once and releases on the clock. Its output gates every

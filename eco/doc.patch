@@ -168,7 +168,7 @@
  
  Ordering
  --------
-@@ -518,8 +655,8 @@
+@@ -522,8 +659,8 @@
  0x01C    UPDATE_COUNT           RO      0           update messages sent, one
                                                      per port
  0x020    INVALIDATE_COUNT       RO      0           invalidate messages sent,
@@ -179,7 +179,7 @@
  0x024    BACK_INVALIDATE_COUNT  RO      0           back-invalidations, one per
                                                      victim
  0x028    REPORT_COUNT           RO      0           reports taken
-@@ -527,8 +664,12 @@
+@@ -531,8 +668,12 @@
                                                      reports that found a
                                                      parity error
  0x040    FILTER_CONTROL         RW      0x00000000  bit 0 parity error
@@ -194,7 +194,7 @@
  =======  =====================  ======  ==========  ============================
  
  The counters are 32 bits and wrap. A write lookup is the filter read of a
-@@ -537,6 +678,11 @@
+@@ -541,6 +682,11 @@
  while STATUS bit 0 is 0, and clearing STATUS bit 0 also clears it to 0. With FILTER_CONTROL bit 0 set,
  the next filter write stores the written way with inverted parity and the bit
  then clears itself. The filter clear after reset is not such a write.
@@ -206,7 +206,7 @@
  
  Latency and throughput
  ----------------------
-@@ -559,3 +705,15 @@
+@@ -565,3 +711,15 @@
  multi-beat bursts, WRAP starting in the upper half) reads its merged line
  back before its memory write, which adds a few cycles to its life in the
  tracker.
@@ -235,10 +235,10 @@
  
  A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set,
  or an evict of its line, still before its lookup holds its memory write until
-@@ -187,9 +187,7 @@
- choice until the victim retires, and the write reaches memory only after the
+@@ -188,9 +188,7 @@
  holder's write-back. WriteNoSnoop pieces and writes with lookups disabled are
- not held. A held write also keeps its memory write while any invalidate that
+ not held behind such a report. A held write also keeps its memory write while
+ any invalidate that
 -it sent itself is unanswered. The base revision sends none, so this term
 -never acts there, but it stays in the base netlist for the ECO (see
 -Room for the ECO).
@@ -246,7 +246,7 @@
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -725,28 +723,102 @@
+@@ -727,28 +725,102 @@
  Room for the ECO
  ----------------
  
@@ -371,7 +371,7 @@
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
-@@ -762,7 +834,9 @@
+@@ -764,7 +836,9 @@
  buffers) and leaves the global-route setup figure at the base's own
  -81.5 ps (run 033). A single cluster of room would have served a change
  that sits at one place. The fallback's logic is spread along paths that
