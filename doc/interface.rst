@@ -82,9 +82,9 @@ io_rlast      out    1            last read beat
 
 The unit counts the beats of a write from ``io_awlen``. A write whose
 ``io_wlast`` is not high on exactly its last beat by that count is answered
-SLVERR, and its beats are still handled as counted. Write data must arrive in
-the order of the write addresses, as AXI4 requires. A W beat may come before
-its AW.
+SLVERR and otherwise carried out as its beat count gives. Write data must
+arrive in the order of the write addresses, as AXI4 requires. A W beat may
+come before its AW.
 
 Memory port (AXI4 manager, write only)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,7 +132,9 @@ updN_inv_done   in     1           one pulse for each invalidate, in order
 
 There is no ready: each beat costs one credit and the cluster must take every
 beat it gets. The unit holds one credit counter per port, reset to
-UPDATE_CREDITS, and sends a beat only against a credit.
+UPDATE_CREDITS, and sends a beat only against a credit. Beats sent in one
+cycle on different ports are in no order among themselves, so a message that
+must follow a message on another port may leave in the same cycle.
 
 A returned credit also tells the unit that the cluster has applied a beat.
 The cluster returns the credit of an update beat once the beat's bytes are
@@ -211,6 +213,7 @@ last piece.
 A write outside the window that is none of these is a normal write, and a
 WriteNoSnoop never looks up the filter. While lookups are disabled (CONTROL
 bit 0 = 0), WriteUnique and WriteLineUnique are handled like WriteNoSnoop.
+Reports still read and write the filter.
 
 Reads are only served in the window. A read inside the window with
 ``io_arlen`` 0 and ``io_arsize`` at most 2 returns the bytes of the register
@@ -252,6 +255,9 @@ clusters 0 and 2 is answered only after both clusters have returned the
 credits of its two beats and of every beat sent before them on ports 0 to 3.
 The unit counts the beats still out when the write's entry retires, so the
 response may also wait for a few beats sent after the piece's last one.
+A credit or memory response counts no earlier than the cycle after it
+arrives. A B may leave without waiting for the credits of beats sent on other
+ports in the cycle of its piece's last update beat (see Update ports).
 
 Write path
 ----------
@@ -288,7 +294,8 @@ L[33:10]. An entry is 32 bits: tag in bits [23:0], presence of clusters 0 to
 and even parity in bit 31 (the XOR of all 32 bits is 0). Bit 30 is 0. A way
 is valid when its state is not 00 and its parity is correct.
 
-A report from cluster c on line L reads the set of L and writes it back:
+A report from cluster c on line L, other than a reserved one, reads the set
+of L and writes it back:
 
 ==========  ===================================================================
 op          effect on the filter
@@ -301,7 +308,8 @@ evict       if a valid way holds L, presence bit c is cleared, and the way
             becomes invalid (all 32 bits 0) when no presence bit is left;
             when bit c was set, cluster c also gets an invalidate of L
             (below); otherwise nothing changes
-reserved    nothing changes
+reserved    the set is not written and no parity error is logged; only its
+            report done is sent
 ==========  ===================================================================
 
 After a change the state is unique with one presence bit and shared with two
@@ -353,7 +361,7 @@ A way whose 32 bits do not have even parity is taken as invalid. When any
 way of the set read by a WriteUnique or WriteLineUnique has a parity error,
 the piece still writes memory and sends updates to the holders of any valid
 way of its line, its response is SLVERR, and the error is logged: STATUS
-bit 0 is set, PARITY_ERROR_INFO records the first error, and
+bit 0 is set, PARITY_ERROR_INFO records the first error in tracker order, and
 PARITY_ERROR_COUNT counts the lookup. A report that finds a parity error is
 logged in the same way. A way that a report leaves invalid is written as 0,
 or as 0x80000000 (bit 31 alone) under the parity error injection of
@@ -422,7 +430,8 @@ completes, and an invalidate when its victim holds a tracker entry, so either
 can also follow messages of requests on other lines ordered after the report.
 On the report's own line the order holds: the updates and invalidates of a
 request ordered after a report wait for that report's report done, and may in
-turn follow messages of requests on other lines ordered after them.
+turn follow updates and invalidates of requests on other lines ordered after
+them, but never the report done of a later report.
 
 WriteNoSnoop pieces, and writes while lookups are disabled, do not look up
 the filter and send no message. On their line they keep the order of two
@@ -539,8 +548,10 @@ The counters are 32 bits and wrap. A write lookup is the filter read of a
 WriteUnique or WriteLineUnique piece with lookups enabled, and it hits when a
 valid way holds its line. PARITY_ERROR_INFO is captured by the first error
 while STATUS bit 0 is 0, and clearing STATUS bit 0 also clears it to 0. With FILTER_CONTROL bit 0 set,
-the next filter write stores the written way with inverted parity and the bit
-then clears itself. The filter clear after reset is not such a write.
+the next report other than a reserved one stores the way that holds or takes
+its line with inverted parity, or writes it 0x80000000 when it leaves the way
+invalid, and the bit then clears itself. An evict that finds no way of its
+line clears the bit and stores no way with inverted parity.
 
 Latency and throughput
 ----------------------

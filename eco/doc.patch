@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -263,7 +263,9 @@
+@@ -269,7 +269,9 @@
  piece reads its filter set. If a valid way holds its line, the piece is a hit
  and its holders are the presence bits of that way. The piece always writes
  memory, and after a hit it also sends one update message to each holder,
@@ -11,7 +11,7 @@
  
  Memory writes
  ~~~~~~~~~~~~~
-@@ -273,7 +275,8 @@
+@@ -279,7 +281,8 @@
  youngest such entry. So memory writes of one line share an ID and memory
  keeps their order. Memory writes leave in tracker order, for all lines. Each
  memory write is issued (AW and both W beats taken) before the first beat of
@@ -21,9 +21,9 @@
  
  The memory may return B responses of different IDs in any order. For one ID
  the unit takes them in the order the writes were issued.
-@@ -355,9 +358,143 @@
+@@ -363,9 +366,143 @@
  way of its line, its response is SLVERR, and the error is logged: STATUS
- bit 0 is set, PARITY_ERROR_INFO records the first error, and
+ bit 0 is set, PARITY_ERROR_INFO records the first error in tracker order, and
  PARITY_ERROR_COUNT counts the lookup. A report that finds a parity error is
 -logged in the same way. A way that a report leaves invalid is written as 0,
 -or as 0x80000000 (bit 31 alone) under the parity error injection of
@@ -168,7 +168,7 @@
  
  Ordering
  --------
-@@ -522,8 +659,8 @@
+@@ -531,8 +668,8 @@
  0x01C    UPDATE_COUNT           RO      0           update messages sent, one
                                                      per port
  0x020    INVALIDATE_COUNT       RO      0           invalidate messages sent,
@@ -179,7 +179,7 @@
  0x024    BACK_INVALIDATE_COUNT  RO      0           back-invalidations, one per
                                                      victim
  0x028    REPORT_COUNT           RO      0           reports taken
-@@ -531,8 +668,12 @@
+@@ -540,8 +677,12 @@
                                                      reports that found a
                                                      parity error
  0x040    FILTER_CONTROL         RW      0x00000000  bit 0 parity error
@@ -194,10 +194,10 @@
  =======  =====================  ======  ==========  ============================
  
  The counters are 32 bits and wrap. A write lookup is the filter read of a
-@@ -541,6 +682,11 @@
- while STATUS bit 0 is 0, and clearing STATUS bit 0 also clears it to 0. With FILTER_CONTROL bit 0 set,
- the next filter write stores the written way with inverted parity and the bit
- then clears itself. The filter clear after reset is not such a write.
+@@ -552,6 +693,11 @@
+ its line with inverted parity, or writes it 0x80000000 when it leaves the way
+ invalid, and the bit then clears itself. An evict that finds no way of its
+ line clears the bit and stores no way with inverted parity.
 +WIDE_SHARE keeps the value last written to it and reads back as written. It
 +shares byte lane 0 with the injection bit, so a write that sets or clears
 +WIDE_SHARE also writes bit 0. Software must write bit 0 as 0 there unless it
@@ -206,7 +206,7 @@
  
  Latency and throughput
  ----------------------
-@@ -565,3 +711,15 @@
+@@ -576,3 +722,15 @@
  multi-beat bursts, WRAP starting in the upper half) reads its merged line
  back before its memory write, which adds a few cycles to its life in the
  tracker.
