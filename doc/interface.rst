@@ -61,7 +61,7 @@ io_wvalid     in     1            write data valid
 io_wready     out    1            write data ready
 io_wdata      in     256          write data, byte lane = address bits [4:0]
 io_wstrb      in     32           byte strobes
-io_wlast      in     1            last beat of the burst (not used by the unit)
+io_wlast      in     1            last beat of the burst (checked, see below)
 io_bvalid     out    1            write response valid
 io_bready     in     1            write response ready
 io_bid        out    IO_ID_WIDTH  write response ID
