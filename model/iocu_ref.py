@@ -289,7 +289,7 @@ class IocuModel:
         is_config = addr >> 12 == CONFIG_BASE >> 12
         kind = write_kind(snoop, domain)
         if is_config:
-            malformed = length != 0 or size > 2 or burst == 3
+            malformed = length != 0 or size > 2 or is_malformed(addr, length, size, burst, KIND_NOSNOOP)
         else:
             malformed = is_malformed(addr, length, size, burst, kind)
         write = Write(cycle, ident, addr, length, size, burst, kind, is_config, malformed)

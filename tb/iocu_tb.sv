@@ -1448,6 +1448,7 @@ module iocu_tb;
 
   task automatic test_config();
     line_t line;
+    int index;
     bit [11:0] undefined [6] = '{12'h030, 12'h03C, 12'h044, 12'h048, 12'h100, 12'hFFC};
 
     read_all_registers();
@@ -1484,6 +1485,19 @@ module iocu_tb;
     env.read_request(CONFIG_BASE + 40'h1000, 8'd0, 3'd2, 0);
     wait_idle(300, "malformed accesses");
     read_all_registers();
+
+    // WRAP of one beat into CONTROL, with zero data on its lanes
+    `EXPECT(env.reg_control == 32'h1, "bench: CONTROL not 1 ahead of the WRAP write")
+    index = env.writes.size() + env.aw_queue.size();
+    void'(env.queue_write(CONFIG_BASE | 40'h004, 8'd0, 3'd2, BURST_WRAP, 4'b0000, 2'b00, '1, 0, 0));
+    env.w_queue[env.w_queue.size() - 1].data[63:32] = '0;
+    wait_idle(200, "WRAP configuration write");
+    env.config_read(12'h004);
+    wait_idle(200, "CONTROL after the WRAP write");
+    `EXPECT(env.writes.size() > index && env.writes[index].b_resp == RESP_SLVERR,
+            $sformatf("configuration write WRAP awlen 0 to CONTROL answered %b, SLVERR expected", env.writes[index].b_resp))
+    `EXPECT(env.reads[env.reads.size() - 1].data[63:32] == 32'h1,
+            $sformatf("CONTROL reads %h after a WRAP awlen 0 write of 0, 1 expected", env.reads[env.reads.size() - 1].data[63:32]))
 
     // lookups disabled: a WriteUnique to a held line behaves as WriteNoSnoop
     line = env.make_line(8'h91, 8'h31, 3);

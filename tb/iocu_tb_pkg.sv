@@ -366,6 +366,7 @@ package iocu_tb_pkg;
       bit        wlast_error;
       bit        answered;
       int        b_cycle;
+      bit [1:0]  b_resp;
     } write_t;
 
     typedef struct {
@@ -374,6 +375,7 @@ package iocu_tb_pkg;
       bit [7:0]  len;
       bit [2:0]  size;
       int        cycle;
+      bit [255:0] data;
     } read_t;
 
     typedef struct {
@@ -818,15 +820,21 @@ package iocu_tb_pkg;
       return o;
     endfunction
 
-    function automatic bit write_malformed(bit [39:0] addr, bit [7:0] len, bit [2:0] size, bit [1:0] burst, int kind);
-      bit [39:0] first_line;
-      if (kind == KIND_UNSUPPORTED) return 1'b1;
+    // burst rules that hold inside and outside the configuration window
+    function automatic bit burst_malformed(bit [39:0] addr, bit [7:0] len, bit [2:0] size, bit [1:0] burst);
       if (size > 3'd5 || burst == 2'b11) return 1'b1;
       if (burst == BURST_FIXED && len != 0) return 1'b1;
       if (burst == BURST_WRAP) begin
         if (!(len == 1 || len == 3 || len == 7 || len == 15)) return 1'b1;
         if ((addr & ((40'd1 << size) - 1)) != 0) return 1'b1;
       end
+      return 1'b0;
+    endfunction
+
+    function automatic bit write_malformed(bit [39:0] addr, bit [7:0] len, bit [2:0] size, bit [1:0] burst, int kind);
+      bit [39:0] first_line;
+      if (kind == KIND_UNSUPPORTED) return 1'b1;
+      if (burst_malformed(addr, len, size, burst)) return 1'b1;
       if (kind == KIND_LINE_UNIQUE) begin
         if (len != 1 || size != 3'd5 || addr[5:0] != 0 || burst == BURST_FIXED) return 1'b1;
       end
@@ -864,9 +872,10 @@ package iocu_tb_pkg;
       w.wlast_error = 1'b0;
       w.answered = 1'b0;
       w.b_cycle = -1;
+      w.b_resp = RESP_OKAY;
       w.is_config = (addr[39:12] == CONFIG_BASE[39:12]);
       w.kind = write_kind(snoop, domain);
-      if (w.is_config) w.malformed = (len != 0 || size > 3'd2 || burst == 2'b11);
+      if (w.is_config) w.malformed = (len != 0 || size > 3'd2 || burst_malformed(addr, len, size, burst));
       else w.malformed = write_malformed(addr, len, size, burst, w.kind);
       last_aw_cycle[int'(id)] = cycle;
 
@@ -1084,6 +1093,7 @@ package iocu_tb_pkg;
           if (trace_on) $display("TRACE %0d B %h %h", cycle, s.io_bid, s.io_bresp);
           `CHECK(s.io_bid == writes[b_index].id, $sformatf("io B id %h, expected %h", s.io_bid, writes[b_index].id))
           `CHECK(s.io_bresp == expected_response(b_index), $sformatf("io B id %h resp %b, expected %b", s.io_bid, s.io_bresp, expected_response(b_index)))
+          writes[b_index].b_resp = s.io_bresp;
           b_resp_seen[s.io_bresp]++;
           b_index++;
         end
@@ -1124,6 +1134,7 @@ package iocu_tb_pkg;
             last = int'(r.addr[4:0] & ~5'((1 << r.size) - 1)) + (1 << r.size) - 1;
             for (int lane = first; lane <= last; lane++) data[8*lane +: 8] = word[8*lane +: 8];
           end
+          reads[r_index].data = s.io_rdata;
           `CHECK(s.io_rid == r.id, $sformatf("io R id %h, expected %h", s.io_rid, r.id))
           `CHECK(s.io_rresp == resp, $sformatf("io R id %h resp %b, expected %b (address %h)", s.io_rid, s.io_rresp, resp, r.addr))
           `CHECK(s.io_rdata == data, $sformatf("io R id %h address %h data %h, expected %h", s.io_rid, r.addr, s.io_rdata, data))
@@ -1855,6 +1866,7 @@ package iocu_tb_pkg;
         r.len = s.io_arlen;
         r.size = s.io_arsize;
         r.cycle = cycle;
+        r.data = '0;
         reads.push_back(r);
         void'(ar_queue.pop_front());
       end
