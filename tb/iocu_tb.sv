@@ -1222,6 +1222,39 @@ module iocu_tb;
     if (env.trace_on) $display("TRACE %0d MEMERR %h %h", env.cycle, lines[7], RESP_OKAY);
   endtask
 
+  // One-beat writes to the lower half of a new line each time, every W beat with or before its AW. Each costs two
+  // memory beats, so the rate is one request every two cycles.
+  task automatic half_line_rate(int kind);
+    int total;
+    int first;
+    int last;
+    int cycles;
+    real cycles_per_request;
+    string name;
+
+    name = (kind == KIND_UNIQUE) ? "WriteUnique" : "WriteNoSnoop";
+    wait_idle(400, "tracker empty");
+    total = 120;
+    first = env.writes.size() + 20;
+    last = first + 80;
+    env.aw_with_data = 1'b1;
+    for (int n = 0; n < total; n++) begin
+      void'(env.queue_write({env.make_line(16'hD40 + n, n % 256, n % 4), 6'd0}, 8'd0, 3'd5, BURST_INCR, 4'b0000,
+                            kind == KIND_UNIQUE ? 2'b01 : 2'b00, '1, 0, 0));
+      while (env.aw_queue.size() >= 3) tick();
+    end
+    wait_idle(600, $sformatf("one-beat %s writes", name));
+    env.aw_with_data = 1'b0;
+
+    // A steady rate of 2 puts the end handshakes exactly 160 cycles apart. One cycle more (2.01) is allowed for
+    // where the window's ends fall in the two-cycle pattern.
+    cycles = env.writes[last].last_w_cycle - env.writes[first].last_w_cycle;
+    cycles_per_request = real'(cycles) / real'(last - first);
+    $display("BENCH one-beat %s: %0.2f cycles a request", name, cycles_per_request);
+    `EXPECT(cycles <= 2 * (last - first) + 1,
+            $sformatf("one-beat %s writes: measured %0.2f cycles a request against 2.00", name, cycles_per_request))
+  endtask
+
   task automatic test_bursts();
     line_t line_u;
     line_t line_n;
@@ -1325,6 +1358,9 @@ module iocu_tb;
     wait_idle(800, "memory address stalls");
     env.aw_stall_chance = 0;
     `EXPECT(env.w_ahead_count >= 8, $sformatf("W beats of a write finished ahead of the previous AW only %0d times", env.w_ahead_count))
+
+    half_line_rate(KIND_UNIQUE);
+    half_line_rate(KIND_NOSNOOP);
 
     // reads outside the window, and a reserved report
     env.read_request({line_u, 6'd0}, 8'd2, 3'd5, 0);
