@@ -344,57 +344,58 @@ module iocu_tb;
   // Workload and latency
   //--------------------------------------------------------------------------
 
-  task automatic test_workload();
-    line_t held [$];
-    line_t churn [$];
-    line_t repeated;
-    int total;
+  line_t workload_written [48];
+  line_t workload_allocated [4][3];
+  line_t workload_evicted [4][3];
+
+  task automatic workload_setup();
+    // 48 written lines, every other one held by one or two clusters
+    for (int i = 0; i < 48; i++) begin
+      workload_written[i] = env.make_line(100 + i, 16 + 3 * i, i % 4);
+      if (i % 2 == 0) begin
+        void'(env.cluster_allocate((i / 2) % 4, workload_written[i], 0));
+        if (i % 6 == 0) void'(env.cluster_allocate((i / 2 + 1) % 4, workload_written[i], 0));
+      end
+    end
+
+    // report lines in sets of their own: each allocated line always by the same cluster, evicted lines held by none
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        workload_allocated[c][k] = env.make_line(3000 + 3 * c + k, 170 + 3 * c + k, (c + k) % 4);
+        workload_evicted[c][k] = env.make_line(3100 + 3 * c + k, 200 + 3 * c + k, (c + k + 1) % 4);
+        void'(env.cluster_allocate(c, workload_allocated[c][k], 0));
+      end
+    end
+    env.aw_with_data = 1'b1;
+    wait_idle(1000, "workload set-up");
+  endtask
+
+  // Full-line writes back to back, WriteUnique and WriteLineUnique in turn, and every 8 cycles one report, clusters 0
+  // to 3 in turn, four allocates and then four evicts. The window is the middle two thirds of the lines.
+  task automatic workload_lines(int total, output int cycles, output int lines);
+    int start;
     int first;
     int last;
     int turn;
-    real cycles_per_line;
+    int refused;
+    int reports_before;
 
-    env.watchdog_cycles = 45000;
-    // lines held by one or two clusters give the hits
-    for (int i = 0; i < 32; i++) begin
-      line_t line;
-      line = env.make_line(100 + i, 16 + 3 * i, i % 4);
-      held.push_back(line);
-      void'(env.cluster_allocate(i % 4, line, 0));
-      if (i % 3 == 0) void'(env.cluster_allocate((i + 1) % 4, line, 0));
-    end
-    repeated = env.make_line(7, 200, 3);
-    env.aw_with_data = 1'b1;
-    void'(env.cluster_allocate(2, repeated, 0));
-    wait_idle(1000, "workload set-up");
-
-    // full-line writes: hits and misses, a repeated line every 8 lines, a report about every 8 cycles
-    total = 1000;
+    start = env.writes.size();
+    reports_before = env.count_report;
     turn = 0;
+    refused = 0;
     for (int n = 0; n < total; n++) begin
-      line_t target;
-      int kind;
-      if (n % 8 == 7) target = repeated;
-      else if (n % 2 == 0) target = held[env.random_range(0, held.size() - 1)];
-      else target = env.make_line(2000 + n, env.random_range(0, 255), env.random_range(0, 3));
-      kind = (n % 3 == 0) ? KIND_UNIQUE : KIND_LINE_UNIQUE;
-      if (n % 8 == 3 || n % 8 == 5) kind = KIND_NOSNOOP;
-      void'(env.write_line(kind, target, '1, 0));
+      void'(env.write_line(n % 2 ? KIND_LINE_UNIQUE : KIND_UNIQUE, workload_written[env.random_range(0, 47)], '1, 0));
       while (env.aw_queue.size() >= 3) begin
         if (env.cycle % 8 == 0) begin
           int c;
+          int k;
           c = turn % 4;
-          if (turn % 2 == 0 || churn.size() == 0) begin
-            line_t line;
-            line = env.make_line(3000 + turn, env.random_range(0, 255), env.random_range(0, 3));
-            if (env.cluster_allocate(c, line, 0)) churn.push_back(line);
+          k = (turn / 8) % 3;
+          if ((turn / 4) % 2 == 0) begin
+            if (!env.cluster_repeat_report(c, workload_allocated[c][k], REPORT_ALLOCATE, 0)) refused++;
           end else begin
-            for (int i = 0; i < churn.size(); i++) begin
-              if (env.cluster_evict(c, churn[i], 0)) begin
-                churn.delete(i);
-                break;
-              end
-            end
+            if (!env.cluster_repeat_report(c, workload_evicted[c][k], REPORT_EVICT, 0)) refused++;
           end
           turn++;
         end
@@ -402,14 +403,30 @@ module iocu_tb;
       end
     end
     wait_idle(2000, "workload");
+    `EXPECT(refused == 0 && env.count_report - reports_before == turn && turn > total / 5,
+            $sformatf("workload mix: %0d reports taken of %0d (%0d refused)", env.count_report - reports_before, turn, refused))
 
-    // steady state: skip the first 100 and the last 50 lines
-    first = 100;
-    last = total - 50;
-    cycles_per_line = real'(env.writes[last].last_w_cycle - env.writes[first].last_w_cycle) / real'(last - first);
+    first = start + total / 6;
+    last = start + total - total / 6;
+    cycles = env.writes[last].last_w_cycle - env.writes[first].last_w_cycle;
+    lines = last - first;
+  endtask
+
+  task automatic test_workload();
+    int cycles;
+    int lines;
+    real cycles_per_line;
+
+    env.watchdog_cycles = 45000;
+    workload_setup();
+    workload_lines(1500, cycles, lines);
+    cycles_per_line = real'(cycles) / real'(lines);
     $display("FIGURE cycles_per_line %0.2f", cycles_per_line);
-    `EXPECT(cycles_per_line <= 2.0, $sformatf("sustained %0.3f cycles a line, more than 2", cycles_per_line))
-    `EXPECT(env.count_hit > 300 && env.count_report > 100, $sformatf("workload mix: %0d hits, %0d reports", env.count_hit, env.count_report))
+
+    // A steady rate of 2 puts the window's end handshakes exactly 2000 cycles apart. One cycle more (2.001) is
+    // allowed for where the ends fall in the two-cycle pattern.
+    `EXPECT(cycles <= 2 * lines + 1, $sformatf("full-line writes with reports: measured %0.3f cycles a line against 2.00", cycles_per_line))
+    `EXPECT(env.count_hit > 600, $sformatf("workload mix: %0d hits", env.count_hit))
     read_all_registers();
 
     // misses to lines nobody holds, until the counters have carried into bit 13

@@ -523,6 +523,8 @@ package iocu_tb_pkg;
     int            fill_delay_high = 1;
     int            inv_done_delay = 0;
     bit            stale [bit [35:0]];
+    // Reports that leave the cluster's copy as it is wait here for their report done: reserved ones, an allocate
+    // of a line that the cluster holds and an evict of a line that it does not hold.
     int            reserved_pending [bit [35:0]];
     inv_work_t     inv_work [4][$];
     input_beat_t   input_queue [4][$];
@@ -959,7 +961,7 @@ package iocu_tb_pkg;
       o.line = line;
       o.cluster = c;
       o.op = op;
-      if (op == REPORT_RESERVED) begin
+      if (op == REPORT_RESERVED || (reserved_pending.exists(key) && reserved_pending[key] < 0)) begin
         `CHECK(reserved_pending.exists(key) && reserved_pending[key] < 0, $sformatf("bench: reserved report of cluster %0d not pending", c))
         reserved_pending[key] = seq;
       end else begin
@@ -1387,6 +1389,18 @@ package iocu_tb_pkg;
       return 1'b1;
     endfunction
 
+    // an allocate of a line that the cluster already holds, or an evict of a line that it does not hold
+    function automatic bit cluster_repeat_report(int c, line_t line, bit [1:0] op, int not_before);
+      bit [35:0] key;
+      key = cluster_key(c, line);
+      if (reserved_pending.exists(key)) return 1'b0;
+      if (op == REPORT_ALLOCATE && !cluster_holds(c, line)) return 1'b0;
+      if (op == REPORT_EVICT && cluster_lines.exists(key)) return 1'b0;
+      reserved_pending[key] = -1;
+      push_report(c, line, op, not_before);
+      return 1'b1;
+    endfunction
+
     function automatic bit cluster_reserved(int c, line_t line, int not_before);
       bit [35:0] key;
       key = cluster_key(c, line);
@@ -1467,7 +1481,7 @@ package iocu_tb_pkg;
       bit [35:0] key;
       cluster_line_t entry;
       key = cluster_key(c, line);
-      if (orders[seq].op == REPORT_RESERVED) begin
+      if (reserved_pending.exists(key) && reserved_pending[key] == seq) begin
         reserved_pending.delete(key);
         return;
       end
