@@ -858,9 +858,12 @@ runs pass on commit d136a91.
      - stimulus and check
      - figure or review fault
    * - ``+test=workload``
-     - full-line writes (WriteLineUnique, full WriteUnique and WriteNoSnoop),
-       hits and misses mixed, a report about every 8 cycles and one line
-       repeated every 8 lines. It also gives the activity for power.
+     - 1,500 full-line writes back to back (WriteUnique and WriteLineUnique in
+       turn) to 48 lines, half of them held by one or two clusters. Every 8
+       cycles one cluster reports, four allocates of lines that it holds and
+       then four evicts of lines that no cluster holds, so no set fills. The
+       rate is taken over the middle two thirds. It also gives the activity
+       for power.
      - ``cycles_per_line`` 2.00 (at most 2.0)
    * - ``+test=latency``
      - one full-line WriteUnique that hits, with no other traffic
@@ -884,7 +887,8 @@ runs pass on commit d136a91.
    * - ``+test=bursts``
      - narrow multi-beat WriteUniques (four 8-byte beats), WRAP, a
        WriteNoSnoop of four 32-byte beats across two lines, each rule that
-       gives SLVERR
+       gives SLVERR, and one-beat WriteUnique and WriteNoSnoop to the lower
+       half of new lines at one request every two cycles
      - R7
    * - ``+test=reset_async``
      - ``rst_n`` falls between edges with ``valid`` high on every port, and
@@ -896,7 +900,8 @@ runs pass on commit d136a91.
        with a clean scoreboard
      - R6
    * - ``+test=config``
-     - every register, formats inside the window, reads outside it
+     - every register, formats inside the window (a WRAP write of one beat
+       is answered SLVERR), reads outside it
      -
    * - ``+test=parity``
      - error injection through FILTER_CONTROL, the SLVERR, the log and the
