@@ -344,57 +344,58 @@ module iocu_tb;
   // Workload and latency
   //--------------------------------------------------------------------------
 
-  task automatic test_workload();
-    line_t held [$];
-    line_t churn [$];
-    line_t repeated;
-    int total;
+  line_t workload_written [48];
+  line_t workload_allocated [4][3];
+  line_t workload_evicted [4][3];
+
+  task automatic workload_setup();
+    // 48 written lines, every other one held by one or two clusters
+    for (int i = 0; i < 48; i++) begin
+      workload_written[i] = env.make_line(100 + i, 16 + 3 * i, i % 4);
+      if (i % 2 == 0) begin
+        void'(env.cluster_allocate((i / 2) % 4, workload_written[i], 0));
+        if (i % 6 == 0) void'(env.cluster_allocate((i / 2 + 1) % 4, workload_written[i], 0));
+      end
+    end
+
+    // report lines in sets of their own: each allocated line always by the same cluster, evicted lines held by none
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        workload_allocated[c][k] = env.make_line(3000 + 3 * c + k, 170 + 3 * c + k, (c + k) % 4);
+        workload_evicted[c][k] = env.make_line(3100 + 3 * c + k, 200 + 3 * c + k, (c + k + 1) % 4);
+        void'(env.cluster_allocate(c, workload_allocated[c][k], 0));
+      end
+    end
+    env.aw_with_data = 1'b1;
+    wait_idle(1000, "workload set-up");
+  endtask
+
+  // Full-line writes back to back, WriteUnique and WriteLineUnique in turn, and every 8 cycles one report, clusters 0
+  // to 3 in turn, four allocates and then four evicts. The window is the middle two thirds of the lines.
+  task automatic workload_lines(int total, output int cycles, output int lines);
+    int start;
     int first;
     int last;
     int turn;
-    real cycles_per_line;
+    int refused;
+    int reports_before;
 
-    env.watchdog_cycles = 45000;
-    // lines held by one or two clusters give the hits
-    for (int i = 0; i < 32; i++) begin
-      line_t line;
-      line = env.make_line(100 + i, 16 + 3 * i, i % 4);
-      held.push_back(line);
-      void'(env.cluster_allocate(i % 4, line, 0));
-      if (i % 3 == 0) void'(env.cluster_allocate((i + 1) % 4, line, 0));
-    end
-    repeated = env.make_line(7, 200, 3);
-    env.aw_with_data = 1'b1;
-    void'(env.cluster_allocate(2, repeated, 0));
-    wait_idle(1000, "workload set-up");
-
-    // full-line writes: hits and misses, a repeated line every 8 lines, a report about every 8 cycles
-    total = 1000;
+    start = env.writes.size();
+    reports_before = env.count_report;
     turn = 0;
+    refused = 0;
     for (int n = 0; n < total; n++) begin
-      line_t target;
-      int kind;
-      if (n % 8 == 7) target = repeated;
-      else if (n % 2 == 0) target = held[env.random_range(0, held.size() - 1)];
-      else target = env.make_line(2000 + n, env.random_range(0, 255), env.random_range(0, 3));
-      kind = (n % 3 == 0) ? KIND_UNIQUE : KIND_LINE_UNIQUE;
-      if (n % 8 == 3 || n % 8 == 5) kind = KIND_NOSNOOP;
-      void'(env.write_line(kind, target, '1, 0));
+      void'(env.write_line(n % 2 ? KIND_LINE_UNIQUE : KIND_UNIQUE, workload_written[env.random_range(0, 47)], '1, 0));
       while (env.aw_queue.size() >= 3) begin
         if (env.cycle % 8 == 0) begin
           int c;
+          int k;
           c = turn % 4;
-          if (turn % 2 == 0 || churn.size() == 0) begin
-            line_t line;
-            line = env.make_line(3000 + turn, env.random_range(0, 255), env.random_range(0, 3));
-            if (env.cluster_allocate(c, line, 0)) churn.push_back(line);
+          k = (turn / 8) % 3;
+          if ((turn / 4) % 2 == 0) begin
+            if (!env.cluster_repeat_report(c, workload_allocated[c][k], REPORT_ALLOCATE, 0)) refused++;
           end else begin
-            for (int i = 0; i < churn.size(); i++) begin
-              if (env.cluster_evict(c, churn[i], 0)) begin
-                churn.delete(i);
-                break;
-              end
-            end
+            if (!env.cluster_repeat_report(c, workload_evicted[c][k], REPORT_EVICT, 0)) refused++;
           end
           turn++;
         end
@@ -402,14 +403,30 @@ module iocu_tb;
       end
     end
     wait_idle(2000, "workload");
+    `EXPECT(refused == 0 && env.count_report - reports_before == turn && turn > total / 5,
+            $sformatf("workload mix: %0d reports taken of %0d (%0d refused)", env.count_report - reports_before, turn, refused))
 
-    // steady state: skip the first 100 and the last 50 lines
-    first = 100;
-    last = total - 50;
-    cycles_per_line = real'(env.writes[last].last_w_cycle - env.writes[first].last_w_cycle) / real'(last - first);
+    first = start + total / 6;
+    last = start + total - total / 6;
+    cycles = env.writes[last].last_w_cycle - env.writes[first].last_w_cycle;
+    lines = last - first;
+  endtask
+
+  task automatic test_workload();
+    int cycles;
+    int lines;
+    real cycles_per_line;
+
+    env.watchdog_cycles = 45000;
+    workload_setup();
+    workload_lines(1500, cycles, lines);
+    cycles_per_line = real'(cycles) / real'(lines);
     $display("FIGURE cycles_per_line %0.2f", cycles_per_line);
-    `EXPECT(cycles_per_line <= 2.0, $sformatf("sustained %0.3f cycles a line, more than 2", cycles_per_line))
-    `EXPECT(env.count_hit > 300 && env.count_report > 100, $sformatf("workload mix: %0d hits, %0d reports", env.count_hit, env.count_report))
+
+    // A steady rate of 2 puts the window's end handshakes exactly 2000 cycles apart. One cycle more (2.001) is
+    // allowed for where the ends fall in the two-cycle pattern.
+    `EXPECT(cycles <= 2 * lines + 1, $sformatf("full-line writes with reports: measured %0.3f cycles a line against 2.00", cycles_per_line))
+    `EXPECT(env.count_hit > 600, $sformatf("workload mix: %0d hits", env.count_hit))
     read_all_registers();
 
     // misses to lines nobody holds, until the counters have carried into bit 13
@@ -1222,6 +1239,39 @@ module iocu_tb;
     if (env.trace_on) $display("TRACE %0d MEMERR %h %h", env.cycle, lines[7], RESP_OKAY);
   endtask
 
+  // One-beat writes to the lower half of a new line each time, every W beat with or before its AW. Each costs two
+  // memory beats, so the rate is one request every two cycles.
+  task automatic half_line_rate(int kind);
+    int total;
+    int first;
+    int last;
+    int cycles;
+    real cycles_per_request;
+    string name;
+
+    name = (kind == KIND_UNIQUE) ? "WriteUnique" : "WriteNoSnoop";
+    wait_idle(400, "tracker empty");
+    total = 120;
+    first = env.writes.size() + 20;
+    last = first + 80;
+    env.aw_with_data = 1'b1;
+    for (int n = 0; n < total; n++) begin
+      void'(env.queue_write({env.make_line(16'hD40 + n, n % 256, n % 4), 6'd0}, 8'd0, 3'd5, BURST_INCR, 4'b0000,
+                            kind == KIND_UNIQUE ? 2'b01 : 2'b00, '1, 0, 0));
+      while (env.aw_queue.size() >= 3) tick();
+    end
+    wait_idle(600, $sformatf("one-beat %s writes", name));
+    env.aw_with_data = 1'b0;
+
+    // A steady rate of 2 puts the end handshakes exactly 160 cycles apart. One cycle more (2.01) is allowed for
+    // where the window's ends fall in the two-cycle pattern.
+    cycles = env.writes[last].last_w_cycle - env.writes[first].last_w_cycle;
+    cycles_per_request = real'(cycles) / real'(last - first);
+    $display("BENCH one-beat %s: %0.2f cycles a request", name, cycles_per_request);
+    `EXPECT(cycles <= 2 * (last - first) + 1,
+            $sformatf("one-beat %s writes: measured %0.2f cycles a request against 2.00", name, cycles_per_request))
+  endtask
+
   task automatic test_bursts();
     line_t line_u;
     line_t line_n;
@@ -1325,6 +1375,9 @@ module iocu_tb;
     wait_idle(800, "memory address stalls");
     env.aw_stall_chance = 0;
     `EXPECT(env.w_ahead_count >= 8, $sformatf("W beats of a write finished ahead of the previous AW only %0d times", env.w_ahead_count))
+
+    half_line_rate(KIND_UNIQUE);
+    half_line_rate(KIND_NOSNOOP);
 
     // reads outside the window, and a reserved report
     env.read_request({line_u, 6'd0}, 8'd2, 3'd5, 0);
@@ -1448,6 +1501,7 @@ module iocu_tb;
 
   task automatic test_config();
     line_t line;
+    int index;
     bit [11:0] undefined [6] = '{12'h030, 12'h03C, 12'h044, 12'h048, 12'h100, 12'hFFC};
 
     read_all_registers();
@@ -1484,6 +1538,19 @@ module iocu_tb;
     env.read_request(CONFIG_BASE + 40'h1000, 8'd0, 3'd2, 0);
     wait_idle(300, "malformed accesses");
     read_all_registers();
+
+    // WRAP of one beat into CONTROL, with zero data on its lanes
+    `EXPECT(env.reg_control == 32'h1, "bench: CONTROL not 1 ahead of the WRAP write")
+    index = env.writes.size() + env.aw_queue.size();
+    void'(env.queue_write(CONFIG_BASE | 40'h004, 8'd0, 3'd2, BURST_WRAP, 4'b0000, 2'b00, '1, 0, 0));
+    env.w_queue[env.w_queue.size() - 1].data[63:32] = '0;
+    wait_idle(200, "WRAP configuration write");
+    env.config_read(12'h004);
+    wait_idle(200, "CONTROL after the WRAP write");
+    `EXPECT(env.writes.size() > index && env.writes[index].b_resp == RESP_SLVERR,
+            $sformatf("configuration write WRAP awlen 0 to CONTROL answered %b, SLVERR expected", env.writes[index].b_resp))
+    `EXPECT(env.reads[env.reads.size() - 1].data[63:32] == 32'h1,
+            $sformatf("CONTROL reads %h after a WRAP awlen 0 write of 0, 1 expected", env.reads[env.reads.size() - 1].data[63:32]))
 
     // lookups disabled: a WriteUnique to a held line behaves as WriteNoSnoop
     line = env.make_line(8'h91, 8'h31, 3);

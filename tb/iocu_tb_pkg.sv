@@ -366,6 +366,7 @@ package iocu_tb_pkg;
       bit        wlast_error;
       bit        answered;
       int        b_cycle;
+      bit [1:0]  b_resp;
     } write_t;
 
     typedef struct {
@@ -374,6 +375,7 @@ package iocu_tb_pkg;
       bit [7:0]  len;
       bit [2:0]  size;
       int        cycle;
+      bit [255:0] data;
     } read_t;
 
     typedef struct {
@@ -521,6 +523,8 @@ package iocu_tb_pkg;
     int            fill_delay_high = 1;
     int            inv_done_delay = 0;
     bit            stale [bit [35:0]];
+    // Reports that leave the cluster's copy as it is wait here for their report done: reserved ones, an allocate
+    // of a line that the cluster holds and an evict of a line that it does not hold.
     int            reserved_pending [bit [35:0]];
     inv_work_t     inv_work [4][$];
     input_beat_t   input_queue [4][$];
@@ -818,15 +822,21 @@ package iocu_tb_pkg;
       return o;
     endfunction
 
-    function automatic bit write_malformed(bit [39:0] addr, bit [7:0] len, bit [2:0] size, bit [1:0] burst, int kind);
-      bit [39:0] first_line;
-      if (kind == KIND_UNSUPPORTED) return 1'b1;
+    // burst rules that hold inside and outside the configuration window
+    function automatic bit burst_malformed(bit [39:0] addr, bit [7:0] len, bit [2:0] size, bit [1:0] burst);
       if (size > 3'd5 || burst == 2'b11) return 1'b1;
       if (burst == BURST_FIXED && len != 0) return 1'b1;
       if (burst == BURST_WRAP) begin
         if (!(len == 1 || len == 3 || len == 7 || len == 15)) return 1'b1;
         if ((addr & ((40'd1 << size) - 1)) != 0) return 1'b1;
       end
+      return 1'b0;
+    endfunction
+
+    function automatic bit write_malformed(bit [39:0] addr, bit [7:0] len, bit [2:0] size, bit [1:0] burst, int kind);
+      bit [39:0] first_line;
+      if (kind == KIND_UNSUPPORTED) return 1'b1;
+      if (burst_malformed(addr, len, size, burst)) return 1'b1;
       if (kind == KIND_LINE_UNIQUE) begin
         if (len != 1 || size != 3'd5 || addr[5:0] != 0 || burst == BURST_FIXED) return 1'b1;
       end
@@ -864,9 +874,10 @@ package iocu_tb_pkg;
       w.wlast_error = 1'b0;
       w.answered = 1'b0;
       w.b_cycle = -1;
+      w.b_resp = RESP_OKAY;
       w.is_config = (addr[39:12] == CONFIG_BASE[39:12]);
       w.kind = write_kind(snoop, domain);
-      if (w.is_config) w.malformed = (len != 0 || size > 3'd2 || burst == 2'b11);
+      if (w.is_config) w.malformed = (len != 0 || size > 3'd2 || burst_malformed(addr, len, size, burst));
       else w.malformed = write_malformed(addr, len, size, burst, w.kind);
       last_aw_cycle[int'(id)] = cycle;
 
@@ -950,7 +961,7 @@ package iocu_tb_pkg;
       o.line = line;
       o.cluster = c;
       o.op = op;
-      if (op == REPORT_RESERVED) begin
+      if (op == REPORT_RESERVED || (reserved_pending.exists(key) && reserved_pending[key] < 0)) begin
         `CHECK(reserved_pending.exists(key) && reserved_pending[key] < 0, $sformatf("bench: reserved report of cluster %0d not pending", c))
         reserved_pending[key] = seq;
       end else begin
@@ -1084,6 +1095,7 @@ package iocu_tb_pkg;
           if (trace_on) $display("TRACE %0d B %h %h", cycle, s.io_bid, s.io_bresp);
           `CHECK(s.io_bid == writes[b_index].id, $sformatf("io B id %h, expected %h", s.io_bid, writes[b_index].id))
           `CHECK(s.io_bresp == expected_response(b_index), $sformatf("io B id %h resp %b, expected %b", s.io_bid, s.io_bresp, expected_response(b_index)))
+          writes[b_index].b_resp = s.io_bresp;
           b_resp_seen[s.io_bresp]++;
           b_index++;
         end
@@ -1124,6 +1136,7 @@ package iocu_tb_pkg;
             last = int'(r.addr[4:0] & ~5'((1 << r.size) - 1)) + (1 << r.size) - 1;
             for (int lane = first; lane <= last; lane++) data[8*lane +: 8] = word[8*lane +: 8];
           end
+          reads[r_index].data = s.io_rdata;
           `CHECK(s.io_rid == r.id, $sformatf("io R id %h, expected %h", s.io_rid, r.id))
           `CHECK(s.io_rresp == resp, $sformatf("io R id %h resp %b, expected %b (address %h)", s.io_rid, s.io_rresp, resp, r.addr))
           `CHECK(s.io_rdata == data, $sformatf("io R id %h address %h data %h, expected %h", s.io_rid, r.addr, s.io_rdata, data))
@@ -1376,6 +1389,18 @@ package iocu_tb_pkg;
       return 1'b1;
     endfunction
 
+    // an allocate of a line that the cluster already holds, or an evict of a line that it does not hold
+    function automatic bit cluster_repeat_report(int c, line_t line, bit [1:0] op, int not_before);
+      bit [35:0] key;
+      key = cluster_key(c, line);
+      if (reserved_pending.exists(key)) return 1'b0;
+      if (op == REPORT_ALLOCATE && !cluster_holds(c, line)) return 1'b0;
+      if (op == REPORT_EVICT && cluster_lines.exists(key)) return 1'b0;
+      reserved_pending[key] = -1;
+      push_report(c, line, op, not_before);
+      return 1'b1;
+    endfunction
+
     function automatic bit cluster_reserved(int c, line_t line, int not_before);
       bit [35:0] key;
       key = cluster_key(c, line);
@@ -1456,7 +1481,7 @@ package iocu_tb_pkg;
       bit [35:0] key;
       cluster_line_t entry;
       key = cluster_key(c, line);
-      if (orders[seq].op == REPORT_RESERVED) begin
+      if (reserved_pending.exists(key) && reserved_pending[key] == seq) begin
         reserved_pending.delete(key);
         return;
       end
@@ -1855,6 +1880,7 @@ package iocu_tb_pkg;
         r.len = s.io_arlen;
         r.size = s.io_arsize;
         r.cycle = cycle;
+        r.data = '0;
         reads.push_back(r);
         void'(ar_queue.pop_front());
       end
