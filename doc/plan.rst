@@ -136,10 +136,12 @@ follow from the chain are these:
   lines, so results and messages come out in tracker order.
 * A write behind another write of the same line issues to memory with the
   older entry's AXI ID, so memory keeps their order.
-* A lookup of a bank waits while the bank is busy or while an earlier access
-  to the same set is still in the bank's pipeline. Accesses to one bank are
-  spaced two cycles apart, so the read register still holds a lookup's word
-  while filter control decides it.
+* A lookup of a bank waits while an earlier access to the same set is still
+  in the bank's pipeline, in the cycle after a read of the bank, and in the
+  cycle in which a report of the bank is decided and starts its write-back.
+  Reads of one bank are thus spaced two cycles apart, so the read register
+  still holds a lookup's word while filter control decides it. A read may
+  reach the macros in the cycle right after a write-back.
 * Update messages leave in one order for all four ports. A message waits
   until every port it goes to has credits for all its beats.
 
@@ -246,11 +248,14 @@ A write of half a line or less also costs two memory beats, because every
 memory write is a whole line. Such writes therefore reach one request every
 two cycles, which is 16 bytes a cycle, half the full-line rate.
 
-Each filter bank starts an access at most every other cycle. A write that
-hits only reads, and a report reads and writes, so the four banks need about
-0.75 accesses a cycle of the 2 they offer. The merge buffer takes one beat a
-cycle in, which is the peak inbound rate, and gives one line a cycle out. One
-update read serves every port that the line goes to.
+Each filter bank starts a read at most every other cycle. A write that hits
+only reads, and a report reads and writes, so the four banks need about 0.625
+reads a cycle of the 2 they offer, and 0.125 write-backs. Lookups launch one
+a cycle in tracker order, so a lookup that waits for its bank holds back all
+later ones, and the six cycles of a report's life count on the launch keeping
+up. The merge buffer takes one beat a cycle in, which is the peak inbound
+rate, and gives one line a cycle out. One update read serves every port that
+the line goes to.
 
 Timing budgets
 --------------

@@ -1,8 +1,9 @@
 // One bank of the snoop filter: 256 sets of 16 ways in two macros, ways 0-7 in the first and 8-15 in the second.
 // A lookup reads both words of its set, registers them straight from the macro pins, compares all 16 tags with
 // their parity and registers the result for filter control. When filter control decides to write the set back,
-// the new word is the read word with the chosen way replaced and every way of bad parity cleared. Accesses to the
-// bank are spaced two cycles apart, so the read register still holds a lookup's word while it is decided.
+// the new word is the read word with the chosen way replaced and every way of bad parity cleared. Reads of the bank
+// are spaced two cycles apart, so the read register still holds a lookup's word while it is decided. A write-back
+// keeps out only the launch of its own decision cycle, and the next read may reach the macros right behind it.
 module iocu_filter_bank
   import iocu_pkg::*;
 #(
@@ -276,7 +277,25 @@ module iocu_filter_bank
   end
 
   // occupancy
-  assign busy             = access_read || access_write || compare_valid;
+  // A report other than a reserved one writes its set back from the compare stage. The flag follows it down the
+  // pipeline, so that busy stays a gate of two registers.
+  logic macro_writes;
+  logic read_writes;
+  logic compare_writes;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      macro_writes   <= 1'b0;
+      read_writes    <= 1'b0;
+      compare_writes <= 1'b0;
+    end else begin
+      macro_writes   <= access_read && access_report && access_op != 2'b11;
+      read_writes    <= macro_writes;
+      compare_writes <= read_writes;
+    end
+  end
+
+  assign busy             = access_read || compare_writes;
   assign pending_valid[0] = macro_valid;
   assign pending_valid[1] = read_valid;
   assign pending_valid[2] = compare_valid;
