@@ -385,7 +385,8 @@ two requests on one line        the later one waits behind the earlier inside
                                 ID; requests to other lines are not held up
 requests to one set, different  order free, apart from the victim choice; a
 lines                           filter read of a set waits while an earlier
-                                access to the same set is still in its bank
+                                allocate, upgrade or evict of the same set has
+                                not yet written it back
 full set                        the report back-invalidates the victim way of
                                 its bank's pointer, as above
 later request to a victim line  waits as described in Back-invalidation

@@ -136,12 +136,14 @@ follow from the chain are these:
   lines, so results and messages come out in tracker order.
 * A write behind another write of the same line issues to memory with the
   older entry's AXI ID, so memory keeps their order.
-* A lookup of a bank waits while an earlier access to the same set is still
-  in the bank's pipeline, in the cycle after a read of the bank, and in the
+* A lookup of a bank waits in the cycle after a read of the bank and in the
   cycle in which a report of the bank is decided and starts its write-back.
   Reads of one bank are thus spaced two cycles apart, so the read register
   still holds a lookup's word while filter control decides it. A read may
-  reach the macros in the cycle right after a write-back.
+  reach the macros in the cycle right after a write-back. A lookup also
+  waits while an earlier allocate, upgrade or evict of its set is in the
+  bank's pipeline and has not yet written the set back. Reads of one set do
+  not wait for each other, because a read changes nothing in the set.
 * Update messages leave in one order for all four ports. A message waits
   until every port it goes to has credits for all its beats.
 

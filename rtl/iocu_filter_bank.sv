@@ -3,7 +3,8 @@
 // their parity and registers the result for filter control. When filter control decides to write the set back,
 // the new word is the read word with the chosen way replaced and every way of bad parity cleared. Reads of the bank
 // are spaced two cycles apart, so the read register still holds a lookup's word while it is decided. A write-back
-// keeps out only the launch of its own decision cycle, and the next read may reach the macros right behind it.
+// keeps out only the launch of its own decision cycle, and the next read may reach the macros right behind it. A
+// read of a set waits for an earlier write-back of that set alone, since reads of one set may pass through together.
 module iocu_filter_bank
   import iocu_pkg::*;
 #(
@@ -278,7 +279,7 @@ module iocu_filter_bank
 
   // occupancy
   // A report other than a reserved one writes its set back from the compare stage. The flag follows it down the
-  // pipeline, so that busy stays a gate of two registers.
+  // pipeline, so that busy and the pending sets stay gates of registers.
   logic macro_writes;
   logic read_writes;
   logic compare_writes;
@@ -296,9 +297,9 @@ module iocu_filter_bank
   end
 
   assign busy             = access_read || compare_writes;
-  assign pending_valid[0] = macro_valid;
-  assign pending_valid[1] = read_valid;
-  assign pending_valid[2] = compare_valid;
+  assign pending_valid[0] = macro_writes;
+  assign pending_valid[1] = read_writes;
+  assign pending_valid[2] = compare_writes;
   assign pending_set[0]   = macro_set;
   assign pending_set[1]   = read_set;
   assign pending_set[2]   = compare_set;
