@@ -95,7 +95,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [31:0]                           config_data,
    input  logic [3:0]                            config_strobe,
-@@ -187,10 +190,16 @@
+@@ -187,10 +190,20 @@
    logic                write_message;
    logic                write_invalidate;
    logic [CLUSTERS-1:0] write_targets;
@@ -103,8 +103,12 @@
 +  logic                fallback;
 +
 +  // Only a write whose memory write still waits for this lookup may fall back. A dirty holder writes its copy back
-+  // on the invalidate, and the write's data must reach memory after that.
-+  assign fallback = wide_share && hit && count_ones(presence) >= 3'd3 && pick_bit(lookup_wait, entry);
++  // on the invalidate, and the write's data must reach memory after that. A write whose messages are held behind a
++  // report done sends updates instead, because held invalidates could wait behind a later update. With the bit set
++  // the tracker keeps a write's lookup back until nothing can hold it, so this acts only on a write that had
++  // already looked up when the bit was set.
++  assign fallback = wide_share && hit && count_ones(presence) >= 3'd3 && pick_bit(lookup_wait, entry)
++                    && !pick_bit(message_hold, entry);
  
    always_comb begin
      write_message    = hit;
@@ -113,7 +117,7 @@
      write_targets    = presence;
    end
  
-@@ -310,6 +319,7 @@
+@@ -310,6 +323,7 @@
                                   && (report ? evict_invalidate : (write_message && write_targets != '0));
    assign decode_job_entry      = entry;
    assign decode_job_invalidate = report || write_invalidate;
@@ -121,7 +125,7 @@
    assign decode_job_targets    = report ? cluster_bit : write_targets;
    assign decode_job_line       = {tag, set, bank};
  
-@@ -331,7 +341,6 @@
+@@ -331,7 +345,6 @@
    end
  
    // filter control register
@@ -129,7 +133,7 @@
    logic control_hit;
  
    assign control_hit = config_write && config_offset == FILTER_CONTROL_OFFSET && config_strobe[0];
-@@ -346,7 +355,15 @@
+@@ -346,7 +359,15 @@
      end
    end
  
@@ -167,23 +171,71 @@
    logic [ENTRIES-1:0] set_report_pending;
    logic               new_set_wait;
  
-@@ -1331,7 +1334,7 @@
+@@ -613,9 +616,10 @@
+   // never looks up in that cycle.
+   logic [ENTRIES-1:0] evict_hold;
+   logic               evict_waits;
++  logic               write_waits;
+ 
+-  assign evict_waits = launch_report && launch_op == REPORT_EVICT
+-                       && (lookup_queue_empty || pick_bit(evict_hold, head_entry));
++  assign evict_waits = (launch_report && launch_op == REPORT_EVICT
++                        && (lookup_queue_empty || pick_bit(evict_hold, head_entry))) || write_waits;
+   assign launch_any  = candidate_valid && candidate_free && !victim_valid && !(candidate_claims && claim_busy)
+                        && !evict_waits;
+ 
+@@ -1218,7 +1222,9 @@
+         held_ahead[index]    <= predecessor_valid[index]
+                                 && (pick_bit(message_held, predecessor[index])
+                                     || pick_bit(held_ahead, predecessor[index]));
+-        evict_hold[index]    <= kind[index] == KIND_REPORT && operation[index] == REPORT_EVICT && message_hold[index];
++        evict_hold[index]    <= (kind[index] == KIND_WRITE
++                                 || (kind[index] == KIND_REPORT && operation[index] == REPORT_EVICT))
++                                && message_hold[index];
+ 
+         // lookup result; a report that evicted a victim is done once the victim holds an entry
+         if (result_valid && result_entry[index]) begin
+@@ -1329,9 +1335,10 @@
+           chain_blocked[index]      <= new_chain_blocked;
+           report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
            held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
-           evict_hold[index]         <= allocate_report && chosen_op == REPORT_EVICT && new_predecessor_valid;
+-          evict_hold[index]         <= allocate_report && chosen_op == REPORT_EVICT && new_predecessor_valid;
++          evict_hold[index]         <= (allocate_write || (allocate_report && chosen_op == REPORT_EVICT))
++                                       && new_predecessor_valid;
            message_held[index]       <= 1'b0;
 -          set_wait[index]           <= allocate_write && inbound_lookup && new_set_wait;
 +          set_wait[index]           <= allocate_write && inbound_lookup && (new_set_wait || wide_share);
            parity_seen[index]        <= 1'b0;
          end
        end
-@@ -1370,6 +1373,7 @@
+@@ -1370,6 +1377,18 @@
      end
    end
  
++  // With the wide-share fallback on, a write that looks up waits like an evict until nothing earlier on its line can
++  // hold its messages. A write that falls back holds its memory write until its own invalidates are answered, so a
++  // held invalidate behind a later update would close a ring through the memory order. A new write waits only when
++  // an entry of its line is or waits behind a report or a held message, or a held message is being pushed, which
++  // keeps the latency of a write to an idle unit.
++  logic hold_possible;
++
++  assign hold_possible = ((report_entries | report_ahead | held_ahead | message_held) & match) != '0 || held_push;
++  assign write_waits   = wide_share && !launch_report
++                         && (lookup_queue_empty ? hold_possible : pick_bit(evict_hold, head_entry));
++
 +  assign lookup_wait      = set_wait;
    assign entry_line       = line;
    assign entry_memory_id  = memory_id;
    assign entry_merge_line = merge_line;
+@@ -1384,5 +1403,8 @@
+   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) memory_b_valid |-> (|response_now));
+   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   held_push |-> pick_pair(kind, result_index) != KIND_REPORT);
++  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
++                  launch_any && wide_share && !launch_report && !lookup_queue_empty
++                  |-> !pick_bit(message_hold, head_entry));
+ 
+ endmodule
 --- a/rtl/iocu_update_issue.sv
 +++ b/rtl/iocu_update_issue.sv
 @@ -24,6 +24,7 @@
