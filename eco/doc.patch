@@ -21,7 +21,7 @@
  
  The memory may return B responses of different IDs in any order. For one ID
  the unit takes them in the order the writes were issued.
-@@ -355,9 +358,143 @@
+@@ -355,9 +358,156 @@
  way of its line, its response is SLVERR, and the error is logged: STATUS
  bit 0 is set, PARITY_ERROR_INFO records the first error, and
  PARITY_ERROR_COUNT counts the lookup. A report that finds a parity error is
@@ -50,6 +50,13 @@
 +does not fall back then goes on as in the base revision, only later (see
 +Latency and throughput).
 +
++While WIDE_SHARE is 1, such a piece also starts its lookup only once none of
++its messages could wait for a report done. That is, every report ordered
++before it on its line has sent its report done, and every message of an
++earlier request on the line that waited for such a report done has left.
++Lookups start in tracker order, so later lookups wait with it. A piece that
++finds no such report or message on its line looks up without delay.
++
 +A piece falls back when all of these hold:
 +
 +* WIDE_SHARE is 1 in the cycle its lookup is decided.
@@ -61,6 +68,9 @@
 +* It hits, and the presence bits of the way that holds its line show three or
 +  four clusters. The bits are counted as stored, so a bit left by a failed
 +  upgrade counts too.
++* None of its messages waits for a report done. While WIDE_SHARE is 1 its
++  lookup waits until this holds, so only a piece that started its lookup
++  before the bit was set can miss it, and such a piece sends updates.
 +
 +A piece that falls back does the following:
 +
@@ -163,8 +173,11 @@
 +
 +A piece that waits for its inv_done pulses stops every later memory write, so
 +a slow cluster delays the writes of the whole unit while the bit is set. This
-+adds no deadlock, because ``updN_credit`` and ``updN_inv_done`` never wait
-+for anything the unit sends later (see Obligations of the clusters).
++adds no deadlock. The piece's invalidates join the message order when its
++lookup is decided, behind messages of requests ordered before it only, whose
++memory writes leave ahead of its own. ``updN_credit`` and ``updN_inv_done``
++never wait for anything the unit sends later (see Obligations of the
++clusters).
  
  Ordering
  --------
@@ -246,7 +259,7 @@
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -725,28 +723,102 @@
+@@ -725,28 +723,128 @@
  Room for the ECO
  ----------------
  
@@ -280,9 +293,10 @@
 +
 +The decision sits in the presence decode of ``iocu_filter_ctrl``, where
 +``write_invalidate`` is already kept apart and tied to 0. It becomes the AND
-+of WIDE_SHARE, the hit, three or more presence bits and the entry's memory
-+wait. The filter control register lives in ``iocu_filter_ctrl`` itself, on
-+the configuration write bus, so WIDE_SHARE sits beside the injection bit.
++of WIDE_SHARE, the hit, three or more presence bits, the entry's memory wait
++and the absence of a message hold. The filter control register lives in
++``iocu_filter_ctrl`` itself, on the configuration write bus, so WIDE_SHARE
++sits beside the injection bit.
 +The rest already exists. The tracker records a write's invalidates in its
 +pending set and retires the write only after every inv_done, the update
 +issue sends invalidates to several ports and matches inv_done by entry, and
@@ -315,10 +329,27 @@
 +memory write until its lookup, by the set wait that already holds a write
 +behind a report of its set, and a write with invalidates pending keeps that
 +hold until the last inv_done. The second part is in the base revision
-+already, where it never acts, so the tracker changes in one place only. The
-+decode falls back only for a write whose set wait is on, which keeps a write
-+taken before the bit was set from falling back after its memory write has
-+gone.
++already, where it never acts. The decode falls back only for a write whose
++set wait is on, which keeps a write taken before the bit was set from
++falling back after its memory write has gone.
++
++That hold in turn needs the evict's lookup wait. Memory writes leave in
++tracker order, so every later memory write waits for the invalidates of a
++write that falls back. If those invalidates were held in the tracker behind
++the report done of an earlier report on the line, a later hit on another
++line would put its update into the job queue at its decode, ahead of them.
++The update then waits at the queue head for its own memory write, and that
++write waits for the held invalidates. A write taken while WIDE_SHARE is set
++therefore looks up only once nothing earlier on its line can hold its
++messages, as an evict does, and later lookups wait with it. Its invalidates
++then enter the job queue at its decode, in tracker order. The evict's flag
++of that wait (``evict_hold``) also follows writes. A new write decides
++its wait in its allocation cycle from the line match of the compare, so a
++write that finds no report or held message on its line still looks up in
++that cycle. The decode sends updates instead of invalidates for a write
++whose messages are held, which only a write that started its lookup before
++the bit was set can meet. An assertion checks that a write launched from
++the lookup queue with the bit set is never held.
 +
 +The base netlist must hold the logic behind the decode, because the unit is
 +synthesized flat and a path tied off in the RTL leaves no gates to reuse.
@@ -336,22 +367,28 @@
 +fallback and invalidate                ``iocu_filter_ctrl``    3
 +read prediction without the decision   ``iocu_update_issue``   1
 +set wait while WIDE_SHARE is set       ``iocu_tracker``        2
++lookup wait of a write                 ``iocu_tracker``        50
++no fallback for a held write           ``iocu_filter_ctrl``    1
 +hold while invalidates are pending     ``iocu_tracker``        0, in the base
 +=====================================  ======================  ================
 +
-+Synthesis of the patched RTL gives 54,816 cells against 54,843 for the base,
++Synthesis of the patched RTL gives 54,797 cells against 54,843 for the base,
 +with two registers more. One is WIDE_SHARE. The other is bit 1 of the
 +configuration write data register in ``iocu_inbound``, which the base
 +netlist drops because nothing reads it. The cell count falls although gates
 +are added, because synthesis restructures the unit around the changes.
 +With the same script the base netlist meets the clock with 4 ps to spare by
-+the layout estimate of synthesis and the patched one with 8 ps. The latest
-+path of the patched netlist runs from the tracker's entry kind into the
-+update issue's count of jobs behind. The patch that the ECO stage takes from
-+the two synthesized netlists is 60 cells, proved equal to the patched
-+netlist at all 21,055 compare points. It changes 16 register inputs, namely
-+the result register, one bit each of the update issue's push and head op
-+registers, the twelve set-wait flags and the configuration read data.
++the layout estimate of synthesis and the patched one with 41 ps. The latest
++path of the patched netlist runs from the valid input of report channel 1
++into the tracker's compare line. The patch that the ECO stage takes from the
++two synthesized netlists is 177 cells, proved equal to the patched netlist
++at all 21,055 compare points. It changes 51 points: the result register,
++one bit each of the update issue's push and head op registers, the twelve
++set-wait flags, the twelve evict-wait flags, the configuration read data,
++and the lookup launch. The launch takes in the tracker's lookup count, next
++pointer, flag of lookups behind and head clock gate, and in each bank the
++launch and set clock gates and the read flag. None of them is a read enable
++of the merge buffer.
 +
 +The two flops match the requirement's estimate. Neither records a write's
 +wait, because the tracker's set wait and pending invalidates already hold
@@ -366,19 +403,23 @@
 +the 10 cycles of the requirement. Memory writes leave in tracker order, so
 +the waits add up along the memory queue, and a trial run of the workload
 +with the bit set and no fallback taken gave 4.54 cycles a line against 2.00.
++A write behind a report on its line also waits for its lookup until that
++report's report done has gone.
 +With the bit clear none of this applies. The decision to enable the fallback
 +has to weigh this cost as well as the invalidates.
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
-@@ -762,7 +834,9 @@
+@@ -762,7 +834,11 @@
  buffers) and leaves the global-route setup figure at the base's own
  -81.5 ps (run 033). A single cluster of room would have served a change
  that sits at one place. The fallback's logic is spread along paths that
 -the base already spreads over the band.
 +the base already spreads over the band. WIDE_SHARE takes the clock leaf and scan
 +chain of the injection bit, and the data register's bit those of the other
-+31 bits of that register.
++31 bits of that register. The lookup wait of a write adds cells on a further
++path, from the tracker's compare copies and entry flags to the lookup launch
++(the lookup counters and the banks' launch and set clock gates).
  
  Protocol models
  ---------------
