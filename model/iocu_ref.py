@@ -89,12 +89,16 @@ def beat_lanes(address, size):
     return [lane for lane in range(lower, min(upper, 31) + 1)]
 
 
-def is_malformed(addr, length, size, burst, kind):
-    if kind == KIND_UNSUPPORTED or size > 5 or burst == 3:
+def burst_malformed(addr, length, size, burst):
+    if size > 5 or burst == 3:
         return True
     if burst == BURST_FIXED and length != 0:
         return True
-    if burst == BURST_WRAP and (length not in (1, 3, 7, 15) or addr % (1 << size)):
+    return burst == BURST_WRAP and (length not in (1, 3, 7, 15) or addr % (1 << size))
+
+
+def is_malformed(addr, length, size, burst, kind):
+    if kind == KIND_UNSUPPORTED or burst_malformed(addr, length, size, burst):
         return True
     if kind == KIND_LINE_UNIQUE and (length != 1 or size != 5 or addr % 64 or burst == BURST_FIXED):
         return True
@@ -289,7 +293,7 @@ class IocuModel:
         is_config = addr >> 12 == CONFIG_BASE >> 12
         kind = write_kind(snoop, domain)
         if is_config:
-            malformed = length != 0 or size > 2 or burst == 3
+            malformed = length != 0 or size > 2 or burst_malformed(addr, length, size, burst)
         else:
             malformed = is_malformed(addr, length, size, burst, kind)
         write = Write(cycle, ident, addr, length, size, burst, kind, is_config, malformed)

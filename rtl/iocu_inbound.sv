@@ -180,7 +180,7 @@ module iocu_inbound
   assign line_unique_ok = io_awlen == 8'd1 && io_awsize == 3'd5 && io_awaddr[5:0] == 6'd0
                           && io_awburst != BURST_FIXED;
   assign config_ok      = io_awlen == 8'd0 && io_awsize <= 3'd2;
-  assign in_config      = in_window && config_ok && io_awburst != 2'b11;
+  assign in_config      = in_window && config_ok && !burst_error;
   assign in_unique      = write_unique || write_line_unique;
 
   always_comb begin
@@ -193,7 +193,7 @@ module iocu_inbound
 
   always_comb begin
     if (in_window) begin
-      in_error = !config_ok || io_awburst == 2'b11;
+      in_error = !config_ok || burst_error;
     end else begin
       in_error = burst_error || !(write_no_snoop || write_unique || write_line_unique)
                  || (write_unique && !in_single) || (write_line_unique && !line_unique_ok);
