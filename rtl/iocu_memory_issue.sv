@@ -217,14 +217,17 @@ module iocu_memory_issue
 
   assign aw_sent = mem_awvalid && mem_awready;
 
-  // write beat queue, two deep, the first drives the pins
+  // write beat queue, the first register drives the pins
   // Each register loads through its own clock gate and picks its data by the count alone, so the memory's ready
-  // reaches only the gates.
+  // reaches only the gates. The queue holds three beats on two data registers. A one-beat piece sends its data
+  // twice, so its first beat can wait behind the pins with only its strobes in pair_strobe, sharing data and entry
+  // with its second beat in the second register.
   logic [1:0]                  beat_count;
   logic [1:0][255:0]           beat_data;
   logic [1:0][31:0]            beat_strobe;
   logic [1:0]                  beat_last;
   logic [1:0][INDEX_WIDTH-1:0] beat_entry;
+  logic [31:0]                 pair_strobe;
   logic                        beat_pop;
   logic [1:0]                  push_count;
   logic [1:0][255:0]           push_data;
@@ -232,8 +235,10 @@ module iocu_memory_issue
   logic [1:0]                  push_last;
 
   assign beat_pop        = beat_count != '0 && mem_wready;
-  assign direct_room_one = beat_count != 2'd2;
-  assign direct_room_two = beat_count == 2'd0;
+
+  // A one-beat piece fits wherever a single beat does.
+  assign direct_room_one = !beat_count[1];
+  assign direct_room_two = !beat_count[1];
 
   // read-back of the whole line
   logic read_pending;
@@ -251,7 +256,8 @@ module iocu_memory_issue
 
   // beats to push this cycle
   // A direct beat is offered to both registers. Data bytes under a low strobe carry no meaning, so only the
-  // strobes of the missing half are cleared, and the data is chosen by the read-back alone.
+  // strobes of the missing half are cleared, and the data is chosen by the read-back alone. A lone beat is
+  // offered the same on both sides, so either register can take it.
   logic direct_single;
 
   assign direct_single = direct_first && direct_last;
@@ -264,7 +270,7 @@ module iocu_memory_issue
       push_last  = 2'b10;
     end else if (direct_beat) begin
       push_count = direct_single ? 2'd2 : 2'd1;
-      push_last  = direct_single ? 2'b10 : {1'b0, direct_last};
+      push_last  = direct_single ? 2'b10 : {2{direct_last}};
     end
   end
 
@@ -274,33 +280,38 @@ module iocu_memory_issue
   assign push_strobe[1] = read_pending ? read_mask[63:32] : ((direct_single && !direct_half) ? '0 : direct_strobe);
 
   // beat queue update
-  // The first register takes the second beat when two are queued and the first push otherwise. The second takes
-  // the second push into an empty queue and the first push otherwise.
+  // The first register takes the waiting first beat of a one-beat piece when three beats are queued, the second
+  // register when two are, and the first push otherwise. The second register always takes the second side of the
+  // push. It loads only for a push of two or for a lone beat that queues second, and only a read-back, which finds
+  // the queue empty, pushes two different data halves.
   logic [1:0] kept;
   logic       first_load;
   logic       second_load;
+  logic       pair_load;
   logic       first_clock;
   logic       second_clock;
+  logic       pair_clock;
 
   assign kept        = beat_count - 2'(beat_pop);
-  assign first_load  = (beat_count == 2'd0 && push_count != '0) || (beat_pop && (beat_count == 2'd2 || push_count != '0));
+  assign first_load  = (beat_count == 2'd0 && push_count != '0) || (beat_pop && (beat_count[1] || push_count != '0));
   assign second_load = push_count == 2'd2 || (push_count != '0 && kept == 2'd1);
+  assign pair_load   = push_count == 2'd2 && beat_count != '0;
 
   // The data selects have registers of their own, apart from the count that the control reads.
   logic beats_two;
-  logic beats_none;
+  logic beats_three;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      beat_count <= '0;
-      mem_wvalid <= 1'b0;
-      beats_two  <= 1'b0;
-      beats_none <= 1'b1;
+      beat_count  <= '0;
+      mem_wvalid  <= 1'b0;
+      beats_two   <= 1'b0;
+      beats_three <= 1'b0;
     end else begin
-      beat_count <= kept + push_count;
-      mem_wvalid <= kept + push_count != '0;
-      beats_two  <= kept + push_count == 2'd2;
-      beats_none <= kept + push_count == '0;
+      beat_count  <= kept + push_count;
+      mem_wvalid  <= kept + push_count != '0;
+      beats_two   <= kept + push_count >= 2'd2;
+      beats_three <= kept + push_count == 2'd3;
     end
   end
 
@@ -318,11 +329,18 @@ module iocu_memory_issue
     .gated_clk   (second_clock)
   );
 
+  iocu_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
   always_ff @(posedge first_clock) begin
     if (beats_two) begin
       beat_data[0]   <= beat_data[1];
-      beat_strobe[0] <= beat_strobe[1];
-      beat_last[0]   <= beat_last[1];
+      beat_strobe[0] <= beats_three ? pair_strobe : beat_strobe[1];
+      beat_last[0]   <= beat_last[1] && !beats_three;
       beat_entry[0]  <= beat_entry[1];
     end else begin
       beat_data[0]   <= push_data[0];
@@ -333,16 +351,14 @@ module iocu_memory_issue
   end
 
   always_ff @(posedge second_clock) begin
-    if (beats_none) begin
-      beat_data[1]   <= push_data[1];
-      beat_strobe[1] <= push_strobe[1];
-      beat_last[1]   <= push_last[1];
-    end else begin
-      beat_data[1]   <= push_data[0];
-      beat_strobe[1] <= push_strobe[0];
-      beat_last[1]   <= push_last[0];
-    end
-    beat_entry[1] <= head;
+    beat_data[1]   <= push_data[1];
+    beat_strobe[1] <= push_strobe[1];
+    beat_last[1]   <= push_last[1];
+    beat_entry[1]  <= head;
+  end
+
+  always_ff @(posedge pair_clock) begin
+    pair_strobe <= push_strobe[0];
   end
 
   assign mem_wdata  = beat_data[0];
@@ -401,6 +417,8 @@ module iocu_memory_issue
   // direct beats belong to the head and fit the queue
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) direct_beat |-> direct_open);
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_pending && direct_beat));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) kept + push_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) {1'b0, kept} + {1'b0, push_count} <= 3'd3);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   push_count == 2'd2 && kept != '0 |-> direct_single && kept == 2'd1);
 
 endmodule

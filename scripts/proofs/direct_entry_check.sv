@@ -311,7 +311,7 @@ module direct_entry_check
   logic [1:0] last_beats;
 
   assign last_beats = 2'(u_memory_issue.beat_count != '0 && u_memory_issue.beat_last[0])
-                      + 2'(u_memory_issue.beat_count == 2'd2 && u_memory_issue.beat_last[1]);
+                      + 2'(u_memory_issue.beat_count[1] && u_memory_issue.beat_last[1]);
 
   // facts, some of them one an entry, slot or ID, so that each run stays small
   localparam int FREE       = 0;
@@ -414,9 +414,8 @@ module direct_entry_check
                           && u_memory_issue.beat_count == '0));
 
     // beat queue
-    holds[BEATS] = u_memory_issue.beat_count <= 2'd2
-                   && u_memory_issue.beats_two == (u_memory_issue.beat_count == 2'd2)
-                   && u_memory_issue.beats_none == (u_memory_issue.beat_count == '0)
+    holds[BEATS] = u_memory_issue.beats_two == u_memory_issue.beat_count[1]
+                   && u_memory_issue.beats_three == (u_memory_issue.beat_count == 2'd3)
                    && mem_wvalid == (u_memory_issue.beat_count != '0);
 
     // memory queue entries differ and are counted
