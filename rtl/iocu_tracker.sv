@@ -187,6 +187,7 @@ module iocu_tracker
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] blocked_by;
   logic [ENTRIES-1:0]                  chain_blocked;
   logic [ENTRIES-1:0]                  set_wait;
+  logic [ENTRIES-1:0]                  report_wait;
   logic [ENTRIES-1:0]                  parity_seen;
   logic                                retire_any;
   logic [ENTRIES-1:0]                  retire_grant;
@@ -545,16 +546,26 @@ module iocu_tracker
   logic [ENTRIES-1:0] set_report_pending;
   logic               new_set_wait;
 
+  // Behind an allocate or upgrade the hold ends when that lookup launches. The launch waits until the report has
+  // written its set back and any victim it chose holds an entry, whose block then keeps the writes to the victim
+  // line. Behind an evict the hold lasts until the lookup is done, because the evict's chain hold starts a cycle
+  // after a release at the launch.
+  logic [ENTRIES-1:0] line_evict_pending;
+  logic               new_report_wait;
+
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      set_report_pending[index] = valid[index] && kind[index] == KIND_REPORT && !lookup_done[index]
-                                  && (((operation[index] == REPORT_ALLOCATE || operation[index] == REPORT_UPGRADE)
-                                       && line[index][9:0] == compare_copies[index%4][9:0])
-                                      || (operation[index] == REPORT_EVICT && match[index]));
+      logic undecided;
+      undecided = valid[index] && kind[index] == KIND_REPORT && !lookup_done[index];
+      set_report_pending[index] = undecided
+                                  && (operation[index] == REPORT_ALLOCATE || operation[index] == REPORT_UPGRADE)
+                                  && line[index][9:0] == compare_copies[index%4][9:0];
+      line_evict_pending[index] = undecided && operation[index] == REPORT_EVICT && match[index];
     end
   end
 
-  assign new_set_wait = |set_report_pending;
+  assign new_set_wait    = |line_evict_pending;
+  assign new_report_wait = |set_report_pending;
 
   // filter queue
   // Lookups launch in allocation order, so lookup results and their messages come out in tracker order. The entry
@@ -1202,6 +1213,7 @@ module iocu_tracker
       blocked_by         <= '0;
       chain_blocked      <= '0;
       set_wait           <= '0;
+      report_wait        <= '0;
       parity_seen        <= '0;
       report_ahead       <= '0;
       held_ahead         <= '0;
@@ -1234,6 +1246,12 @@ module iocu_tracker
 
         if (allocate_victim && victim_report == INDEX_WIDTH'(index)) begin
           lookup_done[index] <= 1'b1;
+        end
+
+        // A write's own launch ends its hold behind an allocate or upgrade. One that launches in its allocation
+        // cycle, while the report's result is still on its way, never takes the hold.
+        if (launch_any && launch_entry == INDEX_WIDTH'(index)) begin
+          report_wait[index] <= 1'b0;
         end
 
         // write data
@@ -1315,6 +1333,8 @@ module iocu_tracker
           predecessor_valid[index]  <= final_predecessor_valid;
           predecessor[index]        <= final_predecessor;
           lookup_done[index]        <= !allocate_lookup;
+          report_wait[index]        <= allocate_write && inbound_lookup && new_report_wait
+                                       && !(launch_any && lookup_queue_empty);
           data_done[index]          <= !allocate_write;
           halves[index]             <= '0;
           aw_sent[index]            <= 1'b0;
@@ -1365,6 +1385,7 @@ module iocu_tracker
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       entry_memory_hold[index] = victim_blocked[index] || victim_waiting[index] || chain_blocked[index]
+                                 || report_wait[index]
                                  || (set_wait[index] && (!lookup_done[index] || inv_pending[index] != '0));
       entry_memory_sent[index] = aw_sent[index] && w_sent[index];
     end
@@ -1384,5 +1405,6 @@ module iocu_tracker
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) memory_b_valid |-> (|response_now));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                   held_push |-> pick_pair(kind, result_index) != KIND_REPORT);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (report_wait & (lookup_done | aw_sent)) == '0);
 
 endmodule
