@@ -184,12 +184,9 @@ send.
 
 A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set,
 or an evict of its line, still before its lookup holds its memory write until
-that report can no longer invalidate its line. Behind an allocate or upgrade
-the hold ends when the write's own lookup launches, because the launch waits
-until the report has written its set back and any victim holds its entry.
-Behind an evict the hold lasts until the write's own lookup is done, because
-the evict's chain hold starts a cycle after such a launch would release it.
-If the report picks the write's line
+its own lookup, because that report may yet invalidate its line. Its lookup
+cannot start before the report has written its set back, so the hold lasts
+at least until the report has decided. If the report picks the write's line
 as victim, the victim's entry blocks the write from the cycle after the
 choice until the victim retires, and the write reaches memory only after the
 holder's write-back. WriteNoSnoop pieces and writes with lookups disabled are

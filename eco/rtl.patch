@@ -171,36 +171,33 @@
    logic [ENTRIES-1:0] set_report_pending;
    logic               new_set_wait;
  
-@@ -613,9 +616,10 @@
-   // never looks up in that cycle.
+@@ -614,8 +617,9 @@
+   // keeps the launch path as it is when the wide-share fallback sets the hold for writes too.
    logic [ENTRIES-1:0] evict_hold;
    logic               evict_waits;
 +  logic               write_waits;
  
--  assign evict_waits = launch_report && launch_op == REPORT_EVICT
--                       && (lookup_queue_empty || pick_bit(evict_hold, head_entry));
-+  assign evict_waits = (launch_report && launch_op == REPORT_EVICT
-+                        && (lookup_queue_empty || pick_bit(evict_hold, head_entry))) || write_waits;
+-  assign evict_waits = lookup_queue_empty ? launch_report && launch_op == REPORT_EVICT
++  assign evict_waits = lookup_queue_empty ? launch_report && launch_op == REPORT_EVICT || write_waits
+                                           : pick_bit(evict_hold, head_entry);
    assign launch_any  = candidate_valid && candidate_free && !victim_valid && !(candidate_claims && claim_busy)
                         && !evict_waits;
- 
-@@ -1218,7 +1222,9 @@
+@@ -1219,7 +1223,8 @@
          held_ahead[index]    <= predecessor_valid[index]
                                  && (pick_bit(message_held, predecessor[index])
                                      || pick_bit(held_ahead, predecessor[index]));
 -        evict_hold[index]    <= kind[index] == KIND_REPORT && operation[index] == REPORT_EVICT && message_hold[index];
-+        evict_hold[index]    <= (kind[index] == KIND_WRITE
-+                                 || (kind[index] == KIND_REPORT && operation[index] == REPORT_EVICT))
-+                                && message_hold[index];
++        evict_hold[index]    <= (kind[index] == KIND_REPORT && operation[index] == REPORT_EVICT
++                                 || wide_share && kind[index] == KIND_WRITE) && message_hold[index];
  
          // lookup result; a report that evicted a victim is done once the victim holds an entry
          if (result_valid && result_entry[index]) begin
-@@ -1329,9 +1335,10 @@
+@@ -1330,9 +1335,10 @@
            chain_blocked[index]      <= new_chain_blocked;
            report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
            held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
 -          evict_hold[index]         <= allocate_report && chosen_op == REPORT_EVICT && new_predecessor_valid;
-+          evict_hold[index]         <= (allocate_write || (allocate_report && chosen_op == REPORT_EVICT))
++          evict_hold[index]         <= (allocate_report && chosen_op == REPORT_EVICT || wide_share && allocate_write)
 +                                       && new_predecessor_valid;
            message_held[index]       <= 1'b0;
 -          set_wait[index]           <= allocate_write && inbound_lookup && new_set_wait;
@@ -208,29 +205,29 @@
            parity_seen[index]        <= 1'b0;
          end
        end
-@@ -1370,6 +1377,18 @@
+@@ -1371,6 +1377,15 @@
      end
    end
  
 +  // With the wide-share fallback on, a write that looks up waits like an evict until nothing earlier on its line can
-+  // hold its messages. A write that falls back holds its memory write until its own invalidates are answered, so a
-+  // held invalidate behind a later update would close a ring through the memory order. A new write waits only when
-+  // an entry of its line is or waits behind a report or a held message, or a held message is being pushed, which
-+  // keeps the latency of a write to an idle unit.
-+  logic hold_possible;
-+
-+  assign hold_possible = ((report_entries | report_ahead | held_ahead | message_held) & match) != '0 || held_push;
-+  assign write_waits   = wide_share && !launch_report
-+                         && (lookup_queue_empty ? hold_possible : pick_bit(evict_hold, head_entry));
++  // hold its messages, since a write that falls back holds its memory write until its own invalidates are answered,
++  // and a held invalidate behind a later update would close a ring through the memory order. At the queue head the
++  // wait is evict_hold. A new write with the queue empty waits while any entry is or waits behind a report or a held
++  // message, or a held message is being pushed, so that a write to an idle unit still looks up at once.
++  assign write_waits = wide_share && !launch_report
++                       && (((report_entries | report_ahead | held_ahead | message_held) & valid) != '0 || held_push);
 +
 +  assign lookup_wait      = set_wait;
    assign entry_line       = line;
    assign entry_memory_id  = memory_id;
    assign entry_merge_line = merge_line;
-@@ -1384,5 +1403,8 @@
-   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) memory_b_valid |-> (|response_now));
+@@ -1386,6 +1401,10 @@
    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    held_push |-> pick_pair(kind, result_index) != KIND_REPORT);
+   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+-                  !lookup_queue_empty && pick_bit(evict_hold, head_entry) |-> head_report && head_op == REPORT_EVICT);
++                  !lookup_queue_empty && pick_bit(evict_hold, head_entry)
++                  |-> head_report && head_op == REPORT_EVICT || wide_share && !head_report);
 +  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
 +                  launch_any && wide_share && !launch_report && !lookup_queue_empty
 +                  |-> !pick_bit(message_hold, head_entry));

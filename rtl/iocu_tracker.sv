@@ -187,7 +187,6 @@ module iocu_tracker
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] blocked_by;
   logic [ENTRIES-1:0]                  chain_blocked;
   logic [ENTRIES-1:0]                  set_wait;
-  logic [ENTRIES-1:0]                  report_wait;
   logic [ENTRIES-1:0]                  parity_seen;
   logic                                retire_any;
   logic [ENTRIES-1:0]                  retire_grant;
@@ -546,26 +545,16 @@ module iocu_tracker
   logic [ENTRIES-1:0] set_report_pending;
   logic               new_set_wait;
 
-  // Behind an allocate or upgrade the hold ends when that lookup launches. The launch waits until the report has
-  // written its set back and any victim it chose holds an entry, whose block then keeps the writes to the victim
-  // line. Behind an evict the hold lasts until the lookup is done, because the evict's chain hold starts a cycle
-  // after a release at the launch.
-  logic [ENTRIES-1:0] line_evict_pending;
-  logic               new_report_wait;
-
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      logic undecided;
-      undecided = valid[index] && kind[index] == KIND_REPORT && !lookup_done[index];
-      set_report_pending[index] = undecided
-                                  && (operation[index] == REPORT_ALLOCATE || operation[index] == REPORT_UPGRADE)
-                                  && line[index][9:0] == compare_copies[index%4][9:0];
-      line_evict_pending[index] = undecided && operation[index] == REPORT_EVICT && match[index];
+      set_report_pending[index] = valid[index] && kind[index] == KIND_REPORT && !lookup_done[index]
+                                  && (((operation[index] == REPORT_ALLOCATE || operation[index] == REPORT_UPGRADE)
+                                       && line[index][9:0] == compare_copies[index%4][9:0])
+                                      || (operation[index] == REPORT_EVICT && match[index]));
     end
   end
 
-  assign new_set_wait    = |line_evict_pending;
-  assign new_report_wait = |set_report_pending;
+  assign new_set_wait = |set_report_pending;
 
   // filter queue
   // Lookups launch in allocation order, so lookup results and their messages come out in tracker order. The entry
@@ -621,12 +610,13 @@ module iocu_tracker
   // An evict whose invalidate would be held behind an earlier report done on its line waits here instead, and later
   // lookups wait with it. A held invalidate could fall behind the update of a later write whose memory write waits
   // for that invalidate's inv_done. The wait of a new evict is known only a cycle after its allocation, so an evict
-  // never looks up in that cycle.
+  // never looks up in that cycle. Only an evict sets evict_hold, so the head's kind is not decoded here, which
+  // keeps the launch path as it is when the wide-share fallback sets the hold for writes too.
   logic [ENTRIES-1:0] evict_hold;
   logic               evict_waits;
 
-  assign evict_waits = launch_report && launch_op == REPORT_EVICT
-                       && (lookup_queue_empty || pick_bit(evict_hold, head_entry));
+  assign evict_waits = lookup_queue_empty ? launch_report && launch_op == REPORT_EVICT
+                                          : pick_bit(evict_hold, head_entry);
   assign launch_any  = candidate_valid && candidate_free && !victim_valid && !(candidate_claims && claim_busy)
                        && !evict_waits;
 
@@ -1213,7 +1203,6 @@ module iocu_tracker
       blocked_by         <= '0;
       chain_blocked      <= '0;
       set_wait           <= '0;
-      report_wait        <= '0;
       parity_seen        <= '0;
       report_ahead       <= '0;
       held_ahead         <= '0;
@@ -1246,12 +1235,6 @@ module iocu_tracker
 
         if (allocate_victim && victim_report == INDEX_WIDTH'(index)) begin
           lookup_done[index] <= 1'b1;
-        end
-
-        // A write's own launch ends its hold behind an allocate or upgrade. One that launches in its allocation
-        // cycle, while the report's result is still on its way, never takes the hold.
-        if (launch_any && launch_entry == INDEX_WIDTH'(index)) begin
-          report_wait[index] <= 1'b0;
         end
 
         // write data
@@ -1333,8 +1316,6 @@ module iocu_tracker
           predecessor_valid[index]  <= final_predecessor_valid;
           predecessor[index]        <= final_predecessor;
           lookup_done[index]        <= !allocate_lookup;
-          report_wait[index]        <= allocate_write && inbound_lookup && new_report_wait
-                                       && !(launch_any && lookup_queue_empty);
           data_done[index]          <= !allocate_write;
           halves[index]             <= '0;
           aw_sent[index]            <= 1'b0;
@@ -1385,7 +1366,6 @@ module iocu_tracker
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       entry_memory_hold[index] = victim_blocked[index] || victim_waiting[index] || chain_blocked[index]
-                                 || report_wait[index]
                                  || (set_wait[index] && (!lookup_done[index] || inv_pending[index] != '0));
       entry_memory_sent[index] = aw_sent[index] && w_sent[index];
     end
@@ -1405,6 +1385,7 @@ module iocu_tracker
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) memory_b_valid |-> (|response_now));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                   held_push |-> pick_pair(kind, result_index) != KIND_REPORT);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (report_wait & (lookup_done | aw_sent)) == '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                  !lookup_queue_empty && pick_bit(evict_hold, head_entry) |-> head_report && head_op == REPORT_EVICT);
 
 endmodule
