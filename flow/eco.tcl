@@ -222,7 +222,10 @@ puts "base cells left without loads: [llength $unloaded]"
 # with k loads weighs 1/k, so that a wide net such as the configuration bit's pulls no cell off its path, and a
 # chain of new cells spreads along the path between its base ends. The passes run until no cell moves by more
 # than a micron: with a fixed four passes and equal weights, the cells stood at centroids tens of microns from
-# their paths and each drove 6 to 18 fF of wire (run 031).
+# their paths and each drove 6 to 18 fF of wire (run 031). A new flop weighs only the drivers of its inputs,
+# because its data and enable come late in the cycle from base logic while its output has the whole cycle: placed
+# between both sides, the configuration bit's register of run 036 stood 42 um from the enable that it shares with
+# the base's configuration registers, and the buffers that repair put on that base net cost 220 ps.
 set new_cells {}
 foreach row $eco_cells {
   lappend new_cells [find_inst [string map {[ \\[ ] \\]} [lindex $row 0]]]
@@ -242,6 +245,9 @@ for {set pass 0} {$pass < 100} {incr pass} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && [register $inst]} {
         continue
       }
       set loads [expr {max(1, [llength [loads_of $net]])}]
