@@ -920,6 +920,10 @@ runs pass on commit d136a91.
      - random mixes with back-pressure on every channel and random credit
        return
      - R20
+   * - ``+test=workload +shared_sets``, outside the twelve (``bench-extra``)
+     - the workload with each allocated line in the bank and set of one of
+       the written lines
+     - ``cycles_per_line_shared_sets`` (at most 2.0), a known miss at 2.04
 
 The random runs follow the ACE coherency verification guide, section "Stress
 concurrency and recovery paths": sustained back-pressure, exactly one

@@ -347,8 +347,11 @@ module iocu_tb;
   line_t workload_written [48];
   line_t workload_allocated [4][3];
   line_t workload_evicted [4][3];
+  bit    workload_shared_sets;
 
   task automatic workload_setup();
+    workload_shared_sets = $test$plusargs("shared_sets");
+
     // 48 written lines, every other one held by one or two clusters
     for (int i = 0; i < 48; i++) begin
       workload_written[i] = env.make_line(100 + i, 16 + 3 * i, i % 4);
@@ -359,9 +362,16 @@ module iocu_tb;
     end
 
     // report lines in sets of their own: each allocated line always by the same cluster, evicted lines held by none
+    // With +shared_sets each allocated line takes instead the bank and set of a written line, six of them held and
+    // six not. A write behind an allocate of its own set then holds its memory write until its lookup returns.
     for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < 3; k++) begin
+        line_t neighbour;
         workload_allocated[c][k] = env.make_line(3000 + 3 * c + k, 170 + 3 * c + k, (c + k) % 4);
+        if (workload_shared_sets) begin
+          neighbour = workload_written[12 * c + 4 * k + (c + k) % 4];
+          workload_allocated[c][k] = env.make_line(3000 + 3 * c + k, neighbour[9:2], neighbour[1:0]);
+        end
         workload_evicted[c][k] = env.make_line(3100 + 3 * c + k, 200 + 3 * c + k, (c + k + 1) % 4);
         void'(env.cluster_allocate(c, workload_allocated[c][k], 0));
       end
@@ -421,7 +431,8 @@ module iocu_tb;
     workload_setup();
     workload_lines(1500, cycles, lines);
     cycles_per_line = real'(cycles) / real'(lines);
-    $display("FIGURE cycles_per_line %0.2f", cycles_per_line);
+    if (workload_shared_sets) $display("FIGURE cycles_per_line_shared_sets %0.2f", cycles_per_line);
+    else $display("FIGURE cycles_per_line %0.2f", cycles_per_line);
 
     // A steady rate of 2 puts the window's end handshakes exactly 2000 cycles apart. One cycle more (2.001) is
     // allowed for where the ends fall in the two-cycle pattern.
