@@ -742,20 +742,28 @@ unset_dont_use $dont_use_cells
 set_dont_use $critical_dont_use_cells
 repair_timing -setup -setup_margin $post_route_setup_margin -sequence vt_swap -skip_last_gasp
 
-# The drivers of the nets over their limits take the SLVT cell of the same size.
+# The drivers of the nets over their limits take the SLVT cell of the same size. A register may drive such a
+# net, since the change can lengthen a base net out of a flop that no size serves better: in run 038 the patch's
+# mux loaded a W data flop 93 um away and its output read 339 ps. Its Vt changes like any other driver's, and
+# hold is reported after the swaps.
 set slew_swaps 0
 foreach name [electrical_nets $reports/eco_extracted_before_electrical.rpt] {
   set driver [driver_of [find_net $name]]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || [dict exists $clock_nets $name]} {
     continue
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
   set faster [regsub {_(L|R)$} $master {_SL}]
-  if {[$inst isDoNotTouch] || $faster eq $master} {
+  set held_register [expr {[register $inst] && $inst in $held_cells}]
+  if {([$inst isDoNotTouch] && !$held_register) || $faster eq $master} {
     continue
   }
+  $inst setDoNotTouch 0
   replace_cell [$inst getName] $faster
+  if {$held_register} {
+    $inst setDoNotTouch 1
+  }
   incr slew_swaps
 }
 unset_dont_use $critical_dont_use_cells
