@@ -9,7 +9,9 @@ protocol models and changed the design in the same way. A second review of
 the plan worked six more cases through it (R14 to R19). Three of them (R14,
 R16 and R17) had already been met by the models' findings, and the other
 three changed the interface specification, and for R15 the RTL. R20 and
-R21 came later, from random traffic beyond the bench list. A serious fault
+R21 came later, from random traffic beyond the bench list, and R22 to R24
+and E11 from directed cases worked against the interface specification after
+the first layouts. A serious fault
 gives a wrong outcome at a port or misses a target, and each one is covered
 by a bench, model or flow run that fails without its fix. A minor fault costs
 margin.
@@ -262,6 +264,37 @@ records.
        random seeds 78, 183 and 285, which stop without the fix, and the
        tracker's assertion, which fails without it in
        ``+test=random +seed=5`` and ``+seed=582``
+   * - R22
+     - One-beat writes reach one request every three cycles, not two. A
+       one-beat piece pushes both memory beats at once and was let in only
+       when the registered beat count showed an empty queue, a cycle after
+       the previous piece's second beat had left.
+     - serious
+     - The beat queue holds three beats with two data registers. A one-beat
+       piece sends the same data in both beats, so its first beat waits
+       behind the beat on the pins with only its strobes stored, and both
+       room signals come from the registered count.
+     - ``+test=bursts`` (one-beat WriteUnique and WriteNoSnoop, 3.00 cycles
+       a request without the fix)
+   * - R23
+     - Full-line writes with an allocate or evict report every 8 cycles ran
+       at 2.08 cycles a line. A bank refused a launch in a report's compare
+       and write-back cycles and a read waited behind any earlier read of
+       its set, so launches, which go one at a time in tracker order, fell
+       behind and the tracker filled.
+     - serious
+     - A bank refuses a launch only in the cycle after a read and in a
+       compare that writes the set back, and a read waits only for an
+       earlier write-back of its set. Where a written line shares its set
+       with an allocated line the rate stays at 2.04 (listed).
+     - ``+test=workload`` (2.08 without the fix), and the extra run
+       ``workload +shared_sets``, which still fails
+   * - R24
+     - A WRAP write of awlen 0 to the configuration window was taken and
+       answered OKAY, because the window's decode skipped the burst rules.
+     - minor
+     - The window's decode applies the burst rules like every other write.
+     - ``+test=config`` (CONTROL written by a WRAP write without the fix)
 
 The reviewers also checked these parts of the plan and found them sound:
 
@@ -415,6 +448,25 @@ variants of both protocol models.
      - the patch finder's changed points on the synthesized base, and
        ``+test=wide_share`` for the invalidates. Setup on a routed base is
        not yet measured again.
+   * - E11
+     - With WIDE_SHARE set the unit deadlocks. After an evict of line A by
+       cluster 3, a write to A that falls back on clusters 0, 1 and 2 holds
+       its invalidates behind the evict's report done, and a later hit on
+       line B puts its update into the job queue ahead of them. The update
+       waits for its memory write, that write waits in tracker order for
+       the fallback's, and the fallback's waits for its own inv_done.
+     - serious
+     - Fixed in the ECO's RTL patch. With the bit set a write looks up only
+       once nothing earlier on its line can hold its messages, as an evict
+       does, so a fallback's invalidates enter the job queue at its decode,
+       in tracker order. At the queue head the wait is the evict's flag,
+       which the base reads alone there, so the patch only widens that
+       flag's inputs, and a new write meeting an empty queue waits on a
+       term of registers. An assertion checks that such a write is never
+       held.
+     - ``+test=wide_share_races`` (the evict case with inv_done after 0 and
+       40 cycles, and an allocate behind a slow write), which stops without
+       the fix
 
 The reviewer also worked these cases through and found them sound: reports
 racing the write (an upgrade or allocate before, in the same cycle and

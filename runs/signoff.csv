@@ -1,19 +1,19 @@
 name,figure,value
 iocu,bench_cycles_per_line,2
 iocu,bench_update_latency_cycles,8
-iocu,cell_area_um2,10947.5
-iocu,core_area_um2,41314.7
-iocu,die_area_um2,43093.9
+iocu,cell_area_um2,10723.3
+iocu,core_area_um2,41326.5
+iocu,die_area_um2,43105.9
 iocu,excepted_endpoints,8
 iocu,exceptions,4
-iocu,hold_slack_ns,0.002756
+iocu,hold_slack_ns,0.00241
 iocu,max_delays_ns,0.5
 iocu,period_ns,1
-iocu,power_mw,154.177
-iocu,setup_slack_ns,0.003024
-iocu,synth_cells,54826
-iocu,timed_endpoints,73282
-iocu,wire_length_um,1.17013e+06
+iocu,power_mw,155.564
+iocu,setup_slack_ns,0.004491
+iocu,synth_cells,54529
+iocu,timed_endpoints,73460
+iocu,wire_length_um,953714
 iocu_eco,bench_cycles_per_line,2
 iocu_eco,bench_fallback_response_cycles,36
 iocu_eco,bench_update_latency_cycles,8
