@@ -36,15 +36,15 @@ foreach inst [$block getInsts] {
 puts [format "standard cells %.0f um2 with %d scan flops, macros %.0f um2" $cell_area $swapped_flops $macro_area]
 
 # outline
-# The height is set by the two macro rows and the centre band between them. The width then follows from the
-# utilization, and what is left beside the two bank pairs of a row is shared equally by the west strip, the gap
-# between the pairs and the east strip.
+# The height is set by the two macro rows and the centre band between them. The width is the one frozen with
+# the RTL, which gave the netlist of that day 56% utilization, so a later netlist moves only the utilization,
+# within its band, and the die stays within its limit. What is left beside the two bank pairs of a row is
+# shared equally by the west strip, the gap between the pairs and the east strip.
 set filter_width [microns [[$db findMaster $filter_master] getWidth]]
 set filter_height [microns [[$db findMaster $filter_master] getHeight]]
 set pair_width [expr {2 * $filter_width + $filter_channel}]
-set core_area [expr {$cell_area / $core_utilization + $macro_area}]
 set core_height [expr {2 * $filter_height + $centre_band}]
-set core_width [expr {max(2 * $pair_width + 3 * $strip_least, $core_area / $core_height)}]
+set core_width [expr {max(2 * $pair_width + 3 * $strip_least, $frozen_core_width)}]
 foreach library [$db getLibs] {
   set site [$library findSite $site_name]
   if {$site ne "NULL"} break

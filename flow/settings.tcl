@@ -15,6 +15,8 @@ set merge_mask_regexp {u_mask\.}
 # outline
 set core_utilization 0.56
 set utilization_band 0.03
+# core width of the outline frozen with the RTL (die 193.698 x 222.480 um)
+set frozen_core_width 189.378
 set core_margin 2.16
 set filter_channel 16.0
 set centre_band 50.0
