@@ -171,18 +171,7 @@
    logic [ENTRIES-1:0] set_report_pending;
    logic               new_set_wait;
  
-@@ -614,8 +617,9 @@
-   // keeps the launch path as it is when the wide-share fallback sets the hold for writes too.
-   logic [ENTRIES-1:0] evict_hold;
-   logic               evict_waits;
-+  logic               write_waits;
- 
--  assign evict_waits = lookup_queue_empty ? launch_report && launch_op == REPORT_EVICT
-+  assign evict_waits = lookup_queue_empty ? launch_report && launch_op == REPORT_EVICT || write_waits
-                                           : pick_bit(evict_hold, head_entry);
-   assign launch_any  = candidate_valid && candidate_free && !victim_valid && !(candidate_claims && claim_busy)
-                        && !evict_waits;
-@@ -1219,7 +1223,8 @@
+@@ -1221,7 +1224,8 @@
          held_ahead[index]    <= predecessor_valid[index]
                                  && (pick_bit(message_held, predecessor[index])
                                      || pick_bit(held_ahead, predecessor[index]));
@@ -192,7 +181,7 @@
  
          // lookup result; a report that evicted a victim is done once the victim holds an entry
          if (result_valid && result_entry[index]) begin
-@@ -1330,9 +1335,10 @@
+@@ -1332,9 +1336,10 @@
            chain_blocked[index]      <= new_chain_blocked;
            report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
            held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
@@ -205,23 +194,34 @@
            parity_seen[index]        <= 1'b0;
          end
        end
-@@ -1371,6 +1377,15 @@
+@@ -1373,17 +1378,22 @@
      end
    end
  
+-  // A new write that meets an empty lookup queue waits at the launch while write_wait is set. Only the ECO
+-  // revision's wide-share fallback sets it. The register stays in the base so that the fallback changes its input
+-  // alone and adds no gate to the launch, the unit's most critical path.
 +  // With the wide-share fallback on, a write that looks up waits like an evict until nothing earlier on its line can
 +  // hold its messages, since a write that falls back holds its memory write until its own invalidates are answered,
 +  // and a held invalidate behind a later update would close a ring through the memory order. At the queue head the
-+  // wait is evict_hold. A new write with the queue empty waits while any entry is or waits behind a report or a held
-+  // message, or a held message is being pushed, so that a write to an idle unit still looks up at once.
-+  assign write_waits = wide_share && !launch_report
-+                       && (((report_entries | report_ahead | held_ahead | message_held) & valid) != '0 || held_push);
-+
++  // wait is evict_hold. A new write that meets an empty queue waits on write_wait, which is set when, in the cycle
++  // before, any entry was or waited behind a report or a held message, a held message was pushed, or a report came
++  // in. That covers every entry that can hold the write's messages, and a write to an idle unit looks up at once.
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+       write_wait <= 1'b0;
+     end else begin
+-      write_wait <= 1'b0;
++      write_wait <= wide_share && (((report_entries | report_ahead | held_ahead | message_held) & valid) != '0
++                                   || held_push || allocate_report);
+     end
+   end
+ 
 +  assign lookup_wait      = set_wait;
    assign entry_line       = line;
    assign entry_memory_id  = memory_id;
    assign entry_merge_line = merge_line;
-@@ -1386,6 +1401,10 @@
+@@ -1399,6 +1409,10 @@
    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    held_push |-> pick_pair(kind, result_index) != KIND_REPORT);
    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

@@ -614,9 +614,11 @@ module iocu_tracker
   // keeps the launch path as it is when the wide-share fallback sets the hold for writes too.
   logic [ENTRIES-1:0] evict_hold;
   logic               evict_waits;
+  logic               write_wait;
 
-  assign evict_waits = lookup_queue_empty ? launch_report && launch_op == REPORT_EVICT
+  assign evict_waits = lookup_queue_empty ? launch_report && launch_op == REPORT_EVICT || !launch_report && write_wait
                                           : pick_bit(evict_hold, head_entry);
+
   assign launch_any  = candidate_valid && candidate_free && !victim_valid && !(candidate_claims && claim_busy)
                        && !evict_waits;
 
@@ -1368,6 +1370,17 @@ module iocu_tracker
       entry_memory_hold[index] = victim_blocked[index] || victim_waiting[index] || chain_blocked[index]
                                  || (set_wait[index] && (!lookup_done[index] || inv_pending[index] != '0));
       entry_memory_sent[index] = aw_sent[index] && w_sent[index];
+    end
+  end
+
+  // A new write that meets an empty lookup queue waits at the launch while write_wait is set. Only the ECO
+  // revision's wide-share fallback sets it. The register stays in the base so that the fallback changes its input
+  // alone and adds no gate to the launch, the unit's most critical path.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_wait <= 1'b0;
+    end else begin
+      write_wait <= 1'b0;
     end
   end
 
