@@ -260,8 +260,10 @@ records.
        its line can hold its message, and later lookups wait with it, so
        its invalidate enters the job queue in tracker order. An assertion
        checks that no evict's invalidate is held.
-     - ``+test=same_line`` (an evict behind an evict of the same line),
-       random seeds 78, 183 and 285, which stop without the fix, and the
+     - ``+test=same_line`` (an evict behind an evict of the same line, one
+       cycle later and, while the first evict's inv_done is 40 cycles late,
+       4 to 12 cycles later with no lookup waiting), random seeds 78, 183
+       and 285, which stop without the fix, and the
        tracker's assertion, which fails without it in
        ``+test=random +seed=5`` and ``+seed=582``
    * - R22

@@ -890,9 +890,11 @@ runs pass on commit d136a91.
      - R2, R13
    * - ``+test=same_line``
      - chains of writes and reports of several clusters on one line in
-       consecutive cycles in both orders, and a dirty evict against a write
-       (C4)
-     - R3, R4, R12
+       consecutive cycles in both orders, a dirty evict against a write
+       (C4), and an evict behind an evict of the same line whose inv_done
+       is late, followed by WriteUniques to that line and to a line of the
+       second evicting cluster
+     - R3, R4, R12, R21
    * - ``+test=bursts``
      - narrow multi-beat WriteUniques (four 8-byte beats), WRAP, a
        WriteNoSnoop of four 32-byte beats across two lines, each rule that

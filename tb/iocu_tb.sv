@@ -1044,6 +1044,7 @@ module iocu_tb;
     for (int gap = 0; gap <= 4; gap++) dirty_evict_then_write(gap);
     slow_update_apply();
     evict_behind_evict_then_writes();
+    for (int gap = 4; gap <= 12; gap += 2) late_evict_at_empty_queue(gap);
     misses_while_credits_held();
     final_checks();
   endtask
@@ -1159,6 +1160,67 @@ module iocu_tb;
             "evict behind an evict: a cluster still has the line")
     `EXPECT(env.cluster_holds(1, other) && env.cluster_lines[env.cluster_key(1, other)].data == env.gold_read(other),
             "evict behind an evict: cluster 1 copy of the other line differs from the reference order")
+  endtask
+
+  // Cluster 3 evicts a line that clusters 3 and 0 hold and pulses inv_done 40 cycles after its invalidate, so the
+  // evict's report done is still owed when cluster 0 evicts the line gap cycles later, with no request left waiting
+  // for a lookup. A WriteUnique to the line and a WriteUnique hit on a line that cluster 0 holds alone follow. The
+  // second evict's invalidate must not stay behind the update of the other line, whose memory write leaves after
+  // the write that waits for that invalidate's inv_done, or the unit hangs.
+  task automatic late_evict_at_empty_queue(int gap);
+    line_t line;
+    line_t other;
+    string what;
+    int index;
+    int t;
+    int first_evict;
+    int second_evict;
+    int write_seq;
+    int other_seq;
+    int released;
+
+    what = $sformatf("evict %0d cycles behind an evict answered late", gap);
+    line = env.make_line(8'h50 + gap, 8'h30 + gap, gap % 4);
+    other = env.make_line(8'h60 + gap, 8'h40 + gap, (gap + 1) % 4);
+    allocate_and_wait(3, line);
+    allocate_and_wait(0, line);
+    allocate_and_wait(0, other);
+
+    env.inv_done_wait[3] = 40;
+    t = env.cycle + 3;
+    index = env.writes.size() + env.aw_queue.size();
+    `EXPECT(env.cluster_evict(3, line, t), "bench: evict refused")
+    `EXPECT(env.cluster_evict(0, line, t + gap), "bench: evict refused")
+    void'(env.write_line(KIND_UNIQUE, line, env.random_mask64() | 64'h1, t + gap + 1));
+    void'(env.write_line(KIND_UNIQUE, other, env.random_mask64() | 64'h1, t + gap + 2));
+    wait_idle(400, what);
+    env.inv_done_wait[3] = 0;
+
+    // spacing and order as intended
+    first_evict = report_order(3, line);
+    second_evict = report_order(0, line);
+    `EXPECT(env.last_report_cycle[0] - env.last_report_cycle[3] == gap,
+            $sformatf("%s: evicts handshaken %0d cycles apart", what, env.last_report_cycle[0] - env.last_report_cycle[3]))
+    released = -1;
+    foreach (env.holds[h]) if (env.holds[h].seq == first_evict) released = env.holds[h].release_cycle;
+    `EXPECT(released > env.last_report_cycle[0],
+            $sformatf("%s: first evict's inv_done at cycle %0d, second evict at %0d", what, released, env.last_report_cycle[0]))
+
+    // both writes answered, in order behind the evicts
+    `EXPECT(env.writes.size() == index + 2, $sformatf("%s: %0d writes taken, 2 expected", what, env.writes.size() - index))
+    if (env.writes.size() == index + 2) begin
+      write_seq = env.writes[index].first_seq;
+      other_seq = env.writes[index + 1].first_seq;
+      `EXPECT(first_evict < second_evict && second_evict < write_seq && write_seq < other_seq,
+              $sformatf("%s: evicts at orders %0d and %0d, writes at %0d and %0d", what, first_evict, second_evict, write_seq, other_seq))
+      `EXPECT(env.writes[index].answered && env.writes[index + 1].answered, $sformatf("%s: a write has no B response", what))
+      expect_write_kept(line, write_seq, what);
+      expect_write_kept(other, other_seq, what);
+    end
+    `EXPECT(!env.cluster_lines.exists(env.cluster_key(0, line)) && !env.cluster_lines.exists(env.cluster_key(3, line)),
+            $sformatf("%s: a cluster still has the evicted line", what))
+    `EXPECT(env.cluster_holds(0, other) && env.cluster_lines[env.cluster_key(0, other)].data == env.gold_read(other),
+            $sformatf("%s: cluster 0 copy of the other line differs from the reference order", what))
   endtask
 
   // Clusters 1 and 2 apply their updates long after the beats arrive while memory answers at once, so the responses

@@ -522,6 +522,7 @@ package iocu_tb_pkg;
     int            fill_delay_low = 1;
     int            fill_delay_high = 1;
     int            inv_done_delay = 0;
+    int            inv_done_wait [4];
     bit            stale [bit [35:0]];
     // Reports that leave the cluster's copy as it is wait here for their report done: reserved ones, an allocate
     // of a line that the cluster holds and an evict of a line that it does not hold.
@@ -1426,7 +1427,7 @@ package iocu_tb_pkg;
       work.data = data;
       work.written = 1'b0;
       work.write_back_cycle = cycle + (write_back ? random_range(write_back_delay_low, write_back_delay_high) : 0);
-      work.done_cycle = work.write_back_cycle + (write_back ? 1 : 0) + random_range(0, inv_done_delay);
+      work.done_cycle = work.write_back_cycle + (write_back ? 1 : 0) + random_range(0, inv_done_delay) + inv_done_wait[c];
       inv_work[c].push_back(work);
     endfunction
 
