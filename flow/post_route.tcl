@@ -26,6 +26,11 @@ proc extract_routed {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  # The port budgets count from the register nearest the mean clock arrival, which the constraints pick when
+  # they are read. Read again on the extracted wires, they pick the register that sign-off picks: with the pick
+  # of the estimated wires, run 040 met hold here and missed it by 0.7 ps at SS in sign-off, rpt1_addr[11] to
+  # a report skid register behind a clock gate.
+  read_constraints $::env(SDC_FILES)
 }
 
 proc report_stage {label} {
