@@ -751,11 +751,14 @@ The patched synthesis then rebuilt the memory and inbound issue cones behind
 that hold, and the exact patch came to 573 cells against the bound of 300
 (design review E4, run 027). The base tracker therefore carries the hold
 term for a write's own invalidates, which reads a register state that the
-base never sets. With it, and with the merge buffer's read prediction kept
-independent of the fallback decision (design review E10), the patch on the
-routed base is 61 cells and changes 16 register inputs: the filter
-control's result register, the update issue's job op, the twelve set-wait
-flags and the configuration read data.
+base never sets. The fallback also needs a write to wait for its lookup
+like an evict (design review E11), so the launch reads the evict's flag
+alone at the queue head, and a register, ``write_wait``, that the base holds
+at 0, for a new write at an empty queue. With these, and with the merge
+buffer's read prediction kept independent of the fallback decision (design
+review E10), the patch on the routed base is 161 cells and changes 45
+inputs (run 041), among them the banks' launch and set clock gates, since
+the patched synthesis builds ``write_wait`` anew with a reset.
 
 The floorplan holds a region in the middle of the band, above the merge
 macros, to 40% density, so that 300 average cells find free sites there. It

@@ -219,7 +219,7 @@
  
  Latency and throughput
  ----------------------
-@@ -577,3 +736,15 @@
+@@ -577,3 +736,14 @@
  multi-beat bursts, WRAP starting in the upper half) reads its merged line
  back before its memory write, which adds a few cycles to its life in the
  tracker.
@@ -232,8 +232,7 @@
 +after the last W beat. Memory writes leave in tracker order, so each write's
 +wait also delays the writes behind it, and the inbound W channel with them.
 +The sustained rate then falls well below one line every two cycles. A trial
-+run of the workload above with the bit set, in which no write fell back,
-+gave 4.54 cycles a line. A piece that falls back adds the round trip of its
++run of the workload above with the bit set gave 5.03 cycles a line. A piece that falls back adds the round trip of its
 +invalidates on top.
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
@@ -259,7 +258,7 @@
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -734,28 +732,128 @@
+@@ -734,31 +732,130 @@
  Room for the ECO
  ----------------
  
@@ -280,11 +279,14 @@
 -that hold, and the exact patch came to 573 cells against the bound of 300
 -(design review E4, run 027). The base tracker therefore carries the hold
 -term for a write's own invalidates, which reads a register state that the
--base never sets. With it, and with the merge buffer's read prediction kept
--independent of the fallback decision (design review E10), the patch on the
--routed base is 61 cells and changes 16 register inputs: the filter
--control's result register, the update issue's job op, the twelve set-wait
--flags and the configuration read data.
+-base never sets. The fallback also needs a write to wait for its lookup
+-like an evict (design review E11), so the launch reads the evict's flag
+-alone at the queue head, and a register, ``write_wait``, that the base holds
+-at 0, for a new write at an empty queue. With these, and with the merge
+-buffer's read prediction kept independent of the fallback decision (design
+-review E10), the patch on the routed base is 161 cells and changes 45
+-inputs (run 041), among them the banks' launch and set clock gates, since
+-the patched synthesis builds ``write_wait`` anew with a reset.
 +The next stepping adds a wide-share fallback. When bit 1 of FILTER_CONTROL
 +(WIDE_SHARE) is set, a write hit whose presence shows three or more clusters
 +invalidates them and writes memory only. The outcomes at the ports are in the
@@ -342,11 +344,13 @@
 +write waits for the held invalidates. A write taken while WIDE_SHARE is set
 +therefore looks up only once nothing earlier on its line can hold its
 +messages, as an evict does, and later lookups wait with it. Its invalidates
-+then enter the job queue at its decode, in tracker order. The evict's flag
-+of that wait (``evict_hold``) also follows writes. A new write decides
-+its wait in its allocation cycle from the line match of the compare, so a
-+write that finds no report or held message on its line still looks up in
-+that cycle. The decode sends updates instead of invalidates for a write
++then enter the job queue at its decode, in tracker order (design review
++E11). The evict's flag of that wait (``evict_hold``) also follows writes,
++and the launch reads it alone at the queue head. A new write that meets an
++empty lookup queue waits on ``write_wait``, a register that is set when, in
++the cycle before, any entry was or waited behind a report or a held message,
++a held message was pushed or a report came in, so a write to an idle unit
++still looks up in its allocation cycle. The decode sends updates instead of invalidates for a write
 +whose messages are held, which only a write that started its lookup before
 +the bit was set can meet. An assertion checks that a write launched from
 +the lookup queue with the bit set is never held.
@@ -367,28 +371,28 @@
 +fallback and invalidate                ``iocu_filter_ctrl``    3
 +read prediction without the decision   ``iocu_update_issue``   1
 +set wait while WIDE_SHARE is set       ``iocu_tracker``        2
-+lookup wait of a write                 ``iocu_tracker``        50
++wait flags and register of a write     ``iocu_tracker``        30
 +no fallback for a held write           ``iocu_filter_ctrl``    1
 +hold while invalidates are pending     ``iocu_tracker``        0, in the base
 +=====================================  ======================  ================
 +
-+Synthesis of the patched RTL gives 54,797 cells against 54,843 for the base,
-+with two registers more. One is WIDE_SHARE. The other is bit 1 of the
++Synthesis of the patched RTL gives 54,815 cells against 54,518 for the
++base, with two registers more. One is WIDE_SHARE. The other is bit 1 of the
 +configuration write data register in ``iocu_inbound``, which the base
-+netlist drops because nothing reads it. The cell count falls although gates
-+are added, because synthesis restructures the unit around the changes.
-+With the same script the base netlist meets the clock with 4 ps to spare by
-+the layout estimate of synthesis and the patched one with 41 ps. The latest
-+path of the patched netlist runs from the valid input of report channel 1
-+into the tracker's compare line. The patch that the ECO stage takes from the
-+two synthesized netlists is 177 cells, proved equal to the patched netlist
-+at all 21,055 compare points. It changes 51 points: the result register,
-+one bit each of the update issue's push and head op registers, the twelve
-+set-wait flags, the twelve evict-wait flags, the configuration read data,
-+and the lookup launch. The launch takes in the tracker's lookup count, next
-+pointer, flag of lookups behind and head clock gate, and in each bank the
-+launch and set clock gates and the read flag. None of them is a read enable
-+of the merge buffer.
++netlist drops because nothing reads it. With the same script both netlists
++meet the clock by the layout estimate of synthesis, the base with 16 ps to
++spare and the patched one with 15 ps. The base keeps ``write_wait`` as a
++plain flop with its input tied low, while the patched synthesis builds it
++with a synchronous reset, so the patch takes it as a third new register and
++leaves the base's flop without loads. The patch that the ECO stage takes
++from the routed base and the patched netlist is 161 cells, proved equal to
++the patched netlist at all 21,101 compare points (run 041). It changes 45
++points: the result register, one bit each of the update issue's push and
++head op registers, the twelve set-wait flags, the twelve evict-wait flags,
++the configuration read data, and, through the new ``write_wait``, the
++lookup launch: the tracker's lookup count and next pointer, and in each bank
++the launch and set clock gates and the read flag. None of them is a read
++enable of the merge buffer.
 +
 +The two flops match the requirement's estimate. Neither records a write's
 +wait, because the tracker's set wait and pending invalidates already hold
@@ -402,7 +406,7 @@
 +so the update latency of an ordinary hit rises from 8 to 12 cycles, above
 +the 10 cycles of the requirement. Memory writes leave in tracker order, so
 +the waits add up along the memory queue, and a trial run of the workload
-+with the bit set and no fallback taken gave 4.54 cycles a line against 2.00.
++with the bit set gave 5.03 cycles a line against 2.00.
 +A write behind a report on its line also waits for its lookup until that
 +report's report done has gone.
 +With the bit clear none of this applies. The decision to enable the fallback
@@ -410,16 +414,17 @@
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
-@@ -771,7 +869,11 @@
+@@ -774,7 +871,12 @@
  buffers) and leaves the global-route setup figure at the base's own
  -81.5 ps (run 033). A single cluster of room would have served a change
  that sits at one place. The fallback's logic is spread along paths that
 -the base already spreads over the band.
 +the base already spreads over the band. WIDE_SHARE takes the clock leaf and scan
 +chain of the injection bit, and the data register's bit those of the other
-+31 bits of that register. The lookup wait of a write adds cells on a further
-+path, from the tracker's compare copies and entry flags to the lookup launch
-+(the lookup counters and the banks' launch and set clock gates).
++31 bits of that register. The wait of a new write adds cells on a further
++path, from the tracker's lookup count to the banks' launch and set clock
++gates. On run 041's base they missed setup by 189 ps on the extracted wires
++until the stage's Vt swaps, after which the ECO met it with 5.4 ps.
  
  Protocol models
  ---------------
