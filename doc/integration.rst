@@ -116,7 +116,7 @@ Port budgets
 
 Budgets are counted from the mean clock arrival at the registers. The port
 registers beside the pins lie within 30 ps of it at the clock tree stage (run
-030), and every register on a port path within 50 ps at sign-off (runs 032 and 034),
+030), and every register on a port path within 50 ps at sign-off (run 041),
 the tracker's compare registers being the latest. Each input is driven as if by
 ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF. Minimum delays are 0 ps.
 
@@ -157,7 +157,7 @@ and VSS alternating like a checkerboard and centred on the die, each bump on
 the M9 straps under it (``signoff/iocu_power.toml``, written by
 ``scripts/power_sources.py``). The chip's bump map must give the block at
 least that: 10 bumps of each net over the block, each carrying about 22 mA.
-With it the drop is 13.75% on VDD and 11.59% on VSS (runs 032 and 034), over the limit,
+With it the drop is 13.78% on VDD and 11.62% on VSS (run 041), over the limit,
 worst at the merge macros in the centre band. The block is handed over with
 this open, and the chip should expect the grid to change in a later revision.
 
@@ -203,12 +203,10 @@ routed database (``flow/eco.tcl``), so pins, pin order, outline, macros,
 clock tree and power grid are the same in both. Either can be placed in the
 same chip floorplan, and the chip chooses one by the views that it takes:
 ``build/views/`` for the base and ``build/views/eco/`` for the ECO revision.
-Both revisions' views are built from the databases that sign-off judged,
-the base's in run 034 and the ECO revision's in run 035. The base's final
-database was rebuilt from a clean clone, and the ECO revision's is that
-database with the 61 cells of the patch, 10 buffers on the nets that the
-patch drives or loads, 16 cells swapped to a faster Vt and one base buffer
-sized up in place, with no base cell moved. Both revisions meet every
+Both revisions' views are built from the databases that sign-off judged in
+run 041. The ECO revision's is the base's database with the 161 cells of the
+patch, 6 buffers on the nets that the patch drives or loads and 85 cells
+swapped to a faster Vt, with no base cell moved. Both revisions meet every
 sign-off limit but the IR drop, which they share.
 
 =====================  ======================================================
@@ -222,10 +220,11 @@ bit set, 3 or 4        an invalidate to each holder, memory write only after
 holders                every holder's inv_done, B response after that; the
                        filter entry keeps its presence bits
 bit set, any write     every lookup write holds its memory write until its
-                       lookup is decided: the first update beat of a hit
-                       comes 12 cycles after the last W beat instead of 8,
-                       and the workload runs at 4.54 cycles a line instead of
-                       2.00
+                       lookup is decided, and looks up only once nothing
+                       earlier on its line can hold its messages: the first
+                       update beat of a hit comes 12 cycles after the last W
+                       beat instead of 8, and the workload runs at 5.03
+                       cycles a line instead of 2.00
 =====================  ======================================================
 
 With the bit set the unit misses the latency and throughput targets, and a

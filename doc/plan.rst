@@ -479,9 +479,11 @@ starting utilization        55.9%
 
 Later changes to the RTL need a reason from a report, a review or a failing
 test, and are made as an ECO where the stepping asks for one. The outline
-follows the netlist's cell area. After the tracker changes of d6e08dc
-(54,843 cells) the die is 193.698 x 222.480 um (43,093.9 um2, the locked
-limit is 43,100) and the core 189.378 x 218.160 um, at 55.9% (run 028).
+stays the one frozen with the RTL: the die is 193.698 x 222.480 um
+(43,093.9 um2, the locked limit is 43,100) and the core 189.378 x 218.160 um,
+and a later netlist moves only the utilization within its band (55.9% with
+the 54,501 cells of run 041). Deriving the width from each netlist's cell
+area widened the die by one site to 43,106 um2 in run 038.
 
 Pins
 ~~~~
