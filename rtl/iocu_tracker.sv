@@ -1373,9 +1373,9 @@ module iocu_tracker
     end
   end
 
-  // A new write that meets an empty lookup queue waits at the launch while write_wait is set. Only the ECO
-  // revision's wide-share fallback sets it. The register stays in the base so that the fallback changes its input
-  // alone and adds no gate to the launch, the unit's most critical path.
+  // A new write that meets an empty lookup queue waits at the launch while write_wait is set. The base holds it
+  // at 0. The ECO revision's wide-share fallback waits on a register of its own beside it, because its synthesis
+  // gives this one a reset and so another name, and a netlist register must keep its RTL partner.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_wait <= 1'b0;
