@@ -258,7 +258,7 @@
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -734,31 +732,130 @@
+@@ -736,31 +734,132 @@
  Room for the ECO
  ----------------
  
@@ -384,7 +384,9 @@
 +spare and the patched one with 15 ps. The base keeps ``write_wait`` as a
 +plain flop with its input tied low, while the patched synthesis builds it
 +with a synchronous reset, so the patch takes it as a third new register and
-+leaves the base's flop without loads. The patch that the ECO stage takes
++leaves the base's flop without loads. The ECO stage renames that flop to
++``write_wait_unused``, so that the netlist holds one register of each RTL
++name. The patch that the ECO stage takes
 +from the routed base and the patched netlist is 161 cells, proved equal to
 +the patched netlist at all 21,101 compare points (run 041). It changes 45
 +points: the result register, one bit each of the update issue's push and
@@ -414,7 +416,7 @@
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
-@@ -774,7 +871,12 @@
+@@ -776,7 +875,12 @@
  buffers) and leaves the global-route setup figure at the base's own
  -81.5 ps (run 033). A single cluster of room would have served a change
  that sits at one place. The fallback's logic is spread along paths that

@@ -171,19 +171,7 @@
    logic [ENTRIES-1:0] set_report_pending;
    logic               new_set_wait;
  
-@@ -615,8 +618,10 @@
-   logic [ENTRIES-1:0] evict_hold;
-   logic               evict_waits;
-   logic               write_wait;
-+  logic               write_wait_set;
- 
--  assign evict_waits = lookup_queue_empty ? launch_report && launch_op == REPORT_EVICT || !launch_report && write_wait
-+  assign evict_waits = lookup_queue_empty ? launch_report && launch_op == REPORT_EVICT
-+                                            || !launch_report && (write_wait || write_wait_set)
-                                           : pick_bit(evict_hold, head_entry);
- 
-   assign launch_any  = candidate_valid && candidate_free && !victim_valid && !(candidate_claims && claim_busy)
-@@ -1221,7 +1226,8 @@
+@@ -1221,7 +1224,8 @@
          held_ahead[index]    <= predecessor_valid[index]
                                  && (pick_bit(message_held, predecessor[index])
                                      || pick_bit(held_ahead, predecessor[index]));
@@ -193,7 +181,7 @@
  
          // lookup result; a report that evicted a victim is done once the victim holds an entry
          if (result_valid && result_entry[index]) begin
-@@ -1332,9 +1338,10 @@
+@@ -1332,9 +1336,10 @@
            chain_blocked[index]      <= new_chain_blocked;
            report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
            held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
@@ -206,42 +194,34 @@
            parity_seen[index]        <= 1'b0;
          end
        end
-@@ -1373,9 +1380,14 @@
+@@ -1373,17 +1378,22 @@
      end
    end
  
 -  // A new write that meets an empty lookup queue waits at the launch while write_wait is set. The base holds it
--  // at 0. The ECO revision's wide-share fallback waits on a register of its own beside it, because its synthesis
--  // gives this one a reset and so another name, and a netlist register must keep its RTL partner.
+-  // at 0. Only the ECO revision's wide-share fallback gives it an input, and its synthesis then builds the
+-  // register anew with a reset, which the ECO stage puts in place of this one.
 +  // With the wide-share fallback on, a write that looks up waits like an evict until nothing earlier on its line can
 +  // hold its messages, since a write that falls back holds its memory write until its own invalidates are answered,
 +  // and a held invalidate behind a later update would close a ring through the memory order. At the queue head the
-+  // wait is evict_hold. A new write that meets an empty queue waits on write_wait_set, which is set when, in the
-+  // cycle before, any entry was or waited behind a report or a held message, a held message was pushed, or a report
-+  // came in. That covers every entry that can hold the write's messages, and a write to an idle unit looks up at
-+  // once. The base's write_wait stays at 0 beside it: given this input, synthesis builds it with a reset under
-+  // another name, so a register of its own keeps the netlist's registers paired with the RTL's.
++  // wait is evict_hold. A new write that meets an empty queue waits on write_wait, which is set when, in the cycle
++  // before, any entry was or waited behind a report or a held message, a held message was pushed, or a report came
++  // in. That covers every entry that can hold the write's messages, and a write to an idle unit looks up at once.
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        write_wait <= 1'b0;
-@@ -1384,6 +1396,16 @@
+     end else begin
+-      write_wait <= 1'b0;
++      write_wait <= wide_share && (((report_entries | report_ahead | held_ahead | message_held) & valid) != '0
++                                   || held_push || allocate_report);
      end
    end
  
-+  always_ff @(posedge clk) begin
-+    if (!reset_n) begin
-+      write_wait_set <= 1'b0;
-+    end else begin
-+      write_wait_set <= wide_share && (((report_entries | report_ahead | held_ahead | message_held) & valid) != '0
-+                                       || held_push || allocate_report);
-+    end
-+  end
-+
 +  assign lookup_wait      = set_wait;
    assign entry_line       = line;
    assign entry_memory_id  = memory_id;
    assign entry_merge_line = merge_line;
-@@ -1399,6 +1421,10 @@
+@@ -1399,6 +1409,10 @@
    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    held_push |-> pick_pair(kind, result_index) != KIND_REPORT);
    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

@@ -217,6 +217,61 @@ foreach inst [lsort -unique $sweep] {
 }
 puts "base cells left without loads: [llength $unloaded]"
 
+# A base register whose RTL name a new register takes, and which the patch leaves without loads but scan and dead
+# base cells, is renamed, so
+# that the netlist holds one register of each RTL name. The patched synthesis gave write_wait a reset once it had
+# an input, so the patch brought a new flop of that name while the base's, with its input tied low, lost its
+# loads. With both in the netlist, sign-off's rtl check paired the RTL register with the wrong one (run 041).
+proc dead_cell {inst depth} {
+  if {[register $inst] || $depth == 0} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [loads_of [$iterm getNet]] {
+      if {![dead_cell [$load getInst] [expr {$depth - 1}]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set renamed_registers {}
+foreach inst $eco_flops {
+  regsub {\$.*$} [$inst getName] {} rtl_name
+  foreach base [$block getInsts] {
+    if {$base eq $inst || ![dict exists $base_places [$base getName]] || ![register $base]} {
+      continue
+    }
+    regsub {\$.*$} [$base getName] {} base_rtl_name
+    if {$base_rtl_name ne $rtl_name} {
+      continue
+    }
+    set live_loads {}
+    foreach iterm [$base getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [loads_of [$iterm getNet]] {
+        if {[[$load getMTerm] getName] ne "SI" && ![dead_cell [$load getInst] 6]} {
+          lappend live_loads [[$load getInst] getName]
+        }
+      }
+    }
+    set old_name [$base getName]
+    $base rename [string map [list $base_rtl_name ${base_rtl_name}_unused] $old_name]
+    dict set base_places [$base getName] [dict get $base_places $old_name]
+    dict unset base_places $old_name
+    lappend renamed_registers "$old_name to [$base getName] (live loads: [llength $live_loads])"
+  }
+}
+puts "base registers renamed: [llength $renamed_registers] [join $renamed_registers {, }]"
+
 # placement of the new cells
 # Each new cell goes to the weighted mean of the drivers of its inputs and the loads of its output. A pin of a net
 # with k loads weighs 1/k, so that a wide net such as the configuration bit's pulls no cell off its path, and a

@@ -1374,8 +1374,8 @@ module iocu_tracker
   end
 
   // A new write that meets an empty lookup queue waits at the launch while write_wait is set. The base holds it
-  // at 0. The ECO revision's wide-share fallback waits on a register of its own beside it, because its synthesis
-  // gives this one a reset and so another name, and a netlist register must keep its RTL partner.
+  // at 0. Only the ECO revision's wide-share fallback gives it an input, and its synthesis then builds the
+  // register anew with a reset, which the ECO stage puts in place of this one.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_wait <= 1'b0;

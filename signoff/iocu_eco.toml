@@ -47,7 +47,7 @@ start = "$base/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["u_filter_ctrl.wide_share*", "u_inbound.config_write_data[1]*", "u_tracker.write_wait*"]
-reason = "the three new flops of the change join existing clock leaves: WIDE_SHARE, bit 1 of the configuration write data and the lookup wait of a new write (write_wait_set), which the fallback adds beside the base's write_wait, held at 0. New cells, and filler and decaps taken out for their sites, are not changes that the placement check judges, so no pattern names them. The ECO stage itself fails when a base cell, filler and decaps included, has moved, or when more base cells are gone than the filler and decaps that it took out"
+reason = "the three new flops of the change join existing clock leaves: WIDE_SHARE, bit 1 of the configuration write data and the lookup wait of a new write (write_wait), which the patched synthesis builds anew with a reset; the ECO stage renames the base's flop of that name, left without loads, to write_wait_unused. New cells, and filler and decaps taken out for their sites, are not changes that the placement check judges, so no pattern names them. The ECO stage itself fails when a base cell, filler and decaps included, has moved, or when more base cells are gone than the filler and decaps that it took out"
 
 # Requirements item 7: at most 300 cells added or moved. The ECO moves and removes no base cell: logic that
 # lost its loads to the patch stays in place.
