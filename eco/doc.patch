@@ -21,17 +21,10 @@
  
  The memory may return B responses of different IDs in any order. For one ID
  the unit takes them in the order the writes were issued.
-@@ -363,9 +366,156 @@
- way of its line, its response is SLVERR, and the error is logged: STATUS
- bit 0 is set, PARITY_ERROR_INFO records the first error in tracker order, and
- PARITY_ERROR_COUNT counts the lookup. A report that finds a parity error is
--logged in the same way. A way that a report leaves invalid is written as 0,
--or as 0x80000000 (bit 31 alone) under the parity error injection of
--FILTER_CONTROL, so that it reads back with a parity error.
-+logged in the same way. A way that a report or a wide-share fallback leaves
-+invalid is written as 0, or as 0x80000000 (bit 31 alone) under the parity
-+error injection of FILTER_CONTROL, so that it reads back with a parity error.
-+
+@@ -367,6 +370,153 @@
+ or as 0x80000000 (bit 31 alone) under the parity error injection of
+ FILTER_CONTROL, so that it reads back with a parity error.
+ 
 +Wide-share fallback
 +~~~~~~~~~~~~~~~~~~~
 +
@@ -178,9 +171,10 @@
 +memory writes leave ahead of its own. ``updN_credit`` and ``updN_inv_done``
 +never wait for anything the unit sends later (see Obligations of the
 +clusters).
- 
++
  Ordering
  --------
+ 
 @@ -532,8 +682,8 @@
  0x01C    UPDATE_COUNT           RO      0           update messages sent, one
                                                      per port
