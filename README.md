@@ -87,6 +87,11 @@ checks passed and only ir open, and the ECO revision on its database is
 SIGNOFF OPEN with 28 checks passed and only ir open. Every own check passes on
 both.
 
+Two steps of the ECO stage that run 041 did not need stay in it, and act only
+where a net misses after the Vt swaps: the in-place sizing of a slew driver
+(ec80829, used in run 035) sized nothing, and the SLVT swap of a register that
+drives such a net (5cb627c, used in run 038's trial ECO) found none.
+
 Neither revision reaches SIGNOFF PASS, so the release run of the sign-off
 command (`--release`), which allows nothing open, was not made. Release 1.0
 (e3b81ef) holds the layouts of runs 034 and 035, before these mends.
