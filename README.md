@@ -139,10 +139,9 @@ Open:
   stage's Vt swaps close their timing) and the ECO stage renames the base's
   flop, which the patch leaves behind, to `write_wait_unused`.
 
-The test command (`make ci`) passed from a clean clone of a005eb9 with an
-empty home folder in 13 minutes (65 Python tests). The commits after it change
-only documents, run records, pictures, the pending list and the recorded
-sign-off figures.
+The test command (`make ci`) passed from clean clones of a005eb9 and 785eef4
+with an empty home folder, in 13 and 12 minutes (65 Python tests each). The
+commit after 785eef4 changes only this sentence.
 
 ## Sign-off
 
