@@ -15,7 +15,7 @@ read 13.99% on VDD and 13.74% on VSS.
 Trial ECO
 ---------
 
-``make eco`` with the wide-share patch of ba1b559 on that database added 269 cells (231 of the patch) and
+``make eco`` at 99bfe3b, with the wide-share patch of ba1b559, on that database added 269 cells (231 of the patch) and
 moved none. After its Vt swaps on the extracted wires it still read -123.4 ps at SS::
 
     -123.4  u_memory_issue.head[1] -> u_inbound.config_write_offset[7]   (3 repair buffers, 220 ps)

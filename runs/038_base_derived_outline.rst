@@ -1,7 +1,7 @@
 Base of cefd08d with a derived outline, and its ECO trials
 ==========================================================
 
-``make gds`` took the RTL of cefd08d (54,546 cells, 15,654 registers, +7 ps by the synthesis estimate) to GDS
+``make gds`` at a9ea92d took the RTL of cefd08d (54,546 cells, 15,654 registers, +7 ps by the synthesis estimate) to GDS
 in 8 minutes. The first global route had 17 gcell edges over, 6 after repair, and the post-route stage's
 extraction read setup +6.9 ps and hold +2.8 ps with no pin over a limit.
 

@@ -1,12 +1,12 @@
 Base of cefd08d on the frozen outline, and its ECO
 ==================================================
 
-With the core width frozen at 189.378 um, ``make gds`` took the netlist of run 038 to GDS on a die of
+With the core width frozen at 189.378 um (30e07d4), ``make gds`` took the netlist of run 038 to GDS on a die of
 193.698 x 222.480 um (43,094 um2) at 55.9% starting utilization. The first global route had 11 gcell edges
 over, 2 after repair, and the post-route stage read setup +25.4 ps and hold +2.6 ps on the extracted wires.
 The feed points equal the committed ones again.
 
-``make eco`` on it added 229 cells (218 of the patch) and moved none. On the extracted wires it read
+``make eco`` at 30e07d4 on it added 229 cells (218 of the patch) and moved none. On the extracted wires it read
 -107.7 ps at SS before the Vt swaps and -3.7 ps after 33 of them, with one net still over its slew limit::
 
     -3.7  u_tracker.lookup_count[0] -> g_bank[2].u_bank.u_launch_gate (ENA)

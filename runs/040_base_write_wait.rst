@@ -6,7 +6,7 @@ The RTL of 4dd9f15 adds the base register ``write_wait`` to run 039's. Synthesis
 over and 4 after repair. Detailed routing left 66 violations, and its first repair pass took about 25 minutes
 to bring them to 0. The post-route stage's extraction then read setup +5.9 ps and hold +2.3 ps.
 
-A whole sign-off of this layout, with the same-line case of 719ad79 in the bench, failed only its slack
+A whole sign-off of this layout at 3ac21fc, with the same-line case of 719ad79 in the bench, failed only its slack
 check beside the listed ir::
 
     FAIL  slack        40 of 42 items passed
@@ -22,7 +22,7 @@ read the constraints once, on estimated wires, and picked another, so the stage 
 now reads the constraints again after each extraction (584f845): on the same routed database it then saw
 -2.7 ps at SS and mended it, and sign-off's slack check passed at +2.3 ps (run 041).
 
-``make eco`` on this base added 167 cells (161 of the patch) and moved none. On the extracted wires it read
+``make eco`` at 3ac21fc on this base added 167 cells (161 of the patch) and moved none. On the extracted wires it read
 -188.2 ps at SS before the Vt swaps and +5.7 ps after 84 of them, with hold at +2.3 ps and no net over a
 limit. The base's ``write_wait`` is a plain flop with its input tied low, while the patched synthesis builds it
 with a synchronous reset, so the patch finder takes it as a new register and the launch's gates are among

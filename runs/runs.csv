@@ -69,15 +69,15 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 035-t2,2026-12-21,"trial script, not committed, on 034-eco's database (copy)",eco (trial),+0.7 (extracted),,+2.5 (fast),,0,,the same with a BUFx8; routed clean but five pins of other nets read up to 415 ps; not taken
 035-eco,2026-12-21,"ec80829 (ECO stage on 034-base; work tree)",signoff,+4.4,0,2.8,,0,10956,ECO whole sign-off: OPEN with 27 passed; only ir open (13.75% VDD 11.59% VSS); slew pin closed by sizing its driver up in place; 71 cells added; 0 moved; own scan; reset and target checks passed; views rebuilt
 036,2026-12-22,"99bfe3b (make gds; work tree)",signoff (stopped after ir),+5.8 (extracted in the stage),0,2.4 (stage),10 edges (after repair),0,,trial layout of the three base mends; every finished sign-off check passed; ir 13.99% VDD 13.74% VSS; the RTL moved on
-036-eco,2026-12-22,"ba1b559 (ECO stage on 036; work tree)",eco,-123.4 (extracted in the stage),,,,0,,269 cells added; 0 moved; new configuration flop placed 42 um from its enable and three repair buffers on that base net; the fallback's wait two gates after the launch's last AND
+036-eco,2026-12-22,"99bfe3b (ECO stage on 036 with the patch of ba1b559; work tree)",eco,-123.4 (extracted in the stage),,,,0,,269 cells added; 0 moved; new configuration flop placed 42 um from its enable and three repair buffers on that base net; the fallback's wait two gates after the launch's last AND
 037-a,2026-12-22,"ee6ddc4 (copy)",route (stopped),,,,259 edges (first route; limit 100),,,hold release at the write's launch: HPWL 902003 um; first route 1.255 M um; 11.1% of the die over 100%
 037-b,2026-12-22,"99bfe3b (copy)",route,,,,12 edges (10 after repair),,,run 036 repeated: HPWL 877139 um; first route 1.217 M um; 9.6% over 100%
 037-c,2026-12-22,"99bfe3b with cefd08d's tracker (copy)",gds,+6.9 (extracted in the stage),0,2.8 (stage),17 edges (6 after repair),0,,HPWL 827661 um; first route 1.118 M um; 7.6% over 100%
 037-d,2026-12-22,"hold release with cefd08d's tracker",route (stopped),,,,340 edges (first route; limit 100),,,HPWL 948574 um; first route 1.337 M um; 12.9% over 100%
-038,2026-12-22,"cefd08d (make gds; make signoff-parts)",signoff,+6.9 (stage),0,2.8 (stage),17 edges (6 after repair),0,10752,SIGNOFF FAIL: goals (die 43106 um2 over 43100 with the derived outline) and mutants (25 of 30; survivor 19); ir open; feed-point check failed
+038,2026-12-22,"a9ea92d (make gds; make signoff-parts; RTL and layout inputs as at cefd08d)",signoff,+6.9 (stage),0,2.8 (stage),17 edges (6 after repair),0,10752,SIGNOFF FAIL: goals (die 43106 um2 over 43100 with the derived outline) and mutants (25 of 30; survivor 19); ir open; feed-point check failed
 038-eco,2026-12-22,"5cb627c (ECO stage on 038; copy)",eco,+5.1 (extracted in the stage),,2.5 (stage),,0,,243 cells added; 0 moved; 112 Vt swaps; one W data flop's net over slew until registers took the slew swap
-039,2026-12-22,"5cb627c (make gds)",gds,+25.4 (stage),0,2.6 (stage),11 edges (2 after repair),0,,frozen core width; die 193.698 x 222.480 um; feed points equal
-039-eco,2026-12-22,"5cb627c (ECO stage on 039)",eco,-3.7 (extracted in the stage),,2.6 (stage),,0,,229 cells added; 0 moved; 33 Vt swaps; the launch path through two new OA331 after the queue-empty select; one slew net with no room to size its driver
+039,2026-12-22,"30e07d4 (make gds)",gds,+25.4 (stage),0,2.6 (stage),11 edges (2 after repair),0,,frozen core width; die 193.698 x 222.480 um; feed points equal
+039-eco,2026-12-22,"30e07d4 (ECO stage on 039)",eco,-3.7 (extracted in the stage),,2.6 (stage),,0,,229 cells added; 0 moved; 33 Vt swaps; the launch path through two new OA331 after the queue-empty select; one slew net with no room to size its driver
 040,2026-12-22,"4dd9f15 (make gds; copy; sign-off at 3ac21fc)",signoff,+30.0,0,-0.7,10 edges (4 after repair),0,10752,SIGNOFF FAIL: slack (hold -0.7 ps at SS; rpt1_addr[11] to a report skid register); mutants 26 of 30; goals passed; ir open
 040-eco,2026-12-22,"4dd9f15 (ECO stage on 040; copy)",eco,+5.7 (extracted in the stage),,2.3 (stage),,0,,167 cells added; 0 moved; 84 Vt swaps
 041,2026-12-22,"584f845 (post-route of 040's routed database; make signoff-parts at 5514dd2)",signoff,+29.9,0,2.3,10 edges (4 after repair),0,10752,SIGNOFF OPEN with 27 passed; only ir open (13.78% VDD 11.62% VSS); every own check passed; views built

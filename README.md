@@ -16,7 +16,8 @@ that one configuration bit enables, laid out as an ECO on the base's database.
 ![routed layout](runs/route.png)
 
 The picture and `runs/congestion.png` (the routing stage's first global route, 10 gcell edges over) are of
-the base layout of run 041. `runs/eco.png` shows the ECO revision's added cells over the macros (run 041).
+the base layout of run 041 (at 5514dd2). `runs/eco.png` shows the ECO revision's added cells over the macros
+(run 041, at a005eb9).
 
 ## Targets and results
 
@@ -37,28 +38,29 @@ derate, and are estimates.
 Base revision. The layout figures come from run 041: the RTL of 4dd9f15 with
 the flow of 584f845, built to GDS with `make gds`, then `make signoff-parts
 SIGNOFF_RECORD=1` at 5514dd2 (the commits between change only documents and
-run records).
+run records). The RTL of 4dd9f15, 3ac21fc, 5514dd2, a005eb9 and the landing
+head differs only in comments of the tracker.
 
 | target (from the specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +29.9 ps at SS in `func`, +146.5 ps at TT, +203.5 ps at FF; `shift` +5.59 ns at SS | 041, estimate (SRAM views) |
-| hold at SS and FF, 8 ps uncertainty | +5.3 ps at SS, +7.9 ps at TT, +2.3 ps at FF, both modes | 041 |
-| port registers within 5% of the period (50 ps) of the mean clock arrival | 47.1 ps at SS, 36.8 ps at TT, 31.0 ps at FF; tree skew 68.2 ps, clock slew 42.4 ps | 041 |
-| throughput: one 64-byte line every two cycles | 2.00 cycles a line on the workload with allocate and evict reports every 8 cycles (2.08 before R23's mend); 2.00 cycles a request for one-beat WriteUnique and WriteNoSnoop (3.00 before R22's mend); 2.04 where each allocated line shares its filter set with a written line: missed, listed | sign-off bench at 4dd9f15 (`+test=workload`, `+test=bursts`); `bench-extra` at 3ac21fc (`workload +shared_sets`) |
-| last W beat to first update beat: at most 10 cycles | 8 cycles | sign-off bench (`+test=latency`), 041 |
-| tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,501 cells and 15,655 registers at synthesis (+16 ps by the synthesis estimate) | 041 |
-| near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, 55.9%, long side 1.15 times the short; the core width is the one frozen with the RTL | 041 (own floorplan and target checks) |
-| SLVT at most 25% of cells | 3.2% (2,241 of 69,694 cells); 3.3% in the ECO revision | 041 (own target checks) |
-| 16 scan chains within 5% of each other | 978 and 979 flops (15,653), a pattern through every chain of the final netlist intact | 041 (own scan check) |
-| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 041 |
-| static IR drop within 3% per rail | 13.78% on VDD, 11.62% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 041, estimate (SRAM views) |
-| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes (worst slew 301.1 ps at SS); every port meets its buffer beside its pin | 041 |
-| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 10 gcell edges over at the first global route, 4 after repair, which detailed routing closes | 041 |
-| power on the workload | 156.1 mW at TT, 133.8 mW of it in the SRAMs | 041, estimate (SRAM views) |
-| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 041 |
-| no control output unknown after reset | final netlist clean in the four-state simulation | 041 (own reset check) |
-| coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 041 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5, 30 and 100 proved unable to change an output (100 behind a memory that keeps AXI's write response rules) | 041; `make mutant-proofs` at 4dd9f15 |
+| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +29.9 ps at SS in `func`, +146.5 ps at TT, +203.5 ps at FF; `shift` +5.59 ns at SS | 041 at 5514dd2, estimate (SRAM views) |
+| hold at SS and FF, 8 ps uncertainty | +5.3 ps at SS, +7.9 ps at TT, +2.3 ps at FF, both modes | 041 at 5514dd2 |
+| port registers within 5% of the period (50 ps) of the mean clock arrival | 47.1 ps at SS, 36.8 ps at TT, 31.0 ps at FF; tree skew 68.2 ps, clock slew 42.4 ps | 041 at 5514dd2 |
+| throughput: one 64-byte line every two cycles | 2.00 cycles a line on the workload with allocate and evict reports every 8 cycles (2.08 before R23's mend); 2.00 cycles a request for one-beat WriteUnique and WriteNoSnoop (3.00 before R22's mend); 2.04 where each allocated line shares its filter set with a written line: missed, listed | 041 at 5514dd2 (sign-off bench, `+test=workload` and `+test=bursts`); before the mends, the same runs at 551ab95 and 9bd9b20 on the RTL of 569d106; `bench-extra` at 3ac21fc (`workload +shared_sets`) and, for 2.02, at cd9b8b0 with the tracker of ee6ddc4 |
+| last W beat to first update beat: at most 10 cycles | 8 cycles | 041 at 5514dd2 (sign-off bench, `+test=latency`) |
+| tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,501 cells and 15,655 registers at synthesis (+16 ps by the synthesis estimate, `make synth` at 4dd9f15) | 041 at 5514dd2 |
+| near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, 55.9%, long side 1.15 times the short; the core width is the one frozen with the RTL | 041 at 5514dd2 (own floorplan and target checks) |
+| SLVT at most 25% of cells | 3.2% (2,241 of 69,694 cells); 3.3% in the ECO revision | 041 at 5514dd2 (own target checks) |
+| 16 scan chains within 5% of each other | 978 and 979 flops (15,653), a pattern through every chain of the final netlist intact | 041 at 5514dd2 (own scan check) |
+| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 041 at 5514dd2 |
+| static IR drop within 3% per rail | 13.78% on VDD, 11.62% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 041 at 5514dd2, estimate (SRAM views) |
+| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes (worst slew 301.1 ps at SS); every port meets its buffer beside its pin | 041 at 5514dd2 |
+| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 10 gcell edges over at the first global route, 4 after repair, which detailed routing closes (routing stage of 040 at 4dd9f15, whose routed database 041 took on) | 041 at 5514dd2 |
+| power on the workload | 156.1 mW at TT, 133.8 mW of it in the SRAMs | 041 at 5514dd2, estimate (SRAM views) |
+| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 041 at 5514dd2 |
+| no control output unknown after reset | final netlist clean in the four-state simulation | 041 at 5514dd2 (own reset check) |
+| coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 041 at 5514dd2 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5, 30 and 100 proved unable to change an output (100 behind a memory that keeps AXI's write response rules) | 041 at 5514dd2; `make mutant-proofs` at 4dd9f15 |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
 | ordering under random traffic | all of seeds 1 to 300 pass | `bench-seeds` at 3ac21fc |
 
@@ -67,17 +69,17 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco` | 041 (sign-off bench of the ECO configuration at a005eb9) |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done, no deadlock | `+test=wide_share` and `+test=wide_share_races` pass; the latter holds both deadlock inputs of design review E11, which hang without the mend; wide_share_races over random seeds 1 to 80 passes with assertions on | 041 (sign-off bench of the ECO configuration at a005eb9); seeds at 4dd9f15 |
-| mutants of the patched RTL | 26 of 30, 19 of 20 in control logic; survivors 5, 26, 28, 30 and 100, the base's own; the same formal checks on the patched RTL catch 26 and 28 and prove 5, 30 and 100 unable to change an output | 041; `make mutant-proofs-eco` at 4dd9f15 |
-| throughput and latency with the bit set | 5.03 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 5514dd2 (`workload_wide`, `wide_share`) |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco` | 041 at a005eb9 (sign-off bench of the ECO configuration at a005eb9) |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done, no deadlock | `+test=wide_share` and `+test=wide_share_races` pass; the latter holds both deadlock inputs of design review E11, which hang without the mend; wide_share_races over random seeds 1 to 80 passes with assertions on | 041 at a005eb9 (sign-off bench of the ECO configuration at a005eb9); seeds at 4dd9f15 |
+| mutants of the patched RTL | 26 of 30, 19 of 20 in control logic; survivors 5, 26, 28, 30 and 100, the base's own; the same formal checks on the patched RTL catch 26 and 28 and prove 5, 30 and 100 unable to change an output | 041 at a005eb9; `make mutant-proofs-eco` at 4dd9f15 |
+| throughput and latency with the bit set | 5.03 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 5514dd2, whose ECO RTL equals a005eb9's but for comments (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 21 mutations fail as expected; they leave out the write's lookup wait | `make model` at 8a58824 |
-| about 60 gates and two flops | 54,815 cells at synthesis against the base's 54,518; the patch on the routed base is 161 cells with three new flops (WIDE_SHARE, bit 1 of the configuration data, and `write_wait` built anew with a reset), proved equal at all 21,101 compare points, none of them a merge buffer read enable (review E10) | 041 |
-| ECO on the routed database, at most 300 cells added or moved | 167 cells added by the stage's count (161 of the patch and 6 buffers), 168 by sign-off's, none moved; the base's tied-low `write_wait` flop, which the patch leaves behind, renamed `write_wait_unused`; on the extracted wires 85 cells swapped to a faster Vt; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 041 |
-| setup and hold, both modes, SS, TT and FF | setup +21.8 ps at SS, +143.5 ps at TT, +200.4 ps at FF; hold +7.2 ps at SS, +8.4 ps at TT, +2.3 ps at FF | 041, estimate (SRAM views) |
-| slew, capacitance and fanout | met at every corner in both modes (worst slew 301.9 ps at SS) | 041 |
-| sign-off of the ECO revision on the base's database | SIGNOFF OPEN with 28 checks passed (frozen, goals with 168 cells added by sign-off's count and 0 moved, equivalence of the routed netlist with the patched synthesis, rtl, slack, electrical, clocks, routing, DRC, LVS, bench, coverage, mutants, power and the rest); only ir open (13.96% on VDD, 11.63% on VSS), listed | 041 |
-| own checks on the ECO's final netlist | scan shift through 16 chains of 978 and 979 flops (15,656), four-state reset, targets: all pass | 041 |
+| about 60 gates and two flops | 54,815 cells at synthesis against the base's 54,518 (`make eco-synth` and `make synth` at a005eb9); the patch on the routed base is 161 cells with three new flops (WIDE_SHARE, bit 1 of the configuration data, and `write_wait` built anew with a reset), proved equal at all 21,101 compare points, none of them a merge buffer read enable (review E10) | 041 at a005eb9 |
+| ECO on the routed database, at most 300 cells added or moved | 167 cells added by the stage's count (161 of the patch and 6 buffers), 168 by sign-off's, none moved; the base's tied-low `write_wait` flop, which the patch leaves behind, renamed `write_wait_unused`; on the extracted wires 85 cells swapped to a faster Vt; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 041 at a005eb9 |
+| setup and hold, both modes, SS, TT and FF | setup +21.8 ps at SS, +143.5 ps at TT, +200.4 ps at FF; hold +7.2 ps at SS, +8.4 ps at TT, +2.3 ps at FF | 041 at a005eb9, estimate (SRAM views) |
+| slew, capacitance and fanout | met at every corner in both modes (worst slew 301.9 ps at SS) | 041 at a005eb9 |
+| sign-off of the ECO revision on the base's database | SIGNOFF OPEN with 28 checks passed (frozen, goals with 168 cells added by sign-off's count and 0 moved, equivalence of the routed netlist with the patched synthesis, rtl, slack, electrical, clocks, routing, DRC, LVS, bench, coverage, mutants, power and the rest); only ir open (13.96% on VDD, 11.63% on VSS), listed | 041 at a005eb9 |
+| own checks on the ECO's final netlist | scan shift through 16 chains of 978 and 979 flops (15,656), four-state reset, targets: all pass || 041 at a005eb9 |
 
 ## Status
 
@@ -133,6 +135,10 @@ Open:
   (model/README.rst).
 * Whether mutant 100 can change an output behind a memory that breaks AXI's
   write response rules is not known.
+* A parity error found in the cycle in which STATUS bit 0 is cleared is
+  lost, and the interface specification does not say which should win.
+* The project's own bench builds do not enable the RTL's assertions; they
+  were run once with assertions on at 30532c8 and passed.
 * The base keeps `write_wait` as a flop with its input tied low for the
   fallback, but the patched synthesis builds the register anew with a
   reset, so the patch still changes the lookup launch's gates (the ECO
@@ -141,7 +147,8 @@ Open:
 
 The test command (`make ci`) passed from clean clones of a005eb9 and 785eef4
 with an empty home folder, in 13 and 12 minutes (65 Python tests each). The
-commit after 785eef4 changes only this sentence.
+commits after 785eef4 change only this README, the run records' and run
+table's commit names and the pending list's two rows of weaknesses.
 
 ## Sign-off
 
