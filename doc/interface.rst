@@ -548,7 +548,9 @@ offset   name                   access  reset       contents
 The counters are 32 bits and wrap. A write lookup is the filter read of a
 WriteUnique or WriteLineUnique piece with lookups enabled, and it hits when a
 valid way holds its line. PARITY_ERROR_INFO is captured by the first error
-while STATUS bit 0 is 0, and clearing STATUS bit 0 also clears it to 0. With FILTER_CONTROL bit 0 set,
+while STATUS bit 0 is 0, and clearing STATUS bit 0 also clears it to 0; an
+error found while the clear takes effect may be lost, as for any request in
+flight. With FILTER_CONTROL bit 0 set,
 the next report other than a reserved one stores the way that holds or takes
 its line with inverted parity, or writes it 0x80000000 when it leaves the way
 invalid, and the bit then clears itself. An evict that finds no way of its

@@ -135,8 +135,6 @@ Open:
   (model/README.rst).
 * Whether mutant 100 can change an output behind a memory that breaks AXI's
   write response rules is not known.
-* A parity error found in the cycle in which STATUS bit 0 is cleared is
-  lost, and the interface specification does not say which should win.
 * The project's own bench builds do not enable the RTL's assertions; they
   were run once with assertions on at 30532c8 and passed.
 * The base keeps `write_wait` as a flop with its input tied low for the
