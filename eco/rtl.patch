@@ -1,6 +1,6 @@
 --- a/rtl/iocu.sv
 +++ b/rtl/iocu.sv
-@@ -404,6 +404,7 @@
+@@ -405,6 +405,7 @@
    logic                                  decode_job;
    logic [INDEX_WIDTH-1:0]                decode_job_entry;
    logic                                  decode_job_invalidate;
@@ -8,7 +8,7 @@
    logic [CLUSTERS-1:0]                   decode_job_targets;
    logic [LINE_WIDTH-1:0]                 decode_job_line;
    logic                                  job_room;
-@@ -415,6 +416,8 @@
+@@ -416,6 +417,8 @@
    logic [TRACKER_ENTRIES-1:0][INDEX_WIDTH-1:0] entry_memory_id;
    logic [TRACKER_ENTRIES-1:0][5:0]             entry_merge_line;
    logic [TRACKER_ENTRIES-1:0]                  entry_memory_hold;
@@ -17,24 +17,24 @@
    logic [TRACKER_ENTRIES-1:0]                  entry_data_done;
    logic [TRACKER_ENTRIES-1:0]                  entry_memory_sent;
    logic [TRACKER_ENTRIES-1:0][1:0]             entry_halves;
-@@ -463,6 +466,8 @@
+@@ -464,6 +467,8 @@
      .result_deferred       (result_deferred),
      .result_held           (result_held),
      .message_hold          (message_hold),
 +    .lookup_wait           (lookup_wait),
 +    .wide_share            (wide_share),
      .claim_done            (claim_done),
+     .bank_full_sets        (bank_full_sets),
      .victim_valid          (victim_valid),
-     .victim_report         (victim_report),
-@@ -620,6 +625,7 @@
+@@ -622,6 +627,7 @@
      .result_deferred         (result_deferred),
      .result_held             (result_held),
      .message_hold            (message_hold),
 +    .lookup_wait             (lookup_wait),
      .claim_done              (claim_done),
+     .bank_full_sets          (bank_full_sets),
      .victim_valid            (victim_valid),
-     .victim_report           (victim_report),
-@@ -631,6 +637,7 @@
+@@ -634,6 +640,7 @@
      .decode_job              (decode_job),
      .decode_job_entry        (decode_job_entry),
      .decode_job_invalidate   (decode_job_invalidate),
@@ -42,7 +42,7 @@
      .decode_job_targets      (decode_job_targets),
      .decode_job_line         (decode_job_line),
      .config_write            (config_write),
-@@ -647,6 +654,8 @@
+@@ -650,6 +657,8 @@
      .event_parity_way        (event_parity_way)
    );
  
@@ -51,7 +51,7 @@
    // merge buffer, one read port for update and memory issue
    logic           update_read;
    logic           update_soon;
-@@ -757,6 +766,7 @@
+@@ -760,6 +769,7 @@
      .decode_job            (decode_job),
      .decode_job_entry      (decode_job_entry),
      .decode_job_invalidate (decode_job_invalidate),
@@ -77,9 +77,9 @@
    input  logic [ENTRIES-1:0]                    message_hold,
 +  input  logic [ENTRIES-1:0]                    lookup_wait,
    output logic                                  claim_done,
+   output logic [3:0]                            bank_full_sets,
    output logic                                  victim_valid,
-   output logic [INDEX_WIDTH-1:0]                victim_report,
-@@ -62,13 +64,14 @@
+@@ -63,13 +65,14 @@
    output logic                                  decode_job,
    output logic [INDEX_WIDTH-1:0]                decode_job_entry,
    output logic                                  decode_job_invalidate,
@@ -95,7 +95,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [31:0]                           config_data,
    input  logic [3:0]                            config_strobe,
-@@ -187,10 +190,20 @@
+@@ -193,10 +196,20 @@
    logic                write_message;
    logic                write_invalidate;
    logic [CLUSTERS-1:0] write_targets;
@@ -117,7 +117,7 @@
      write_targets    = presence;
    end
  
-@@ -310,6 +323,7 @@
+@@ -371,6 +384,7 @@
                                   && (report ? evict_invalidate : (write_message && write_targets != '0));
    assign decode_job_entry      = entry;
    assign decode_job_invalidate = report || write_invalidate;
@@ -125,7 +125,7 @@
    assign decode_job_targets    = report ? cluster_bit : write_targets;
    assign decode_job_line       = {tag, set, bank};
  
-@@ -331,7 +345,6 @@
+@@ -392,7 +406,6 @@
    end
  
    // filter control register
@@ -133,7 +133,7 @@
    logic control_hit;
  
    assign control_hit = config_write && config_offset == FILTER_CONTROL_OFFSET && config_strobe[0];
-@@ -346,7 +359,15 @@
+@@ -407,7 +420,15 @@
      end
    end
  
@@ -159,19 +159,19 @@
 +  output logic [ENTRIES-1:0]                     lookup_wait,
 +  input  logic                                   wide_share,
    input  logic                                   claim_done,
+   input  logic [3:0]                             bank_full_sets,
    input  logic                                   victim_valid,
-   input  logic [INDEX_WIDTH-1:0]                 victim_report,
-@@ -541,7 +543,8 @@
-   end
+@@ -569,7 +571,8 @@
+   assign new_claim_wait = set_claims_two || (set_claim_pending != '0 && bank_full_sets[compare_line[1:0]]);
  
-   // A write that finds an allocate or upgrade to its set, or an evict of its line, still before its lookup holds
--  // its memory write until its own lookup, because that report may invalidate the write's line.
-+  // its memory write until its own lookup, because that report may invalidate the write's line. With the wide-share
-+  // fallback on, every write that looks up holds it, because its own lookup may invalidate the holders.
-   logic [ENTRIES-1:0] set_report_pending;
+   // A write that finds an evict of its line still before its lookup holds its memory write until its own lookup,
+-  // which follows the evict's, because the evict may invalidate the line.
++  // which follows the evict's, because the evict may invalidate the line. With the wide-share fallback on, every
++  // write that looks up holds it, because its own lookup may invalidate the holders.
+   logic [ENTRIES-1:0] line_evict_pending;
    logic               new_set_wait;
  
-@@ -1221,7 +1224,8 @@
+@@ -1251,7 +1254,8 @@
          held_ahead[index]    <= predecessor_valid[index]
                                  && (pick_bit(message_held, predecessor[index])
                                      || pick_bit(held_ahead, predecessor[index]));
@@ -181,7 +181,7 @@
  
          // lookup result; a report that evicted a victim is done once the victim holds an entry
          if (result_valid && result_entry[index]) begin
-@@ -1332,9 +1336,10 @@
+@@ -1365,10 +1369,11 @@
            chain_blocked[index]      <= new_chain_blocked;
            report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
            held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
@@ -189,12 +189,13 @@
 +          evict_hold[index]         <= (allocate_report && chosen_op == REPORT_EVICT || wide_share && allocate_write)
 +                                       && new_predecessor_valid;
            message_held[index]       <= 1'b0;
+           claim_wait[index]         <= allocate_write && inbound_lookup && new_claim_wait;
 -          set_wait[index]           <= allocate_write && inbound_lookup && new_set_wait;
 +          set_wait[index]           <= allocate_write && inbound_lookup && (new_set_wait || wide_share);
            parity_seen[index]        <= 1'b0;
          end
        end
-@@ -1373,17 +1378,22 @@
+@@ -1408,17 +1413,22 @@
      end
    end
  
@@ -221,15 +222,15 @@
    assign entry_line       = line;
    assign entry_memory_id  = memory_id;
    assign entry_merge_line = merge_line;
-@@ -1399,6 +1409,10 @@
+@@ -1434,6 +1444,10 @@
    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    held_push |-> pick_pair(kind, result_index) != KIND_REPORT);
    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
 -                  !lookup_queue_empty && pick_bit(evict_hold, head_entry) |-> head_report && head_op == REPORT_EVICT);
 +                  !lookup_queue_empty && pick_bit(evict_hold, head_entry)
-+                  |-> head_report && head_op == REPORT_EVICT || wide_share && !head_report);
++                  |-> head_report && head_op == REPORT_EVICT || $past(wide_share) && !head_report);
 +  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-+                  launch_any && wide_share && !launch_report && !lookup_queue_empty
++                  launch_any && $past(wide_share) && !launch_report && !lookup_queue_empty
 +                  |-> !pick_bit(message_hold, head_entry));
  
  endmodule

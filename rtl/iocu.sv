@@ -378,6 +378,7 @@ module iocu
   logic                                  result_held;
   logic [TRACKER_ENTRIES-1:0]            message_hold;
   logic                                  claim_done;
+  logic [3:0]                            bank_full_sets;
   logic                                  victim_valid;
   logic [INDEX_WIDTH-1:0]                victim_report;
   logic                                  victim_taken;
@@ -464,6 +465,7 @@ module iocu
     .result_held           (result_held),
     .message_hold          (message_hold),
     .claim_done            (claim_done),
+    .bank_full_sets        (bank_full_sets),
     .victim_valid          (victim_valid),
     .victim_report         (victim_report),
     .victim_taken          (victim_taken),
@@ -621,6 +623,7 @@ module iocu
     .result_held             (result_held),
     .message_hold            (message_hold),
     .claim_done              (claim_done),
+    .bank_full_sets          (bank_full_sets),
     .victim_valid            (victim_valid),
     .victim_report           (victim_report),
     .victim_taken            (victim_taken),

@@ -50,6 +50,7 @@ module iocu_filter_ctrl
   output logic                                  result_held,
   input  logic [ENTRIES-1:0]                    message_hold,
   output logic                                  claim_done,
+  output logic [3:0]                            bank_full_sets,
   output logic                                  victim_valid,
   output logic [INDEX_WIDTH-1:0]                victim_report,
   input  logic                                  victim_taken,
@@ -105,6 +106,7 @@ module iocu_filter_ctrl
   logic [1:0]             op;
   logic [1:0]             cluster;
   logic                   full;
+  logic                   one_free;
   logic [WAYS-1:0]        hit_way;
   logic [WAYS-1:0]        free_way;
   logic [WAYS-1:0]        victim_onehot;
@@ -118,6 +120,7 @@ module iocu_filter_ctrl
 
   // ways of each bank, found before the bank is selected
   logic [3:0]            bank_full;
+  logic [3:0]            bank_one_free;
   logic [3:0][WAYS-1:0]  bank_hit_way;
   logic [3:0][WAYS-1:0]  bank_free_way;
   logic [3:0][WAYS-1:0]  bank_victim;
@@ -135,7 +138,8 @@ module iocu_filter_ctrl
           bank_free_way[index] = WAYS'(1) << way;
         end
       end
-      bank_victim[index] = WAYS'(1) << compare_victim_way[index];
+      bank_victim[index]   = WAYS'(1) << compare_victim_way[index];
+      bank_one_free[index] = &(compare_usable[index] | bank_free_way[index]);
     end
   end
 
@@ -148,6 +152,7 @@ module iocu_filter_ctrl
     op              = '0;
     cluster         = '0;
     full            = 1'b0;
+    one_free        = 1'b0;
     hit_way         = '0;
     free_way        = '0;
     victim_onehot   = '0;
@@ -166,6 +171,7 @@ module iocu_filter_ctrl
         op              = op | compare_op[index];
         cluster         = cluster | compare_cluster[index];
         full            = full | bank_full[index];
+        one_free        = one_free | bank_one_free[index];
         hit_way         = hit_way | bank_hit_way[index];
         free_way        = free_way | bank_free_way[index];
         victim_onehot   = victim_onehot | bank_victim[index];
@@ -258,6 +264,61 @@ module iocu_filter_ctrl
   // A way that becomes invalid is written as zero, with the parity bit set when the injection asks for it.
   assign write_way   = report_way;
   assign write_value = (new_state == STATE_INVALID) ? {inject, 31'b0} : filter_entry(tag, new_presence, new_state, inject);
+
+  // full sets
+  // Each bank counts its sets whose 16 ways are all valid. While a bank has none, no allocate or upgrade there can
+  // need a victim unless another claim of its set fills it first, which lets the tracker release writes behind a
+  // claim early. The change of a write-back is registered first and counted a cycle later, and the flag includes the
+  // registered change, so that a set filled in the decode cycle is seen from the next cycle on. A parity error can
+  // leave a counted set less than full, so the count may run high but never low, and it saturates.
+  logic [3:0] full_change;
+  logic       full_before;
+  logic       full_after;
+  logic       full_after_next;
+  logic [3:0][8:0] full_count;
+
+  always_comb begin
+    if (claims) begin
+      full_after_next = (hit || full) ? full && !inject : one_free && !inject;
+    end else begin
+      full_after_next = hit ? full && new_state != STATE_INVALID && !inject : full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      full_change <= '0;
+    end else begin
+      full_change <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (filter_write) begin
+      full_before <= full;
+      full_after  <= full_after_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      full_count <= '0;
+    end else begin
+      for (int index = 0; index < 4; index++) begin
+        if (full_change[index] && full_after && !full_before && full_count[index] != '1) begin
+          full_count[index] <= full_count[index] + 1'b1;
+        end else if (full_change[index] && full_before && !full_after && full_count[index] != '0) begin
+          full_count[index] <= full_count[index] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      bank_full_sets[index] = full_count[index] != '0 || (full_change[index] && full_after);
+    end
+  end
 
   always_comb begin
     victim_advance = '0;
@@ -365,5 +426,6 @@ module iocu_filter_ctrl
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(compare_valid));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) filter_write |-> claims || op == REPORT_EVICT);
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) victim_found |-> !victim_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) victim_found |-> full_count[bank] != '0);
 
 endmodule

@@ -64,6 +64,7 @@ module iocu_tracker
   input  logic                                   result_held,
   output logic [ENTRIES-1:0]                     message_hold,
   input  logic                                   claim_done,
+  input  logic [3:0]                             bank_full_sets,
   input  logic                                   victim_valid,
   input  logic [INDEX_WIDTH-1:0]                 victim_report,
   output logic                                   victim_taken,
@@ -186,7 +187,9 @@ module iocu_tracker
   logic [ENTRIES-1:0]                  victim_after;
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] blocked_by;
   logic [ENTRIES-1:0]                  chain_blocked;
+  logic [ENTRIES-1:0]                  claim_wait;
   logic [ENTRIES-1:0]                  set_wait;
+  logic [ENTRIES-1:0][INDEX_WIDTH-1:0] claim_until;
   logic [ENTRIES-1:0]                  parity_seen;
   logic                                retire_any;
   logic [ENTRIES-1:0]                  retire_grant;
@@ -540,21 +543,44 @@ module iocu_tracker
     end
   end
 
-  // A write that finds an allocate or upgrade to its set, or an evict of its line, still before its lookup holds
-  // its memory write until its own lookup, because that report may invalidate the write's line.
-  logic [ENTRIES-1:0] set_report_pending;
+  // A write that finds an allocate or upgrade of its set still undecided holds its memory write until that report
+  // has decided and any victim holds its entry, because the report may pick the write's line as its victim. Claims
+  // are decided in allocation order, so the write waits until the claim queue's head reaches the tail that it saw.
+  // Only a full set has a victim. While the write's bank has no full set, one claim of the set cannot need one,
+  // and the write waits only when a second claim of the set could find it filled by the first.
+  logic [ENTRIES-1:0] set_claim_pending;
+  logic [ENTRIES-1:0] set_claim_earlier;
+  logic               set_claims_two;
+  logic               new_claim_wait;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      set_claim_pending[index] = valid[index] && kind[index] == KIND_REPORT && !lookup_done[index]
+                                 && (operation[index] == REPORT_ALLOCATE || operation[index] == REPORT_UPGRADE)
+                                 && line[index][9:0] == compare_copies[index%4][9:0];
+    end
+    set_claim_earlier[0] = 1'b0;
+    for (int index = 1; index < ENTRIES; index++) begin
+      set_claim_earlier[index] = set_claim_earlier[index-1] || set_claim_pending[index-1];
+    end
+  end
+
+  assign set_claims_two = (set_claim_pending & set_claim_earlier) != '0;
+  assign new_claim_wait = set_claims_two || (set_claim_pending != '0 && bank_full_sets[compare_line[1:0]]);
+
+  // A write that finds an evict of its line still before its lookup holds its memory write until its own lookup,
+  // which follows the evict's, because the evict may invalidate the line.
+  logic [ENTRIES-1:0] line_evict_pending;
   logic               new_set_wait;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      set_report_pending[index] = valid[index] && kind[index] == KIND_REPORT && !lookup_done[index]
-                                  && (((operation[index] == REPORT_ALLOCATE || operation[index] == REPORT_UPGRADE)
-                                       && line[index][9:0] == compare_copies[index%4][9:0])
-                                      || (operation[index] == REPORT_EVICT && match[index]));
+      line_evict_pending[index] = match[index] && kind[index] == KIND_REPORT && operation[index] == REPORT_EVICT
+                                  && !lookup_done[index];
     end
   end
 
-  assign new_set_wait = |set_report_pending;
+  assign new_set_wait = |line_evict_pending;
 
   // filter queue
   // Lookups launch in allocation order, so lookup results and their messages come out in tracker order. The entry
@@ -1162,8 +1188,10 @@ module iocu_tracker
     logic [SLOT_WIDTH-1:0]  slot_held;
     logic [1:0]             operation_held;
     logic [1:0]             cluster_held;
+    logic [INDEX_WIDTH-1:0] claim_until_held;
 
     always_ff @(posedge entry_clock) begin
+      claim_until_held <= claim_tail;
       line_held       <= compare_line;
       memory_id_held  <= new_memory_id;
       merge_line_held <= merge_offered;
@@ -1178,6 +1206,7 @@ module iocu_tracker
     assign slot[index]       = slot_held;
     assign operation[index]  = operation_held;
     assign cluster[index]    = cluster_held;
+    assign claim_until[index] = claim_until_held;
   end
 
   // entry control state
@@ -1204,6 +1233,7 @@ module iocu_tracker
       victim_waiting     <= '0;
       blocked_by         <= '0;
       chain_blocked      <= '0;
+      claim_wait         <= '0;
       set_wait           <= '0;
       parity_seen        <= '0;
       report_ahead       <= '0;
@@ -1237,6 +1267,9 @@ module iocu_tracker
 
         if (allocate_victim && victim_report == INDEX_WIDTH'(index)) begin
           lookup_done[index] <= 1'b1;
+        end
+        if (claim_head == claim_until[index]) begin
+          claim_wait[index] <= 1'b0;
         end
 
         // write data
@@ -1334,6 +1367,7 @@ module iocu_tracker
           held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
           evict_hold[index]         <= allocate_report && chosen_op == REPORT_EVICT && new_predecessor_valid;
           message_held[index]       <= 1'b0;
+          claim_wait[index]         <= allocate_write && inbound_lookup && new_claim_wait;
           set_wait[index]           <= allocate_write && inbound_lookup && new_set_wait;
           parity_seen[index]        <= 1'b0;
         end
@@ -1368,6 +1402,7 @@ module iocu_tracker
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       entry_memory_hold[index] = victim_blocked[index] || victim_waiting[index] || chain_blocked[index]
+                                 || claim_wait[index]
                                  || (set_wait[index] && (!lookup_done[index] || inv_pending[index] != '0));
       entry_memory_sent[index] = aw_sent[index] && w_sent[index];
     end
