@@ -182,19 +182,31 @@ Only one allocate or upgrade is between its launch and its decode at a time.
 The same wait covers the invalidates that the ECO's wide-share fallback will
 send.
 
-A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set,
-or an evict of its line, still before its lookup holds its memory write until
-its own lookup, because that report may yet invalidate its line. Its lookup
-cannot start before the report has written its set back, so the hold lasts
-at least until the report has decided. If the report picks the write's line
-as victim, the victim's entry blocks the write from the cycle after the
-choice until the victim retires, and the write reaches memory only after the
-holder's write-back. WriteNoSnoop pieces and writes with lookups disabled are
-not held behind such a report. A held write also keeps its memory write while
-any invalidate that
-it sent itself is unanswered. The base revision sends none, so this term
-never acts there, but it stays in the base netlist for the ECO (see
-Room for the ECO).
+A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set
+still undecided holds its memory write until that report has decided and any
+victim holds its entry, because the report may pick the write's line as its
+victim. Allocates and upgrades are decided one at a time in tracker order, so
+the write notes the tail of the queue of undecided claims and waits until its
+head gets there. The wait costs a write that comes right behind the claim up
+to three cycles of memory bandwidth, which the unit cannot win back at one
+line every two cycles. Only a full set has a victim, however, so filter
+control counts the full sets of each bank, and the write waits only while its
+bank has a full set, or while a second claim of its set is pending, which
+the first could fill the set for. The count follows every filter write and
+saturates. A parity error can leave a counted set less than full, so the
+count may read high, which only makes writes wait, but never low. If the
+report picks the write's line as victim, the victim's entry blocks the write
+from the cycle after the choice until the victim retires, and the write
+reaches memory only after the holder's write-back.
+
+A write that finds an evict of its line still before its lookup holds its
+memory write until its own lookup, which comes right after the evict's,
+because the evict may invalidate the line. If it does, the evict's entry
+then holds the line until its inv_done. WriteNoSnoop pieces and writes with
+lookups disabled are not held behind either kind of report. A held write
+also keeps its memory write while any invalidate that it sent itself is
+unanswered. The base revision sends none, so this term never acts there,
+but it stays in the base netlist for the ECO (see Room for the ECO).
 
 The outcomes seen at the ports are tabulated in the interface specification,
 section "Ordering".
@@ -828,7 +840,8 @@ RTL and the interface specification now follow, are these:
   are let in behind the oldest allocate or upgrade not yet decided (C7, and
   C10 with every entry an allocate to a full set). A write to a line that an
   older allocate or upgrade of its set may still pick as victim holds its
-  memory write until its own lookup (C8).
+  memory write until that report has decided and any victim holds its entry
+  (C8).
 
 The models leave these out. Both use one set of one way, so the round-robin
 victim pointer, the choice among free ways and lines in different sets or

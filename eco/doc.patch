@@ -21,7 +21,7 @@
  
  The memory may return B responses of different IDs in any order. For one ID
  the unit takes them in the order the writes were issued.
-@@ -367,6 +370,153 @@
+@@ -367,6 +370,152 @@
  or as 0x80000000 (bit 31 alone) under the parity error injection of
  FILTER_CONTROL, so that it reads back with a parity error.
  
@@ -53,11 +53,10 @@
 +A piece falls back when all of these hold:
 +
 +* WIDE_SHARE is 1 in the cycle its lookup is decided.
-+* Its memory write has not been issued in that cycle. While WIDE_SHARE is 1,
-+  every piece that the tracker takes holds its memory write until its own
-+  lookup is decided, and so does a piece that finds an allocate or upgrade
-+  of its set or an evict of its line still ahead of it, whatever the bit
-+  (see Back-invalidation).
++* Its memory write waits for this lookup. A piece that the tracker takes
++  while WIDE_SHARE is 1 holds its memory write until its own lookup is
++  decided, and so does a piece that finds an evict of its line still ahead
++  of it, whatever the bit (see Invalidate after an evict).
 +* It hits, and the presence bits of the way that holds its line show three or
 +  four clusters. The bits are counted as stored, so a bit left by a failed
 +  upgrade counts too.
@@ -175,7 +174,7 @@
  Ordering
  --------
  
-@@ -532,8 +682,8 @@
+@@ -532,8 +681,8 @@
  0x01C    UPDATE_COUNT           RO      0           update messages sent, one
                                                      per port
  0x020    INVALIDATE_COUNT       RO      0           invalidate messages sent,
@@ -186,7 +185,7 @@
  0x024    BACK_INVALIDATE_COUNT  RO      0           back-invalidations, one per
                                                      victim
  0x028    REPORT_COUNT           RO      0           reports taken
-@@ -541,8 +691,12 @@
+@@ -541,8 +690,12 @@
                                                      reports that found a
                                                      parity error
  0x040    FILTER_CONTROL         RW      0x00000000  bit 0 parity error
@@ -201,7 +200,7 @@
  =======  =====================  ======  ==========  ============================
  
  The counters are 32 bits and wrap. A write lookup is the filter read of a
-@@ -553,6 +707,11 @@
+@@ -555,6 +708,11 @@
  its line with inverted parity, or writes it 0x80000000 when it leaves the way
  invalid, and the bit then clears itself. An evict that finds no way of its
  line clears the bit and stores no way with inverted parity.
@@ -213,7 +212,7 @@
  
  Latency and throughput
  ----------------------
-@@ -577,3 +736,14 @@
+@@ -579,3 +737,14 @@
  multi-beat bursts, WRAP starting in the upper half) reads its merged line
  back before its memory write, which adds a few cycles to its life in the
  tracker.
@@ -239,20 +238,19 @@
 +A write that takes the wide-share fallback of the ECO revision waits for its
 +own invalidates in its own entry instead (see Room for the ECO).
  
- A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set,
- or an evict of its line, still before its lookup holds its memory write until
-@@ -192,9 +192,7 @@
- holder's write-back. WriteNoSnoop pieces and writes with lookups disabled are
- not held behind such a report. A held write also keeps its memory write while
- any invalidate that
--it sent itself is unanswered. The base revision sends none, so this term
--never acts there, but it stays in the base netlist for the ECO (see
--Room for the ECO).
-+it sent itself is unanswered, which only the wide-share fallback sends.
+ A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set
+ still undecided holds its memory write until that report has decided and any
+@@ -205,8 +205,7 @@
+ then holds the line until its inv_done. WriteNoSnoop pieces and writes with
+ lookups disabled are not held behind either kind of report. A held write
+ also keeps its memory write while any invalidate that it sent itself is
+-unanswered. The base revision sends none, so this term never acts there,
+-but it stays in the base netlist for the ECO (see Room for the ECO).
++unanswered, which only the wide-share fallback sends.
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -736,31 +734,132 @@
+@@ -748,31 +747,132 @@
  Room for the ECO
  ----------------
  
@@ -323,7 +321,7 @@
 +the I/O write. This is case R2 of the design review, with the write as its
 +own victim. A write taken while WIDE_SHARE is set therefore holds its
 +memory write until its lookup, by the set wait that already holds a write
-+behind a report of its set, and a write with invalidates pending keeps that
++behind an evict of its line, and a write with invalidates pending keeps that
 +hold until the last inv_done. The second part is in the base revision
 +already, where it never acts. The decode falls back only for a write whose
 +set wait is on, which keeps a write taken before the bit was set from
@@ -410,7 +408,7 @@
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
-@@ -776,7 +875,12 @@
+@@ -788,7 +888,12 @@
  buffers) and leaves the global-route setup figure at the base's own
  -81.5 ps (run 033). A single cluster of room would have served a change
  that sits at one place. The fallback's logic is spread along paths that
