@@ -334,17 +334,27 @@ begin
   return entries[i].stage = SWrite | entries[i].stage = SDone;
 end;
 
--- set wait of a new write: an allocate or upgrade of the set, or an evict
--- of the line, still ahead of its lookup
-function SetReportPending(l : Line) : boolean;
+-- set wait of a new write: an evict of the line still ahead of its lookup
+function EvictPending(l : Line) : boolean;
 begin
   return exists j : EntryIndex do
     j < count & entries[j].kind = ReportEntry & !Decided(j) &
-    (entries[j].op != Evict | entries[j].line = l)
+    entries[j].op = Evict & entries[j].line = l
   endexists;
 end;
 
+-- Every way valid, in the filter or in a report's word about to be written
+function SetFull() : boolean;
+begin
+  return (forall w : Way do filter[w].valid endforall) |
+    exists j : EntryIndex do
+      j < count & entries[j].stage = SWrite &
+      forall w : Way do entries[j].word[w].valid endforall
+    endexists;
+end;
+
 function WriteMayIssue(i : EntryIndex) : boolean;
+var claims : 0..ENTRIES;
 begin
   if entries[i].kind != WriteEntry | entries[i].memory != MemWait then
     return false;
@@ -363,13 +373,19 @@ begin
      endexists then
     return false;
   endif;
-  -- same set: an older allocate may still make this line its victim
-  if VARIANT != 4 &
-     exists j : EntryIndex do
-       j < i & entries[j].kind = ReportEntry & entries[j].op = Allocate &
-       entries[j].stage != SWrite & entries[j].stage != SDone
-     endexists then
-    return false;
+  -- same set: an older allocate may still make this line its victim, if the
+  -- set is full or a second older allocate can fill it first
+  if VARIANT != 4 then
+    claims := 0;
+    for j : EntryIndex do
+      if j < i & entries[j].kind = ReportEntry & entries[j].op = Allocate &
+         entries[j].stage != SWrite & entries[j].stage != SDone then
+        claims := claims + 1;
+      endif;
+    endfor;
+    if claims > 1 | (claims = 1 & SetFull()) then
+      return false;
+    endif;
   endif;
   return true;
 end;
@@ -575,7 +591,7 @@ begin
     endfor;
     truth[slot[s].line] := slot[s].value;
     if WIDE = 1 then
-      entries[me].hold := wideShare | SetReportPending(slot[s].line);
+      entries[me].hold := wideShare | EvictPending(slot[s].line);
     endif;
   else
     entries[me].kind := ReportEntry;
