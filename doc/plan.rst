@@ -810,8 +810,8 @@ dirty.
 =========  ==========  ======  ======
 model      states      time    result
 =========  ==========  ======  ======
-messages   3,752,965   76 s    pass
-pipeline   9,752,750   182 s   pass
+messages   3,752,965   53 s    pass
+pipeline   9,766,822   140 s   pass
 =========  ==========  ======  ======
 
 ``make model`` also runs fourteen mutants, nine of the message model and

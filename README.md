@@ -61,7 +61,7 @@ head differs only in comments of the tracker.
 | no control output unknown after reset | final netlist clean in the four-state simulation | 041 at 5514dd2 (own reset check) |
 | coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 041 at 5514dd2 |
 | mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5, 30 and 100 proved unable to change an output (100 behind a memory that keeps AXI's write response rules) | 041 at 5514dd2; `make mutant-proofs` at 4dd9f15 |
-| protocol model-checked before the RTL | both models pass, and their ECO variants; 21 mutations fail as expected | `make model` at 8a58824 |
+| protocol model-checked before the RTL | both models pass, and their ECO variants; 19 mutants fail as expected | `make -j4 model` at 9d2e722 |
 | ordering under random traffic | all of seeds 1 to 300 pass | `bench-seeds` at 3ac21fc |
 
 ECO revision (wide-share fallback). Its RTL, bench and documents are patches
@@ -73,7 +73,7 @@ in `eco/`, and its layout is a scripted ECO on the base's routed database.
 | fallback: 3 or 4 holders invalidated, memory write after their inv_done, no deadlock | `+test=wide_share` and `+test=wide_share_races` pass; the latter holds both deadlock inputs of design review E11, which hang without the mend; wide_share_races over random seeds 1 to 80 passes with assertions on | 041 at a005eb9 (sign-off bench of the ECO configuration at a005eb9); seeds at 4dd9f15 |
 | mutants of the patched RTL | 26 of 30, 19 of 20 in control logic; survivors 5, 26, 28, 30 and 100, the base's own; the same formal checks on the patched RTL catch 26 and 28 and prove 5, 30 and 100 unable to change an output | 041 at a005eb9; `make mutant-proofs-eco` at 4dd9f15 |
 | throughput and latency with the bit set | 5.03 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 5514dd2, whose ECO RTL equals a005eb9's but for comments (`workload_wide`, `wide_share`) |
-| protocol model-checked | both ECO variants pass, 21 mutations fail as expected; they leave out the write's lookup wait | `make model` at 8a58824 |
+| protocol model-checked | both ECO variants pass, 19 mutants fail as expected; they leave out the write's lookup wait | `make -j4 model` at 9d2e722 |
 | about 60 gates and two flops | 54,815 cells at synthesis against the base's 54,518 (`make eco-synth` and `make synth` at a005eb9); the patch on the routed base is 161 cells with three new flops (WIDE_SHARE, bit 1 of the configuration data, and `write_wait` built anew with a reset), proved equal at all 21,101 compare points, none of them a merge buffer read enable (review E10) | 041 at a005eb9 |
 | ECO on the routed database, at most 300 cells added or moved | 167 cells added by the stage's count (161 of the patch and 6 buffers), 168 by sign-off's, none moved; the base's tied-low `write_wait` flop, which the patch leaves behind, renamed `write_wait_unused`; on the extracted wires 85 cells swapped to a faster Vt; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 041 at a005eb9 |
 | setup and hold, both modes, SS, TT and FF | setup +21.8 ps at SS, +143.5 ps at TT, +200.4 ps at FF; hold +7.2 ps at SS, +8.4 ps at TT, +2.3 ps at FF | 041 at a005eb9, estimate (SRAM views) |
