@@ -345,43 +345,61 @@ module iocu_tb;
   //--------------------------------------------------------------------------
 
   line_t workload_written [48];
-  line_t workload_allocated [4][3];
-  line_t workload_evicted [4][3];
-  bit    workload_shared_sets;
+  line_t workload_reports [24];
 
+  // every other written line held by one or two clusters
+  function automatic void workload_hold(int i);
+    if (i % 2 == 0) begin
+      void'(env.cluster_allocate((i / 2) % 4, workload_written[i], 0));
+      if (i % 6 == 0) void'(env.cluster_allocate((i / 2 + 1) % 4, workload_written[i], 0));
+    end
+  endfunction
+
+  // Four allocates, then four evicts. Turn t reports line t % 24 from cluster t % 4, so an allocated line always
+  // comes from the same cluster and an evicted line is held by none.
+  function automatic bit workload_allocates(int turn);
+    return (turn / 4) % 2 == 0;
+  endfunction
+
+  // report lines in sets of their own
   task automatic workload_setup();
-    workload_shared_sets = $test$plusargs("shared_sets");
-
-    // 48 written lines, every other one held by one or two clusters
     for (int i = 0; i < 48; i++) begin
       workload_written[i] = env.make_line(100 + i, 16 + 3 * i, i % 4);
-      if (i % 2 == 0) begin
-        void'(env.cluster_allocate((i / 2) % 4, workload_written[i], 0));
-        if (i % 6 == 0) void'(env.cluster_allocate((i / 2 + 1) % 4, workload_written[i], 0));
-      end
+      workload_hold(i);
     end
-
-    // report lines in sets of their own: each allocated line always by the same cluster, evicted lines held by none
-    // With +shared_sets each allocated line takes instead the bank and set of a written line, six of them held and
-    // six not. A write behind an allocate of its own set then holds its memory write until its lookup returns.
-    for (int c = 0; c < 4; c++) begin
-      for (int k = 0; k < 3; k++) begin
-        line_t neighbour;
-        workload_allocated[c][k] = env.make_line(3000 + 3 * c + k, 170 + 3 * c + k, (c + k) % 4);
-        if (workload_shared_sets) begin
-          neighbour = workload_written[12 * c + 4 * k + (c + k) % 4];
-          workload_allocated[c][k] = env.make_line(3000 + 3 * c + k, neighbour[9:2], neighbour[1:0]);
-        end
-        workload_evicted[c][k] = env.make_line(3100 + 3 * c + k, 200 + 3 * c + k, (c + k + 1) % 4);
-        void'(env.cluster_allocate(c, workload_allocated[c][k], 0));
+    for (int t = 0; t < 24; t++) begin
+      int c;
+      int k;
+      c = t % 4;
+      k = (t / 8) % 3;
+      if (workload_allocates(t)) begin
+        workload_reports[t] = env.make_line(3000 + 3 * c + k, 170 + 3 * c + k, (c + k) % 4);
+        void'(env.cluster_allocate(c, workload_reports[t], 0));
+      end else begin
+        workload_reports[t] = env.make_line(3100 + 3 * c + k, 200 + 3 * c + k, (c + k + 1) % 4);
       end
     end
     env.aw_with_data = 1'b1;
     wait_idle(1000, "workload set-up");
   endtask
 
-  // Full-line writes back to back, WriteUnique and WriteLineUnique in turn, and every 8 cycles one report, clusters 0
-  // to 3 in turn, four allocates and then four evicts. The window is the middle two thirds of the lines.
+  // Report line j takes another tag in the bank and set of written line 2j, which is held. A write behind an
+  // allocate of its own set then waits for its own lookup before its memory write.
+  task automatic workload_shared_setup();
+    for (int i = 0; i < 48; i++) begin
+      workload_written[i] = env.make_line(4000 + 7 * i, (101 + 53 * i) % 256, (i + i / 2) % 4);
+      workload_hold(i);
+    end
+    for (int j = 0; j < 24; j++) begin
+      workload_reports[j] = env.make_line(4400 + j, workload_written[2 * j][9:2], workload_written[2 * j][1:0]);
+      if (workload_allocates(j)) void'(env.cluster_allocate(j % 4, workload_reports[j], 0));
+    end
+    env.aw_with_data = 1'b1;
+    wait_idle(1000, "shared-set set-up");
+  endtask
+
+  // Full-line writes back to back, WriteUnique and WriteLineUnique in turn, each to one of the written lines, and
+  // one report every 8 cycles. The window is the middle two thirds of the lines.
   task automatic workload_lines(int total, output int cycles, output int lines);
     int start;
     int first;
@@ -398,14 +416,10 @@ module iocu_tb;
       void'(env.write_line(n % 2 ? KIND_LINE_UNIQUE : KIND_UNIQUE, workload_written[env.random_range(0, 47)], '1, 0));
       while (env.aw_queue.size() >= 3) begin
         if (env.cycle % 8 == 0) begin
-          int c;
-          int k;
-          c = turn % 4;
-          k = (turn / 8) % 3;
-          if ((turn / 4) % 2 == 0) begin
-            if (!env.cluster_repeat_report(c, workload_allocated[c][k], REPORT_ALLOCATE, 0)) refused++;
+          if (workload_allocates(turn)) begin
+            if (!env.cluster_repeat_report(turn % 4, workload_reports[turn % 24], REPORT_ALLOCATE, 0)) refused++;
           end else begin
-            if (!env.cluster_repeat_report(c, workload_evicted[c][k], REPORT_EVICT, 0)) refused++;
+            if (!env.cluster_repeat_report(turn % 4, workload_reports[turn % 24], REPORT_EVICT, 0)) refused++;
           end
           turn++;
         end
@@ -422,22 +436,34 @@ module iocu_tb;
     lines = last - first;
   endtask
 
+  // A steady rate of 2 puts the window's end handshakes exactly 2000 cycles apart. One cycle more (2.001) is
+  // allowed for where the ends fall in the two-cycle pattern.
+  task automatic workload_rate(string figure, string what, int cycles, int lines);
+    real cycles_per_line;
+    cycles_per_line = real'(cycles) / real'(lines);
+    $display("FIGURE %s %0.2f", figure, cycles_per_line);
+    $display("BENCH %s: %0d lines in %0d cycles", what, lines, cycles);
+    `EXPECT(cycles <= 2 * lines + 1, $sformatf("%s: measured %0.3f cycles a line against 2.00", what, cycles_per_line))
+  endtask
+
   task automatic test_workload();
     int cycles;
     int lines;
-    real cycles_per_line;
+    int hits;
 
     env.watchdog_cycles = 45000;
     workload_setup();
     workload_lines(1500, cycles, lines);
-    cycles_per_line = real'(cycles) / real'(lines);
-    if (workload_shared_sets) $display("FIGURE cycles_per_line_shared_sets %0.2f", cycles_per_line);
-    else $display("FIGURE cycles_per_line %0.2f", cycles_per_line);
-
-    // A steady rate of 2 puts the window's end handshakes exactly 2000 cycles apart. One cycle more (2.001) is
-    // allowed for where the ends fall in the two-cycle pattern.
-    `EXPECT(cycles <= 2 * lines + 1, $sformatf("full-line writes with reports: measured %0.3f cycles a line against 2.00", cycles_per_line))
+    workload_rate("cycles_per_line", "full-line writes with reports", cycles, lines);
     `EXPECT(env.count_hit > 600, $sformatf("workload mix: %0d hits", env.count_hit))
+    read_all_registers();
+
+    // report lines in the sets of held written lines
+    hits = env.count_hit;
+    workload_shared_setup();
+    workload_lines(1500, cycles, lines);
+    workload_rate("cycles_per_line_shared_sets", "full-line writes with reports in shared sets", cycles, lines);
+    `EXPECT(env.count_hit - hits > 600, $sformatf("shared-set mix: %0d hits", env.count_hit - hits))
     read_all_registers();
 
     // misses to lines nobody holds, until the counters have carried into bit 13
