@@ -679,7 +679,7 @@ module iocu_tb;
     int t;
     fill_set(1, 8'h77, 16'h600);
     t = env.cycle + 3;
-    for (int i = 0; i < 12; i++) void'(env.write_line(i % 2 ? KIND_UNIQUE : KIND_LINE_UNIQUE, full_set[(i * 5) % 16], env.random_mask64() | 64'h1, t));
+    for (int i = 0; i < TRACKER_ENTRIES; i++) void'(env.write_line(i % 2 ? KIND_UNIQUE : KIND_LINE_UNIQUE, full_set[(i * 5) % 16], env.random_mask64() | 64'h1, t));
     for (int i = 0; i < 8; i++) `EXPECT(env.cluster_allocate(i % 4, env.make_line(16'h6F0 + i, 8'h77, 1), t), "bench: allocate refused")
     wait_idle(3000, "flood of one full set");
   endtask
