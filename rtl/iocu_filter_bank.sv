@@ -1,10 +1,11 @@
 // One bank of the snoop filter: 256 sets of 16 ways in two macros, ways 0-7 in the first and 8-15 in the second.
 // A lookup reads both words of its set, registers them straight from the macro pins, compares all 16 tags with
 // their parity and registers the result for filter control. When filter control decides to write the set back,
-// the new word is the read word with the chosen way replaced and every way of bad parity cleared. Reads of the bank
-// are spaced two cycles apart, so the read register still holds a lookup's word while it is decided. A write-back
-// keeps out only the launch of its own decision cycle, and the next read may reach the macros right behind it. A
-// read of a set waits for an earlier write-back of that set alone, since reads of one set may pass through together.
+// the new word is the read word with the chosen way replaced and every way of bad parity cleared. A read that is
+// written back keeps the bank's next read a cycle further off, so the read register still holds its word while it is
+// decided; other reads of the bank may follow each other in every cycle. A write-back keeps out only the launch of
+// its own decision cycle, and the next read may reach the macros right behind it. A read of a set waits for an
+// earlier write-back of that set alone, since reads of one set may pass through together.
 module iocu_filter_bank
   import iocu_pkg::*;
 #(
@@ -72,13 +73,18 @@ module iocu_filter_bank
 
   assign write_any = write_valid || clear_valid;
 
+  // a read of a report other than a reserved one, which writes its set back
+  logic access_writes;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      access_read  <= 1'b0;
-      access_write <= 1'b0;
+      access_read   <= 1'b0;
+      access_write  <= 1'b0;
+      access_writes <= 1'b0;
     end else begin
-      access_read  <= launch_valid;
-      access_write <= write_any;
+      access_read   <= launch_valid;
+      access_write  <= write_any;
+      access_writes <= launch_valid && launch_report && launch_op != 2'b11;
     end
   end
 
@@ -279,7 +285,8 @@ module iocu_filter_bank
 
   // occupancy
   // A report other than a reserved one writes its set back from the compare stage. The flag follows it down the
-  // pipeline, so that busy and the pending sets stay gates of registers.
+  // pipeline, so that busy and the pending sets stay gates of registers. The bank is busy in the cycle after such a
+  // read, which keeps the read register's word for the decision, and in the write-back's decision cycle.
   logic macro_writes;
   logic read_writes;
   logic compare_writes;
@@ -290,13 +297,13 @@ module iocu_filter_bank
       read_writes    <= 1'b0;
       compare_writes <= 1'b0;
     end else begin
-      macro_writes   <= access_read && access_report && access_op != 2'b11;
+      macro_writes   <= access_writes;
       read_writes    <= macro_writes;
       compare_writes <= read_writes;
     end
   end
 
-  assign busy             = access_read || compare_writes;
+  assign busy             = access_writes || compare_writes;
   assign pending_valid[0] = macro_writes;
   assign pending_valid[1] = read_writes;
   assign pending_valid[2] = compare_writes;
@@ -307,6 +314,7 @@ module iocu_filter_bank
   // accesses never meet in the bank
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(launch_valid && write_any));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_valid |-> compare_valid);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) macro_valid |-> !read_valid || !access_read);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_valid && read_writes |-> !macro_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) access_writes |-> access_read);
 
 endmodule
