@@ -383,8 +383,8 @@ module iocu_tb;
     wait_idle(1000, "workload set-up");
   endtask
 
-  // Report line j takes another tag in the bank and set of written line 2j, which is held. A write behind an
-  // allocate of its own set then waits for its own lookup before its memory write.
+  // Report line j takes another tag in the bank and set of written line 2j, which is held, so writes often read a
+  // set right behind a report's write-back of it.
   task automatic workload_shared_setup();
     for (int i = 0; i < 48; i++) begin
       workload_written[i] = env.make_line(4000 + 7 * i, (101 + 53 * i) % 256, (i + i / 2) % 4);
