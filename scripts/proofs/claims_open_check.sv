@@ -70,6 +70,7 @@ module claims_open_check
   logic                            result_held;
   logic [ENTRIES-1:0]              message_hold;
   logic                            claim_done;
+  logic [3:0]                      bank_full_sets;
   logic                            victim_valid;
   logic [INDEX_WIDTH-1:0]          victim_report;
   logic                            victim_taken;

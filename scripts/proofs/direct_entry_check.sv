@@ -28,6 +28,7 @@ module direct_entry_check
   input  logic                                 result_deferred,
   input  logic                                 result_held,
   input  logic                                 claim_done,
+  input  logic [3:0]                           bank_full_sets,
   input  logic                                 victim_valid,
   input  logic [INDEX_WIDTH-1:0]               victim_report,
   input  logic [LINE_WIDTH-1:0]                victim_line,
