@@ -821,6 +821,40 @@ foreach name [electrical_nets $reports/eco_extracted_before_electrical.rpt] {
   }
   incr slew_swaps
 }
+# Where setup still misses after these swaps, a path can be SLVT from end to end but for the register that
+# launches it. Run 042's patch loaded the tracker's compare paths, and -0.2 ps stayed into
+# u_tracker.predecessor[16] with every gate SLVT. The launching register of each path that misses then takes its
+# SLVT cell too, and hold is reported after it.
+set register_swaps 0
+if {[sta::worst_slack -max] < 0} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {[catch {get_cells -of_objects $start} cell] || [llength $cell] != 1} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set inst "NULL"
+    foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
+      set inst [$block findInst $candidate]
+      if {$inst ne "NULL"} {
+        break
+      }
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for the register $name"
+    }
+    set master [[$inst getMaster] getName]
+    set faster [regsub {_(L|R)$} $master {_SL}]
+    if {![regexp {^(DFF|SDF)} $master] || $faster eq $master} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $faster
+    $inst setDoNotTouch 1
+    incr register_swaps
+  }
+}
+puts "launching registers swapped to SLVT for setup: $register_swaps"
 unset_dont_use $critical_dont_use_cells
 set_dont_use $dont_use_cells
 foreach inst $held_cells {
@@ -1046,7 +1080,7 @@ puts $channel "setup at fast after: [string trim [exec cat $reports/eco_setup_fa
 foreach corner {slow fast} {
   puts $channel "hold at $corner after: [string trim [exec cat $reports/eco_hold_$corner.rpt]]"
 }
-puts $channel "swaps of Vt on extracted wires $vt_swaps, of them $slew_swaps for slew"
+puts $channel "swaps of Vt on extracted wires $vt_swaps, of them $slew_swaps for slew and $register_swaps of launching registers"
 puts $channel "drivers sized up for slew [llength $sized]: [join $sized { }]"
 foreach label {before after sized} {
   puts $channel "setup at slow extracted $label them: [string trim [exec cat $reports/eco_extracted_${label}_setup.rpt]]"
