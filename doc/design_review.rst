@@ -9,9 +9,9 @@ protocol models and changed the design in the same way. A second review of
 the plan worked six more cases through it (R14 to R19). Three of them (R14,
 R16 and R17) had already been met by the models' findings, and the other
 three changed the interface specification, and for R15 the RTL. R20 and
-R21 came later, from random traffic beyond the bench list, and R22 to R24
-and E11 from directed cases worked against the interface specification after
-the first layouts. A serious fault
+R21 came later, from random traffic beyond the bench list, and R22 to R25,
+E11 and E12 from directed cases worked against the interface specification
+after the first layouts. A serious fault
 gives a wrong outcome at a port or misses a target, and each one is covered
 by a bench, model or flow run that fails without its fix. A minor fault costs
 margin.
@@ -285,18 +285,38 @@ records.
        its set, so launches, which go one at a time in tracker order, fell
        behind and the tracker filled.
      - serious
-     - A bank refuses a launch only in the cycle after a read and in a
-       compare that writes the set back, and a read waits only for an
-       earlier write-back of its set. Where a written line shares its set
-       with an allocated line the rate stays at 2.04 (listed).
-     - ``+test=workload`` (2.08 without the fix), and the extra run
-       ``workload +shared_sets``, which still fails
+     - A bank refuses a launch only after a read that is written back and
+       in a compare that writes the set back, and a read waits only for an
+       earlier write-back of its set (with R25).
+     - ``+test=workload`` (2.08 without the fix)
    * - R24
      - A WRAP write of awlen 0 to the configuration window was taken and
        answered OKAY, because the window's decode skipped the burst rules.
      - minor
      - The window's decode applies the burst rules like every other write.
      - ``+test=config`` (CONTROL written by a WRAP write without the fix)
+   * - R25
+     - Where report lines share filter sets with held written lines, the
+       workload ran at 2.06 cycles a line. A write allocated while an
+       allocate or upgrade of its set had not looked up held its memory
+       write until its own lookup returned, and memory writes leave in
+       tracker order, so every later write waited with it. Without that
+       hold 2.003 remained. Each read of a bank kept the bank's next launch
+       a cycle off, writes' reads too, so lookups fell behind after a
+       report's write-back of a shared set. A report caught in that queue
+       held its tracker entry for up to 10 cycles, and a second report then
+       filled the tracker.
+     - serious
+     - A write behind an undecided allocate or upgrade of its set waits
+       only for that claim's decision, and only while its bank holds a full
+       set or a second claim of the set is pending, since only a full set
+       has a victim. Filter control counts each bank's full sets. A write
+       behind an undecided evict of its own line still waits for its own
+       lookup. A bank stays busy after a read only when that read is
+       written back, so reports leave the tracker within 8 cycles.
+     - ``+test=workload``, second phase (2.06 to 2.07 without the fix,
+       2.003 with the write's wait alone), and ``bench-extra`` (seeds 2 and
+       3, 2.003 failing with the wait alone)
 
 The reviewers also checked these parts of the plan and found them sound:
 
@@ -323,7 +343,8 @@ specification was reviewed in the same way before the bench and the ECO
 stage were written. The reviewer had only the requirements, the
 specification and the change, and worked each case through the cycle table
 of the plan and the rules of the interface specification. E9 came later,
-from the first ECO layout. The bench runs are those of the ECO revision's
+from the first ECO layout, and E12 from traffic that changes the bit. The
+bench runs are those of the ECO revision's
 testbench, which adds ``+test=wide_share``, ``+test=wide_share_races`` and
 ``+test=workload_wide`` to the base runs, and the model runs are the ECO
 variants of both protocol models.
@@ -469,6 +490,18 @@ variants of both protocol models.
      - ``+test=wide_share_races`` (the evict case with inv_done after 0 and
        40 cycles, and an allocate behind a slow write), which stops without
        the fix
+   * - E12
+     - Two tracker assertions of the ECO patch fail when WIDE_SHARE changes
+       in mid-traffic, which the specification allows. They compared the
+       bit of the current cycle with ``evict_hold``, which is loaded from
+       the bit of the cycle before. A write given the hold while the bit
+       was 1 reached the queue head in the cycle in which the bit read 0,
+       and a write at the head with held messages launched in the cycle in
+       which the bit became 1.
+     - minor
+     - Fixed in the ECO's RTL patch. Both assertions read the bit of the
+       previous cycle, as the hold and the launch do.
+     - ``+test=wide_share_races`` (ECO_TOGGLE_PLACEHOLDER)
 
 The reviewer also worked these cases through and found them sound: reports
 racing the write (an upgrade or allocate before, in the same cycle and

@@ -136,11 +136,13 @@ follow from the chain are these:
   lines, so results and messages come out in tracker order.
 * A write behind another write of the same line issues to memory with the
   older entry's AXI ID, so memory keeps their order.
-* A lookup of a bank waits in the cycle after a read of the bank and in the
-  cycle in which a report of the bank is decided and starts its write-back.
-  Reads of one bank are thus spaced two cycles apart, so the read register
-  still holds a lookup's word while filter control decides it. A read may
-  reach the macros in the cycle right after a write-back. A lookup also
+* A lookup of a bank waits in the cycle after a read that will be written
+  back (an allocate, upgrade or evict) and in the cycle in which such a
+  report is decided and starts its write-back. The read register thus still
+  holds the report's word while filter control decides it. Reads of writes
+  and reserved reports change nothing in the set, so the next read of the
+  bank may follow them in the very next cycle. A read may reach the macros
+  in the cycle right after a write-back. A lookup also
   waits while an earlier allocate, upgrade or evict of its set is in the
   bank's pipeline and has not yet written the set back. Reads of one set do
   not wait for each other, because a read changes nothing in the set.
@@ -875,7 +877,11 @@ with the reference model at every port. Its memory model returns every B
 exactly 2N - 8 = 16 cycles after the last W beat, and its cluster models keep
 the obligations of the interface specification and return credits. The
 counterexamples of the models are checks inside the runs below. All twelve
-runs pass on commit d136a91.
+runs pass on commit 8067340. Our own bench builds outside the sign-off
+command (``make -f tb/Makefile.inc bench-local``, ``bench-seeds``,
+``bench-extra``) compile the RTL's assertions, so a failed assertion stops
+the run. ``bench-entries24`` runs the workload at 24 tracker entries, where
+both rates also read 2.00.
 
 .. list-table::
    :header-rows: 1
@@ -889,9 +895,12 @@ runs pass on commit d136a91.
        turn) to 48 lines, half of them held by one or two clusters. Every 8
        cycles one cluster reports, four allocates of lines that it holds and
        then four evicts of lines that no cluster holds, so no set fills. The
-       rate is taken over the middle two thirds. It also gives the activity
-       for power.
-     - ``cycles_per_line`` 2.00 (at most 2.0)
+       rate is taken over the middle two thirds. The same 1,500 writes and
+       reports then run a second time on new lines, with report line j in
+       the bank and set of held written line 2j. The first phase also gives
+       the activity for power.
+     - ``cycles_per_line`` and ``cycles_per_line_shared_sets``, 2.00 each
+       (at most 2.0); R23, R25
    * - ``+test=latency``
      - one full-line WriteUnique that hits, with no other traffic
      - ``update_latency_cycles`` 8 (at most 10)
@@ -940,10 +949,11 @@ runs pass on commit d136a91.
      - random mixes with back-pressure on every channel and random credit
        return
      - R20
-   * - ``+test=workload +shared_sets``, outside the twelve (``bench-extra``)
-     - the workload with each allocated line in the bank and set of one of
-       the written lines
-     - ``cycles_per_line_shared_sets`` (at most 2.0), a known miss at 2.04
+   * - ``+test=workload +seed=2``, ``+seed=3``, outside the twelve
+       (``bench-extra``)
+     - the workload with other random orders of the written lines in both
+       phases
+     - both rates 2.00
 
 The random runs follow the ACE coherency verification guide, section "Stress
 concurrency and recovery paths": sustained back-pressure, exactly one
@@ -968,33 +978,34 @@ proved.
 Mutants that the bench does not catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On commit 7ae03d0 the sign-off mutant check catches 26 of its 30 mutants
-over all modules and 19 of 20 in control logic, and five survive (5, 26, 28,
-30 and 100). None of them shows in a run of a few seconds, and the bench
-drives only the unit's ports, so it cannot preset a counter near its carry.
-We answer them with formal checks instead, which ``python3
+On commit 8067340 the sign-off mutant check catches 25 of its 30 mutants
+over all modules, one short of the 26 required, and 19 of 20 in control
+logic. Six survive (5, 25, 27, 29, 31 and 100). None of them shows in a run
+of a few seconds, and the bench drives only the unit's ports, so it cannot
+preset a counter near its carry or fill a set behind the full-set count.
+We answer five of them with formal checks instead, which ``python3
 scripts/mutant_proofs.py`` runs with Yosys, SymbiYosys (on Yices and Z3)
 and ABC in about 24 minutes. Each check that passes on the RTL is also run
 on a change that it must reject, and the script fails when any result
-differs from the expected one. A check that runs out of time or stops on an error counts as
-not passed. The ECO revision keeps the same five survivors, and ``make
-mutant-proofs-eco`` runs the same checks on its patched RTL, where the new
-configuration bit WIDE_SHARE is left free.
+differs from the expected one. A check that runs out of time or stops on an
+error counts as not passed. The ECO revision keeps the same survivors, and
+``make mutant-proofs-eco`` runs the same checks on its patched RTL, where
+the new configuration bit WIDE_SHARE is left free.
 
 ======  ===========================  ==================================  ===============
 mutant  change                       check                               result
 ======  ===========================  ==================================  ===============
-26      the carry into bit 29 of     every counter reads back its        caught
+27      the carry into bit 29 of     every counter reads back its        caught
         INVALIDATE_COUNT ignores     value plus its events, modulo
         bits 3 to 16                 2^32, from any start value
-28      the carry into bit 29 of     the same                            caught
+29      the carry into bit 29 of     the same                            caught
         MISS_COUNT ignores bit 13
 5       bit 0 of the piece count     the inbound port is equal with      proved equal
         plus one is cleared where    and without the mutant while a
         the piece queue is marked    piece is taken only with room,
         full                         and the tracker takes an inbound
                                      piece only with room
-30      the allocation number        the tracker is equal with the       proved equal
+31      the allocation number        the tracker is equal with the       proved equal
         resets to 8 instead of 0     claim limit cut, the claim limit
                                      is equal while a claim closes
                                      only when one is open, and
@@ -1003,6 +1014,8 @@ mutant  change                       check                               result
         the inbound port ignores     its last beat never has the entry
         that the head has sent all   of the inbound head piece, while
         its W beats                  memory keeps AXI's response rules
+25      bank 1's full-set count      none                                not answered
+        may step down from zero
 ======  ===========================  ==================================  ===============
 
 The counter mutants need about 2^29 events before they change a value,
@@ -1019,7 +1032,7 @@ which are checked with it, namely that every entry of the order queue and
 the chosen source have at most one bit set. The same change in the piece
 count itself is found unequal within 12 cycles.
 
-Mutant 30
+Mutant 31
 ^^^^^^^^^
 
 The tracker reads its allocation number only to form the claim limit, as
@@ -1108,7 +1121,7 @@ A bounded search of 12 cycles over all facts at once finds a failure when
 clear after reset short, because no lookup starts before the 256 sets are
 cleared.
 
-All three checks pass, so mutant 30 cannot change any output of the unit.
+All three checks pass, so mutant 31 cannot change any output of the unit.
 The proof holds in functional mode, with ``scan_en`` low, from the first
 reset on, and it uses the unit's 12 tracker entries, so no parameter is
 reduced.
@@ -1266,6 +1279,24 @@ itself loses track of the piece, and we have not shown whether the mutant
 could then change an output. So mutant 100 is proved unable to change any
 output for a memory that keeps AXI's write response rules, in functional
 mode, from the first reset on, with no parameter reduced.
+
+Mutant 25
+^^^^^^^^^
+
+Filter control counts the full sets of each bank (Tracker), and the count
+steps down when a write-back leaves a full set with a free way, unless it
+is already zero. The mutant lets bank 1's count step down from zero, which
+wraps it to 511, so that bank shows a full set from then on and writes
+behind a claim of their set wait for its decision. The count only steps up
+when a write-back fills a set, and a set only fills by a write-back, while
+a way with a parity error counts as free. So the count never runs below
+the number of full sets in its bank, and a set that was full when it was
+read can only be written back while the count is at least one. The guard
+never acts, and the mutant cannot change an output while the filter macros
+hold what the unit wrote into them. The sign-off command's own proof cuts
+the macros out, and with free read words the guard does act. No check of
+ours answers it, so the mutant bar is missed by one and stays open in the
+pending list.
 
 The equivalence checks start both designs from all zeros, as the sign-off
 proofs do. They take every clock gate as a load enable of the registers
