@@ -501,7 +501,9 @@ variants of both protocol models.
      - minor
      - Fixed in the ECO's RTL patch. Both assertions read the bit of the
        previous cycle, as the hold and the launch do.
-     - ``+test=wide_share_races`` (ECO_TOGGLE_PLACEHOLDER)
+     - ``+test=wide_share_races``, whose last two phases change the bit
+       under writes held behind report dones (seeds 1 to 40 all stop on
+       the earlier assertions)
 
 The reviewer also worked these cases through and found them sound: reports
 racing the write (an upgrade or allocate before, in the same cycle and
