@@ -383,7 +383,7 @@ variants of both protocol models.
        port without credits stops the memory writes of the whole unit.
      - serious
      - None in this ECO, for the reason of E1. The bench measures the cost:
-       5.03 cycles a line on the workload with the bit set, against 2.00
+       5.01 cycles a line on the workload with the bit set, against 2.00
        with it clear.
      - ``+test=workload_wide`` (figure only), and the credits case of
        ``+test=wide_share_races``

@@ -116,7 +116,7 @@ Port budgets
 
 Budgets are counted from the mean clock arrival at the registers. The port
 registers beside the pins lie within 30 ps of it at the clock tree stage (run
-030), and every register on a port path within 50 ps at sign-off (run 041),
+030), and every register on a port path within 50 ps at sign-off (run 042),
 the tracker's compare registers being the latest. Each input is driven as if by
 ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF. Minimum delays are 0 ps.
 
@@ -157,8 +157,9 @@ and VSS alternating like a checkerboard and centred on the die, each bump on
 the M9 straps under it (``signoff/iocu_power.toml``, written by
 ``scripts/power_sources.py``). The chip's bump map must give the block at
 least that: 10 bumps of each net over the block, each carrying about 22 mA.
-With it the drop is 13.78% on VDD and 11.62% on VSS (run 041), over the limit,
-worst at the merge macros in the centre band. The block is handed over with
+With it the drop is 16.96% on VDD and 11.68% on VSS (run 042), over the limit,
+worst on VDD in the channel between the two middle filter macros of the north
+row and on VSS at the south-east corner. The block is handed over with
 this open, and the chip should expect the grid to change in a later revision.
 
 Scan
@@ -204,9 +205,9 @@ clock tree and power grid are the same in both. Either can be placed in the
 same chip floorplan, and the chip chooses one by the views that it takes:
 ``build/views/`` for the base and ``build/views/eco/`` for the ECO revision.
 Both revisions' views are built from the databases that sign-off judged in
-run 041. The ECO revision's is the base's database with the 161 cells of the
-patch, 6 buffers on the nets that the patch drives or loads and 85 cells
-swapped to a faster Vt, with no base cell moved. Both revisions meet every
+run 042. The ECO revision's is the base's database with the 169 cells of the
+patch, 14 buffers on the nets that the patch drives or loads and 68 cells
+swapped to a faster Vt (one of them a register), with no base cell moved. Both revisions meet every
 sign-off limit but the IR drop, which they share.
 
 =====================  ======================================================
@@ -223,7 +224,7 @@ bit set, any write     every lookup write holds its memory write until its
                        lookup is decided, and looks up only once nothing
                        earlier on its line can hold its messages: the first
                        update beat of a hit comes 12 cycles after the last W
-                       beat instead of 8, and the workload runs at 5.03
+                       beat instead of 8, and the workload runs at 5.01
                        cycles a line instead of 2.00
 =====================  ======================================================
 

@@ -495,8 +495,8 @@ Later changes to the RTL need a reason from a report, a review or a failing
 test, and are made as an ECO where the stepping asks for one. The outline
 stays the one frozen with the RTL: the die is 193.698 x 222.480 um
 (43,093.9 um2, the locked limit is 43,100) and the core 189.378 x 218.160 um,
-and a later netlist moves only the utilization within its band (55.9% with
-the 54,501 cells of run 041). Deriving the width from each netlist's cell
+and a later netlist moves only the utilization within its band (56.3% with
+the 55,008 cells of run 042). Deriving the width from each netlist's cell
 area widened the die by one site to 43,106 um2 in run 038.
 
 Pins
@@ -772,8 +772,8 @@ like an evict (design review E11), so the launch reads the evict's flag
 alone at the queue head, and a register, ``write_wait``, that the base holds
 at 0, for a new write at an empty queue. With these, and with the merge
 buffer's read prediction kept independent of the fallback decision (design
-review E10), the patch on the routed base is 161 cells and changes 45
-inputs (run 041), among them the banks' launch and set clock gates, since
+review E10), the patch on the routed base is 169 cells and changes 45
+inputs (run 042), among them the banks' launch and set clock gates, since
 the patched synthesis builds ``write_wait`` anew with a reset.
 
 The floorplan holds a region in the middle of the band, above the merge

@@ -225,11 +225,11 @@
 +after the last W beat. Memory writes leave in tracker order, so each write's
 +wait also delays the writes behind it, and the inbound W channel with them.
 +The sustained rate then falls well below one line every two cycles. A trial
-+run of the workload above with the bit set gave 5.03 cycles a line. A piece that falls back adds the round trip of its
++run of the workload above with the bit set gave 5.01 cycles a line. A piece that falls back adds the round trip of its
 +invalidates on top.
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -179,8 +179,8 @@
+@@ -181,8 +181,8 @@
  holds it and no write-back of it is in flight. A waiting victim takes the
  next free entry ahead of every request, and no lookup starts while it waits.
  Only one allocate or upgrade is between its launch and its decode at a time.
@@ -240,7 +240,7 @@
  
  A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set
  still undecided holds its memory write until that report has decided and any
-@@ -205,8 +205,7 @@
+@@ -207,8 +207,7 @@
  then holds the line until its inv_done. WriteNoSnoop pieces and writes with
  lookups disabled are not held behind either kind of report. A held write
  also keeps its memory write while any invalidate that it sent itself is
@@ -250,7 +250,7 @@
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -748,31 +747,132 @@
+@@ -750,31 +749,132 @@
  Room for the ECO
  ----------------
  
@@ -276,8 +276,8 @@
 -alone at the queue head, and a register, ``write_wait``, that the base holds
 -at 0, for a new write at an empty queue. With these, and with the merge
 -buffer's read prediction kept independent of the fallback decision (design
--review E10), the patch on the routed base is 161 cells and changes 45
--inputs (run 041), among them the banks' launch and set clock gates, since
+-review E10), the patch on the routed base is 169 cells and changes 45
+-inputs (run 042), among them the banks' launch and set clock gates, since
 -the patched synthesis builds ``write_wait`` anew with a reset.
 +The next stepping adds a wide-share fallback. When bit 1 of FILTER_CONTROL
 +(WIDE_SHARE) is set, a write hit whose presence shows three or more clusters
@@ -379,8 +379,8 @@
 +leaves the base's flop without loads. The ECO stage renames that flop to
 +``write_wait_unused``, so that the netlist holds one register of each RTL
 +name. The patch that the ECO stage takes
-+from the routed base and the patched netlist is 161 cells, proved equal to
-+the patched netlist at all 21,101 compare points (run 041). It changes 45
++from the routed base and the patched netlist is 169 cells, proved equal to
++the patched netlist at all 21,207 compare points (run 042). It changes 45
 +points: the result register, one bit each of the update issue's push and
 +head op registers, the twelve set-wait flags, the twelve evict-wait flags,
 +the configuration read data, and, through the new ``write_wait``, the
@@ -400,7 +400,7 @@
 +so the update latency of an ordinary hit rises from 8 to 12 cycles, above
 +the 10 cycles of the requirement. Memory writes leave in tracker order, so
 +the waits add up along the memory queue, and a trial run of the workload
-+with the bit set gave 5.03 cycles a line against 2.00.
++with the bit set gave 5.01 cycles a line against 2.00.
 +A write behind a report on its line also waits for its lookup until that
 +report's report done has gone.
 +With the bit clear none of this applies. The decision to enable the fallback
@@ -408,7 +408,7 @@
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
-@@ -788,7 +888,12 @@
+@@ -790,7 +890,13 @@
  buffers) and leaves the global-route setup figure at the base's own
  -81.5 ps (run 033). A single cluster of room would have served a change
  that sits at one place. The fallback's logic is spread along paths that
@@ -417,8 +417,9 @@
 +chain of the injection bit, and the data register's bit those of the other
 +31 bits of that register. The wait of a new write adds cells on a further
 +path, from the tracker's lookup count to the banks' launch and set clock
-+gates. On run 041's base they missed setup by 189 ps on the extracted wires
-+until the stage's Vt swaps, after which the ECO met it with 5.4 ps.
++gates. On run 042's base the patch missed setup by 126.1 ps on the
++extracted wires until the stage's Vt swaps and the SLVT cell of one
++launching register, after which the ECO met it with 4.6 ps.
  
  Protocol models
  ---------------
