@@ -8,91 +8,95 @@ the line, pushes the written bytes into that cluster over one of four
 credit-based update ports. The clusters report allocations, evictions and
 upgrades on four report channels, and a single tracker orders writes and
 reports in arrival order. The block is implemented flat in ASAP7 at 1.0 GHz,
-with 54,501 cells at synthesis and 17 SRAM macros (eight `fakeram7_256x256` for
+with 55,008 cells at synthesis and 17 SRAM macros (eight `fakeram7_256x256` for
 the filter and nine `fakeregfile_64x64` for the merge buffer). It comes in two
 revisions: the base revision, and the ECO revision with a wide-share fallback
 that one configuration bit enables, laid out as an ECO on the base's database.
 
 ![routed layout](runs/route.png)
 
-The picture and `runs/congestion.png` (the routing stage's first global route, 10 gcell edges over) are of
-the base layout of run 041 (at 5514dd2). `runs/eco.png` shows the ECO revision's added cells over the macros
-(run 041, at a005eb9).
+The picture and `runs/congestion.png` (the routing stage's first global route, 101 gcell edges over by one or
+two M2 tracks) are of the base layout of run 042 (RTL of 83628c9, flow of a148ac8). `runs/eco.png` shows the
+ECO revision's added cells over the macros (run 042, ECO stage of 0cf98d0).
 
 ## Targets and results
 
 The RTL was frozen at commit 7578759 (doc/plan.rst, RTL freeze) and has changed
 only to mend faults since, each with its reason in the commit and the design
 review. Commits 6aab12c and d6e08dc mended the ordering faults that random
-traffic showed (design review R20, R21). The current RTL also mends four faults
-found against the interface specification: the configuration window now
-applies the WRAP rules (R24), a one-beat write enters the memory beat queue
-behind a beat on the pins (R22), the filter banks take a launch in the cycle
-after a report's write-back (R23), and with the wide-share fallback a write
-waits for its lookup like an evict (E11, in the ECO revision's patch). The
-base keeps the hold of a write's own invalidates and a held-at-0 register for
-the fallback's wait (doc/plan.rst, Room for the ECO). Timing and power figures
-that pass through the SRAMs rest on their typical-only views, with a 10%
-derate, and are estimates.
+traffic showed (design review R20, R21). The current RTL also mends five faults
+found against the interface specification: the configuration window applies
+the WRAP rules (R24), a one-beat write enters the memory beat queue behind a
+beat on the pins (R22), the filter banks take a launch in the cycle after a
+report's write-back (R23), a write behind an undecided allocate of its set
+waits only for that claim's decision and only while a victim is possible, and
+a bank waits after a read only when the read is written back (R25). In the ECO
+revision's patch, a write waits for its lookup like an evict with the
+wide-share fallback on (E11), and the tracker's assertions read WIDE_SHARE as
+the hold does (E12). The base keeps the hold of a write's own invalidates and
+a held-at-0 register for the fallback's wait (doc/plan.rst, Room for the ECO).
+Timing and power figures that pass through the SRAMs rest on their
+typical-only views, with a 10% derate, and are estimates.
 
-Base revision. The layout figures come from run 041: the RTL of 4dd9f15 with
-the flow of 584f845, built to GDS with `make gds`, then `make signoff-parts
-SIGNOFF_RECORD=1` at 5514dd2 (the commits between change only documents and
-run records). The RTL of 4dd9f15, 3ac21fc, 5514dd2, a005eb9 and the landing
-head differs only in comments of the tracker.
+Base revision. The layout figures come from run 042: the RTL of 83628c9 with
+the flow of a148ac8, built to GDS with `make final`, then `make signoff-parts
+SIGNOFF_RECORD=1` at c2061c4 (the commits between change the ECO stage, the
+formal checks' harnesses and documents).
 
 | target (from the specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +29.9 ps at SS in `func`, +146.5 ps at TT, +203.5 ps at FF; `shift` +5.59 ns at SS | 041 at 5514dd2, estimate (SRAM views) |
-| hold at SS and FF, 8 ps uncertainty | +5.3 ps at SS, +7.9 ps at TT, +2.3 ps at FF, both modes | 041 at 5514dd2 |
-| port registers within 5% of the period (50 ps) of the mean clock arrival | 47.1 ps at SS, 36.8 ps at TT, 31.0 ps at FF; tree skew 68.2 ps, clock slew 42.4 ps | 041 at 5514dd2 |
-| throughput: one 64-byte line every two cycles | 2.00 cycles a line on the workload with allocate and evict reports every 8 cycles (2.08 before R23's mend); 2.00 cycles a request for one-beat WriteUnique and WriteNoSnoop (3.00 before R22's mend); 2.04 where each allocated line shares its filter set with a written line: missed, listed | 041 at 5514dd2 (sign-off bench, `+test=workload` and `+test=bursts`); before the mends, the same runs at 551ab95 and 9bd9b20 on the RTL of 569d106; `bench-extra` at 3ac21fc (`workload +shared_sets`) and, for 2.02, at cd9b8b0 with the tracker of ee6ddc4 |
-| last W beat to first update beat: at most 10 cycles | 8 cycles | 041 at 5514dd2 (sign-off bench, `+test=latency`) |
-| tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 54,501 cells and 15,655 registers at synthesis (+16 ps by the synthesis estimate, `make synth` at 4dd9f15) | 041 at 5514dd2 |
-| near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, 55.9%, long side 1.15 times the short; the core width is the one frozen with the RTL | 041 at 5514dd2 (own floorplan and target checks) |
-| SLVT at most 25% of cells | 3.2% (2,241 of 69,694 cells); 3.3% in the ECO revision | 041 at 5514dd2 (own target checks) |
-| 16 scan chains within 5% of each other | 978 and 979 flops (15,653), a pattern through every chain of the final netlist intact | 041 at 5514dd2 (own scan check) |
-| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 041 at 5514dd2 |
-| static IR drop within 3% per rail | 13.78% on VDD, 11.62% on VSS (worst at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 041 at 5514dd2, estimate (SRAM views) |
-| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes (worst slew 301.1 ps at SS); every port meets its buffer beside its pin | 041 at 5514dd2 |
-| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 10 gcell edges over at the first global route, 4 after repair, which detailed routing closes (routing stage of 040 at 4dd9f15, whose routed database 041 took on) | 041 at 5514dd2 |
-| power on the workload | 156.1 mW at TT, 133.8 mW of it in the SRAMs | 041 at 5514dd2, estimate (SRAM views) |
-| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 041 at 5514dd2 |
-| no control output unknown after reset | final netlist clean in the four-state simulation | 041 at 5514dd2 (own reset check) |
-| coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 041 at 5514dd2 |
-| mutants: 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (survivors 5, 26, 28, 30 and 100); 26 and 28 caught by formal checks, 5, 30 and 100 proved unable to change an output (100 behind a memory that keeps AXI's write response rules) | 041 at 5514dd2; `make mutant-proofs` at 4dd9f15 |
+| 1.0 GHz at SS, 0.63 V, 100 C (setup, 5% OCV, 30 ps uncertainty) | +34.5 ps at SS in `func`, +148.4 ps at TT, +197.4 ps at FF; `shift` +5.67 ns at SS | 042 at c2061c4, estimate (SRAM views) |
+| hold at SS and FF, 8 ps uncertainty | +22.0 ps at SS, +11.6 ps at TT, +1.7 ps at FF, both modes | 042 at c2061c4 |
+| port registers within 5% of the period (50 ps) of the mean clock arrival | 47.4 ps at SS, 37.0 ps at TT, 30.7 ps at FF; tree skew 77.9 ps at SS, clock slew 39.0 ps | 042 at c2061c4 |
+| throughput: one 64-byte line every two cycles | 2.00 cycles a line on the workload with allocate and evict reports every 8 cycles, both with report lines in sets of their own (2.08 before R23's mend) and in the sets of held written lines (2.06 to 2.07 before R25's mend, seeds 1 to 3); the same at 24 tracker entries; 2.00 cycles a request for one-beat WriteUnique and WriteNoSnoop (3.00 before R22's mend) | 042 at c2061c4 (sign-off bench, `+test=workload` and `+test=bursts`); `bench-extra` and `bench-entries24` at 83628c9; before the mends, the same runs at 551ab95 and 9bd9b20 on the RTL of 569d106, and on the RTL of e4ad60e (run 042's record) |
+| last W beat to first update beat: at most 10 cycles | 8 cycles | 042 at c2061c4 (sign-off bench, `+test=latency`) |
+| tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 55,008 cells and 15,761 registers at synthesis (+1 ps by the synthesis estimate, `make synth` at 83628c9) | 042 at c2061c4 |
+| near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, 56.3%, long side 1.15 times the short; the core width is the one frozen with the RTL | 042 at c2061c4 (own floorplan and target checks) |
+| SLVT at most 25% of cells | 3.9% (2,723 of 69,886 cells); 4.0% in the ECO revision | 042 at c2061c4 (own target checks) |
+| 16 scan chains within 5% of each other | 984 and 985 flops (15,759), a pattern through every chain of the final netlist intact | 042 at c2061c4 (own scan check) |
+| M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 042 at c2061c4 |
+| static IR drop within 3% per rail | 16.96% on VDD, 11.68% on VSS (worst on VDD at a clock leaf buffer between two filter macros of the north row, 13.8% at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 042 at c2061c4, estimate (SRAM views) |
+| slew, capacitance, fanout, a buffer at each port | met at every corner in both modes (worst slew 273.6 ps at SS); every port meets its buffer beside its pin | 042 at c2061c4 |
+| routing, DRC, LVS | 0 router violations, 0 DRC markers beyond the stock blocks', LVS clean; 101 gcell edges one or two M2 tracks over at the first global route and 125 after repair, all with free tracks in the M2 reserve, which detailed routing closes | 042 at c2061c4 |
+| power on the workload | 156.8 mW at TT | 042 at c2061c4, estimate (SRAM views) |
+| routed netlist equal to the RTL | proved (sign-off equiv and rtl) | 042 at c2061c4 |
+| no control output unknown after reset | final netlist clean in the four-state simulation | 042 at c2061c4 (own reset check) |
+| coverage: 90% of lines and branches | 99.9% of lines, 99.7% of branches, one exclusion with its reason | 042 at c2061c4 |
+| mutants: 26 of 30, and 14 of 20 in control logic | 25 of 30: missed by one, listed; 19 of 20 in control logic. Survivors 5, 25, 27, 29, 31 and 100: 27 and 29 caught by formal checks, 5, 31 and 100 proved unable to change an output (100 behind a memory that keeps AXI's write response rules), 25 not answered (doc/plan.rst, Mutant 25) | 042 at c2061c4; `make mutant-proofs` at b76b149 |
 | protocol model-checked before the RTL | both models pass, and their ECO variants; 19 mutants fail as expected | `make -j4 model` at 9d2e722 |
-| ordering under random traffic | all of seeds 1 to 300 pass | `bench-seeds` at 3ac21fc |
+| ordering under random traffic | all of seeds 1 to 300 pass, with assertions | `bench-seeds` at 83628c9 |
 
 ECO revision (wide-share fallback). Its RTL, bench and documents are patches
 in `eco/`, and its layout is a scripted ECO on the base's routed database.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco` | 041 at a005eb9 (sign-off bench of the ECO configuration at a005eb9) |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done, no deadlock | `+test=wide_share` and `+test=wide_share_races` pass; the latter holds both deadlock inputs of design review E11, which hang without the mend; wide_share_races over random seeds 1 to 80 passes with assertions on | 041 at a005eb9 (sign-off bench of the ECO configuration at a005eb9); seeds at 4dd9f15 |
-| mutants of the patched RTL | 26 of 30, 19 of 20 in control logic; survivors 5, 26, 28, 30 and 100, the base's own; the same formal checks on the patched RTL catch 26 and 28 and prove 5, 30 and 100 unable to change an output | 041 at a005eb9; `make mutant-proofs-eco` at 4dd9f15 |
-| throughput and latency with the bit set | 5.03 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 5514dd2, whose ECO RTL equals a005eb9's but for comments (`workload_wide`, `wide_share`) |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`; random seeds 1 to 300 and the 24-entry workload pass | 042 (sign-off bench of the ECO configuration at c2061c4); seeds and 24 entries at 8dd2901 |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done, no deadlock | `+test=wide_share` and `+test=wide_share_races` pass; the latter holds both deadlock inputs of design review E11, which hang without the mend, and changes WIDE_SHARE under writes held behind report dones (E12, all of seeds 1 to 40 stop on the earlier assertions); wide_share_races over seeds 1 to 80 passes with assertions | 042 (sign-off bench at c2061c4); seeds at 8dd2901 |
+| mutants of the patched RTL | 25 of 30: missed by one, listed; 19 of 20 in control logic; the base's survivors, with the same answers from the formal checks on the patched RTL | 042 at c2061c4; `scripts/mutant_proofs.py --rtl-root build/eco/src` at c2061c4 |
+| throughput and latency with the bit set | 5.01 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 8dd2901 (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 19 mutants fail as expected; they leave out the write's lookup wait | `make -j4 model` at 9d2e722 |
-| about 60 gates and two flops | 54,815 cells at synthesis against the base's 54,518 (`make eco-synth` and `make synth` at a005eb9); the patch on the routed base is 161 cells with three new flops (WIDE_SHARE, bit 1 of the configuration data, and `write_wait` built anew with a reset), proved equal at all 21,101 compare points, none of them a merge buffer read enable (review E10) | 041 at a005eb9 |
-| ECO on the routed database, at most 300 cells added or moved | 167 cells added by the stage's count (161 of the patch and 6 buffers), 168 by sign-off's, none moved; the base's tied-low `write_wait` flop, which the patch leaves behind, renamed `write_wait_unused`; on the extracted wires 85 cells swapped to a faster Vt; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 041 at a005eb9 |
-| setup and hold, both modes, SS, TT and FF | setup +21.8 ps at SS, +143.5 ps at TT, +200.4 ps at FF; hold +7.2 ps at SS, +8.4 ps at TT, +2.3 ps at FF | 041 at a005eb9, estimate (SRAM views) |
-| slew, capacitance and fanout | met at every corner in both modes (worst slew 301.9 ps at SS) | 041 at a005eb9 |
-| sign-off of the ECO revision on the base's database | SIGNOFF OPEN with 28 checks passed (frozen, goals with 168 cells added by sign-off's count and 0 moved, equivalence of the routed netlist with the patched synthesis, rtl, slack, electrical, clocks, routing, DRC, LVS, bench, coverage, mutants, power and the rest); only ir open (13.96% on VDD, 11.63% on VSS), listed | 041 at a005eb9 |
-| own checks on the ECO's final netlist | scan shift through 16 chains of 978 and 979 flops (15,656), four-state reset, targets: all pass || 041 at a005eb9 |
+| about 60 gates and two flops | 54,905 cells at synthesis against the base's 55,025, by the synthesis log (`make eco-synth` and `make synth` at 83628c9); the patch on the routed base is 169 cells with three new flops (WIDE_SHARE, bit 1 of the configuration data, and `write_wait` built anew with a reset), proved equal at all 21,207 compare points, none of them a merge buffer read enable (review E10) | 042 at 0cf98d0 |
+| ECO on the routed database, at most 300 cells added or moved | 183 cells added by the stage's count (169 of the patch and 14 buffers), 184 by sign-off's, none moved; the base's tied-low `write_wait` flop, which the patch leaves behind, renamed `write_wait_unused`; on the extracted wires 68 cells swapped to a faster Vt, one of them a register that launches a tracker compare path; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 042 at 0cf98d0 |
+| setup and hold, both modes, SS, TT and FF | setup +11.6 ps at SS, +145.5 ps at TT, +193.7 ps at FF; hold +23.3 ps at SS, +11.6 ps at TT, +1.7 ps at FF | 042 at c2061c4, estimate (SRAM views) |
+| slew, capacitance and fanout | met at every corner in both modes (worst slew 298.4 ps at SS) | 042 at c2061c4 |
+| sign-off of the ECO revision on the base's database | SIGNOFF OPEN with 27 checks passed (frozen, goals with 184 cells added by sign-off's count and 0 moved, equivalence of the routed netlist with the patched synthesis, rtl, slack, electrical, clocks, routing, DRC, LVS, bench, coverage, power and the rest); mutants (25 of 30) and ir (17.22% on VDD, 11.70% on VSS) open, listed | 042 at c2061c4 |
+| own checks on the ECO's final netlist | scan shift through 16 chains of 984 to 986 flops (15,762), four-state reset, targets: all pass | 042 at c2061c4 |
 
 ## Status
 
-Run 041 rebuilt the base from the RTL that mends the four faults above, and
-laid the ECO revision out on its database. The base is SIGNOFF OPEN with 27
-checks passed and only ir open, and the ECO revision on its database is
-SIGNOFF OPEN with 28 checks passed and only ir open. Every own check passes on
-both.
+Run 042 rebuilt the base from the RTL that mends the shared-set rate (R25),
+and laid the ECO revision out on its database with the mended assertions
+(E12). The base is SIGNOFF OPEN with 26 checks passed, and the ECO revision
+on its database SIGNOFF OPEN with 27; both leave mutants and ir open. Every
+own check passes on both.
 
-Two steps of the ECO stage that run 041 did not need stay in it, and act only
+Two steps of the ECO stage that run 042 did not need stay in it, and act only
 where a net misses after the Vt swaps: the in-place sizing of a slew driver
 (ec80829, used in run 035) sized nothing, and the SLVT swap of a register that
-drives such a net (5cb627c, used in run 038's trial ECO) found none.
+drives such a net (5cb627c, used in run 038's trial ECO) found none. The SLVT
+swap of a register that launches a path still missing setup (0cf98d0) swapped
+one register in run 042.
 
 Neither revision reaches SIGNOFF PASS, so the release run of the sign-off
 command (`--release`), which allows nothing open, was not made. Release 1.0
@@ -104,30 +108,36 @@ Closed:
   a WRAP write of awlen 0 to CONTROL is answered SLVERR (`+test=config`).
 * One-beat writes reach one request every two cycles (`+test=bursts`).
 * Full-line writes with allocate and evict reports every 8 cycles reach one
-  line every two cycles (`+test=workload`).
-* With WIDE_SHARE set, both deadlock inputs of design review E11 complete
+  line every two cycles, also where the report lines share filter sets with
+  held written lines, at 12 and 24 tracker entries and in both revisions
+  (`+test=workload`, `bench-extra`, `bench-entries24`).
+* With WIDE_SHARE set, both deadlock inputs of design review E11 complete,
+  and changing the bit in mid-traffic trips no assertion
   (`+test=wide_share_races +eco`).
+* The project's own bench builds compile the RTL's assertions.
 * The grid is a mesh of M8 and M9 straps (doc/plan.rst, Power grid and IR
   drop). The drop fell from 33% (run 015) to 13.78% (run 041).
-* Every surviving mutant is answered by a formal check (doc/plan.rst,
-  Mutants that the bench does not catch): 26 and 28 are caught, and 5, 30
+* Every surviving mutant but 25 is answered by a formal check (doc/plan.rst,
+  Mutants that the bench does not catch): 27 and 29 are caught, and 5, 31
   and 100 are proved unable to change an output, for a memory that keeps
-  AXI's write response rules. `make mutant-proofs` and `make
-  mutant-proofs-eco` gave 19 of 19 results as expected at 4dd9f15.
+  AXI's write response rules. `make mutant-proofs` at b76b149 and the same
+  checks on the ECO's patched RTL at c2061c4 gave 19 of 19 results as
+  expected.
 
 Open:
 
-* Static IR drop is 13.78% on VDD and 11.62% on VSS against 3% in the base
-  and 13.96% and 11.63% in the ECO revision (run 041), after three attempts
-  (runs 008, 018, 019). The merge
+* Static IR drop is 16.96% on VDD and 11.68% on VSS against 3% in the base
+  and 17.22% and 11.70% in the ECO revision (run 042), after three attempts
+  (runs 008, 018, 019). The worst VDD drop moved in run 042 from the merge
+  macros (13.8%) to a clock leaf buffer in the channel between the two middle
+  filter macros of the north row, which has not been analysed. The merge
   macros' one-cut stacks and the M8 straps that stop at the macro grids are
-  the causes.
-* Where each allocated line shares its filter set with a written line, the
-  workload runs at 2.04 cycles a line (`make -f tb/Makefile.inc
-  bench-extra`, which fails). A write behind an undecided allocate of its
-  set holds its memory write until its own lookup returns, and memory
-  writes leave in tracker order. Releasing the hold at the write's launch
-  gave 2.02, and its netlist did not route (run 037).
+  the known causes.
+* The mutant bar is missed by one in both revisions (25 of 30 against 26).
+  Mutant 25 lets a bank's full-set count step down from zero, which it never
+  does while the filter holds what the unit wrote, so no bench run can catch
+  it; the sign-off command's proof cuts the filter macros out, and no check
+  of ours proves it (doc/plan.rst, Mutant 25).
 * With the fallback bit set the ECO revision misses the latency and
   throughput targets (design review E1, E2), so the bit must stay clear.
 * The protocol models leave out three or four holders, clearing the enable
@@ -135,18 +145,13 @@ Open:
   (model/README.rst).
 * Whether mutant 100 can change an output behind a memory that breaks AXI's
   write response rules is not known.
-* The project's own bench builds do not enable the RTL's assertions; they
-  were run once with assertions on at 30532c8 and passed.
 * The base keeps `write_wait` as a flop with its input tied low for the
   fallback, but the patched synthesis builds the register anew with a
   reset, so the patch still changes the lookup launch's gates (the ECO
   stage's Vt swaps close their timing) and the ECO stage renames the base's
   flop, which the patch leaves behind, to `write_wait_unused`.
 
-The test command (`make ci`) passed from clean clones of a005eb9 and 785eef4
-with an empty home folder, in 13 and 12 minutes (65 Python tests each). The
-commits after 785eef4 change only this README, the run records' and run
-table's commit names and the pending list's two rows of weaknesses.
+CI_PLACEHOLDER
 
 ## Sign-off
 
@@ -212,4 +217,4 @@ pytest and python-sat (the ECO's patch finder), and the ASAP7 platform of OpenRO
 | `make model` | the two Murphi models, their ECO variants and 21 mutations (outside CI, about 20 minutes) |
 | `make mutant-proofs`, `make mutant-proofs-eco` | the formal checks behind the surviving mutants, on the base RTL or on the ECO revision's patched RTL (outside CI, about 25 minutes each) |
 | `make eco-picture` | the picture of the ECO's added and resized cells over the macros |
-| `make -f tb/Makefile.inc bench-local`, `bench-seeds`, `bench-extra` | the twelve bench runs, random traffic over 300 seeds, or the runs kept outside the sign-off list (the workload with shared filter sets, a listed miss), in Verilator outside the sign-off command |
+| `make -f tb/Makefile.inc bench-local`, `bench-seeds`, `bench-extra`, `bench-entries24` | the twelve bench runs, random traffic over 300 seeds, the runs kept outside the sign-off list (the workload on two more seeds), or the workload at 24 tracker entries, in Verilator outside the sign-off command with the RTL's assertions |
