@@ -151,7 +151,11 @@ Open:
   stage's Vt swaps close their timing) and the ECO stage renames the base's
   flop, which the patch leaves behind, to `write_wait_unused`.
 
-CI_PLACEHOLDER
+The test command (`make ci`) passed from a clean clone of 1f5f5fc with an
+empty home folder in 8 minutes (sign-off function checks with mutants open as
+listed, the ECO revision's design and bench, the flow through placement, early
+sign-off, every own check and 65 Python tests). The commit after 1f5f5fc
+changes only this paragraph.
 
 ## Sign-off
 
