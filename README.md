@@ -24,7 +24,7 @@ ECO revision's added cells over the macros (run 042, ECO stage of 0cf98d0).
 The RTL was frozen at commit 7578759 (doc/plan.rst, RTL freeze) and has changed
 only to mend faults since, each with its reason in the commit and the design
 review. Commits 6aab12c and d6e08dc mended the ordering faults that random
-traffic showed (design review R20, R21). The current RTL also mends five faults
+traffic showed (design review R20, R21). The current RTL also mends four faults
 found against the interface specification: the configuration window applies
 the WRAP rules (R24), a one-beat write enters the memory beat queue behind a
 beat on the pins (R22), the filter banks take a launch in the cycle after a
