@@ -154,8 +154,8 @@ Open:
 The test command (`make ci`) passed from a clean clone of 1f5f5fc with an
 empty home folder in 8 minutes (sign-off function checks with mutants open as
 listed, the ECO revision's design and bench, the flow through placement, early
-sign-off, every own check and 65 Python tests). The commit after 1f5f5fc
-changes only this paragraph.
+sign-off, every own check and 65 Python tests). The commits after 1f5f5fc
+change only this README.
 
 ## Sign-off
 
