@@ -82,7 +82,7 @@ read -126.1 ps at SS before the Vt swaps and -0.2 ps after 67 of them, into ``u_
 0cf98d0 lets the launching register of such a path take its SLVT cell too. One register did, and the stage read
 +4.6 ps setup at SS and +2.3 ps hold at FF, with no net over a limit.
 
-``make signoff-eco-parts SIGNOFF_RECORD=1`` at c2061c4 with the pending list's rows of run 042::
+``make signoff-eco-parts SIGNOFF_RECORD=1`` at afe740a, with the pending rows that 1f5f5fc commits::
 
     PASS  frozen       10 of 10 items passed      (clock_tree and placement: 0 changes)
     PASS  rtl          6 of 6 items passed
@@ -96,7 +96,7 @@ read -126.1 ps at SS before the Vt swaps and -0.2 ps after 67 of them, into ``u_
     SIGNOFF OPEN iocu_eco (not signed off): 27 passed; open: mutants, ir
 
 A first ECO sign-off run was stopped and started again: a make target run beside it rebuilt the patched sources
-that it was reading. ``mutant-proofs.py --rtl-root build/eco/src`` gave 19 of 19 results as expected on the
+that it was reading. ``scripts/mutant_proofs.py --rtl-root build/eco/src`` at afe740a gave 19 of 19 results as expected on the
 patched RTL. The own checks passed: scan shift through 16 chains of 984 to 986 flops (15,762), reset and targets
 (SLVT 4.0%). The hand-off views of both revisions were built from these databases, one session a corner.
 

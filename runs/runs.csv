@@ -85,4 +85,4 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 042-stop,2026-12-22,"83628c9 (make final at 8067340)",route,,,,101 edges,,,stopped at the global route: 101 gcell edges one or two M2 tracks over the adjusted capacity against 100 let through
 042,2026-12-22,"83628c9 (make final at a148ac8; make signoff-parts at c2061c4)",signoff,+34.5,0,1.7,101 edges (125 after repair),0,10837,SIGNOFF OPEN with 26 passed; open mutants (25 of 30) and ir (16.96% VDD 11.68% VSS); every own check passed; views built
 042-eco-trial,2026-12-22,"83628c9 (ECO stage at a148ac8)",eco,-0.2 (extracted in the stage),,2.3 (stage),,0,,183 cells added; 0 moved; 67 Vt swaps; every gate on the last path already SLVT
-042-eco,2026-12-22,"83628c9 (ECO stage at 0cf98d0; make signoff-eco-parts at c2061c4)",signoff,+11.6,0,1.7,,0,10858,ECO whole sign-off: OPEN with 27 passed; open mutants (25 of 30) and ir (17.22% VDD 11.70% VSS); 183 cells added (184 by sign-off); 0 moved; 68 Vt swaps (one register); own checks passed; views built
+042-eco,2026-12-22,"83628c9 (ECO stage at 0cf98d0; make signoff-eco-parts at afe740a)",signoff,+11.6,0,1.7,,0,10858,ECO whole sign-off: OPEN with 27 passed; open mutants (25 of 30) and ir (17.22% VDD 11.70% VSS); 183 cells added (184 by sign-off); 0 moved; 68 Vt swaps (one register); own checks passed; views built

@@ -52,7 +52,7 @@ formal checks' harnesses and documents).
 | last W beat to first update beat: at most 10 cycles | 8 cycles | 042 at c2061c4 (sign-off bench, `+test=latency`) |
 | tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 55,008 cells and 15,761 registers at synthesis (+1 ps by the synthesis estimate, `make synth` at 83628c9) | 042 at c2061c4 |
 | near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, 56.3%, long side 1.15 times the short; the core width is the one frozen with the RTL | 042 at c2061c4 (own floorplan and target checks) |
-| SLVT at most 25% of cells | 3.9% (2,723 of 69,886 cells); 4.0% in the ECO revision | 042 at c2061c4 (own target checks) |
+| SLVT at most 25% of cells | 3.9% (2,723 of 69,886 cells); 4.0% in the ECO revision (at afe740a) | 042 at c2061c4 (own target checks) |
 | 16 scan chains within 5% of each other | 984 and 985 flops (15,759), a pattern through every chain of the final netlist intact | 042 at c2061c4 (own scan check) |
 | M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps | 042 at c2061c4 |
 | static IR drop within 3% per rail | 16.96% on VDD, 11.68% on VSS (worst on VDD at a clock leaf buffer between two filter macros of the north row, 13.8% at the merge macros). Open after three attempts; the best grid tried read 8.4% (run 019) | 042 at c2061c4, estimate (SRAM views) |
@@ -67,21 +67,23 @@ formal checks' harnesses and documents).
 | ordering under random traffic | all of seeds 1 to 300 pass, with assertions | `bench-seeds` at 83628c9 |
 
 ECO revision (wide-share fallback). Its RTL, bench and documents are patches
-in `eco/`, and its layout is a scripted ECO on the base's routed database.
+in `eco/`, and its layout is a scripted ECO on the base's routed database. The
+ECO figures come from run 042: the ECO stage of 0cf98d0 on the base's
+database above, then `make signoff-eco-parts SIGNOFF_RECORD=1` at afe740a.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`; random seeds 1 to 300 and the 24-entry workload pass | 042 (sign-off bench of the ECO configuration at c2061c4); seeds and 24 entries at 8dd2901 |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done, no deadlock | `+test=wide_share` and `+test=wide_share_races` pass; the latter holds both deadlock inputs of design review E11, which hang without the mend, and changes WIDE_SHARE under writes held behind report dones (E12, all of seeds 1 to 40 stop on the earlier assertions); wide_share_races over seeds 1 to 80 passes with assertions | 042 (sign-off bench at c2061c4); seeds at 8dd2901 |
-| mutants of the patched RTL | 25 of 30: missed by one, listed; 19 of 20 in control logic; the base's survivors, with the same answers from the formal checks on the patched RTL | 042 at c2061c4; `scripts/mutant_proofs.py --rtl-root build/eco/src` at c2061c4 |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`; random seeds 1 to 300 and the 24-entry workload pass | 042 (sign-off bench of the ECO configuration at afe740a); seeds and 24 entries at 8dd2901 |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done, no deadlock | `+test=wide_share` and `+test=wide_share_races` pass; the latter holds both deadlock inputs of design review E11, which hang without the mend, and changes WIDE_SHARE under writes held behind report dones (E12, all of seeds 1 to 40 stop on the earlier assertions); wide_share_races over seeds 1 to 80 passes with assertions | 042 (sign-off bench at afe740a); seeds at 8dd2901 |
+| mutants of the patched RTL | 25 of 30: missed by one, listed; 19 of 20 in control logic; the base's survivors, with the same answers from the formal checks on the patched RTL | 042 at afe740a; `scripts/mutant_proofs.py --rtl-root build/eco/src` at afe740a |
 | throughput and latency with the bit set | 5.01 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 8dd2901 (`workload_wide`, `wide_share`) |
 | protocol model-checked | both ECO variants pass, 19 mutants fail as expected; they leave out the write's lookup wait | `make -j4 model` at 9d2e722 |
 | about 60 gates and two flops | 54,905 cells at synthesis against the base's 55,025, by the synthesis log (`make eco-synth` and `make synth` at 83628c9); the patch on the routed base is 169 cells with three new flops (WIDE_SHARE, bit 1 of the configuration data, and `write_wait` built anew with a reset), proved equal at all 21,207 compare points, none of them a merge buffer read enable (review E10) | 042 at 0cf98d0 |
 | ECO on the routed database, at most 300 cells added or moved | 183 cells added by the stage's count (169 of the patch and 14 buffers), 184 by sign-off's, none moved; the base's tied-low `write_wait` flop, which the patch leaves behind, renamed `write_wait_unused`; on the extracted wires 68 cells swapped to a faster Vt, one of them a register that launches a tracker compare path; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 042 at 0cf98d0 |
-| setup and hold, both modes, SS, TT and FF | setup +11.6 ps at SS, +145.5 ps at TT, +193.7 ps at FF; hold +23.3 ps at SS, +11.6 ps at TT, +1.7 ps at FF | 042 at c2061c4, estimate (SRAM views) |
-| slew, capacitance and fanout | met at every corner in both modes (worst slew 298.4 ps at SS) | 042 at c2061c4 |
-| sign-off of the ECO revision on the base's database | SIGNOFF OPEN with 27 checks passed (frozen, goals with 184 cells added by sign-off's count and 0 moved, equivalence of the routed netlist with the patched synthesis, rtl, slack, electrical, clocks, routing, DRC, LVS, bench, coverage, power and the rest); mutants (25 of 30) and ir (17.22% on VDD, 11.70% on VSS) open, listed | 042 at c2061c4 |
-| own checks on the ECO's final netlist | scan shift through 16 chains of 984 to 986 flops (15,762), four-state reset, targets: all pass | 042 at c2061c4 |
+| setup and hold, both modes, SS, TT and FF | setup +11.6 ps at SS, +145.5 ps at TT, +193.7 ps at FF; hold +23.3 ps at SS, +11.6 ps at TT, +1.7 ps at FF | 042 at afe740a, estimate (SRAM views) |
+| slew, capacitance and fanout | met at every corner in both modes (worst slew 298.4 ps at SS) | 042 at afe740a |
+| sign-off of the ECO revision on the base's database | SIGNOFF OPEN with 27 checks passed (frozen, goals with 184 cells added by sign-off's count and 0 moved, equivalence of the routed netlist with the patched synthesis, rtl, slack, electrical, clocks, routing, DRC, LVS, bench, coverage, power and the rest); mutants (25 of 30) and ir (17.22% on VDD, 11.70% on VSS) open, listed | 042 at afe740a |
+| own checks on the ECO's final netlist | scan shift through 16 chains of 984 to 986 flops (15,762), four-state reset, targets: all pass | 042 at afe740a |
 
 ## Status
 
@@ -121,7 +123,7 @@ Closed:
   Mutants that the bench does not catch): 27 and 29 are caught, and 5, 31
   and 100 are proved unable to change an output, for a memory that keeps
   AXI's write response rules. `make mutant-proofs` at b76b149 and the same
-  checks on the ECO's patched RTL at c2061c4 gave 19 of 19 results as
+  checks on the ECO's patched RTL at afe740a gave 19 of 19 results as
   expected.
 
 Open:
@@ -143,6 +145,11 @@ Open:
 * The protocol models leave out three or four holders, clearing the enable
   in mid-traffic, parity errors and the fallback's lookup wait
   (model/README.rst).
+* The ECO bench's ordering check takes a write behind a held write of its
+  line as held too, which is wider than the base bench's check, and the two
+  faults of design review E12 show only through the tracker's assertions.
+  `wide_share_races` reached the launch check's race window in 78 of 80
+  seeds (8dd2901).
 * Whether mutant 100 can change an output behind a memory that breaks AXI's
   write response rules is not known.
 * The base keeps `write_wait` as a flop with its input tied low for the
@@ -155,7 +162,8 @@ The test command (`make ci`) passed from a clean clone of 1f5f5fc with an
 empty home folder in 8 minutes (sign-off function checks with mutants open as
 listed, the ECO revision's design and bench, the flow through placement, early
 sign-off, every own check and 65 Python tests). The commits after 1f5f5fc
-change only this README.
+change only this README, the run record's and run table's commit names and
+two rows of weaknesses in the pending list.
 
 ## Sign-off
 
