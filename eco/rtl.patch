@@ -1,6 +1,6 @@
 --- a/rtl/iocu.sv
 +++ b/rtl/iocu.sv
-@@ -405,6 +405,7 @@
+@@ -406,6 +406,7 @@
    logic                                  decode_job;
    logic [INDEX_WIDTH-1:0]                decode_job_entry;
    logic                                  decode_job_invalidate;
@@ -8,7 +8,7 @@
    logic [CLUSTERS-1:0]                   decode_job_targets;
    logic [LINE_WIDTH-1:0]                 decode_job_line;
    logic                                  job_room;
-@@ -416,6 +417,8 @@
+@@ -417,6 +418,8 @@
    logic [TRACKER_ENTRIES-1:0][INDEX_WIDTH-1:0] entry_memory_id;
    logic [TRACKER_ENTRIES-1:0][5:0]             entry_merge_line;
    logic [TRACKER_ENTRIES-1:0]                  entry_memory_hold;
@@ -17,24 +17,24 @@
    logic [TRACKER_ENTRIES-1:0]                  entry_data_done;
    logic [TRACKER_ENTRIES-1:0]                  entry_memory_sent;
    logic [TRACKER_ENTRIES-1:0][1:0]             entry_halves;
-@@ -464,6 +467,8 @@
+@@ -465,6 +468,8 @@
      .result_deferred       (result_deferred),
      .result_held           (result_held),
      .message_hold          (message_hold),
 +    .lookup_wait           (lookup_wait),
 +    .wide_share            (wide_share),
      .claim_done            (claim_done),
-     .bank_full_sets        (bank_full_sets),
-     .victim_valid          (victim_valid),
-@@ -622,6 +627,7 @@
+     .set_query             (set_query),
+     .set_query_full        (set_query_full),
+@@ -625,6 +630,7 @@
      .result_deferred         (result_deferred),
      .result_held             (result_held),
      .message_hold            (message_hold),
 +    .lookup_wait             (lookup_wait),
      .claim_done              (claim_done),
-     .bank_full_sets          (bank_full_sets),
-     .victim_valid            (victim_valid),
-@@ -634,6 +640,7 @@
+     .set_query               (set_query),
+     .set_query_full          (set_query_full),
+@@ -638,6 +644,7 @@
      .decode_job              (decode_job),
      .decode_job_entry        (decode_job_entry),
      .decode_job_invalidate   (decode_job_invalidate),
@@ -42,7 +42,7 @@
      .decode_job_targets      (decode_job_targets),
      .decode_job_line         (decode_job_line),
      .config_write            (config_write),
-@@ -650,6 +657,8 @@
+@@ -654,6 +661,8 @@
      .event_parity_way        (event_parity_way)
    );
  
@@ -51,7 +51,7 @@
    // merge buffer, one read port for update and memory issue
    logic           update_read;
    logic           update_soon;
-@@ -760,6 +769,7 @@
+@@ -764,6 +773,7 @@
      .decode_job            (decode_job),
      .decode_job_entry      (decode_job_entry),
      .decode_job_invalidate (decode_job_invalidate),
@@ -71,15 +71,15 @@
  // back-invalidated. It also clears the filter after reset and holds the filter control register.
  module iocu_filter_ctrl
    import iocu_pkg::*;
-@@ -49,6 +50,7 @@
+@@ -50,6 +51,7 @@
    output logic                                  result_deferred,
    output logic                                  result_held,
    input  logic [ENTRIES-1:0]                    message_hold,
 +  input  logic [ENTRIES-1:0]                    lookup_wait,
    output logic                                  claim_done,
-   output logic [3:0]                            bank_full_sets,
-   output logic                                  victim_valid,
-@@ -63,13 +65,14 @@
+   input  logic [9:0]                            set_query,
+   output logic                                  set_query_full,
+@@ -65,13 +67,14 @@
    output logic                                  decode_job,
    output logic [INDEX_WIDTH-1:0]                decode_job_entry,
    output logic                                  decode_job_invalidate,
@@ -95,7 +95,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [31:0]                           config_data,
    input  logic [3:0]                            config_strobe,
-@@ -193,10 +196,20 @@
+@@ -195,10 +198,20 @@
    logic                write_message;
    logic                write_invalidate;
    logic [CLUSTERS-1:0] write_targets;
@@ -117,7 +117,7 @@
      write_targets    = presence;
    end
  
-@@ -371,6 +384,7 @@
+@@ -383,6 +396,7 @@
                                   && (report ? evict_invalidate : (write_message && write_targets != '0));
    assign decode_job_entry      = entry;
    assign decode_job_invalidate = report || write_invalidate;
@@ -125,7 +125,7 @@
    assign decode_job_targets    = report ? cluster_bit : write_targets;
    assign decode_job_line       = {tag, set, bank};
  
-@@ -392,7 +406,6 @@
+@@ -404,7 +418,6 @@
    end
  
    // filter control register
@@ -133,7 +133,7 @@
    logic control_hit;
  
    assign control_hit = config_write && config_offset == FILTER_CONTROL_OFFSET && config_strobe[0];
-@@ -407,7 +420,15 @@
+@@ -419,7 +432,15 @@
      end
    end
  
@@ -159,10 +159,10 @@
 +  output logic [ENTRIES-1:0]                     lookup_wait,
 +  input  logic                                   wide_share,
    input  logic                                   claim_done,
-   input  logic [3:0]                             bank_full_sets,
-   input  logic                                   victim_valid,
-@@ -569,7 +571,8 @@
-   assign new_claim_wait = set_claims_two || (set_claim_pending != '0 && bank_full_sets[compare_line[1:0]]);
+   output logic [9:0]                             set_query,
+   input  logic                                   set_query_full,
+@@ -585,7 +587,8 @@
+   assign new_claim_wait = set_claims_two || (set_claim_pending != '0 && set_query_full);
  
    // A write that finds an evict of its line still before its lookup holds its memory write until its own lookup,
 -  // which follows the evict's, because the evict may invalidate the line.
@@ -171,7 +171,7 @@
    logic [ENTRIES-1:0] line_evict_pending;
    logic               new_set_wait;
  
-@@ -1251,7 +1254,8 @@
+@@ -1269,7 +1272,8 @@
          held_ahead[index]    <= predecessor_valid[index]
                                  && (pick_bit(message_held, predecessor[index])
                                      || pick_bit(held_ahead, predecessor[index]));
@@ -181,8 +181,8 @@
  
          // lookup result; a report that evicted a victim is done once the victim holds an entry
          if (result_valid && result_entry[index]) begin
-@@ -1365,10 +1369,11 @@
-           chain_blocked[index]      <= new_chain_blocked;
+@@ -1384,10 +1388,11 @@
+           chain_undecided[index]    <= new_chain_undecided;
            report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
            held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
 -          evict_hold[index]         <= allocate_report && chosen_op == REPORT_EVICT && new_predecessor_valid;
@@ -195,7 +195,7 @@
            parity_seen[index]        <= 1'b0;
          end
        end
-@@ -1408,17 +1413,22 @@
+@@ -1427,17 +1432,22 @@
      end
    end
  
@@ -222,7 +222,7 @@
    assign entry_line       = line;
    assign entry_memory_id  = memory_id;
    assign entry_merge_line = merge_line;
-@@ -1434,6 +1444,10 @@
+@@ -1453,6 +1463,10 @@
    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    held_push |-> pick_pair(kind, result_index) != KIND_REPORT);
    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

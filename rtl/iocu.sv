@@ -378,7 +378,8 @@ module iocu
   logic                                  result_held;
   logic [TRACKER_ENTRIES-1:0]            message_hold;
   logic                                  claim_done;
-  logic [3:0]                            bank_full_sets;
+  logic [9:0]                            set_query;
+  logic                                  set_query_full;
   logic                                  victim_valid;
   logic [INDEX_WIDTH-1:0]                victim_report;
   logic                                  victim_taken;
@@ -465,7 +466,8 @@ module iocu
     .result_held           (result_held),
     .message_hold          (message_hold),
     .claim_done            (claim_done),
-    .bank_full_sets        (bank_full_sets),
+    .set_query             (set_query),
+    .set_query_full        (set_query_full),
     .victim_valid          (victim_valid),
     .victim_report         (victim_report),
     .victim_taken          (victim_taken),
@@ -591,6 +593,7 @@ module iocu
   ) u_filter_ctrl (
     .clk                     (clk),
     .reset_n                 (reset_n),
+    .scan_en                 (scan_en),
     .compare_valid           (compare_valid),
     .compare_set             (compare_set),
     .compare_tag             (compare_tag),
@@ -623,7 +626,8 @@ module iocu
     .result_held             (result_held),
     .message_hold            (message_hold),
     .claim_done              (claim_done),
-    .bank_full_sets          (bank_full_sets),
+    .set_query               (set_query),
+    .set_query_full          (set_query_full),
     .victim_valid            (victim_valid),
     .victim_report           (victim_report),
     .victim_taken            (victim_taken),

@@ -10,6 +10,7 @@ module iocu_filter_ctrl
 ) (
   input  logic                                  clk,
   input  logic                                  reset_n,
+  input  logic                                  scan_en,
 
   // compare stage of the four banks
   input  logic [3:0]                            compare_valid,
@@ -50,7 +51,8 @@ module iocu_filter_ctrl
   output logic                                  result_held,
   input  logic [ENTRIES-1:0]                    message_hold,
   output logic                                  claim_done,
-  output logic [3:0]                            bank_full_sets,
+  input  logic [9:0]                            set_query,
+  output logic                                  set_query_full,
   output logic                                  victim_valid,
   output logic [INDEX_WIDTH-1:0]                victim_report,
   input  logic                                  victim_taken,
@@ -266,16 +268,19 @@ module iocu_filter_ctrl
   assign write_value = (new_state == STATE_INVALID) ? {inject, 31'b0} : filter_entry(tag, new_presence, new_state, inject);
 
   // full sets
-  // Each bank counts its sets whose 16 ways are all valid. While a bank has none, no allocate or upgrade there can
-  // need a victim unless another claim of its set fills it first, which lets the tracker release writes behind a
-  // claim early. The change of a write-back is registered first and counted a cycle later, and the flag includes the
-  // registered change, so that a set filled in the decode cycle is seen from the next cycle on. A parity error can
-  // leave a counted set less than full, so the count may run high but never low, and it saturates.
-  logic [3:0] full_change;
-  logic       full_before;
+  // Each set of each bank has a flag that is set while its 16 ways are all valid. Only a claim of a full set can
+  // take a victim, so the tracker asks for the flag of a write's set. The change of a write-back is registered
+  // first and written a cycle later, and the query meets the registered change too, so that a set filled in the
+  // decode cycle reads full from the next cycle on. A parity error can leave a flagged set less than full, so a
+  // flag may read high, which only makes writes wait, but never low. The flags are kept in 32 groups of 32, each
+  // behind a clock gate that opens only for a change of its group and during reset.
+  localparam int FULL_GROUPS = 32;
+
+  logic       full_change;
+  logic [9:0] full_change_set;
   logic       full_after;
   logic       full_after_next;
-  logic [3:0][8:0] full_count;
+  logic [FULL_GROUPS-1:0][31:0] set_full;
 
   always_comb begin
     if (claims) begin
@@ -287,38 +292,45 @@ module iocu_filter_ctrl
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      full_change <= '0;
+      full_change <= 1'b0;
     end else begin
-      full_change <= write_valid;
+      full_change <= filter_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (filter_write) begin
-      full_before <= full;
-      full_after  <= full_after_next;
+      full_change_set <= {set, bank};
+      full_after      <= full_after_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      full_count <= '0;
-    end else begin
-      for (int index = 0; index < 4; index++) begin
-        if (full_change[index] && full_after && !full_before && full_count[index] != '1) begin
-          full_count[index] <= full_count[index] + 1'b1;
-        end else if (full_change[index] && full_before && !full_after && full_count[index] != '0) begin
-          full_count[index] <= full_count[index] - 1'b1;
+  for (genvar group = 0; group < FULL_GROUPS; group++) begin : g_full
+    logic        group_clock;
+    logic [31:0] flags;
+
+    iocu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!reset_n || (full_change && full_change_set[9:5] == 5'(group))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      for (int member = 0; member < 32; member++) begin
+        if (!reset_n) begin
+          flags[member] <= 1'b0;
+        end else if (full_change && full_change_set == {5'(group), 5'(member)}) begin
+          flags[member] <= full_after;
         end
       end
     end
+
+    assign set_full[group] = flags;
   end
 
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      bank_full_sets[index] = full_count[index] != '0 || (full_change[index] && full_after);
-    end
-  end
+  assign set_query_full = (full_change && full_change_set == set_query) ? full_after
+                                                                         : set_full[set_query[9:5]][set_query[4:0]];
 
   always_comb begin
     victim_advance = '0;
@@ -426,6 +438,8 @@ module iocu_filter_ctrl
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(compare_valid));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) filter_write |-> claims || op == REPORT_EVICT);
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) victim_found |-> !victim_valid);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) victim_found |-> full_count[bank] != '0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                  victim_found |-> (full_change && full_change_set == {set, bank}) ? full_after
+                                                                                   : set_full[set[7:3]][{set[2:0], bank}]);
 
 endmodule

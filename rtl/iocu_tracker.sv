@@ -64,7 +64,8 @@ module iocu_tracker
   input  logic                                   result_held,
   output logic [ENTRIES-1:0]                     message_hold,
   input  logic                                   claim_done,
-  input  logic [3:0]                             bank_full_sets,
+  output logic [9:0]                             set_query,
+  input  logic                                   set_query_full,
   input  logic                                   victim_valid,
   input  logic [INDEX_WIDTH-1:0]                 victim_report,
   output logic                                   victim_taken,
@@ -187,6 +188,7 @@ module iocu_tracker
   logic [ENTRIES-1:0]                  victim_after;
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] blocked_by;
   logic [ENTRIES-1:0]                  chain_blocked;
+  logic [ENTRIES-1:0]                  chain_undecided;
   logic [ENTRIES-1:0]                  claim_wait;
   logic [ENTRIES-1:0]                  set_wait;
   logic [ENTRIES-1:0][INDEX_WIDTH-1:0] claim_until;
@@ -202,24 +204,34 @@ module iocu_tracker
   logic                                retire_predecessor_valid;
   logic [INDEX_WIDTH-1:0]              retire_predecessor;
   logic [ENTRIES-1:0]                  holding;
+  logic [ENTRIES-1:0]                  undecided;
 
   // Entries that hold their line against later requests: a victim, and an evict until its cluster has answered
-  // the invalidate of its line.
+  // the invalidate of its line. Before its lookup an evict is undecided, and holds the line too.
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      holding[index] = kind[index] == KIND_VICTIM
-                       || (kind[index] == KIND_REPORT && (message_pending[index] || inv_pending[index] != '0));
+      holding[index]   = kind[index] == KIND_VICTIM
+                         || (kind[index] == KIND_REPORT && (message_pending[index] || inv_pending[index] != '0));
+      undecided[index] = kind[index] == KIND_REPORT && operation[index] == REPORT_EVICT && !lookup_done[index];
     end
   end
 
-  // an entry is blocked while an entry ahead in its chain holds the line
+  // An entry is blocked while an entry ahead in its chain holds the line. The flags pass down the chain one entry
+  // a cycle, so every hold must start when its entry is allocated. An evict's hold starts undecided and turns into
+  // a hold on its invalidate in the cycle of its result, and the two flags pass down side by side, so an entry
+  // behind it is blocked without a break. A victim ignores the undecided flag, because its claim was ordered
+  // before any evict that has not yet looked up, and such an evict's lookup may wait for the victim to retire.
   logic [ENTRIES-1:0] chain_next;
+  logic [ENTRIES-1:0] undecided_next;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      chain_next[index] = predecessor_valid[index]
-                          && ((pick_bit(holding, predecessor[index]) && pick_bit(valid, predecessor[index]))
-                              || pick_bit(chain_blocked, predecessor[index]));
+      chain_next[index]     = predecessor_valid[index]
+                              && ((pick_bit(holding, predecessor[index]) && pick_bit(valid, predecessor[index]))
+                                  || pick_bit(chain_blocked, predecessor[index]));
+      undecided_next[index] = predecessor_valid[index]
+                              && ((pick_bit(undecided, predecessor[index]) && pick_bit(valid, predecessor[index]))
+                                  || pick_bit(chain_undecided, predecessor[index]));
     end
   end
 
@@ -530,24 +542,27 @@ module iocu_tracker
 
   logic [INDEX_WIDTH-1:0] new_memory_id;
   logic                   new_chain_blocked;
+  logic                   new_chain_undecided;
 
   // fields of the youngest entry, selected one-hot
   always_comb begin
-    new_memory_id     = new_predecessor_valid ? '0 : free_index;
-    new_chain_blocked = 1'b0;
+    new_memory_id = new_predecessor_valid ? '0 : free_index;
     for (int index = 0; index < ENTRIES; index++) begin
       if (youngest[index]) begin
-        new_memory_id     = new_memory_id | memory_id[index];
-        new_chain_blocked = new_chain_blocked || holding[index] || chain_blocked[index];
+        new_memory_id = new_memory_id | memory_id[index];
       end
     end
   end
 
+  // A new entry is blocked by any entry of its line that holds it, wherever that entry stands in the chain.
+  assign new_chain_blocked   = (match & (holding | chain_blocked)) != '0;
+  assign new_chain_undecided = (match & (undecided | chain_undecided)) != '0;
+
   // A write that finds an allocate or upgrade of its set still undecided holds its memory write until that report
   // has decided and any victim holds its entry, because the report may pick the write's line as its victim. Claims
   // are decided in allocation order, so the write waits until the claim queue's head reaches the tail that it saw.
-  // Only a full set has a victim. While the write's bank has no full set, one claim of the set cannot need one,
-  // and the write waits only when a second claim of the set could find it filled by the first.
+  // Only a full set has a victim. While the write's set is not full, one claim of the set cannot need one, and
+  // the write waits only when a second claim of the set could find it filled by the first.
   logic [ENTRIES-1:0] set_claim_pending;
   logic [ENTRIES-1:0] set_claim_earlier;
   logic               set_claims_two;
@@ -566,7 +581,8 @@ module iocu_tracker
   end
 
   assign set_claims_two = (set_claim_pending & set_claim_earlier) != '0;
-  assign new_claim_wait = set_claims_two || (set_claim_pending != '0 && bank_full_sets[compare_line[1:0]]);
+  assign set_query      = compare_line[9:0];
+  assign new_claim_wait = set_claims_two || (set_claim_pending != '0 && set_query_full);
 
   // A write that finds an evict of its line still before its lookup holds its memory write until its own lookup,
   // which follows the evict's, because the evict may invalidate the line.
@@ -1233,6 +1249,7 @@ module iocu_tracker
       victim_waiting     <= '0;
       blocked_by         <= '0;
       chain_blocked      <= '0;
+      chain_undecided    <= '0;
       claim_wait         <= '0;
       set_wait           <= '0;
       parity_seen        <= '0;
@@ -1244,7 +1261,8 @@ module iocu_tracker
       for (int index = 0; index < ENTRIES; index++) begin
 
         // chain order follows the predecessor
-        chain_blocked[index] <= chain_next[index];
+        chain_blocked[index]   <= chain_next[index];
+        chain_undecided[index] <= undecided_next[index];
         report_ahead[index]  <= predecessor_valid[index]
                                 && (pick_bit(report_entries, predecessor[index])
                                     || pick_bit(report_ahead, predecessor[index]));
@@ -1363,6 +1381,7 @@ module iocu_tracker
           victim_blocked[index]     <= 1'b0;
           victim_waiting[index]     <= 1'b0;
           chain_blocked[index]      <= new_chain_blocked;
+          chain_undecided[index]    <= new_chain_undecided;
           report_ahead[index]       <= (youngest & (report_entries | report_ahead)) != '0;
           held_ahead[index]         <= (youngest & (message_held | held_ahead)) != '0;
           evict_hold[index]         <= allocate_report && chosen_op == REPORT_EVICT && new_predecessor_valid;
@@ -1402,7 +1421,7 @@ module iocu_tracker
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       entry_memory_hold[index] = victim_blocked[index] || victim_waiting[index] || chain_blocked[index]
-                                 || claim_wait[index]
+                                 || chain_undecided[index] || claim_wait[index]
                                  || (set_wait[index] && (!lookup_done[index] || inv_pending[index] != '0));
       entry_memory_sent[index] = aw_sent[index] && w_sent[index];
     end

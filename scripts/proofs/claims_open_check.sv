@@ -70,7 +70,8 @@ module claims_open_check
   logic                            result_held;
   logic [ENTRIES-1:0]              message_hold;
   logic                            claim_done;
-  logic [3:0]                      bank_full_sets;
+  logic [9:0]                      set_query;
+  logic                            set_query_full;
   logic                            victim_valid;
   logic [INDEX_WIDTH-1:0]          victim_report;
   logic                            victim_taken;

@@ -28,7 +28,7 @@ module direct_entry_check
   input  logic                                 result_deferred,
   input  logic                                 result_held,
   input  logic                                 claim_done,
-  input  logic [3:0]                           bank_full_sets,
+  input  logic                                 set_query_full,
   input  logic                                 victim_valid,
   input  logic [INDEX_WIDTH-1:0]               victim_report,
   input  logic [LINE_WIDTH-1:0]                victim_line,
@@ -81,6 +81,7 @@ module direct_entry_check
 
   // functional mode
   logic scan_en;
+  logic [9:0] set_query;
 
   assign scan_en = 1'b0;
 
