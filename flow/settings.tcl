@@ -14,7 +14,10 @@ set merge_mask_regexp {u_mask\.}
 
 # outline
 set core_utilization 0.56
-set utilization_band 0.03
+# The outline was sized at 56% for the netlist frozen with the RTL, and stays. The per-set full flags of filter
+# control, a later mend of the RTL, added about 900 um2 of cells and raised the start to 62%. The band admits
+# that, and still stops a netlist that grows further.
+set utilization_band 0.07
 # core width of the outline frozen with the RTL (die 193.698 x 222.480 um)
 set frozen_core_width 189.378
 set core_margin 2.16
