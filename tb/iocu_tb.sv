@@ -1072,6 +1072,7 @@ module iocu_tb;
     evict_behind_evict_then_writes();
     for (int gap = 4; gap <= 12; gap += 2) late_evict_at_empty_queue(gap);
     misses_while_credits_held();
+    writes_behind_late_evicts();
     final_checks();
   endtask
 
@@ -1287,6 +1288,178 @@ module iocu_tb;
                       env.beats_received[0] - env.credits_returned[0]))
     env.credit_hold_until[0] = 0;
     wait_idle(400, "credits returned");
+  endtask
+
+  int    late_evict_cases = 0;
+  string late_evict_early [$];
+
+  function automatic string report_name(bit [1:0] op);
+    case (op)
+      REPORT_ALLOCATE: return "allocate";
+      REPORT_UPGRADE:  return "upgrade";
+      default:         return "reserved report";
+    endcase
+  endfunction
+
+  function automatic string write_name(int kind);
+    if (kind == KIND_UNIQUE) return "WriteUnique";
+    return "WriteLineUnique";
+  endfunction
+
+  // Cluster 0 evicts a line and pulses inv_done 40 cycles after the invalidate. Reports of the line from clusters 1
+  // to 3, one for each op given, come between the evict and a full-line write, so the write is ordered after the
+  // evict and neither its memory AW nor its W may be taken before the cycle after that inv_done. An upgrade or a
+  // reserved report comes from a cluster that already holds the line. Where cluster 0 holds the line alone it holds
+  // it dirty, and a write that goes early is then overwritten in memory by the write-back.
+  task automatic write_behind_late_evict(int number, bit [1:0] ops [$], int gaps [$], int kind, int offset);
+    line_t line;
+    string what;
+    bit dirty;
+    int t;
+    int at;
+    int index;
+    int id;
+    int start;
+    int aw_cycle;
+    int w_cycle;
+    int invalidate_cycle;
+    int released;
+    int evict_seq;
+    int write_seq;
+    bit [511:0] bits;
+    bit [63:0] store_mask;
+
+    line = env.make_line(16'hF00 + number, 8'h80 + number, number % 4);
+    dirty = 1'b1;
+    foreach (ops[i]) if (ops[i] != REPORT_ALLOCATE) dirty = 1'b0;
+
+    // The store of an upgrade ordered after the write would leave the other holders stale, so an upgrade stores
+    // only when it is the one report.
+    store_mask = ops.size() == 1 ? env.random_store_mask() : '0;
+
+    // holders before the evict
+    allocate_and_wait(0, line);
+    foreach (ops[i]) begin
+      if (ops[i] != REPORT_ALLOCATE) `EXPECT(env.cluster_allocate(i + 1, line, 0), "bench: allocate refused")
+    end
+    if (dirty) `EXPECT(env.cluster_upgrade(0, line, env.random_line(), env.random_store_mask(), 0), "bench: upgrade refused")
+    wait_idle(300, "line held before the evict");
+    env.last_write_back_cycle.delete(line);
+
+    // evict, reports and write
+    // The write-back of a dirty line takes 3 of the 40 cycles.
+    env.inv_done_wait[0] = dirty ? 36 : 39;
+    t = env.cycle + 3;
+    at = t;
+    index = env.writes.size() + env.aw_queue.size();
+    what = "evict";
+    `EXPECT(env.cluster_evict(0, line, t), "bench: evict refused")
+    env.relaxed_sharing = 1'b1;
+    foreach (ops[i]) begin
+      at += gaps[i];
+      case (ops[i])
+        REPORT_ALLOCATE: `EXPECT(env.cluster_allocate(i + 1, line, at), "bench: allocate refused")
+        REPORT_UPGRADE:  `EXPECT(env.cluster_upgrade(i + 1, line, env.random_line(), store_mask, at), "bench: upgrade refused")
+        default:         `EXPECT(env.cluster_reserved(i + 1, line, at), "bench: reserved report refused")
+      endcase
+      what = {what, $sformatf(", %s by cluster %0d at +%0d", report_name(ops[i]), i + 1, at - t)};
+    end
+    env.relaxed_sharing = 1'b0;
+    id = env.write_line(kind, line, '1, at + offset);
+    what = $sformatf("write behind a late evict (%s, %s at +%0d)", what, write_name(kind), at + offset - t);
+
+    // memory and port 0, read between edges
+    aw_cycle = -1;
+    w_cycle = -1;
+    invalidate_cycle = -1;
+    start = env.cycle;
+    while (!env.bench_idle() && env.cycle - start < 400) begin
+      if (aw_cycle < 0 && mem_awvalid && mem_awready && mem_awaddr == line) aw_cycle = env.cycle;
+      if (w_cycle < 0 && mem_wvalid && mem_wready) w_cycle = env.cycle;
+      if (invalidate_cycle < 0 && upd0_valid && upd0_op == OP_INVALIDATE && upd0_addr[39:6] == line) invalidate_cycle = env.cycle;
+      tick();
+    end
+    env.expect_idle(what, 400);
+    env.inv_done_wait[0] = 0;
+
+    // handshakes as intended
+    at = t;
+    `EXPECT(env.last_report_cycle[0] == t, $sformatf("%s: evict taken at +%0d", what, env.last_report_cycle[0] - t))
+    foreach (ops[i]) begin
+      at += gaps[i];
+      `EXPECT(env.last_report_cycle[i + 1] == at, $sformatf("%s: report of cluster %0d taken at +%0d", what, i + 1, env.last_report_cycle[i + 1] - t))
+    end
+    `EXPECT(env.last_aw_cycle.exists(id) && env.last_aw_cycle[id] == at + offset, $sformatf("%s: write taken at +%0d", what,
+            env.last_aw_cycle.exists(id) ? env.last_aw_cycle[id] - t : -1))
+
+    // memory write after the inv_done, and its bytes kept
+    evict_seq = report_order(0, line);
+    released = -1;
+    foreach (env.holds[h]) if (env.holds[h].seq == evict_seq) released = env.holds[h].release_cycle;
+    `EXPECT(invalidate_cycle >= 0 && released >= 0, $sformatf("%s: invalidate at +%0d answered at +%0d", what, invalidate_cycle - t, released - t))
+    `EXPECT(env.writes.size() == index + 1, $sformatf("%s: %0d writes taken", what, env.writes.size() - index))
+    if (env.writes.size() == index + 1 && released >= 0) begin
+      write_seq = env.writes[index].first_seq;
+      `EXPECT(write_seq > evict_seq, $sformatf("%s: write at order %0d, evict at %0d", what, write_seq, evict_seq))
+      late_evict_cases++;
+      if (aw_cycle <= released || w_cycle <= released) late_evict_early.push_back(what);
+      `EXPECT(aw_cycle > released && w_cycle > released, $sformatf("%s: memory AW at +%0d and W at +%0d, invalidate at +%0d, inv_done at +%0d",
+              what, aw_cycle - t, w_cycle - t, invalidate_cycle - t, released - t))
+      if (dirty) expect_write_back_first(line, write_seq, what);
+
+      // An upgrade taken with the write may store after it, so memory matches the reference order only at the end.
+      bits = byte_mask_bits(env.orders[write_seq].mask);
+      `EXPECT((env.memory_read(line) & bits) == (env.orders[write_seq].data & bits), $sformatf("%s: memory lost bytes of the I/O write", what))
+    end
+  endtask
+
+  // One, two and three reports between the evict and the write, the write 0 to 12 cycles after the last report.
+  // Both write kinds are taken at every offset with one report, and in turn with more. The spacings put the last
+  // report as late as 7 cycles after the evict, so that writes with two and three reports also come 7 and 8 cycles
+  // after it, just ahead of the cycle in which the invalidate leaves.
+  task automatic writes_behind_late_evicts();
+    bit [1:0] ops [$];
+    int gaps [$];
+    int number;
+    bit [1:0] single_ops [3] = '{REPORT_ALLOCATE, REPORT_UPGRADE, REPORT_RESERVED};
+    bit [1:0] pair_ops [4][2] = '{'{REPORT_ALLOCATE, REPORT_UPGRADE}, '{REPORT_UPGRADE, REPORT_RESERVED},
+                                  '{REPORT_RESERVED, REPORT_ALLOCATE}, '{REPORT_ALLOCATE, REPORT_ALLOCATE}};
+    int pair_gaps [3][2] = '{'{1, 1}, '{2, 3}, '{3, 4}};
+    bit [1:0] triple_ops [3][3] = '{'{REPORT_ALLOCATE, REPORT_UPGRADE, REPORT_RESERVED}, '{REPORT_RESERVED, REPORT_ALLOCATE, REPORT_UPGRADE},
+                                    '{REPORT_UPGRADE, REPORT_RESERVED, REPORT_ALLOCATE}};
+    int triple_gaps [3][3] = '{'{1, 1, 1}, '{0, 3, 2}, '{1, 3, 3}};
+
+    number = 0;
+    env.watchdog_cycles = env.cycle + 80000;
+    foreach (single_ops[k]) begin
+      for (int offset = 0; offset <= 12; offset++) begin
+        for (int kind = KIND_UNIQUE; kind <= KIND_LINE_UNIQUE; kind++) begin
+          ops = '{single_ops[k]};
+          gaps = '{1};
+          write_behind_late_evict(number++, ops, gaps, kind, offset);
+        end
+      end
+    end
+    foreach (pair_ops[p]) begin
+      foreach (pair_gaps[g]) begin
+        for (int offset = 0; offset <= 12; offset++) begin
+          ops = '{pair_ops[p][0], pair_ops[p][1]};
+          gaps = '{pair_gaps[g][0], pair_gaps[g][1]};
+          write_behind_late_evict(number++, ops, gaps, offset % 2 ? KIND_LINE_UNIQUE : KIND_UNIQUE, offset);
+        end
+      end
+    end
+    foreach (triple_ops[p]) begin
+      foreach (triple_gaps[g]) begin
+        for (int offset = 0; offset <= 12; offset++) begin
+          ops = '{triple_ops[p][0], triple_ops[p][1], triple_ops[p][2]};
+          gaps = '{triple_gaps[g][0], triple_gaps[g][1], triple_gaps[g][2]};
+          write_behind_late_evict(number++, ops, gaps, offset % 2 ? KIND_UNIQUE : KIND_LINE_UNIQUE, offset);
+        end
+      end
+    end
+    $display("BENCH writes behind a late evict: %0d of %0d reached memory before the evict's inv_done", late_evict_early.size(), late_evict_cases);
+    foreach (late_evict_early[i]) $display("BENCH   %s", late_evict_early[i]);
   endtask
 
   //--------------------------------------------------------------------------

@@ -1329,7 +1329,8 @@ package iocu_tb_pkg;
     endfunction
 
     // Stores exist only in a line that one cluster holds alone, because data moving between clusters is outside
-    // the unit. A line stored by one cluster is not allocated by another unless relaxed_sharing is set.
+    // the unit. A line stored by one cluster is not allocated by another, and a line held by two clusters is not
+    // upgraded, unless relaxed_sharing is set.
     bit relaxed_sharing = 1'b0;
 
     function automatic bit other_holder(int c, line_t line, bit dirty_only);
@@ -1381,7 +1382,7 @@ package iocu_tb_pkg;
     function automatic bit cluster_upgrade(int c, line_t line, bit [511:0] store_data, bit [63:0] store_mask, int not_before);
       bit [35:0] key;
       key = cluster_key(c, line);
-      if (!cluster_holds(c, line) || reserved_pending.exists(key) || other_holder(c, line, 1'b0)) return 1'b0;
+      if (!cluster_holds(c, line) || reserved_pending.exists(key) || (!relaxed_sharing && other_holder(c, line, 1'b0))) return 1'b0;
       cluster_lines[key].state = CL_UPGRADE;
       cluster_lines[key].store_data = store_data;
       cluster_lines[key].store_mask = store_mask;
