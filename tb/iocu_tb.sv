@@ -398,9 +398,34 @@ module iocu_tb;
     wait_idle(1000, "shared-set set-up");
   endtask
 
+  // Set F8 of every bank, which no written or report line uses, filled with sixteen lines of one cluster each.
+  task automatic workload_full_sets();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int w = 0; w < 16; w++) void'(env.cluster_allocate(w % 4, env.make_line(5000 + w, 8'hF8, bank), 0));
+    end
+    wait_idle(1000, "full sets");
+    for (int bank = 0; bank < 4; bank++) begin
+      int valid;
+      valid = 0;
+      for (int w = 0; w < 16; w++) valid += int'(env.filter_valid[bank][8'hF8][w]);
+      `EXPECT(valid == 16, $sformatf("bench: set F8 of bank %0d has %0d valid ways", bank, valid))
+    end
+  endtask
+
+  // Report line j is held by clusters j mod 4 and j + 1 mod 4. The upgrades of the run store nothing, because the
+  // other holder would then keep a stale copy.
+  task automatic workload_upgrade_setup();
+    for (int j = 0; j < 24; j++) begin
+      void'(env.cluster_allocate(j % 4, workload_reports[j], 0));
+      void'(env.cluster_allocate((j + 1) % 4, workload_reports[j], 0));
+    end
+    wait_idle(1000, "report lines held twice");
+  endtask
+
   // Full-line writes back to back, WriteUnique and WriteLineUnique in turn, each to one of the written lines, and
-  // one report every 8 cycles. The window is the middle two thirds of the lines.
-  task automatic workload_lines(int total, output int cycles, output int lines);
+  // one report every 8 cycles. The window is the middle two thirds of the lines. With upgrades set, every report is
+  // an upgrade of report line j from cluster j mod 4.
+  task automatic workload_lines(int total, output int cycles, output int lines, input bit upgrades = 1'b0);
     int start;
     int first;
     int last;
@@ -416,7 +441,11 @@ module iocu_tb;
       void'(env.write_line(n % 2 ? KIND_LINE_UNIQUE : KIND_UNIQUE, workload_written[env.random_range(0, 47)], '1, 0));
       while (env.aw_queue.size() >= 3) begin
         if (env.cycle % 8 == 0) begin
-          if (workload_allocates(turn)) begin
+          if (upgrades) begin
+            env.relaxed_sharing = 1'b1;
+            if (!env.cluster_upgrade(turn % 4, workload_reports[turn % 24], '0, '0, 0)) refused++;
+            env.relaxed_sharing = 1'b0;
+          end else if (workload_allocates(turn)) begin
             if (!env.cluster_repeat_report(turn % 4, workload_reports[turn % 24], REPORT_ALLOCATE, 0)) refused++;
           end else begin
             if (!env.cluster_repeat_report(turn % 4, workload_reports[turn % 24], REPORT_EVICT, 0)) refused++;
@@ -450,6 +479,7 @@ module iocu_tb;
     int cycles;
     int lines;
     int hits;
+    int victims;
 
     env.watchdog_cycles = 45000;
     workload_setup();
@@ -464,6 +494,21 @@ module iocu_tb;
     workload_lines(1500, cycles, lines);
     workload_rate("cycles_per_line_shared_sets", "full-line writes with reports in shared sets", cycles, lines);
     `EXPECT(env.count_hit - hits > 600, $sformatf("shared-set mix: %0d hits", env.count_hit - hits))
+    read_all_registers();
+
+    // the shared sets again beside one full set in every bank, which no report of the run touches
+    workload_full_sets();
+    victims = env.count_back_invalidate;
+    workload_lines(1500, cycles, lines);
+    workload_rate("cycles_per_line_full_sets", "full-line writes with reports in shared sets beside full sets", cycles, lines);
+    `EXPECT(env.count_back_invalidate == victims, $sformatf("bench: %0d victims chosen beside the full sets", env.count_back_invalidate - victims))
+    read_all_registers();
+
+    // the same with every report an upgrade of a line that two clusters hold
+    workload_upgrade_setup();
+    workload_lines(1500, cycles, lines, 1'b1);
+    workload_rate("cycles_per_line_full_sets_upgrades", "full-line writes with upgrades in shared sets beside full sets", cycles, lines);
+    `EXPECT(env.count_back_invalidate == victims, $sformatf("bench: %0d victims chosen beside the full sets", env.count_back_invalidate - victims))
     read_all_registers();
 
     // misses to lines nobody holds, until the counters have carried into bit 13
