@@ -265,9 +265,10 @@ A write of half a line or less also costs two memory beats, because every
 memory write is a whole line. Such writes therefore reach one request every
 two cycles, which is 16 bytes a cycle, half the full-line rate.
 
-Each filter bank starts a read at most every other cycle. A write that hits
-only reads, and a report reads and writes, so the four banks need about 0.625
-reads a cycle of the 2 they offer, and 0.125 write-backs. Lookups launch one
+Each filter bank can start a read every cycle, and a read that it writes back
+keeps its next read a cycle off. A write that hits only reads, and a report
+reads and writes, so the four banks need about 0.625 reads a cycle of the up
+to 4 they offer, and 0.125 write-backs. Lookups launch one
 a cycle in tracker order, so a lookup that waits for its bank holds back all
 later ones, and the six cycles of a report's life count on the launch keeping
 up. The merge buffer takes one beat a cycle in, which is the peak inbound
