@@ -9,7 +9,7 @@ protocol models and changed the design in the same way. A second review of
 the plan worked six more cases through it (R14 to R19). Three of them (R14,
 R16 and R17) had already been met by the models' findings, and the other
 three changed the interface specification, and for R15 the RTL. R20 and
-R21 came later, from random traffic beyond the bench list, and R22 to R25,
+R21 came later, from random traffic beyond the bench list, and R22 to R27,
 E11 and E12 from directed cases worked against the interface specification
 after the first layouts. A serious fault
 gives a wrong outcome at a port or misses a target, and each one is covered
@@ -308,15 +308,42 @@ records.
        filled the tracker.
      - serious
      - A write behind an undecided allocate or upgrade of its set waits
-       only for that claim's decision, and only while its bank holds a full
-       set or a second claim of the set is pending, since only a full set
-       has a victim. Filter control counts each bank's full sets. A write
-       behind an undecided evict of its own line still waits for its own
-       lookup. A bank stays busy after a read only when that read is
+       only for that claim's decision, and only while its set is full or a
+       second claim of the set is pending, since only a full set has a
+       victim (with R27). A write behind an undecided evict of its own line
+       still waits for its own lookup. A bank stays busy after a read only when that read is
        written back, so reports leave the tracker within 8 cycles.
      - ``+test=workload``, second phase (2.06 to 2.07 without the fix,
        2.003 with the write's wait alone), and ``bench-extra`` (seeds 2 and
        3, 2.003 failing with the wait alone)
+   * - R26
+     - A write ordered after an evict that invalidates its line, with
+       another report of the line between them, sent its memory write ahead
+       of the evict's inv_done, so the cluster's write-back of a dirty copy
+       could land after it and overwrite its bytes. The evict held its line
+       only from its lookup result, the hold reached later entries one
+       entry of the chain a cycle, and a new entry copied the flags of the
+       youngest entry of its line alone.
+     - serious
+     - An evict holds its line from its allocation, on a flag of its own
+       until its lookup and then on its invalidate. The two flags pass down
+       the chain side by side, and a new entry takes them from every entry
+       of its line.
+     - ``+test=same_line``, the sweep of writes behind an evict whose
+       inv_done comes 40 cycles after its invalidate (22 of 351 cases
+       write memory first without the fix)
+   * - R27
+     - With a full set anywhere in a bank, a write behind an allocate or
+       upgrade of its own set waited for the claim's decision again, and
+       the shared-set workload ran at 2.007 to 2.033 cycles a line. The
+       wait followed a count of the bank's full sets, although only the
+       claim's own set can yield a victim.
+     - serious
+     - Filter control keeps a flag for each set, set while its 16 ways are
+       valid, in place of the counts, and the write waits only while its
+       own set is full or a second claim of the set is pending.
+     - ``+test=workload``, third and fourth phases (2.012 to 2.028 and 2.032
+       to 2.052 on seeds 1 to 4 without the fix)
 
 The reviewers also checked these parts of the plan and found them sound:
 

@@ -437,10 +437,12 @@ them, but never the report done of a later report.
 WriteNoSnoop pieces, and writes while lookups are disabled, do not look up
 the filter and send no message. On their line they keep the order of two
 requests on one line. A piece taken after its line's victim has taken a
-tracker entry, or after an evict of its line has sent its invalidate, sends
-its memory write only after that entry's inv_done pulses, and a later report
-done on the line waits for the piece's memory response. A piece taken before
-then may write memory ahead of those pulses.
+tracker entry sends its memory write only after that entry's inv_done
+pulses. A piece taken after an evict of its line has taken a tracker entry
+sends it only once the evict has looked up without sending an invalidate, or
+else after the inv_done of that invalidate. A later report done on the line
+waits for the piece's memory response. A piece taken before the victim took
+its entry may write memory ahead of those pulses.
 
 Obligations of the clusters
 ---------------------------

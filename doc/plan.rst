@@ -192,20 +192,32 @@ the write notes the tail of the queue of undecided claims and waits until its
 head gets there. The wait costs a write that comes right behind the claim up
 to three cycles of memory bandwidth, which the unit cannot win back at one
 line every two cycles. Only a full set has a victim, however, so filter
-control counts the full sets of each bank, and the write waits only while its
-bank has a full set, or while a second claim of its set is pending, which
-the first could fill the set for. The count follows every filter write and
-saturates. A parity error can leave a counted set less than full, so the
-count may read high, which only makes writes wait, but never low. If the
-report picks the write's line as victim, the victim's entry blocks the write
-from the cycle after the choice until the victim retires, and the write
-reaches memory only after the holder's write-back.
+control keeps a flag for each of the 1,024 sets, set while all 16 ways are
+valid, and the write waits only while its own set is full, or while a second
+claim of its set is pending, which the first could fill the set for. The
+flags follow every filter write, and a set filled in the decode cycle reads
+full from the next cycle on. They stand in 32 groups of 32 behind clock gates
+that open only for a change in the group. A parity error can leave a flagged
+set less than full, so a flag may read high, which only makes writes wait,
+but never low. If the report picks the write's line as victim, the victim's
+entry blocks the write from the cycle after the choice until the victim
+retires, and the write reaches memory only after the holder's write-back.
 
-A write that finds an evict of its line still before its lookup holds its
-memory write until its own lookup, which comes right after the evict's,
-because the evict may invalidate the line. If it does, the evict's entry
-then holds the line until its inv_done. WriteNoSnoop pieces and writes with
-lookups disabled are not held behind either kind of report. A held write
+An evict holds its line from the cycle after it takes its entry, until its
+lookup has shown that it sends no invalidate, or else until the inv_done of
+its invalidate. Meanwhile every later request to the line keeps its memory
+write, and no later report completes. The hold reaches the later entries of
+the chain by two flags, one while the evict is undecided and one while its
+invalidate is unanswered. Each flag passes down the chain one entry a cycle,
+so the one falls and the other rises in the same cycle at every entry, and a
+new entry takes both from every entry of its line, wherever that stands in
+the chain. A victim ignores the undecided flag. Its claim was ordered before
+any evict that has not yet looked up, and such an evict may wait at the
+launch for a report between them, which in turn waits for the victim. A
+write that finds an evict of its line still before its lookup also holds its
+memory write until its own lookup, which comes right after the evict's.
+WriteNoSnoop pieces and writes with lookups disabled wait behind an evict
+like any other request to the line, but never for a claim. A held write
 also keeps its memory write while any invalidate that it sent itself is
 unanswered. The base revision sends none, so this term never acts there,
 but it stays in the base netlist for the ECO (see Room for the ECO).

@@ -174,7 +174,7 @@
  Ordering
  --------
  
-@@ -532,8 +681,8 @@
+@@ -534,8 +683,8 @@
  0x01C    UPDATE_COUNT           RO      0           update messages sent, one
                                                      per port
  0x020    INVALIDATE_COUNT       RO      0           invalidate messages sent,
@@ -185,7 +185,7 @@
  0x024    BACK_INVALIDATE_COUNT  RO      0           back-invalidations, one per
                                                      victim
  0x028    REPORT_COUNT           RO      0           reports taken
-@@ -541,8 +690,12 @@
+@@ -543,8 +692,12 @@
                                                      reports that found a
                                                      parity error
  0x040    FILTER_CONTROL         RW      0x00000000  bit 0 parity error
@@ -200,7 +200,7 @@
  =======  =====================  ======  ==========  ============================
  
  The counters are 32 bits and wrap. A write lookup is the filter read of a
-@@ -555,6 +708,11 @@
+@@ -557,6 +710,11 @@
  its line with inverted parity, or writes it 0x80000000 when it leaves the way
  invalid, and the bit then clears itself. An evict that finds no way of its
  line clears the bit and stores no way with inverted parity.
@@ -212,7 +212,7 @@
  
  Latency and throughput
  ----------------------
-@@ -579,3 +737,14 @@
+@@ -581,3 +739,14 @@
  multi-beat bursts, WRAP starting in the upper half) reads its merged line
  back before its memory write, which adds a few cycles to its life in the
  tracker.
@@ -240,9 +240,9 @@
  
  A WriteUnique or WriteLineUnique that finds an allocate or upgrade of its set
  still undecided holds its memory write until that report has decided and any
-@@ -207,8 +207,7 @@
- then holds the line until its inv_done. WriteNoSnoop pieces and writes with
- lookups disabled are not held behind either kind of report. A held write
+@@ -219,8 +219,7 @@
+ WriteNoSnoop pieces and writes with lookups disabled wait behind an evict
+ like any other request to the line, but never for a claim. A held write
  also keeps its memory write while any invalidate that it sent itself is
 -unanswered. The base revision sends none, so this term never acts there,
 -but it stays in the base netlist for the ECO (see Room for the ECO).
@@ -250,7 +250,7 @@
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -750,31 +749,132 @@
+@@ -763,31 +762,132 @@
  Room for the ECO
  ----------------
  
@@ -408,7 +408,7 @@
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
-@@ -790,7 +890,13 @@
+@@ -803,7 +903,13 @@
  buffers) and leaves the global-route setup figure at the base's own
  -81.5 ps (run 033). A single cluster of room would have served a change
  that sits at one place. The fallback's logic is spread along paths that
