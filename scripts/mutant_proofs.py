@@ -48,11 +48,11 @@ PROOFS = [
         "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_config.sv", "scripts/proofs/config_counters_check.sv"],
         "variants": [
             ("rtl", None, "pass"),
-            ("mutant 29, MISS_COUNT bit 29 carries past a clear bit 13",
+            ("mutant 27, MISS_COUNT bit 29 carries past a clear bit 13",
              ("rtl/iocu_config.sv", COUNTER_LINE,
               carry_mutant(2, "counter[index][28:14] == '1 && counter[index][12:3] == '1 && !counter[index][13]")),
              "fail"),
-            ("mutant 27, INVALIDATE_COUNT bit 29 ignores bits 3 to 16",
+            ("mutant 25, INVALIDATE_COUNT bit 29 ignores bits 3 to 16",
              ("rtl/iocu_config.sv", COUNTER_LINE,
               carry_mutant(4, "counter[index][28:17] == '1 && counter[index][16:3] != '1")),
              "fail"),
@@ -96,7 +96,7 @@ PROOFS = [
                     ("parameter int ENTRIES = 16", "parameter int ENTRIES = 12")),
         "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_tracker.sv"],
         "variants": [
-            ("mutant 31 at the tracker's ports, claims closed at any time", ALLOCATION_RESET, "fail"),
+            ("mutant 29 at the tracker's ports, claims closed at any time", ALLOCATION_RESET, "fail"),
         ],
     },
     {
@@ -113,7 +113,7 @@ PROOFS = [
         "script": ["connect -set u_tracker.claim_limit claim_limit_cut"],
         "sources": ["rtl/iocu_pkg.sv", "rtl/iocu_tracker.sv"],
         "variants": [
-            ("mutant 31 with the claim limit cut", ALLOCATION_RESET, "pass"),
+            ("mutant 29 with the claim limit cut", ALLOCATION_RESET, "pass"),
             ("a victim that leaves its claim open, with the claim limit cut",
              ("rtl/iocu_tracker.sv", CLAIM_POP, "assign claim_pop  = claim_done;"), "fail"),
         ],
@@ -129,10 +129,10 @@ PROOFS = [
                   + [f"connect -set u_{copy}.{event} cut_{event}" for copy in ("gold", "gate")
                      for event in ("allocate_any", "claim_push", "claim_pop")] + ["opt_clean"],
         "variants": [
-            ("mutant 31, claims closed only while one is open", ALLOCATION_RESET, "pass"),
-            ("mutant 31 with a claim closed while none is open",
+            ("mutant 29, claims closed only while one is open", ALLOCATION_RESET, "pass"),
+            ("mutant 29 with a claim closed while none is open",
              [ALLOCATION_RESET, ("scripts/proofs/claim_numbers_check.sv", CLAIMS_OPEN, "")], "fail", {"depth": 8}),
-            ("mutant 31 with claim numbers taken one allocation late",
+            ("mutant 29 with claim numbers taken one allocation late",
              [ALLOCATION_RESET, ("rtl/iocu_tracker.sv", CLAIM_NUMBER, CLAIM_NUMBER.replace(
                  "allocation_number;", "allocation_number + 8'd1;"))], "fail", {"depth": 8}),
         ],
