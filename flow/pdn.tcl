@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, a mesh of M8 and M9 straps, via stacks down to the rails and the macros' M4 pins
+# Power grid: M1 and M2 rails, a mesh of M8 and M9 straps inside a ring, via stacks down to the rails and the macros' M4 pins
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -26,12 +26,20 @@ proc strap_offset {length} {
   set span [expr {($pairs - 1) * $strap_pitch + $strap_pitch / 2 + $strap_width}]
   return [format %.3f [expr {($length - $span) / 2}]]
 }
+# The west strip, the gap between the bank pairs and the east strip of each macro row hold one M9 strap of VDD,
+# and the east strips one of VSS too, that no bump reaches and no M8 strap ties to the macro grids. Fed from
+# the centre band alone, the north gap read 119 mV in run 042, with 1.9 mA along 84 um of one strap. A ring in
+# the core margin joins the outer ends of all the straps, and the M8 straps of the end strips, so that every
+# strip is fed from both ends.
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
+add_pdn_ring -grid core -layers [list $mesh_layer $strap_layer] -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
-  -offset [strap_offset $core_width]
-add_pdn_stripe -grid core -layer $mesh_layer -width $mesh_width -pitch $mesh_pitch -offset [expr {$row_height / 2}]
+  -offset [strap_offset $core_width] -extend_to_core_ring
+add_pdn_stripe -grid core -layer $mesh_layer -width $mesh_width -pitch $mesh_pitch -offset [expr {$row_height / 2}] \
+  -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer] -max_columns 2 {*}[via_stack_options {M3 M4 M5 M6 M7 M8}]
 add_pdn_connect -grid core -layers [list $mesh_layer $strap_layer] -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]

@@ -63,6 +63,15 @@ set merge_mesh_width 0.3
 set mesh_cut_pitch 0.114
 set signal_layers {M1 M7}
 set macro_grid_halo 0.01
+# Ring wires of 0.5 um or more would need 0.5 um to every long parallel wire on M8 and M9, so the ring stays
+# just under that width. The drop analysis puts a node every 0.8 um along a strap, counted from its south end,
+# and joins the strap over a merge macro to the mesh beside it only where those nodes line up. The straps run out
+# to the ring, so the offset puts their ends 1.6 um beyond the old ones, which leaves every node where it was.
+# With the ends 1.45 um out, the joins at the south edges of the merge macros were lost, and the macros read
+# 9 mV more on VSS.
+set ring_width 0.48
+set ring_spacing 0.2
+set ring_offset 0.449
 
 # room for the wide-share change beside the presence decode
 set eco_cells 300
