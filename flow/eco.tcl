@@ -376,12 +376,13 @@ set row_height [$row_height dy]
 # spans rows within 40 um: a search of ten rows either side sent cells in the dense tracker up to 160 um along
 # their row. A run of three or two cell widths, which leaves room for the repair's larger sizes beside the cell,
 # is preferred where it lies at most 3 or 1.5 um further than the nearest run of one width.
-set eco_search_um 40
-proc take_sites {inst x y} {
-  global spares row_height block eco_search_um
+# Where the rows within 40 um are full, the search goes out to 80 um.
+set eco_search_um {40 80}
+proc take_sites {inst x y {search_um 40}} {
+  global spares row_height block
   set dbu [$block getDefUnits]
   set cell_width [[$inst getMaster] getWidth]
-  set reach [expr {int($eco_search_um * $dbu / $row_height)}]
+  set reach [expr {int($search_um * $dbu / $row_height)}]
   set row_y [expr {($y / $row_height) * $row_height}]
   set best [dict create 1 {} 2 {} 3 {}]
   for {set step [expr {-$reach}]} {$step <= $reach} {incr step} {
@@ -394,7 +395,7 @@ proc take_sites {inst x y} {
     set count [llength $entries]
     for {set first 0} {$first < $count} {incr first} {
       set start [lindex $entries $first 0]
-      if {abs($start - $x) + $dy > $eco_search_um * $dbu} {
+      if {abs($start - $x) + $dy > $search_um * $dbu} {
         continue
       }
       set end $start
@@ -425,7 +426,7 @@ proc take_sites {inst x y} {
   }
   set chosen [dict get $best 1]
   if {$chosen eq ""} {
-    error "no free sites for [$inst getName] within $eco_search_um um of ($x, $y)"
+    return {}
   }
   foreach {share allowance} {2 1.5 3 3.0} {
     set option [dict get $best $share]
@@ -451,7 +452,19 @@ foreach inst $new_cells {
     error "new cell $name meets no placed cell"
   }
   lassign [dict get $target $name] x y
-  lassign [take_sites $inst $x $y] site_x site_y taken
+  set sites {}
+  foreach search_um $eco_search_um {
+    set sites [take_sites $inst $x $y $search_um]
+    if {[llength $sites]} {
+      break
+    }
+    puts "no free sites for $name within $search_um um of ([format %.2f [expr {double($x) / $dbu}]],\
+      [format %.2f [expr {double($y) / $dbu}]]) um"
+  }
+  if {![llength $sites]} {
+    error "no free sites for $name within [lindex $eco_search_um end] um"
+  }
+  lassign $sites site_x site_y taken
   incr fill_removed $taken
   set orient R0
   foreach row [$block getRows] {
@@ -795,7 +808,7 @@ foreach inst [$block getInsts] {
 }
 unset_dont_use $dont_use_cells
 set_dont_use $critical_dont_use_cells
-repair_timing -setup -setup_margin $post_route_setup_margin -sequence vt_swap -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
 
 # The drivers of the nets over their limits take the SLVT cell of the same size. A register may drive such a
 # net, since the change can lengthen a base net out of a flop that no size serves better: in run 038 the patch's
@@ -855,6 +868,49 @@ if {[sta::worst_slack -max] < 0} {
   }
 }
 puts "launching registers swapped to SLVT for setup: $register_swaps"
+
+# The repair weighs each swap against its leakage and stops once the rest looks out of its reach. On a base with
+# little slack to spare it stopped at -33.1 ps into u_tracker.victim_blocked[4], a base path of the tracker's
+# allocation that the patch loads, with eleven LVT gates on it (run 043). Every gate on the paths that still miss
+# then takes its SLVT cell, for up to five rounds, and hold is reported after it.
+set path_swaps 0
+for {set round 0} {$round < 5 && [sta::worst_slack -max] < 0} {incr round} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] != 1} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set inst "NULL"
+      foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+          break
+        }
+      }
+      if {$inst eq "NULL"} {
+        error "no instance for the cell $name"
+      }
+      if {[$inst isDoNotTouch] || [register $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set faster [regsub {_(L|R)$} $master {_SL}]
+      if {$faster eq $master} {
+        continue
+      }
+      replace_cell [$inst getName] $faster
+      incr swapped
+    }
+  }
+  incr path_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "gates on paths still missing swapped to SLVT: $path_swaps"
 unset_dont_use $critical_dont_use_cells
 set_dont_use $dont_use_cells
 foreach inst $held_cells {
@@ -916,9 +972,30 @@ proc sites_to_right {inst width} {
   }
   return $covered
 }
+# A path can also miss on an inverter or buffer that the patch loads beyond its size: in run 043 two INVx1 of the
+# base, with patch cells added to their loads, drove 180 and 223 ps edges on the lookup launch's enable path.
+# Such drivers on paths that still miss, with edges of 150 ps or more, are sized up in the same way.
+set slew_nets [electrical_nets $reports/eco_extracted_after_electrical.rpt]
+set slow_nets {}
+if {[sta::worst_slack -max] < 0} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 150} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 1 && [regexp {^(BUF|INV)x} [get_property $cell ref_name]]} {
+        lappend slow_nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+}
+set slow_nets [lsort -unique $slow_nets]
+puts "nets with slow edges on paths that miss: [llength $slow_nets]"
 set sized {}
 set sized_nets {}
-set slew_nets [electrical_nets $reports/eco_extracted_after_electrical.rpt]
+set slew_nets [lsort -unique [concat $slew_nets $slow_nets]]
 if {[llength $slew_nets] > 0} {
   global_route -start_incremental -allow_congestion
   unset_dont_use $critical_dont_use_cells
@@ -969,7 +1046,7 @@ if {[llength $slew_nets] > 0} {
     extract_routed $layout_dir/eco_route.spef
   }
 }
-puts "drivers sized up for slew: [llength $sized], nets routed again: [join $sized_nets { }]"
+puts "drivers sized up for slew or slow edges: [llength $sized], nets routed again: [join $sized_nets { }]"
 report_extracted sized
 
 # The wires are checked once more, since extraction can drop the router's patches, and mended where needed.
@@ -1080,7 +1157,8 @@ puts $channel "setup at fast after: [string trim [exec cat $reports/eco_setup_fa
 foreach corner {slow fast} {
   puts $channel "hold at $corner after: [string trim [exec cat $reports/eco_hold_$corner.rpt]]"
 }
-puts $channel "swaps of Vt on extracted wires $vt_swaps, of them $slew_swaps for slew and $register_swaps of launching registers"
+puts $channel "swaps of Vt on extracted wires $vt_swaps, of them $slew_swaps for slew, $register_swaps of launching registers\
+  and $path_swaps on paths still missing"
 puts $channel "drivers sized up for slew [llength $sized]: [join $sized { }]"
 foreach label {before after sized} {
   puts $channel "setup at slow extracted $label them: [string trim [exec cat $reports/eco_extracted_${label}_setup.rpt]]"

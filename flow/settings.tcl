@@ -159,8 +159,12 @@ foreach vt {R L SL} {
 # repair after routing
 # Extraction takes each cut layer's resistance in ohms, the platform's figures for the routing estimate.
 set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-# Setup is repaired to a small margin on the extracted wires, because the routes of the repaired nets change again.
-set post_route_setup_margin 5
+# Setup is repaired to a margin on the extracted wires. The ECO loads base nets on the tracker's allocation and
+# the lookup launch, and on a base that kept 7 ps there the ECO stage ended at -23.8 ps with every gate on those
+# paths SLVT but for two inverters that had no room to grow (run 043), so the base keeps 20 ps in hand. The ECO
+# stage repairs its own change to a small margin, because the routes of the repaired nets change again.
+set post_route_setup_margin 20
+set eco_setup_margin 5
 # Hold was repaired to its margin at routing, so where the extracted wires break it, it is repaired to a small
 # margin only. With the routing margin of 10 ps, the repair added 456 buffers to a layout that met hold.
 set post_route_hold_margin 2
