@@ -178,8 +178,9 @@ set late_input_registers {u_tracker.compare_copies(* u_tracker.compare_line(* u_
 set late_input_clock_cells {BUFx4_ASAP7_75t_L}
 # A leaf whose registers already come late keeps its clock. Sign-off allows port registers 5% of the period
 # from the mean, and the buffer added 31 ps at SS to a register 27.7 ps after the mean, which then stood at
-# 58.7 ps (run 032). A buffered leaf's latest register may come at most 46 ps after the mean.
-set late_input_clock_limit 46
+# 58.7 ps (run 032). A buffered leaf's latest register may come at most 42 ps after the mean: with 46 ps the
+# routed tree of run 043 put u_tracker.compare_line[25] 51.0 ps after it, and 19 registers over 50 ps.
+set late_input_clock_limit 42
 set late_input_clock_delay 31
 # bound in seconds on each call of the detailed router after the repair
 set post_route_seconds 600
