@@ -131,7 +131,7 @@ signoff: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
 	  $(MAKE) --no-print-directory signoff-eco-parts; eco=$$?; \
 	  test $$base -eq 0 -a $$eco -eq 0
 
-signoff-parts:
+signoff-parts: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
 	@rm -rf $(SIGNOFF_OWN) && mkdir -p $(SIGNOFF_OWN)
 	$(call signoff_part,$(SIGNOFF_OWN),sign-off,$(SIGNOFF) run signoff/iocu.toml -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(filter 1,$(SIGNOFF_RECORD)),--record))
