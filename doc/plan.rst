@@ -615,6 +615,8 @@ grid                                     VDD drop    VSS drop   run
 M9 straps only                           33.2%       34.0%      015, 017
 M8 and M9 mesh as above                  13.9%       11.6%      018
 M9 2.0 um wide, M8 in every rail gap     8.4%        7.9%       019
+mesh as in run 018, after RTL changes    16.96%      11.68%     042
+the same with a ring in the core margin  13.70%      11.48%     043
 =======================================  ==========  =========  ==============
 
 The limit is 3% per rail, and all three grids miss it. With the mesh the
@@ -628,6 +630,28 @@ edges and broke the slew limit on 7 pins, so the layout keeps the grid of
 run 018 and the drop stands as an open item. What would close it is more
 cuts in the macros' stacks and M8 straps that run on over the macros where
 the rails and the macro lines leave room for them.
+
+The strips beside the macro rows (the west and east strips and the gap
+between the bank pairs) have one M9 strap of VDD each, and the east strips
+one of VSS too, that no bump reaches and no M8 strap ties to the macro
+grids. Each of them hung from the centre band by up to 84 um of one 1 um
+strap. In run 042 the north gap drew 1.9 mA (53 clock buffers, 619 flops
+and 2,064 other cells on 83% of its rows) and read 119 mV, 16.96%, the
+worst of the die. A VDD and a VSS ring of 0.48 um on M8 and M9 in the core
+margin now take the ends of every M9 strap and of the M8 straps of the end
+strips, so each strip is fed from both ends. The ring stays under 0.5 um,
+since wider wires on M8 and M9 need 0.5 um to every long parallel wire.
+
+The analysis places a node every 0.8 um along a strap, counted from its
+south end, and joins a strap over a merge macro to the mesh beside it only
+where those nodes line up. Its model of the three lone straps of the north
+row also had no segment between y 136.15 and 136.95 um and took an 84.5 um
+resistor back down the strap instead, although the layout holds one
+continuous stripe. So its figure depends on where the straps end: with
+their ends 1.45 um further out, the merge macros read 9 mV more on VSS. The
+ring's offset puts the ends 1.6 um out, a whole number of node steps, which
+keeps every node where it was. The figures below are therefore those of
+this model of the grid, and the real drop in the strips is likely lower.
 
 Placement timing
 ~~~~~~~~~~~~~~~~
@@ -991,13 +1015,12 @@ proved.
 Mutants that the bench does not catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On commit 8067340 the sign-off mutant check catches 25 of its 30 mutants
-over all modules, one short of the 26 required, and 19 of 20 in control
-logic. Six survive (5, 25, 27, 29, 31 and 100). None of them shows in a run
-of a few seconds, and the bench drives only the unit's ports, so it cannot
-preset a counter near its carry or fill a set behind the full-set count.
-We answer five of them with formal checks instead, which ``python3
-scripts/mutant_proofs.py`` runs with Yosys, SymbiYosys (on Yices and Z3)
+On commit a055000 the sign-off mutant check catches 26 of its 30 mutants
+over all modules, the 26 required, and 19 of 20 in control logic. Five
+survive (5, 25, 27, 29 and 100). None of them shows in a run of a few
+seconds, and the bench drives only the unit's ports, so it cannot preset a
+counter near its carry. We answer all five with formal checks instead,
+which ``python3 scripts/mutant_proofs.py`` runs with Yosys, SymbiYosys (on Yices and Z3)
 and ABC in about 24 minutes. Each check that passes on the RTL is also run
 on a change that it must reject, and the script fails when any result
 differs from the expected one. A check that runs out of time or stops on an
@@ -1008,17 +1031,17 @@ the new configuration bit WIDE_SHARE is left free.
 ======  ===========================  ==================================  ===============
 mutant  change                       check                               result
 ======  ===========================  ==================================  ===============
-27      the carry into bit 29 of     every counter reads back its        caught
+25      the carry into bit 29 of     every counter reads back its        caught
         INVALIDATE_COUNT ignores     value plus its events, modulo
         bits 3 to 16                 2^32, from any start value
-29      the carry into bit 29 of     the same                            caught
+27      the carry into bit 29 of     the same                            caught
         MISS_COUNT ignores bit 13
 5       bit 0 of the piece count     the inbound port is equal with      proved equal
         plus one is cleared where    and without the mutant while a
         the piece queue is marked    piece is taken only with room,
         full                         and the tracker takes an inbound
                                      piece only with room
-31      the allocation number        the tracker is equal with the       proved equal
+29      the allocation number        the tracker is equal with the       proved equal
         resets to 8 instead of 0     claim limit cut, the claim limit
                                      is equal while a claim closes
                                      only when one is open, and
@@ -1027,8 +1050,6 @@ mutant  change                       check                               result
         the inbound port ignores     its last beat never has the entry
         that the head has sent all   of the inbound head piece, while
         its W beats                  memory keeps AXI's response rules
-25      bank 1's full-set count      none                                not answered
-        may step down from zero
 ======  ===========================  ==================================  ===============
 
 The counter mutants need about 2^29 events before they change a value,
@@ -1045,7 +1066,7 @@ which are checked with it, namely that every entry of the order queue and
 the chosen source have at most one bit set. The same change in the piece
 count itself is found unequal within 12 cycles.
 
-Mutant 31
+Mutant 29
 ^^^^^^^^^
 
 The tracker reads its allocation number only to form the claim limit, as
@@ -1134,7 +1155,7 @@ A bounded search of 12 cycles over all facts at once finds a failure when
 clear after reset short, because no lookup starts before the 256 sets are
 cleared.
 
-All three checks pass, so mutant 31 cannot change any output of the unit.
+All three checks pass, so mutant 29 cannot change any output of the unit.
 The proof holds in functional mode, with ``scan_en`` low, from the first
 reset on, and it uses the unit's 12 tracker entries, so no parameter is
 reduced.
@@ -1292,24 +1313,6 @@ itself loses track of the piece, and we have not shown whether the mutant
 could then change an output. So mutant 100 is proved unable to change any
 output for a memory that keeps AXI's write response rules, in functional
 mode, from the first reset on, with no parameter reduced.
-
-Mutant 25
-^^^^^^^^^
-
-Filter control counts the full sets of each bank (Tracker), and the count
-steps down when a write-back leaves a full set with a free way, unless it
-is already zero. The mutant lets bank 1's count step down from zero, which
-wraps it to 511, so that bank shows a full set from then on and writes
-behind a claim of their set wait for its decision. The count only steps up
-when a write-back fills a set, and a set only fills by a write-back, while
-a way with a parity error counts as free. So the count never runs below
-the number of full sets in its bank, and a set that was full when it was
-read can only be written back while the count is at least one. The guard
-never acts, and the mutant cannot change an output while the filter macros
-hold what the unit wrote into them. The sign-off command's own proof cuts
-the macros out, and with free read words the guard does act. No check of
-ours answers it, so the mutant bar is missed by one and stays open in the
-pending list.
 
 The equivalence checks start both designs from all zeros, as the sign-off
 proofs do. They take every clock gate as a load enable of the registers

@@ -250,7 +250,7 @@
  
  The outcomes seen at the ports are tabulated in the interface specification,
  section "Ordering".
-@@ -763,31 +762,132 @@
+@@ -787,31 +786,132 @@
  Room for the ECO
  ----------------
  
@@ -408,7 +408,7 @@
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
-@@ -803,7 +903,13 @@
+@@ -827,7 +927,13 @@
  buffers) and leaves the global-route setup figure at the base's own
  -81.5 ps (run 033). A single cluster of room would have served a change
  that sits at one place. The fallback's logic is spread along paths that
