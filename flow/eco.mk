@@ -75,7 +75,7 @@ endif
 # stops unless the patched base is proved equal to the new netlist at every register, macro input and port.
 # Random vectors alone took 165 changed registers for unchanged and tied copied logic to wrong base nets.
 ECO_INPUTS  = $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_NETLIST) \
-              flow/corners.tcl flow/eco.tcl scripts/eco_patch.py
+              flow/corners.tcl flow/eco.tcl tools/eco_hooks.tcl scripts/eco_patch.py
 
 $(ECO_BASE)/final.v: $(ECO_BASE)/final.def
 

@@ -1,5 +1,6 @@
 # Wide-share ECO: the patch from the new netlist, copied into the base's final database and routed
 source [file dirname [file normalize [info script]]]/corners.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/tools/eco_hooks.tcl
 
 read_db $::env(ECO_DATABASE)
 set ::clock_tree_built 1
@@ -91,6 +92,35 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the nets at the pins over their slew or load limit, from a report of report_check_types
+proc electrical_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      continue
+    }
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    foreach candidate [list $inst_name [string map {\\ {}} $inst_name] [string map {[ \\[ ] \\]} $inst_name]] {
+      set inst [[ord::get_db_block] findInst $candidate]
+      if {$inst ne "NULL"} {
+        break
+      }
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $pin in $report"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # base as read
 set base_places [dict create]
 foreach inst [$block getInsts] {
@@ -115,6 +145,8 @@ report_tns -digits 1 > $reports/eco_base_tns.rpt
 foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -format slack_only -digits 1 > $reports/eco_base_hold_$corner.rpt
 }
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_base_electrical.rpt
+set base_electrical_nets [electrical_nets $reports/eco_base_electrical.rpt]
 
 # patch
 set touched [dict create]
@@ -280,7 +312,11 @@ puts "base registers renamed: [llength $renamed_registers] [join $renamed_regist
 # their paths and each drove 6 to 18 fF of wire (run 031). A new flop weighs only the drivers of its inputs,
 # because its data and enable come late in the cycle from base logic while its output has the whole cycle: placed
 # between both sides, the configuration bit's register of run 036 stood 42 um from the enable that it shares with
-# the base's configuration registers, and the buffers that repair put on that base net cost 220 ps.
+# the base's configuration registers, and the buffers that repair put on that base net cost 220 ps. A new flop
+# whose output goes to more than four loads weighs them too, though: on the base of run 043 the configuration
+# bit stood beside the inbound port, its output ran to the tracker's evict holds with 52 fF and an 816 ps edge,
+# and repair put 279 buffers on the patch's nets, which found no room nearer than 118 um.
+set eco_flop_fanout 4
 set new_cells {}
 foreach row $eco_cells {
   lappend new_cells [find_inst [string map {[ \\[ ] \\]} [lindex $row 0]]]
@@ -302,7 +338,7 @@ for {set pass 0} {$pass < 100} {incr pass} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} {
         continue
       }
-      if {[$iterm isOutputSignal] && [register $inst]} {
+      if {[$iterm isOutputSignal] && [register $inst] && [llength [loads_of $net]] <= $eco_flop_fanout} {
         continue
       }
       set loads [expr {max(1, [llength [loads_of $net]])}]
@@ -351,6 +387,126 @@ for {set pass 0} {$pass < 100} {incr pass} {
   }
 }
 puts "placement of the new cells: [expr {$pass + 1}] passes, last move [format %.2f [expr {double($largest) / $dbu}]] um"
+
+# A new cell's input on a wide base net weighs little in the placement above, so the cell can stand far from the
+# net and drag it across the die. On the base of run 043 the patch's AO33 of write_wait's reset took the
+# synchronous reset from a net of 32 loads within 10 um of each other in the south-west corner while the cell
+# stood by the tracker, and repair turned that net into a chain of eleven buffers that cost 510 ps once routed.
+# Such an input takes instead the copy of its signal nearest to the cell: the nets that the same source reaches
+# through buffers and inverters alone, with the same polarity. It moves only to a copy at least 10 um nearer.
+proc same_signal_nets {net} {
+  # up to the source, through buffers and inverters
+  set parity 0
+  set root $net
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $root]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set input "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL" || [$input getSigType] ne "SIGNAL"} {
+      break
+    }
+    if {[string match INV* $master]} {
+      set parity [expr {1 - $parity}]
+    }
+    set root $input
+  }
+  # down from the source, keeping the nets of the wanted polarity
+  set found {}
+  set frontier [list [list $root 0]]
+  set seen [dict create]
+  while {[llength $frontier] > 0 && [dict size $seen] < 4000} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry candidate candidate_parity
+      if {[dict exists $seen [$candidate getName]]} {
+        continue
+      }
+      dict set seen [$candidate getName] 1
+      if {$candidate_parity == $parity} {
+        lappend found $candidate
+      }
+      foreach load [loads_of $candidate] {
+        set master [[[$load getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} {
+          continue
+        }
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [expr {[string match INV* $master] ? 1 - $candidate_parity : $candidate_parity}]]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+proc distance_to_net {net x y} {
+  global base_places new_names
+  set best -1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $new_names [$inst getName]] || ![dict exists $base_places [$inst getName]]} {
+      continue
+    }
+    lassign [centre $inst] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+set copies_taken 0
+foreach inst $new_cells {
+  if {![dict exists $target [$inst getName]] || [register $inst]} {
+    continue
+  }
+  lassign [dict get $target [$inst getName]] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]]} {
+      continue
+    }
+    set here [distance_to_net $net $x $y]
+    set best $net
+    set best_distance $here
+    foreach candidate [same_signal_nets $net] {
+      if {[$candidate isDoNotTouch]} {
+        continue
+      }
+      set distance [distance_to_net $candidate $x $y]
+      if {$distance >= 0 && ($best_distance < 0 || $distance < $best_distance)} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net && $here - $best_distance >= 10 * $dbu} {
+      $iterm disconnect
+      attach $iterm $best
+      touch $best
+      incr copies_taken
+      puts "[$inst getName]/[[$iterm getMTerm] getName]: [$net getName] at [format %.1f [expr {double($here) / $dbu}]] um\
+        to [$best getName] at [format %.1f [expr {double($best_distance) / $dbu}]] um"
+    }
+  }
+}
+puts "inputs moved to a nearer copy of their signal: $copies_taken"
 
 # Filler and decaps by row, for the sites that the new cells take.
 set rows [dict create]
@@ -570,13 +726,16 @@ foreach inst [$block getInsts] {
 }
 # Repair may buffer only the patch's nets and the base nets that it loads. On the global routes the base has
 # slew misses of its own (its extracted wires pass), and with every net open repair_design put 189 buffers on
-# 84 nets, most of them base nets that the change never touched.
+# 84 nets, most of them base nets that the change never touched. A base net that already misses its limit on
+# the global routes before the change stays held too: on the base of run 043 the patch loaded a 32-load net of
+# the synchronous reset that read over the limit there, and repair turned the whole net into a chain of eleven
+# buffers that cost 510 ps once routed. The routed wires are checked after the change, and their misses repaired.
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set open [dict exists $touched [$net getName]]
+  set open [expr {[dict exists $touched [$net getName]] && [$net getName] ni $base_electrical_nets}]
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] in {CLK SE}} {
       set open 0
@@ -656,8 +815,13 @@ set channel [open $reports/eco_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 
-# Violations left at the time bound lie between nets that the first pass tore up around the change. Their
-# signal nets lose their wires and are routed again, at most twice. Clock nets keep theirs: the tree is frozen.
+# Violations left at the time bound lie between nets that the first pass tore up around the change. Four rounds
+# follow, each with another seed for the router's choices. The first and third route again in place, as the
+# base's repair passes do: the router keeps every sound wire, moves neighbours to make way and routes the faulty
+# nets again. The second and fourth take the wires off the signal nets of the violations and route them anew.
+# Clock nets keep theirs: the tree is frozen. On the denser base of run 043 the shorts on M6 beside the filter
+# and merge macros at x 101 and 130 um moved from pair to pair of nets there, four to nine of them after each of
+# four rounds that all tore up.
 proc violation_nets {report} {
   set channel [open $report]
   set text [read $channel]
@@ -702,24 +866,36 @@ proc route_violations {report} {
 }
 proc mend_routes {drc_count} {
   global reports clock_nets bottom_signal_layer top_signal route_seconds
-  for {set round 1} {$round <= 2 && $drc_count > 0} {incr round} {
-    global_route -start_incremental -allow_congestion
-    set torn {}
-    foreach name [violation_nets $reports/eco_drc.rpt] {
-      if {[catch {find_net $name} net] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-        continue
-      }
-      if {![dict exists $clock_nets [$net getName]]} {
-        odb::dbWire_destroy [$net getWire]
-        lappend torn $name
-      }
-    }
-    puts "router round $round: $drc_count violations, wires torn up on [llength $torn] nets: [join $torn { }]"
-    global_route -end_incremental {*}[incremental_route_options]
+  for {set round 1} {$round <= 4 && $drc_count > 0} {incr round} {
     file copy -force $reports/eco_drc.rpt $reports/eco_drc_round[expr {$round - 1}].rpt
+    if {$round % 2 == 1} {
+      puts "router round $round: $drc_count violations, routed again in place"
+    } else {
+      global_route -start_incremental -allow_congestion
+      set torn {}
+      foreach name [violation_nets $reports/eco_drc.rpt] {
+        if {[catch {find_net $name} net] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+          continue
+        }
+        if {![dict exists $clock_nets [$net getName]]} {
+          odb::dbWire_destroy [$net getWire]
+          lappend torn $name
+        }
+      }
+      puts "router round $round: $drc_count violations, wires torn up on [llength $torn] nets: [join $torn { }]"
+      global_route -end_incremental {*}[incremental_route_options]
+    }
     detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
-      -output_drc $reports/eco_drc.rpt -verbose 1 {*}[route_time_options $route_seconds]
+      -output_drc $reports/eco_drc.rpt -or_seed $round -verbose 1 {*}[route_time_options $route_seconds]
     set drc_count [route_violations $reports/eco_drc.rpt]
+  }
+  # Markers that the rounds leave go to the router's own mending of a routed design, and the check counts again.
+  if {$drc_count > 0} {
+    puts "router markers left after the rounds: $drc_count"
+    mend_route_markers
+    check_routing $reports/eco_drc.rpt $bottom_signal_layer $top_signal
+    set drc_count [route_violations $reports/eco_drc.rpt]
+    puts "router markers after mending: $drc_count"
   }
   return $drc_count
 }
@@ -757,34 +933,6 @@ proc report_extracted {label} {
     -fields {slew cap fanout} -digits 1 > $reports/eco_extracted_${label}_paths.rpt
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_extracted_${label}_electrical.rpt
 }
-# the nets at the pins over their slew or load limit, from the report above
-proc electrical_nets {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set names {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
-    set slash [string last / $pin]
-    if {$slash < 0} {
-      continue
-    }
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    foreach candidate [list $inst_name [string map {\\ {}} $inst_name] [string map {[ \\[ ] \\]} $inst_name]] {
-      set inst [[ord::get_db_block] findInst $candidate]
-      if {$inst ne "NULL"} {
-        break
-      }
-    }
-    if {$inst eq "NULL"} {
-      error "no instance for the pin $pin in $report"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL"} {
-      lappend names [$net getName]
-    }
-  }
-  return [lsort -unique $names]
-}
 set tech [ord::get_db_tech]
 extract_routed $layout_dir/eco_route.spef
 report_extracted before
@@ -809,6 +957,22 @@ foreach inst [$block getInsts] {
 unset_dont_use $dont_use_cells
 set_dont_use $critical_dont_use_cells
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
+# The repair's Vt swap may also take a cell of another size with the same footprint, such as BUFx4f for BUFx5
+# (run 043), whose pins lie elsewhere under the routed wires. Such a cell goes back to its own size, in the Vt
+# that the repair chose.
+set size_returns 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters_before [$inst getName]]} {
+    continue
+  }
+  set before [dict get $masters_before [$inst getName]]
+  set now [[$inst getMaster] getName]
+  if {[regsub {_(SL|L|R)$} $before {}] ne [regsub {_(SL|L|R)$} $now {}] && [regexp {_(SL|L|R)$} $now -> vt]} {
+    replace_cell [$inst getName] [regsub {_(SL|L|R)$} $before _$vt]
+    incr size_returns
+  }
+}
+puts "cells put back to their own size after the Vt swap: $size_returns"
 
 # The drivers of the nets over their limits take the SLVT cell of the same size. A register may drive such a
 # net, since the change can lengthen a base net out of a flop that no size serves better: in run 038 the patch's
