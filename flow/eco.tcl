@@ -1100,20 +1100,36 @@ report_extracted after
 # place, into the filler and decaps on its right, to the first buffer or inverter of at least twice its drive,
 # and the nets at its pins are routed again. Rerouted alone, that net came back to 112 um; with a BUFx6f in
 # place of the BUFx3 it routed clean and met its limit in a trial on run 034's ECO database.
-proc wider_driver {inst} {
+# The larger buffers or inverters of a driver's kind and Vt, in the order in which they are tried: those of at
+# least twice its drive, narrowest first, then the others larger than it, widest first. In run 043 two BUFx3
+# that drove 2 loads over 84 and 120 um of wire, which the router had lengthened around the change, found no
+# room for BUFx6f beside them.
+proc wider_drivers {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_(?:SL|L|R))$} $master unused kind drive suffix]} {
-    return ""
+    return {}
   }
-  set choices {}
+  set strong {}
+  set weak {}
   foreach library [[ord::get_db] getLibs] {
     foreach candidate [$library getMasters] {
-      if {[regexp "^${kind}x(\\d+)\[a-z\]*_$suffix\$" [$candidate getName] unused size] && $size >= 2 * $drive} {
-        lappend choices [list [$candidate getWidth] [$candidate getName]]
+      if {[regexp "^${kind}x(\\d+)\[a-z\]*_$suffix\$" [$candidate getName] unused size] && $size > $drive} {
+        if {$size >= 2 * $drive} {
+          lappend strong [list [$candidate getWidth] [$candidate getName]]
+        } else {
+          lappend weak [list [$candidate getWidth] [$candidate getName]]
+        }
       }
     }
   }
-  return [lindex [lsort -integer -index 0 $choices] 0 1]
+  set order {}
+  foreach entry [lsort -integer -index 0 $strong] {
+    lappend order [lindex $entry 1]
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $weak] {
+    lappend order [lindex $entry 1]
+  }
+  return $order
 }
 # the filler and decaps that a cell grown to WIDTH would cover, or NULL where logic is in the way
 proc sites_to_right {inst width} {
@@ -1140,6 +1156,33 @@ proc sites_to_right {inst width} {
 # base, with patch cells added to their loads, drove 180 and 223 ps edges on the lookup launch's enable path.
 # Such drivers on paths that still miss, with edges of 150 ps or more, are sized up in the same way.
 set slew_nets [electrical_nets $reports/eco_extracted_after_electrical.rpt]
+# Sign-off extracts the wires anew and can read a slew above this extraction's: in run 043 a pin that read 316 ps
+# here read 333 ps there, against the cells' limit of 320 ps. Nets with a pin of a cell above 304 ps count too.
+set eco_slew_near 304
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $eco_slew_near} {
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set inst "NULL"
+  foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      break
+    }
+  }
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend slew_nets [[$iterm getNet] getName]
+  }
+}
 set slow_nets {}
 if {[sta::worst_slack -max] < 0} {
   foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
@@ -1164,20 +1207,37 @@ if {[llength $slew_nets] > 0} {
   global_route -start_incremental -allow_congestion
   unset_dont_use $critical_dont_use_cells
   foreach name $slew_nets {
-    set driver [driver_of [find_net $name]]
+    set net [find_net $name]
+    if {[dict exists $clock_nets $name]} {
+      continue
+    }
+    set driver [driver_of $net]
+    set master ""
     if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
-      puts "slew on $name: no driver that may change"
-      continue
+      set reason "no driver that may change"
+    } else {
+      set inst [$driver getInst]
+      set masters [wider_drivers $inst]
+      set reason "no larger buffer or inverter for [$inst getName] ([[$inst getMaster] getName])"
+      foreach candidate $masters {
+        set covered [sites_to_right $inst [[[ord::get_db] findMaster $candidate] getWidth]]
+        if {$covered ne "NULL"} {
+          set master $candidate
+          break
+        }
+      }
+      if {[llength $masters] && $master eq ""} {
+        set reason "no free sites beside [$inst getName] for any of $masters"
+      }
     }
-    set inst [$driver getInst]
-    set master [wider_driver $inst]
     if {$master eq ""} {
-      puts "slew on $name: no larger buffer or inverter for [$inst getName] ([[$inst getMaster] getName])"
-      continue
-    }
-    set covered [sites_to_right $inst [[[ord::get_db] findMaster $master] getWidth]]
-    if {$covered eq "NULL"} {
-      puts "slew on $name: no free sites beside [$inst getName] for $master"
+      # The net is routed again on its own instead: in run 043 the nets of the three pins over the limit at
+      # sign-off had grown by 15 to 37 um over their base routes, around the change.
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend sized_nets $name
+      }
+      puts "slew on $name: $reason; routed again"
       continue
     }
     foreach other $covered {
@@ -1188,11 +1248,11 @@ if {[llength $slew_nets] > 0} {
     replace_cell [$inst getName] $master
     lappend sized [$inst getName]
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"
-          && ![dict exists $clock_nets [$net getName]]} {
-        odb::dbWire_destroy [$net getWire]
-        lappend sized_nets [$net getName]
+      set other_net [$iterm getNet]
+      if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" && [$other_net getWire] ne "NULL"
+          && ![dict exists $clock_nets [$other_net getName]]} {
+        odb::dbWire_destroy [$other_net getWire]
+        lappend sized_nets [$other_net getName]
       }
     }
   }
@@ -1203,7 +1263,7 @@ if {[llength $slew_nets] > 0} {
     global_connect
   }
   global_route -end_incremental {*}[incremental_route_options]
-  if {[llength $sized] > 0} {
+  if {[llength $sized_nets] > 0} {
     detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal \
       -output_drc $reports/eco_drc.rpt -verbose 1 {*}[route_time_options $route_seconds]
     set drc_count [mend_routes [route_violations $reports/eco_drc.rpt]]
