@@ -1240,9 +1240,12 @@ if {[llength $slew_nets] > 0} {
       puts "slew on $name: $reason; routed again"
       continue
     }
+    # Filler that the stage placed itself is not a base cell, so only the base's own counts as taken out.
     foreach other $covered {
+      if {[dict exists $base_places [$other getName]]} {
+        incr fill_removed
+      }
       odb::dbInst_destroy $other
-      incr fill_removed
     }
     puts "slew on $name: [$inst getName] from [[$inst getMaster] getName] to $master"
     replace_cell [$inst getName] $master
