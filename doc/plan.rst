@@ -809,8 +809,8 @@ like an evict (design review E11), so the launch reads the evict's flag
 alone at the queue head, and a register, ``write_wait``, that the base holds
 at 0, for a new write at an empty queue. With these, and with the merge
 buffer's read prediction kept independent of the fallback decision (design
-review E10), the patch on the routed base is 169 cells and changes 45
-inputs (run 042), among them the banks' launch and set clock gates, since
+review E10), the patch on the routed base is 183 cells and changes 45
+inputs (run 043), among them the banks' launch and set clock gates, since
 the patched synthesis builds ``write_wait`` anew with a reset.
 
 The floorplan holds a region in the middle of the band, above the merge
@@ -820,10 +820,12 @@ sit on paths that run from the bank compare registers to the update issue
 and the filter control, and from the tracker's compare copies to the
 set-wait flags, so the ECO stage places each cell at the mean of its
 drivers and loads, with each pin weighted by one over its net's fan-out,
-and takes the nearest free filler sites within 40 um (at most 19 um from
-that place in run 033). Repair may then size the new cells and buffer the
-patch's nets and the base nets that it loads, but no other net, and no
-base cell moves. On the base of run 032 this adds 71 cells (10 of them
+and takes the nearest free filler sites within 40 um, or 80 um where the
+rows nearer are full (at most 19 um from that place in run 033). An input
+on a wide base net takes the copy of its signal, through buffers or pairs
+of inverters, that lies nearest the cell. Repair may then size the new cells
+and buffer the patch's nets and the base nets that it loads, but no other
+net, and no base cell moves. On the base of run 032 this adds 71 cells (10 of them
 buffers) and leaves the global-route setup figure at the base's own
 -81.5 ps (run 033). A single cluster of room would have served a change
 that sits at one place. The fallback's logic is spread along paths that

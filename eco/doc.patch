@@ -276,8 +276,8 @@
 -alone at the queue head, and a register, ``write_wait``, that the base holds
 -at 0, for a new write at an empty queue. With these, and with the merge
 -buffer's read prediction kept independent of the fallback decision (design
--review E10), the patch on the routed base is 169 cells and changes 45
--inputs (run 042), among them the banks' launch and set clock gates, since
+-review E10), the patch on the routed base is 183 cells and changes 45
+-inputs (run 043), among them the banks' launch and set clock gates, since
 -the patched synthesis builds ``write_wait`` anew with a reset.
 +The next stepping adds a wide-share fallback. When bit 1 of FILTER_CONTROL
 +(WIDE_SHARE) is set, a write hit whose presence shows three or more clusters
@@ -379,8 +379,8 @@
 +leaves the base's flop without loads. The ECO stage renames that flop to
 +``write_wait_unused``, so that the netlist holds one register of each RTL
 +name. The patch that the ECO stage takes
-+from the routed base and the patched netlist is 169 cells, proved equal to
-+the patched netlist at all 21,207 compare points (run 042). It changes 45
++from the routed base and the patched netlist is 183 cells, proved equal to
++the patched netlist at all 22,245 compare points (run 043). It changes 45
 +points: the result register, one bit each of the update issue's push and
 +head op registers, the twelve set-wait flags, the twelve evict-wait flags,
 +the configuration read data, and, through the new ``write_wait``, the
@@ -408,7 +408,7 @@
  
  The floorplan holds a region in the middle of the band, above the merge
  macros, to 40% density, so that 300 average cells find free sites there. It
-@@ -827,7 +927,13 @@
+@@ -829,7 +929,13 @@
  buffers) and leaves the global-route setup figure at the base's own
  -81.5 ps (run 033). A single cluster of room would have served a change
  that sits at one place. The fallback's logic is spread along paths that

@@ -727,9 +727,8 @@ foreach inst [$block getInsts] {
 # Repair may buffer only the patch's nets and the base nets that it loads. On the global routes the base has
 # slew misses of its own (its extracted wires pass), and with every net open repair_design put 189 buffers on
 # 84 nets, most of them base nets that the change never touched. A base net that already misses its limit on
-# the global routes before the change stays held too: on the base of run 043 the patch loaded a 32-load net of
-# the synchronous reset that read over the limit there, and repair turned the whole net into a chain of eleven
-# buffers that cost 510 ps once routed. The routed wires are checked after the change, and their misses repaired.
+# the global routes before the change stays held too, since such misses of the base pass on its extracted wires
+# (two nets on the base of run 043). The routed wires are checked after the change, and their misses repaired.
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
