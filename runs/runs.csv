@@ -86,3 +86,8 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 042,2026-12-22,"83628c9 (make final at a148ac8; make signoff-parts at c2061c4)",signoff,+34.5,0,1.7,101 edges (125 after repair),0,10837,SIGNOFF OPEN with 26 passed; open mutants (25 of 30) and ir (16.96% VDD 11.68% VSS); every own check passed; views built
 042-eco-trial,2026-12-22,"83628c9 (ECO stage at a148ac8)",eco,-0.2 (extracted in the stage),,2.3 (stage),,0,,183 cells added; 0 moved; 67 Vt swaps; every gate on the last path already SLVT
 042-eco,2026-12-22,"83628c9 (ECO stage at 0cf98d0; make signoff-eco-parts at afe740a)",signoff,+11.6,0,1.7,,0,10858,ECO whole sign-off: OPEN with 27 passed; open mutants (25 of 30) and ir (17.22% VDD 11.70% VSS); 183 cells added (184 by sign-off); 0 moved; 68 Vt swaps (one register); own checks passed; views built
+043-ring-trial,2026-12-22,"fed7ae7 grid on the RTL of 7aef3e3 (four threads)",route,+29.1,,2.3,75 edges (36 after repair),0,,ring in the core margin; IR check alone: 13.65% VDD 11.55% VSS (16.96% and 11.68% without the ring)
+043-first,2026-12-22,"a055000 with the flow of 5f162ab (leaf bound 46 ps)",signoff,+32.3,0,,,0,,whole sign-off: every check passed but clocks (port skew 51.0 ps at compare_line[25]; 19 port registers over 50) and ir (13.707% VDD 11.482% VSS); a second run on the 42 ps layout failed drc and lvs on a stale GDS (ebae9fb)
+043,2026-12-22,"ebae9fb (make final on a fresh machine; make signoff-parts SIGNOFF_RECORD=1 with the pending list of bf17834)",signoff,+32.1,0,2.2,136 edges (53 after repair),0,11830,SIGNOFF OPEN with 27 passed; only ir open (13.70% VDD 11.48% VSS); mutants 26 of 30; every own check passed; views built
+043-eco-t5,2026-12-22,"3c84b48 (ECO stage; whole sign-off on a copy without --record)",signoff,+17.4,0,2.2,,0,11850,ECO: SIGNOFF FAIL with 27 passed; electrical failed on 3 slew pins (375.8 ps at _101578_/B) of nets lengthened by the router; 193 cells added; 0 moved; 89 Vt swaps; 38 inputs on a nearer copy of their signal
+043-eco,2026-12-23,"77bd723 (ECO stage, which stopped on its own filler count after writing the layout; whole sign-off --record on a copy)",signoff,+22.2,0,2.2,,0,11850,ECO whole sign-off: OPEN with 28 passed; only ir open (13.71% VDD 11.49% VSS); 192 cells added (193 by sign-off); 0 moved; 90 Vt swaps; one inverter grown and two nets routed again for slew; own checks passed; views not built
