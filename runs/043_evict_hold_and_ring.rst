@@ -138,8 +138,12 @@ trial                      what stopped it                                      
                            placed itself
 =========================  ======================================================  ================================
 
+Trials 1 and 2 ran the stage of 5f162ab on a copy of the first base, trial 1 as committed and trial 2 with the
+flop weighting that 3c84b48 holds; trials 3 and 4 ran it on the base of ebae9fb with the changes of the table
+up to theirs, none of them committed as such. Trial 5 ran the stage of 3c84b48 and trial 6 that of 77bd723.
+
 Trial 5's whole sign-off (``signoff run signoff/iocu_eco.toml`` on a copy of its ECO folder, without
-``--record``) passed 27 checks: frozen, goals (193 cells added, 0 moved), equiv, rtl, slack (setup +17.4 ps at
+``--record``, with the sign-off configuration of bf17834 and its pending list less the ECO mutant row) passed 27 checks: frozen, goals (193 cells added, 0 moved), equiv, rtl, slack (setup +17.4 ps at
 SS, hold +2.2 ps at FF), clocks, routing, DRC, LVS, gatesim, bench, coverage, mutants (26 of 30) and the rest;
 electrical failed on the three pins, record on figures still of run 042, and ir read 13.707% on VDD and 11.486%
 on VSS. The stage's own extraction read hold at -0.9 ps at FF on ``io_wdata[140]``, whose cells are RVT and
@@ -150,7 +154,7 @@ failed.def. That layout, streamed to GDS by flow/gds.py on a copy of the ECO fol
 It adds 192 logic cells by the stage's count (183 of the patch and 9 repair buffers) and moves none; 38 patch
 inputs take a nearer copy of their signal, 90 cells take a faster Vt on the extracted wires (2 for slew), two
 cells went back to their own size after the repair's Vt swap, rebuffer22597 grew from INVx5 to INVx8, and
-net13679 and net16322 were routed again. ``signoff run signoff/iocu_eco.toml --record`` on it::
+net13679 and net16322 were routed again. ``signoff run signoff/iocu_eco.toml --record`` on it, with the checkout at 2c2b229::
 
     PASS  frozen       10 of 10 items passed
     PASS  goals        5 of 5 items passed        (cells_added 193, cells_moved 0)
@@ -169,6 +173,10 @@ net13679 and net16322 were routed again. ``signoff run signoff/iocu_eco.toml --r
 
 The own checks on its final netlist passed: scan shift through 16 chains of 1,047 to 1,049 flops (16,768), the
 four-state reset and the targets (SLVT 4.4%). The ECO's hand-off views were not built.
+
+With the fallback bit set, ``workload_wide`` with ``+eco`` (``bench-local`` in a copy of the patched sources of
+1581105) still reads 5.01 cycles a line against 2.00, as at 8dd2901; the sign-off bench reads 12 cycles from the
+last W beat to the first update beat. Both stay listed (review E1, E2).
 
 ==========================  ===========================  ===========================
 ECO revision                run 042                      run 043

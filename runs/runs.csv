@@ -90,4 +90,4 @@ D,2026-12-20,netlist before 00:18,place,-106.0,-40.40,,4%,,10614,placement densi
 043-first,2026-12-22,"a055000 with the flow of 5f162ab (leaf bound 46 ps)",signoff,+32.3,0,,,0,,whole sign-off: every check passed but clocks (port skew 51.0 ps at compare_line[25]; 19 port registers over 50) and ir (13.707% VDD 11.482% VSS); a second run on the 42 ps layout failed drc and lvs on a stale GDS (ebae9fb)
 043,2026-12-22,"ebae9fb (make final on a fresh machine; make signoff-parts SIGNOFF_RECORD=1 with the pending list of bf17834)",signoff,+32.1,0,2.2,136 edges (53 after repair),0,11830,SIGNOFF OPEN with 27 passed; only ir open (13.70% VDD 11.48% VSS); mutants 26 of 30; every own check passed; views built
 043-eco-t5,2026-12-22,"3c84b48 (ECO stage; whole sign-off on a copy without --record)",signoff,+17.4,0,2.2,,0,11850,ECO: SIGNOFF FAIL with 27 passed; electrical failed on 3 slew pins (375.8 ps at _101578_/B) of nets lengthened by the router; 193 cells added; 0 moved; 89 Vt swaps; 38 inputs on a nearer copy of their signal
-043-eco,2026-12-23,"77bd723 (ECO stage, which stopped on its own filler count after writing the layout; whole sign-off --record on a copy)",signoff,+22.2,0,2.2,,0,11850,ECO whole sign-off: OPEN with 28 passed; only ir open (13.71% VDD 11.49% VSS); 192 cells added (193 by sign-off); 0 moved; 90 Vt swaps; one inverter grown and two nets routed again for slew; own checks passed; views not built
+043-eco,2026-12-23,"77bd723 (ECO stage, which stopped on its own filler count after writing the layout; whole sign-off --record on a copy at 2c2b229)",signoff,+22.2,0,2.2,,0,11850,ECO whole sign-off: OPEN with 28 passed; only ir open (13.71% VDD 11.49% VSS); 192 cells added (193 by sign-off); 0 moved; 90 Vt swaps; one inverter grown and two nets routed again for slew; own checks passed; views not built

@@ -57,7 +57,7 @@ after ebae9fb change documents, the pending list and the ECO stage).
 | ordering: no write ordered after an evict reaches memory before the evict's `inv_done` | the `same_line` sweep of 351 evict, intervening report and write cases passes (22 of 351 failed before R26's mend) | 043 at ebae9fb (sign-off bench, `+test=same_line`); before the mend, the same test on the RTL of 7aef3e3 |
 | tracker entries 12 to 24, size nearest 50,000 cells | 12 entries, 62,034 cells and 16,767 registers at synthesis; the 1,024 full flags of R27 added 894 um2 of cells | 043 at ebae9fb |
 | near-square outline at 56% starting utilization | die 193.698 x 222.480 um (43,093.9 um2, the locked goal is at most 43,100), core 189.378 x 218.160 um, long side 1.15 times the short; the outline is the one sized at 56% for the frozen netlist, and the mended netlist starts at 62.0% in it (the flow's band is 56 +- 7 points, e13cd69) | 043 at ebae9fb (own floorplan and target checks) |
-| SLVT at most 25% of cells | 4.3% (3,351 of 77,511 cells); 4.4% in the ECO revision | 043 at ebae9fb (own target checks) |
+| SLVT at most 25% of cells | 4.3% (3,351 of 77,511 cells); 4.4% in the ECO revision | 043 at ebae9fb (own target checks); the ECO figure on the layout of 77bd723, own target check at 2c2b229 |
 | 16 scan chains within 5% of each other | 1,047 and 1,048 flops (16,765), a pattern through every chain of the final netlist intact | 043 at ebae9fb (own scan check) |
 | M1-M7 for signals, M8-M9 for power | signals on M2-M7; a mesh of M8 and M9 straps with a ring in the core margin | 043 at ebae9fb |
 | static IR drop within 3% per rail | 13.70% on VDD, 11.48% on VSS, worst at merge data macros 5 and 4 (16.96% and 11.68% in run 042 before the ring, 13.78% and 11.62% in run 041). Open after three attempts at the mesh; the best grid tried read 8.4% (run 019) | 043 at ebae9fb, estimate (SRAM views) |
@@ -79,21 +79,21 @@ count of filler taken out, which took in two fillers that the stage had
 placed itself (2c2b229 mends the count, and the stage was not run again).
 That layout, streamed to GDS, was judged by a whole run of the sign-off
 command (`signoff run signoff/iocu_eco.toml --record` on a copy of the ECO
-folder) and the own checks.
+folder, with the checkout at 2c2b229) and the own checks.
 
 | target | measured | run |
 |---|---|---|
-| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, the `same_line` sweep and the workload's full-set phases included; random seeds 1 to 300 and the 24-entry workload pass | 043 (sign-off bench of the ECO configuration); seeds and 24 entries at a055000 |
-| fallback: 3 or 4 holders invalidated, memory write after their inv_done, no deadlock | `+test=wide_share` and `+test=wide_share_races` pass; the latter holds both deadlock inputs of design review E11, which hang without the mend, and changes WIDE_SHARE under writes held behind report dones (E12, all of seeds 1 to 40 stop on the earlier assertions); wide_share_races over seeds 1 to 80 passes with assertions | 043 (sign-off bench); seeds at a055000 |
-| mutants of the patched RTL | 26 of 30, 19 of 20 in control logic; the base's survivors, with the same answers from the formal checks on the patched RTL | 043; `make mutant-proofs-eco` at 647f54c |
-| throughput and latency with the bit set | 5.01 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `bench-eco` at 8dd2901 (`workload_wide`); 12 cycles also in the sign-off bench of run 043 (`wide_share`) |
+| with FILTER_CONTROL bit 1 clear, behaves as the base | the ten base runs of the ECO's sign-off list pass on the patched RTL with `+eco`, the `same_line` sweep and the workload's full-set phases included; random seeds 1 to 300 and the 24-entry workload pass | 043 at 2c2b229 (sign-off bench of the ECO configuration); seeds and 24 entries at a055000 |
+| fallback: 3 or 4 holders invalidated, memory write after their inv_done, no deadlock | `+test=wide_share` and `+test=wide_share_races` pass; the latter holds both deadlock inputs of design review E11, which hang without the mend, and changes WIDE_SHARE under writes held behind report dones (E12, all of seeds 1 to 40 stop on the earlier assertions); wide_share_races over seeds 1 to 80 passes with assertions | 043 at 2c2b229 (sign-off bench); seeds at a055000 |
+| mutants of the patched RTL | 26 of 30, 19 of 20 in control logic; the base's survivors, with the same answers from the formal checks on the patched RTL | 043 at 2c2b229; `make mutant-proofs-eco` at 647f54c |
+| throughput and latency with the bit set | 5.01 cycles a line, 12 cycles to the first update beat: both miss (review findings E1, E2). Open | `workload_wide` with `+eco` on the patched RTL at 1581105 (`bench-local` in a copy of the patched sources); 12 cycles in the sign-off bench of run 043 at 2c2b229 (`wide_share`) |
 | protocol model-checked | both ECO variants pass, 19 mutants fail as expected; they leave out the write's lookup wait | `make -j4 model` at 9d2e722 |
 | about 60 gates and two flops | 62,022 cells at synthesis against the base's 62,051, by the synthesis log; the patch on the routed base is 183 cells with three new flops (WIDE_SHARE, bit 1 of the configuration data, and `write_wait` built anew with a reset) at 45 changed points, proved equal at all 22,245 compare points, none of them a merge buffer read enable (review E10) | 043 at 77bd723 |
 | ECO on the routed database, at most 300 cells added or moved | 192 cells added by the stage's count (183 of the patch and 9 buffers), 193 by sign-off's, none moved; 38 patch inputs on wide base nets take a nearer buffered copy of their signal; the base's tied-low `write_wait` flop renamed `write_wait_unused`; on the extracted wires 90 cells swapped to a faster Vt (2 for slew), one inverter grown in place for slew and two nets routed again; macros, pins, clock tree and the M8 and M9 grid unchanged (sign-off frozen) | 043 at 77bd723 |
-| setup and hold, both modes, SS, TT and FF | setup +22.2 ps at SS, +142.6 ps at TT, +197.0 ps at FF; hold +20.1 ps at SS, +13.2 ps at TT, +2.2 ps at FF, both modes; port skew 41.5 ps at SS | 043, estimate (SRAM views) |
-| slew, capacitance and fanout | met at every corner in both modes (worst slew 286.2 ps at SS); the layout of the stage of 3c84b48 had missed on three pins (375.8 ps at SS), which 77bd723 mends | 043 |
-| sign-off of the ECO revision on the base's database | SIGNOFF OPEN with 28 checks passed (frozen, goals with 193 cells added and 0 moved, equivalence of the routed netlist with the patched synthesis, rtl, slack, electrical, clocks, routing, DRC, LVS, gatesim, bench, coverage, mutants with 26 of 30, power 157.8 mW and the rest); ir open (13.71% on VDD, 11.49% on VSS), listed | 043 |
-| own checks on the ECO's final netlist | scan shift through 16 chains of 1,047 to 1,049 flops (16,768), four-state reset, targets (SLVT 4.4%): all pass | 043 (own checks on the copy) |
+| setup and hold, both modes, SS, TT and FF | setup +22.2 ps at SS, +142.6 ps at TT, +197.0 ps at FF; hold +20.1 ps at SS, +13.2 ps at TT, +2.2 ps at FF, both modes; port skew 41.5 ps at SS | 043 at 2c2b229 on the layout of 77bd723, estimate (SRAM views) |
+| slew, capacitance and fanout | met at every corner in both modes (worst slew 286.2 ps at SS); the layout of the stage of 3c84b48 had missed on three pins (375.8 ps at SS), which 77bd723 mends | 043 at 2c2b229 on the layout of 77bd723 |
+| sign-off of the ECO revision on the base's database | SIGNOFF OPEN with 28 checks passed (frozen, goals with 193 cells added and 0 moved, equivalence of the routed netlist with the patched synthesis, rtl, slack, electrical, clocks, routing, DRC, LVS, gatesim, bench, coverage, mutants with 26 of 30, power 157.8 mW and the rest); ir open (13.71% on VDD, 11.49% on VSS), listed | 043 at 2c2b229 on the layout of 77bd723 |
+| own checks on the ECO's final netlist | scan shift through 16 chains of 1,047 to 1,049 flops (16,768), four-state reset, targets (SLVT 4.4%): all pass | 043 at 2c2b229 (own checks on a copy of the ECO folder with the layout of 77bd723) |
 
 ## Status
 
@@ -201,7 +201,9 @@ empty home folder in 13 minutes (sign-off's lock, design, bench, mutants and
 coverage checks, the ECO revision's design and bench, the flow through
 placement, early sign-off, every own check and 65 Python tests). The
 commits after 725394a change only this README, the run record, the run
-tables and the pictures.
+tables, the pictures, and the pending list's rows for misses that no
+sign-off check judges (a sign-off run of lock and design on the new list
+passed).
 
 ## Sign-off
 
